@@ -1,0 +1,431 @@
+Birdwing-SFN interface
+======================
+
+Birdwing-SFN is a dual-redundant SpaceFibre node with four lanes and two links.
+This document gives what is seen at the ports and in the registers, fully enough to build a testbench from it.
+The reasons behind the numbers are in the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+Lane N belongs to link N/2, so lanes 0 and 1 form link 0 and lanes 2 and 3 form link 1.
+Every output is driven straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     -
+     - 100 MHz core clock, also the lane transmit word rate
+   * - ``cfg_clk``
+     - in
+     -
+     - 50 MHz management clock, ``core_clk`` divided by two outside the block, rising edges aligned
+   * - ``core_rst_n``
+     - in
+     - async
+     - core domain and lane reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - management reset, active low
+   * - ``rx_clkN`` (N = 0..3)
+     - in
+     -
+     - recovered clock of lane N, 100 MHz within 100 ppm, may stand still
+   * - ``rx_dataN[15:0]``, ``rx_kN[1:0]``
+     - in
+     - ``rx_clkN``
+     - received lane word, byte 0 in bits 7:0; ``rx_kN[b]`` marks byte b as a K character
+   * - ``rx_lockN``
+     - in
+     - async
+     - bit lock of the deserializer; low holds lane N in reset
+   * - ``tx_clkN``
+     - out
+     -
+     - forwarded copy of ``core_clk``
+   * - ``tx_dataN[15:0]``, ``tx_kN[1:0]``
+     - out
+     - ``tx_clkN``
+     - transmitted lane word, same layout as the receive word
+   * - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tdest[2:0]``
+     - in
+     - ``core_clk``
+     - transmit stream from the payload processor
+   * - ``s_axis_tready``
+     - out
+     - ``core_clk``
+     - transmit stream ready
+   * - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tdest[2:0]``
+     - out
+     - ``core_clk``
+     - receive stream to the payload processor
+   * - ``m_axis_tready``
+     - in
+     - ``core_clk``
+     - receive stream ready
+   * - ``s_axil_awaddr[11:0]``, ``s_axil_awvalid``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``, ``s_axil_bready``, ``s_axil_araddr[11:0]``, ``s_axil_arvalid``, ``s_axil_rready``
+     - in
+     - ``cfg_clk``
+     - AXI4-Lite slave inputs
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_bresp[1:0]``, ``s_axil_arready``, ``s_axil_rvalid``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``
+     - out
+     - ``cfg_clk``
+     - AXI4-Lite slave outputs
+   * - ``irq``
+     - out
+     - ``cfg_clk``
+     - interrupt, high while a sticky flag enabled in its mask is set
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in scan test: every reset comes from its port, internal reset sources are off
+   * - ``scan_en``
+     - in
+     - all
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - all
+     - scan chain ends; ``scan_out`` is 0 in functional RTL and driven by the chains after insertion
+
+Functional mode needs ``test_mode`` and ``scan_en`` at 0.
+``NUM_VC`` (2 to 8, default 4) is the number of virtual channels.
+``tdest`` is always three bits wide.
+
+Lane words
+----------
+
+A lane word is 16 bits with two K flags.
+A link word is 32 bits with four K flags, made of two lane words: lane 2L carries bits 15:0 and K flags 1:0, lane 2L+1 carries bits 31:16 and K flags 3:2.
+Byte 0 of every control word holds a K character and every other byte is data (K flag 0).
+
+Lane control words are the same on both lanes of a link.
+Byte 0 is the comma K28.5 (``0xBC``) and byte 1 gives the type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - byte 1
+     - sent
+   * - INIT1
+     - ``0x11``
+     - lane in RESET or STARTED
+   * - INIT2
+     - ``0x22``
+     - lane in CONNECTING
+   * - IDLE
+     - ``0x33``
+     - active lane with nothing else to send
+   * - ALIGN
+     - ``0x44``
+     - on both lanes of a link in the same cycle, every 256 cycles
+   * - SKIP
+     - ``0x55``
+     - on both lanes of a link in the same cycle, every 256 cycles, 128 cycles after ALIGN
+
+Link control words span both lanes.
+Lane 2L carries the K character in byte 0 and an 8-bit parameter P in byte 1.
+Lane 2L+1 carries a 16-bit parameter Q with no K flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - K character
+     - P
+     - Q
+   * - SOF, start of frame
+     - K27.7 ``0xFB``
+     - ``{5'b0, vc}``
+     - ``16'h0000``
+   * - EOF, end of frame and packet
+     - K29.7 ``0xFD``
+     - sequence number
+     - CRC-16
+   * - EOS, end of frame, packet continues
+     - K30.7 ``0xFE``
+     - sequence number
+     - CRC-16
+   * - ACK
+     - K28.3 ``0x7C``
+     - sequence number
+     - ``{8'h00, ~P}``
+   * - NACK
+     - K28.4 ``0x9C``
+     - sequence number
+     - ``{8'h00, ~P}``
+   * - FCT
+     - K28.6 ``0xDC``
+     - ``{5'b0, vc}``
+     - ``{~count, count}``
+
+A data word has all four K flags at 0.
+A control word whose check byte is wrong, an unknown K character, or a K flag outside byte 0 of a lane word is a code error.
+It is counted and otherwise ignored, and inside a frame it also ends the frame as failed.
+
+Frames
+------
+
+A frame is SOF, 1 to 64 data words, then EOF or EOS.
+Control words other than SOF, EOF and EOS may appear between any two words of a frame and are not part of it.
+A packet from ``s_axis`` of more than 64 words is sent as several frames on its VC, all but the last ended by EOS.
+
+The CRC is CRC-16/CCITT-FALSE (polynomial ``0x1021``, initial value ``0xFFFF``, no reflection, no final XOR).
+It covers, in this order, the SOF's P byte, every data word as four bytes from bits 31:24 down to 7:0, the end word's P byte (the sequence number), and the end word's K character byte (``0xFD`` or ``0xFE``).
+
+Sequence numbers are eight bits and count frames from 0 after ``core_rst_n``.
+Both links carry every frame under the same number.
+A received sequence number S is compared with the expected number E as ``D = (S - E) mod 256``: 0 is the next frame, 1 to 127 is a gap, and 128 to 255 is an old frame (duplicate).
+ACK S acknowledges every frame up to and including S.
+NACK S asks the link that carried it to send again from frame S.
+FCT carries the total number of receive slots granted to the VC since reset, modulo 256.
+
+Link behaviour
+--------------
+
+This is what a far node sees on each link, and what it must do for the node to work.
+
+* Lane initialization: a lane sends INIT1 in RESET (at least 16 cycles) and STARTED.
+  Two INIT1 or INIT2 words in a row move it to CONNECTING, where it sends INIT2.
+  Four INIT2 words in a row, or an IDLE, ALIGN or SKIP word after at least one INIT2, move it to ACTIVE.
+  STARTED and CONNECTING return to RESET after 4096 cycles without progress.
+  An active lane returns to RESET when it receives INIT1, loses bit lock, its elastic buffer stops, its link is disabled or reset, or LANE_RESET is written.
+* A link is up when both its lanes are ACTIVE and their words are deskewed on ALIGN.
+* Every frame is sent on both links under one sequence number.
+  A link replays from the frame that a NACK names, or from the oldest unacknowledged frame if that one is already acknowledged.
+  It replays from the oldest unacknowledged frame after ``RETRY_TIMEOUT`` cycles without an acknowledgment while frames are outstanding, and after it comes back up.
+* A received frame with a good CRC and D = 0 is accepted, whichever link brought it first.
+  Every accepted frame and every duplicate is answered with ACK E-1 on both links.
+  A frame with a bad CRC, or with a gap, is answered with NACK E on its own link, at most once per 512 cycles for the same E.
+* A VC may start a frame only while the sender holds a credit for it.
+  The node grants one receive slot to every VC at reset and grants the rest of its 16 slots as FCTs.
+  The FCT of every changed VC is sent on both links, and every VC's FCT is sent again on each link at least every 1024 cycles.
+  A sender takes an FCT only if its count is ahead of the last one by 1 to 127.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - both links end a frame with a good CRC in one cycle
+     - link 0 is judged first against E and link 1 against the E that follows; two copies of one frame give accept on link 0 and duplicate on link 1
+   * - ACKs arrive on both links in one cycle
+     - the later of the two (by D against the release pointer) releases; the other is covered by it
+   * - an ACK releases the frame that a link is sending
+     - that link ends the frame at once with EOF or EOS under the frame's own number and a CRC over the words sent, then goes on from the oldest unreleased frame; the far node discards it as a duplicate
+   * - a NACK names a frame that is already released
+     - the link replays from the oldest unreleased frame
+   * - a NACK names a frame not yet sent on that link
+     - ignored
+   * - a retry buffer write and read of one address in one cycle
+     - never issued: a frame is not copied into the slot of a frame that either link is reading
+   * - W1C of a flag and a new event of that flag in one cycle
+     - the flag stays set
+   * - a counter write and an event in one cycle
+     - the counter takes the count of the events of that cycle (0, 1 or 2)
+   * - AXI4-Lite write and read in one cycle
+     - the write is served first and the read returns the written value
+   * - a write to a core-domain register or command while ``core_rst_n`` is asserted or not yet released into ``cfg_clk``
+     - SLVERR, no effect
+   * - ``s_axis`` word while ``core_rst_n`` is asserted
+     - not accepted: ``s_axis_tready`` is 0 in reset and for the first cycle after it
+
+Registers
+---------
+
+The AXI4-Lite slave takes one transaction at a time, with 12-bit byte addresses of aligned 32-bit registers.
+``wstrb`` enables bytes of RW registers, and a W1C or counter write counts only its enabled bytes.
+Reads of unmapped addresses return 0 with OKAY, and writes to them or to read-only registers are ignored with OKAY.
+The domain column says which reset clears the register: core registers are cleared by ``core_rst_n`` alone and management registers by ``cfg_rst_n`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 8 54
+
+   * - offset
+     - name
+     - access
+     - domain
+     - fields (reset value)
+   * - ``0x000``
+     - ID
+     - RO
+     -
+     - ``0x53464E01``
+   * - ``0x004``
+     - CAPS
+     - RO
+     -
+     - [3:0] NUM_VC, [7:4] lanes (4), [11:8] links (2), [16:12] receive pool slots (16)
+   * - ``0x008``
+     - CMD
+     - WO
+     - core
+     - [0] LINK_RESET0, [1] LINK_RESET1: a 1 gives one core_clk pulse, which sends both lanes of the link to RESET; reads 0
+   * - ``0x00C``
+     - RETRY_TIMEOUT
+     - RW
+     - core
+     - [15:0] cycles without acknowledgment before a replay (1024)
+   * - ``0x010``
+     - LINK_CTRL
+     - RW
+     - core
+     - [0] LINK0_EN (1), [1] LINK1_EN (1); 0 holds both lanes of the link in RESET
+   * - ``0x020 + 4N``
+     - LANE_CTRL N
+     - RW
+     - core
+     - [0] LANE_RESET (0), [1] AUTO_START (1), [2] LANE_START (0)
+   * - ``0x040 + 4N``
+     - LANE_STATUS N
+     - RO
+     - core
+     - [1:0] state (0 RESET, 1 STARTED, 2 CONNECTING, 3 ACTIVE), [2] bit lock, [3] elastic buffer running, [7:4] fill, [8] comma aligned, [9] word offset
+   * - ``0x060 + 4L``
+     - LINK_STATUS L
+     - RO
+     - core
+     - [0] up, [1] deskewed, [15:8] next sequence number to send on the link, [23:16] expected sequence number E
+   * - ``0x070``
+     - NODE_STATUS
+     - RO
+     - core
+     - [7:0] next sequence number to write, [15:8] oldest unreleased sequence number, [20:16] free receive slots, [24] core domain ready
+   * - ``0x080 + 4V``
+     - VC_STATUS V
+     - RO
+     - core
+     - [7:0] transmit credit, [15:8] receive slots granted and not yet used; 0 for V at or above NUM_VC
+   * - ``0x100``
+     - LANE_FLAGS
+     - W1C
+     - mgmt
+     - lane N at [4N+3:4N]: CODE_ERROR, EB_OVERFLOW, LANE_DOWN, INIT_TIMEOUT
+   * - ``0x104``
+     - LINK_FLAGS
+     - W1C
+     - mgmt
+     - link L at [8L+7:8L]: CRC_ERROR, SEQ_GAP, NACK_RECEIVED, DESKEW_ERROR, LINK_DOWN, RETRY_TIMEOUT, RX_OVERFLOW, CREDIT_OVERFLOW; [16] TDEST_INVALID
+   * - ``0x108``
+     - LANE_IRQ_MASK
+     - RW
+     - mgmt
+     - [15:0] enables of LANE_FLAGS (0)
+   * - ``0x10C``
+     - LINK_IRQ_MASK
+     - RW
+     - mgmt
+     - [16:0] enables of LINK_FLAGS (0)
+   * - ``0x110``
+     - IRQ_STATUS
+     - RO
+     - mgmt
+     - [0] a masked lane flag is set, [1] a masked link flag is set
+   * - ``0x200 + 4N``
+     - CODE_ERRORS N
+     - RC
+     - mgmt
+     - [15:0] saturating count of code errors on lane N
+   * - ``0x210 + 4N``
+     - LANE_DOWNS N
+     - RC
+     - mgmt
+     - [15:0] times lane N left ACTIVE
+   * - ``0x220 + 4L``
+     - CRC_ERRORS L
+     - RC
+     - mgmt
+     - [15:0] frames with a bad CRC on link L
+   * - ``0x228 + 4L``
+     - NACKS_SENT L
+     - RC
+     - mgmt
+     - [15:0] NACKs sent on link L
+   * - ``0x230 + 4L``
+     - REPLAYS L
+     - RC
+     - mgmt
+     - [15:0] replays started on link L (NACK or timeout)
+   * - ``0x238 + 4L``
+     - FRAMES_SENT L
+     - RC
+     - mgmt
+     - [15:0] frames ended on link L, replays included
+   * - ``0x240 + 4L``
+     - FRAMES_ACCEPTED L
+     - RC
+     - mgmt
+     - [15:0] frames accepted from link L
+   * - ``0x248 + 4L``
+     - DUPLICATES L
+     - RC
+     - mgmt
+     - [15:0] duplicates discarded on link L
+
+RC counters saturate at ``0xFFFF`` and are cleared by any write with a byte enabled.
+Flags set on the event and clear on a write of 1.
+IRQ_STATUS and ``irq`` follow the flags and masks one cycle later.
+
+Events
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - event
+     - when
+   * - CODE_ERROR
+     - a K character that is not one of the words above, or a bad check byte, arrives on the lane
+   * - EB_OVERFLOW
+     - the elastic buffer's fill reaches 6 or falls to 0 while running
+   * - LANE_DOWN
+     - the lane leaves ACTIVE
+   * - INIT_TIMEOUT
+     - STARTED or CONNECTING times out
+   * - CRC_ERROR
+     - a frame ends with a bad CRC, or is ended early by a code error or a link loss
+   * - SEQ_GAP
+     - a good frame arrives with a gap and a NACK is sent for it
+   * - NACK_RECEIVED
+     - a NACK arrives on the link
+   * - DESKEW_ERROR
+     - ALIGN words of the two lanes do not line up after deskew, or deskew overflows
+   * - LINK_DOWN
+     - the link leaves the up state
+   * - RETRY_TIMEOUT
+     - the retry timeout starts a replay
+   * - RX_OVERFLOW
+     - a frame arrives with no free receive frame buffer slot and is dropped
+   * - CREDIT_OVERFLOW
+     - a frame is accepted on a VC that had no credit outstanding
+   * - TDEST_INVALID
+     - an ``s_axis`` packet names a ``tdest`` at or above NUM_VC; its words are accepted and dropped
+
+Resets
+------
+
+``core_rst_n`` resets the core domain and every lane, and a core reset aborts all frames and empties the retry and VC buffers.
+``cfg_rst_n`` resets the AXI4-Lite interface, the flags, counters, masks and ``irq`` only.
+The configuration (CMD, RETRY_TIMEOUT, LINK_CTRL, LANE_CTRL) is held in the core domain, so ``cfg_rst_n`` alone never changes it.
+A lane reset (``rx_lockN`` low or LANE_RESET set) sends lane N to RESET, makes its status read its reset value, and leaves every counter and flag unchanged apart from the events it causes (LANE_DOWN, LINK_DOWN).
+While ``test_mode`` is 1 every reset comes straight from its port, and ``rx_lockN`` and LANE_RESET have no effect.
+
+Throughput
+----------
+
+With both links up and the far node within 100 ppm, the node moves at least 64 data words in every 72 ``core_clk`` cycles in each direction, with ``m_axis_tready`` held high and ``s_axis_tvalid`` held high, on one VC or on several.

@@ -1,0 +1,641 @@
+Birdwing-SFN specification
+==========================
+
+Birdwing-SFN is a dual-redundant SpaceFibre node for a spacecraft payload computer chip.
+Four lanes from two pairs of external 2.0 Gbaud serializers arrive on their own recovered clocks.
+Lanes 0 and 1 form link 0 (nominal) and lanes 2 and 3 form link 1 (redundant), and both links carry the same frames.
+The payload processor sees four virtual channels (``NUM_VC``, 2 to 8) on AXI4-Stream in each direction, and management on AXI4-Lite.
+The block is implemented flat as ``birdwing_sfn`` on IHP SG13G2 at 100 MHz in the slow corner (1.08 V, 125 C).
+
+What is seen at the ports and in the registers is in ``doc/interface.rst``.
+This document explains how the node works inside, and derives its sizes and margins.
+
+Data flow
+---------
+
+Transmit packets come in on ``s_axis``, are cut into frames of at most 64 words and wait in a transmit VC buffer.
+A frame whose VC holds a credit is copied once into both retry buffers under one sequence number.
+Each link sends from its own retry buffer, so a link that replays after a NACK never holds up the other.
+
+Received words are aligned on commas, cross into ``core_clk`` through an elastic buffer per lane, and are deskewed into one 32-bit word per link per cycle.
+Frames land in the link's receive frame buffer.
+When a frame's CRC passes, the merge accepts it from whichever link completed it first and discards the other copy.
+An accepted frame is copied into a slot of the receive pool and leaves on ``m_axis``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 14 64
+
+   * - unit
+     - count
+     - clock
+     - function
+   * - ``lane_rx``
+     - 4
+     - ``rx_clkN``, ``core_clk``
+     - input register, comma word alignment, elastic buffer write (``rx_clkN``) and read (``core_clk``)
+   * - ``lane_ctrl``
+     - 4
+     - ``core_clk``
+     - lane initialization, transmit word select, output registers, forwarded clock
+   * - ``multilane``
+     - 2
+     - ``core_clk``
+     - striping, ALIGN and SKIP insertion, deskew, clock compensation for both lanes together
+   * - ``dlink``
+     - 2
+     - ``core_clk``
+     - framing, CRC-16, receive frame buffer, ACK, NACK and FCT words, retry read and replay
+   * - ``redundancy``
+     - 1
+     - ``core_clk``
+     - copy into both retry buffers, frame table, release, merge by sequence
+   * - ``vc_tx``
+     - 1
+     - ``core_clk``
+     - ``s_axis``, transmit VC rings, transmit credit, frame hand-over
+   * - ``vc_rx``
+     - 1
+     - ``core_clk``
+     - receive pool, copy from the receive frame buffers, credit grants, ``m_axis``
+   * - ``mib``
+     - 1
+     - ``cfg_clk``, ``core_clk``
+     - AXI4-Lite, flags, counters, interrupt (``cfg_clk``), configuration registers (``core_clk``)
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - relation
+   * - ``core_clk``
+     - 10 ns
+     - chip reference
+   * - ``cfg_clk``
+     - 20 ns
+     - ``core_clk`` divided by two outside the block, rising edges aligned, timed with ``core_clk``
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 9.999 to 10.001 ns
+     - asynchronous to every other clock, absent until bit lock
+   * - ``tx_clk0`` to ``tx_clk3``
+     - 10 ns
+     - ``core_clk`` forwarded through a clock gate beside the lane's output registers
+
+In the ``shift`` mode every clock runs at 40 ns, ``test_mode`` and ``scan_en`` are 1, and each scan chain stays inside one clock domain.
+
+Resets
+------
+
+Resets assert and release through a synchronizer in each domain.
+The core and management resets are synchronized on both edges: a port reset reaches the flip-flops two cycles of their own clock after it changes.
+This keeps an asynchronous reset from changing a signal that running logic in the other synchronous domain samples, since ``core_clk`` and ``cfg_clk`` flip-flops read each other over timed paths.
+
+Each lane domain has two resets.
+The lane reset asserts asynchronously, from ``rx_lockN`` low, from LANE_RESET, or from the core reset, and is released two ``rx_clkN`` cycles later.
+It clears the input register, the comma aligner, the elastic buffer entries and the status handshake.
+The base reset comes from the core reset alone and clears only the write pointer and the code error count.
+Both are Gray counters whose every change is a single bit, and because a lane reset leaves them alone, a lost lane clock can never make them jump.
+
+On the core side the lane reset is seen as ``lane_clear``: ``rx_lockN`` through a two-flop synchronizer, ORed with LANE_RESET, registered.
+It clears the read side synchronously.
+The read side then sets its read pointer to the synchronized write pointer (fill 0), passes nothing, and starts reading when the fill reaches 2.
+A lane reset therefore never passes a stale word on, and the lane status reads its reset value while it lasts.
+
+In ``test_mode`` every domain reset comes from its port through a bypass around the synchronizer, and ``rx_lockN``, LANE_RESET and every other internal reset source are gated off.
+A shifted bit can then never reset a chain in the middle of its own shift.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - the core domain, both lane resets and every buffer; sequence numbers, credits and frames start again from 0; the management domain keeps its flags and counters and answers core-domain writes with SLVERR until the core domain is out of reset
+   * - ``cfg_rst_n``
+     - the AXI4-Lite slave, flags, counters, masks and ``irq``; configuration, links and traffic run on; the event receivers take their first sample after the reset as history, so no event is counted for the reset itself
+   * - lane N
+     - lane N goes to RESET and retrains, its link goes down if it was up, the other link carries all traffic; counters and flags see only the LANE_DOWN and LINK_DOWN events
+
+Lane layer
+----------
+
+Comma alignment
+~~~~~~~~~~~~~~~
+
+The input register takes ``rx_dataN`` and ``rx_kN`` on every ``rx_clkN`` edge.
+A comma is the byte ``0xBC`` with its K flag.
+The aligner keeps the upper byte of the previous word, so it can form the word at offset 0 (``{cur[15:8], cur[7:0]}``) and at offset 1 (``{cur[7:0], prev[15:8]}``), K flags alike.
+A comma in the low byte of the current word selects offset 0 from that word on, and a comma in the high byte selects offset 1 from the next word on.
+The lane counts as aligned from its first comma after reset.
+The aligned word is written into the elastic buffer in the same cycle, so a word is in the buffer two ``rx_clkN`` edges after it is at the port.
+A K flag on a byte other than the aligned byte 0, or a byte-0 K character that the interface does not define, is a code error.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The buffer holds eight entries in flip-flops, written every ``rx_clkN`` cycle once the lane is aligned.
+An entry is 16 data bits, 2 K flags and an idle flag.
+An IDLE word writes only the idle flag, so the data flip-flops of the entry are not clocked, and the read side rebuilds the IDLE word.
+Only the write pointer crosses, as four bits of Gray code (three address bits and a wrap bit), through a two-flop synchronizer.
+The entries are read in ``core_clk`` at the synchronized pointer, so they are stable for at least one cycle before they are read.
+
+The read side reads one word per cycle while it runs and keeps the fill (synchronized write pointer minus read pointer) between 1 and 3 around a target of 2.
+It raises EB_OVERFLOW from its own fill when that reaches 6 or falls to 0, stops, and waits for the fill to reach 2 again.
+Clock compensation takes place only on SKIP words, as ``multilane`` decides for both lanes of a link.
+To drop, the read side consumes the SKIP and the word after it in one cycle and presents the second.
+To repeat, it presents the SKIP and leaves the read pointer where it is.
+
+Lane initialization
+~~~~~~~~~~~~~~~~~~~
+
+``lane_ctrl`` runs the state machine of the interface document in ``core_clk`` on the words that the read side presents.
+RESET lasts at least 16 cycles and leaves when the lane is not cleared, its link is enabled and AUTO_START or LANE_START is set.
+The transmit word is INIT1 in RESET and STARTED, INIT2 in CONNECTING, and the word from ``multilane`` in ACTIVE.
+The timeout of STARTED and CONNECTING is 4096 cycles.
+
+Multi-lane layer
+----------------
+
+Transmit
+~~~~~~~~
+
+``multilane`` stripes each 32-bit link word over its two lanes.
+A counter of 256 cycles inserts ALIGN on both lanes at count 0 and SKIP at count 128, holding the data link layer for that cycle.
+When the data link layer has nothing to send, IDLE goes out.
+While a lane is not ACTIVE its partner still sends IDLE, ALIGN and SKIP, and the link is down.
+
+Deskew
+~~~~~~
+
+Each lane has a deskew queue of six words.
+After an ALIGN reaches the head of one lane, that lane waits, and its queue fills, until ALIGN reaches the head of the other; both then leave together.
+From then on both queues are read in every cycle, and a lane that lags passes straight through its deskew register.
+The queue depth covers four words of harness skew, one word of synchronizer uncertainty and one word of fill band (see the derivation below).
+When ALIGN words no longer arrive in the same cycle at both heads, or a queue overflows, DESKEW_ERROR is raised and deskew starts again.
+The link is up while both lanes are ACTIVE and deskewed.
+The aligned word register holds the deskewed 32-bit word with its four K flags.
+ALIGN, SKIP, IDLE and INIT words stop there, and every other word goes to ``dlink``.
+
+Clock compensation
+~~~~~~~~~~~~~~~~~~
+
+Both lanes of a link come from one far-end clock, so their fills drift together.
+Compensation is a link decision, so that the lanes never slip against each other.
+``multilane`` counts the SKIP words that each lane's read side consumes, modulo 4.
+When both fills are 3 or more, or either is 4 or more, it orders a drop; when both are 1 or less, or either is 0, a repeat.
+The order names SKIP number ``max(count0, count1) + 1``, which neither lane has passed, and each lane carries it out when it reaches that SKIP.
+SKIP words are 256 cycles apart and the skew is at most six words, so the number is never ambiguous.
+
+Data link layer
+---------------
+
+Receive
+~~~~~~~
+
+``dlink`` parses the aligned words into frames and writes the data words of each frame into its receive frame buffer, a 512x32 SRAM of eight slots of 64 words.
+The frame's CRC is computed 32 bits at a time as its words arrive.
+At the end word the frame is offered to the merge with its sequence number, slot, length, VC and last flag, if its CRC is good.
+A frame with a bad CRC, a code error inside it, a SOF inside it or a link loss is dropped, its slot is freed, and NACK E is sent on the link.
+A frame that finds no free slot is dropped and raises RX_OVERFLOW.
+
+Transmit and replay
+~~~~~~~~~~~~~~~~~~~
+
+Each link keeps a read sequence number ``rd`` between the release pointer ``rel`` and the write pointer ``wr`` of the retry buffers.
+All three are eight-bit sequence numbers, and frame S lives in slot ``S mod 16`` at word address ``64 * (S mod 16)``.
+At most 15 frames are outstanding (``wr - rel <= 15``).
+The link reads frame ``rd`` from its retry buffer, sends SOF, the data words and EOF or EOS with its CRC, and moves on to ``rd + 1``.
+
+The sequence number of a frame is latched at its SOF.
+When a release passes ``rd`` while the frame is being sent, the link stops reading at once, ends the frame under its latched number with a CRC over the words it sent, and jumps to ``rel``.
+The far node has already accepted that number, so it discards the short frame as a duplicate.
+Ending the frame this way keeps words of a reused slot out of any frame, because the copy into a slot waits while a link is still reading it.
+
+A NACK S with S in ``[rel, rd)`` sets ``rd = S`` after the current frame ends; with S before ``rel`` it sets ``rd = rel``; with S at or after ``rd`` it is ignored.
+After RETRY_TIMEOUT cycles with frames outstanding on an up link and no release, and whenever the link comes up, ``rd`` is set to ``rel``.
+
+ACK, NACK and FCT words wait in single-entry registers and go out between any two words, ahead of frame words.
+A new ACK or FCT for the same VC replaces the waiting one, since the counts are cumulative.
+
+Redundancy
+----------
+
+Copy and release
+~~~~~~~~~~~~~~~~
+
+The copy takes a frame from ``vc_tx`` and writes its words into both retry buffers at the slot of ``wr`` in the same cycles.
+It starts a frame only when ``wr - rel < 15`` and neither link is reading slot ``wr mod 16``, and then takes one word per cycle without a stall.
+A frame table of 16 entries, indexed by ``S mod 16``, keeps each frame's length, VC and last flag.
+An ACK S from either link with S in ``[rel, wr)`` sets ``rel = S + 1`` for both retry buffers in the same cycle.
+
+Merge
+~~~~~
+
+The merge takes the end-of-frame offers of both links and decides in one cycle.
+With ``D = (S - E) mod 256``, an offer with D = 0 is accepted and moves E on, an offer with D from 128 to 255 is a duplicate, and an offer with D from 1 to 127 is a gap.
+When both links offer in one cycle, link 0 is judged against E and link 1 against the E that follows.
+An accepted frame goes to ``vc_rx``; a duplicate or a gap frees its slot at once.
+After each accept or duplicate, both links send ACK E-1; after a gap, its own link sends NACK E.
+An accept needs a receive pool slot for its VC; without one the offer is treated as a gap, so that the far node replays it.
+
+Virtual channels and credit
+---------------------------
+
+Transmit
+~~~~~~~~
+
+``s_axis`` words enter a four-entry queue, whose ``tready`` is registered and falls when two entries or fewer are free.
+Each VC owns a ring of 64-word frame slots in a transmit VC buffer: the lower half of the VCs in ``u_txvc0`` and the upper half in ``u_txvc1``, ``2048 / NUM_VC`` words, that is ``32 / NUM_VC`` slots, per VC.
+A frame closes at ``tlast`` or at its 64th word, and packets of different VCs may interleave word by word.
+Frames of one VC leave in order, VCs are served round robin, and a frame leaves only while its VC has credit.
+
+The sender keeps for each VC the grant count G (from FCT) and the count of frames handed to the copy S.
+Its credit is ``(G - S) mod 256``.
+An FCT from either link with a count ahead of G by 1 to 127 sets G, so copies on both links and repeats are harmless.
+
+Receive
+~~~~~~~
+
+The receive pool is 16 slots of 64 words: slots 0 to 7 in ``u_rxvc0`` and 8 to 15 in ``u_rxvc1``.
+An accepted frame is copied from the receive frame buffer into a free slot, one word per cycle, and the slot is queued on its VC.
+``m_axis`` sends the frames of a VC in order, keeps one VC until ``tlast``, and frees each slot after its last word.
+The receiver keeps for each VC its grant count G and its accepted count A.
+Every VC holds one slot for itself, and G is raised as soon as a VC has neither a slot in use nor credit outstanding.
+The other ``16 - NUM_VC`` slots are granted, one at a time, to VCs that accepted a frame in the last 1024 cycles and have fewer than 8 slots in use or promised.
+
+Memories
+--------
+
+All eight memories are IHP two-port SRAMs on ``core_clk``.
+Port A writes and port B reads.
+Read data is registered in the wrapper at the macro pins with no logic in between, so data read in cycle t is in the wrapper register in cycle t+2.
+The wrappers tie the BIST inputs off, tie A_DLY and B_DLY to 1, keep every enable low without an access, and assert that no read and write of one address are issued in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_retry0``, ``u_retry1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - retry buffer of each link, 16 slots of 64 words
+   * - ``u_rxfb0``, ``u_rxfb1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - receive frame buffer of each link, 8 slots
+   * - ``u_txvc0``, ``u_txvc1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - transmit VC rings
+   * - ``u_rxvc0``, ``u_rxvc1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - receive pool, 8 slots each
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - signal
+     - scheme
+     - receiver
+   * - elastic buffer write pointer, 4 bits Gray
+     - synchronizer
+     - lane read side, two flip-flops
+   * - elastic buffer entries
+     - qualified
+     - read only at a synchronized pointer
+   * - code error count, 2 bits Gray
+     - synchronizer
+     - lane core side, event per step, first sample after ``lane_clear`` taken as history
+   * - rx status ``{offset, aligned}``
+     - request and acknowledge handshake
+     - lane core side keeps its last transferred value
+   * - ``rx_lockN``
+     - synchronizer
+     - lane core side; also a lane reset source
+   * - core and management
+     - timed, synchronous
+     - commands as toggles, events as two-bit counts, configuration and status read over the timed path
+
+Commands from ``cfg_clk`` change a toggle, and the core side turns each change into one ``core_clk`` pulse.
+Events cross the other way as a two-bit count per event, which the management side samples every ``cfg_clk`` cycle and adds to its flags and counters (at most two events a cycle).
+A configuration write holds its strobe for one ``cfg_clk`` cycle and writes the same value on both ``core_clk`` edges inside it.
+
+Unit interfaces
+---------------
+
+All units use ``clk`` for ``core_clk`` and ``rst_n`` for the synchronized core reset (active low, reaching the flip-flops as the interface's asynchronous reset input).
+Single-cycle pulses are marked (p).
+Names ending in ``_o`` are not used; direction is in the table.
+
+``lane_rx``
+~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module lane_rx (
+     input  logic        rx_clk, input logic [15:0] rx_data, input logic [1:0] rx_k, input logic rx_lock,
+     input  logic        clk, input logic rst_n,
+     input  logic        rst_port_n,      // core_rst_n port, for the test_mode bypass
+     input  logic        test_mode,
+     input  logic        lane_reset,      // LANE_RESET, core domain level
+     output logic        lane_clear,      // core, registered
+     output logic        lock_sync,       // rx_lock synchronized
+     input  logic        comp_drop, input logic comp_repeat,  // levels from multilane
+     output logic        comp_done,       // (p) the ordered SKIP was dropped or repeated
+     output logic        skip_seen,       // (p) a SKIP entry was consumed
+     output logic [15:0] word_data, output logic [1:0] word_k,
+     output logic        word_valid,      // a word is presented this cycle (running)
+     output logic [3:0]  fill, output logic running,
+     output logic        overflow_event,  // (p) fill reached 6 or fell to 0 while running
+     output logic        code_error_event,// (p)
+     output logic [1:0]  rx_status        // {offset, aligned}, last transferred value
+   );
+
+``word_data``, ``word_k`` and ``word_valid`` come from the buffer's read mux, and ``multilane`` registers them.
+
+``lane_ctrl``
+~~~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module lane_ctrl (
+     input  logic        clk, input logic rst_n, input logic scan_en,
+     input  logic        lane_clear, input logic auto_start, input logic lane_start,
+     input  logic        link_enable, input logic link_reset,        // link_reset (p)
+     input  logic [15:0] rx_word_data, input logic [1:0] rx_word_k, input logic rx_word_valid, input logic rx_running,
+     input  logic [15:0] tx_word_data, input logic [1:0] tx_word_k,  // from multilane
+     output logic [1:0]  state, output logic active,
+     output logic        lane_down_event, output logic init_timeout_event,   // (p)
+     output logic        tx_clk, output logic [15:0] tx_data, output logic [1:0] tx_k
+   );
+
+``multilane``
+~~~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module multilane (
+     input  logic             clk, input logic rst_n,
+     input  logic [1:0]       lane_active,
+     input  logic [1:0][15:0] lane_word_data, input logic [1:0][1:0] lane_word_k, input logic [1:0] lane_word_valid,
+     input  logic [1:0][3:0]  lane_fill,
+     output logic [1:0]       comp_drop, output logic [1:0] comp_repeat,
+     input  logic [1:0]       comp_done, input logic [1:0] skip_seen,
+     output logic [31:0]      rx_data, output logic [3:0] rx_k, output logic rx_valid,  // aligned word register
+     output logic             link_up, output logic deskewed,
+     output logic             deskew_error_event,                                       // (p)
+     input  logic [31:0]      tx_data, input logic [3:0] tx_k, input logic tx_valid,
+     output logic             tx_ready,
+     output logic [1:0][15:0] tx_lane_data, output logic [1:0][1:0] tx_lane_k
+   );
+
+``tx_ready`` is high when the word offered in this cycle is taken.
+
+``dlink``
+~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module dlink #(parameter int NUM_VC = 4) (
+     input  logic clk, input logic rst_n, input logic scan_en,
+     input  logic [31:0] rx_data, input logic [3:0] rx_k, input logic rx_valid, input logic link_up,
+     output logic [31:0] tx_data, output logic [3:0] tx_k, output logic tx_valid, input logic tx_ready,
+     // receive frame buffer, port A
+     output logic rxfb_we, output logic [8:0] rxfb_waddr, output logic [31:0] rxfb_wdata,
+     input  logic rxfb_free, input logic [2:0] rxfb_free_slot,       // (p) from vc_rx after the copy
+     // offer to the merge and its decision one cycle later
+     output logic offer_valid, output logic [7:0] offer_seq, output logic [2:0] offer_slot,
+     output logic [6:0] offer_len, output logic [2:0] offer_vc, output logic offer_last,
+     input  logic merge_accept, input logic merge_duplicate, input logic merge_gap,   // (p)
+     input  logic [7:0] expected_seq, input logic ack_request,                          // (p)
+     // received control words
+     output logic ack_valid, output logic [7:0] ack_seq,                               // (p)
+     output logic fct_valid, output logic [2:0] fct_vc, output logic [7:0] fct_count,  // (p)
+     // credit grants to send
+     input  logic [NUM_VC-1:0][7:0] grant_count, input logic [NUM_VC-1:0] grant_update,
+     // retry buffer, port B, and the frame table
+     output logic retry_re, output logic [9:0] retry_raddr, input logic [31:0] retry_rdata,
+     input  logic [7:0] wr_seq, input logic [7:0] rel_seq,
+     input  logic [15:0][6:0] frame_len, input logic [15:0][2:0] frame_vc, input logic [15:0] frame_last,
+     output logic [7:0] rd_seq, output logic reading,               // reading: a retry slot read may be in flight
+     input  logic [15:0] retry_timeout,
+     output logic crc_error_event, output logic seq_gap_event, output logic nack_rx_event,
+     output logic retry_timeout_event, output logic rx_overflow_event, output logic link_down_event,
+     output logic nack_tx_event, output logic replay_event, output logic frame_tx_event, output logic code_error_event
+   );
+
+``redundancy``
+~~~~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module redundancy #(parameter int NUM_VC = 4) (
+     input  logic clk, input logic rst_n, input logic scan_en,
+     // frame hand-over from vc_tx; words follow one per cycle after the hand-over, without a stall
+     input  logic txf_valid, input logic [2:0] txf_vc, input logic [6:0] txf_len, input logic txf_last,
+     output logic txf_ready,                       // (p) frame taken; its first word comes two cycles later
+     input  logic txw_valid, input logic [31:0] txw_data,
+     // retry buffers, port A of both
+     output logic retry_we, output logic [9:0] retry_waddr, output logic [31:0] retry_wdata,
+     output logic [7:0] wr_seq, output logic [7:0] rel_seq,
+     output logic [15:0][6:0] frame_len, output logic [15:0][2:0] frame_vc, output logic [15:0] frame_last,
+     input  logic [1:0][7:0] rd_seq, input logic [1:0] reading,
+     input  logic [1:0] ack_valid, input logic [1:0][7:0] ack_seq,
+     // merge
+     input  logic [1:0] offer_valid, input logic [1:0][7:0] offer_seq, input logic [1:0][2:0] offer_slot,
+     input  logic [1:0][6:0] offer_len, input logic [1:0][2:0] offer_vc, input logic [1:0] offer_last,
+     input  logic [NUM_VC-1:0] slot_available,     // vc_rx can take a frame of this VC
+     output logic [1:0] merge_accept, output logic [1:0] merge_duplicate, output logic [1:0] merge_gap,
+     output logic [7:0] expected_seq, output logic ack_request,
+     output logic acc_valid, output logic acc_link, output logic [2:0] acc_slot,
+     output logic [6:0] acc_len, output logic [2:0] acc_vc, output logic acc_last,
+     output logic [1:0] frame_rx_event, output logic [1:0] duplicate_event
+   );
+
+``vc_tx``
+~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module vc_tx #(parameter int NUM_VC = 4) (
+     input  logic clk, input logic rst_n, input logic scan_en,
+     input  logic [31:0] s_axis_tdata, input logic s_axis_tvalid, input logic s_axis_tlast,
+     input  logic [2:0] s_axis_tdest, output logic s_axis_tready,
+     output logic [1:0] txvc_we, output logic [1:0][8:0] txvc_waddr, output logic [1:0][31:0] txvc_wdata,
+     output logic [1:0] txvc_re, output logic [1:0][8:0] txvc_raddr, input logic [1:0][31:0] txvc_rdata,
+     output logic txf_valid, output logic [2:0] txf_vc, output logic [6:0] txf_len, output logic txf_last,
+     input  logic txf_ready,
+     output logic txw_valid, output logic [31:0] txw_data,
+     input  logic [1:0] fct_valid, input logic [1:0][2:0] fct_vc, input logic [1:0][7:0] fct_count,
+     output logic [NUM_VC-1:0][7:0] tx_credit,
+     output logic tdest_invalid_event
+   );
+
+``vc_rx``
+~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module vc_rx #(parameter int NUM_VC = 4) (
+     input  logic clk, input logic rst_n, input logic scan_en,
+     input  logic acc_valid, input logic acc_link, input logic [2:0] acc_slot,
+     input  logic [6:0] acc_len, input logic [2:0] acc_vc, input logic acc_last,
+     output logic [1:0] rxfb_re, output logic [1:0][8:0] rxfb_raddr, input logic [1:0][31:0] rxfb_rdata,
+     output logic [1:0] rxfb_free, output logic [1:0][2:0] rxfb_free_slot,
+     output logic [1:0] rxvc_we, output logic [1:0][8:0] rxvc_waddr, output logic [1:0][31:0] rxvc_wdata,
+     output logic [1:0] rxvc_re, output logic [1:0][8:0] rxvc_raddr, input logic [1:0][31:0] rxvc_rdata,
+     output logic [31:0] m_axis_tdata, output logic m_axis_tvalid, output logic m_axis_tlast,
+     output logic [2:0] m_axis_tdest, input logic m_axis_tready,
+     output logic [NUM_VC-1:0] slot_available,
+     output logic [NUM_VC-1:0][7:0] grant_count, output logic [NUM_VC-1:0] grant_update,
+     output logic [NUM_VC-1:0][7:0] grant_outstanding,
+     output logic [4:0] free_slots,
+     output logic credit_overflow_event
+   );
+
+``acc_valid`` comes from the merge's decision register.
+Both receive frame buffers are read through ``vc_rx``'s copy, and only one copy runs at a time.
+
+``mib``
+~~~~~~~
+
+.. code-block:: systemverilog
+
+   module mib #(parameter int NUM_VC = 4) (
+     input  logic cfg_clk, input logic cfg_rst_n,      // cfg_rst_n synchronized on both edges
+     input  logic clk, input logic rst_n,
+     // AXI4-Lite
+     input  logic [11:0] s_axil_awaddr, input logic s_axil_awvalid, output logic s_axil_awready,
+     input  logic [31:0] s_axil_wdata, input logic [3:0] s_axil_wstrb, input logic s_axil_wvalid,
+     output logic s_axil_wready, output logic [1:0] s_axil_bresp, output logic s_axil_bvalid,
+     input  logic s_axil_bready,
+     input  logic [11:0] s_axil_araddr, input logic s_axil_arvalid, output logic s_axil_arready,
+     output logic [31:0] s_axil_rdata, output logic [1:0] s_axil_rresp, output logic s_axil_rvalid,
+     input  logic s_axil_rready,
+     output logic irq,
+     // configuration, core domain
+     output logic [3:0] lane_reset, output logic [3:0] auto_start, output logic [3:0] lane_start,
+     output logic [1:0] link_enable, output logic [1:0] link_reset,   // link_reset (p)
+     output logic [15:0] retry_timeout,
+     // status, core domain
+     input  logic [3:0][1:0] lane_state, input logic [3:0] lane_lock, input logic [3:0] lane_running,
+     input  logic [3:0][3:0] lane_fill, input logic [3:0][1:0] lane_rx_status,
+     input  logic [1:0] link_up, input logic [1:0] link_deskewed, input logic [1:0][7:0] link_rd_seq,
+     input  logic [7:0] expected_seq, input logic [7:0] wr_seq, input logic [7:0] rel_seq,
+     input  logic [4:0] free_slots,
+     input  logic [NUM_VC-1:0][7:0] tx_credit, input logic [NUM_VC-1:0][7:0] grant_outstanding,
+     // events, core domain pulses
+     input  logic [3:0] ev_code_error, input logic [3:0] ev_eb_overflow, input logic [3:0] ev_lane_down,
+     input  logic [3:0] ev_init_timeout,
+     input  logic [1:0] ev_crc_error, input logic [1:0] ev_seq_gap, input logic [1:0] ev_nack_rx,
+     input  logic [1:0] ev_deskew_error, input logic [1:0] ev_link_down, input logic [1:0] ev_retry_timeout,
+     input  logic [1:0] ev_rx_overflow, input logic [1:0] ev_credit_overflow,
+     input  logic [1:0] ev_nack_tx, input logic [1:0] ev_replay, input logic [1:0] ev_frame_tx,
+     input  logic [1:0] ev_frame_rx, input logic [1:0] ev_duplicate,
+     input  logic ev_tdest_invalid
+   );
+
+A lane's CODE_ERROR event is the OR of its ``lane_rx`` event and, for the lane's link, of ``dlink``'s code error event on its lower lane.
+CREDIT_OVERFLOW of link L is ``vc_rx``'s event for a frame accepted from link L.
+
+Wrappers
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - module
+     - ports and function
+   * - ``sram_2p_1024x32``, ``sram_2p_512x32``
+     - ``clk``, ``we``, ``waddr``, ``wdata``, ``re``, ``raddr``, ``rdata``; the kit macro with the read data register
+   * - ``clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gclk``; sg13g2_slgcp_1
+   * - ``sync_2ff``
+     - ``clk``, ``rst_n``, ``d``, ``q``; two flip-flops, parameter WIDTH for independent bits
+   * - ``reset_sync``
+     - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``; parameter ASYNC_ASSERT: 1 asserts at once, 0 asserts after two edges; bypassed in ``test_mode``
+
+Budgets
+-------
+
+Lane to aligned word
+~~~~~~~~~~~~~~~~~~~~
+
+The budget is written for the worst case: the ``rx_clkN`` at either end of its range, the synchronizer taking three cycles and the fill at the top of its band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst case, cycles
+   * - input register (``rx_clkN``)
+     - 1
+   * - comma alignment with the buffer write (``rx_clkN``)
+     - 1
+   * - write pointer through the two-flop synchronizer
+     - 3
+   * - wait behind the words ahead, fill 1 to 3
+     - 3
+   * - buffer read into the deskew register, lanes in step
+     - 1
+   * - aligned word register
+     - 1
+   * - total
+     - 10
+
+The limit is 12.
+``lane_rx`` asserts the fill band whenever it presents a word, which bounds the only stage that varies.
+
+Link word budget
+~~~~~~~~~~~~~~~~
+
+A full frame is 66 link words (SOF, 64 data words, EOF).
+With traffic both ways each frame also brings one ACK and one FCT in the same direction, for 68 words.
+ALIGN and SKIP take 2 of every 256 cycles, so 72 cycles carry ``72 * 254 / 256 = 71.44`` link words.
+That gives ``64 * 71.44 / 68 = 67.2`` data words in 72 cycles, 5% above the 64 required.
+A far node 100 ppm slow delivers 0.9999 of that, 67.2 words, and a fast one cannot deliver more than the receive path takes, because the read side drops a SKIP whenever the fill rises.
+A second ACK per frame (a duplicate answered after the accept) is coalesced with the first while it waits, so the budget holds.
+
+Receive credit loop
+~~~~~~~~~~~~~~~~~~~
+
+The harness delay, one way, is at most 32 cycles (serializers and cable).
+A credit goes round as follows: the far node sends a frame (68 cycles), the harness (32), the lane and link receive path (15), the merge and the copy into the pool (67), ``m_axis`` (64), the FCT waiting and leaving (5), the harness (32) and the far node's receive path (15).
+That is 298 cycles, or 4.4 frames of 68 words, so one VC needs 5 credits to keep full rate.
+The pool has 16 slots, of which ``NUM_VC`` are held one per VC, leaving 8 shared at NUM_VC = 8; a single busy VC can hold up to 8, which covers the loop at every NUM_VC.
+
+Retry window
+~~~~~~~~~~~~
+
+The retry loop is a frame (68), the harness twice (64), the receive path and the ACK (20): about 150 cycles, or 2.2 frames.
+Fifteen outstanding frames allow a harness round trip of about 900 cycles before the retry buffer limits throughput.
+
+Deskew depth
+~~~~~~~~~~~~
+
+The harness gives up to four words of skew between the lanes of a link.
+The two synchronizers can differ by one cycle, and the two fills, within their band, by one more.
+Six words per lane cover all three.
+
+Open items
+----------
+
+Two cases of the plan's second review are not built yet and are listed as pending.
+
+* Restart after a core reset of one node.
+  Sequence numbers, retry and credit state start from 0 on the reset node only.
+  The planned rule: the node sends a restart flag in INIT2 until the far node confirms it, and the far node then restarts its sequence, retry and credit state once for both links before any frame is sent.
+* Credit held by an idle VC.
+  Shared credit granted to a VC that then stops stays with the far node until that VC sends again.
+  The planned rule: the receiver asks for the unused shared credit of a VC idle for 1024 cycles with a return word, and grants those slots to another VC only after the far node confirms the return.
