@@ -3,13 +3,13 @@ Birdwing-SFN interface
 
 Birdwing-SFN is a dual-redundant SpaceFibre node with four lanes and two links.
 This document gives what is seen at the ports and in the registers, fully enough to build a testbench from it.
-The reasons behind the numbers are in the specification (``doc/specification.rst``).
+The reasons behind the numbers are in the Birdwing-SFN specification.
 
 Ports
 -----
 
 Lane N belongs to link N/2, so lanes 0 and 1 form link 0 and lanes 2 and 3 form link 1.
-Every output is driven straight from a register.
+Every output apart from the forwarded clocks and the scan outputs is driven straight from a register.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ Outcomes where requests meet
    * - case
      - outcome
    * - both links end a frame with a good CRC in one cycle
-     - link 0 is judged first against E and link 1 against the E that follows; two copies of one frame give accept on link 0 and duplicate on link 1
+     - link 0 is judged first against E and link 1 against the E that follows; two copies of one frame give accept on link 0 and duplicate on link 1; a different frame E+1 on link 1 is treated as a gap (NACK E+1 on link 1), because one frame a cycle enters the receive pool
    * - ACKs arrive on both links in one cycle
      - the later of the two (by D against the release pointer) releases; the other is covered by it
    * - an ACK releases the frame that a link is sending
@@ -427,5 +427,7 @@ While ``test_mode`` is 1 every reset comes straight from its port, and ``rx_lock
 
 Throughput
 ----------
+
+``m_axis`` carries whole frames, and frames of different VCs may interleave between frames of one packet, so the processor must sort packets by ``tdest``.
 
 With both links up and the far node within 100 ppm, the node moves at least 64 data words in every 72 ``core_clk`` cycles in each direction, with ``m_axis_tready`` held high and ``s_axis_tvalid`` held high, on one VC or on several.

@@ -7,7 +7,7 @@ Lanes 0 and 1 form link 0 (nominal) and lanes 2 and 3 form link 1 (redundant), a
 The payload processor sees four virtual channels (``NUM_VC``, 2 to 8) on AXI4-Stream in each direction, and management on AXI4-Lite.
 The block is implemented flat as ``birdwing_sfn`` on IHP SG13G2 at 100 MHz in the slow corner (1.08 V, 125 C).
 
-What is seen at the ports and in the registers is in ``doc/interface.rst``.
+What is seen at the ports and in the registers is in the Birdwing-SFN interface document.
 This document explains how the node works inside, and derives its sizes and margins.
 
 Data flow
@@ -240,7 +240,8 @@ Merge
 
 The merge takes the end-of-frame offers of both links and decides in one cycle.
 With ``D = (S - E) mod 256``, an offer with D = 0 is accepted and moves E on, an offer with D from 128 to 255 is a duplicate, and an offer with D from 1 to 127 is a gap.
-When both links offer in one cycle, link 0 is judged against E and link 1 against the E that follows.
+When both links offer in one cycle, link 0 is judged first, and link 1 against the E that follows.
+Only one frame is handed to the receive pool per cycle, so an offer of E+1 on link 1 in the cycle that link 0's E is accepted counts as a gap and is replayed.
 An accepted frame goes to ``vc_rx``; a duplicate or a gap frees its slot at once.
 After each accept or duplicate, both links send ACK E-1; after a gap, its own link sends NACK E.
 An accept needs a receive pool slot for its VC; without one the offer is treated as a gap, so that the far node replays it.
@@ -252,7 +253,7 @@ Transmit
 ~~~~~~~~
 
 ``s_axis`` words enter a four-entry queue, whose ``tready`` is registered and falls when two entries or fewer are free.
-Each VC owns a ring of 64-word frame slots in a transmit VC buffer: the lower half of the VCs in ``u_txvc0`` and the upper half in ``u_txvc1``, ``2048 / NUM_VC`` words, that is ``32 / NUM_VC`` slots, per VC.
+Each VC owns a ring of 64-word frame slots in a transmit VC buffer: the lower half of the VCs in ``u_txvc0`` and the upper half in ``u_txvc1``, ``1024 / NUM_VC`` words, that is ``16 / NUM_VC`` slots, per VC.
 A frame closes at ``tlast`` or at its 64th word, and packets of different VCs may interleave word by word.
 Frames of one VC leave in order, VCs are served round robin, and a frame leaves only while its VC has credit.
 
@@ -265,7 +266,9 @@ Receive
 
 The receive pool is 16 slots of 64 words: slots 0 to 7 in ``u_rxvc0`` and 8 to 15 in ``u_rxvc1``.
 An accepted frame is copied from the receive frame buffer into a free slot, one word per cycle, and the slot is queued on its VC.
-``m_axis`` sends the frames of a VC in order, keeps one VC until ``tlast``, and frees each slot after its last word.
+``m_axis`` sends whole frames, the frames of a VC in order, and frees each slot after its last word.
+Between frames it moves round robin to the next VC with a frame waiting, so a packet of several frames can interleave with frames of other VCs, told apart by ``tdest``.
+Holding one VC until ``tlast`` would deadlock: a packet whose next frame waits for credit would block the frames that return that credit.
 The receiver keeps for each VC its grant count G and its accepted count A.
 Every VC holds one slot for itself, and G is raised as soon as a VC has neither a slot in use nor credit outstanding.
 The other ``16 - NUM_VC`` slots are granted, one at a time, to VCs that accepted a frame in the last 1024 cycles and have fewer than 8 slots in use or promised.

@@ -1,0 +1,102 @@
+Birdwing-SFN design review
+==========================
+
+The plan was reviewed twice, against the requirements alone, by working concrete cases through it.
+DR-1 to DR-11 and the item not taken come from the first review, DR-12 to DR-16 from the second.
+Apart from the one item not taken, each finding is either fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget) or listed as open in the specification.
+The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Link 0 gets NACK 10 while link 1 gets ACK 10. The release frees frame 10, the copy writes frame 25 over it and link 0 replays mixed frames from a slot that is read and written at once. A link down for 35 frames comes back with a pointer 262 words off.
+     - serious
+     - Each link's read pointer stays between the release and write pointers, all with a wrap bit. A release that passes it moves it to the oldest unreleased frame, and a receiver accepts a forward jump only over frames the merge has accepted.
+     - ``make model`` (message model), release_race, errors, link_drop, and the SRAM wrapper assertion in every run
+   * - DR-2
+     - Lane 1 loses lock with read pointer 4 and write pointer 6. Its Gray pointer resets two bits at once, the core side sees a fill of 12 and passes nine stale words on.
+     - serious
+     - The lane reset also clears the core and management ends of the lane's crossings. The read side passes nothing until the fill reaches its target, and the lane status reads its reset value.
+     - reset_lane, with rx_clkN stopped and rx_lockN dropped at several phases in mid-frame
+   * - DR-3
+     - At +100 ppm the fill sits at the top of a band of 4 behind a full frame, and the lane path takes 13 cycles against the limit of 12.
+     - serious
+     - The band is 1 to 3, alignment shares the buffer write cycle and the buffer reads straight into the deskew register, for a worst case of 10.
+     - offset_fast and offset_slow, at least 40,000 cycles each, asserting the limit on every word and reporting the maximum
+   * - DR-4
+     - With four words of lane skew, lane 0 drops an idle about 4,000 cycles before lane 1, so lane 1 trails by 5 or 6 words and every frame on the link fails its CRC.
+     - serious
+     - Clock compensation is a link decision applied to the same SKIP on both lanes, and the deskew holds six words per lane.
+     - offset_fast and offset_slow with four words of skew and a sweep of lane phases
+   * - DR-5
+     - At NUM_VC = 8 a fixed ring gives one VC two frame credits, and one VC alone carries only 57.6 words in 72.
+     - serious
+     - Receive space is a pool of 16 frame slots, one per VC and the rest granted to VCs with traffic.
+     - workload with all frames on one tdest, and the same at NUM_VC = 2 and 8 outside the sign-off bench
+   * - DR-6
+     - A frame with its ACK, FCT and four lane control words fills exactly 72 words, so a far node 100 ppm slow delivers fewer than 64 data words in 72 cycles.
+     - serious
+     - ALIGN and SKIP go out once each in 256 cycles, which leaves about 5% spare (specification, Link word budget).
+     - offset_fast and offset_slow with traffic both ways, both throughput figures at least 64
+   * - DR-7
+     - A command written while the core is in reset is answered OKAY and lost. A management reset alone drops the configuration to reset values in mid-frame and reports overflows that never happened.
+     - serious
+     - Configuration lives in core_clk flip-flops reset only by the core reset. A write to a domain in reset returns SLVERR, and event receivers take their first sample as history.
+     - reset_core and reset_cfg, writing every command register during the reset and in each of the first three cfg_clk cycles after it
+   * - DR-8
+     - In shift mode a shifted 1 through the LANE_RESET flip-flop clears the lane's own chain in mid-shift.
+     - serious
+     - In test_mode every domain reset comes from its port and all internal reset sources are gated off.
+     - scan shift simulation, with ones through every LANE_RESET flip-flop and rx_lockN low and high
+   * - DR-9
+     - Idle frames fill every lane word, so the lanes and multilane (7,800 of the 18,500 instances that work under load) alone give an idle ratio near 42%.
+     - serious
+     - An idle and a full-load budget per unit, with the idle measures listed in the power budget.
+     - the project's power script on the idle and workload runs, on the synthesized and then the routed netlist
+   * - DR-10
+     - A write side that judges fill from a stale read pointer counts 9 entries where there are 7, and the overflow flag sets about every 10,000 cycles per lane.
+     - moderate
+     - The read side raises the flag from its own fill at 6, and the read pointer no longer crosses.
+     - overflow, with an rx_clk 1% fast that must set the flag, and an assertion that it never sets in offset_fast and offset_slow
+   * - DR-11
+     - The 385.37 um macro overlaps row 3 in a 385 um band, and row 3 can face only north, so its traffic to the spine was missing from the channel budget.
+     - moderate
+     - Row 2 is 390 um with a 20 um gap, row 3 is mirrored to face north, and the channel budget lists the north traffic (Birdwing-SFN floorplan and clocking, Channel budget).
+     - CI floorplan check (overlap, orientation) and the global-route congestion report of each layout run
+   * - not taken
+     - A size ceiling of 62,000 cells, twice the estimate, was asked to become 31,000.
+     - not rated
+     - Kept as a ceiling, because synthesis settings alone move the count by about half. The size is steered toward about 31,000 placed instances with NUM_VC.
+     - the project's instance count after each synthesis and layout run
+   * - DR-12
+     - Link 1 has sent 20 words of a 40-word replay of frame 5 when an ACK for 5 arrives on link 0. If link 1 jumps to frame 6 and ends it with a CRC over all 50 words, the far node accepts a frame that starts with frame 5. Delaying the jump alone lets the copy refill the slot while link 1 reads it.
+     - serious
+     - The link ends the frame at once under its latched number with a CRC over the words sent, so the far node discards it as a duplicate. The copy waits while a link reads the slot (specification, Transmit and replay).
+     - release_race and ``make model``
+   * - DR-13
+     - After a core reset of one node our sequence restarts at 0 while the far node expects 37 and sends 52. It replays 52 without end, our frame 0 is taken as a duplicate or NACKed, and its credit counts run on from before.
+     - serious
+     - Not built. A restart flag in INIT2 is planned (specification, Open items).
+     - none yet, and until the rule is built reset_core must restart the far-node model together with the node
+   * - DR-14
+     - rx_lock1 falls just before a core_clk edge and clears the core end of the lane's crossing while multilane 0 samples it. A management reset in mid-write clears strobe, address and data at different times, so a configuration register takes half-cleared data.
+     - serious
+     - The core and management resets are synchronized on both edges. The lane reset reaches the core side as the synchronous lane_clear, and the write pointer and code error count are reset only by the base reset (specification, Resets).
+     - reset_lane, reset_cfg and reset_core
+   * - DR-15
+     - A lost FCT loses a receive slot for good, one received on both links grants two credits for one slot, and per-link counts go wrong after a link was down.
+     - serious
+     - An FCT carries the cumulative grant count of its VC, is sent on both links and repeated every 1024 cycles, and is taken only when it is ahead by 1 to 127.
+     - errors (lost and corrupted FCTs), link_drop and workload
+   * - DR-16
+     - VC 0 busy alone holds 13 credits. When it stops, VC 1 has one credit and carries 35 words in 72 until VC 0 sends again.
+     - serious
+     - Not built. A return word for the unused credit of a VC idle for 1024 cycles is planned (specification, Open items).
+     - none yet, it needs a workload variant that moves traffic from VC 0 to VC 1
