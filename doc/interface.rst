@@ -241,7 +241,7 @@ Outcomes where requests meet
    * - a write to a core-domain register or command while ``core_rst_n`` is asserted or not yet released into ``cfg_clk``
      - SLVERR, no effect
    * - ``s_axis`` word while ``core_rst_n`` is asserted
-     - not accepted: ``s_axis_tready`` is 0 in reset and for the first cycle after it
+     - the core reset reaches the core domain two ``core_clk`` cycles after the port falls; ``s_axis_tready`` is 0 from then until the first cycle after the core domain leaves reset, and words taken in the two cycles before are lost with the rest of the traffic in flight
 
 Registers
 ---------

@@ -189,7 +189,9 @@ Clock compensation
 Both lanes of a link come from one far-end clock, so their fills drift together.
 Compensation is a link decision, so that the lanes never slip against each other.
 ``multilane`` counts the SKIP words that each lane's read side consumes, modulo 4.
-When both fills are 3 or more, or either is 4 or more, it orders a drop; when both are 1 or less, or either is 0, a repeat.
+When both fills are 3 or more, or either is 4 or more, it orders a drop; when either fill is 1 or less, a repeat.
+A repeat waits for the lower lane, because a fill of 0 already stops the read side.
+Before deskew each lane is brought to fill 2 on its own next SKIP, orders are cancelled at every ALIGN pair and whenever deskew is lost, and the SKIP counts restart at each ALIGN pair.
 The order names SKIP number ``max(count0, count1) + 1``, which neither lane has passed, and each lane carries it out when it reaches that SKIP.
 SKIP words are 256 cycles apart and the skew is at most six words, so the number is never ambiguous.
 
@@ -598,7 +600,9 @@ The budget is written for the worst case: the ``rx_clkN`` at either end of its r
      - 10
 
 The limit is 12.
-``lane_rx`` asserts the fill band whenever it presents a word, which bounds the only stage that varies.
+The wait is the only stage that varies, so ``lane_rx`` asserts on every word it presents that the fill is at most 5, which is the limit itself (1 + 1 + 3 + 5 + 2 = 12).
+A fill of 6 stops the read side and raises EB_OVERFLOW, so a lane clock far outside its range (1% fast, say) is reported and never breaks the bound.
+The band of 1 to 3 is what compensation keeps, and the testbench checks that EB_OVERFLOW never sets in normal running.
 
 Link word budget
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,1182 @@
+`timescale 1ns/1ps
+// Birdwing-SFN testbench: the far node model, lane channels, streams, management and the tests
+module sfn_bench
+  import sfn_ref_model::*;
+  import sfn_scoreboard_pkg::*;
+#(
+  parameter int NUM_VC = 4
+) (
+  output logic        core_clk,
+  output logic        cfg_clk,
+  output logic        core_rst_n,
+  output logic        cfg_rst_n,
+  output logic        rx_clk0,
+  output logic [15:0] rx_data0,
+  output logic [1:0]  rx_k0,
+  output logic        rx_lock0,
+  output logic        rx_clk1,
+  output logic [15:0] rx_data1,
+  output logic [1:0]  rx_k1,
+  output logic        rx_lock1,
+  output logic        rx_clk2,
+  output logic [15:0] rx_data2,
+  output logic [1:0]  rx_k2,
+  output logic        rx_lock2,
+  output logic        rx_clk3,
+  output logic [15:0] rx_data3,
+  output logic [1:0]  rx_k3,
+  output logic        rx_lock3,
+  input  logic        tx_clk0,
+  input  logic [15:0] tx_data0,
+  input  logic [1:0]  tx_k0,
+  input  logic        tx_clk1,
+  input  logic [15:0] tx_data1,
+  input  logic [1:0]  tx_k1,
+  input  logic        tx_clk2,
+  input  logic [15:0] tx_data2,
+  input  logic [1:0]  tx_k2,
+  input  logic        tx_clk3,
+  input  logic [15:0] tx_data3,
+  input  logic [1:0]  tx_k3,
+  output logic [31:0] s_axis_tdata,
+  output logic        s_axis_tvalid,
+  input  logic        s_axis_tready,
+  output logic        s_axis_tlast,
+  output logic [2:0]  s_axis_tdest,
+  input  logic [31:0] m_axis_tdata,
+  input  logic        m_axis_tvalid,
+  output logic        m_axis_tready,
+  input  logic        m_axis_tlast,
+  input  logic [2:0]  m_axis_tdest,
+  output logic [11:0] s_axil_awaddr,
+  output logic        s_axil_awvalid,
+  input  logic        s_axil_awready,
+  output logic [31:0] s_axil_wdata,
+  output logic [3:0]  s_axil_wstrb,
+  output logic        s_axil_wvalid,
+  input  logic        s_axil_wready,
+  input  logic [1:0]  s_axil_bresp,
+  input  logic        s_axil_bvalid,
+  output logic        s_axil_bready,
+  output logic [11:0] s_axil_araddr,
+  output logic        s_axil_arvalid,
+  input  logic        s_axil_arready,
+  input  logic [31:0] s_axil_rdata,
+  input  logic [1:0]  s_axil_rresp,
+  input  logic        s_axil_rvalid,
+  output logic        s_axil_rready,
+  input  logic        irq,
+  output logic        test_mode,
+  output logic        scan_en,
+  output logic [15:0] scan_in,
+  input  logic [15:0] scan_out
+);
+
+  // Clocks and resets
+  real  period_ns = 10.0;
+
+  initial begin
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Functional mode only
+  assign test_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = 16'h0000;
+
+  // Lane ports as arrays
+  logic [3:0]       rx_clk;
+  logic [3:0][15:0] rx_data;
+  logic [3:0][1:0]  rx_k;
+  logic [3:0]       rx_lock = 4'b0000;
+  logic [3:0]       tx_clk;
+  logic [3:0][15:0] tx_data;
+  logic [3:0][1:0]  tx_k;
+
+  assign {rx_clk3, rx_clk2, rx_clk1, rx_clk0} = rx_clk;
+  assign {rx_data3, rx_data2, rx_data1, rx_data0} = rx_data;
+  assign {rx_k3, rx_k2, rx_k1, rx_k0} = rx_k;
+  assign {rx_lock3, rx_lock2, rx_lock1, rx_lock0} = rx_lock;
+  assign tx_clk = {tx_clk3, tx_clk2, tx_clk1, tx_clk0};
+  assign tx_data = {tx_data3, tx_data2, tx_data1, tx_data0};
+  assign tx_k = {tx_k3, tx_k2, tx_k1, tx_k0};
+
+  // Far node and the four lanes towards the node
+  logic             far_clk;
+  logic [3:0][15:0] far_data;
+  logic [3:0][1:0]  far_k;
+
+  sfn_far_node #(.NUM_VC(NUM_VC)) far (
+    .rx_side_clk (core_clk),
+    .tx_clk      (tx_clk),
+    .tx_data     (tx_data),
+    .tx_k        (tx_k),
+    .far_clk     (far_clk),
+    .lane_data   (far_data),
+    .lane_k      (far_k)
+  );
+
+  real  lane_period_ns [4] = '{10.0, 10.0, 10.0, 10.0};
+  real  lane_phase_ns [4] = '{1.3, 6.1, 3.7, 8.9};
+  real  lane_data_delay_ns [4] = '{2.0, 4.5, 3.2, 2.6};
+  int   lane_delay [4] = '{4, 8, 6, 4};
+  logic [3:0] lane_running = 4'b0000;
+  logic [3:0] lane_stopped = 4'b0000;
+  logic [3:0] lane_byte_shift = 4'b0000;
+  logic [3:0] lane_code_errors = 4'b0000;
+  int   lane_corrupt [4] = '{0, 0, 0, 0};
+
+  for (genvar n = 0; n < 4; n++) begin : g_lane
+    sfn_lane_channel channel (
+      .far_clk       (far_clk),
+      .word_data     (far_data[n]),
+      .word_k        (far_k[n]),
+      .period_ns     (lane_period_ns[n]),
+      .phase_ns      (lane_phase_ns[n]),
+      .data_delay_ns (lane_data_delay_ns[n]),
+      .delay_words   (lane_delay[n]),
+      .running       (lane_running[n]),
+      .stopped       (lane_stopped[n]),
+      .byte_shift    (lane_byte_shift[n]),
+      .code_errors   (lane_code_errors[n]),
+      .corrupt_total (lane_corrupt[n]),
+      .rx_clk        (rx_clk[n]),
+      .rx_data       (rx_data[n]),
+      .rx_k          (rx_k[n])
+    );
+  end
+
+  sfn_axis_source #(.NUM_VC(NUM_VC)) source (
+    .clk    (core_clk),
+    .tdata  (s_axis_tdata),
+    .tvalid (s_axis_tvalid),
+    .tlast  (s_axis_tlast),
+    .tdest  (s_axis_tdest),
+    .tready (s_axis_tready)
+  );
+
+  sfn_axis_sink sink (
+    .clk    (core_clk),
+    .tdata  (m_axis_tdata),
+    .tvalid (m_axis_tvalid),
+    .tlast  (m_axis_tlast),
+    .tdest  (m_axis_tdest),
+    .tready (m_axis_tready)
+  );
+
+  sfn_axil_master axil (
+    .cfg_clk (cfg_clk),
+    .awaddr  (s_axil_awaddr),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .bresp   (s_axil_bresp),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .araddr  (s_axil_araddr),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready)
+  );
+
+  sfn_mib_model mib = new(NUM_VC);
+
+  // Bookkeeping
+  string  test_name = "workload";
+  int     failures = 0;
+  longint cycle = 0;
+  bit     monitors_on = 0;
+  int     core_release_cycle = -1000;
+  longint run_start_cycle = 0;
+
+  always @(posedge core_clk)
+    cycle++;
+
+  function automatic void fail(input string text);
+    failures++;
+    if (failures <= 40)
+      $display("[%0t] FAIL %s", $time, text);
+  endfunction
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+    #1;
+  endtask
+
+  task automatic cfg_cycles(input int count);
+    repeat (count) @(posedge cfg_clk);
+    #1;
+  endtask
+
+  // Ports in reset take nothing; a reset reaches the flip-flops two cycles after the port
+  int core_reset_cycles = 0;
+  int cfg_reset_cycles = 0;
+
+  always @(negedge core_clk) begin
+    core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
+    if (monitors_on && s_axis_tready && (core_reset_cycles > 2 || (core_rst_n && cycle - core_release_cycle <= 1)))
+      fail("s_axis_tready high while core_rst_n is asserted or in the first cycle after it");
+  end
+
+  always @(negedge cfg_clk) begin
+    cfg_reset_cycles = cfg_rst_n ? 0 : cfg_reset_cycles + 1;
+    if (monitors_on && cfg_reset_cycles > 2 && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+      fail("AXI4-Lite handshake while cfg_rst_n is asserted");
+  end
+
+  // Register access
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axil.read(address, data, response);
+    if (response != 2'b00)
+      fail($sformatf("read of %03h answered %0d", address, response));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axil.write(address, data, strobe, response);
+    if (response != 2'b00)
+      fail($sformatf("write of %03h answered %0d", address, response));
+    else
+      mib.write(address, data, strobe);
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+  endtask
+
+  task automatic check_model_registers();
+    longint value;
+    for (int a = 0; a < 12'h120; a += 4) begin
+      value = mib.expected(a[11:0]);
+      if (value >= 0)
+        expect_reg(a[11:0], value[31:0]);
+    end
+  endtask
+
+  task automatic check_flags(input logic [15:0] lane_allowed, input logic [16:0] link_allowed, input string when);
+    logic [31:0] lane_flags;
+    logic [31:0] link_flags;
+    reg_read(REG_LANE_FLAGS, lane_flags);
+    reg_read(REG_LINK_FLAGS, link_flags);
+    if ((lane_flags & ~{16'h0, lane_allowed}) != 0)
+      fail($sformatf("%s: LANE_FLAGS %08h, allowed %04h", when, lane_flags, lane_allowed));
+    if ((link_flags & ~{15'h0, link_allowed}) != 0)
+      fail($sformatf("%s: LINK_FLAGS %08h, allowed %05h", when, link_flags, link_allowed));
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output int value);
+    logic [31:0] data;
+    reg_read(address, data);
+    value = int'(data[15:0]);
+  endtask
+
+  // Lane harness
+  task automatic lanes_start();
+    lane_running = 4'b1111;
+    cycles(4);
+    rx_lock = 4'b1111;
+  endtask
+
+  task automatic wait_links_up(input logic [1:0] links, input int limit = 4000);
+    logic [31:0] status [2];
+    int waited;
+    waited = 0;
+    forever begin
+      cfg_cycles(10);
+      waited += 20;
+      status[0] = 0;
+      status[1] = 0;
+      for (int l = 0; l < 2; l++)
+        if (links[l])
+          reg_read(REG_LINK_STATUS + 4 * l, status[l]);
+      if ((!links[0] || (status[0][0] && far.link_up[0])) && (!links[1] || (status[1][0] && far.link_up[1])))
+        break;
+      if (waited > limit) begin
+        fail($sformatf("links %b not up after %0d cycles (status %08h %08h, far %0d %0d)",
+                       links, waited, status[0], status[1], far.link_up[0], far.link_up[1]));
+        break;
+      end
+    end
+  endtask
+
+  // Resets
+  task automatic reset_all();
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    cycles(12);
+    @(posedge cfg_clk);
+    #1;
+    core_rst_n = 1;
+    cfg_rst_n = 1;
+    core_release_cycle = int'(cycle);
+    far.restart();
+    monitors_on = 1;
+    mib.core_reset();
+    mib.mgmt_reset();
+  endtask
+
+  task automatic bring_up();
+    reset_all();
+    lanes_start();
+    wait_links_up(2'b11);
+  endtask
+
+  task automatic traffic(input bit on, input int node_vc_mask = 'hF, input int far_vc_mask = 'hF,
+                         input int min_length = 1, input int max_length = 200);
+    source.vc_mask = node_vc_mask;
+    source.min_length = min_length;
+    source.max_length = max_length;
+    source.enable = on && node_vc_mask != 0;
+    far.traffic_vc_mask = far_vc_mask;
+    far.min_length = min_length;
+    far.max_length = max_length;
+    far.auto_traffic = on && far_vc_mask != 0;
+  endtask
+
+  task automatic drain(input int limit = 20000);
+    int waited;
+    traffic(0);
+    waited = 0;
+    while (board.outstanding(ENDPOINT_FAR) != 0 || board.outstanding(ENDPOINT_NODE) != 0 || source.busy) begin
+      cycles(50);
+      waited += 50;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain: %0d words for the far node, %0d for m_axis",
+                       board.outstanding(ENDPOINT_FAR), board.outstanding(ENDPOINT_NODE)));
+        break;
+      end
+    end
+  endtask
+
+  // Counters of the node against what the far node saw
+  task automatic check_frame_counters();
+    int sent;
+    int seen;
+    int accepted_total;
+    int value;
+    accepted_total = 0;
+    for (int l = 0; l < 2; l++) begin
+      read_counter(REG_FRAMES_SENT + 4 * l, sent);
+      seen = far.accepted[l] + far.duplicates[l] + far.crc_errors[l] + far.gaps[l];
+      if (sent != seen)
+        fail($sformatf("FRAMES_SENT %0d is %0d, the far node saw %0d frames on link %0d", l, sent, seen, l));
+      read_counter(REG_FRAMES_ACCEPTED + 4 * l, value);
+      accepted_total += value;
+      read_counter(REG_NACKS_SENT + 4 * l, value);
+      if (value != far.nacks_received[l])
+        fail($sformatf("NACKS_SENT %0d is %0d, the far node received %0d", l, value, far.nacks_received[l]));
+    end
+    if (accepted_total != far.frames_created)
+      fail($sformatf("FRAMES_ACCEPTED add up to %0d, the far node made %0d frames", accepted_total, far.frames_created));
+  endtask
+
+  task automatic check_clean_channel(input string when);
+    int value;
+    for (int l = 0; l < 2; l++) begin
+      read_counter(REG_CRC_ERRORS + 4 * l, value);
+      if (value != 0)
+        fail($sformatf("%s: CRC_ERRORS %0d is %0d", when, l, value));
+      read_counter(REG_NACKS_SENT + 4 * l, value);
+      if (value != 0)
+        fail($sformatf("%s: NACKS_SENT %0d is %0d", when, l, value));
+      if (far.crc_errors[l] != 0 || far.nacks_sent[l] != 0 || far.code_errors[l] != 0)
+        fail($sformatf("%s: far node saw %0d CRC errors, %0d code errors and sent %0d NACKs on link %0d",
+                       when, far.crc_errors[l], far.code_errors[l], far.nacks_sent[l], l));
+    end
+  endtask
+
+  // Throughput over a window of the core clock
+  task automatic measure(input int window, output real tx_rate, output real rx_rate);
+    longint tx_start;
+    longint rx_start;
+    tx_start = far.words_accepted;
+    rx_start = sink.words;
+    cycles(window);
+    tx_rate = 72.0 * real'(far.words_accepted - tx_start) / real'(window);
+    rx_rate = 72.0 * real'(sink.words - rx_start) / real'(window);
+  endtask
+
+  // Window of a power measurement, with the words moved in it and both links up at each end
+  longint power_cycle;
+  longint power_tx_words;
+  longint power_rx_words;
+
+  task automatic power_links_up(input string name);
+    logic [31:0] status;
+    for (int l = 0; l < 2; l++) begin
+      reg_read(REG_LINK_STATUS + 4 * l, status);
+      if (!status[0] || !far.link_up[l])
+        fail($sformatf("%s window: link %0d down (LINK_STATUS %08h)", name, l, status));
+    end
+  endtask
+
+  task automatic power_window_start(input string name);
+    power_links_up(name);
+    @(posedge core_clk);
+    #1;
+    power_cycle = cycle;
+    power_tx_words = far.words_accepted;
+    power_rx_words = sink.words;
+    $display("FIGURE %s_start_ns %0d", name, longint'($realtime));
+  endtask
+
+  task automatic power_window_end(input string name);
+    longint length;
+    longint tx_words;
+    longint rx_words;
+    @(posedge core_clk);
+    #1;
+    length = cycle - power_cycle;
+    tx_words = far.words_accepted - power_tx_words;
+    rx_words = sink.words - power_rx_words;
+    $display("FIGURE %s_end_ns %0d", name, longint'($realtime));
+    $display("FIGURE %s_cycles %0d", name, length);
+    $display("FIGURE %s_tx_words %0d", name, tx_words);
+    $display("FIGURE %s_rx_words %0d", name, rx_words);
+    $display("FIGURE %s_tx_words_per_72 %0.2f", name, 72.0 * real'(tx_words) / real'(length));
+    $display("FIGURE %s_rx_words_per_72 %0.2f", name, 72.0 * real'(rx_words) / real'(length));
+    power_links_up(name);
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    real tx_rate [3];
+    real rx_rate [3];
+    real tx_min;
+    real rx_min;
+    int  window;
+    if (!$value$plusargs("window=%d", window))
+      window = 2880;
+    bring_up();
+
+    // One VC first, before other VCs hold shared credit
+    traffic(1, 'h1, 'h1, 256, 256);
+    cycles(1000);
+    power_window_start("workload");
+    measure(window, tx_rate[0], rx_rate[0]);
+    traffic(1, 'hF, 'hF, 64, 64);
+    cycles(1000);
+    measure(window, tx_rate[1], rx_rate[1]);
+    traffic(1, 'hF, 'hF, 256, 256);
+    cycles(1000);
+    measure(window, tx_rate[2], rx_rate[2]);
+    power_window_end("workload");
+    $display("VC 0, 256-word packets: tx %0.2f rx %0.2f words per 72 cycles over %0d cycles", tx_rate[0], rx_rate[0], window);
+    $display("four VCs, 64-word packets: tx %0.2f rx %0.2f", tx_rate[1], rx_rate[1]);
+    $display("four VCs, 256-word packets: tx %0.2f rx %0.2f", tx_rate[2], rx_rate[2]);
+    tx_min = tx_rate[0] < tx_rate[1] ? tx_rate[0] : tx_rate[1];
+    rx_min = rx_rate[0] < rx_rate[1] ? rx_rate[0] : rx_rate[1];
+    $display("FIGURE tx_words_per_72 %0.2f", tx_min);
+    $display("FIGURE rx_words_per_72 %0.2f", rx_min);
+    $display("FIGURE tx_words_per_72_single_vc %0.2f", tx_rate[0]);
+    $display("FIGURE rx_words_per_72_single_vc %0.2f", rx_rate[0]);
+    $display("FIGURE tx_words_per_72_long_packets %0.2f", tx_rate[2]);
+    $display("FIGURE rx_words_per_72_long_packets %0.2f", rx_rate[2]);
+    if (tx_min < 64.0 || rx_min < 64.0)
+      fail("throughput below 64 words in 72 cycles");
+    if (tx_rate[2] < 64.0 || rx_rate[2] < 64.0)
+      fail("throughput below 64 words in 72 cycles with 256-word packets on four VCs");
+
+    // Random lengths with gaps and stalls
+    traffic(1, 'hF, 'hF, 1, 200);
+    source.gap_percent = 20;
+    sink.stall_percent = 20;
+    cycles(1500);
+    source.gap_percent = 0;
+    sink.stall_percent = 0;
+    drain();
+    check_clean_channel("workload");
+    check_frame_counters();
+    check_flags(16'h0, 17'h0, "workload");
+  endtask
+
+  task automatic test_idle();
+    int window;
+    int value;
+    if (!$value$plusargs("window=%d", window))
+      window = 3000;
+    bring_up();
+    cycles(600);
+    power_window_start("idle");
+    cycles(window);
+    power_window_end("idle");
+    if (sink.words != 0 || far.words_accepted != 0)
+      fail("user words moved in the idle run");
+    for (int l = 0; l < 2; l++) begin
+      read_counter(REG_FRAMES_SENT + 4 * l, value);
+      if (value != 0 || far.frames_sent[l] != 0)
+        fail($sformatf("link %0d sent %0d frames and the far node %0d in the idle run", l, value, far.frames_sent[l]));
+    end
+    check_clean_channel("idle");
+    check_flags(16'h0, 17'h0, "idle");
+  endtask
+
+  task automatic wait_window_full(input int limit);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      reg_read(REG_NODE_STATUS, status);
+      if (seq_t'(status[7:0] - status[15:8]) == 8'd15)
+        break;
+      waited += 4;
+      if (waited > limit) begin
+        fail($sformatf("retry buffer not full, NODE_STATUS %08h", status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic drop_link(input int l, input bit stop_clocks);
+    for (int n = 2 * l; n < 2 * l + 2; n++) begin
+      rx_lock[n] = 0;
+      lane_stopped[n] = stop_clocks;
+      far.rx_cut[n] = 1;
+    end
+  endtask
+
+  task automatic restore_link(input int l);
+    for (int n = 2 * l; n < 2 * l + 2; n++) begin
+      lane_stopped[n] = 0;
+      far.rx_cut[n] = 0;
+    end
+    cycles(8);
+    for (int n = 2 * l; n < 2 * l + 2; n++)
+      rx_lock[n] = 1;
+  endtask
+
+  task automatic test_link_drop();
+    int value;
+    bring_up();
+    reg_write(REG_RETRY_TIMEOUT, 32'd600);
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(800);
+
+    // Link 1 lost with the retry buffer full
+    far.hold_ack = 1;
+    wait_window_full(3000);
+    drop_link(1, 1);
+    cycles(100);
+    far.hold_ack = 0;
+    cycles(2000);
+    restore_link(1);
+    wait_links_up(2'b11);
+    cycles(1000);
+
+    // Link 0 lost by bit lock alone
+    far.hold_ack = 1;
+    wait_window_full(3000);
+    drop_link(0, 0);
+    cycles(100);
+    far.hold_ack = 0;
+    cycles(1500);
+    restore_link(0);
+    wait_links_up(2'b11);
+    cycles(600);
+    drain();
+    check_flags(16'h4444, 17'h0_3737, "link drop");
+    for (int n = 0; n < 4; n++) begin
+      read_counter(REG_LANE_DOWNS + 4 * n, value);
+      if (value != 1)
+        fail($sformatf("LANE_DOWNS %0d is %0d after one loss of its link", n, value));
+    end
+    expect_reg(REG_LINK_FLAGS, 32'h0000_1010, 32'h0000_1010);
+  endtask
+
+  // A core-domain write that must either fail with no effect or take effect once
+  task automatic config_write_check(input logic [11:0] address, input logic [31:0] value, input bit must_fail, input string when);
+    logic [1:0]  response;
+    logic [31:0] data;
+    axil.write(address, value, 4'hF, response);
+    if (response == 2'b00 && !must_fail)
+      mib.write(address, value, 4'hF);
+    else if (response != 2'b10)
+      fail($sformatf("%s: write of %03h answered %0d", when, address, response));
+    if (address != REG_CMD) begin
+      reg_read(address, data);
+      if (data != mib.expected(address))
+        fail($sformatf("%s: %03h reads %08h after a write answered %0d, expected %08h",
+                       when, address, data, response, mib.expected(address)));
+    end
+  endtask
+
+  logic [11:0] config_registers [7] = '{REG_CMD, REG_RETRY_TIMEOUT, REG_LINK_CTRL,
+                                        REG_LANE_CTRL, REG_LANE_CTRL + 4, REG_LANE_CTRL + 8, REG_LANE_CTRL + 12};
+  logic [31:0] config_values [7] = '{32'h3, 32'h0000_0555, 32'h0000_0001, 32'h6, 32'h6, 32'h6, 32'h6};
+
+  task automatic core_reset_pulse(input int offset, input int target);
+    core_rst_n = 0;
+    far.restart();
+    board.flush();
+    sink.ignore = 1;
+
+    // Hold the source in reset, because the node takes words for two more cycles and loses them
+    source.abort();
+    source.hold = 1;
+    mib.core_reset();
+    cfg_cycles(3);
+    for (int r = 0; r < 7; r++)
+      config_write_check(config_registers[r], config_values[r] ^ 32'h2, 1, "during core reset");
+    @(posedge cfg_clk);
+    #1;
+    core_rst_n = 1;
+    core_release_cycle = int'(cycle);
+    source.hold = 0;
+    if (offset > 0)
+      cfg_cycles(offset);
+    config_write_check(config_registers[target], config_values[target], 0,
+                       $sformatf("cfg cycle %0d after core reset", offset + 1));
+    sink.ignore = 0;
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] flags;
+    bring_up();
+    source.invalid_packets = 1;
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(1500);
+    reg_read(REG_LINK_FLAGS, flags);
+    if (!flags[LINK_TDEST_INVALID])
+      fail("TDEST_INVALID not set by a packet to VC 4 or above");
+
+    // Mid-traffic core reset, then each register in each of the first three cfg cycles
+    for (int offset = 0; offset < 3; offset++)
+      for (int r = 0; r < 7; r++)
+        core_reset_pulse(offset, r);
+    reg_write(REG_RETRY_TIMEOUT, 32'd1024);
+    reg_write(REG_LINK_CTRL, 32'h3);
+    for (int n = 0; n < 4; n++)
+      reg_write(REG_LANE_CTRL + 4 * n, 32'h2);
+    check_model_registers();
+    reg_read(REG_LINK_FLAGS, flags);
+    if (!flags[LINK_TDEST_INVALID])
+      fail("TDEST_INVALID cleared by a core reset");
+    wait_links_up(2'b11);
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(1500);
+    drain();
+    check_clean_channel("after core reset");
+  endtask
+
+  task automatic cfg_reset_pulse(input int offset, input int target, input bit probe);
+    if (probe)
+      axil.probe(1);
+    cfg_rst_n = 0;
+    mib.mgmt_reset();
+    cfg_cycles(4);
+    if (probe)
+      axil.probe(0);
+    @(posedge cfg_clk);
+    #1;
+    cfg_rst_n = 1;
+    if (offset > 0)
+      cfg_cycles(offset);
+    config_write_check(config_registers[target], config_values[target], 0,
+                       $sformatf("cfg cycle %0d after cfg reset", offset + 1));
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bring_up();
+    reg_write(REG_RETRY_TIMEOUT, 32'h0000_0300);
+    reg_write(REG_LANE_IRQ_MASK, 32'h0000_FFFF);
+    reg_write(REG_LINK_IRQ_MASK, 32'h0001_FFFF);
+    source.invalid_packets = 1;
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(1000);
+    reg_read(REG_LINK_FLAGS, data);
+    if (!data[LINK_TDEST_INVALID] || !irq)
+      fail($sformatf("TDEST_INVALID %0d and irq %0d before the cfg reset", data[LINK_TDEST_INVALID], irq));
+
+    // Mid-traffic, with an access in the first cycle after
+    axil.probe(1);
+    cfg_rst_n = 0;
+    mib.mgmt_reset();
+    cfg_cycles(5);
+    axil.probe(0);
+    @(posedge cfg_clk);
+    #1;
+    cfg_rst_n = 1;
+    axil.read(REG_RETRY_TIMEOUT, data, response);
+    if (response != 2'b00 || data != 32'h300)
+      fail($sformatf("first read after cfg reset gave %08h answer %0d", data, response));
+    if (irq)
+      fail("irq high after cfg reset");
+    check_model_registers();
+    check_flags(16'h0, 17'h0, "after cfg reset");
+    for (int a = REG_CODE_ERRORS; a < REG_FRAMES_SENT; a += 4) begin
+      reg_read(a[11:0], data);
+      if (data != 0)
+        fail($sformatf("counter %03h reads %0d after cfg reset", a, data));
+    end
+
+    // Each register in each of the first three cfg cycles
+    config_values[2] = 32'h3;
+    for (int offset = 0; offset < 3; offset++)
+      for (int r = 1; r < 7; r++)
+        cfg_reset_pulse(offset, r, r == 1);
+    cycles(1500);
+    drain();
+    check_clean_channel("cfg reset");
+    check_flags(16'h0, 17'h0, "cfg reset");
+  endtask
+
+  task automatic test_reset_lane();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          value;
+    bring_up();
+    reg_write(REG_RETRY_TIMEOUT, 32'd600);
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(600);
+    for (int n = 0; n < 4; n++) begin
+      // Bit lock lost
+      rx_lock[n] = 0;
+      cycles(40);
+      @(posedge cfg_clk);
+      #1;
+      rx_lock[n] = 1;
+      axil.read(REG_LANE_STATUS + 4 * n, data, response);
+      if (response != 2'b00 || data[1:0] == STATE_ACTIVE)
+        fail($sformatf("lane %0d status %08h answer %0d in the first cycle after bit lock", n, data, response));
+      wait_links_up(2'b11);
+      cycles(300);
+
+      // LANE_RESET, with writes while it is held
+      reg_write(REG_LANE_CTRL + 4 * n, 32'h3);
+      cfg_cycles(4);
+      reg_read(REG_LANE_STATUS + 4 * n, data);
+      if (data[1:0] != STATE_RESET || data[3] || data[7:4] != 0 || data[9:8] != 0)
+        fail($sformatf("lane %0d status %08h while LANE_RESET is set", n, data));
+      config_write_check(REG_RETRY_TIMEOUT, 32'd700, 0, "during LANE_RESET");
+      reg_write(REG_LANE_CTRL + 4 * n, 32'h2);
+      config_write_check(REG_RETRY_TIMEOUT, 32'd600, 0, "first cycle after LANE_RESET");
+      wait_links_up(2'b11);
+      cycles(300);
+      read_counter(REG_LANE_DOWNS + 4 * n, value);
+      if (value != 2)
+        fail($sformatf("LANE_DOWNS %0d is %0d after two lane resets", n, value));
+    end
+    drain();
+    check_flags(16'h4444, 17'h0_3737, "lane resets");
+    expect_reg(REG_LANE_FLAGS, 32'h4444, 32'h4444);
+  endtask
+
+  task automatic test_errors();
+    int value;
+    bring_up();
+    reg_write(REG_RETRY_TIMEOUT, 32'd900);
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(600);
+
+    // CRC error towards the node on link 0 while link 1 runs
+    lane_corrupt[0] = 1;
+    cycles(600);
+    read_counter(REG_CRC_ERRORS, value);
+    if (value != 1)
+      fail($sformatf("CRC_ERRORS 0 is %0d after one corrupted word", value));
+    read_counter(REG_CRC_ERRORS + 4, value);
+    if (value != 0)
+      fail($sformatf("CRC_ERRORS 1 is %0d with a clean link 1", value));
+    if (far.nacks_received[0] == 0)
+      fail("no NACK on link 0 after a CRC error");
+
+    // CRC error towards the far node on link 1
+    far.corrupt_rx_data[1] = 1;
+    cycles(600);
+    read_counter(REG_REPLAYS + 4, value);
+    if (value == 0)
+      fail("no replay on link 1 after its NACK");
+
+    // NACK and replay with the retry buffer full
+    far.hold_ack = 1;
+    far.corrupt_rx_data[0] = 1;
+    far.corrupt_rx_data[1] = 1;
+    wait_window_full(4000);
+    cycles(1200);
+    far.hold_ack = 0;
+    cycles(600);
+
+    // Corrupted ACK and FCT words
+    far.corrupt_ack[0] = 1;
+    far.corrupt_ack[1] = 1;
+    cycles(400);
+    far.corrupt_fct[0] = 6;
+    far.corrupt_fct[1] = 6;
+    cycles(1400);
+
+    // Frames of no data word and of 65 words towards the node, each with a good CRC
+    while (far.corrupt_ack[0] + far.corrupt_ack[1] + far.corrupt_fct[0] + far.corrupt_fct[1] != 0)
+      cycles(50);
+    cycles(100);
+    reg_write(REG_CRC_ERRORS, 32'h0);
+    reg_write(REG_CRC_ERRORS + 4, 32'h0);
+    far.empty_frames[0] = 1;
+    cycles(400);
+    far.long_frames[1] = 1;
+    cycles(400);
+    for (int l = 0; l < 2; l++) begin
+      read_counter(REG_CRC_ERRORS + 4 * l, value);
+      if (value != 1)
+        fail($sformatf("CRC_ERRORS %0d is %0d after one frame of %0d words", l, value, l == 0 ? 0 : 65));
+    end
+    drain();
+    for (int n = 0; n < 4; n += 2) begin
+      read_counter(REG_CODE_ERRORS + 4 * n, value);
+      if (value == 0)
+        fail($sformatf("CODE_ERRORS %0d is 0 after corrupted ACK and FCT words", n));
+    end
+    check_flags(16'h0101, 17'h0_2727, "errors");
+    expect_reg(REG_LINK_FLAGS, 32'h0000_0505, 32'h0000_0505);
+    check_frame_counters();
+
+    // Code error flags clear on a write of 1
+    expect_reg(REG_LANE_FLAGS, 32'h0000_0101, 32'h0000_0101);
+    reg_write(REG_LANE_FLAGS, 32'h0000_0101);
+    expect_reg(REG_LANE_FLAGS, 32'h0000_0000, 32'h0000_0101);
+  endtask
+
+  task automatic skewed_lanes();
+    lane_delay = '{4, 8, 10, 6};
+    far.rx_delay = '{12, 8, 4, 8};
+    lane_byte_shift = 4'b0110;
+    for (int n = 0; n < 4; n++)
+      lane_period_ns[n] = far.period_ns;
+  endtask
+
+  task automatic test_offset();
+    real tx_rate;
+    real rx_rate;
+    int  window;
+    if (!$value$plusargs("window=%d", window))
+      window = 10000;
+    skewed_lanes();
+    bring_up();
+    traffic(1, 'hF, 'hF, 64, 64);
+    cycles(600);
+    measure(window, tx_rate, rx_rate);
+    $display("far node at %0.3f ns: tx %0.2f rx %0.2f words per 72 cycles", far.period_ns, tx_rate, rx_rate);
+    for (int n = 0; n < 4; n++)
+      expect_reg(REG_LANE_STATUS + 4 * n, {22'h0, lane_byte_shift[n], 9'h10F}, 32'h0000_030F);
+    if (tx_rate < 64.0 || rx_rate < 64.0)
+      fail("throughput below 64 words in 72 cycles");
+    drain();
+    check_clean_channel("clock offset");
+    check_flags(16'h0, 17'h0, "clock offset");
+    check_frame_counters();
+  endtask
+
+  task automatic test_fast_lane();
+    skewed_lanes();
+    bring_up();
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(400);
+
+    // One lane clock 1% fast
+    $display("[%0t] lane 3 clock 1%% fast", $time);
+    lane_period_ns[3] = far.period_ns * 0.99;
+    cycles(600);
+    lane_period_ns[3] = far.period_ns;
+    cycles(1200);
+    wait_links_up(2'b11);
+    drain();
+    expect_reg(REG_LANE_FLAGS, 32'h0000_2000, 32'h0000_2000);
+    check_flags(16'hFFFF, 17'h0_FFFF, "fast lane");
+  endtask
+
+  task automatic test_management();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    int          value;
+    reset_all();
+    check_model_registers();
+    for (int v = NUM_VC; v < 8; v++)
+      expect_reg(REG_VC_STATUS + 4 * v, 32'h0);
+    for (int a = REG_CODE_ERRORS; a < REG_DUPLICATES + 8; a += 4)
+      expect_reg(a[11:0], 32'h0);
+    expect_reg(12'h014, 32'h0);
+    expect_reg(12'h300, 32'h0);
+    expect_reg(12'hFFC, 32'h0);
+    lanes_start();
+    wait_links_up(2'b11);
+    for (int n = 0; n < 4; n++)
+      expect_reg(REG_LANE_STATUS + 4 * n, 32'h0000_010F, 32'h0000_010F);
+    for (int l = 0; l < 2; l++)
+      expect_reg(REG_LINK_STATUS + 4 * l, 32'h3, 32'h3);
+    expect_reg(REG_NODE_STATUS, 32'h0100_0000, 32'h0100_0000);
+
+    // RW with byte enables, RO and unmapped writes ignored
+    reg_write(REG_RETRY_TIMEOUT, 32'hFFFF_1234);
+    reg_write(REG_RETRY_TIMEOUT, 32'h0000_56AB, 4'b0001);
+    reg_write(REG_LANE_IRQ_MASK, 32'h0000_A5A5);
+    reg_write(REG_LINK_IRQ_MASK, 32'h0001_0000);
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_CAPS, 32'h0);
+    reg_write(12'h014, 32'hFFFF_FFFF);
+    check_model_registers();
+    expect_reg(REG_RETRY_TIMEOUT, 32'h0000_12AB);
+    reg_write(REG_LANE_IRQ_MASK, 32'h0);
+    reg_write(REG_RETRY_TIMEOUT, 32'd1024);
+
+    // Write and read in one cycle
+    fork
+      axil.write(REG_RETRY_TIMEOUT, 32'd1500, 4'hF, write_response);
+      axil.read(REG_RETRY_TIMEOUT, read_data, read_response);
+    join
+    if (write_response != 2'b00 || read_data != 32'd1500)
+      fail($sformatf("write and read in one cycle: answer %0d, read %0d", write_response, read_data));
+    mib.write(REG_RETRY_TIMEOUT, 32'd1500, 4'hF);
+
+    // Interrupt from a masked flag
+    source.invalid_packets = 1;
+    traffic(1, 'hF, 'hF, 1, 64);
+    cycles(400);
+    expect_reg(REG_LINK_FLAGS, 32'h0001_0000);
+    expect_reg(REG_IRQ_STATUS, 32'h2);
+    if (!irq)
+      fail("irq low with TDEST_INVALID set and enabled");
+    reg_write(REG_LINK_IRQ_MASK, 32'h0);
+    cfg_cycles(2);
+    expect_reg(REG_IRQ_STATUS, 32'h0);
+    if (irq)
+      fail("irq high with its mask cleared");
+    reg_write(REG_LINK_IRQ_MASK, 32'h0001_0000);
+    reg_write(REG_LINK_FLAGS, 32'h0000_FFFF);
+    expect_reg(REG_LINK_FLAGS, 32'h0001_0000);
+    reg_write(REG_LINK_FLAGS, 32'h0001_0000, 4'b1011);
+    expect_reg(REG_LINK_FLAGS, 32'h0001_0000);
+    reg_write(REG_LINK_FLAGS, 32'h0001_0000, 4'b0100);
+    cfg_cycles(2);
+    expect_reg(REG_LINK_FLAGS, 32'h0);
+    if (irq)
+      fail("irq high after its flag was cleared");
+
+    // Link reset command: one LANE_DOWN per lane, counters hold and clear
+    drain();
+    reg_write(REG_LANE_IRQ_MASK, 32'h0000_0400);
+    reg_write(REG_CMD, 32'h2);
+    expect_reg(REG_CMD, 32'h0);
+    wait_links_up(2'b11);
+    expect_reg(REG_LANE_FLAGS, 32'h0000_4400);
+    expect_reg(REG_IRQ_STATUS, 32'h1);
+    expect_reg(REG_LINK_FLAGS, 32'h0000_1000);
+    for (int n = 0; n < 4; n++)
+      expect_reg(REG_LANE_DOWNS + 4 * n, n >= 2 ? 32'd1 : 32'd0);
+    reg_write(REG_LANE_DOWNS + 8, 32'h0, 4'b0000);
+    expect_reg(REG_LANE_DOWNS + 8, 32'd1);
+    reg_write(REG_LANE_DOWNS + 8, 32'h0, 4'b0010);
+    expect_reg(REG_LANE_DOWNS + 8, 32'd0);
+    reg_write(REG_LANE_FLAGS, 32'h0000_4400);
+    reg_write(REG_LINK_FLAGS, 32'h0000_1000);
+    expect_reg(REG_IRQ_STATUS, 32'h0);
+
+    // Link disable holds both lanes in RESET
+    reg_write(REG_LINK_CTRL, 32'h1);
+    cycles(200);
+    expect_reg(REG_LANE_STATUS + 8, 32'h0, 32'h3);
+    expect_reg(REG_LINK_STATUS + 4, 32'h0, 32'h1);
+    reg_write(REG_LINK_CTRL, 32'h3);
+    wait_links_up(2'b11);
+
+    // Lane status while the lane clock stands still
+    lane_stopped[1] = 1;
+    for (int i = 0; i < 60; i++) begin
+      logic [1:0] response;
+      axil.read(REG_LANE_STATUS + 4, data, response);
+      if (response != 2'b00)
+        fail("LANE_STATUS 1 read failed with its clock stopped");
+    end
+    if (data[1:0] == STATE_ACTIVE || data[3] || !data[2])
+      fail($sformatf("LANE_STATUS 1 reads %08h with its clock stopped", data));
+    expect_reg(REG_LANE_STATUS, 32'h0000_010F, 32'h0000_010F);
+    expect_reg(REG_LANE_FLAGS, 32'h0000_0060, 32'h0000_00FF);
+    lane_stopped[1] = 0;
+    wait_links_up(2'b11);
+
+    // Code errors on a lane that gets an unknown K character in every idle word
+    lane_code_errors[1] = 1;
+    lane_code_errors[3] = 1;
+    cycles(2000);
+    lane_code_errors[1] = 0;
+    lane_code_errors[3] = 0;
+    for (int n = 1; n < 4; n += 2) begin
+      read_counter(REG_CODE_ERRORS + 4 * n, value);
+      if (value < 1000)
+        fail($sformatf("CODE_ERRORS %0d is %0d after 2000 cycles of code errors", n, value));
+    end
+    read_counter(REG_CODE_ERRORS, value);
+    if (value != 0)
+      fail($sformatf("CODE_ERRORS 0 is %0d on a clean lane", value));
+    check_frame_counters();
+  endtask
+
+  task automatic test_release();
+    int value;
+    lane_delay = '{30, 30, 30, 30};
+    far.rx_delay = '{30, 30, 2, 2};
+    bring_up();
+    traffic(1, 'h1, 'h0, 256, 256);
+    cycles(800);
+    for (int i = 0; i < 6; i++) begin
+      cycles(200 + 37 * i);
+      far.corrupt_rx_data[1] = 1;
+      cycles(500);
+    end
+    drain();
+    far.print_statistics();
+    if (far.short_duplicates[1] == 0)
+      fail("no frame of link 1 was ended early by a release");
+    check_frame_counters();
+  endtask
+
+  // One VC over the longest harness, for the NUM_VC builds
+  task automatic test_single_vc();
+    real tx_rate;
+    real rx_rate;
+    lane_delay = '{32, 32, 32, 32};
+    far.rx_delay = '{32, 32, 32, 32};
+    bring_up();
+    traffic(1, 'h1, 'h1, 256, 256);
+    cycles(1500);
+    measure(5760, tx_rate, rx_rate);
+    $display("FIGURE tx_words_per_72_num_vc_%0d %0.2f", NUM_VC, tx_rate);
+    $display("FIGURE rx_words_per_72_num_vc_%0d %0.2f", NUM_VC, rx_rate);
+    if (tx_rate < 64.0 || rx_rate < 64.0)
+      fail("single-VC throughput below 64 words in 72 cycles");
+    drain();
+    check_clean_channel("single VC");
+  endtask
+
+  // Watchdog
+  initial begin
+    longint limit;
+    if (!$value$plusargs("timeout_cycles=%d", limit))
+      limit = 200000;
+    #(real'(limit) * 10.0);
+    $display("[%0t] watchdog: %0d cycles", $time, limit);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    real far_period;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("far_period_ns=%f", far_period))
+      far.period_ns = far_period;
+    else
+      far.period_ns = 9.999;
+    for (int n = 0; n < 4; n++)
+      lane_period_ns[n] = far.period_ns;
+    far.quiet = 1;
+    far.trace_fct = $test$plusargs("trace_fct");
+    axil.trace = $test$plusargs("trace_axil");
+    source.trace = $test$plusargs("trace_axis");
+    $display("test %s, core_clk %0.3f ns, far node %0.3f ns", test_name, period_ns, far.period_ns);
+    case (test_name)
+      "workload":   test_workload();
+      "idle":       test_idle();
+      "link_drop":  test_link_drop();
+      "reset_core": test_reset_core();
+      "reset_cfg":  test_reset_cfg();
+      "reset_lane": test_reset_lane();
+      "errors":     test_errors();
+      "offset":     test_offset();
+      "fast_lane":  test_fast_lane();
+      "management": test_management();
+      "release":    test_release();
+      "single_vc":  test_single_vc();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    board.final_check();
+    if (g_lane[0].channel.illegal_words + g_lane[1].channel.illegal_words +
+        g_lane[2].channel.illegal_words + g_lane[3].channel.illegal_words != 0)
+      fail("the far node sent words that the interface does not define");
+    far.print_statistics();
+    $display("FIGURE cycles %0d", cycle);
+    $display("scoreboard: %0d packets to the far node, %0d on m_axis, %0d errors",
+             board.packets_checked[ENDPOINT_FAR], board.packets_checked[ENDPOINT_NODE], board.errors);
+    if (failures == 0 && board.errors == 0 && far.protocol_errors == 0 && axil.errors == 0 && sink.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
+
+// Sign-off bench, with the design at its default parameters
+module birdwing_sfn_tb;
+
+  wire        core_clk;
+  wire        cfg_clk;
+  wire        core_rst_n;
+  wire        cfg_rst_n;
+  wire        rx_clk0, rx_clk1, rx_clk2, rx_clk3;
+  wire [15:0] rx_data0, rx_data1, rx_data2, rx_data3;
+  wire [1:0]  rx_k0, rx_k1, rx_k2, rx_k3;
+  wire        rx_lock0, rx_lock1, rx_lock2, rx_lock3;
+  wire        tx_clk0, tx_clk1, tx_clk2, tx_clk3;
+  wire [15:0] tx_data0, tx_data1, tx_data2, tx_data3;
+  wire [1:0]  tx_k0, tx_k1, tx_k2, tx_k3;
+  wire [31:0] s_axis_tdata;
+  wire        s_axis_tvalid;
+  wire        s_axis_tready;
+  wire        s_axis_tlast;
+  wire [2:0]  s_axis_tdest;
+  wire [31:0] m_axis_tdata;
+  wire        m_axis_tvalid;
+  wire        m_axis_tready;
+  wire        m_axis_tlast;
+  wire [2:0]  m_axis_tdest;
+  wire [11:0] s_axil_awaddr;
+  wire        s_axil_awvalid;
+  wire        s_axil_awready;
+  wire [31:0] s_axil_wdata;
+  wire [3:0]  s_axil_wstrb;
+  wire        s_axil_wvalid;
+  wire        s_axil_wready;
+  wire [1:0]  s_axil_bresp;
+  wire        s_axil_bvalid;
+  wire        s_axil_bready;
+  wire [11:0] s_axil_araddr;
+  wire        s_axil_arvalid;
+  wire        s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0]  s_axil_rresp;
+  wire        s_axil_rvalid;
+  wire        s_axil_rready;
+  wire        irq;
+  wire        test_mode;
+  wire        scan_en;
+  wire [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  birdwing_sfn dut (.*);
+
+  sfn_bench bench (.*);
+
+endmodule

@@ -1,0 +1,104 @@
+`timescale 1ns/1ps
+// s_axis packet source; every accepted word goes to the scoreboard
+module sfn_axis_source
+  import sfn_scoreboard_pkg::*;
+#(
+  parameter int NUM_VC = 4
+) (
+  input  logic        clk,
+  output logic [31:0] tdata,
+  output logic        tvalid,
+  output logic        tlast,
+  output logic [2:0]  tdest,
+  input  logic        tready
+);
+
+  bit     enable = 0;
+  bit     hold = 0;
+  bit     trace = 0;
+  int     vc_mask = 'hF;
+  int     min_length = 1;
+  int     max_length = 64;
+  int     gap_percent = 0;
+  int     invalid_packets = 0;
+  longint words_accepted = 0;
+  longint invalid_words = 0;
+  int     packets_started = 0;
+
+  bit          busy = 0;
+  bit          ready_seen = 0;
+  int          length;
+  int          index;
+  logic [2:0]  dest;
+  logic [15:0] packet_id = 0;
+  int          next_vc = 0;
+
+  always @(negedge clk)
+    ready_seen = tready;
+
+  function automatic void abort();
+    busy = 0;
+    tvalid = 0;
+  endfunction
+
+  function automatic void start_packet();
+    int v;
+    if (invalid_packets > 0) begin
+      invalid_packets--;
+      dest = 3'(NUM_VC + ($urandom % (8 - NUM_VC)));
+    end else begin
+      v = next_vc;
+      for (int i = 0; i < 8; i++) begin
+        v = (next_vc + i) % NUM_VC;
+        if (vc_mask[v])
+          break;
+      end
+      next_vc = (v + 1) % NUM_VC;
+      dest = v[2:0];
+    end
+    length = min_length + int'($urandom % (max_length - min_length + 1));
+    index = 0;
+    busy = 1;
+    packet_id++;
+    packets_started++;
+  endfunction
+
+  initial begin
+    bit taken;
+    tdata = 0;
+    tvalid = 0;
+    tlast = 0;
+    tdest = 0;
+    forever begin
+      @(posedge clk);
+      taken = tvalid && ready_seen;
+      if (taken) begin
+        if (trace)
+          $display("[%0t] s_axis word %08h dest %0d last %0d", $time, tdata, tdest, tlast);
+        words_accepted++;
+        if (int'(tdest) < NUM_VC)
+          board.add(ENDPOINT_FAR, tdest, tdata, tlast);
+        else
+          invalid_words++;
+        index++;
+        if (tlast)
+          busy = 0;
+      end
+      #1;
+      if (tvalid && !taken)
+        continue;
+      tvalid = 0;
+      if (hold)
+        continue;
+      if (!busy && enable)
+        start_packet();
+      if (busy && (gap_percent == 0 || int'($urandom % 100) >= gap_percent)) begin
+        tvalid = 1;
+        tdest = dest;
+        tlast = index == length - 1;
+        tdata = {dest, 1'b0, packet_id[11:0], index[7:0], 8'($urandom)};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,733 @@
+`timescale 1ns/1ps
+// Far node: the other end of both links, with its own transmit clock
+module sfn_far_node
+  import sfn_ref_model::*;
+  import sfn_scoreboard_pkg::*;
+#(
+  parameter int NUM_VC = 4,
+  parameter int RX_ENDPOINT = ENDPOINT_FAR,
+  parameter int TX_ENDPOINT = ENDPOINT_NODE
+) (
+  input  logic             rx_side_clk,
+  input  logic [3:0]       tx_clk,
+  input  logic [3:0][15:0] tx_data,
+  input  logic [3:0][1:0]  tx_k,
+  output logic             far_clk,
+  output logic [3:0][15:0] lane_data,
+  output logic [3:0][1:0]  lane_k
+);
+
+  // Settings that the bench changes
+  real    period_ns = 10.0;
+  int     rx_delay [4] = '{4, 4, 4, 4};
+  bit     rx_cut [4] = '{0, 0, 0, 0};
+  int     corrupt_rx_data [2] = '{0, 0};
+  int     corrupt_ack [2] = '{0, 0};
+  int     corrupt_fct [2] = '{0, 0};
+  int     empty_frames [2] = '{0, 0};
+  int     long_frames [2] = '{0, 0};
+  bit     hold_ack = 0;
+  bit     tx_enable = 1;
+  int     retry_timeout = 1024;
+  int     grant_window = 8;
+  bit     auto_traffic = 0;
+  int     traffic_vc_mask = 0;
+  int     min_length = 1;
+  int     max_length = 64;
+  bit     lane_restart [4] = '{0, 0, 0, 0};
+  bit     quiet = 0;
+  bit     trace_fct = 0;
+
+  // Statistics
+  int     crc_errors [2];
+  int     code_errors [2];
+  int     gaps [2];
+  int     nacks_sent [2];
+  int     nacks_received [2];
+  int     acks_received [2];
+  int     accepted [2];
+  int     duplicates [2];
+  int     short_duplicates [2];
+  int     frames_sent [2];
+  int     short_frames_sent [2];
+  int     replays [2];
+  int     timeouts [2];
+  int     deskew_errors [2];
+  int     link_downs [2];
+  int     credit_violations;
+  int     frames_created;
+  longint stall_window;
+  longint stall_credit;
+  longint idle_words [2];
+  int     protocol_errors;
+  longint words_accepted;
+  longint words_queued;
+  int     packets_queued;
+
+  // Protocol state
+  sfn_retry_model retry = new();
+  sfn_tx_credit   tx_credit = new(8'd1);
+  sfn_rx_credit   rx_credit = new(8);
+
+  logic [1:0]  lane_state [4];
+  int          lane_count [4];
+  int          lane_run [4];
+  bit          lane_seen_init2 [4];
+  logic [17:0] capture [4][$];
+  logic [17:0] deskew_queue [4][$];
+  bit          deskewed [2];
+  bit          link_up [2];
+  bit          replay_on_up [2];
+
+  bit          in_frame [2];
+  logic [2:0]  rx_vc [2];
+  logic [15:0] rx_crc [2];
+  logic [31:0] rx_words [2][$];
+
+  logic [7:0]  expected_seq;
+  bit          accepted_now;
+  int          accepted_length [256];
+  longint      rx_cycle;
+  logic [7:0]  nack_last_seq [2];
+  longint      nack_last_cycle [2];
+
+  bit          ack_pending [2];
+  logic [7:0]  ack_value;
+  bit          nack_pending [2];
+  logic [7:0]  nack_value [2];
+  bit          fct_pending [2][8];
+  int          fct_next [2];
+  int          fct_timer [2];
+
+  bit          sending [2];
+  logic [7:0]  tx_seq [2];
+  int          tx_index [2];
+  int          tx_length [2];
+  logic [15:0] tx_crc [2];
+  bit          rd_pending [2];
+  logic [7:0]  rd_target [2];
+  int          retry_timer [2];
+  logic [7:0]  timer_rel [2];
+  logic [7:0]  align_count;
+  int          copy_next;
+
+  logic [32:0] source [8][$];
+
+  // Stale frames: when each number was first covered by an intact ACK, and when each link's frame began
+  localparam real STALE_NS = 4000.0;
+  bit          started = 0;
+  real         ack_time [256];
+  bit          ack_timed [256];
+  logic [7:0]  ack_covered;
+  real         sof_time [2];
+  int          packet_id [8];
+
+  // Far transmit clock
+  // Edges are placed from a running sum, because a half period such as 5.0005 ns rounds to whole picoseconds
+  // at every relative delay and would move the clock by 100 ppm.
+  real edge_ns = 0.0;
+
+  initial begin
+    far_clk = 1'b0;
+    forever begin
+      edge_ns += period_ns / 2.0;
+      #(edge_ns - $realtime);
+      far_clk = ~far_clk;
+    end
+  end
+
+  // Capture of the node's lane words in the middle of the bit cell
+  for (genvar n = 0; n < 4; n++) begin : g_capture
+    always @(negedge tx_clk[n]) begin
+      if (started && !lane_word_legal({tx_k[n], tx_data[n]}))
+        error($sformatf("lane %0d sent an undefined word %05h", n, {tx_k[n], tx_data[n]}));
+      capture[n].push_back({tx_k[n], tx_data[n]});
+      if (capture[n].size() > 80)
+        void'(capture[n].pop_front());
+    end
+  end
+
+  function automatic void error(input string text);
+    protocol_errors++;
+    if (!quiet || protocol_errors <= 10)
+      $display("[%0t] FAR NODE ERROR %s", $time, text);
+  endfunction
+
+  function automatic void restart();
+    started = 1;
+    ack_covered = 8'd255;
+    for (int i = 0; i < 256; i++)
+      ack_timed[i] = 0;
+    retry.restart();
+    tx_credit.restart(8'd1);
+    rx_credit.window = grant_window;
+    rx_credit.restart();
+    expected_seq = 0;
+    align_count = 0;
+    copy_next = 0;
+    for (int n = 0; n < 4; n++) begin
+      lane_state[n] = STATE_RESET;
+      lane_count[n] = 0;
+      lane_run[n] = 0;
+      lane_seen_init2[n] = 0;
+      capture[n].delete();
+      deskew_queue[n].delete();
+    end
+    for (int l = 0; l < 2; l++) begin
+      deskewed[l] = 0;
+      link_up[l] = 0;
+      replay_on_up[l] = 0;
+      in_frame[l] = 0;
+      rx_words[l].delete();
+      ack_pending[l] = 0;
+      nack_pending[l] = 0;
+      nack_last_seq[l] = 0;
+      nack_last_cycle[l] = -100000;
+      sending[l] = 0;
+      rd_pending[l] = 0;
+      retry_timer[l] = 0;
+      timer_rel[l] = 0;
+      fct_next[l] = 0;
+      fct_timer[l] = 0;
+      for (int v = 0; v < 8; v++)
+        fct_pending[l][v] = 0;
+    end
+    for (int v = 0; v < 8; v++)
+      source[v].delete();
+  endfunction
+
+  initial begin
+    for (int l = 0; l < 2; l++) begin
+      crc_errors[l] = 0;
+      code_errors[l] = 0;
+      gaps[l] = 0;
+      nacks_sent[l] = 0;
+      nacks_received[l] = 0;
+      acks_received[l] = 0;
+      accepted[l] = 0;
+      duplicates[l] = 0;
+      short_duplicates[l] = 0;
+      frames_sent[l] = 0;
+      short_frames_sent[l] = 0;
+      replays[l] = 0;
+      timeouts[l] = 0;
+      deskew_errors[l] = 0;
+      link_downs[l] = 0;
+    end
+    credit_violations = 0;
+    frames_created = 0;
+    stall_window = 0;
+    stall_credit = 0;
+    idle_words[0] = 0;
+    idle_words[1] = 0;
+    protocol_errors = 0;
+    words_accepted = 0;
+    words_queued = 0;
+    packets_queued = 0;
+    rx_cycle = 0;
+    for (int v = 0; v < 8; v++)
+      packet_id[v] = 0;
+    restart();
+  end
+
+  // Packets to send; each is registered with the scoreboard at once
+  function automatic void queue_packet(input int vc, input int length);
+    logic [31:0] word;
+    for (int i = 0; i < length; i++) begin
+      word = {vc[2:0], 1'b1, packet_id[vc][11:0], i[7:0], 8'($urandom)};
+      source[vc].push_back({i == length - 1, word});
+      board.add(TX_ENDPOINT, vc, word, i == length - 1);
+    end
+    packet_id[vc]++;
+    packets_queued++;
+    words_queued += length;
+  endfunction
+
+  // Receive side, in the node's transmit clock
+  function automatic void lane_reset(input int n);
+    if (lane_state[n] == STATE_ACTIVE && !quiet)
+      $display("[%0t] far node lane %0d leaves ACTIVE", $time, n);
+    lane_state[n] = STATE_RESET;
+    lane_count[n] = 0;
+    lane_run[n] = 0;
+    lane_seen_init2[n] = 0;
+  endfunction
+
+  function automatic void lane_step(input int n, input bit present, input logic [17:0] word);
+    word_kind_t kind;
+    if (lane_restart[n]) begin
+      lane_restart[n] = 0;
+      lane_reset(n);
+      return;
+    end
+    if (!present) begin
+      if (lane_state[n] != STATE_RESET)
+        lane_reset(n);
+      return;
+    end
+    kind = lane_kind(word);
+    lane_count[n]++;
+    case (lane_state[n])
+      STATE_RESET: begin
+        if (lane_count[n] >= 16) begin
+          lane_state[n] = STATE_STARTED;
+          lane_count[n] = 0;
+          lane_run[n] = 0;
+        end
+      end
+      STATE_STARTED: begin
+        lane_run[n] = (kind == WORD_INIT1 || kind == WORD_INIT2) ? lane_run[n] + 1 : 0;
+        if (lane_run[n] >= 2) begin
+          lane_state[n] = STATE_CONNECTING;
+          lane_count[n] = 0;
+          lane_run[n] = 0;
+          lane_seen_init2[n] = 0;
+        end else if (lane_count[n] >= 4096)
+          lane_reset(n);
+      end
+      STATE_CONNECTING: begin
+        if (kind == WORD_INIT2) begin
+          lane_run[n]++;
+          lane_seen_init2[n] = 1;
+        end else
+          lane_run[n] = 0;
+        if (lane_run[n] >= 4 || (lane_seen_init2[n] && kind inside {WORD_IDLE, WORD_ALIGN, WORD_SKIP}))
+          lane_state[n] = STATE_ACTIVE;
+        else if (lane_count[n] >= 4096)
+          lane_reset(n);
+      end
+      default: begin
+        if (kind == WORD_INIT1)
+          lane_reset(n);
+      end
+    endcase
+  endfunction
+
+  function automatic void send_nack(input int l);
+    if (nack_last_seq[l] == expected_seq && rx_cycle - nack_last_cycle[l] < 512)
+      return;
+    nack_last_seq[l] = expected_seq;
+    nack_last_cycle[l] = rx_cycle;
+    nack_pending[l] = 1;
+    nack_value[l] = expected_seq;
+    nacks_sent[l]++;
+  endfunction
+
+  function automatic void frame_failed(input int l);
+    crc_errors[l]++;
+    in_frame[l] = 0;
+    rx_words[l].delete();
+    send_nack(l);
+  endfunction
+
+  function automatic void ack_both();
+    ack_value = expected_seq - 8'd1;
+    ack_pending[0] = 1;
+    ack_pending[1] = 1;
+  endfunction
+
+  function automatic void frame_offered(input int l, input logic [7:0] seq, input logic last);
+    int     length;
+    merge_t verdict;
+    length = rx_words[l].size();
+    verdict = merge_judge(seq, expected_seq);
+
+    // One frame a cycle enters the receive pool, so link 1 loses to link 0
+    if (verdict == MERGE_ACCEPT && accepted_now)
+      verdict = MERGE_GAP;
+    case (verdict)
+      MERGE_ACCEPT: begin
+        accepted_now = 1;
+        if (!rx_credit.accept(rx_vc[l])) begin
+          credit_violations++;
+          error($sformatf("link %0d: frame %0d on VC %0d came without credit", l, seq, rx_vc[l]));
+        end
+        for (int i = 0; i < length; i++)
+          board.deliver(RX_ENDPOINT, rx_vc[l], rx_words[l][i], last && i == length - 1);
+        words_accepted += length;
+        accepted_length[seq] = length;
+        accepted[l]++;
+        expected_seq = expected_seq + 8'd1;
+        ack_both();
+        if (rx_credit.regrant(rx_vc[l]))
+          for (int k = 0; k < 2; k++)
+            fct_pending[k][rx_vc[l]] = 1;
+      end
+      MERGE_DUPLICATE: begin
+        duplicates[l]++;
+        if (length != accepted_length[seq])
+          short_duplicates[l]++;
+        ack_both();
+      end
+      default: begin
+        gaps[l]++;
+        send_nack(l);
+      end
+    endcase
+  endfunction
+
+  function automatic void ack_received(input int l, input logic [7:0] seq);
+    acks_received[l]++;
+    void'(retry.ack(seq));
+  endfunction
+
+  function automatic void nack_received(input int l, input logic [7:0] seq);
+    int target;
+    nacks_received[l]++;
+    if (nacks_received[l] <= 4)
+      $display("[%0t] far node: NACK %0d received on link %0d", $time, seq, l);
+    target = retry.nack_target(l, seq);
+    if (target >= 0) begin
+      rd_pending[l] = 1;
+      rd_target[l] = target[7:0];
+    end
+  endfunction
+
+  function automatic void link_word(input int l, input logic [35:0] word);
+    word_kind_t kind;
+    logic [7:0]  p;
+    logic [15:0] q;
+    if (corrupt_rx_data[l] > 0 && in_frame[l] && word[35:32] == 4'b0000) begin
+      word[0] = ~word[0];
+      corrupt_rx_data[l]--;
+    end
+    kind = link_kind(word);
+    p = word[15:8];
+    q = word[31:16];
+    case (kind)
+      WORD_SOF: begin
+        if (in_frame[l])
+          frame_failed(l);
+        in_frame[l] = 1;
+        sof_time[l] = $realtime;
+        rx_vc[l] = p[2:0];
+        rx_crc[l] = crc_byte(16'hFFFF, p);
+        rx_words[l].delete();
+      end
+      WORD_DATA: begin
+        if (in_frame[l]) begin
+          if (rx_words[l].size() >= FRAME_WORDS)
+            frame_failed(l);
+          else begin
+            rx_words[l].push_back(word[31:0]);
+            rx_crc[l] = crc_word(rx_crc[l], word[31:0]);
+          end
+        end
+      end
+      WORD_EOF, WORD_EOS: begin
+        if (in_frame[l] && ack_timed[p] && sof_time[l] - ack_time[p] > STALE_NS)
+          error($sformatf("link %0d began frame %0d %0.0f ns after it was acknowledged", l, p, sof_time[l] - ack_time[p]));
+        if (in_frame[l]) begin
+          in_frame[l] = 0;
+          if (q != crc_close(rx_crc[l], p, kind == WORD_EOF) || rx_words[l].size() == 0)
+            frame_failed(l);
+          else
+            frame_offered(l, p, kind == WORD_EOF);
+        end
+      end
+      WORD_ACK:  ack_received(l, p);
+      WORD_NACK: nack_received(l, p);
+      WORD_FCT: begin
+        bit taken;
+        taken = tx_credit.fct(p[2:0], q[7:0]);
+        if (trace_fct)
+          $display("[%0t] far node link %0d FCT VC %0d count %0d %s, sent %0d", $time, l, p[2:0], q[7:0],
+                   taken ? "taken" : "ignored", tx_credit.sent[p[2:0]]);
+      end
+      WORD_CODE_ERROR: begin
+        code_errors[l]++;
+        if (in_frame[l])
+          frame_failed(l);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void link_lost(input int l);
+    if (link_up[l]) begin
+      link_downs[l]++;
+      if (!quiet)
+        $display("[%0t] far node link %0d down", $time, l);
+    end
+    if (in_frame[l])
+      frame_failed(l);
+    link_up[l] = 0;
+    deskewed[l] = 0;
+  endfunction
+
+  function automatic void link_step(input int l, input bit present [4], input logic [17:0] word [4]);
+    int a;
+    int b;
+    logic [17:0] wa;
+    logic [17:0] wb;
+    a = 2 * l;
+    b = 2 * l + 1;
+    if (lane_state[a] != STATE_ACTIVE || lane_state[b] != STATE_ACTIVE) begin
+      link_lost(l);
+      deskew_queue[a].delete();
+      deskew_queue[b].delete();
+      return;
+    end
+    if (present[a])
+      deskew_queue[a].push_back(word[a]);
+    if (present[b])
+      deskew_queue[b].push_back(word[b]);
+    if (!deskewed[l]) begin
+      while (deskew_queue[a].size() > 0 && lane_kind(deskew_queue[a][0]) != WORD_ALIGN)
+        void'(deskew_queue[a].pop_front());
+      while (deskew_queue[b].size() > 0 && lane_kind(deskew_queue[b][0]) != WORD_ALIGN)
+        void'(deskew_queue[b].pop_front());
+      if (deskew_queue[a].size() > 0 && deskew_queue[b].size() > 0)
+        deskewed[l] = 1;
+      if (deskew_queue[a].size() > 8 || deskew_queue[b].size() > 8) begin
+        deskew_queue[a].delete();
+        deskew_queue[b].delete();
+      end
+    end
+    if (!deskewed[l] || deskew_queue[a].size() == 0 || deskew_queue[b].size() == 0)
+      return;
+    wa = deskew_queue[a].pop_front();
+    wb = deskew_queue[b].pop_front();
+    if ((lane_kind(wa) == WORD_ALIGN) != (lane_kind(wb) == WORD_ALIGN)) begin
+      deskew_errors[l]++;
+      link_lost(l);
+      return;
+    end
+    if (!link_up[l]) begin
+      link_up[l] = 1;
+      replay_on_up[l] = 1;
+      if (!quiet)
+        $display("[%0t] far node link %0d up", $time, l);
+    end
+    link_word(l, {wb[17:16], wa[17:16], wb[15:0], wa[15:0]});
+  endfunction
+
+  always @(posedge rx_side_clk) begin
+    bit          present [4];
+    logic [17:0] word [4];
+    rx_cycle++;
+    accepted_now = 0;
+    for (int n = 0; n < 4; n++) begin
+      present[n] = 0;
+      word[n] = 0;
+      if (rx_cut[n])
+        capture[n].delete();
+      while (capture[n].size() > rx_delay[n] + 2)
+        void'(capture[n].pop_front());
+      if (capture[n].size() > rx_delay[n]) begin
+        word[n] = capture[n].pop_front();
+        present[n] = 1;
+      end
+      lane_step(n, present[n], word[n]);
+    end
+    for (int l = 0; l < 2; l++)
+      link_step(l, present, word);
+  end
+
+  // Transmit side, in the far clock
+  function automatic void copy_frame();
+    int vc;
+    int length;
+    logic [7:0] seq;
+    if (!retry.can_copy()) begin
+      stall_window++;
+      return;
+    end
+    for (int i = 0; i < NUM_VC; i++) begin
+      vc = (copy_next + i) % NUM_VC;
+      if (source[vc].size() == 0 || tx_credit.credit(vc) == 0 || tx_credit.credit(vc) >= 128)
+        continue;
+      seq = retry.wr;
+      length = 0;
+      retry.frame_last[seq] = 0;
+      while (length < FRAME_WORDS && source[vc].size() > 0 && !retry.frame_last[seq]) begin
+        logic [32:0] entry;
+        entry = source[vc].pop_front();
+        retry.frame_data[seq][length] = entry[31:0];
+        retry.frame_last[seq] = entry[32];
+        length++;
+      end
+      retry.frame_vc[seq] = vc[2:0];
+      retry.frame_len[seq] = length;
+      retry.wr = retry.wr + 8'd1;
+      frames_created++;
+      tx_credit.take(vc);
+      copy_next = (vc + 1) % NUM_VC;
+      return;
+    end
+    for (int v = 0; v < NUM_VC; v++)
+      if (source[v].size() != 0) begin
+        stall_credit++;
+        break;
+      end
+  endfunction
+
+  function automatic logic [35:0] frame_word(input int l);
+    logic [7:0]  seq;
+    logic [35:0] word;
+    logic        last;
+    if (sending[l]) begin
+      seq = tx_seq[l];
+      last = retry.frame_last[seq];
+      if (!retry.unreleased(seq) && tx_length[l] == retry.frame_len[seq]) begin
+        sending[l] = 0;
+        short_frames_sent[l]++;
+        frames_sent[l]++;
+        retry.rd[l] = retry.rel;
+        return end_word(last, seq, crc_close(tx_crc[l], seq, last));
+      end
+      if (tx_index[l] < tx_length[l]) begin
+        if (tx_index[l] < retry.frame_len[seq])
+          word = {4'b0000, retry.frame_data[seq][tx_index[l]]};
+        else
+          word = {4'b0000, 16'hA5A5, 16'(tx_index[l])};
+        tx_crc[l] = crc_word(tx_crc[l], word[31:0]);
+        tx_index[l]++;
+        return word;
+      end
+      sending[l] = 0;
+      frames_sent[l]++;
+      retry.rd[l] = seq + 8'd1;
+      return end_word(last, seq, crc_close(tx_crc[l], seq, last));
+    end
+    if (replay_on_up[l]) begin
+      replay_on_up[l] = 0;
+      rd_pending[l] = 0;
+      retry.rd[l] = retry.rel;
+    end else if (rd_pending[l]) begin
+      rd_pending[l] = 0;
+      retry.rd[l] = rd_target[l];
+      replays[l]++;
+    end
+    retry.clamp(l);
+    if (retry.rd[l] == retry.wr) begin
+      idle_words[l]++;
+      return lane_pair(TYPE_IDLE);
+    end
+    seq = retry.rd[l];
+    sending[l] = 1;
+    tx_seq[l] = seq;
+    tx_index[l] = 0;
+    tx_length[l] = retry.frame_len[seq];
+
+    // Frames that the node must fail like a bad CRC
+    if (empty_frames[l] > 0) begin
+      empty_frames[l]--;
+      tx_length[l] = 0;
+    end else if (long_frames[l] > 0) begin
+      long_frames[l]--;
+      tx_length[l] = FRAME_WORDS + 1;
+    end
+    if (tx_length[l] != retry.frame_len[seq])
+      $display("[%0t] far node: frame %0d sent with %0d data words on link %0d", $time, seq, tx_length[l], l);
+    tx_crc[l] = crc_byte(16'hFFFF, {5'b0, retry.frame_vc[seq]});
+    return sof_word(retry.frame_vc[seq]);
+  endfunction
+
+  // The numbers that an intact ACK covers for the first time, each with half the sequence space ahead cleared
+  function automatic void ack_sent(input logic [7:0] seq);
+    while (seq_distance(seq, ack_covered) != 0 && seq_distance(seq, ack_covered) < 8'd128) begin
+      ack_covered = ack_covered + 8'd1;
+      ack_time[ack_covered] = $realtime;
+      ack_timed[ack_covered] = 1;
+      ack_timed[8'(ack_covered + 8'd128)] = 0;
+    end
+  endfunction
+
+  function automatic logic [35:0] link_tx_word(input int l);
+    logic [35:0] word;
+    if (align_count == 8'd0)
+      return lane_pair(TYPE_ALIGN);
+    if (align_count == 8'd128)
+      return lane_pair(TYPE_SKIP);
+    if (!link_up[l]) begin
+      sending[l] = 0;
+      return lane_pair(TYPE_IDLE);
+    end
+    if (nack_pending[l]) begin
+      nack_pending[l] = 0;
+      return nack_word(nack_value[l]);
+    end
+    if (ack_pending[l] && !hold_ack) begin
+      ack_pending[l] = 0;
+      word = ack_word(ack_value);
+      if (corrupt_ack[l] > 0) begin
+        corrupt_ack[l]--;
+        word[24] = ~word[24];
+      end else
+        ack_sent(ack_value);
+      return word;
+    end
+    for (int i = 0; i < NUM_VC; i++) begin
+      int v;
+      v = (fct_next[l] + i) % NUM_VC;
+      if (fct_pending[l][v]) begin
+        fct_pending[l][v] = 0;
+        fct_next[l] = (v + 1) % NUM_VC;
+        word = fct_word(v[2:0], rx_credit.grant[v]);
+        if (corrupt_fct[l] > 0) begin
+          corrupt_fct[l]--;
+          word[16] = ~word[16];
+        end
+        return word;
+      end
+    end
+    if (!tx_enable && !sending[l])
+      return lane_pair(TYPE_IDLE);
+    return frame_word(l);
+  endfunction
+
+  function automatic void timers(input int l);
+    fct_timer[l]++;
+    if (fct_timer[l] >= 512) begin
+      fct_timer[l] = 0;
+      for (int v = 0; v < NUM_VC; v++)
+        fct_pending[l][v] = 1;
+    end
+    if (!link_up[l] || retry.outstanding() == 0 || retry.rel != timer_rel[l]) begin
+      retry_timer[l] = 0;
+      timer_rel[l] = retry.rel;
+    end else if (++retry_timer[l] >= retry_timeout) begin
+      retry_timer[l] = 0;
+      timeouts[l]++;
+      rd_pending[l] = 1;
+      rd_target[l] = retry.rel;
+    end
+  endfunction
+
+  always @(posedge far_clk) begin
+    logic [35:0] word [2];
+    if (auto_traffic)
+      for (int v = 0; v < NUM_VC; v++)
+        if (traffic_vc_mask[v] && source[v].size() < 2 * FRAME_WORDS)
+          queue_packet(v, min_length + int'($urandom % (max_length - min_length + 1)));
+    copy_frame();
+    for (int l = 0; l < 2; l++) begin
+      timers(l);
+      word[l] = link_tx_word(l);
+    end
+    align_count <= align_count + 8'd1;
+    for (int n = 0; n < 4; n++) begin
+      case (lane_state[n])
+        STATE_RESET, STATE_STARTED: {lane_k[n], lane_data[n]} <= lane_control(TYPE_INIT1);
+        STATE_CONNECTING:           {lane_k[n], lane_data[n]} <= lane_control(TYPE_INIT2);
+        default: begin
+          if (n % 2 == 0)
+            {lane_k[n], lane_data[n]} <= {word[n / 2][33:32], word[n / 2][15:0]};
+          else
+            {lane_k[n], lane_data[n]} <= {word[n / 2][35:34], word[n / 2][31:16]};
+        end
+      endcase
+    end
+  end
+
+  function automatic void print_statistics();
+    $display("far node: %0d frames made, copy stalled %0d cycles by the window and %0d by credit, idle words %0d %0d",
+             frames_created, stall_window, stall_credit, idle_words[0], idle_words[1]);
+    for (int l = 0; l < 2; l++)
+      $display("far node link %0d: accepted %0d duplicates %0d (short %0d) crc %0d code %0d gaps %0d nacks sent %0d received %0d sent %0d (short %0d) replays %0d timeouts %0d downs %0d",
+               l, accepted[l], duplicates[l], short_duplicates[l], crc_errors[l], code_errors[l], gaps[l],
+               nacks_sent[l], nacks_received[l], frames_sent[l], short_frames_sent[l], replays[l], timeouts[l], link_downs[l]);
+  endfunction
+
+endmodule
