@@ -33,7 +33,9 @@ if {$::clock_tree_built} {
 # Test controls
 # Functional mode holds test_mode and scan_en low: resets come through their synchronizers, the scan
 # muxes pass functional data and every clock gate follows its enable.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+if {![info exists ::env(LAYOUT_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk cfg_clk rx_clk*}]
@@ -99,3 +101,14 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_cl
 set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]
 # and back into them
 set_false_path -hold -from [get_clocks core_clk] -to $lane_clocks
+
+# Layout only
+# The layout flow sets LAYOUT_SCAN_FREE, so that test_mode and scan_en stay free and the shift paths get
+# hold repair with the functional ones. The scan ports, the forwarded clock outputs and the pins that
+# only a bounded crossing reaches then need a delay, or placement would count them as untimed.
+if {[info exists ::env(LAYOUT_SCAN_FREE)]} {
+  set_input_delay -clock core_clk 2.0 [get_ports {scan_in* scan_en test_mode}]
+  set_output_delay -clock core_clk 2.0 [get_ports scan_out*]
+  set_output_delay -clock core_clk 0.0 [get_ports tx_clk*]
+  set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n cfg_rst_n rx_lock*}]
+}
