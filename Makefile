@@ -1,21 +1,43 @@
 # Birdwing-SFN build
 #
-# make synth     synthesized netlist (build/synth)
-# make place     floorplan, scan, global and detailed placement (build/pnr)
-# make model     Murphi models of the retry, release and merge protocol
-# make signoff   every level from a clean checkout to GDS, then the sign-off run
-# make ci        what .ci/run runs on every landing
+# make synth          synthesized netlist (build/synth)
+# make pnr-place      floorplan, scan, placement (build/pnr/place); pnr-cts, pnr-route, pnr-final go on
+# make model          Murphi models of the retry, release and merge protocol (outside CI)
+# make ci             what .ci/run runs on every landing
+# make signoff        the whole sign-off run on the final layout
 
 SHELL := /bin/bash
 TOP   := birdwing_sfn
 BUILD := build
+CONFIG := signoff/$(TOP).toml
 
-.PHONY: all synth place model ci signoff signoff-early clean
+.PHONY: all ci ci-function floorplan-check signoff-early signoff model picture clean
 
-all: place
+all: pnr-place
 
 -include tools/synth.mk
 -include tools/pnr.mk
+-include tools/sim.mk
+
+# Landing check
+ci: ci-function synth equiv pnr-place floorplan-check signoff-early
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+
+floorplan-check:
+	CHECK_DEF=$(BUILD)/pnr/place/$(TOP).def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+signoff-early:
+	signoff run $(CONFIG) --early $(BUILD)/pnr/place/$(TOP).def --out $(BUILD)/signoff/early-place
+
+# Whole sign-off on the final layout
+signoff:
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+
+# Layout picture for the documents
+picture:
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 model:
 	$(MAKE) -C model

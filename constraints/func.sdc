@@ -102,13 +102,18 @@ set_false_path -hold -from $lane_clocks -to [get_clocks core_clk]
 # and back into them
 set_false_path -hold -from [get_clocks core_clk] -to $lane_clocks
 
+# Scan ports
+# The chains shift only in the shift mode. Here scan_en is 0, so these delays time no path and only
+# give every port its budget.
+set_input_delay -clock core_clk 2.0 [get_ports scan_in*]
+set_output_delay -clock core_clk 2.0 [get_ports scan_out*]
+
 # Layout only
 # The layout flow sets LAYOUT_SCAN_FREE, so that test_mode and scan_en stay free and the shift paths get
-# hold repair with the functional ones. The scan ports, the forwarded clock outputs and the pins that
+# hold repair with the functional ones. The test controls, the forwarded clock outputs and the pins that
 # only a bounded crossing reaches then need a delay, or placement would count them as untimed.
 if {[info exists ::env(LAYOUT_SCAN_FREE)]} {
-  set_input_delay -clock core_clk 2.0 [get_ports {scan_in* scan_en test_mode}]
-  set_output_delay -clock core_clk 2.0 [get_ports scan_out*]
+  set_input_delay -clock core_clk 2.0 [get_ports {scan_en test_mode}]
   set_output_delay -clock core_clk 0.0 [get_ports tx_clk*]
   set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n cfg_rst_n rx_lock*}]
 }

@@ -94,3 +94,10 @@ scheme = "reset"
 modes = ["func"]
 from = ["rx_lock*", "u_core_rst.stage[1]", "u_mib.lane_reset"]
 reason = "lane and base resets, asserted at once and released through two flip-flops in rx_clk"
+
+# Scan ports in the functional mode: scan_en is 0, so the delays time no path and give each port a budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [2.0, 2.0]
+output_ns = [2.0, 2.0]
