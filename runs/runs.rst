@@ -1,0 +1,48 @@
+Runs
+====
+
+One row per run that reached a stage, newest last.
+WNS and TNS are setup at the slow corner, hold is the worst hold slack at the fast corner, and area is standard-cell area.
+A dash means the stage did not report the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - instances
+     - area (um2)
+   * - 01 first synthesis
+     - 878dd6e
+     - synthesis
+     - +0.07 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 23,121
+     - 439,809
+   * - 02 first placement
+     - 7ddaeec
+     - detailed placement
+     - +0.888
+     - 0
+     - -
+     - 1 gcell edge by 1 track
+     - -
+     - 29,429
+     - 565,666
+
+Records
+-------
+
+* ``01_first_synthesis.rst``: cell count by unit and the choice of NUM_VC
+* ``02_first_placement.rst``: the designed floorplan placed at 100 MHz
+* ``03_bench_first_pass.rst``: the first top-level bench runs and what they found
+* ``04_idle_power.rst``: the first idle power measurement
