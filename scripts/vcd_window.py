@@ -19,7 +19,9 @@ def main():
         pending = ""
         for line in vcd:
             header.append(line)
-            pending += " " + line.strip()
+            # Only the text from a $timescale on is kept, so the header costs linear time.
+            if "$timescale" in line or pending:
+                pending += " " + line.strip()
             if "$timescale" in pending and "$end" in pending:
                 text = pending.split("$timescale")[1].split("$end")[0].strip().replace(" ", "")
                 units = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
