@@ -90,8 +90,10 @@ module sfn_bench
     end
   end
 
-  // Functional mode only
-  assign test_mode = 1'b0;
+  // Functional mode, apart from one check of the reset sources in test_mode
+  logic test_mode_level = 1'b0;
+
+  assign test_mode = test_mode_level;
   assign scan_en = 1'b0;
   assign scan_in = 16'h0000;
 
@@ -231,8 +233,10 @@ module sfn_bench
 
   always @(negedge core_clk) begin
     core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
-    if (monitors_on && s_axis_tready && (core_reset_cycles > 2 || (core_rst_n && cycle - core_release_cycle <= 1)))
+    if (monitors_on && s_axis_tready && !test_mode_level && (core_reset_cycles > 2 || (core_rst_n && cycle - core_release_cycle <= 1)))
       fail("s_axis_tready high while core_rst_n is asserted or in the first cycle after it");
+    if (monitors_on && s_axis_tready && test_mode_level && core_reset_cycles > 0)
+      fail("s_axis_tready high while core_rst_n is asserted in test_mode");
   end
 
   always @(negedge cfg_clk) begin
@@ -240,6 +244,23 @@ module sfn_bench
     if (monitors_on && cfg_reset_cycles > 2 && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
       fail("AXI4-Lite handshake while cfg_rst_n is asserted");
   end
+
+  // After a link reset command both lanes of the link send INIT1 from the same word on
+  bit [1:0] link_reset_watch = 2'b00;
+
+  always @(negedge core_clk)
+    for (int l = 0; l < 2; l++)
+      if (link_reset_watch[l]) begin
+        bit lower_init;
+        bit upper_init;
+        lower_init = {tx_k[2 * l], tx_data[2 * l]} == lane_control(TYPE_INIT1);
+        upper_init = {tx_k[2 * l + 1], tx_data[2 * l + 1]} == lane_control(TYPE_INIT1);
+        if (lower_init != upper_init)
+          fail($sformatf("link %0d after its link reset command: lane %0d sends %05h and lane %0d sends %05h",
+                         l, 2 * l, {tx_k[2 * l], tx_data[2 * l]}, 2 * l + 1, {tx_k[2 * l + 1], tx_data[2 * l + 1]}));
+        if (lower_init || upper_init)
+          link_reset_watch[l] = 0;
+      end
 
   // Register access
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
@@ -506,6 +527,13 @@ module sfn_bench
     source.gap_percent = 0;
     sink.stall_percent = 0;
     drain();
+
+    // One-word frames, each into an idle receive path
+    for (int v = 0; v < NUM_VC; v++) begin
+      far.queue_packet(v, 1);
+      cycles(300);
+    end
+    drain();
     check_clean_channel("workload");
     check_frame_counters();
     check_flags(16'h0, 17'h0, "workload");
@@ -514,6 +542,8 @@ module sfn_bench
   task automatic test_idle();
     int window;
     int value;
+    logic [31:0] held;
+    logic [31:0] data;
     if (!$value$plusargs("window=%d", window))
       window = 3000;
     bring_up();
@@ -530,6 +560,20 @@ module sfn_bench
     end
     check_clean_channel("idle");
     check_flags(16'h0, 17'h0, "idle");
+
+    // Shared slots go only to a VC that accepted a frame in the last 1024 cycles
+    sink.stall_percent = 100;
+    for (int i = 0; i < 3; i++)
+      far.queue_packet(1, FRAME_WORDS);
+    cycles(1800);
+    reg_read(REG_VC_STATUS + 4, held);
+    sink.stall_percent = 0;
+    drain();
+    cycles(100);
+    reg_read(REG_VC_STATUS + 4, data);
+    if (data[15:8] != held[15:8] || held[15:8] == 0)
+      fail($sformatf("VC 1 has %0d slots granted and unused while its frames wait, %0d after they leave and it is idle",
+                     held[15:8], data[15:8]));
   endtask
 
   task automatic wait_window_full(input int limit);
@@ -779,15 +823,41 @@ module sfn_bench
       if (value != 2)
         fail($sformatf("LANE_DOWNS %0d is %0d after two lane resets", n, value));
     end
+
+    // Link reset command in mid-traffic, which takes both lanes of the link to RESET at once
+    for (int l = 0; l < 2; l++) begin
+      link_reset_watch[l] = 1;
+      reg_write(REG_CMD, 32'h1 << l);
+      wait_links_up(2'b11);
+      if (link_reset_watch[l])
+        fail($sformatf("link %0d sent no INIT1 after its link reset command", l));
+      link_reset_watch[l] = 0;
+      cycles(300);
+    end
     drain();
     check_flags(16'h4444, 17'h0_3737, "lane resets");
     expect_reg(REG_LANE_FLAGS, 32'h4444, 32'h4444);
   endtask
 
+  task automatic nack_probe_wait(input int limit);
+    int waited;
+    waited = 0;
+    while (far.probe_seq < 0 || !far.probe_failed[0] || !far.probe_failed[1] || far.replay_watch[0] || far.replay_watch[1]) begin
+      cycles(10);
+      waited += 10;
+      if (waited > limit) begin
+        fail($sformatf("NACK probe: frame %0d failed on links %0d %0d, replay still awaited on %0d %0d",
+                       far.probe_seq, far.probe_failed[0], far.probe_failed[1], far.replay_watch[0], far.replay_watch[1]));
+        break;
+      end
+    end
+  endtask
+
   task automatic test_errors();
     int value;
+    int nacks_before [2];
     bring_up();
-    reg_write(REG_RETRY_TIMEOUT, 32'd900);
+    reg_write(REG_RETRY_TIMEOUT, 32'd901);
     traffic(1, 'hF, 'hF, 1, 200);
     cycles(600);
 
@@ -818,6 +888,27 @@ module sfn_bench
     cycles(1200);
     far.hold_ack = 0;
     cycles(600);
+    expect_reg(REG_LINK_FLAGS, 32'h0000_2020, 32'h0000_2020);
+
+    // NACK of a frame past the release pointer, with ACKs held and no timeout in the way
+    reg_write(REG_RETRY_TIMEOUT, 32'd8000);
+    far.hold_ack = 1;
+    cycles(50);
+    for (int l = 0; l < 2; l++) begin
+      reg_write(REG_REPLAYS + 4 * l, 32'h0);
+      nacks_before[l] = far.nacks_sent[l];
+    end
+    far.nack_probe = 1;
+    nack_probe_wait(3000);
+    far.nack_probe = 0;
+    far.hold_ack = 0;
+    for (int l = 0; l < 2; l++) begin
+      read_counter(REG_REPLAYS + 4 * l, value);
+      if (value != far.nacks_sent[l] - nacks_before[l])
+        fail($sformatf("REPLAYS %0d is %0d after %0d NACKs with no timeout", l, value, far.nacks_sent[l] - nacks_before[l]));
+    end
+    reg_write(REG_RETRY_TIMEOUT, 32'd901);
+    cycles(400);
 
     // Corrupted ACK and FCT words
     far.corrupt_ack[0] = 1;
@@ -856,10 +947,29 @@ module sfn_bench
     expect_reg(REG_LANE_FLAGS, 32'h0000_0101, 32'h0000_0101);
     reg_write(REG_LANE_FLAGS, 32'h0000_0101);
     expect_reg(REG_LANE_FLAGS, 32'h0000_0000, 32'h0000_0101);
+    clear_counters("errors");
+  endtask
+
+  // With the links idle, every counter clears on a write and stays at 0
+  task automatic clear_counters(input string when);
+    int value;
+    int cleared;
+    cleared = 0;
+    for (int a = REG_CODE_ERRORS; a < REG_DUPLICATES + 8; a += 4) begin
+      read_counter(a[11:0], value);
+      if (value != 0)
+        cleared++;
+      reg_write(a[11:0], 32'h0, 4'b0001 << ((a / 4) % 4));
+      expect_reg(a[11:0], 32'h0);
+    end
+    $display("%s: %0d counters were not 0 before their clear", when, cleared);
   endtask
 
   task automatic skewed_lanes();
-    lane_delay = '{4, 8, 10, 6};
+    if (far.period_ns > 10.0)
+      lane_delay = '{8, 4, 6, 10};
+    else
+      lane_delay = '{4, 8, 10, 6};
     far.rx_delay = '{12, 8, 4, 8};
     lane_byte_shift = 4'b0110;
     for (int n = 0; n < 4; n++)
@@ -886,6 +996,13 @@ module sfn_bench
     check_clean_channel("clock offset");
     check_flags(16'h0, 17'h0, "clock offset");
     check_frame_counters();
+
+    // Every lane moves to the other byte offset while it runs, with no lane reset
+    lane_byte_shift = ~lane_byte_shift;
+    cycles(300);
+    wait_links_up(2'b11);
+    for (int n = 0; n < 4; n++)
+      expect_reg(REG_LANE_STATUS + 4 * n, {22'h0, lane_byte_shift[n], 9'h10F}, 32'h0000_030F);
   endtask
 
   task automatic test_fast_lane();
@@ -1032,6 +1149,7 @@ module sfn_bench
     if (value != 0)
       fail($sformatf("CODE_ERRORS 0 is %0d on a clean lane", value));
     check_frame_counters();
+    clear_counters("management");
   endtask
 
   task automatic test_release();
@@ -1051,6 +1169,31 @@ module sfn_bench
     if (far.short_duplicates[1] == 0)
       fail("no frame of link 1 was ended early by a release");
     check_frame_counters();
+  endtask
+
+  // In test_mode neither bit lock nor LANE_RESET resets a lane
+  task automatic test_test_mode();
+    logic [31:0] data;
+    test_mode_level = 1;
+    bring_up();
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(300);
+    rx_lock[0] = 0;
+    reg_write(REG_LANE_CTRL + 4, 32'h3);
+    cycles(300);
+    reg_read(REG_LANE_STATUS, data);
+    if (data[1:0] != STATE_ACTIVE)
+      fail($sformatf("lane 0 status %08h in test_mode with bit lock low", data));
+    reg_read(REG_LANE_STATUS + 4, data);
+    if (data[1:0] != STATE_ACTIVE)
+      fail($sformatf("lane 1 status %08h in test_mode with LANE_RESET set", data));
+    expect_reg(REG_LINK_STATUS, 32'h1, 32'h1);
+    for (int n = 0; n < 2; n++)
+      expect_reg(REG_LANE_DOWNS + 4 * n, 32'h0);
+    rx_lock[0] = 1;
+    reg_write(REG_LANE_CTRL + 4, 32'h2);
+    wait_links_up(2'b11);
+    drain();
   endtask
 
   // One VC over the longest harness, for the NUM_VC builds
@@ -1106,9 +1249,13 @@ module sfn_bench
       "errors":     test_errors();
       "offset":     test_offset();
       "fast_lane":  test_fast_lane();
-      "management": test_management();
+      "management": begin
+        test_management();
+        test_test_mode();
+      end
       "release":    test_release();
       "single_vc":  test_single_vc();
+      "test_mode":  test_test_mode();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     board.final_check();

@@ -27,6 +27,7 @@ module sfn_far_node
   int     empty_frames [2] = '{0, 0};
   int     long_frames [2] = '{0, 0};
   bit     hold_ack = 0;
+  bit     nack_probe = 0;
   bit     tx_enable = 1;
   int     retry_timeout = 1024;
   int     grant_window = 8;
@@ -60,6 +61,9 @@ module sfn_far_node
   longint stall_credit;
   longint idle_words [2];
   int     protocol_errors;
+  int     probe_seq;
+  bit     probe_failed [2];
+  bit     replay_watch [2];
   longint words_accepted;
   longint words_queued;
   int     packets_queued;
@@ -163,6 +167,7 @@ module sfn_far_node
     rx_credit.window = grant_window;
     rx_credit.restart();
     expected_seq = 0;
+    probe_seq = -1;
     align_count = 0;
     copy_next = 0;
     for (int n = 0; n < 4; n++) begin
@@ -183,6 +188,8 @@ module sfn_far_node
       nack_pending[l] = 0;
       nack_last_seq[l] = 0;
       nack_last_cycle[l] = -100000;
+      probe_failed[l] = 0;
+      replay_watch[l] = 0;
       sending[l] = 0;
       rd_pending[l] = 0;
       retry_timer[l] = 0;
@@ -366,6 +373,20 @@ module sfn_far_node
     endcase
   endfunction
 
+  // The NACK probe fails, once on each link, the first good frame E that lies at least two past the
+  // oldest number the node can still hold unreleased and has bit 1 set, then watches that each link
+  // replays from E and never from an older frame.
+  function automatic bit probe_frame(input int l, input logic [7:0] seq);
+    if (nack_probe && probe_seq < 0 && seq == expected_seq && seq[1] && seq_distance(seq, ack_covered) >= 8'd3)
+      probe_seq = int'(seq);
+    if (probe_seq < 0 || seq != probe_seq[7:0] || probe_failed[l] || seq != expected_seq)
+      return 0;
+    probe_failed[l] = 1;
+    replay_watch[l] = 1;
+    $display("[%0t] far node: frame %0d failed on link %0d, last ACK sent %0d", $time, seq, l, ack_covered);
+    return 1;
+  endfunction
+
   function automatic void ack_received(input int l, input logic [7:0] seq);
     acks_received[l]++;
     void'(retry.ack(seq));
@@ -417,9 +438,17 @@ module sfn_far_node
       WORD_EOF, WORD_EOS: begin
         if (in_frame[l] && ack_timed[p] && sof_time[l] - ack_time[p] > STALE_NS)
           error($sformatf("link %0d began frame %0d %0.0f ns after it was acknowledged", l, p, sof_time[l] - ack_time[p]));
+        if (in_frame[l] && replay_watch[l]) begin
+          if (p == probe_seq[7:0])
+            replay_watch[l] = 0;
+          else if (seq_distance(p, probe_seq[7:0]) >= 8'd128)
+            error($sformatf("link %0d replayed frame %0d after NACK %0d", l, p, probe_seq));
+        end
         if (in_frame[l]) begin
           in_frame[l] = 0;
           if (q != crc_close(rx_crc[l], p, kind == WORD_EOF) || rx_words[l].size() == 0)
+            frame_failed(l);
+          else if (probe_frame(l, p))
             frame_failed(l);
           else
             frame_offered(l, p, kind == WORD_EOF);
