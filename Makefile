@@ -20,7 +20,7 @@ all: pnr-place
 -include tools/sim.mk
 
 # Landing check
-ci: ci-function synth equiv pnr-place floorplan-check signoff-early
+ci: ci-function synth equiv pnr-place floorplan-check equiv-place scan-sim four-state signoff-early
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
