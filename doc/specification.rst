@@ -248,6 +248,22 @@ An accepted frame goes to ``vc_rx``; a duplicate or a gap frees its slot at once
 After each accept or duplicate, both links send ACK E-1; after a gap, its own link sends NACK E.
 An accept needs a receive pool slot for its VC; without one the offer is treated as a gap, so that the far node replays it.
 
+Rules settled by the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models in ``model/`` (``make model``) check the retry, release and merge rules message by message and cycle by cycle, and they needed these rules stated:
+
+* An ACK whose ``(S - rel) mod 256`` lies in ``[wr - rel, 128)`` or a NACK in ``(wr - rel, 128)`` names a frame never sent and is ignored, and 128 to 255 counts as before ``rel``.
+* A NACK that arrives in mid-frame waits in one register, a newer one replaces it, and it is judged against ``rel`` and ``rd`` at the frame end. The retry timeout also acts only between frames.
+* SOF goes out only after the read of word 0 is issued, and reads already issued are still sent when a release cuts the frame, so a cut frame has at least one word. "Stops reading at once" means no read from the cycle the link sees the new ``rel``.
+* At a frame end ``rd`` moves to the next frame only if it still names the frame that ended, so a jump to ``rel`` is never undone.
+* ``rel`` is a register, so a link jumps one cycle after a release and its ``rd`` lies behind ``rel`` for that cycle.
+* ``wr`` moves on when the copy writes the frame's last word.
+* Every duplicate is answered with ACK E-1, which liveness needs after ACKs are lost.
+* No sequence number in flight is ever half a sequence space older than ``wr``. An ACK takes E at the moment it is sent, so a waiting ACK is never stale. A NACK waiting while its link is down can be old when it leaves, and it then causes at most a replay, whose frames are duplicates.
+
+The models leave out lanes, CRC, VCs, credit and the NACK rate limit, and the cycle model has no link loss or NACK. Their sizes, run times and the broken rules each check was seen to fail on are in ``model/README.rst``.
+
 Virtual channels and credit
 ---------------------------
 
