@@ -46,9 +46,17 @@ export PLACE_DENSITY         ?= 0.50
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_TCL)/place_checks.tcl
 
+# Sign-off reads the slow corner with maximum RC, about 11% over the nominal wires that repair sees,
+# so repair keeps 15% of each capacitance limit in hand.
+export CAP_MARGIN             = 15
+
 # Clock tree and repair
+# Leaves drive 8 sinks at most, the Liberty fanout limit. The tree spends skew on timing unless
+# -max_skew bounds it, and takes the SRAM clock pins early up to that bound. 0.4 ns leaves room for
+# routing under the 0.6 ns limit of core_clk.
 export LAYOUT_SDC             = $(SDC_FILE)
-export CTS_CLUSTER_SIZE       = 8
+export PRE_CTS_TCL            = $(FLOW_TCL)/cts_root.tcl
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_TCL)/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1

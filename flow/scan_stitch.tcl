@@ -96,8 +96,13 @@ proc remove_dead_driver { net } {
   }
 }
 
+# Chain order for the scan shift simulation, one line a flop after a header line, tab separated:
+# chain (k of scan_in[k] and scan_out[k]), position (0 takes scan_in[k], the last drives scan_out[k]),
+# domain (the clock port) and instance (the database name, brackets escaped as in the DEF).
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set order [open $::env(REPORTS_DIR)/scan_chains.tsv w]
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set core [$block getCoreArea]
 puts $order "chain\tposition\tdomain\tinstance"
 set chain 0
 foreach clock [lsort -dictionary [dict keys $domains]] {
@@ -140,11 +145,30 @@ foreach clock [lsort -dictionary [dict keys $domains]] {
       puts $order "$chain\t$position\t$clock\t[$inst getName]"
       incr position
     }
+    # The chain reaches scan_out[k] through an AND with scan_en, so that the output stays low in the
+    # functional mode and needs no output delay there. The gate stands beside the port.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
     if { $old != "NULL" } { remove_dead_driver $old }
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$tail findITerm SCE] getNet]
+    set gated [odb::dbNet_create $block "scan_out_gate_$chain"]
+    [$gate findITerm X] connect $gated
+    $scan_out connect $gated
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    $gate setLocation [$core xMin] [expr { max([$core yMin], [$pin_box yMin] - [$and_master getHeight] / 2) }]
+    $gate setPlacementStatus PLACED
+
+    # Port buffers, since the flow buffered the ports before the chains reached them. Repair takes
+    # out buffers that it did not put in itself, unless they are dont_touch.
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+      set location [list [expr { [$core xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
+      set_dont_touch [insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell sg13g2_buf_2 \
+                        -location $location -buffer_name scan_port -net_name scan_port]
+    }
 
     puts $report [format "chain %2d  %-10s %5d flops  first %s  last %s" $chain $clock [llength $members] \
                     [[lindex $members 0] getName] [$tail getName]]

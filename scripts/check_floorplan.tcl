@@ -372,6 +372,7 @@ if { [dict size $found] == 8 } {
 
 # Layers of signal pins and of the grid
 set bad_layers {}
+set decoder [odb::dbWireDecoder]
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 foreach bterm $signal_pins {
   foreach bpin [$bterm getBPins] {
@@ -393,7 +394,15 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if { !$special && $wire != "NULL" } {
-    foreach layer_name [lsort -unique [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }]] {
+    $decoder begin $wire
+    set layer_names {}
+    while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      if { $opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                         $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_RECT] } {
+        dict set layer_names [[$decoder getLayer] getName] 1
+      }
+    }
+    foreach layer_name [dict keys $layer_names] {
       if { $layer_name ni $signal_layers } { lappend bad_layers "[$net getName] on $layer_name" }
     }
   }
@@ -487,21 +496,60 @@ proc first_stage { inst } {
   return 0
 }
 
-# Sinks of a net through buffers and delay cells: SCD pins and scan outputs
-proc scan_sinks { net } {
+# Output net of a buffer or inverter, and whether it inverts; empty for other cells
+proc repeater_output { inst } {
+  set master [[$inst getMaster] getName]
+  if { [regexp {^sg13g2_(buf|dlygate)} $master] } {
+    return [list [[$inst findITerm X] getNet] 0]
+  }
+  if { [regexp {^sg13g2_inv_} $master] } {
+    return [list [[$inst findITerm Y] getNet] 1]
+  }
+  return {}
+}
+
+# Nets of the scan enable in its own polarity, from its port through buffers and inverters
+proc enable_tree { net inverted } {
+  if { !$inverted } { dict set ::enable_nets [$net getId] 1 }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set repeater [repeater_output [$iterm getInst]]
+    if { $repeater != {} && [lindex $repeater 0] != "NULL" } {
+      enable_tree [lindex $repeater 0] [expr { $inverted ^ [lindex $repeater 1] }]
+    }
+  }
+}
+set ::enable_nets {}
+if { [$block findBTerm scan_en] != "NULL" && [[$block findBTerm scan_en] getNet] != "NULL" } {
+  enable_tree [[$block findBTerm scan_en] getNet] 0
+}
+
+# Sinks of a net through buffers, inverters, delay cells and the AND with scan_en in front of a scan
+# output: SCD pins, and scan outputs as "port" behind such a gate or "open" without one. A sink
+# reached through an odd number of inverters is "inverted".
+proc scan_sinks { net { gated 0 } { inverted 0 } } {
   set sinks {}
   foreach bterm [$net getBTerms] {
-    if { [string match "scan_out*" [$bterm getName]] } { lappend sinks [list port [$bterm getName]] }
+    if { [string match "scan_out*" [$bterm getName]] } {
+      set kind [expr { $inverted ? "inverted" : $gated ? "port" : "open" }]
+      lappend sinks [list $kind [$bterm getName]]
+    }
   }
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } { continue }
     set inst [$iterm getInst]
     set mterm [[$iterm getMTerm] getName]
+    set repeater [repeater_output $inst]
     if { $mterm == "SCD" } {
-      lappend sinks [list flop $inst]
-    } elseif { [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
-      foreach out [$inst getITerms] {
-        if { [$out isOutputSignal] && [$out getNet] != "NULL" } { lappend sinks {*}[scan_sinks [$out getNet]] }
+      lappend sinks [list [expr { $inverted ? "inverted" : "flop" }] $inst]
+    } elseif { $repeater != {} } {
+      lassign $repeater out flip
+      if { $out != "NULL" } { lappend sinks {*}[scan_sinks $out $gated [expr { $inverted ^ $flip }]] }
+    } elseif { [regexp {^sg13g2_and2_} [[$inst getMaster] getName]] && !$gated && !$inverted } {
+      set other [$inst findITerm [expr { $mterm == "A" ? "B" : "A" }]]
+      set out [[$inst findITerm X] getNet]
+      if { [$other getNet] != "NULL" && [dict exists $::enable_nets [[$other getNet] getId]] && $out != "NULL" } {
+        lappend sinks {*}[scan_sinks $out 1 0]
       }
     }
   }
@@ -539,6 +587,14 @@ for { set k 0 } { $k < $chain_count } { incr k } {
     lassign [lindex $sinks 0] kind object
     if { $kind == "port" } {
       set end $object
+      break
+    }
+    if { $kind == "open" } {
+      lappend chain_faults "chain $k reaches $object without the AND with scan_en"
+      break
+    }
+    if { $kind == "inverted" } {
+      lappend chain_faults "chain $k reaches [expr { [string match scan_out* $object] ? $object : [$object getName] }] inverted"
       break
     }
     if { [dict exists $seen [$object getId]] } {
