@@ -38,6 +38,26 @@ A dash means the stage did not report the figure.
      - -
      - 29,429
      - 565,666
+   * - 04 explicit gates, synthesis
+     - 78bbe54
+     - synthesis
+     - +0.07 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 21,035
+     - -
+   * - 06 first route
+     - d01941e
+     - final (routed, ECO, fill, GDS)
+     - +1.260
+     - 0
+     - +0.062
+     - 7 edges over adjusted capacity, none over physical
+     - 0
+     - 30,273
+     - 601,230
 
 Records
 -------
@@ -45,4 +65,6 @@ Records
 * ``01_first_synthesis.rst``: cell count by unit and the choice of NUM_VC
 * ``02_first_placement.rst``: the designed floorplan placed at 100 MHz
 * ``03_bench_first_pass.rst``: the first top-level bench runs and what they found
-* ``04_idle_power.rst``: the first idle power measurement
+* ``04_idle_power.rst``: the first idle power measurement and the explicit clock gates
+* ``05_clock_tree.rst``: the core clock tree and the root gates
+* ``06_first_route.rst``: the first routed design and what the first timing checks found

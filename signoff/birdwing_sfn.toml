@@ -8,6 +8,11 @@ synth = "build/synth/birdwing_sfn.v"
 def = "build/pnr/final/birdwing_sfn.def"
 gds = "build/pnr/final/birdwing_sfn.gds"
 
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
