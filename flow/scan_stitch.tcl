@@ -154,7 +154,7 @@ foreach clock [lsort -dictionary [dict keys $domains]] {
     set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect [[$tail findITerm SCE] getNet]
-    set gated [odb::dbNet_create $block "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
     [$gate findITerm X] connect $gated
     $scan_out connect $gated
     set pin_box [[lindex [$scan_out getBPins] 0] getBBox]

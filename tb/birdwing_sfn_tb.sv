@@ -353,6 +353,7 @@ module sfn_bench
     core_release_cycle = int'(cycle);
     far.restart();
     monitors_on = 1;
+    sink.ignore = 0;
     mib.core_reset();
     mib.mgmt_reset();
   endtask

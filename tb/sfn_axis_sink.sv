@@ -13,7 +13,7 @@ module sfn_axis_sink
 );
 
   int     stall_percent = 0;
-  bit     ignore = 0;
+  bit     ignore = 1;
   longint words = 0;
   int     errors = 0;
   int     vc_switches = 0;
