@@ -33,6 +33,25 @@ def main():
                 values[words[3]] = None
             if "$enddefinitions" in line:
                 break
+
+        # Codes that begin with '#' read as time stamps in the timer's VCD reader, so they are renamed.
+        rename = {}
+        for code in values:
+            if code.startswith("#"):
+                new = "~" + code[1:]
+                while new in values or new in rename.values():
+                    new = "~" + new
+                rename[code] = new
+        if rename:
+            renamed = []
+            for line in header:
+                if "$var" in line:
+                    words = line.split()
+                    if words[3] in rename:
+                        words[3] = rename[words[3]]
+                        line = " ".join(words) + "\n"
+                renamed.append(line)
+            header = renamed
         if scale_ns is None:
             sys.exit("vcd_window: no timescale in " + source)
         if not values:
@@ -67,15 +86,15 @@ def main():
                     continue
                 if text[0] in "bBrR":
                     value, code = text.split()
-                    entry = text
+                    entry = value + " " + rename.get(code, code)
                 else:
                     value, code = text[0], text[1:]
-                    entry = text
+                    entry = value + rename.get(code, code)
                 if code not in values:
                     sys.exit("vcd_window: unknown signal code " + code)
                 values[code] = entry
                 if opened and now <= end_tick:
-                    out.write(text + "\n")
+                    out.write(entry + "\n")
             if not opened:
                 sys.exit("vcd_window: the dump ends before %g ns" % start_ns)
             if now < end_tick:
