@@ -19,7 +19,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - Link 0 gets NACK 10 while link 1 gets ACK 10. The release frees frame 10, the copy writes frame 25 over it and link 0 replays mixed frames from a slot that is read and written at once. A link down for 35 frames comes back with a pointer 262 words off.
      - serious
      - Each link's read pointer stays between the release and write pointers, all with a wrap bit. A release that passes it moves it to the oldest unreleased frame, and a receiver accepts a forward jump only over frames the merge has accepted.
-     - ``make model`` (message model), release_race, errors, link_drop, and the SRAM wrapper assertion in every run
+     - ``make model`` (message model), release, errors, link_drop, and the SRAM wrapper assertion in every run
    * - DR-2
      - Lane 1 loses lock with read pointer 4 and write pointer 6. Its Gray pointer resets two bits at once, the core side sees a fill of 12 and passes nine stale words on.
      - serious
@@ -29,12 +29,12 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - At +100 ppm the fill sits at the top of a band of 4 behind a full frame, and the lane path takes 13 cycles against the limit of 12.
      - serious
      - The band is 1 to 3, alignment shares the buffer write cycle and the buffer reads straight into the deskew register, for a worst case of 10.
-     - offset_fast and offset_slow, at least 40,000 cycles each, asserting the limit on every word and reporting the maximum
+     - every bench run asserts the bound on every word (fill 5 or less at the read side), and the latency probe in ``tests/cases`` reports the maximum at both clock offsets
    * - DR-4
      - With four words of lane skew, lane 0 drops an idle about 4,000 cycles before lane 1, so lane 1 trails by 5 or 6 words and every frame on the link fails its CRC.
      - serious
      - Clock compensation is a link decision applied to the same SKIP on both lanes, and the deskew holds six words per lane.
-     - offset_fast and offset_slow with four words of skew and a sweep of lane phases
+     - offset at 9.999 and 10.001 ns with four words of skew, lane phases and arrival order changed
    * - DR-5
      - At NUM_VC = 8 a fixed ring gives one VC two frame credits, and one VC alone carries only 57.6 words in 72.
      - serious
@@ -44,7 +44,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - A frame with its ACK, FCT and four lane control words fills exactly 72 words, so a far node 100 ppm slow delivers fewer than 64 data words in 72 cycles.
      - serious
      - ALIGN and SKIP go out once each in 256 cycles, which leaves about 5% spare (specification, Link word budget).
-     - offset_fast and offset_slow with traffic both ways, both throughput figures at least 64
+     - workload and offset at 9.999 and 10.001 ns with traffic both ways, both throughput figures at least 64
    * - DR-7
      - A command written while the core is in reset is answered OKAY and lost. A management reset alone drops the configuration to reset values in mid-frame and reports overflows that never happened.
      - serious
@@ -64,7 +64,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - A write side that judges fill from a stale read pointer counts 9 entries where there are 7, and the overflow flag sets about every 10,000 cycles per lane.
      - moderate
      - The read side raises the flag from its own fill at 6, and the read pointer no longer crosses.
-     - overflow, with an rx_clk 1% fast that must set the flag, and an assertion that it never sets in offset_fast and offset_slow
+     - fast_lane, with an rx_clk 1% fast that must set the flag, and every other run checks that it never sets
    * - DR-11
      - The 385.37 um macro overlaps row 3 in a 385 um band, and row 3 can face only north, so its traffic to the spine was missing from the channel budget.
      - moderate
@@ -79,12 +79,12 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - Link 1 has sent 20 words of a 40-word replay of frame 5 when an ACK for 5 arrives on link 0. If link 1 jumps to frame 6 and ends it with a CRC over all 50 words, the far node accepts a frame that starts with frame 5. Delaying the jump alone lets the copy refill the slot while link 1 reads it.
      - serious
      - The link ends the frame at once under its latched number with a CRC over the words sent, so the far node discards it as a duplicate. The copy waits while a link reads the slot (specification, Transmit and replay).
-     - release_race and ``make model``
+     - release and ``make model``
    * - DR-13
      - After a core reset of one node our sequence restarts at 0 while the far node expects 37 and sends 52. It replays 52 without end, our frame 0 is taken as a duplicate or NACKed, and its credit counts run on from before.
      - serious
      - Not built. A restart flag in INIT2 is planned (specification, Open items).
-     - none yet, and until the rule is built reset_core must restart the far-node model together with the node
+     - the test plan: a core reset of the node alone, with the far node running on, after which traffic must resume both ways; until the rule is built reset_core restarts the far-node model together with the node
    * - DR-14
      - rx_lock1 falls just before a core_clk edge and clears the core end of the lane's crossing while multilane 0 samples it. A management reset in mid-write clears strobe, address and data at different times, so a configuration register takes half-cleared data.
      - serious
@@ -99,4 +99,4 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - VC 0 busy alone holds 13 credits. When it stops, VC 1 has one credit and carries 35 words in 72 until VC 0 sends again.
      - serious
      - Not built. A return word for the unused credit of a VC idle for 1024 cycles is planned (specification, Open items).
-     - none yet, it needs a workload variant that moves traffic from VC 0 to VC 1
+     - the test plan: a workload that moves all traffic from VC 0 to VC 1, with the VC 1 throughput at least 64 words in 72
