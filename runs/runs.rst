@@ -68,3 +68,4 @@ Records
 * ``04_idle_power.rst``: the first idle power measurement and the explicit clock gates
 * ``05_clock_tree.rst``: the core clock tree and the root gates
 * ``06_first_route.rst``: the first routed design and what the first timing checks found
+* ``07_idle_power_second_round.rst``: event-only enables, idle power at 17.8% of full load

@@ -106,3 +106,19 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [2.0, 2.0]
 output_ns = [2.0, 2.0]
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rresp"]
+reason = "every read completes with OKAY: unmapped addresses read 0, and only writes can be refused (SLVERR on bresp)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are aligned 32-bit words, so the two byte-address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable field lies above bit 16: the widest are LINK_IRQ_MASK and LINK_FLAGS, 17 bits"
