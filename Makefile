@@ -18,6 +18,7 @@ all: pnr-place
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/sim.mk
+-include tools/power.mk
 
 # Landing check
 ci: ci-function synth equiv pnr-place floorplan-check equiv-place scan-sim four-state signoff-early

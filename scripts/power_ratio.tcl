@@ -26,6 +26,14 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.
 read_verilog $::env(NETLIST)
 link_design birdwing_sfn
 read_sdc $::env(SDC)
+if {[info exists ::env(SPEF)] && $::env(SPEF) != ""} {
+  if {![file readable $::env(SPEF)]} {
+    puts "power_ratio: cannot read $::env(SPEF)"
+    exit 2
+  }
+  read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
+}
 
 package require json
 
