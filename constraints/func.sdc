@@ -105,8 +105,8 @@ set_false_path -hold -from [get_clocks core_clk] -to $lane_clocks
 # Scan ports
 # The chains shift only in the shift mode. Here scan_en is 0, so these delays time no path and only
 # give every port its budget.
-set_input_delay -clock core_clk 2.0 [get_ports scan_in*]
-set_output_delay -clock core_clk 2.0 [get_ports scan_out*]
+set_input_delay {*}$core_outside 2.0 [get_ports scan_in*]
+set_output_delay {*}$core_outside 2.0 [get_ports scan_out*]
 
 # Layout only
 # The layout flow sets LAYOUT_SCAN_FREE, so that test_mode and scan_en stay free and the shift paths get
