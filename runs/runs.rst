@@ -69,3 +69,14 @@ Records
 * ``05_clock_tree.rst``: the core clock tree and the root gates
 * ``06_first_route.rst``: the first routed design and what the first timing checks found
 * ``07_idle_power_second_round.rst``: event-only enables, idle power at 17.8% of full load
+* ``08_routed_idle_power.rst``: the idle ratio on the routed netlist, 26.0%
+   * - 08 full rebuild on the event-only enables
+     - 678a231
+     - final (routed, ECO, fill, GDS)
+     - +0.950
+     - 0
+     - +0.051
+     - 0 over physical capacity
+     - 0
+     - 30,499
+     - 602,403
