@@ -58,6 +58,16 @@ A dash means the stage did not report the figure.
      - 0
      - 30,273
      - 601,230
+   * - 08 full rebuild on the event-only enables
+     - 678a231
+     - final (routed, ECO, fill, GDS)
+     - +0.950
+     - 0
+     - +0.051
+     - 0 over physical capacity
+     - 0
+     - 30,499
+     - 602,403
 
 Records
 -------
@@ -70,13 +80,3 @@ Records
 * ``06_first_route.rst``: the first routed design and what the first timing checks found
 * ``07_idle_power_second_round.rst``: event-only enables, idle power at 17.8% of full load
 * ``08_routed_idle_power.rst``: the idle ratio on the routed netlist, 26.0%
-   * - 08 full rebuild on the event-only enables
-     - 678a231
-     - final (routed, ECO, fill, GDS)
-     - +0.950
-     - 0
-     - +0.051
-     - 0 over physical capacity
-     - 0
-     - 30,499
-     - 602,403
