@@ -19,6 +19,7 @@ all: pnr-place
 -include tools/pnr.mk
 -include tools/sim.mk
 -include tools/power.mk
+-include tools/measure.mk
 
 # Landing check
 ci: ci-function synth equiv pnr-place floorplan-check equiv-place scan-sim four-state signoff-early
@@ -32,9 +33,12 @@ floorplan-check:
 signoff-early:
 	signoff run $(CONFIG) --early $(BUILD)/pnr/place/$(TOP).def --out $(BUILD)/signoff/early-place
 
-# Whole sign-off on the final layout
-signoff:
+# Whole sign-off on the final layout, then the project's own checks and measurements
+signoff: pnr-final
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+	$(MAKE) equiv-final scan-sim four-state DFT_STAGE=final
+	$(MAKE) measure
+	$(MAKE) power-ratio POWER_STAGE=final POWER_SPEF=$(BUILD)/signoff/full/parasitics/typ_1p20V_25C.spef
 
 # Layout picture for the documents
 picture:

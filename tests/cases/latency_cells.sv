@@ -1,0 +1,18 @@
+// The kit's clock gate cell for two-state simulation of the RTL, since its own model is built
+// from a UDP that the two-state simulator does not take
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
