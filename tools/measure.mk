@@ -1,0 +1,102 @@
+# Measurements of the routed design that sign-off does not make, included by the top Makefile
+# after sim.mk. The lane latency runs the sign-off bench in the simulator's two-state mode (poppy
+# verilate), because its four-state run stops at time zero on the far node's unknown lane words.
+
+MEASURE_DIR     := $(BUILD)/measure
+MEASURE_THREADS ?= 4
+MEASURE_LAYOUT  ?= $(PNR_DIR)/final
+MEASURE_RUN     := $(MEASURE_DIR)/final
+MEASURE_ENV      = MEASURE_DEF=$(MEASURE_RUN)/$(TOP).def MEASURE_SDC=$(MEASURE_RUN)/$(TOP).sdc MEASURE_SPEF_DIR=$(MEASURE_RUN)
+MEASURE_STA      = openroad -no_splash -threads $(MEASURE_THREADS) -exit
+
+.PHONY: measure measure-gray measure-clocks measure-utilization latency latency-build measure-faults
+
+measure: measure-gray measure-clocks measure-utilization latency
+
+# Layout copy and its corner parasitics, so that a new layout cannot change under a run
+$(MEASURE_RUN)/slow.spef: $(MEASURE_LAYOUT)/$(TOP).def $(MEASURE_LAYOUT)/$(TOP).sdc scripts/extract_corners.tcl
+	rm -rf $(MEASURE_RUN)
+	mkdir -p $(MEASURE_RUN)
+	cp $(MEASURE_LAYOUT)/$(TOP).def $(MEASURE_LAYOUT)/$(TOP).sdc $(MEASURE_RUN)/
+	MEASURE_DEF=$(MEASURE_RUN)/$(TOP).def MEASURE_SPEF_DIR=$(MEASURE_RUN) \
+	  $(MEASURE_STA) scripts/extract_corners.tcl > $(MEASURE_RUN)/extract.log 2>&1 \
+	  || { tail -20 $(MEASURE_RUN)/extract.log; exit 1; }
+
+measure-gray: $(MEASURE_RUN)/slow.spef
+	set -o pipefail; $(MEASURE_ENV) $(MEASURE_STA) scripts/gray_spread.tcl 2>&1 \
+	  | tee $(MEASURE_RUN)/gray.log | grep -E '^(bit|FIGURE|MISS|ERROR|RESULT)'
+
+measure-clocks: $(MEASURE_RUN)/slow.spef
+	set -o pipefail; $(MEASURE_ENV) $(MEASURE_STA) scripts/clock_report.tcl 2>&1 \
+	  | tee $(MEASURE_RUN)/clocks.log | grep -E '^(clock|core_clk|cfg_clk|rx_clk|FIGURE|MISS|ERROR|RESULT)'
+
+measure-utilization: $(MEASURE_RUN)/slow.spef
+	set -o pipefail; MEASURE_DEF=$(MEASURE_RUN)/$(TOP).def $(MEASURE_STA) scripts/utilization.tcl 2>&1 \
+	  | tee $(MEASURE_RUN)/utilization.log | grep -E '^(FIGURE|MISS|ERROR|RESULT)'
+
+# Lane-to-core latency: both far-node periods, lane phases swept
+LATENCY_DIR     ?= $(MEASURE_DIR)/latency
+LATENCY_RTL     ?= $(RTL_FILES)
+LATENCY_PERIODS := 9.999 10.001
+LATENCY_PHASES  := 0.5 2.5 4.5 6.5 8.5
+LATENCY_STEPS   := 0.0 1.3 5.0
+BENCH_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LATENCY_MODELS  := tests/cases/latency_cells.sv \
+                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+latency-build:
+	rm -rf $(LATENCY_DIR)
+	mkdir -p $(LATENCY_DIR)
+	poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(MEASURE_THREADS) --Mdir $(LATENCY_DIR)/obj \
+	  --top-module latency_probe_tb -o probe $(LATENCY_MODELS) $(LATENCY_RTL) $(BENCH_FILES) \
+	  tests/cases/latency_probe_tb.sv > $(LATENCY_DIR)/build.log 2>&1 || { tail -20 $(LATENCY_DIR)/build.log; exit 1; }
+
+# A run counts only with the bench passed and both probes passed
+latency: latency-build
+	@status=0; runs=0; \
+	for period in $(LATENCY_PERIODS); do for phase in $(LATENCY_PHASES); do for step in $(LATENCY_STEPS); do \
+	  log=$(LATENCY_DIR)/run_$${period}_$${phase}_$${step}.log; runs=$$((runs + 1)); \
+	  timeout 600 $(LATENCY_DIR)/obj/probe +verilator+seed+1 +test=workload +far_period_ns=$$period \
+	    +phase_ns=$$phase +phase_step_ns=$$step > $$log 2>&1 || status=1; \
+	  grep -q '^BENCH PASS' $$log && [ $$(grep -c '^latency probe PASS' $$log) -eq 2 ] || status=1; \
+	  printf '%s %s %s %s\n' $$period $$phase $$step "$$(grep -h -E '^FIGURE lane_to_word_(cycles|ns)' $$log | tr '\n' ' ')"; \
+	done; done; done; \
+	cycles=$$(cat $(LATENCY_DIR)/run_*.log | awk '/^FIGURE lane_to_word_cycles/ { if ($$3 > worst) worst = $$3; n++ } END { if (n) print worst }'); \
+	ns=$$(cat $(LATENCY_DIR)/run_*.log | awk '/^FIGURE lane_to_word_ns/ { if ($$3 > worst) worst = $$3; n++ } END { if (n) print worst }'); \
+	count=$$(grep -h -c '^FIGURE lane_to_word_cycles' $(LATENCY_DIR)/run_*.log | awk '{ n += $$1 } END { print n + 0 }'); \
+	[ "$$count" -eq $$((2 * runs)) ] || status=1; \
+	echo "FIGURE lane_to_word_runs $$runs"; \
+	echo "FIGURE lane_to_word_cycles_max $${cycles:-none}"; \
+	echo "FIGURE lane_to_word_ns_max $${ns:-none}"; \
+	if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL"; exit 1; fi
+
+# Each measurement on an input with one fault must fail, and for the reason that the fault gives:
+# lane 1's write pointer bit 2 routed far out of its way at the slow corner, no parasitics for
+# the clock report, a DEF cut short, and six more rx_clk stages in front of every lane receiver.
+FAULT_RUN := $(MEASURE_DIR)/faults
+measure-faults: $(MEASURE_RUN)/slow.spef
+	rm -rf $(FAULT_RUN)
+	mkdir -p $(FAULT_RUN)/gray $(FAULT_RUN)/nospef
+	cp $(MEASURE_RUN)/$(TOP).def $(MEASURE_RUN)/$(TOP).sdc $(MEASURE_RUN)/fast.spef $(FAULT_RUN)/gray/
+	python3 scripts/spef_fault.py $(MEASURE_RUN)/slow.spef $(FAULT_RUN)/gray/slow.spef 'g_lane[1].u_rx.write_gray[2]' 20000
+	! MEASURE_DEF=$(FAULT_RUN)/gray/$(TOP).def MEASURE_SDC=$(FAULT_RUN)/gray/$(TOP).sdc MEASURE_SPEF_DIR=$(FAULT_RUN)/gray \
+	  $(MEASURE_STA) scripts/gray_spread.tcl > $(FAULT_RUN)/gray.log 2>&1
+	grep -E '^MISS write_gray_lane1_slow: spread' $(FAULT_RUN)/gray.log
+	grep -x 'RESULT FAIL' $(FAULT_RUN)/gray.log
+	! MEASURE_DEF=$(MEASURE_RUN)/$(TOP).def MEASURE_SDC=$(MEASURE_RUN)/$(TOP).sdc MEASURE_SPEF_DIR=$(FAULT_RUN)/nospef \
+	  $(MEASURE_STA) scripts/clock_report.tcl > $(FAULT_RUN)/clocks.log 2>&1
+	grep -E '^ERROR cannot read .*slow.spef' $(FAULT_RUN)/clocks.log
+	grep -x 'RESULT FAIL' $(FAULT_RUN)/clocks.log
+	head -c 20000000 $(MEASURE_RUN)/$(TOP).def > $(FAULT_RUN)/cut.def
+	! MEASURE_DEF=$(FAULT_RUN)/cut.def $(MEASURE_STA) scripts/utilization.tcl > $(FAULT_RUN)/utilization.log 2>&1
+	! grep -q '^RESULT PASS' $(FAULT_RUN)/utilization.log
+	python3 scripts/latency_fault.py rtl/$(TOP).sv $(FAULT_RUN)/$(TOP).sv 6
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) latency \
+	  LATENCY_DIR=$(FAULT_RUN)/latency LATENCY_RTL="$(filter-out rtl/$(TOP).sv,$(LATENCY_RTL)) $(FAULT_RUN)/$(TOP).sv" \
+	  > $(FAULT_RUN)/latency.log 2>&1
+	grep -q -E 'took 1[3-9] core cycles' $(FAULT_RUN)/latency/run_*.log
+	grep -x 'RESULT FAIL' $(FAULT_RUN)/latency.log
+	@echo "Every measurement failed on its faulty input."
