@@ -352,6 +352,7 @@ module sfn_bench
     cfg_rst_n = 1;
     core_release_cycle = int'(cycle);
     far.restart();
+    far.started = 1;
     monitors_on = 1;
     sink.ignore = 0;
     mib.core_reset();

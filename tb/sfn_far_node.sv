@@ -117,9 +117,11 @@ module sfn_far_node
 
   logic [32:0] source [8][$];
 
+  // Set by the bench once its first reset has acted, because the node's outputs are random before that
+  bit          started;
+
   // Stale frames: when each number was first covered by an intact ACK, and when each link's frame began
   localparam real STALE_NS = 4000.0;
-  bit          started = 0;
   real         ack_time [256];
   bit          ack_timed [256];
   logic [7:0]  ack_covered;
@@ -140,14 +142,16 @@ module sfn_far_node
     end
   end
 
-  // Capture of the node's lane words in the middle of the bit cell
+  // Capture of the node's lane words in the middle of the bit cell, from the end of the first reset
   for (genvar n = 0; n < 4; n++) begin : g_capture
     always @(negedge tx_clk[n]) begin
-      if (started && !lane_word_legal({tx_k[n], tx_data[n]}))
-        error($sformatf("lane %0d sent an undefined word %05h", n, {tx_k[n], tx_data[n]}));
-      capture[n].push_back({tx_k[n], tx_data[n]});
-      if (capture[n].size() > 80)
-        void'(capture[n].pop_front());
+      if (started) begin
+        if (!lane_word_legal({tx_k[n], tx_data[n]}))
+          error($sformatf("lane %0d sent an undefined word %05h", n, {tx_k[n], tx_data[n]}));
+        capture[n].push_back({tx_k[n], tx_data[n]});
+        if (capture[n].size() > 80)
+          void'(capture[n].pop_front());
+      end
     end
   end
 
@@ -158,7 +162,6 @@ module sfn_far_node
   endfunction
 
   function automatic void restart();
-    started = 1;
     ack_covered = 8'd255;
     for (int i = 0; i < 256; i++)
       ack_timed[i] = 0;
@@ -204,6 +207,9 @@ module sfn_far_node
   endfunction
 
   initial begin
+    started = 0;
+    for (int n = 0; n < 4; n++)
+      {lane_k[n], lane_data[n]} = lane_control(TYPE_INIT1);
     for (int l = 0; l < 2; l++) begin
       crc_errors[l] = 0;
       code_errors[l] = 0;
@@ -536,21 +542,23 @@ module sfn_far_node
     logic [17:0] word [4];
     rx_cycle++;
     accepted_now = 0;
-    for (int n = 0; n < 4; n++) begin
-      present[n] = 0;
-      word[n] = 0;
-      if (rx_cut[n])
-        capture[n].delete();
-      while (capture[n].size() > rx_delay[n] + 2)
-        void'(capture[n].pop_front());
-      if (capture[n].size() > rx_delay[n]) begin
-        word[n] = capture[n].pop_front();
-        present[n] = 1;
+    if (started) begin
+      for (int n = 0; n < 4; n++) begin
+        present[n] = 0;
+        word[n] = 0;
+        if (rx_cut[n])
+          capture[n].delete();
+        while (capture[n].size() > rx_delay[n] + 2)
+          void'(capture[n].pop_front());
+        if (capture[n].size() > rx_delay[n]) begin
+          word[n] = capture[n].pop_front();
+          present[n] = 1;
+        end
+        lane_step(n, present[n], word[n]);
       end
-      lane_step(n, present[n], word[n]);
+      for (int l = 0; l < 2; l++)
+        link_step(l, present, word);
     end
-    for (int l = 0; l < 2; l++)
-      link_step(l, present, word);
   end
 
   // Transmit side, in the far clock
