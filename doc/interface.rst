@@ -167,6 +167,14 @@ Lane 2L+1 carries a 16-bit parameter Q with no K flag.
      - K28.6 ``0xDC``
      - ``{5'b0, vc}``
      - ``{~count, count}``
+   * - RESTART
+     - K28.0 ``0x1C``
+     - ``8'h00``
+     - ``{8'h00, ~P}``
+   * - RESTART_ACK
+     - K28.2 ``0x5C``
+     - restart count
+     - ``{8'h00, ~P}``
 
 A data word has all four K flags at 0.
 A control word whose check byte is wrong, an unknown K character, or a K flag outside byte 0 of a lane word is a code error.
@@ -206,6 +214,10 @@ This is what a far node sees on each link, and what it must do for the node to w
 * A received frame with a good CRC and D = 0 is accepted, whichever link brought it first.
   Every accepted frame and every duplicate is answered with ACK E-1 on both links.
   A frame with a bad CRC, or with a gap, is answered with NACK E on its own link, at most once per 512 cycles for the same E.
+* Node restart: after its core reset a node sends RESTART on its up links, at least once every 16 cycles, and takes nothing but RESTART and RESTART_ACK until a RESTART_ACK arrives.
+  A node that receives RESTART answers RESTART_ACK on that link with its restart count, after restarting if each of its links has been down since it last took an FCT on that link, left its own restart state or restarted: its sequence numbers, unacknowledged frames and credit counts then go back to their reset values, and it sends no frame or FCT until it takes an FCT.
+  A node takes frames, ACK, NACK and FCT from a link only after that link has brought a RESTART_ACK with the count that ended its own restart state, or a later one.
+  The specification's section Node restart gives every rule.
 * A VC may start a frame only while the sender holds a credit for it.
   The node grants one receive slot to every VC at reset and grants the rest of its 16 slots as FCTs.
   The FCT of every changed VC is sent on both links, and every VC's FCT is sent again on each link at least every 1024 cycles.
@@ -304,7 +316,7 @@ The domain column says which reset clears the register: core registers are clear
      - NODE_STATUS
      - RO
      - core
-     - [7:0] next sequence number to write, [15:8] oldest unreleased sequence number, [20:16] free receive slots, [24] core domain ready
+     - [7:0] next sequence number to write, [15:8] oldest unreleased sequence number, [20:16] free receive slots, [24] core domain ready, [25] restarting, set by the core reset and cleared by the first RESTART_ACK taken
    * - ``0x080 + 4V``
      - VC_STATUS V
      - RO

@@ -117,7 +117,7 @@ What a reset of one domain alone does:
    * - reset
      - effect
    * - ``core_rst_n``
-     - the core domain, both lane resets and every buffer; sequence numbers, credits and frames start again from 0; the management domain keeps its flags and counters and answers core-domain writes with SLVERR until the core domain is out of reset
+     - the core domain, both lane resets and every buffer; sequence numbers, credits and frames start again from 0, and the restart exchange (Node restart) brings the far node back to 0 with them; the management domain keeps its flags and counters and answers core-domain writes with SLVERR until the core domain is out of reset
    * - ``cfg_rst_n``
      - the AXI4-Lite slave, flags, counters, masks and ``irq``; configuration, links and traffic run on; the event receivers take their first sample after the reset as history, so no event is counted for the reset itself
    * - lane N
@@ -225,6 +225,37 @@ After RETRY_TIMEOUT cycles with frames outstanding on an up link and no release,
 
 ACK, NACK and FCT words wait in single-entry registers and go out between any two words, ahead of frame words.
 A new ACK or FCT for the same VC replaces the waiting one, since the counts are cumulative.
+
+Node restart
+~~~~~~~~~~~~
+
+A core reset of one node alone returns its sequence numbers, retry state and credit counts to their reset values, while the far node keeps its own.
+The two nodes agree again by a restart exchange on the links before any frame or FCT is taken.
+Two link words serve it, RESTART and RESTART_ACK (Birdwing-SFN interface, Lane words), and four flags per node:
+
+* ``restarting``: set by the core reset, cleared by the first RESTART_ACK taken.
+* ``restartable``: set once each link has been down since the node last left ``restarting`` or restarted. A flag per link, ``down_seen[L]``, is set while link L is down, and cleared by a restart, by leaving ``restarting``, and by an FCT taken on link L after it was down; ``restartable`` is both flags together. A core reset of the far node takes both links down, since its lanes send INIT1, but not always at the same moment: a link can come up again in about 30 cycles, less than the difference between the harness delays of the two links.
+* ``holding``: set by a restart, cleared by the first FCT taken after it.
+* ``heard[L]`` for each link: cleared by the core reset, set by a RESTART_ACK taken on link L.
+
+The rules:
+
+* While ``restarting``, the node sends RESTART on every up link at least once every 16 cycles and nothing else from the data link layer: no frame, ACK, NACK or FCT.
+  It takes no received word other than RESTART and RESTART_ACK.
+* A node that receives RESTART on link L answers RESTART_ACK on L with its restart count in P.
+  If it is not ``restarting`` and is ``restartable``, it first restarts: it counts one restart, clears ``restartable``, sets ``holding``, and returns the sequence numbers (``wr``, ``rel``, ``rd`` of both links and E), the frame table and both credit counts of every VC to their reset values.
+  Its unacknowledged frames are lost, as the far node lost its receive state with its reset; frames already accepted into its receive pool are still delivered, and a frame that finds no slot for its VC is treated as a gap as before.
+  The restart waits until no frame is being copied into the retry buffers or into the receive pool, and takes one cycle. The RESTART_ACK goes out after it.
+* A node also sends RESTART_ACK with its restart count on every up link when it restarts and when ``restartable`` clears, and on a link that comes up while the node is not ``restartable``. ``heard`` is thus set on a link that was down during the exchange or lost its RESTART_ACK, and never by an answer sent before the far node's restart.
+* A RESTART_ACK with count X on link L: a ``restarting`` node takes it, records X, sets ``heard[L]``, leaves ``restarting`` and sends the FCT of every VC on both links.
+  A node that is not ``restarting`` takes it with the recorded X, or with a count 1 to 127 ahead of it, which it then records, only to set ``heard[L]``; an older count is an answer sent before the far node's last restart and is refused.
+* Every other received word of the data link layer (SOF to EOS, ACK, NACK, FCT) is taken from link L only while ``heard[L]`` is set.
+  Words that the far node sent on the slower link before it restarted can therefore never be taken.
+* While ``holding``, the node sends no frame and no FCT. Its first FCT taken ends ``holding``.
+  The restarting node has then left ``restarting`` and sends no more RESTART, so a RESTART repeated on a link that went down and came up again cannot restart the node a second time after it has sent a frame.
+* A plain link loss changes none of this: the node keeps its state, and a link that comes back up brings the RESTART_ACK that sets ``heard`` again if it was lost.
+
+At power-up both nodes are ``restarting``. Each answers the other's RESTART without restarting, leaves ``restarting`` on the first answer, which also clears ``restartable``, and sends its FCTs. A RESTART that was still on its way then finds the far node not ``restartable`` and is only answered, so neither node restarts at power-up. Leaving ``restarting`` brings RESTART_ACK on every up link, and a link that comes up later brings one, so both links are heard.
 
 Redundancy
 ----------
@@ -452,7 +483,11 @@ Names ending in ``_o`` are not used; direction is in the table.
      input  logic [15:0] retry_timeout,
      output logic crc_error_event, output logic seq_gap_event, output logic nack_rx_event,
      output logic retry_timeout_event, output logic rx_overflow_event, output logic link_down_event,
-     output logic nack_tx_event, output logic replay_event, output logic frame_tx_event, output logic code_error_event
+     output logic nack_tx_event, output logic replay_event, output logic frame_tx_event, output logic code_error_event,
+     // node restart (Node restart): flags and count from redundancy, received words to it
+     input  logic restart, input logic restarting, input logic holding,                 // restart (p)
+     input  logic [7:0] restart_count, input logic [7:0] far_count, input logic restart_ack_send,  // (p)
+     output logic restart_valid, output logic restart_ack_valid, output logic [7:0] restart_ack_count  // (p)
    );
 
 ``redundancy``
@@ -480,7 +515,13 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic [7:0] expected_seq, output logic ack_request,
      output logic acc_valid, output logic acc_link, output logic [2:0] acc_slot,
      output logic [6:0] acc_len, output logic [2:0] acc_vc, output logic acc_last,
-     output logic [1:0] frame_rx_event, output logic [1:0] duplicate_event
+     output logic [1:0] frame_rx_event, output logic [1:0] duplicate_event,
+     // node restart: the node's flags, and the one-cycle restart pulse to both dlinks, vc_tx and vc_rx
+     input  logic [1:0] link_up, input logic [1:0] fct_valid,
+     input  logic [1:0] restart_valid, input logic [1:0] restart_ack_valid, input logic [1:0][7:0] restart_ack_count,
+     input  logic pool_copying,                    // vc_rx is copying a frame into the pool
+     output logic restart, output logic restarting, output logic holding,   // restart (p)
+     output logic [7:0] restart_count, output logic [7:0] far_count, output logic [1:0] restart_ack_send  // (p)
    );
 
 ``vc_tx``
@@ -499,7 +540,8 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic txw_valid, output logic [31:0] txw_data,
      input  logic [1:0] fct_valid, input logic [1:0][2:0] fct_vc, input logic [1:0][7:0] fct_count,
      output logic [NUM_VC-1:0][7:0] tx_credit,
-     output logic tdest_invalid_event
+     output logic tdest_invalid_event,
+     input  logic restart                          // (p) G and S of every VC to 0; a frame on offer is withdrawn
    );
 
 ``vc_rx``
@@ -521,7 +563,9 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic [NUM_VC-1:0][7:0] grant_count, output logic [NUM_VC-1:0] grant_update,
      output logic [NUM_VC-1:0][7:0] grant_outstanding,
      output logic [4:0] free_slots,
-     output logic credit_overflow_event
+     output logic credit_overflow_event,
+     input  logic restart,                         // (p) G = 1 and one outstanding grant per VC; pool slots in use stay
+     output logic pool_copying
    );
 
 ``acc_valid`` comes from the merge's decision register.
@@ -553,7 +597,7 @@ Both receive frame buffers are read through ``vc_rx``'s copy, and only one copy 
      input  logic [3:0][3:0] lane_fill, input logic [3:0][1:0] lane_rx_status,
      input  logic [1:0] link_up, input logic [1:0] link_deskewed, input logic [1:0][7:0] link_rd_seq,
      input  logic [7:0] expected_seq, input logic [7:0] wr_seq, input logic [7:0] rel_seq,
-     input  logic [4:0] free_slots,
+     input  logic [4:0] free_slots, input logic restarting,
      input  logic [NUM_VC-1:0][7:0] tx_credit, input logic [NUM_VC-1:0][7:0] grant_outstanding,
      // events, core domain pulses
      input  logic [3:0] ev_code_error, input logic [3:0] ev_eb_overflow, input logic [3:0] ev_lane_down,
@@ -654,11 +698,8 @@ Six words per lane cover all three.
 Open items
 ----------
 
-Two cases of the plan's second review are not built yet and are listed as pending.
+One case of the plan's second review is not built yet and is listed as pending.
 
-* Restart after a core reset of one node.
-  Sequence numbers, retry and credit state start from 0 on the reset node only.
-  The planned rule: the node sends a restart flag in INIT2 until the far node confirms it, and the far node then restarts its sequence, retry and credit state once for both links before any frame is sent.
 * Credit held by an idle VC.
   Shared credit granted to a VC that then stops stays with the far node until that VC sends again.
   The planned rule: the receiver asks for the unused shared credit of a VC idle for 1024 cycles with a return word, and grants those slots to another VC only after the far node confirms the return.
