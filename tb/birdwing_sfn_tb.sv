@@ -262,6 +262,19 @@ module sfn_bench
           link_reset_watch[l] = 0;
       end
 
+  // When the node first sends an FCT after its reset, and when the far node's old frame words reach
+  // lane 3 after that reset
+  real node_fct_ns = 0.0;
+  real stale_ns = 0.0;
+
+  always @(negedge core_clk)
+    if (monitors_on && node_fct_ns == 0.0 && tx_k[0][0] && tx_data[0][7:0] == K_FCT)
+      node_fct_ns = $realtime;
+
+  always @(posedge rx_clk[3])
+    if (stale_ns == 0.0 && rx_k[3] == 2'b00 && rx_data[3] == 16'hDEAD)
+      stale_ns = $realtime;
+
   // Register access
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     logic [1:0] response;
@@ -351,7 +364,8 @@ module sfn_bench
     core_rst_n = 1;
     cfg_rst_n = 1;
     core_release_cycle = int'(cycle);
-    far.restart();
+    far.core_reset();
+    far.node_reset();
     far.started = 1;
     monitors_on = 1;
     sink.ignore = 0;
@@ -401,7 +415,7 @@ module sfn_bench
     accepted_total = 0;
     for (int l = 0; l < 2; l++) begin
       read_counter(REG_FRAMES_SENT + 4 * l, sent);
-      seen = far.accepted[l] + far.duplicates[l] + far.crc_errors[l] + far.gaps[l];
+      seen = far.accepted[l] + far.duplicates[l] + far.crc_errors[l] + far.gaps[l] + far.ignored_frames[l];
       if (sent != seen)
         fail($sformatf("FRAMES_SENT %0d is %0d, the far node saw %0d frames on link %0d", l, sent, seen, l));
       read_counter(REG_FRAMES_ACCEPTED + 4 * l, value);
@@ -483,6 +497,56 @@ module sfn_bench
   endtask
 
   // Tests
+  // VCs served round robin: with the retry buffer full, frames queue on every VC, and once an ACK
+  // frees the buffer the frames must leave one VC after the other
+  task automatic vc_service_order();
+    int frames;
+    int waited;
+    frames = 16 / NUM_VC - 1;
+    if (frames > 3)
+      frames = 3;
+    reg_write(REG_RETRY_TIMEOUT, 32'd8000);
+    far.hold_ack = 1;
+    source.vc_mask = 'hF;
+    source.min_length = FRAME_WORDS;
+    source.max_length = FRAME_WORDS;
+    source.packets_left = MAX_OUTSTANDING;
+    source.enable = 1;
+    wait_window_full(3000);
+    source.next_vc = 0;
+    source.min_length = frames * FRAME_WORDS;
+    source.max_length = frames * FRAME_WORDS;
+    source.packets_left = NUM_VC;
+    while (source.packets_left != 0 || source.busy)
+      cycles(10);
+    source.enable = 0;
+    cycles(20);
+    far.accepted_vcs.delete();
+    far.log_vcs = 1;
+    far.hold_ack = 0;
+    waited = 0;
+    while (far.accepted_vcs.size() < frames * NUM_VC && waited < 4000) begin
+      cycles(10);
+      waited += 10;
+    end
+    far.log_vcs = 0;
+    $display("[%0t] VC service order after the retry buffer was full: %p", $time, far.accepted_vcs);
+    if (far.accepted_vcs.size() < frames * NUM_VC)
+      fail($sformatf("VC service: %0d of %0d frames arrived", far.accepted_vcs.size(), frames * NUM_VC));
+    for (int i = NUM_VC; i < far.accepted_vcs.size(); i++)
+      if (far.accepted_vcs[i] != far.accepted_vcs[i - NUM_VC]) begin
+        fail($sformatf("VC service not round robin: frame %0d of the queued ones is on VC %0d, frame %0d on VC %0d",
+                       i - NUM_VC, far.accepted_vcs[i - NUM_VC], i, far.accepted_vcs[i]));
+        break;
+      end
+    for (int i = 1; i < NUM_VC && i < far.accepted_vcs.size(); i++)
+      if (far.accepted_vcs[i] != 3'((far.accepted_vcs[i - 1] + 1) % NUM_VC))
+        fail($sformatf("VC service not round robin: VC %0d follows VC %0d", far.accepted_vcs[i], far.accepted_vcs[i - 1]));
+    source.packets_left = -1;
+    reg_write(REG_RETRY_TIMEOUT, 32'd1024);
+    drain();
+  endtask
+
   task automatic test_workload();
     real tx_rate [3];
     real rx_rate [3];
@@ -536,6 +600,7 @@ module sfn_bench
       cycles(300);
     end
     drain();
+    vc_service_order();
     check_clean_channel("workload");
     check_frame_counters();
     check_flags(16'h0, 17'h0, "workload");
@@ -612,6 +677,52 @@ module sfn_bench
       rx_lock[n] = 1;
   endtask
 
+  // Link 0's skew changed while it runs idle. FCTs are held, so that the link words taken before the
+  // next ALIGN, which pair words one apart, are IDLE on both lanes.
+  task automatic wait_deskew_error(input string when);
+    logic [31:0] flags;
+    int waited;
+    waited = 0;
+    forever begin
+      reg_read(REG_LINK_FLAGS, flags);
+      if (flags[LINK_DESKEW_ERROR])
+        break;
+      waited += 4;
+      if (waited > 800) begin
+        fail($sformatf("%s: no DESKEW_ERROR on link 0", when));
+        break;
+      end
+    end
+    reg_write(REG_LINK_FLAGS, 32'h0000_0008);
+  endtask
+
+  task automatic skew_changes();
+    logic [31:0] status;
+    far.fct_hold = 1;
+    cycles(20);
+
+    // Lower lane leads by fewer words, then the upper lane leads. A channel keeps its delay within
+    // two words, so only a step of two or more moves the lane.
+    lane_delay[0] = lane_delay[0] + 2;
+    wait_deskew_error("skew of link 0 down by two words");
+    wait_links_up(2'b11);
+    lane_delay[0] = lane_delay[1] + 2;
+    wait_deskew_error("upper lane of link 0 two words ahead");
+    wait_links_up(2'b11);
+
+    // Nine words of skew overflow the deskew queue and keep the link down
+    lane_delay[0] = lane_delay[1] + 9;
+    wait_deskew_error("skew of nine words");
+    cycles(600);
+    wait_deskew_error("skew of nine words, next ALIGN");
+    reg_read(REG_LINK_STATUS, status);
+    if (status[0])
+      fail($sformatf("link 0 up with nine words of skew (LINK_STATUS %08h)", status));
+    lane_delay[0] = lane_delay[1] - 4;
+    wait_links_up(2'b11);
+    far.fct_hold = 0;
+  endtask
+
   task automatic test_link_drop();
     int value;
     bring_up();
@@ -642,6 +753,13 @@ module sfn_bench
     cycles(600);
     drain();
     check_flags(16'h4444, 17'h0_3737, "link drop");
+
+    // Skew changes on link 0 take only the link down, and traffic runs on after them
+    skew_changes();
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(1000);
+    drain();
+    check_flags(16'h4444, 17'h0_3737, "skew changes");
     for (int n = 0; n < 4; n++) begin
       read_counter(REG_LANE_DOWNS + 4 * n, value);
       if (value != 1)
@@ -673,8 +791,10 @@ module sfn_bench
 
   task automatic core_reset_pulse(input int offset, input int target);
     core_rst_n = 0;
-    far.restart();
-    board.flush();
+    far.core_reset();
+    far.node_reset();
+    for (int v = 0; v < 8; v++)
+      board.allow_loss(ENDPOINT_FAR, v);
     sink.ignore = 1;
 
     // Hold the source in reset, because the node takes words for two more cycles and loses them
@@ -696,8 +816,61 @@ module sfn_bench
     sink.ignore = 0;
   endtask
 
+  // The far node's side of the exchange is over: it has left restarting and holding, is no longer
+  // restartable and has heard both links
+  task automatic wait_exchange(input string when, input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (far.restarting || far.holding || far.restartable || far.restart_waiting || far.fct_waiting ||
+           !far.heard[0] || !far.heard[1]) begin
+      cycles(10);
+      waited += 10;
+      if (waited > limit) begin
+        fail($sformatf("%s: restart exchange not over after %0d cycles (restarting %0d holding %0d restartable %0d heard %0d %0d)",
+                       when, waited, far.restarting, far.holding, far.restartable, far.heard[0], far.heard[1]));
+        break;
+      end
+    end
+    $display("[%0t] %s: exchange over, far node restart count %0d, node count %0d", $time, when, far.restart_count,
+             far.recorded_count);
+    if (far.recorded_count != far.node_count)
+      fail($sformatf("%s: the node reports restart count %0d, expected %0d", when, far.recorded_count, far.node_count));
+  endtask
+
+  task automatic clear_channel_counts();
+    for (int l = 0; l < 2; l++) begin
+      far.crc_errors[l] = 0;
+      far.nacks_sent[l] = 0;
+      far.code_errors[l] = 0;
+      reg_write(REG_CRC_ERRORS + 4 * l, 32'h0);
+      reg_write(REG_NACKS_SENT + 4 * l, 32'h0);
+    end
+  endtask
+
+  // Full rate both ways on four VCs, then everything sent since the exchange must arrive cleanly
+  task automatic resume_check(input string when);
+    real tx_rate;
+    real rx_rate;
+    wait_links_up(2'b11);
+    clear_channel_counts();
+    traffic(1, 'hF, 'hF, 64, 64);
+    cycles(1000);
+    measure(2880, tx_rate, rx_rate);
+    $display("[%0t] %s: tx %0.2f rx %0.2f words per 72 cycles", $time, when, tx_rate, rx_rate);
+    if (tx_rate < 64.0 || rx_rate < 64.0)
+      fail($sformatf("%s: throughput below 64 words in 72 cycles (tx %0.2f rx %0.2f)", when, tx_rate, rx_rate));
+    drain();
+    check_clean_channel(when);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] flags;
+    logic [7:0]  restarts_before;
+    int          waited;
+
+    // Link 1 towards the node has the longest harness, so that what the far node sends on it just
+    // before a restart arrives after the RESTART_ACK on link 0
+    lane_delay = '{4, 4, 32, 32};
     bring_up();
     source.invalid_packets = 1;
     traffic(1, 'hF, 'hF, 1, 200);
@@ -706,7 +879,7 @@ module sfn_bench
     if (!flags[LINK_TDEST_INVALID])
       fail("TDEST_INVALID not set by a packet to VC 4 or above");
 
-    // Mid-traffic core reset, then each register in each of the first three cfg cycles
+    // Both nodes reset together in mid-traffic, then each register in each of the first three cfg cycles
     for (int offset = 0; offset < 3; offset++)
       for (int r = 0; r < 7; r++)
         core_reset_pulse(offset, r);
@@ -719,10 +892,82 @@ module sfn_bench
     if (!flags[LINK_TDEST_INVALID])
       fail("TDEST_INVALID cleared by a core reset");
     wait_links_up(2'b11);
+    wait_exchange("both nodes reset");
     traffic(1, 'hF, 'hF, 1, 200);
     cycles(1500);
     drain();
     check_clean_channel("after core reset");
+    resume_check("both nodes reset");
+
+    // The node alone in mid-traffic, while the far node keeps its state. The far node waits 100 cycles
+    // before it restarts and sends old words on link 1 just before. Link 0 goes down once the node has
+    // left restarting and comes back during the exchange.
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(1500);
+    $display("[%0t] core_rst_n on the node alone", $time);
+    far.answer_delay = 100;
+    far.stale_link = 1;
+    restarts_before = far.restart_count;
+    far.node_reset();
+    core_rst_n = 0;
+    sink.ignore = 1;
+    source.abort();
+    source.hold = 1;
+    for (int v = 0; v < 8; v++)
+      board.allow_loss(ENDPOINT_FAR, v);
+    mib.core_reset();
+    cfg_cycles(3);
+    config_write_check(REG_RETRY_TIMEOUT, 32'd700, 1, "during the node's own core reset");
+    @(posedge cfg_clk);
+    #1;
+    core_rst_n = 1;
+    core_release_cycle = int'(cycle);
+    node_fct_ns = 0.0;
+    stale_ns = 0.0;
+    source.hold = 0;
+    sink.ignore = 0;
+    waited = 0;
+    while ((far.restart_count == restarts_before || far.holding) && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 4000)
+      fail($sformatf("node reset alone: far node restart count %0d, holding %0d after 4000 cycles", far.restart_count, far.holding));
+    $display("[%0t] link 0 down after the node left restarting", $time);
+    drop_link(0, 0);
+    cycles(300);
+    restore_link(0);
+    wait_links_up(2'b11);
+    wait_exchange("node reset alone");
+    check_model_registers();
+    far.answer_delay = 0;
+    far.stale_link = -1;
+    $display("[%0t] node reset alone: first FCT of the node at %0.0f ns, old frame words of the far node on lane 3 at %0.0f ns",
+             $time, node_fct_ns, stale_ns);
+    if (stale_ns == 0.0 || node_fct_ns == 0.0 || stale_ns < node_fct_ns)
+      fail("node reset alone: the far node's old words did not reach link 1 after the node had left restarting");
+    if (far.restart_count != restarts_before + 8'd1)
+      fail($sformatf("the far node restarted %0d times after one core reset of the node", far.restart_count - restarts_before));
+    resume_check("node reset alone");
+
+    // The far node's own core reset in mid-traffic: the node restarts once and holds until the far
+    // node's FCT, which the far node sends 150 cycles after the RESTART_ACK
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(1500);
+    $display("[%0t] core reset of the far node alone", $time);
+    far.fct_delay = 150;
+    far.core_reset();
+    far.expect_node_restart();
+    wait_links_up(2'b11);
+    wait_exchange("far node reset alone");
+    far.fct_delay = 0;
+    if (far.recorded_count != 8'd1)
+      fail($sformatf("far node reset alone: the node reports restart count %0d, expected 1", far.recorded_count));
+    resume_check("far node reset alone");
+
+    reg_read(REG_LINK_FLAGS, flags);
+    if (!flags[LINK_TDEST_INVALID])
+      fail("TDEST_INVALID cleared by the node's core reset");
   endtask
 
   task automatic cfg_reset_pulse(input int offset, input int target, input bit probe);
@@ -1236,8 +1481,9 @@ module sfn_bench
       far.period_ns = 9.999;
     for (int n = 0; n < 4; n++)
       lane_period_ns[n] = far.period_ns;
-    far.quiet = 1;
+    far.quiet = !$test$plusargs("far_verbose");
     far.trace_fct = $test$plusargs("trace_fct");
+    far.trace_restart = $test$plusargs("trace_restart");
     axil.trace = $test$plusargs("trace_axil");
     source.trace = $test$plusargs("trace_axis");
     $display("test %s, core_clk %0.3f ns, far node %0.3f ns", test_name, period_ns, far.period_ns);
@@ -1266,8 +1512,9 @@ module sfn_bench
       fail("the far node sent words that the interface does not define");
     far.print_statistics();
     $display("FIGURE cycles %0d", cycle);
-    $display("scoreboard: %0d packets to the far node, %0d on m_axis, %0d errors",
-             board.packets_checked[ENDPOINT_FAR], board.packets_checked[ENDPOINT_NODE], board.errors);
+    $display("scoreboard: %0d packets to the far node, %0d on m_axis, %0d errors, %0d and %0d words lost to resets",
+             board.packets_checked[ENDPOINT_FAR], board.packets_checked[ENDPOINT_NODE], board.errors,
+             board.words_lost[ENDPOINT_FAR], board.words_lost[ENDPOINT_NODE]);
     if (failures == 0 && board.errors == 0 && far.protocol_errors == 0 && axil.errors == 0 && sink.errors == 0)
       $display("BENCH PASS");
     else

@@ -21,6 +21,7 @@ module sfn_axis_source
   int     max_length = 64;
   int     gap_percent = 0;
   int     invalid_packets = 0;
+  int     packets_left = -1;
   longint words_accepted = 0;
   longint invalid_words = 0;
   int     packets_started = 0;
@@ -90,8 +91,11 @@ module sfn_axis_source
       tvalid = 0;
       if (hold)
         continue;
-      if (!busy && enable)
+      if (!busy && enable && packets_left != 0) begin
         start_packet();
+        if (packets_left > 0)
+          packets_left--;
+      end
       if (busy && (gap_percent == 0 || int'($urandom % 100) >= gap_percent)) begin
         tvalid = 1;
         tdest = dest;

@@ -38,6 +38,13 @@ module sfn_far_node
   bit     lane_restart [4] = '{0, 0, 0, 0};
   bit     quiet = 0;
   bit     trace_fct = 0;
+  bit     trace_restart = 0;
+  int     restart_interval = 12;
+  int     answer_delay = 0;
+  int     fct_delay = 0;
+  int     stale_link = -1;
+  bit     log_vcs = 0;
+  bit     fct_hold = 0;
 
   // Statistics
   int     crc_errors [2];
@@ -56,6 +63,11 @@ module sfn_far_node
   int     deskew_errors [2];
   int     link_downs [2];
   int     credit_violations;
+  int     ignored_frames [2];
+  int     restarts_received [2];
+  int     restart_acks_received [2];
+  int     restart_acks_sent [2];
+  int     restart_acks_refused [2];
   int     frames_created;
   longint stall_window;
   longint stall_credit;
@@ -117,6 +129,40 @@ module sfn_far_node
 
   logic [32:0] source [8][$];
 
+  // Node restart, this side: the flags, the own restart count and the count recorded from the node.
+  // restartable is down_seen of both links together.
+  bit          restarting;
+  bit          restartable;
+  bit          down_seen [2];
+  bit          holding;
+  bit          heard [2];
+  logic [7:0]  restart_count;
+  logic [7:0]  recorded_count;
+  bit          restart_waiting;
+  int          restart_wait;
+  bit          restart_ack_pending [2];
+  int          restart_timer [2];
+  bit          fct_waiting;
+  int          fct_wait;
+  logic [35:0] stale_words [2][$];
+
+  // Node restart, as the far node expects the node to behave. The node counts as restarting from its
+  // reset until this side sends a RESTART_ACK, and as holding from its RESTART_ACK on a link until this
+  // side sends its first FCT. Words on a link are judged only once the link has gone down after the
+  // node's reset, because words sent before it may still be in flight. The node's restart count is 0
+  // after its reset and steps only where this side expects a restart; counts from node_count_low to
+  // node_count may still arrive, in order on each link.
+  bit          node_restarting;
+  bit          node_fresh [2];
+  bit          node_may_restart [2];
+  bit          node_holding_watch;
+  bit          node_holding [2];
+  logic [7:0]  node_count;
+  logic [7:0]  node_count_low;
+  bit          node_link_counted [2];
+  logic [7:0]  node_link_count [2];
+  int          node_restart_gap [2];
+
   // Set by the bench once its first reset has acted, because the node's outputs are random before that
   bit          started;
 
@@ -127,6 +173,7 @@ module sfn_far_node
   logic [7:0]  ack_covered;
   real         sof_time [2];
   int          packet_id [8];
+  logic [2:0]  accepted_vcs [$];
 
   // Far transmit clock
   // Edges are placed from a running sum, because a half period such as 5.0005 ns rounds to whole picoseconds
@@ -161,7 +208,26 @@ module sfn_far_node
       $display("[%0t] FAR NODE ERROR %s", $time, text);
   endfunction
 
-  function automatic void restart();
+  // Core reset of the far node: every buffer, sequence and credit state, and its lanes to RESET
+  function automatic void core_reset();
+    for (int v = 0; v < 8; v++)
+      board.allow_loss(TX_ENDPOINT, v);
+    restarting = 1;
+    down_seen[0] = 1;
+    down_seen[1] = 1;
+    restartable = 1;
+    holding = 0;
+    restart_count = 0;
+    recorded_count = 0;
+    restart_waiting = 0;
+    fct_waiting = 0;
+    for (int l = 0; l < 2; l++) begin
+      heard[l] = 0;
+      node_fresh[l] = 1;
+      restart_ack_pending[l] = 0;
+      restart_timer[l] = restart_interval;
+      stale_words[l].delete();
+    end
     ack_covered = 8'd255;
     for (int i = 0; i < 256; i++)
       ack_timed[i] = 0;
@@ -206,6 +272,82 @@ module sfn_far_node
       source[v].delete();
   endfunction
 
+  // What the far node expects of the node after the node's reset, where neither node restarts
+  function automatic void node_reset();
+    node_restarting = 1;
+    node_count = 0;
+    node_count_low = 0;
+    node_holding_watch = 0;
+    for (int l = 0; l < 2; l++) begin
+      node_fresh[l] = !link_up[l];
+      node_may_restart[l] = 1;
+      node_holding[l] = 0;
+      node_link_counted[l] = 0;
+      node_restart_gap[l] = -1;
+    end
+  endfunction
+
+  function automatic void expect_node_restart();
+    node_restarting = 0;
+    node_count_low = node_count;
+    node_count = node_count + 8'd1;
+    node_holding_watch = 1;
+    for (int l = 0; l < 2; l++) begin
+      node_fresh[l] = 1;
+      node_may_restart[l] = 0;
+      node_holding[l] = 0;
+      node_restart_gap[l] = -1;
+    end
+  endfunction
+
+  // RESTART_ACK on every up link when restartable clears
+  function automatic void update_restartable();
+    bit now;
+    now = down_seen[0] && down_seen[1];
+    if (restartable && !now)
+      for (int l = 0; l < 2; l++)
+        if (link_up[l])
+          restart_ack_pending[l] = 1;
+    restartable = now;
+  endfunction
+
+  // Restart on a RESTART: sequence numbers, frame table and credit back to reset, unacknowledged frames lost
+  function automatic void restart();
+    restart_count = restart_count + 8'd1;
+    down_seen[0] = 0;
+    down_seen[1] = 0;
+    restartable = 0;
+    holding = 1;
+    restart_waiting = 0;
+    if (!quiet || trace_restart)
+      $display("[%0t] far node restarts (count %0d), frames %0d to %0d lost", $time, restart_count, retry.rel, retry.wr - 8'd1);
+    for (int v = 0; v < 8; v++)
+      board.allow_loss(TX_ENDPOINT, v, source[v].size());
+    ack_covered = 8'd255;
+    for (int i = 0; i < 256; i++)
+      ack_timed[i] = 0;
+    retry.restart();
+    tx_credit.restart(8'd1);
+    rx_credit.restart();
+    expected_seq = 0;
+    copy_next = 0;
+    for (int l = 0; l < 2; l++) begin
+      sending[l] = 0;
+      rd_pending[l] = 0;
+      replay_on_up[l] = 0;
+      retry_timer[l] = 0;
+      timer_rel[l] = 0;
+      ack_pending[l] = 0;
+      nack_pending[l] = 0;
+      nack_last_cycle[l] = -100000;
+      for (int v = 0; v < 8; v++)
+        fct_pending[l][v] = 0;
+      fct_timer[l] = 0;
+      if (link_up[l])
+        restart_ack_pending[l] = 1;
+    end
+  endfunction
+
   initial begin
     started = 0;
     for (int n = 0; n < 4; n++)
@@ -226,6 +368,11 @@ module sfn_far_node
       timeouts[l] = 0;
       deskew_errors[l] = 0;
       link_downs[l] = 0;
+      ignored_frames[l] = 0;
+      restarts_received[l] = 0;
+      restart_acks_received[l] = 0;
+      restart_acks_sent[l] = 0;
+      restart_acks_refused[l] = 0;
     end
     credit_violations = 0;
     frames_created = 0;
@@ -240,7 +387,10 @@ module sfn_far_node
     rx_cycle = 0;
     for (int v = 0; v < 8; v++)
       packet_id[v] = 0;
-    restart();
+    link_up[0] = 0;
+    link_up[1] = 0;
+    core_reset();
+    node_reset();
   end
 
   // Packets to send; each is registered with the scoreboard at once
@@ -317,6 +467,8 @@ module sfn_far_node
   endfunction
 
   function automatic void send_nack(input int l);
+    if (restarting)
+      return;
     if (nack_last_seq[l] == expected_seq && rx_cycle - nack_last_cycle[l] < 512)
       return;
     nack_last_seq[l] = expected_seq;
@@ -358,6 +510,8 @@ module sfn_far_node
         for (int i = 0; i < length; i++)
           board.deliver(RX_ENDPOINT, rx_vc[l], rx_words[l][i], last && i == length - 1);
         words_accepted += length;
+        if (log_vcs)
+          accepted_vcs.push_back(rx_vc[l]);
         accepted_length[seq] = length;
         accepted[l]++;
         expected_seq = expected_seq + 8'd1;
@@ -410,6 +564,107 @@ module sfn_far_node
     end
   endfunction
 
+  function automatic string kind_name(input word_kind_t kind);
+    case (kind)
+      WORD_SOF:  return "SOF";
+      WORD_ACK:  return "ACK";
+      WORD_NACK: return "NACK";
+      WORD_FCT:  return "FCT";
+      default:   return "a word";
+    endcase
+  endfunction
+
+  // The node's words after its reset or its restart
+  function automatic void judge_node(input int l, input word_kind_t kind);
+    if (!node_fresh[l] || !(kind inside {WORD_SOF, WORD_ACK, WORD_NACK, WORD_FCT}))
+      return;
+    if (node_restarting)
+      error($sformatf("link %0d: the node sent %s while it should be restarting", l, kind_name(kind)));
+    else if (node_holding[l] && kind inside {WORD_SOF, WORD_FCT})
+      error($sformatf("link %0d: the node sent %s while it should be holding", l, kind_name(kind)));
+    node_may_restart[l] = 0;
+  endfunction
+
+  function automatic void queue_stale(input int l);
+    logic [15:0] crc;
+    if (!link_up[l])
+      return;
+    for (int v = 0; v < NUM_VC; v++)
+      stale_words[l].push_back(fct_word(v[2:0], rx_credit.grant[v]));
+    stale_words[l].push_back(ack_word(expected_seq - 8'd1));
+    stale_words[l].push_back(sof_word(3'd0));
+    crc = crc_byte(16'hFFFF, 8'h00);
+    for (int i = 0; i < 4; i++) begin
+      stale_words[l].push_back({4'b0000, 24'hDEAD00, i[7:0]});
+      crc = crc_word(crc, {24'hDEAD00, i[7:0]});
+    end
+    stale_words[l].push_back(end_word(1'b1, 8'd0, crc_close(crc, 8'd0, 1'b1)));
+    if (!quiet || trace_restart)
+      $display("[%0t] far node: stale FCT, ACK and frame 0 sent on link %0d before the restart", $time, l);
+  endfunction
+
+  function automatic void restart_received(input int l);
+    restarts_received[l]++;
+    if (node_fresh[l] && !node_may_restart[l])
+      error($sformatf("link %0d: RESTART from the node, which should not be restarting", l));
+    node_restart_gap[l] = 0;
+    if (restart_waiting)
+      return;
+    if (!restarting && restartable) begin
+      restart_waiting = 1;
+      restart_wait = answer_delay;
+      if (!quiet || trace_restart)
+        $display("[%0t] far node: RESTART on link %0d, restart in %0d cycles", $time, l, restart_wait);
+      return;
+    end
+    restart_ack_pending[l] = 1;
+  endfunction
+
+  // The node's count: never past the restarts that this side expects, never back on one link
+  function automatic void judge_node_count(input int l, input logic [7:0] count);
+    if (!node_fresh[l])
+      return;
+    if (seq_distance(count, node_count_low) > seq_distance(node_count, node_count_low))
+      error($sformatf("link %0d: RESTART_ACK carries restart count %0d, the node should be at %0d", l, count, node_count));
+    else if (node_link_counted[l] && seq_distance(count, node_link_count[l]) >= 8'd128)
+      error($sformatf("link %0d: RESTART_ACK carries restart count %0d after %0d on the same link", l, count,
+                      node_link_count[l]));
+    if (restarting && count != node_count)
+      error($sformatf("link %0d: RESTART_ACK %0d ends the far node's restart, but the node should have restarted to %0d",
+                      l, count, node_count));
+    node_link_counted[l] = 1;
+    node_link_count[l] = count;
+  endfunction
+
+  function automatic void restart_ack_received(input int l, input logic [7:0] count);
+    restart_acks_received[l]++;
+    if (trace_restart)
+      $display("[%0t] far node: RESTART_ACK %0d on link %0d (restarting %0d, recorded %0d)", $time, count, l, restarting,
+               recorded_count);
+    judge_node_count(l, count);
+    if (node_holding_watch && node_fresh[l])
+      node_holding[l] = 1;
+    if (restarting) begin
+      if (!quiet || trace_restart)
+        $display("[%0t] far node: RESTART_ACK %0d on link %0d ends its restart state", $time, count, l);
+      recorded_count = count;
+      heard[l] = 1;
+      restarting = 0;
+      fct_waiting = 1;
+      fct_wait = fct_delay;
+      down_seen[0] = 0;
+      down_seen[1] = 0;
+      update_restartable();
+      if (node_holding_watch)
+        for (int v = 0; v < 8; v++)
+          board.allow_loss(RX_ENDPOINT, v);
+    end else if (seq_distance(count, recorded_count) < 8'd128) begin
+      recorded_count = count;
+      heard[l] = 1;
+    end else
+      restart_acks_refused[l]++;
+  endfunction
+
   function automatic void link_word(input int l, input logic [35:0] word);
     word_kind_t kind;
     logic [7:0]  p;
@@ -421,6 +676,28 @@ module sfn_far_node
     kind = link_kind(word);
     p = word[15:8];
     q = word[31:16];
+    if (kind == WORD_RESTART) begin
+      restart_received(l);
+      return;
+    end
+    if (kind == WORD_RESTART_ACK) begin
+      restart_ack_received(l, p);
+      return;
+    end
+    judge_node(l, kind);
+
+    // Nothing else is taken while restarting or from a link that has not brought RESTART_ACK
+    if (restarting || !heard[l]) begin
+      case (kind)
+        WORD_EOF, WORD_EOS: ignored_frames[l]++;
+        WORD_NACK:          nacks_received[l]++;
+        WORD_CODE_ERROR:    code_errors[l]++;
+        default: ;
+      endcase
+      return;
+    end
+    if (kind inside {WORD_EOF, WORD_EOS} && !in_frame[l])
+      ignored_frames[l]++;
     case (kind)
       WORD_SOF: begin
         if (in_frame[l])
@@ -465,6 +742,9 @@ module sfn_far_node
       WORD_FCT: begin
         bit taken;
         taken = tx_credit.fct(p[2:0], q[7:0]);
+        holding = 0;
+        down_seen[l] = 0;
+        update_restartable();
         if (trace_fct)
           $display("[%0t] far node link %0d FCT VC %0d count %0d %s, sent %0d", $time, l, p[2:0], q[7:0],
                    taken ? "taken" : "ignored", tx_credit.sent[p[2:0]]);
@@ -488,6 +768,8 @@ module sfn_far_node
       frame_failed(l);
     link_up[l] = 0;
     deskewed[l] = 0;
+    node_fresh[l] = 1;
+    node_restart_gap[l] = -1;
   endfunction
 
   function automatic void link_step(input int l, input bit present [4], input logic [17:0] word [4]);
@@ -531,10 +813,20 @@ module sfn_far_node
     if (!link_up[l]) begin
       link_up[l] = 1;
       replay_on_up[l] = 1;
+      if (!restartable)
+        restart_ack_pending[l] = 1;
       if (!quiet)
         $display("[%0t] far node link %0d up", $time, l);
     end
+
+    // The node repeats RESTART at least every 16 cycles while it restarts
+    if (node_restart_gap[l] >= 0)
+      node_restart_gap[l]++;
     link_word(l, {wb[17:16], wa[17:16], wb[15:0], wa[15:0]});
+    if (node_restarting && node_restart_gap[l] > 16) begin
+      error($sformatf("link %0d: no RESTART from the restarting node for %0d cycles", l, node_restart_gap[l]));
+      node_restart_gap[l] = -1;
+    end
   endfunction
 
   always @(posedge rx_side_clk) begin
@@ -556,8 +848,12 @@ module sfn_far_node
         end
         lane_step(n, present[n], word[n]);
       end
-      for (int l = 0; l < 2; l++)
+      for (int l = 0; l < 2; l++) begin
         link_step(l, present, word);
+        if (!link_up[l])
+          down_seen[l] = 1;
+      end
+      update_restartable();
     end
   end
 
@@ -681,6 +977,22 @@ module sfn_far_node
       sending[l] = 0;
       return lane_pair(TYPE_IDLE);
     end
+    if (stale_words[l].size() != 0)
+      return stale_words[l].pop_front();
+    if (restart_ack_pending[l] && !restart_waiting) begin
+      restart_ack_pending[l] = 0;
+      restart_acks_sent[l]++;
+      if (trace_restart)
+        $display("[%0t] far node: RESTART_ACK %0d sent on link %0d", $time, restart_count, l);
+      node_restarting = 0;
+      return restart_ack_word(restart_count);
+    end
+    if (restarting) begin
+      if (restart_timer[l] < restart_interval)
+        return lane_pair(TYPE_IDLE);
+      restart_timer[l] = 0;
+      return restart_word();
+    end
     if (nack_pending[l]) begin
       nack_pending[l] = 0;
       return nack_word(nack_value[l]);
@@ -695,10 +1007,13 @@ module sfn_far_node
         ack_sent(ack_value);
       return word;
     end
-    for (int i = 0; i < NUM_VC; i++) begin
+    for (int i = 0; i < NUM_VC && !holding && !fct_waiting && !fct_hold; i++) begin
       int v;
       v = (fct_next[l] + i) % NUM_VC;
       if (fct_pending[l][v]) begin
+        node_holding_watch = 0;
+        node_holding[0] = 0;
+        node_holding[1] = 0;
         fct_pending[l][v] = 0;
         fct_next[l] = (v + 1) % NUM_VC;
         word = fct_word(v[2:0], rx_credit.grant[v]);
@@ -709,12 +1024,13 @@ module sfn_far_node
         return word;
       end
     end
-    if (!tx_enable && !sending[l])
+    if (holding || (!tx_enable && !sending[l]))
       return lane_pair(TYPE_IDLE);
     return frame_word(l);
   endfunction
 
   function automatic void timers(input int l);
+    restart_timer[l]++;
     fct_timer[l]++;
     if (fct_timer[l] >= 512) begin
       fct_timer[l] = 0;
@@ -739,6 +1055,25 @@ module sfn_far_node
         if (traffic_vc_mask[v] && source[v].size() < 2 * FRAME_WORDS)
           queue_packet(v, min_length + int'($urandom % (max_length - min_length + 1)));
     copy_frame();
+    // Old words go out on the stale link in the last cycles before the restart
+    if (restart_waiting) begin
+      if (restart_wait > 0) begin
+        restart_wait--;
+        if (restart_wait == 0 && stale_link >= 0)
+          queue_stale(stale_link);
+      end else if (stale_words[0].size() == 0 && stale_words[1].size() == 0)
+        restart();
+    end
+    if (fct_waiting) begin
+      if (fct_wait > 0)
+        fct_wait--;
+      else begin
+        fct_waiting = 0;
+        for (int l = 0; l < 2; l++)
+          for (int v = 0; v < NUM_VC; v++)
+            fct_pending[l][v] = 1;
+      end
+    end
     for (int l = 0; l < 2; l++) begin
       timers(l);
       word[l] = link_tx_word(l);
@@ -759,12 +1094,18 @@ module sfn_far_node
   end
 
   function automatic void print_statistics();
+    $display("far node: restart count %0d, node's count %0d, restarting %0d holding %0d down_seen %0d %0d heard %0d %0d",
+             restart_count, recorded_count, restarting, holding, down_seen[0], down_seen[1], heard[0], heard[1]);
     $display("far node: %0d frames made, copy stalled %0d cycles by the window and %0d by credit, idle words %0d %0d",
              frames_created, stall_window, stall_credit, idle_words[0], idle_words[1]);
     for (int l = 0; l < 2; l++)
-      $display("far node link %0d: accepted %0d duplicates %0d (short %0d) crc %0d code %0d gaps %0d nacks sent %0d received %0d sent %0d (short %0d) replays %0d timeouts %0d downs %0d",
+      $display("far node link %0d: accepted %0d duplicates %0d (short %0d) crc %0d code %0d gaps %0d nacks sent %0d received %0d sent %0d (short %0d) replays %0d timeouts %0d downs %0d ignored %0d RESTART %0d RESTART_ACK received %0d sent %0d",
                l, accepted[l], duplicates[l], short_duplicates[l], crc_errors[l], code_errors[l], gaps[l],
-               nacks_sent[l], nacks_received[l], frames_sent[l], short_frames_sent[l], replays[l], timeouts[l], link_downs[l]);
+               nacks_sent[l], nacks_received[l], frames_sent[l], short_frames_sent[l], replays[l], timeouts[l], link_downs[l],
+               ignored_frames[l], restarts_received[l], restart_acks_received[l], restart_acks_sent[l]);
+    for (int l = 0; l < 2; l++)
+      if (restart_acks_refused[l] != 0)
+        $display("far node link %0d: %0d RESTART_ACKs refused as older than the recorded count", l, restart_acks_refused[l]);
   endfunction
 
 endmodule

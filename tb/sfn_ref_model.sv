@@ -10,6 +10,8 @@ package sfn_ref_model;
   localparam logic [7:0] K_ACK   = 8'h7C;
   localparam logic [7:0] K_NACK  = 8'h9C;
   localparam logic [7:0] K_FCT   = 8'hDC;
+  localparam logic [7:0] K_RESTART     = 8'h1C;
+  localparam logic [7:0] K_RESTART_ACK = 8'h5C;
 
   localparam logic [7:0] TYPE_INIT1 = 8'h11;
   localparam logic [7:0] TYPE_INIT2 = 8'h22;
@@ -23,7 +25,7 @@ package sfn_ref_model;
 
   typedef enum logic [3:0] {
     WORD_DATA, WORD_SOF, WORD_EOF, WORD_EOS, WORD_ACK, WORD_NACK, WORD_FCT,
-    WORD_INIT1, WORD_INIT2, WORD_IDLE, WORD_ALIGN, WORD_SKIP, WORD_CODE_ERROR
+    WORD_INIT1, WORD_INIT2, WORD_IDLE, WORD_ALIGN, WORD_SKIP, WORD_RESTART, WORD_RESTART_ACK, WORD_CODE_ERROR
   } word_kind_t;
 
   typedef logic [7:0] seq_t;
@@ -83,7 +85,7 @@ package sfn_ref_model;
       return 1;
     if (word[7:0] == K_COMMA)
       return lane_kind(word) != WORD_CODE_ERROR;
-    return word[7:0] inside {K_SOF, K_EOF, K_EOS, K_ACK, K_NACK, K_FCT};
+    return word[7:0] inside {K_SOF, K_EOF, K_EOS, K_ACK, K_NACK, K_FCT, K_RESTART, K_RESTART_ACK};
   endfunction
 
   // Link words are {k[3:0], data[31:0]}; lane 2L carries bits 15:0
@@ -109,6 +111,14 @@ package sfn_ref_model;
 
   function automatic logic [35:0] fct_word(input logic [2:0] vc, input logic [7:0] count);
     return link_control(K_FCT, {5'b0, vc}, {~count, count});
+  endfunction
+
+  function automatic logic [35:0] restart_word();
+    return link_control(K_RESTART, 8'h00, 16'h00FF);
+  endfunction
+
+  function automatic logic [35:0] restart_ack_word(input logic [7:0] count);
+    return link_control(K_RESTART_ACK, count, {8'h00, ~count});
   endfunction
 
   function automatic logic [35:0] lane_pair(input logic [7:0] kind);
@@ -140,6 +150,8 @@ package sfn_ref_model;
       K_ACK:  return (q == {8'h00, ~p}) ? WORD_ACK : WORD_CODE_ERROR;
       K_NACK: return (q == {8'h00, ~p}) ? WORD_NACK : WORD_CODE_ERROR;
       K_FCT:  return (p[7:3] == 5'b0 && q[15:8] == ~q[7:0]) ? WORD_FCT : WORD_CODE_ERROR;
+      K_RESTART:     return (p == 8'h00 && q == 16'h00FF) ? WORD_RESTART : WORD_CODE_ERROR;
+      K_RESTART_ACK: return (q == {8'h00, ~p}) ? WORD_RESTART_ACK : WORD_CODE_ERROR;
       default: return WORD_CODE_ERROR;
     endcase
   endfunction
