@@ -249,6 +249,7 @@ The rules:
 * A node also sends RESTART_ACK with its restart count on every up link when it restarts and when ``restartable`` clears, and on a link that comes up while the node is not ``restartable``. ``heard`` is thus set on a link that was down during the exchange or lost its RESTART_ACK, and never by an answer sent before the far node's restart.
 * A RESTART_ACK with count X on link L: a ``restarting`` node takes it, records X, sets ``heard[L]``, leaves ``restarting`` and sends the FCT of every VC on both links.
   A node that is not ``restarting`` takes it with the recorded X, or with a count 1 to 127 ahead of it, which it then records, only to set ``heard[L]``; an older count is an answer sent before the far node's last restart and is refused.
+  A restart forgets the recorded count, since the far node that caused it was reset and counts from 0 again, and no word from before its reset is still on a link; the first RESTART_ACK after the restart is taken with any count and recorded.
 * Every other received word of the data link layer (SOF to EOS, ACK, NACK, FCT) is taken from link L only while ``heard[L]`` is set.
   Words that the far node sent on the slower link before it restarted can therefore never be taken.
 * While ``holding``, the node sends no frame and no FCT. Its first FCT taken ends ``holding``.
@@ -486,7 +487,8 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic nack_tx_event, output logic replay_event, output logic frame_tx_event, output logic code_error_event,
      // node restart (Node restart): flags and count from redundancy, received words to it
      input  logic restart, input logic restarting, input logic holding,                 // restart (p)
-     input  logic [7:0] restart_count, input logic [7:0] far_count, input logic restart_ack_send,  // (p)
+     input  logic [7:0] restart_count, input logic [7:0] far_count, input logic far_known,
+     input  logic restart_ack_send,                                                     // (p)
      output logic restart_valid, output logic restart_ack_valid, output logic [7:0] restart_ack_count  // (p)
    );
 
@@ -521,7 +523,8 @@ Names ending in ``_o`` are not used; direction is in the table.
      input  logic [1:0] restart_valid, input logic [1:0] restart_ack_valid, input logic [1:0][7:0] restart_ack_count,
      input  logic pool_copying,                    // vc_rx is copying a frame into the pool
      output logic restart, output logic restarting, output logic holding,   // restart (p)
-     output logic [7:0] restart_count, output logic [7:0] far_count, output logic [1:0] restart_ack_send  // (p)
+     output logic [7:0] restart_count, output logic [7:0] far_count, output logic far_known,
+     output logic [1:0] restart_ack_send                                                // (p)
    );
 
 ``vc_tx``
