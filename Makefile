@@ -1,7 +1,9 @@
 # Birdwing-SFN build
 #
 # make synth          synthesized netlist (build/synth)
+# make (pnr-final)    the routed, filled layout and its GDS (build/pnr/final)
 # make pnr-place      floorplan, scan, placement (build/pnr/place); pnr-cts, pnr-route, pnr-final go on
+# make views          hand-off views of the final layout (build/views)
 # make model          Murphi models of the retry, release and merge protocol (outside CI)
 # make ci             what .ci/run runs on every landing
 # make signoff        the whole sign-off run on the final layout
@@ -13,13 +15,14 @@ CONFIG := signoff/$(TOP).toml
 
 .PHONY: all ci ci-function floorplan-check signoff-early signoff model picture clean
 
-all: pnr-place
+all: pnr-final
 
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/sim.mk
 -include tools/power.mk
 -include tools/measure.mk
+-include tools/views.mk
 
 # Landing check
 ci: ci-function synth equiv pnr-place floorplan-check equiv-place scan-sim four-state signoff-early

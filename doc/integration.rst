@@ -142,31 +142,106 @@ Every clock gate takes ``scan_en`` as its test enable.
 Hand-off views
 --------------
 
+``make views`` writes the views below into ``build/views`` from the routed database of ``make pnr-final``.
+It only reads the layout, so it is run again after every new layout, and it took 14 s on the current one.
+The design is not signed off yet (see the README), so these are the views of the current routed database.
+Unless a sentence names another run, the figures in this section come from that run.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 60 22
+   :widths: 26 44 30
 
-   * - view
+   * - file
      - content
-     - status
-   * - GDS
-     - the routed block, Metal1 to TopMetal1
-     - planned
-   * - LEF
-     - outline, pins and obstructions
-     - planned
-   * - Liberty
-     - timing of the block's pins in the slow and fast corners, ``func`` mode
-     - planned
-   * - netlist
-     - routed Verilog netlist with the scan chains
-     - planned
-   * - SPEF
-     - parasitics extracted from the routed block
-     - planned
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-     - planned
+     - made by
+   * - ``birdwing_sfn.gds``
+     - the routed block with both SRAM layouts, Metal1 to TopMetal1, 2,435.04 x 1,640.52 um, without metal fill
+     - copy of the flow's final GDS
+   * - ``birdwing_sfn.lef``
+     - the outline, 377 signal pins (232 on Metal2 along the north and south edges, 145 on Metal3 along the west edge), VDD and VSS on TopMetal1, and an obstruction over the whole outline on Metal1 to TopMetal1
+     - abstract of the final database, read back by the layout tool and compared with the block's ports
+   * - ``birdwing_sfn.v``
+     - the routed netlist, 31,120 instances with the scan chains and the tie cells, and no physical-only cells
+     - copy of the flow's final netlist
+   * - ``birdwing_sfn_slow.lib``, ``birdwing_sfn_fast.lib``
+     - timing model of the ``func`` mode, one cell ``birdwing_sfn`` with 377 signal pins and VDD and VSS
+     - written from the final database with the SPEF of its corner, one corner per session
+   * - ``birdwing_sfn_slow.spef``, ``birdwing_sfn_fast.spef``
+     - parasitics of the 31,570 routed nets
+     - extraction of the final database with the kit's rules
+   * - ``birdwing_sfn_func.sdc``, ``birdwing_sfn_shift.sdc``
+     - the block's constraints of the ``func`` and ``shift`` modes
+     - copies of ``constraints/``
+   * - ``birdwing_sfn_final.sdc``
+     - the constraints as the flow wrote them after the clock tree, for reference
+     - copy of the flow's final SDC
 
-The Makefile builds every view from the signed-off database.
-None has been built yet, and no figure in this note comes from a run.
+The corners are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 28 30
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - wires
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``*_slow_1p08V_125C``
+     - capacitance x 1.12
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``*_fast_1p32V_m55C``
+     - capacitance x 0.88
+
+Parasitics
+~~~~~~~~~~
+
+The kit's reference extraction rules (``IHP_rcx_patterns.rules``, the same file as in the flow's platform) hold one typical model.
+Sign-off makes its slow and fast wires from that extraction by scaling every capacitance by 1.12 or 0.88 and keeping the resistance, and we do the same.
+The two SPEF files therefore hold the same extraction and differ only in the capacitance unit of their header (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``).
+Their nominal net capacitance adds up to 360.5 pF, where the sign-off run on the same layout extracted 353.1 pF, 2% less.
+The kit also has minimum, nominal and maximum rules made with open tools.
+We do not use them, because the nominal set gave 921 pF on the same layout in a trial extraction.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written with the ``func`` constraints on the built clock tree, so the clocks are propagated and the port budgets stand at the mean clock arrival, as at sign-off.
+The constraints for the model leave out the ``sg13g2_buf_8`` driving cell of the clock ports, since the model would count it into every arc and the chip's own clock driver would then be counted twice.
+Each corner is written in a session of its own, because with both corners loaded the fast model gets the slow corner's clock-to-output.
+Read with OpenSTA, the clock-to-output delay of ``m_axis_tvalid`` into 20 fF with propagated clocks is 2.41 ns in the slow model and 0.95 ns in the fast one.
+
+Each model holds clock-to-output arcs on 150 outputs, setup and hold arcs on 172 inputs, the insertion delay, minimum period and pulse width of the six clock inputs, and a combinational arc from ``core_clk`` to each of ``tx_clk0`` to ``tx_clk3``.
+The chip must declare the forwarded clocks as generated clocks on those pins itself.
+The resets and ``rx_lockN`` get setup arcs to the clocks of the synchronizers that they reach, and no hold arcs, because their hold checks are false paths.
+
+The models leave out the following:
+
+* The derates. The delays stand without the 5% early and late derate of sign-off, so the chip applies its own 5% cell derate to the block's arcs. With that derate, the arrivals at ``m_axis_tvalid``, ``irq`` and ``s_axis_tready`` from the models matched the block's flat timing with the same SPEF within 2 ps at both corners in a check with OpenSTA.
+* The exceptions between clocks, that is the 8 ns bounds and the hold exceptions between the lane clocks and ``core_clk``. They act only on paths inside the block.
+* The 8 ns bound on the resets and ``rx_lockN``, which has no clock. The block's own sign-off times it.
+* The ``shift`` mode. The chip times scan shift with the netlist, the SPEF and ``birdwing_sfn_shift.sdc``.
+* Arcs on pins that the ``func`` mode does not time: the 19 unread AXI4-Lite address and data bits, ``test_mode`` and ``scan_en`` (held low), ``s_axil_rresp`` (constant) and ``scan_out``, which is held low in the ``func`` mode.
+* Power. The models have no leakage or internal power.
+
+Other views
+~~~~~~~~~~~
+
+The LEF blocks every layer that the block uses over the whole outline, because the chip routes only TopMetal2 over it.
+Its signal pins carry the antenna areas of the wires and gates behind them (gate area on 186 inputs, diffusion area on 178 pins).
+
+The layout's 127,987 fill cells and 12 antenna diodes (``sg13g2_antennanp``) are left out of the netlist, and so are the supply connections.
+
+``birdwing_sfn_func.sdc`` and ``birdwing_sfn_shift.sdc`` source ``/opt/signoff/sdc.tcl``, which sets the port budgets at the mean clock arrival of the layout that is loaded.
+The chip needs that file to read them.
+``birdwing_sfn_final.sdc`` was written by the flow with ``test_mode`` and ``scan_en`` free and with the reference pins as they were after the clock tree, so it is not a sign-off constraint.
+
+Check
+~~~~~
+
+``make views`` ends with a check of the files, and ``make views-check VIEWS_DIR=DIR`` runs it on another folder.
+The check fails when a view is missing or empty, when a port of ``build/pnr/final/birdwing_sfn.v`` has no pin in the LEF or in either model, or when VDD or VSS is missing from the LEF or has the wrong use.
+It also fails when a model has no clock pin ``core_clk`` or no clock-to-output arc from it, when a SPEF belongs to another design or lacks its corner's capacitance factor, and when the model's constraints still drive a clock port.
+On a copy of the views with the pin ``rx_data2[7]`` deleted from the LEF, it stopped with ``MISS ports without a LEF pin: rx_data2[7]`` and ``RESULT FAIL``.
