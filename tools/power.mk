@@ -24,6 +24,6 @@ power-ratio: $(POWER_NETLIST)
 	  python3 $(CURDIR)/scripts/vcd_window.py workload.vcd workload_window.vcd \
 	    $$(awk '/^FIGURE workload_start_ns/ {print $$3}' workload.log) $$(awk '/^FIGURE workload_end_ns/ {print $$3}' workload.log); \
 	  rm -f idle.vcd workload.vcd
-	NETLIST=$(POWER_NETLIST) SDC=constraints/func.sdc SPEF=$(POWER_SPEF) SCOPE=birdwing_sfn_tb/dut \
+	set -o pipefail; NETLIST=$(POWER_NETLIST) SDC=constraints/func.sdc SPEF=$(POWER_SPEF) SCOPE=birdwing_sfn_tb/dut \
 	  IDLE_VCD=$(POWER_DIR)/$(POWER_STAGE)/idle_window.vcd LOAD_VCD=$(POWER_DIR)/$(POWER_STAGE)/workload_window.vcd \
 	  sta -no_init -exit scripts/power_ratio.tcl | tee $(POWER_DIR)/$(POWER_STAGE)/ratio.log

@@ -26,7 +26,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl 
 	set -o pipefail; PDK_ROOT=$(PDK_ROOT) gatesyn --run-record $(SYNTH_DIR)/run.json \
 	  tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	python3 scripts/gate_test_enable.py $(SYNTH_DIR)/gates.v $@.tmp
-	python3 scripts/cell_counts.py $@.tmp $(SYNTH_LIBS) | tee $(SYNTH_DIR)/units.txt
+	set -o pipefail; python3 scripts/cell_counts.py $@.tmp $(SYNTH_LIBS) | tee $(SYNTH_DIR)/units.txt
 	mv $@.tmp $@
 
 # eqcheck refuses a path through a link and inputs in its working folder, so the job runs in the
