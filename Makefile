@@ -37,11 +37,15 @@ signoff-early:
 	signoff run $(CONFIG) --early $(BUILD)/pnr/place/$(TOP).def --out $(BUILD)/signoff/early-place
 
 # Whole sign-off on the final layout, then the project's own checks and measurements
+# Every step runs, and the target fails if any of them failed.
 signoff: pnr-final
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full
-	$(MAKE) equiv-final scan-sim four-state DFT_STAGE=final
-	$(MAKE) measure
-	$(MAKE) power-ratio POWER_STAGE=final POWER_SPEF=$(BUILD)/signoff/full/parasitics/typ_1p20V_25C.spef
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) equiv-final scan-sim four-state DFT_STAGE=final || status=1; \
+	$(MAKE) measure || status=1; \
+	$(MAKE) power-ratio POWER_STAGE=final POWER_SPEF=$(BUILD)/signoff/full/parasitics/typ_1p20V_25C.spef || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
 
 # Layout picture for the documents
 picture:
