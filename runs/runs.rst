@@ -68,6 +68,56 @@ A dash means the stage did not report the figure.
      - 0
      - 30,499
      - 602,403
+   * - 10 whole sign-off run (SIGNOFF PASS)
+     - 3a4e928
+     - final (routed, ECO, fill, GDS)
+     - +0.908
+     - 0
+     - +0.054 (sign-off +0.041)
+     - 378 gcell edges over adjusted capacity, detailed route clean
+     - 0
+     - 31,132
+     - 607,189
+   * - 11 tree of sg13g2_buf_2 and sg13g2_buf_4 (adopted)
+     - 3a4e928
+     - final (routed, ECO, fill, GDS)
+     - +1.038
+     - 0
+     - +0.053
+     - 264 over adjusted capacity
+     - -
+     - 31,693
+     - 615,426
+   * - 11 tree of sg13g2_buf_4 and sg13g2_buf_8
+     - 3a4e928
+     - final (routed, ECO, fill, GDS)
+     - +0.847
+     - 0
+     - +0.061
+     - 355 over adjusted capacity
+     - -
+     - 31,158
+     - 623,976
+   * - 11 sink clusters driven by sg13g2_buf_4
+     - 3a4e928
+     - final (routed, ECO, fill, GDS)
+     - +1.287
+     - 0
+     - +0.064
+     - 327 over adjusted capacity
+     - -
+     - 30,747
+     - 601,421
+   * - 11 every core_clk gate at the root
+     - 3a4e928
+     - final (routed, ECO, fill, GDS)
+     - +1.333
+     - 0
+     - +0.072
+     - 241 over adjusted capacity
+     - -
+     - 30,569
+     - 604,759
 
 Records
 -------
@@ -80,3 +130,6 @@ Records
 * ``06_first_route.rst``: the first routed design and what the first timing checks found
 * ``07_idle_power_second_round.rst``: event-only enables, idle power at 17.8% of full load
 * ``08_routed_idle_power.rst``: the idle ratio on the routed netlist, 26.0%
+* ``09_rtl_freeze.rst``: the RTL freeze and its commit
+* ``10_first_signoff.rst``: the first whole sign-off run, SIGNOFF PASS, with excerpts of its report
+* ``11_idle_power_clock_tree.rst``: where the idle power goes on the routed layout, and four clock tree changes
