@@ -1,7 +1,9 @@
 # Birdwing-SFN build
 #
 # make synth          synthesized netlist (build/synth)
+# make (pnr-final)    the routed, filled layout and its GDS (build/pnr/final)
 # make pnr-place      floorplan, scan, placement (build/pnr/place); pnr-cts, pnr-route, pnr-final go on
+# make views          hand-off views of the final layout (build/views)
 # make model          Murphi models of the retry, release and merge protocol (outside CI)
 # make ci             what .ci/run runs on every landing
 # make signoff        the whole sign-off run on the final layout
@@ -13,13 +15,14 @@ CONFIG := signoff/$(TOP).toml
 
 .PHONY: all ci ci-function floorplan-check signoff-early signoff model picture clean
 
-all: pnr-place
+all: pnr-final
 
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/sim.mk
 -include tools/power.mk
 -include tools/measure.mk
+-include tools/views.mk
 
 # Landing check
 ci: ci-function synth equiv pnr-place floorplan-check equiv-place scan-sim four-state signoff-early
@@ -34,11 +37,15 @@ signoff-early:
 	signoff run $(CONFIG) --early $(BUILD)/pnr/place/$(TOP).def --out $(BUILD)/signoff/early-place
 
 # Whole sign-off on the final layout, then the project's own checks and measurements
+# Every step runs, and the target fails if any of them failed.
 signoff: pnr-final
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full
-	$(MAKE) equiv-final scan-sim four-state DFT_STAGE=final
-	$(MAKE) measure
-	$(MAKE) power-ratio POWER_STAGE=final POWER_SPEF=$(BUILD)/signoff/full/parasitics/typ_1p20V_25C.spef
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) equiv-final scan-sim four-state DFT_STAGE=final || status=1; \
+	$(MAKE) measure || status=1; \
+	$(MAKE) power-ratio POWER_STAGE=final POWER_SPEF=$(BUILD)/signoff/full/parasitics/typ_1p20V_25C.spef || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
 
 # Layout picture for the documents
 picture:
