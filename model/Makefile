@@ -4,7 +4,7 @@ THREADS ?= 4
 MODEL_TIMEOUT ?= 600
 BUILD ?= ../build/model
 
-MODELS := messages pipeline
+MODELS := messages pipeline restart
 
 .PHONY: all $(MODELS)
 
