@@ -83,8 +83,8 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
    * - DR-13
      - After a core reset of one node our sequence restarts at 0 while the far node expects 37 and sends 52. It replays 52 without end, our frame 0 is taken as a duplicate or NACKed, and its credit counts run on from before.
      - serious
-     - Not built. A restart flag in INIT2 is planned (specification, Open items).
-     - the test plan: a core reset of the node alone, with the far node running on, after which traffic must resume both ways; until the rule is built reset_core restarts the far-node model together with the node
+     - A restart exchange (specification, Node restart): the reset node sends RESTART and takes nothing else until a RESTART_ACK arrives; the far node restarts its sequence, retry and credit state once, holds its frames and FCTs until it takes an FCT, and each link is taken from only after it brought a RESTART_ACK with the far node's count. On the design before the exchange, the node-alone reset replayed without end and delivered nothing for 15,000 cycles.
+     - reset_core (both nodes, the node alone with a link lost during the exchange, the far node alone, the far node hearing one link when the node resets), the far node's judge of every word against the rules, and ``make model`` (restart model)
    * - DR-14
      - rx_lock1 falls just before a core_clk edge and clears the core end of the lane's crossing while multilane 0 samples it. A management reset in mid-write clears strobe, address and data at different times, so a configuration register takes half-cleared data.
      - serious

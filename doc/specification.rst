@@ -242,13 +242,14 @@ The rules:
 
 * While ``restarting``, the node sends RESTART on every up link at least once every 16 cycles and nothing else from the data link layer: no frame, ACK, NACK or FCT.
   It takes no received word other than RESTART and RESTART_ACK.
-* A node that receives RESTART on link L answers RESTART_ACK on L with its restart count in P.
-  If it is not ``restarting`` and is ``restartable``, it first restarts: it counts one restart, clears ``restartable``, sets ``holding``, and returns the sequence numbers (``wr``, ``rel``, ``rd`` of both links and E), the frame table and both credit counts of every VC to their reset values.
+* A RESTART_ACK is either an answer to a RESTART or a report (Birdwing-SFN interface, Lane words). A ``restarting`` node takes only answers: a report can come from a far node whose reset has not yet taken this node's second link down, and which has therefore not restarted yet.
+* A node that receives RESTART on link L, is not ``restarting`` and is ``restartable``, restarts: it counts one restart, clears ``restartable``, sets ``holding``, and returns the sequence numbers (``wr``, ``rel``, ``rd`` of both links and E), the frame table and both credit counts of every VC to their reset values.
   Its unacknowledged frames are lost, as the far node lost its receive state with its reset; frames already accepted into its receive pool are still delivered, and a frame that finds no slot for its VC is treated as a gap as before.
-  The restart waits until no frame is being copied into the retry buffers or into the receive pool, and takes one cycle. The RESTART_ACK goes out after it.
-* A node also sends RESTART_ACK with its restart count on every up link when it restarts and when ``restartable`` clears, and on a link that comes up while the node is not ``restartable``. ``heard`` is thus set on a link that was down during the exchange or lost its RESTART_ACK, and never by an answer sent before the far node's restart.
-* A RESTART_ACK with count X on link L: a ``restarting`` node takes it, records X, sets ``heard[L]``, leaves ``restarting`` and sends the FCT of every VC on both links.
-  A node that is not ``restarting`` takes it with the recorded X, or with a count 1 to 127 ahead of it, which it then records, only to set ``heard[L]``; an older count is an answer sent before the far node's last restart and is refused.
+  The restart waits until no frame is being copied into the retry buffers or into the receive pool, and takes one cycle. It sends an answer with its restart count on every up link.
+* A node answers a RESTART on the link that brought it while it is ``restarting``, and from a restart or from leaving ``restarting`` until it takes an FCT (``answering``): the far node sends RESTART until it has taken an answer, and its FCTs only after that. Any other RESTART is not answered. It is either still on its way from a far node that has left ``restarting``, or it comes from a far node whose reset has not yet taken the second link down; the next RESTART, at most 16 cycles later, then finds the node ``restartable``.
+* A node sends reports with its restart count on every up link when ``restartable`` clears and every 1024 cycles while it is not ``restarting``, and on a link that comes up while the node is not ``restartable``. ``heard`` is thus set on a link that was down during the exchange or lost its RESTART_ACK because the far end's receive side was not up yet, and never by a word sent before the far node's restart.
+* A RESTART_ACK with count X on link L: a ``restarting`` node takes an answer, records X, sets ``heard[L]``, leaves ``restarting`` and sends the FCT of every VC on both links.
+  A node that is not ``restarting`` takes it with the recorded X, or with a count 1 to 127 ahead of it, which it then records, only to set ``heard[L]``; an older count is a RESTART_ACK sent before the far node's last restart and is refused.
   A restart forgets the recorded count, since the far node that caused it was reset and counts from 0 again, and no word from before its reset is still on a link; the first RESTART_ACK after the restart is taken with any count and recorded.
 * Every other received word of the data link layer (SOF to EOS, ACK, NACK, FCT) is taken from link L only while ``heard[L]`` is set.
   Words that the far node sent on the slower link before it restarted can therefore never be taken.
@@ -257,6 +258,11 @@ The rules:
 * A plain link loss changes none of this: the node keeps its state, and a link that comes back up brings the RESTART_ACK that sets ``heard`` again if it was lost.
 
 At power-up both nodes are ``restarting``. Each answers the other's RESTART without restarting, leaves ``restarting`` on the first answer, which also clears ``restartable``, and sends its FCTs. A RESTART that was still on its way then finds the far node not ``restartable`` and is only answered, so neither node restarts at power-up. Leaving ``restarting`` brings RESTART_ACK on every up link, and a link that comes up later brings one, so both links are heard.
+
+The restart model in ``model/`` (``make model``) checks these rules with one core reset of either node and one link loss; its limits are in ``model/README.rst``. It needed two readings stated:
+
+* A waiting FCT register holds a request only, and the count is read when the word goes out, so an FCT that waits across a restart carries the new grant count. A waiting ACK or NACK is dropped by the restart.
+* When both nodes are reset at nearly the same time, a node can leave ``restarting`` on an answer from a far node that is still ``restarting`` and copy frames, which the far node does not take. If both links are then lost before the exchange ends, the far node's next RESTART restarts the node once more, and those frames are lost with the other unacknowledged frames. No frame is taken twice or out of order.
 
 Redundancy
 ----------
@@ -488,8 +494,9 @@ Names ending in ``_o`` are not used; direction is in the table.
      // node restart (Node restart): flags and count from redundancy, received words to it
      input  logic restart, input logic restarting, input logic holding,                 // restart (p)
      input  logic [7:0] restart_count, input logic [7:0] far_count, input logic far_known,
-     input  logic restart_ack_send,                                                     // (p)
-     output logic restart_valid, output logic restart_ack_valid, output logic [7:0] restart_ack_count  // (p)
+     input  logic restart_ack_send, input logic restart_answer_send,                    // (p) report, answer
+     output logic restart_valid, output logic restart_ack_valid, output logic [7:0] restart_ack_count,  // (p)
+     output logic restart_ack_answer
    );
 
 ``redundancy``
@@ -521,10 +528,11 @@ Names ending in ``_o`` are not used; direction is in the table.
      // node restart: the node's flags, and the one-cycle restart pulse to both dlinks, vc_tx and vc_rx
      input  logic [1:0] link_up, input logic [1:0] fct_valid,
      input  logic [1:0] restart_valid, input logic [1:0] restart_ack_valid, input logic [1:0][7:0] restart_ack_count,
+     input  logic [1:0] restart_ack_answer,
      input  logic pool_copying,                    // vc_rx is copying a frame into the pool
      output logic restart, output logic restarting, output logic holding,   // restart (p)
      output logic [7:0] restart_count, output logic [7:0] far_count, output logic far_known,
-     output logic [1:0] restart_ack_send                                                // (p)
+     output logic [1:0] restart_ack_send, output logic [1:0] restart_answer_send        // (p) report, answer
    );
 
 ``vc_tx``
