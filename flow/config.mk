@@ -53,13 +53,12 @@ export CAP_MARGIN             = 15
 # Clock tree and repair
 # Leaves drive 8 sinks at most, the Liberty fanout limit. The tree spends skew on timing unless
 # -max_skew bounds it, and takes the SRAM clock pins early up to that bound. 0.4 ns leaves room for
-# routing under the 0.6 ns limit of core_clk. The tree is built of the two smallest useful buffers,
-# with a larger one at the root only: in idle the ungated tree runs in every cycle, and its buffers'
-# internal power falls with their size (0.67 mW less in idle, insertion 2.54 ns at slow; run 11).
+# routing under the 0.6 ns limit of core_clk. The tree builder picks its own buffers: a tree of
+# sg13g2_buf_2 and sg13g2_buf_4 took 0.67 mW less in idle but 2.85 ns of insertion delay on the
+# restart RTL, over the limit of 2.7 ns (run 11).
 export LAYOUT_SDC             = $(SDC_FILE)
 export PRE_CTS_TCL            = $(FLOW_TCL)/cts_root.tcl
-export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.4 \
-                                -buf_list {sg13g2_buf_2 sg13g2_buf_4} -root_buf sg13g2_buf_8
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_TCL)/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1

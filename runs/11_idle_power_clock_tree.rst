@@ -75,7 +75,9 @@ The tree of sg13g2_buf_4 and sg13g2_buf_8 raised the workload figure by 1.9 mW i
 Decision
 --------
 
-The layout flow builds the tree of sg13g2_buf_2 and sg13g2_buf_4 from now on.
-Its insertion delay of 2.54 ns keeps 0.16 ns under the limit of 2.7 ns, and its skew stays under 0.6 ns.
-That still leaves the ratio at 23.2%, so the remaining step is in the RTL: put the registers that stay silent in idle behind gates whose enables are off in idle, which takes their leaves off the tree that always runs.
+The tree of sg13g2_buf_2 and sg13g2_buf_4 was the flow's setting for one commit.
+On the RTL with the node restart (22,500 cells, 1.5% more sinks on core_clk) the same setting gave a core_clk insertion delay of 2.85 ns at the slow corner by ``make measure`` (2.65 ns in the flow's own report), over the limit of 2.7 ns, and cfg_clk, which is balanced to core_clk, followed it to 2.83 ns.
+The default tree on that RTL gave 2.19 ns in the flow's report, and a tree of sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8 with an sg13g2_buf_16 root 2.19 ns too, but with no saving in idle (6.08 against 6.09 mW; its workload figure rose to 25.2 mW, so its ratio of 24.1% is no real gain).
+The insertion limit is a target as much as the idle ratio, so the flow is back on the tree builder's own choice of buffers, and the ratio stays at about 26%.
+The remaining step is in the RTL: put the registers that stay silent in idle behind gates whose enables are off in idle, which takes their leaves off the tree that always runs.
 The item stays open in ``signoff/pending`` until a routed layout meets 20%.

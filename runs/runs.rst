@@ -78,7 +78,7 @@ A dash means the stage did not report the figure.
      - 0
      - 31,132
      - 607,189
-   * - 11 tree of sg13g2_buf_2 and sg13g2_buf_4 (adopted)
+   * - 11 tree of sg13g2_buf_2 and sg13g2_buf_4 (insertion 2.85 ns on the restart RTL)
      - 3a4e928
      - final (routed, ECO, fill, GDS)
      - +1.038
