@@ -98,5 +98,5 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
    * - DR-16
      - VC 0 busy alone holds 13 credits. When it stops, VC 1 has one credit and carries 35 words in 72 until VC 0 sends again.
      - serious
-     - Not built. A return word for the unused credit of a VC idle for 1024 cycles is planned (specification, Open items).
-     - the test plan: a workload that moves all traffic from VC 0 to VC 1, with the VC 1 throughput at least 64 words in 72
+     - At NUM_VC = 4 the cap of 8 slots in use or promised per VC leaves the next VC 6 slots, enough for the credit loop. At NUM_VC = 8 it leaves 2, and the credit return planned in the specification's Open items is not built.
+     - workload (a switch from VC 0 to VC 1 in both directions, at least 64 words in 72); the VC bench at NUM_VC = 8 with ``+test=vc_switch`` fails at 40 words in 72 and is listed in ``signoff/pending``

@@ -215,7 +215,7 @@ This is what a far node sees on each link, and what it must do for the node to w
   Every accepted frame and every duplicate is answered with ACK E-1 on both links.
   A frame with a bad CRC, or with a gap, is answered with NACK E on its own link, at most once per 512 cycles for the same E.
 * Node restart: after its core reset a node sends RESTART on its up links, at least once every 16 cycles, and takes nothing but RESTART and RESTART_ACK until a RESTART_ACK arrives.
-  A node that receives RESTART restarts if each of its links has been down since it last took an FCT on that link, left its own restart state or restarted: its sequence numbers, unacknowledged frames and credit counts then go back to their reset values, and it sends no frame or FCT until it takes an FCT.
+  A node that receives RESTART restarts if each of its links has been down since it last took an FCT on that link, left its own restart state or restarted, and the link that brought the RESTART has brought an FCT or gone down since then: its sequence numbers, unacknowledged frames and credit counts then go back to their reset values, and it sends no frame or FCT until it takes an FCT.
   It answers RESTART with a RESTART_ACK answer carrying its restart count while it is restarting, and after a restart or after leaving its restart state until it takes an FCT; any other RESTART is not answered.
   A restarting node takes only answers. A node sends RESTART_ACK reports on its up links when it leaves its restart state, on a link that comes up, and every 1024 cycles.
   A node takes frames, ACK, NACK and FCT from a link only after that link has brought a RESTART_ACK with the count that ended its own restart state, or a later one.

@@ -231,19 +231,20 @@ Node restart
 
 A core reset of one node alone returns its sequence numbers, retry state and credit counts to their reset values, while the far node keeps its own.
 The two nodes agree again by a restart exchange on the links before any frame or FCT is taken.
-Two link words serve it, RESTART and RESTART_ACK (Birdwing-SFN interface, Lane words), and four flags per node:
+Two link words serve it, RESTART and RESTART_ACK (Birdwing-SFN interface, Lane words), and these flags per node:
 
 * ``restarting``: set by the core reset, cleared by the first RESTART_ACK taken.
 * ``restartable``: set once each link has been down since the node last left ``restarting`` or restarted. A flag per link, ``down_seen[L]``, is set while link L is down, and cleared by a restart, by leaving ``restarting``, and by an FCT taken on link L after it was down; ``restartable`` is both flags together. A core reset of the far node takes both links down, since its lanes send INIT1, but not always at the same moment: a link can come up again in about 30 cycles, less than the difference between the harness delays of the two links.
 * ``holding``: set by a restart, cleared by the first FCT taken after it.
 * ``heard[L]`` for each link: cleared by the core reset, set by a RESTART_ACK taken on link L.
+* ``fresh[L]`` for each link: cleared by a restart and by leaving ``restarting``, set by an FCT taken on link L and when link L goes down. Until it is set, a RESTART on link L may still be on its way from the exchange that just ended: at power-up a link can come up after the node left ``restarting``, while the far node, still ``restarting``, sends RESTART on it, and that RESTART must not restart the node once the other link is lost. A far node's new reset takes every up link down first.
 
 The rules:
 
 * While ``restarting``, the node sends RESTART on every up link at least once every 16 cycles and nothing else from the data link layer: no frame, ACK, NACK or FCT.
   It takes no received word other than RESTART and RESTART_ACK.
 * A RESTART_ACK is either an answer to a RESTART or a report (Birdwing-SFN interface, Lane words). A ``restarting`` node takes only answers: a report can come from a far node whose reset has not yet taken this node's second link down, and which has therefore not restarted yet.
-* A node that receives RESTART on link L, is not ``restarting`` and is ``restartable``, restarts: it counts one restart, clears ``restartable``, sets ``holding``, and returns the sequence numbers (``wr``, ``rel``, ``rd`` of both links and E), the frame table and both credit counts of every VC to their reset values.
+* A node that receives RESTART on link L, is not ``restarting``, is ``restartable``, and has taken an FCT on link L or seen it go down since it last restarted or left ``restarting`` (``fresh[L]``), restarts: it counts one restart, clears ``restartable``, sets ``holding``, and returns the sequence numbers (``wr``, ``rel``, ``rd`` of both links and E), the frame table and both credit counts of every VC to their reset values.
   Its unacknowledged frames are lost, as the far node lost its receive state with its reset; frames already accepted into its receive pool are still delivered, and a frame that finds no slot for its VC is treated as a gap as before.
   The restart waits until no frame is being copied into the retry buffers or into the receive pool, and takes one cycle. It sends an answer with its restart count on every up link.
 * A node answers a RESTART on the link that brought it while it is ``restarting``, and from a restart or from leaving ``restarting`` until it takes an FCT (``answering``): the far node sends RESTART until it has taken an answer, and its FCTs only after that. Any other RESTART is not answered. It is either still on its way from a far node that has left ``restarting``, or it comes from a far node whose reset has not yet taken the second link down; the next RESTART, at most 16 cycles later, then finds the node ``restartable``.
@@ -713,4 +714,7 @@ One case of the plan's second review is not built yet and is listed as pending.
 
 * Credit held by an idle VC.
   Shared credit granted to a VC that then stops stays with the far node until that VC sends again.
+  The cap of 8 slots in use or promised per VC bounds what it keeps: at ``NUM_VC`` = 4, VC 0 keeps 8 slots and the next busy VC gets 6, which the credit loop of about five frames covers, and the bench's switch from VC 0 to VC 1 measures 65.6 words in 72 cycles out and 66.7 in.
+  At ``NUM_VC`` = 8 the next VC gets only 2 slots and carries 40 words in 72, below the requirement; the block is built at ``NUM_VC`` = 4.
   The planned rule: the receiver asks for the unused shared credit of a VC idle for 1024 cycles with a return word, and grants those slots to another VC only after the far node confirms the return.
+  Counts must stay cumulative and only move forward, as for FCT, so that a return word lost or delivered twice on the two links cannot give the far node more credit than there are slots; the return is to be model-checked with the message model before it is built.
