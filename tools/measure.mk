@@ -9,7 +9,7 @@ MEASURE_RUN     := $(MEASURE_DIR)/final
 MEASURE_ENV      = MEASURE_DEF=$(MEASURE_RUN)/$(TOP).def MEASURE_SDC=$(MEASURE_RUN)/$(TOP).sdc MEASURE_SPEF_DIR=$(MEASURE_RUN)
 MEASURE_STA      = openroad -no_splash -threads $(MEASURE_THREADS) -exit
 
-.PHONY: measure measure-gray measure-clocks measure-utilization latency latency-build measure-faults
+.PHONY: measure measure-gray measure-clocks measure-utilization latency latency-build measure-faults vc-bench
 
 measure: measure-gray measure-clocks measure-utilization latency
 
@@ -100,3 +100,27 @@ measure-faults: $(MEASURE_RUN)/slow.spef
 	grep -q -E 'took 1[3-9] core cycles' $(FAULT_RUN)/latency/run_*.log
 	grep -x 'RESULT FAIL' $(FAULT_RUN)/latency.log
 	@echo "Every measurement failed on its faulty input."
+
+# Throughput at other NUM_VC, outside sign-off: the bench around the design at NUM_VC = 2 and 8,
+# one VC alone (single_vc) and the switch from VC 0 to VC 1 (vc_switch). Each run must end with
+# BENCH PASS as its last bench line; every run is made and the target fails if any failed.
+VC_BENCH_DIR    ?= $(MEASURE_DIR)/vc_bench
+VC_BENCH_VALUES := 2 8
+VC_BENCH_TESTS  := single_vc vc_switch
+
+vc-bench:
+	@status=0; rm -rf $(VC_BENCH_DIR); mkdir -p $(VC_BENCH_DIR); \
+	for n in $(VC_BENCH_VALUES); do \
+	  poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -j $(MEASURE_THREADS) --Mdir $(VC_BENCH_DIR)/obj_$$n -GNUM_VC=$$n \
+	    --top-module birdwing_sfn_vc_tb -o bench $(LATENCY_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	    tb/birdwing_sfn_vc_tb.sv > $(VC_BENCH_DIR)/build_$$n.log 2>&1 \
+	    || { tail -20 $(VC_BENCH_DIR)/build_$$n.log; status=1; continue; }; \
+	  for t in $(VC_BENCH_TESTS); do \
+	    log=$(VC_BENCH_DIR)/run_$${n}_$$t.log; \
+	    timeout 600 $(VC_BENCH_DIR)/obj_$$n/bench +verilator+seed+1 +test=$$t > $$log 2>&1; \
+	    if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ]; then result=PASS; else result=FAIL; status=1; fi; \
+	    echo "NUM_VC=$$n $$t $$result $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL"; exit 1; fi
