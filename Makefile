@@ -4,7 +4,7 @@
 # make (pnr-final)    the routed, filled layout and its GDS (build/pnr/final)
 # make pnr-place      floorplan, scan, placement (build/pnr/place); pnr-cts, pnr-route, pnr-final go on
 # make views          hand-off views of the final layout (build/views)
-# make model          Murphi models of the retry, release and merge protocol (outside CI)
+# make model          Murphi models of the retry, release and merge protocol and of the node restart (outside CI)
 # make ci             what .ci/run runs on every landing
 # make signoff        the whole sign-off run on the final layout
 
