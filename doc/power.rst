@@ -44,6 +44,7 @@ Measures for idle
 * An IDLE word writes only the idle flag of its elastic buffer entry, so the 18 data flip-flops of the entry are not clocked.
 * The deskew entries, the aligned word register and the striping registers of ``multilane`` hold on idle words.
 * Root clock gates stop ``vc_tx``, ``vc_rx``, the ``redundancy`` datapath and the frame datapath of each ``dlink`` when there is no frame.
+* Unit gates take the register groups that hold still in idle off the part of the core tree that always runs, also groups that load in every cycle, such as the decode stage of ``dlink`` and the event pulses (see Unit clock gates).
 * Synthesis gates every register bank that has an enable, which covers the elastic buffer and deskew entries, the frame table, the credit counts and the MIB's registers and counters.
 * Memory enables stay low when there is no access, so the SRAMs draw almost nothing in idle.
 * The lane output registers hold on repeated IDLE words.
@@ -51,6 +52,94 @@ Measures for idle
 
 The last two are needed to meet the limit, as shown below.
 Neither changes anything that is seen at a port.
+
+Unit clock gates
+----------------
+
+In idle the part of the ``core_clk`` tree ahead of the first gate runs in every cycle.
+Every flip-flop and every clock gate whose clock pin hangs on it costs that pin and its share of the tree, whether its data moves or not, and a gate that synthesis infers for a register enable is such a sink too.
+We therefore clock each register group that holds still in idle through a gate whose enable is low in idle.
+
+The enable must be true in every cycle in which any register of the group can change.
+It is built from the conditions that load the group and from the group's own state.
+A pulse register ``ev <= cond`` takes ``cond | ev``, a counter takes its nonzero test, and a stage loaded from a valid word takes the valid bit of its input and its own (``rx_valid | dec_valid`` for the decode stage of ``dlink``).
+A register needs no term of its own where it is set only together with a register of the same group that already has one (``word_buffer`` with ``word_valid`` in ``vc_tx``).
+Registers that load in every cycle then hold their old value in cycles where they used to load a value that nothing reads, for example the decode flags of ``dlink`` while ``dec_valid`` is low.
+Every enable also holds in reset, because a simulator sees no reset edge when the reset is low from time zero.
+Each enable is an OR of register outputs and of conditions that the unit already decodes, so it settles early in the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - unit
+     - gate
+     - registers
+     - enable
+   * - SRAM wrappers
+     - ``u_read_gate``
+     - read data register, 32 bits under one gate
+     - ``read_issued``
+   * - ``vc_tx``
+     - ``u_queue_gate``
+     - input queue, its pointers and count, ``s_axis_tready``
+     - a push, a word in the queue, ``s_axis_tready`` low
+   * - ``vc_tx``
+     - ``u_engine_gate``
+     - pick and offer, read engine, ring counts, word pipeline, ``txvc_we``, ``tdest_invalid_event``
+     - a word in the queue, a closed frame counted in ``complete``, ``pick_valid``, ``txf_valid``, ``txf_ready``, ``read_active``, ``word_valid``, ``txvc_we``, ``tdest_invalid_event``, ``restart``
+   * - ``vc_rx``
+     - ``u_frame_gate``
+     - as before, and the copy and output engines, ``rxvc_we``, ``rxfb_free``, ``m_axis_tvalid``, with ``u_pool_gate`` below it
+     - as before, and ``rxvc_we``, ``rxfb_free``, ``m_axis_tvalid``
+   * - ``vc_rx``
+     - ``u_share_gate``
+     - ``spare``, ``recent``, shared grant
+     - ``acc_valid``, a ``recent`` timer running, ``share_valid``, ``out_active``, ``restart``
+   * - ``redundancy``
+     - ``u_stream_gate``
+     - ``txf_ready``, ``stream_left``, fill pointers, ``retry_we``
+     - ``txf_valid``, ``txf_ready``, ``stream_left`` nonzero, ``txw_valid``, ``retry_we``, ``restart``
+   * - ``redundancy``
+     - ``u_merge_gate``
+     - merge outcome, ``ack_request``, accepted frame, ``expected_seq``
+     - ``offer_valid``, the merge outcome, ``restart``
+   * - ``redundancy``
+     - ``u_restart_gate``
+     - restart flags and counts, ``far_count``, ``restart_ack_send``, ``link_up_last``
+     - ``restart``, ``restart_wait``, ``holding``, restart words, ``down_seen`` nonzero, a link down now or in the last cycle, ``restart_ack_send``
+   * - ``dlink``
+     - ``u_rx_gate``
+     - as before, and the decode stage, restart words, frame parser and ``slot_busy``, received control words, NACK holdoff
+     - ``rx_valid``, ``dec_valid``, ``rx_in_frame``, NACK holdoff running, the merge outcome and slot release for the link, and every receive pulse
+   * - ``dlink``
+     - ``u_control_gate``
+     - waiting ACK, NACK, RESTART and RESTART_ACK words, ``nack_tx_event``, ``frame_tx_event``
+     - ``ack_request``, a word waiting, ``rx_in_frame``, ``merge_gap``, ``restarting``, ``restart_ack_send``, ``send_active``, the two events
+   * - ``dlink``
+     - ``u_transmit_gate``
+     - retry read (``rd``, ``read_index``, ``retry_re``, the read pipeline), with ``u_send_gate`` and ``u_pointer_gate`` below it
+     - ``rd`` short of ``wr_seq``, a read in flight, a word in the queue, ``send_active``, link down, ``restart``, ``rewind_pending``, the sequencer or ``rd`` behind ``rel_seq``
+   * - ``dlink``
+     - ``u_replay_gate``
+     - ``retry_timer``, ``rel_last``, ``link_up_last``, rewind, replay events
+     - a frame in the window, a release, a change of ``link_up``, a NACK word, ``rewind_pending``, the timer nonzero, the events
+   * - ``mib``
+     - ``u_event_gate``
+     - the core-side gates of the 18 event receivers below it
+     - any event pulse
+   * - ``mib``
+     - ``u_command_gate``
+     - ``command_seen``, ``link_reset``
+     - a new command toggle, ``link_reset``
+
+A gate hangs below another only where its enable implies the other's: ``u_frame_gate`` of ``vc_tx`` below ``u_engine_gate``, ``u_copy_gate`` below ``u_stream_gate``, ``u_pool_gate`` below the frame gate of ``vc_rx``, the tx, send and pointer gates of ``dlink`` below ``u_transmit_gate``, and the receivers' gates below ``u_event_gate``.
+With the gates that synthesis infers for register enables, some registers sit three gates deep (the frame table of ``redundancy``, the queue entries of ``dlink``, the descriptors of ``vc_tx``).
+Putting ``u_copy_gate``, ``u_tx_gate`` and the frame gate of ``vc_tx`` back on the free clock gave a longer tree on the routed layout, not a shorter one (3.05 against 2.80 ns of insertion delay at the slow corner, and an idle ratio of 17.2% against 16.9%), so they stay below the unit gates.
+
+Synchronizers, reset synchronizers and the forwarded clock gates are never gated.
+The ``multilane`` deskew control also stays on the free clock.
+Part of it runs in idle (the read position of the queued lane and the marker count), and the flip-flops that hold still (``deskewed``, ``bypass``, ``search_missed``, ``link_up``, ``deskew_error_event`` and the read position of the bypassed lane, nine per link) are not gated, which leaves about 0.1 mW in idle.
 
 Budget
 ------
@@ -178,6 +267,89 @@ Buffers on datapaths toggle under load and hardly in idle, so leaving them out m
 The margin of 1.5 points is small next to the uncertainty of these activities.
 The ratio depends most on the full-load activity of the frame datapaths, which sets the denominator, and on how many lane flip-flops stay clocked in idle.
 
+Measured
+--------
+
+``make power-ratio`` simulates the idle and workload runs of the testbench on a gate-level netlist, cuts them to the windows that the runs print and reads them into the timer at the typical corner.
+On the routed netlist (``POWER_STAGE=final``) it takes a typical-corner SPEF extracted from the final database with the kit's RC rules.
+The figures below come from ``make synth``, ``make pnr-final`` and ``make power-ratio`` on the RTL of commit 63c146c (before) and on the RTL with the unit clock gates (after), both laid out with the clock tree of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` and an ``sg13g2_buf_8`` at the root that ``flow/config.mk`` sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - netlist
+     - idle (mW)
+     - full load (mW)
+     - ratio
+   * - synthesized, before
+     - 3.09
+     - 16.10
+     - 19.2%
+   * - synthesized, after
+     - 1.91
+     - 15.90
+     - 12.0%
+   * - routed, before
+     - 5.47
+     - 22.6
+     - 24.2%
+   * - routed, after
+     - 3.67
+     - 22.6
+     - 16.2%
+
+The idle power of the routed layout goes to the following groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - group
+     - cells before
+     - idle before (mW)
+     - cells after
+     - idle after (mW)
+   * - buffers of the ``core_clk`` tree ahead of the first gate
+     - 248
+     - 1.96
+     - 172
+     - 1.24
+   * - flip-flops on that part of the tree
+     - 316
+     - 1.50
+     - 142
+     - 0.75
+   * - clock gates on that part of the tree
+     - 181
+     - 0.30
+     - 81
+     - 0.15
+   * - trees of ``cfg_clk`` and the lane clocks, with their flip-flops and gates
+     - 336
+     - 1.13
+     - 276
+     - 0.94
+   * - everything behind a gate
+     - 6993
+     - 0.22
+     - 7500
+     - 0.22
+   * - other logic and the SRAMs
+     - 23942
+     - 0.37
+     - 24371
+     - 0.37
+
+What still hangs on the free part of the tree is the read side of each elastic buffer with its synchronizers (80 flip-flops), the ``multilane`` deskew control and counters (44), the FCT refresh count and ``tx_valid`` of each ``dlink`` (8), ``read_issued`` of the eight SRAM wrappers, the core reset synchronizer and 81 gates.
+Of these gates, 34 open in idle: the forwarded clock and output word gates of the four lanes, the eight word path gates of each ``multilane``, the receive, FCT, refresh and word gates of each ``dlink``, the grant gate of ``vc_tx`` and the state gate of one lane.
+The other 47 stay closed in idle, and they are the unit gates above with the older gates beside them, the read gates of the wrappers and the state, status, control and timer gates of the lanes.
+The largest share left is the tree itself, whose buffers carry the clock to the root gates and delay the free sinks to the latency of the gated branches.
+
+On the same layout the ``core_clk`` tree has an insertion delay of 2.73 ns and a skew of 0.58 ns at the slow corner (2.71 and 0.55 ns before), against the limits of 2.7 and 0.6 ns.
+The insertion delay misses its limit by 0.03 ns, and it missed it by 0.01 ns before.
+The slowest enable path into a gate is the core reset into the frame gate of ``vc_rx``, with 1.66 ns of setup slack at the slow corner.
+
 Memories
 --------
 
@@ -213,7 +385,6 @@ The whole block thus takes about 69 mW under full load and about 5 mW in idle, i
 Status
 ------
 
-Every figure in this document is an estimate, derived from the instance estimates, the kit's typical Liberty and the activities above.
-None has been measured.
-The project's power script will measure the ratio on the synthesized netlist, with the switching activity of the idle and workload runs of the testbench, and then on the routed netlist with extracted parasitics.
-Those measurements replace the table above.
+The energy figures, the budget table and the memory figures are estimates, derived from the instance estimates, the kit's typical Liberty and the activities above.
+The figures under Measured come from ``make power-ratio`` on the synthesized and routed netlists and replace the budget table where the two differ.
+The SRAM figures rest on the kit's typical Liberty alone and remain estimates.
