@@ -635,7 +635,7 @@ Wrappers
    * - module
      - ports and function
    * - ``sram_2p_1024x32``, ``sram_2p_512x32``
-     - ``clk``, ``we``, ``waddr``, ``wdata``, ``re``, ``raddr``, ``rdata``; the kit macro with the read data register
+     - ``clk``, ``scan_en``, ``we``, ``waddr``, ``wdata``, ``re``, ``raddr``, ``rdata``; the kit macro with the read data register, clocked through a gate only in the cycle after a read
    * - ``clock_gate``
      - ``clk``, ``enable``, ``test_enable``, ``gclk``; sg13g2_slgcp_1
    * - ``sync_2ff``
