@@ -275,6 +275,15 @@ module sfn_bench
     if (stale_ns == 0.0 && rx_k[3] == 2'b00 && rx_data[3] == 16'hDEAD)
       stale_ns = $realtime;
 
+  // Restart words and FCTs of the far node at the node's receive ports, for the judge of its answers
+  for (genvar l = 0; l < 2; l++) begin : g_port
+    always @(posedge rx_clk[2 * l])
+      if (rx_k[2 * l] == 2'b01)
+        far.port_word(l, rx_data[2 * l][7:0]);
+      else if (rx_k[2 * l] == 2'b10)
+        far.port_word(l, rx_data[2 * l][15:8]);
+  end
+
   // Register access
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     logic [1:0] response;
@@ -344,8 +353,14 @@ module sfn_bench
       for (int l = 0; l < 2; l++)
         if (links[l])
           reg_read(REG_LINK_STATUS + 4 * l, status[l]);
-      if ((!links[0] || (status[0][0] && far.link_up[0])) && (!links[1] || (status[1][0] && far.link_up[1])))
+      if ((!links[0] || (status[0][0] && far.link_up[0])) && (!links[1] || (status[1][0] && far.link_up[1]))) begin
+        for (int l = 0; l < 2; l++)
+          if (links[l] && !far.report_watch[l]) begin
+            far.report_watch[l] = 1;
+            far.report_gap[l] = 0;
+          end
         break;
+      end
       if (waited > limit) begin
         fail($sformatf("links %b not up after %0d cycles (status %08h %08h, far %0d %0d)",
                        links, waited, status[0], status[1], far.link_up[0], far.link_up[1]));
@@ -547,6 +562,67 @@ module sfn_bench
     drain();
   endtask
 
+  // Words taken per 72 cycles over a window that opens 500 cycles after the first word of a VC
+  task automatic rate_after_first(input bit transmit, input int vc, input int window, output real rate);
+    longint start;
+    int     waited;
+    waited = 0;
+    while ((transmit ? source.dest_words[vc] : sink.dest_words[vc]) == 0 && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 4000)
+      fail($sformatf("no %s word on VC %0d within 4000 cycles", transmit ? "s_axis" : "m_axis", vc));
+    cycles(500);
+    start = transmit ? far.words_accepted : sink.words;
+    cycles(window);
+    rate = 72.0 * real'((transmit ? far.words_accepted : sink.words) - start) / real'(window);
+  endtask
+
+  task automatic show_vc_credit(input string when);
+    logic [31:0] status;
+    for (int v = 0; v < 2; v++) begin
+      reg_read(REG_VC_STATUS + 4 * v, status);
+      $display("[%0t] VC_STATUS %0d %s: transmit credit %0d, receive slots granted and unused %0d; far node: credit %0d, slots held %0d",
+               $time, v, when, status[7:0], status[15:8], far.tx_credit.credit(v), far.rx_credit.held(v));
+    end
+    reg_read(REG_NODE_STATUS, status);
+    $display("[%0t] NODE_STATUS %s: free receive slots %0d", $time, when, status[20:16]);
+  endtask
+
+  // Credit kept by a VC that stops. Both nodes start again from reset, and the far node's receiver
+  // grants by the specification's rule. VC 0 runs alone until it holds every slot that the rule lets
+  // it hold, then stops for good, and VC 1 carries all traffic on what VC 0 left.
+  task automatic vc_switch();
+    real tx_rate;
+    real rx_rate;
+    int  waited;
+    far.grant_pool = 1;
+    reset_all();
+    wait_links_up(2'b11);
+    traffic(1, 'h1, 'h1, 256, 256);
+    cycles(2000);
+    waited = 0;
+    while (far.rx_credit.held(0) < 8 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    show_vc_credit("at the switch");
+    traffic(1, 'h2, 'h2, 256, 256);
+    fork
+      rate_after_first(1, 1, 2880, tx_rate);
+      rate_after_first(0, 1, 2880, rx_rate);
+    join
+    show_vc_credit("after the window");
+    $display("FIGURE tx_words_per_72_vc_switch %0.2f", tx_rate);
+    $display("FIGURE rx_words_per_72_vc_switch %0.2f", rx_rate);
+    if (tx_rate < 64.0 || rx_rate < 64.0)
+      fail($sformatf("throughput below 64 words in 72 cycles on VC 1 after VC 0 stopped (tx %0.2f rx %0.2f)", tx_rate, rx_rate));
+    drain();
+    check_clean_channel("VC switch");
+    check_flags(16'h0, 17'h0, "VC switch");
+  endtask
+
   task automatic test_workload();
     real tx_rate [3];
     real rx_rate [3];
@@ -604,6 +680,7 @@ module sfn_bench
     check_clean_channel("workload");
     check_frame_counters();
     check_flags(16'h0, 17'h0, "workload");
+    vc_switch();
   endtask
 
   task automatic test_idle();
@@ -696,6 +773,8 @@ module sfn_bench
     reg_write(REG_LINK_FLAGS, 32'h0000_0008);
   endtask
 
+  // Link 0 goes down at the node alone while the far node's side stays up and sees no RESTART_ACK,
+  // so its report watch on link 0 rests until the bench has read the link up again
   task automatic skew_changes();
     logic [31:0] status;
     far.fct_hold = 1;
@@ -703,14 +782,17 @@ module sfn_bench
 
     // Lower lane leads by fewer words, then the upper lane leads. A channel keeps its delay within
     // two words, so only a step of two or more moves the lane.
+    far.report_watch[0] = 0;
     lane_delay[0] = lane_delay[0] + 2;
     wait_deskew_error("skew of link 0 down by two words");
     wait_links_up(2'b11);
+    far.report_watch[0] = 0;
     lane_delay[0] = lane_delay[1] + 2;
     wait_deskew_error("upper lane of link 0 two words ahead");
     wait_links_up(2'b11);
 
     // Nine words of skew overflow the deskew queue and keep the link down
+    far.report_watch[0] = 0;
     lane_delay[0] = lane_delay[1] + 9;
     wait_deskew_error("skew of nine words");
     cycles(600);
@@ -821,7 +903,7 @@ module sfn_bench
   task automatic wait_exchange(input string when, input int limit = 3000);
     int waited;
     waited = 0;
-    while (far.restarting || far.holding || far.restartable || far.restart_waiting || far.fct_waiting ||
+    while (far.restarting || far.holding || far.answering || far.restartable || far.restart_waiting || far.fct_waiting ||
            !far.heard[0] || !far.heard[1]) begin
       cycles(10);
       waited += 10;
@@ -863,6 +945,50 @@ module sfn_bench
     check_clean_channel(when);
   endtask
 
+  // core_rst_n on the node alone, with one write during it
+  task automatic node_reset_alone();
+    far.node_reset();
+    core_rst_n = 0;
+    sink.ignore = 1;
+    source.abort();
+    source.hold = 1;
+    for (int v = 0; v < 8; v++)
+      board.allow_loss(ENDPOINT_FAR, v);
+    mib.core_reset();
+    cfg_cycles(3);
+    config_write_check(REG_RETRY_TIMEOUT, 32'd700, 1, "during the node's own core reset");
+    @(posedge cfg_clk);
+    #1;
+    core_rst_n = 1;
+    core_release_cycle = int'(cycle);
+    source.hold = 0;
+    sink.ignore = 0;
+  endtask
+
+  // Traffic both ways over one link alone. A node takes frames, ACKs and FCTs only from a link that it
+  // has heard, so this shows both flags. One link carries every frame, so the link word budget of
+  // two links holds for it.
+  task automatic single_link_check(input int l, input string when);
+    real tx_rate;
+    real rx_rate;
+    traffic(1, 'hF, 'hF, 64, 64);
+    cycles(300);
+    drop_link(1 - l, 0);
+    cycles(300);
+    measure(1440, tx_rate, rx_rate);
+    $display("[%0t] %s, link %0d alone: tx %0.2f rx %0.2f words per 72 cycles", $time, when, l, tx_rate, rx_rate);
+    if (tx_rate < 64.0 || rx_rate < 64.0)
+      fail($sformatf("%s: traffic over link %0d alone below 64 words in 72 cycles (tx %0.2f rx %0.2f)", when, l, tx_rate, rx_rate));
+    restore_link(1 - l);
+    wait_links_up(2'b11);
+    drain();
+  endtask
+
+  task automatic both_links_check(input string when);
+    single_link_check(0, when);
+    single_link_check(1, when);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] flags;
     logic [7:0]  restarts_before;
@@ -898,6 +1024,7 @@ module sfn_bench
     drain();
     check_clean_channel("after core reset");
     resume_check("both nodes reset");
+    both_links_check("both nodes reset");
 
     // The node alone in mid-traffic, while the far node keeps its state. The far node waits 100 cycles
     // before it restarts and sends old words on link 1 just before. Link 0 goes down once the node has
@@ -906,26 +1033,12 @@ module sfn_bench
     cycles(1500);
     $display("[%0t] core_rst_n on the node alone", $time);
     far.answer_delay = 100;
+    far.report_first = 1;
     far.stale_link = 1;
     restarts_before = far.restart_count;
-    far.node_reset();
-    core_rst_n = 0;
-    sink.ignore = 1;
-    source.abort();
-    source.hold = 1;
-    for (int v = 0; v < 8; v++)
-      board.allow_loss(ENDPOINT_FAR, v);
-    mib.core_reset();
-    cfg_cycles(3);
-    config_write_check(REG_RETRY_TIMEOUT, 32'd700, 1, "during the node's own core reset");
-    @(posedge cfg_clk);
-    #1;
-    core_rst_n = 1;
-    core_release_cycle = int'(cycle);
+    node_reset_alone();
     node_fct_ns = 0.0;
     stale_ns = 0.0;
-    source.hold = 0;
-    sink.ignore = 0;
     waited = 0;
     while ((far.restart_count == restarts_before || far.holding) && waited < 4000) begin
       cycles(1);
@@ -941,6 +1054,7 @@ module sfn_bench
     wait_exchange("node reset alone");
     check_model_registers();
     far.answer_delay = 0;
+    far.report_first = 0;
     far.stale_link = -1;
     $display("[%0t] node reset alone: first FCT of the node at %0.0f ns, old frame words of the far node on lane 3 at %0.0f ns",
              $time, node_fct_ns, stale_ns);
@@ -949,6 +1063,7 @@ module sfn_bench
     if (far.restart_count != restarts_before + 8'd1)
       fail($sformatf("the far node restarted %0d times after one core reset of the node", far.restart_count - restarts_before));
     resume_check("node reset alone");
+    both_links_check("node reset alone");
 
     // The far node's own core reset in mid-traffic: the node restarts once and holds until the far
     // node's FCT, which the far node sends 150 cycles after the RESTART_ACK
@@ -964,10 +1079,61 @@ module sfn_bench
     if (far.recorded_count != 8'd1)
       fail($sformatf("far node reset alone: the node reports restart count %0d, expected 1", far.recorded_count));
     resume_check("far node reset alone");
+    both_links_check("far node reset alone");
+
+    // The far node resets alone while link 1 towards it is held down, so it hears link 0 only, and
+    // the node resets alone before link 1 comes up. The node's new count 0 is behind the count 2
+    // that the far node recorded, so the far node can take it on link 1 only because its restart
+    // forgot the old count.
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(1500);
+    $display("[%0t] core reset of the far node alone, link 1 towards it held down", $time);
+    far.rx_cut[2] = 1;
+    far.rx_cut[3] = 1;
+    far.core_reset();
+    far.expect_node_restart();
+    waited = 0;
+    while ((far.restarting || far.holding || far.fct_waiting || !far.heard[0]) && waited < 3000) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (waited >= 3000 || far.heard[1])
+      fail($sformatf("far node reset with link 1 held: restarting %0d holding %0d heard %0d %0d after %0d cycles",
+                     far.restarting, far.holding, far.heard[0], far.heard[1], waited));
+    $display("[%0t] far node heard link 0 only, node count %0d; core_rst_n on the node alone", $time, far.recorded_count);
+    if (seq_distance(8'd0, far.recorded_count) < 8'd128)
+      fail($sformatf("the far node recorded count %0d, which a count of 0 is not behind", far.recorded_count));
+    cycles(300);
+    restarts_before = far.restart_count;
+    node_reset_alone();
+    waited = 0;
+    while ((far.restart_count == restarts_before || far.holding) && waited < 3000) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (waited >= 3000)
+      fail($sformatf("node reset after the far node heard link 0 only: far node restart count %0d, holding %0d",
+                     far.restart_count, far.holding));
+    cycles(200);
+    far.rx_cut[2] = 0;
+    far.rx_cut[3] = 0;
+    wait_links_up(2'b11);
+    wait_exchange("node reset while the far node heard link 0 only");
+    if (far.restart_count != restarts_before + 8'd1)
+      fail($sformatf("the far node restarted %0d times after one core reset of the node", far.restart_count - restarts_before));
+    resume_check("node reset while the far node heard link 0 only");
+    both_links_check("node reset while the far node heard link 0 only");
 
     reg_read(REG_LINK_FLAGS, flags);
     if (!flags[LINK_TDEST_INVALID])
       fail("TDEST_INVALID cleared by the node's core reset");
+
+    // A RESTART still on its way on link 1 after the far node left restarting must have reached the
+    // node too late to be answered, and reports must have reached it while it was restarting
+    if (far.late_restarts == 0)
+      fail("no RESTART reached the node after it had taken an FCT, so the answer rule went unchecked");
+    if (far.reports_sent_restarting == 0)
+      fail("no report reached the node while it was restarting");
   endtask
 
   task automatic cfg_reset_pulse(input int offset, input int target, input bit probe);
@@ -1245,6 +1411,7 @@ module sfn_bench
     check_frame_counters();
 
     // Every lane moves to the other byte offset while it runs, with no lane reset
+    far.report_watch = '{0, 0};
     lane_byte_shift = ~lane_byte_shift;
     cycles(300);
     wait_links_up(2'b11);
@@ -1260,6 +1427,7 @@ module sfn_bench
 
     // One lane clock 1% fast
     $display("[%0t] lane 3 clock 1%% fast", $time);
+    far.report_watch[1] = 0;
     lane_period_ns[3] = far.period_ns * 0.99;
     cycles(600);
     lane_period_ns[3] = far.period_ns;
@@ -1502,6 +1670,10 @@ module sfn_bench
         test_test_mode();
       end
       "release":    test_release();
+      "vc_switch":  begin
+        lanes_start();
+        vc_switch();
+      end
       "single_vc":  test_single_vc();
       "test_mode":  test_test_mode();
       default:      fail($sformatf("unknown test %s", test_name));

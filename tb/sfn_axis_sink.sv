@@ -15,6 +15,7 @@ module sfn_axis_sink
   int     stall_percent = 0;
   bit     ignore = 1;
   longint words = 0;
+  longint dest_words [8] = '{default: 0};
   int     errors = 0;
   int     vc_switches = 0;
 
@@ -47,6 +48,7 @@ module sfn_axis_sink
         vc_switches++;
       board.deliver(ENDPOINT_NODE, tdest, tdata, tlast);
       words++;
+      dest_words[tdest]++;
       packet_words[tdest] = tlast ? 0 : packet_words[tdest] + 1;
       frame_open = !tlast && packet_words[tdest] % FRAME_WORDS != 0;
       frame_dest = tdest;

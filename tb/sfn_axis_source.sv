@@ -23,6 +23,7 @@ module sfn_axis_source
   int     invalid_packets = 0;
   int     packets_left = -1;
   longint words_accepted = 0;
+  longint dest_words [8] = '{default: 0};
   longint invalid_words = 0;
   int     packets_started = 0;
 
@@ -77,6 +78,7 @@ module sfn_axis_source
         if (trace)
           $display("[%0t] s_axis word %08h dest %0d last %0d", $time, tdata, tdest, tlast);
         words_accepted++;
+        dest_words[tdest]++;
         if (int'(tdest) < NUM_VC)
           board.add(ENDPOINT_FAR, tdest, tdata, tlast);
         else

@@ -31,6 +31,7 @@ module sfn_far_node
   bit     tx_enable = 1;
   int     retry_timeout = 1024;
   int     grant_window = 8;
+  bit     grant_pool = 0;
   bit     auto_traffic = 0;
   int     traffic_vc_mask = 0;
   int     min_length = 1;
@@ -41,6 +42,8 @@ module sfn_far_node
   bit     trace_restart = 0;
   int     restart_interval = 12;
   int     answer_delay = 0;
+  bit     report_first = 0;
+  int     report_interval = 1024;
   int     fct_delay = 0;
   int     stale_link = -1;
   bit     log_vcs = 0;
@@ -68,6 +71,10 @@ module sfn_far_node
   int     restart_acks_received [2];
   int     restart_acks_sent [2];
   int     restart_acks_refused [2];
+  int     answers_received [2];
+  int     reports_ignored [2];
+  int     restarts_unanswered [2];
+  int     reports_sent_restarting;
   int     frames_created;
   longint stall_window;
   longint stall_credit;
@@ -130,17 +137,22 @@ module sfn_far_node
   logic [32:0] source [8][$];
 
   // Node restart, this side: the flags, the own restart count and the count recorded from the node.
-  // restartable is down_seen of both links together.
+  // restartable is down_seen of both links together. A restart forgets the recorded count
+  // (count_known), because the node that called for it was reset and counts from 0 again.
   bit          restarting;
   bit          restartable;
   bit          down_seen [2];
   bit          holding;
+  bit          answering;
   bit          heard [2];
   logic [7:0]  restart_count;
   logic [7:0]  recorded_count;
+  bit          count_known;
   bit          restart_waiting;
   int          restart_wait;
-  bit          restart_ack_pending [2];
+  bit          answer_pending [2];
+  bit          report_pending [2];
+  int          report_timer;
   int          restart_timer [2];
   bit          fct_waiting;
   int          fct_wait;
@@ -162,6 +174,35 @@ module sfn_far_node
   bit          node_link_counted [2];
   logic [7:0]  node_link_count [2];
   int          node_restart_gap [2];
+
+  // The node's answers, judged from the words at its receive ports, which the bench passes on. The
+  // window opens at the node's reset or at the restart that this side's reset calls for, and closes
+  // when an FCT reaches the node on a link that it has heard and shown up. The node may answer only
+  // after a RESTART has reached it, and no later than ANSWER_LATE_NS after the window closed, which
+  // covers the receive path (12 cycles), the decision and the transmit word queue. A RESTART that
+  // reaches the node LATE_RESTART_NS after the close cannot be answered in time, because the receive
+  // path alone takes 7 cycles, so those show that the check was met.
+  localparam real ANSWER_LATE_NS = 240.0;
+  localparam real LATE_RESTART_NS = 140.0;
+  bit          window_restart;
+  bit          window_open;
+  real         window_close_ns;
+  bit          port_answer_seen;
+  bit          port_restart [2];
+  bit          port_heard [2];
+  bit          node_link_shown [2];
+  int          late_restarts;
+  real         late_restart_ns;
+  real         answer_lag_ns;
+  real         restart_port_ns [2];
+  real         answer_delay_max_ns;
+
+  // Reports: while this side's link is up, the bench has seen the node's side up, and the node is not
+  // restarting, no more than 1024 cycles plus REPORT_MARGIN may pass between two RESTART_ACKs
+  localparam int REPORT_MARGIN = 64;
+  bit          report_watch [2];
+  int          report_gap [2];
+  int          report_gap_max [2];
 
   // Set by the bench once its first reset has acted, because the node's outputs are random before that
   bit          started;
@@ -198,9 +239,62 @@ module sfn_far_node
         capture[n].push_back({tx_k[n], tx_data[n]});
         if (capture[n].size() > 80)
           void'(capture[n].pop_front());
+        if (n % 2 == 0 && tx_k[n] == 2'b01 && tx_data[n][7:0] inside {K_RESTART, K_RESTART_ACK}) begin
+          node_link_shown[n / 2] = 1;
+          if (tx_data[n][7:0] == K_RESTART_ACK && tx_data[n + 1][8])
+            node_answer(n / 2);
+        end
       end
     end
   end
+
+  // An answer of the node at its transmit port
+  function automatic void node_answer(input int l);
+    real lag;
+    real delay;
+    lag = $realtime - window_close_ns;
+    delay = $realtime - restart_port_ns[l];
+    if (port_restart[l] && delay > answer_delay_max_ns && delay < 1000.0)
+      answer_delay_max_ns = delay;
+    if (window_restart ? !(port_restart[0] || port_restart[1]) : !port_restart[l])
+      error($sformatf("link %0d: the node sent an answer, but no RESTART has reached it since its %0s", l,
+                      window_restart ? "restart was due" : "reset"));
+    else if (!window_open && lag > ANSWER_LATE_NS)
+      error($sformatf("link %0d: the node sent an answer %0.0f ns after an FCT reached it", l, lag));
+    else if (!window_open && lag > answer_lag_ns)
+      answer_lag_ns = lag;
+  endfunction
+
+  // Link words of this side as they reach the node's receive port of a link's lower lane
+  function automatic void port_word(input int l, input logic [7:0] kchar);
+    if (!started)
+      return;
+    case (kchar)
+      K_RESTART: begin
+        port_restart[l] = 1;
+        restart_port_ns[l] = $realtime;
+        if (!window_open && $realtime - window_close_ns > LATE_RESTART_NS) begin
+          late_restarts++;
+          if ($realtime - window_close_ns > late_restart_ns)
+            late_restart_ns = $realtime - window_close_ns;
+        end
+      end
+      K_RESTART_ACK: begin
+        if (node_link_shown[l]) begin
+          port_heard[l] = 1;
+          port_answer_seen = 1;
+        end
+      end
+      K_FCT: begin
+        if (window_open && port_heard[l] && node_link_shown[l] &&
+            (window_restart ? port_restart[0] || port_restart[1] : port_answer_seen)) begin
+          window_open = 0;
+          window_close_ns = $realtime;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
 
   function automatic void error(input string text);
     protocol_errors++;
@@ -217,14 +311,18 @@ module sfn_far_node
     down_seen[1] = 1;
     restartable = 1;
     holding = 0;
+    answering = 0;
     restart_count = 0;
     recorded_count = 0;
+    count_known = 0;
     restart_waiting = 0;
     fct_waiting = 0;
+    report_timer = 0;
     for (int l = 0; l < 2; l++) begin
       heard[l] = 0;
       node_fresh[l] = 1;
-      restart_ack_pending[l] = 0;
+      answer_pending[l] = 0;
+      report_pending[l] = 0;
       restart_timer[l] = restart_interval;
       stale_words[l].delete();
     end
@@ -234,6 +332,8 @@ module sfn_far_node
     retry.restart();
     tx_credit.restart(8'd1);
     rx_credit.window = grant_window;
+    rx_credit.pool = grant_pool;
+    rx_credit.num_vc = NUM_VC;
     rx_credit.restart();
     expected_seq = 0;
     probe_seq = -1;
@@ -273,6 +373,18 @@ module sfn_far_node
   endfunction
 
   // What the far node expects of the node after the node's reset, where neither node restarts
+  function automatic void open_window(input bit restart);
+    window_restart = restart;
+    window_open = 1;
+    port_answer_seen = 0;
+    for (int l = 0; l < 2; l++) begin
+      port_restart[l] = 0;
+      node_link_shown[l] = 0;
+      if (!restart)
+        port_heard[l] = 0;
+    end
+  endfunction
+
   function automatic void node_reset();
     node_restarting = 1;
     node_count = 0;
@@ -285,6 +397,7 @@ module sfn_far_node
       node_link_counted[l] = 0;
       node_restart_gap[l] = -1;
     end
+    open_window(0);
   endfunction
 
   function automatic void expect_node_restart();
@@ -298,16 +411,17 @@ module sfn_far_node
       node_holding[l] = 0;
       node_restart_gap[l] = -1;
     end
+    open_window(1);
   endfunction
 
-  // RESTART_ACK on every up link when restartable clears
+  // Reports on every up link when restartable clears
   function automatic void update_restartable();
     bit now;
     now = down_seen[0] && down_seen[1];
     if (restartable && !now)
       for (int l = 0; l < 2; l++)
         if (link_up[l])
-          restart_ack_pending[l] = 1;
+          report_pending[l] = 1;
     restartable = now;
   endfunction
 
@@ -318,6 +432,8 @@ module sfn_far_node
     down_seen[1] = 0;
     restartable = 0;
     holding = 1;
+    answering = 1;
+    count_known = 0;
     restart_waiting = 0;
     if (!quiet || trace_restart)
       $display("[%0t] far node restarts (count %0d), frames %0d to %0d lost", $time, restart_count, retry.rel, retry.wr - 8'd1);
@@ -328,7 +444,7 @@ module sfn_far_node
       ack_timed[i] = 0;
     retry.restart();
     tx_credit.restart(8'd1);
-    rx_credit.restart();
+    rx_credit.restart(1);
     expected_seq = 0;
     copy_next = 0;
     for (int l = 0; l < 2; l++) begin
@@ -344,7 +460,7 @@ module sfn_far_node
         fct_pending[l][v] = 0;
       fct_timer[l] = 0;
       if (link_up[l])
-        restart_ack_pending[l] = 1;
+        answer_pending[l] = 1;
     end
   endfunction
 
@@ -373,7 +489,19 @@ module sfn_far_node
       restart_acks_received[l] = 0;
       restart_acks_sent[l] = 0;
       restart_acks_refused[l] = 0;
+      answers_received[l] = 0;
+      reports_ignored[l] = 0;
+      restarts_unanswered[l] = 0;
+      report_watch[l] = 0;
+      report_gap[l] = 0;
+      report_gap_max[l] = 0;
     end
+    late_restarts = 0;
+    reports_sent_restarting = 0;
+    late_restart_ns = 0.0;
+    answer_lag_ns = 0.0;
+    answer_delay_max_ns = 0.0;
+    window_close_ns = 0.0;
     credit_violations = 0;
     frames_created = 0;
     stall_window = 0;
@@ -503,7 +631,7 @@ module sfn_far_node
     case (verdict)
       MERGE_ACCEPT: begin
         accepted_now = 1;
-        if (!rx_credit.accept(rx_vc[l])) begin
+        if (!rx_credit.accept(rx_vc[l], length)) begin
           credit_violations++;
           error($sformatf("link %0d: frame %0d on VC %0d came without credit", l, seq, rx_vc[l]));
         end
@@ -579,7 +707,8 @@ module sfn_far_node
     if (!node_fresh[l] || !(kind inside {WORD_SOF, WORD_ACK, WORD_NACK, WORD_FCT}))
       return;
     if (node_restarting)
-      error($sformatf("link %0d: the node sent %s while it should be restarting", l, kind_name(kind)));
+      error($sformatf("link %0d: the node sent %s while it should be restarting, before any answer reached it", l,
+                      kind_name(kind)));
     else if (node_holding[l] && kind inside {WORD_SOF, WORD_FCT})
       error($sformatf("link %0d: the node sent %s while it should be holding", l, kind_name(kind)));
     node_may_restart[l] = 0;
@@ -603,6 +732,8 @@ module sfn_far_node
       $display("[%0t] far node: stale FCT, ACK and frame 0 sent on link %0d before the restart", $time, l);
   endfunction
 
+  // A RESTART restarts this side if it is restartable, is answered while restarting or answering,
+  // and is otherwise left unanswered
   function automatic void restart_received(input int l);
     restarts_received[l]++;
     if (node_fresh[l] && !node_may_restart[l])
@@ -613,43 +744,59 @@ module sfn_far_node
     if (!restarting && restartable) begin
       restart_waiting = 1;
       restart_wait = answer_delay;
+      if (report_first)
+        for (int k = 0; k < 2; k++)
+          if (link_up[k])
+            report_pending[k] = 1;
       if (!quiet || trace_restart)
         $display("[%0t] far node: RESTART on link %0d, restart in %0d cycles", $time, l, restart_wait);
       return;
     end
-    restart_ack_pending[l] = 1;
+    if (restarting || answering)
+      answer_pending[l] = 1;
+    else
+      restarts_unanswered[l]++;
   endfunction
 
   // The node's count: never past the restarts that this side expects, never back on one link
-  function automatic void judge_node_count(input int l, input logic [7:0] count);
+  function automatic void judge_node_count(input int l, input logic [7:0] count, input bit answer);
     if (!node_fresh[l])
       return;
+    if (!answer && node_restarting)
+      error($sformatf("link %0d: report %0d from the node while it should be restarting", l, count));
     if (seq_distance(count, node_count_low) > seq_distance(node_count, node_count_low))
       error($sformatf("link %0d: RESTART_ACK carries restart count %0d, the node should be at %0d", l, count, node_count));
     else if (node_link_counted[l] && seq_distance(count, node_link_count[l]) >= 8'd128)
       error($sformatf("link %0d: RESTART_ACK carries restart count %0d after %0d on the same link", l, count,
                       node_link_count[l]));
-    if (restarting && count != node_count)
-      error($sformatf("link %0d: RESTART_ACK %0d ends the far node's restart, but the node should have restarted to %0d",
+    if (restarting && answer && count != node_count)
+      error($sformatf("link %0d: answer %0d ends the far node's restart, but the node should have restarted to %0d",
                       l, count, node_count));
     node_link_counted[l] = 1;
     node_link_count[l] = count;
   endfunction
 
-  function automatic void restart_ack_received(input int l, input logic [7:0] count);
+  // A restarting side takes only answers; otherwise a count that is not older than the recorded one
+  function automatic void restart_ack_received(input int l, input logic [7:0] count, input bit answer);
     restart_acks_received[l]++;
+    if (answer)
+      answers_received[l]++;
     if (trace_restart)
-      $display("[%0t] far node: RESTART_ACK %0d on link %0d (restarting %0d, recorded %0d)", $time, count, l, restarting,
-               recorded_count);
-    judge_node_count(l, count);
-    if (node_holding_watch && node_fresh[l])
+      $display("[%0t] far node: RESTART_ACK %0s %0d on link %0d (restarting %0d, recorded %0d)", $time,
+               answer ? "answer" : "report", count, l, restarting, recorded_count);
+    judge_node_count(l, count, answer);
+    if (node_holding_watch && node_fresh[l] && answer)
       node_holding[l] = 1;
-    if (restarting) begin
+    if (restarting && !answer)
+      reports_ignored[l]++;
+    else if (restarting) begin
       if (!quiet || trace_restart)
         $display("[%0t] far node: RESTART_ACK %0d on link %0d ends its restart state", $time, count, l);
       recorded_count = count;
+      count_known = 1;
       heard[l] = 1;
       restarting = 0;
+      answering = 1;
       fct_waiting = 1;
       fct_wait = fct_delay;
       down_seen[0] = 0;
@@ -658,8 +805,9 @@ module sfn_far_node
       if (node_holding_watch)
         for (int v = 0; v < 8; v++)
           board.allow_loss(RX_ENDPOINT, v);
-    end else if (seq_distance(count, recorded_count) < 8'd128) begin
+    end else if (!count_known || seq_distance(count, recorded_count) < 8'd128) begin
       recorded_count = count;
+      count_known = 1;
       heard[l] = 1;
     end else
       restart_acks_refused[l]++;
@@ -676,12 +824,17 @@ module sfn_far_node
     kind = link_kind(word);
     p = word[15:8];
     q = word[31:16];
+    if (kind inside {WORD_RESTART, WORD_RESTART_ACK})
+      report_gap[l] = 0;
+    if (kind == WORD_CODE_ERROR && word[35:32] == 4'b0001 && word[7:0] inside {K_RESTART, K_RESTART_ACK})
+      error($sformatf("link %0d: %0s with the wrong check word, P %02h Q %04h", l,
+                      word[7:0] == K_RESTART ? "RESTART" : "RESTART_ACK", p, q));
     if (kind == WORD_RESTART) begin
       restart_received(l);
       return;
     end
     if (kind == WORD_RESTART_ACK) begin
-      restart_ack_received(l, p);
+      restart_ack_received(l, p, q[8]);
       return;
     end
     judge_node(l, kind);
@@ -743,6 +896,7 @@ module sfn_far_node
         bit taken;
         taken = tx_credit.fct(p[2:0], q[7:0]);
         holding = 0;
+        answering = 0;
         down_seen[l] = 0;
         update_restartable();
         if (trace_fct)
@@ -814,7 +968,7 @@ module sfn_far_node
       link_up[l] = 1;
       replay_on_up[l] = 1;
       if (!restartable)
-        restart_ack_pending[l] = 1;
+        report_pending[l] = 1;
       if (!quiet)
         $display("[%0t] far node link %0d up", $time, l);
     end
@@ -832,6 +986,7 @@ module sfn_far_node
   always @(posedge rx_side_clk) begin
     bit          present [4];
     logic [17:0] word [4];
+    logic [7:0]  granted;
     rx_cycle++;
     accepted_now = 0;
     if (started) begin
@@ -852,8 +1007,22 @@ module sfn_far_node
         link_step(l, present, word);
         if (!link_up[l])
           down_seen[l] = 1;
+        if (!link_up[l] || !report_watch[l] || node_restarting)
+          report_gap[l] = 0;
+        else if (++report_gap[l] > report_interval + REPORT_MARGIN) begin
+          error($sformatf("link %0d: no RESTART_ACK from the node for %0d cycles", l, report_gap[l]));
+          report_gap[l] = 0;
+        end
+        if (report_gap[l] > report_gap_max[l])
+          report_gap_max[l] = report_gap[l];
       end
       update_restartable();
+      granted = rx_credit.tick();
+      for (int v = 0; v < NUM_VC; v++)
+        if (granted[v]) begin
+          fct_pending[0][v] = 1;
+          fct_pending[1][v] = 1;
+        end
     end
   end
 
@@ -979,13 +1148,22 @@ module sfn_far_node
     end
     if (stale_words[l].size() != 0)
       return stale_words[l].pop_front();
-    if (restart_ack_pending[l] && !restart_waiting) begin
-      restart_ack_pending[l] = 0;
+    // An answer also serves as the report. Answers wait for a restart that is due, since it sends its own.
+    if ((answer_pending[l] && !restart_waiting) || report_pending[l]) begin
+      bit answer;
+      answer = answer_pending[l] && !restart_waiting;
+      if (answer)
+        answer_pending[l] = 0;
+      report_pending[l] = 0;
       restart_acks_sent[l]++;
       if (trace_restart)
-        $display("[%0t] far node: RESTART_ACK %0d sent on link %0d", $time, restart_count, l);
-      node_restarting = 0;
-      return restart_ack_word(restart_count);
+        $display("[%0t] far node: RESTART_ACK %0s %0d sent on link %0d", $time, answer ? "answer" : "report",
+                 restart_count, l);
+      if (answer)
+        node_restarting = 0;
+      else if (node_restarting)
+        reports_sent_restarting++;
+      return restart_ack_word(restart_count, answer);
     end
     if (restarting) begin
       if (restart_timer[l] < restart_interval)
@@ -1074,6 +1252,14 @@ module sfn_far_node
             fct_pending[l][v] = 1;
       end
     end
+    if (restarting)
+      report_timer = 0;
+    else if (++report_timer >= report_interval) begin
+      report_timer = 0;
+      for (int l = 0; l < 2; l++)
+        if (link_up[l])
+          report_pending[l] = 1;
+    end
     for (int l = 0; l < 2; l++) begin
       timers(l);
       word[l] = link_tx_word(l);
@@ -1103,9 +1289,15 @@ module sfn_far_node
                l, accepted[l], duplicates[l], short_duplicates[l], crc_errors[l], code_errors[l], gaps[l],
                nacks_sent[l], nacks_received[l], frames_sent[l], short_frames_sent[l], replays[l], timeouts[l], link_downs[l],
                ignored_frames[l], restarts_received[l], restart_acks_received[l], restart_acks_sent[l]);
-    for (int l = 0; l < 2; l++)
+    for (int l = 0; l < 2; l++) begin
+      $display("far node link %0d: %0d answers among the RESTART_ACKs received, %0d reports ignored while restarting, %0d RESTARTs left unanswered, longest gap between the node's RESTART_ACKs %0d cycles",
+               l, answers_received[l], reports_ignored[l], restarts_unanswered[l], report_gap_max[l]);
       if (restart_acks_refused[l] != 0)
         $display("far node link %0d: %0d RESTART_ACKs refused as older than the recorded count", l, restart_acks_refused[l]);
+    end
+    $display("far node: %0d reports sent to the restarting node", reports_sent_restarting);
+    $display("far node: %0d RESTARTs reached the node from %0.0f to %0.0f ns after an FCT, latest answer %0.0f ns after an FCT, answers at most %0.0f ns after the last RESTART on their link",
+             late_restarts, LATE_RESTART_NS, late_restart_ns, answer_lag_ns, answer_delay_max_ns);
   endfunction
 
 endmodule

@@ -117,8 +117,9 @@ package sfn_ref_model;
     return link_control(K_RESTART, 8'h00, 16'h00FF);
   endfunction
 
-  function automatic logic [35:0] restart_ack_word(input logic [7:0] count);
-    return link_control(K_RESTART_ACK, count, {8'h00, ~count});
+  // Bit 8 of Q marks an answer to a RESTART, a report has it at 0
+  function automatic logic [35:0] restart_ack_word(input logic [7:0] count, input bit answer);
+    return link_control(K_RESTART_ACK, count, {7'h00, answer, ~count});
   endfunction
 
   function automatic logic [35:0] lane_pair(input logic [7:0] kind);
@@ -151,7 +152,7 @@ package sfn_ref_model;
       K_NACK: return (q == {8'h00, ~p}) ? WORD_NACK : WORD_CODE_ERROR;
       K_FCT:  return (p[7:3] == 5'b0 && q[15:8] == ~q[7:0]) ? WORD_FCT : WORD_CODE_ERROR;
       K_RESTART:     return (p == 8'h00 && q == 16'h00FF) ? WORD_RESTART : WORD_CODE_ERROR;
-      K_RESTART_ACK: return (q == {8'h00, ~p}) ? WORD_RESTART_ACK : WORD_CODE_ERROR;
+      K_RESTART_ACK: return (q[15:9] == 7'h00 && q[7:0] == ~p) ? WORD_RESTART_ACK : WORD_CODE_ERROR;
       default: return WORD_CODE_ERROR;
     endcase
   endfunction
@@ -266,21 +267,46 @@ package sfn_ref_model;
     endfunction
   endclass
 
-  // Receive credit of the receiver: grants sent and frames accepted
+  // Receive credit of the receiver: grants sent and frames accepted. By default each VC is granted up to
+  // a window of its own. With pool set it follows the specification's grant rule instead: every VC keeps
+  // one of the 16 slots, and the others are granted one a cycle to a VC that accepted a frame in the last
+  // 1024 cycles and has fewer than 8 slots in use or promised. A slot stays in use until the frame's
+  // words have drained at one word a cycle, in the order of acceptance.
   class sfn_rx_credit;
     logic [7:0] grant [8];
     logic [7:0] accepted [8];
     int         window;
+    bit         pool;
+    int         num_vc;
+    int         in_use [8];
+    longint     last_accept [8];
+    int         drain_vc [$];
+    int         drain_words [$];
+    int         next_shared;
+    longint     now;
 
     function new(input int slots);
       window = slots;
+      pool = 0;
+      num_vc = 8;
+      now = 0;
       restart();
     endfunction
 
-    function void restart();
+    // A restart keeps the slots in use, a core reset empties them
+    function void restart(input bit keep_slots = 0);
       for (int v = 0; v < 8; v++) begin
         grant[v] = 8'd1;
         accepted[v] = 0;
+      end
+      if (!keep_slots) begin
+        for (int v = 0; v < 8; v++) begin
+          in_use[v] = 0;
+          last_accept[v] = -100000;
+        end
+        drain_vc.delete();
+        drain_words.delete();
+        next_shared = 0;
       end
     endfunction
 
@@ -288,22 +314,78 @@ package sfn_ref_model;
       return int'(seq_t'(grant[vc] - accepted[vc]));
     endfunction
 
+    function int held(input int vc);
+      return in_use[vc] + outstanding(vc);
+    endfunction
+
+    function int shared_free();
+      int used;
+      used = 0;
+      for (int v = 0; v < num_vc; v++)
+        if (held(v) > 1)
+          used += held(v) - 1;
+      return POOL_SLOTS - num_vc - used;
+    endfunction
+
     // Returns 0 when the frame came without credit
-    function bit accept(input int vc);
+    function bit accept(input int vc, input int length = FRAME_WORDS);
       bit ok;
       ok = outstanding(vc) != 0;
       accepted[vc] = accepted[vc] + 8'd1;
+      if (pool) begin
+        in_use[vc]++;
+        last_accept[vc] = now;
+        drain_vc.push_back(vc);
+        drain_words.push_back(length);
+      end
       return ok;
     endfunction
 
     // Raise the grant to the window; returns 1 when it changed
     function bit regrant(input int vc);
       logic [7:0] target;
+      if (pool)
+        return 0;
       target = accepted[vc] + seq_t'(window);
       if (target == grant[vc])
         return 0;
       grant[vc] = target;
       return 1;
+    endfunction
+
+    // One cycle of the pool: drain a word, grant the own slot of every VC that holds none, and one
+    // shared slot. Returns the VCs whose grant changed.
+    function logic [7:0] tick();
+      logic [7:0] changed;
+      int         v;
+      changed = 0;
+      now++;
+      if (!pool)
+        return changed;
+      if (drain_words.size() != 0) begin
+        drain_words[0]--;
+        if (drain_words[0] <= 0) begin
+          in_use[drain_vc[0]]--;
+          void'(drain_vc.pop_front());
+          void'(drain_words.pop_front());
+        end
+      end
+      for (int i = 0; i < num_vc; i++)
+        if (held(i) == 0) begin
+          grant[i] = grant[i] + 8'd1;
+          changed[i] = 1;
+        end
+      if (shared_free() > 0)
+        for (int i = 0; i < num_vc; i++) begin
+          v = (next_shared + i) % num_vc;
+          if (held(v) >= 1 && held(v) < 8 && now - last_accept[v] < 1024) begin
+            grant[v] = grant[v] + 8'd1;
+            changed[v] = 1;
+            next_shared = (v + 1) % num_vc;
+            break;
+          end
+        end
+      return changed;
     endfunction
   endclass
 
