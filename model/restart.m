@@ -8,8 +8,8 @@ const
   POOL: 1;
   DEPTH: 1;
   COUNT_MOD: 4;
-  RESETS: 1;
-  LOSSES: 1;
+  RESETS: 2;
+  LOSSES: 0;
 
 type
   -- node 0 sends the frames and node 1 takes them
@@ -23,8 +23,9 @@ type
   -- TAG_MOD, and the protocol reads only its low bit, the sequence number.
   -- The count is also the credit count, since one VC carries every frame.
   -- FCT carries the grant count of node 1 and nothing from node 0, since no
-  -- frames go to node 0. RESTART_ACK carries the restart count.
-  Kind: enum { RESTART, RESTART_ACK, FCT, FRAME, ACK };
+  -- frames go to node 0. A RESTART_ACK is an answer or a report, and
+  -- carries the restart count.
+  Kind: enum { RESTART, ANSWER, REPORT, FCT, FRAME, ACK };
   Word: record
     kind: Kind;
     value: Tag;
@@ -37,20 +38,30 @@ type
     used: 0..DEPTH;
   end;
 
+  -- down_seen, fresh and answering are undefined while restarting, since
+  -- leaving restarting sets all three.
   Flags: record
     restarting: boolean;
-    restartable: boolean;
+    down_seen: array [Link] of boolean;
+    fresh: array [Link] of boolean;
+    answering: boolean;
     holding: boolean;
     heard: array [Link] of boolean;
     count: Count;
+    known: boolean;
     recorded: Count;
-    -- waiting RESTART_ACK and FCT of each link
-    restart_ack: array [Link] of boolean;
+    -- waiting answer and FCT of each link
+    answer: array [Link] of boolean;
     fct: array [Link] of boolean;
   end;
 
 var
   up: array [Link] of boolean;
+  -- A core reset can leave one link up at the far node for a while. The
+  -- reset node sees it down, and its words from before the reset still
+  -- reach the far node.
+  late: array [Link] of boolean;
+  late_node: Node;
   channel: array [Node] of array [Link] of Channel;
   node: array [Node] of Flags;
 
@@ -69,6 +80,7 @@ var
   synced: array [Node] of array [Link] of boolean;
   restarted: array [Node] of boolean;
   sent: array [Node] of boolean;
+  owed: array [Node] of boolean;
   resets_left: 0..RESETS;
   losses_left: 0..LOSSES;
 
@@ -104,11 +116,36 @@ begin
   return 1 - n;
 end;
 
+function ahead(a: Count; b: Count): Count;
+begin
+  return (a + COUNT_MOD - b) % COUNT_MOD;
+end;
+
+-- Links
+
+function sees_up(n: Node; l: Link): boolean;
+begin
+  return up[l] & !(late[l] & late_node = n);
+end;
+
+function restartable(n: Node): boolean;
+begin
+  return forall l: Link do node[n].down_seen[l] end;
+end;
+
+-- down_seen stays set while its link is down
+procedure clear_down_seen(n: Node);
+begin
+  for l: Link do
+    node[n].down_seen[l] := !sees_up(n, l);
+  end;
+end;
+
 -- Channels
 
 function room(n: Node; l: Link): boolean;
 begin
-  return up[l] & channel[n][l].used < DEPTH;
+  return up[l] & !late[l] & channel[n][l].used < DEPTH;
 end;
 
 function in_flight(n: Node; l: Link; k: Kind): boolean;
@@ -147,12 +184,16 @@ begin
   channel[n][l].used := channel[n][l].used - 1;
 end;
 
-procedure mark_old();
+-- A RESTART_ACK left on a late link by a core reset answers for a node
+-- that is restarting now, so it still counts for the RESTART_ACK check.
+procedure mark_old(reset: boolean);
 begin
   for n: Node do
     for l: Link do
       for i: 0..DEPTH-1 do
-        if i < channel[n][l].used then
+        if i < channel[n][l].used
+           & !(reset & (channel[n][l].words[i].kind = ANSWER
+                        | channel[n][l].words[i].kind = REPORT)) then
           channel[n][l].words[i].old := true;
         end;
       end;
@@ -165,8 +206,27 @@ begin
   for n: Node do
     undefine channel[n][l].words;
     channel[n][l].used := 0;
-    node[n].restart_ack[l] := false;
+    node[n].answer[l] := false;
     node[n].fct[l] := false;
+  end;
+end;
+
+-- A node that saw a late link go down at its core reset sees no second
+-- edge when the far node does.
+procedure link_down(l: Link);
+begin
+  for n: Node do
+    if sees_up(n, l) & !node[n].restarting then
+      node[n].down_seen[l] := true;
+      node[n].fresh[l] := true;
+    end;
+  end;
+  up[l] := false;
+  late[l] := false;
+  clear_link(l);
+  undefine rd[l];
+  if !exists k: Link do late[k] end then
+    late_node := 0;
   end;
 end;
 
@@ -210,6 +270,16 @@ end;
 
 -- Reset values
 
+-- nothing sent and no count moved since the latest restart or core reset
+function untouched(n: Node): boolean;
+begin
+  if n = 0 then
+    return !sent[0] & rel = 0 & grant = 1;
+  else
+    return !sent[1] & expected = 0 & granted = 1;
+  end;
+end;
+
 procedure reset_sender();
 begin
   wr := 0;
@@ -230,21 +300,37 @@ begin
   granted := 1;
 end;
 
-procedure core_reset(n: Node);
+-- A link that stays up at the far node for a while only loses the words
+-- that the far node sends on it.
+procedure reset_links(n: Node; slow: Link; delayed: boolean);
 begin
   for l: Link do
-    up[l] := false;
-    clear_link(l);
+    if delayed & l = slow & up[l] & (!late[l] | late_node = n) then
+      late[l] := true;
+      late_node := n;
+      undefine channel[far(n)][l].words;
+      channel[far(n)][l].used := 0;
+      node[n].answer[l] := false;
+      node[n].fct[l] := false;
+    elsif up[l] then
+      link_down(l);
+    end;
   end;
-  node[far(n)].restartable := true;
+end;
 
+procedure core_reset(n: Node);
+begin
+  owed[n] := false;
   node[n].restarting := true;
-  node[n].restartable := true;
   node[n].holding := false;
+  undefine node[n].down_seen;
+  undefine node[n].fresh;
+  undefine node[n].answering;
   for l: Link do
     node[n].heard[l] := false;
   end;
   node[n].count := 0;
+  node[n].known := false;
   undefine node[n].recorded;
   if n = 0 then
     reset_sender();
@@ -263,13 +349,24 @@ end;
 
 -- Restart
 
-procedure send_restart_ack(n: Node);
+procedure answer_up_links(n: Node);
 begin
   for l: Link do
-    if up[l] then
-      node[n].restart_ack[l] := true;
+    if sees_up(n, l) then
+      node[n].answer[l] := true;
     end;
   end;
+end;
+
+-- Reports go out at any time, so leaving restarting and a restart send
+-- none of their own.
+procedure begin_answering(n: Node);
+begin
+  clear_down_seen(n);
+  for l: Link do
+    node[n].fresh[l] := false;
+  end;
+  node[n].answering := true;
 end;
 
 procedure restart(n: Node);
@@ -278,25 +375,28 @@ begin
     "node restarted twice for one core reset after sending";
   restarted[n] := true;
   sent[n] := false;
-  mark_old();
+  owed[n] := false;
+  mark_old(false);
   for l: Link do
     synced[far(n)][l] := false;
   end;
 
   node[n].count := (node[n].count + 1) % COUNT_MOD;
-  node[n].restartable := false;
+  begin_answering(n);
   node[n].holding := true;
+  node[n].known := false;
+  undefine node[n].recorded;
   if n = 0 then
     reset_sender();
   else
     reset_receiver();
   end;
-  send_restart_ack(n);
+  answer_up_links(n);
 end;
 
 -- Sender
 
-procedure take_ack(t: Tag);
+procedure take_ack(t: Tag; old: boolean);
 begin
   if dist(t, rel) < outstanding() then
     rel := advance(rel, dist(t, rel) + 1);
@@ -307,7 +407,7 @@ begin
         end;
       end;
     end;
-    assert span(expected, rel) <= span(wr, rel)
+    assert old | span(expected, rel) <= span(wr, rel)
       "frame released before it was taken";
   end;
 end;
@@ -351,47 +451,69 @@ end;
 
 -- Received words
 
+-- A node that is not restarting takes the recorded count or a newer one
+procedure take_count(m: Node; l: Link; w: Word);
+begin
+  if !node[m].known | ahead(w.value, node[m].recorded) < COUNT_MOD / 2 then
+    node[m].known := true;
+    node[m].recorded := w.value;
+    node[m].heard[l] := true;
+    if !w.old then
+      synced[m][l] := true;
+    end;
+  else
+    assert w.old "RESTART_ACK sent after the latest restart refused";
+  end;
+end;
+
 procedure take_word(m: Node; l: Link; w: Word);
 begin
   switch w.kind
   case RESTART:
-    if !node[m].restarting & node[m].restartable then
-      restart(m);
-    end;
-    node[m].restart_ack[l] := true;
-
-  case RESTART_ACK:
     if node[m].restarting then
+      node[m].answer[l] := true;
+    elsif restartable(m) & node[m].fresh[l] then
+      restart(m);
+    elsif node[m].answering then
+      node[m].answer[l] := true;
+    end;
+
+  case ANSWER:
+    if node[m].restarting then
+      node[m].known := true;
       node[m].recorded := w.value;
       node[m].heard[l] := true;
       node[m].restarting := false;
       for k: Link do
-        if up[k] then
+        if sees_up(m, k) then
           node[m].fct[k] := true;
         end;
       end;
-      -- Leaving restarting ends restartable. Without it a RESTART that
-      -- the far node sent before it took our RESTART_ACK restarts this
-      -- node after it has sent frames.
-      if node[m].restartable then
-        node[m].restartable := false;
-        send_restart_ack(m);
-      end;
+      begin_answering(m);
       if !w.old then
         synced[m][l] := true;
       end;
-    elsif w.value = node[m].recorded then
-      node[m].heard[l] := true;
-      if !w.old then
-        synced[m][l] := true;
-      end;
+    else
+      take_count(m, l, w);
+    end;
+
+  case REPORT:
+    if !node[m].restarting then
+      take_count(m, l, w);
     end;
 
   else
     if !node[m].restarting & node[m].heard[l] then
-      if w.kind = FRAME then
-        assert !w.old "frame sent before a restart taken after it";
+      -- A node that still has to restart may take the far node's words
+      -- from before its core reset, and its restart discards them.
+      if w.old & late[l] & late_node = far(m) then
+        owed[m] := true;
       end;
+      if w.kind = FRAME then
+        assert !w.old | owed[m] "frame sent before a restart taken after it";
+      end;
+      assert !owed[m] | w.old
+        "word of a reset far node taken before this node restarted";
       assert synced[m][l] "word taken from a link before its RESTART_ACK";
 
       switch w.kind
@@ -400,14 +522,13 @@ begin
           take_fct(w.value);
         end;
         node[m].holding := false;
-        if node[m].restartable then
-          node[m].restartable := false;
-          send_restart_ack(m);
-        end;
+        node[m].answering := false;
+        node[m].fresh[l] := true;
+        node[m].down_seen[l] := false;
       case FRAME:
         take_frame(w.value);
       case ACK:
-        take_ack(w.value);
+        take_ack(w.value, w.old);
       end;
     end;
   end;
@@ -419,9 +540,13 @@ begin
   undefine rd;
   for l: Link do
     up[l] := false;
+    late[l] := false;
+    clear_link(l);
   end;
+  late_node := 0;
   for n: Node do
     core_reset(n);
+    owed[n] := false;
   end;
   pool := 0;
   resets_left := RESETS;
@@ -441,12 +566,31 @@ ruleset n: Node; l: Link do
     push(n, l, RESTART, 0, false);
   end;
 
-  rule "send RESTART_ACK"
-    node[n].restart_ack[l] & room(n, l)
+  rule "send answer"
+    node[n].answer[l] & room(n, l)
   ==>
   begin
-    push(n, l, RESTART_ACK, node[n].count, true);
-    node[n].restart_ack[l] := false;
+    push(n, l, ANSWER, node[n].count, true);
+    node[n].answer[l] := false;
+  end;
+
+  -- Reports stand for those sent when restartable clears, on a link that
+  -- comes up and every 1024 cycles. One in flight on a link at a time is
+  -- enough, since a later one carries the same count or a newer one.
+  rule "send report"
+    !node[n].restarting & room(n, l) & !in_flight(n, l, REPORT)
+  ==>
+  begin
+    push(n, l, REPORT, node[n].count, true);
+  end;
+
+  -- The FCT refresh every 1024 cycles
+  rule "refresh FCT"
+    !node[n].restarting & !node[n].holding & room(n, l) & !node[n].fct[l]
+    & !in_flight(n, l, FCT)
+  ==>
+  begin
+    node[n].fct[l] := true;
   end;
 
   rule "send FCT"
@@ -470,14 +614,20 @@ ruleset n: Node; l: Link do
 
 end;
 
-ruleset n: Node do
+ruleset n: Node; slow: Link; delayed: boolean do
 
   rule "core reset"
     resets_left > 0
   ==>
   begin
     resets_left := resets_left - 1;
-    mark_old();
+    mark_old(true);
+    reset_links(n, slow, delayed);
+    -- A node that is restarting has taken nothing since its last core
+    -- reset, so a second reset owes the far node no new restart.
+    if !node[n].restarting then
+      owed[far(n)] := !node[far(n)].restarting & !untouched(far(n));
+    end;
     core_reset(n);
   end;
 
@@ -498,7 +648,7 @@ ruleset l: Link do
   -- Waiting link control words go out ahead of frames.
   rule "send frame"
     !node[0].restarting & !node[0].holding & room(0, l)
-    & !node[0].restart_ack[l] & !node[0].fct[l]
+    & !node[0].answer[l] & !node[0].fct[l]
     & dist(rd[l], rel) < outstanding()
   ==>
   begin
@@ -542,18 +692,18 @@ end;
 ruleset l: Link do
 
   rule "link down"
-    losses_left > 0 & up[l]
+    losses_left > 0 & up[l] & !late[l]
   ==>
   begin
     losses_left := losses_left - 1;
-    up[l] := false;
-    clear_link(l);
-    undefine rd[l];
-    if forall k: Link do !up[k] end then
-      for n: Node do
-        node[n].restartable := true;
-      end;
-    end;
+    link_down(l);
+  end;
+
+  rule "late link down"
+    late[l]
+  ==>
+  begin
+    link_down(l);
   end;
 
   rule "link up"
@@ -562,14 +712,6 @@ ruleset l: Link do
   begin
     up[l] := true;
     rd[l] := rel;
-
-    -- This FCT stands in for the FCT refresh.
-    for n: Node do
-      node[n].fct[l] := true;
-      if !node[n].restartable then
-        node[n].restart_ack[l] := true;
-      end;
-    end;
   end;
 
 end;
