@@ -58,7 +58,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
    * - DR-9
      - Idle frames fill every lane word, so the lanes and multilane (7,800 of the 18,500 instances that work under load) alone give an idle ratio near 42%.
      - serious
-     - An idle and a full-load budget per unit, with the idle measures listed in the power budget.
+     - An idle and a full-load budget per unit, with the idle measures listed in the power budget. On the routed layout the tree that runs in every cycle turned out to be most of the idle power, and the registers that stay silent in idle were put behind gates of their own (Birdwing-SFN power budget, Measured).
      - the project's power script on the idle and workload runs, on the synthesized and then the routed netlist
    * - DR-10
      - A write side that judges fill from a stale read pointer counts 9 entries where there are 7, and the overflow flag sets about every 10,000 cycles per lane.
@@ -83,7 +83,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
    * - DR-13
      - After a core reset of one node our sequence restarts at 0 while the far node expects 37 and sends 52. It replays 52 without end, our frame 0 is taken as a duplicate or NACKed, and its credit counts run on from before.
      - serious
-     - A restart exchange (specification, Node restart): the reset node sends RESTART and takes nothing else until a RESTART_ACK arrives; the far node restarts its sequence, retry and credit state once, holds its frames and FCTs until it takes an FCT, and each link is taken from only after it brought a RESTART_ACK with the far node's count. On the design before the exchange, the node-alone reset replayed without end and delivered nothing for 15,000 cycles.
+     - A restart exchange (specification, Node restart): the reset node sends RESTART and takes nothing else until a RESTART_ACK arrives; the far node restarts its sequence, retry and credit state once, holds its frames and FCTs until it takes an FCT, and each link is taken from only after it brought a RESTART_ACK with the far node's count. On the design before the exchange, the node-alone reset replayed without end and delivered nothing for 15,000 cycles. The restart model still finds corner cases with a link that stays up at the far node after its reset, a link lost during the power-up exchange, or two resets in quick succession; they stay open (specification, Node restart).
      - reset_core (both nodes, the node alone with a link lost during the exchange, the far node alone, the far node hearing one link when the node resets), the far node's judge of every word against the rules, and ``make model`` (restart model)
    * - DR-14
      - rx_lock1 falls just before a core_clk edge and clears the core end of the lane's crossing while multilane 0 samples it. A management reset in mid-write clears strobe, address and data at different times, so a configuration register takes half-cleared data.

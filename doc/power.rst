@@ -271,8 +271,8 @@ Measured
 --------
 
 ``make power-ratio`` simulates the idle and workload runs of the testbench on a gate-level netlist, cuts them to the windows that the runs print and reads them into the timer at the typical corner.
-On the routed netlist (``POWER_STAGE=final``) it takes a typical-corner SPEF extracted from the final database with the kit's RC rules.
-The figures below come from ``make synth``, ``make pnr-final`` and ``make power-ratio`` on the RTL of commit 63c146c (before) and on the RTL with the unit clock gates (after), both laid out with the clock tree of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` and an ``sg13g2_buf_8`` at the root that ``flow/config.mk`` sets.
+On the routed netlist (``POWER_STAGE=final``) it takes a typical-corner SPEF of the final layout.
+The figures below come from ``make synth``, ``make pnr-final`` and ``make power-ratio`` on the RTL with the node restart before the unit clock gates (commit 63c146c and later, before) and on the RTL with them (after), laid out with the tree builder's own choice of buffers; the last row is the layout of sign-off run 13 with sign-off's typical SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -290,14 +290,20 @@ The figures below come from ``make synth``, ``make pnr-final`` and ``make power-
      - 1.91
      - 15.90
      - 12.0%
-   * - routed, before
-     - 5.47
-     - 22.6
-     - 24.2%
-   * - routed, after
-     - 3.67
-     - 22.6
-     - 16.2%
+   * - routed, before (the router's extraction)
+     - 6.09
+     - 23.2
+     - 26.2%
+   * - routed, after (the router's extraction)
+     - 4.33
+     - 22.9
+     - 18.9%
+   * - routed, after, run 13 (sign-off's typical SPEF)
+     - 4.31
+     - 22.8
+     - 18.9%
+
+The breakdown below was taken on trial layouts of the same RTL with a clock tree of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` and an ``sg13g2_buf_8`` root, on which the ratio went from 24.2% to 16.2%; that tree was given up because its insertion delay passed the limit of 2.7 ns (run 11), but the cell counts per group hold for the flow's tree too.
 
 The idle power of the routed layout goes to the following groups.
 
@@ -346,9 +352,8 @@ Of these gates, 34 open in idle: the forwarded clock and output word gates of th
 The other 47 stay closed in idle, and they are the unit gates above with the older gates beside them, the read gates of the wrappers and the state, status, control and timer gates of the lanes.
 The largest share left is the tree itself, whose buffers carry the clock to the root gates and delay the free sinks to the latency of the gated branches.
 
-On the same layout the ``core_clk`` tree has an insertion delay of 2.73 ns and a skew of 0.58 ns at the slow corner (2.71 and 0.55 ns before), against the limits of 2.7 and 0.6 ns.
-The insertion delay misses its limit by 0.03 ns, and it missed it by 0.01 ns before.
-The slowest enable path into a gate is the core reset into the frame gate of ``vc_rx``, with 1.66 ns of setup slack at the slow corner.
+On the layout of run 13 the ``core_clk`` tree has an insertion delay of 2.35 ns and a register skew of 0.24 ns at the slow corner (``make measure``), against the limits of 2.7 and 0.6 ns.
+The slowest enable path into a gate on the trial layouts was the core reset into the frame gate of ``vc_rx``, with 1.66 ns of setup slack at the slow corner.
 
 Memories
 --------
@@ -380,7 +385,7 @@ The kit's typical Liberty gives 58.9 pJ per write and 48.3 pJ per read for the 1
      - 43.7
 
 In idle every enable is low, and the macros draw only leakage and a small clock pin charge.
-The whole block thus takes about 69 mW under full load and about 5 mW in idle, in the typical corner.
+The whole block thus takes about 67 mW under full load and about 4.5 mW in idle, in the typical corner.
 
 Status
 ------
