@@ -623,6 +623,42 @@ module sfn_bench
     check_flags(16'h0, 17'h0, "VC switch");
   endtask
 
+  // One full frame from the far node after an idle gap, so that its copy into the pool runs with no
+  // other frame accepted or queued. Its words must leave m_axis within FRAME_LATENCY cycles of the
+  // packet being queued: frame (68), harness (8), receive path (15), merge and copy (67) and m_axis (64)
+  // come to 222. With m_axis held low, the copy is long over when m_axis is released, and the frame must
+  // then leave within FRAME_WORDS + 16 cycles.
+  localparam int FRAME_LATENCY = 300;
+
+  task automatic idle_frame(input int vc, input bit stalled);
+    longint words_before;
+    int     waited;
+    int     limit;
+    cycles(300);
+    words_before = sink.dest_words[vc];
+    if (stalled)
+      sink.stall_percent = 100;
+    far.queue_packet(vc, FRAME_WORDS);
+    if (stalled) begin
+      cycles(FRAME_LATENCY);
+      if (sink.dest_words[vc] != words_before)
+        fail($sformatf("VC %0d: m_axis moved a word while tready was low", vc));
+      sink.stall_percent = 0;
+    end
+    limit = stalled ? FRAME_WORDS + 16 : FRAME_LATENCY;
+    waited = 0;
+    while (sink.dest_words[vc] - words_before < FRAME_WORDS && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (sink.dest_words[vc] - words_before < FRAME_WORDS)
+      fail($sformatf("VC %0d: %0d of %0d words of a frame after an idle gap left m_axis within %0d cycles%s", vc,
+                     sink.dest_words[vc] - words_before, FRAME_WORDS, limit, stalled ? " of tready rising" : ""));
+    else
+      $display("[%0t] VC %0d: frame after an idle gap left m_axis %0d cycles after %0s", $time, vc, waited,
+               stalled ? "tready rose" : "it was queued");
+  endtask
+
   task automatic test_workload();
     real tx_rate [3];
     real rx_rate [3];
@@ -674,6 +710,13 @@ module sfn_bench
     for (int v = 0; v < NUM_VC; v++) begin
       far.queue_packet(v, 1);
       cycles(300);
+    end
+    drain();
+
+    // Full frames, each copied into an idle receive path with m_axis ready, then held low until the copy is over
+    for (int v = 0; v < NUM_VC; v++) begin
+      idle_frame(v, 0);
+      idle_frame(v, 1);
     end
     drain();
     vc_service_order();
@@ -1361,6 +1404,90 @@ module sfn_bench
     reg_write(REG_LANE_FLAGS, 32'h0000_0101);
     expect_reg(REG_LANE_FLAGS, 32'h0000_0000, 32'h0000_0101);
     clear_counters("errors");
+    nack_after_reset();
+  endtask
+
+  // Frame 0 fails on both links, by a corrupted data word on each lower lane, and each link must answer
+  // NACK 0 within NACK_LATENCY cycles of that word reaching the node: the frame's last words, the receive
+  // path (12), the waiting NACK register, the harness (4) and the far node's deskew.
+  localparam int NACK_LATENCY = 64;
+  localparam int NACK_HOLDOFF = 512;
+
+  task automatic first_frame_fails(input string when, output longint arrival [2]);
+    longint     start;
+    longint     corrupted_cycle [2];
+    logic [7:0] seq [2];
+    start = far.rx_cycle;
+    for (int l = 0; l < 2; l++) begin
+      corrupted_cycle[l] = -1;
+      arrival[l] = -1;
+    end
+    lane_corrupt[0]++;
+    lane_corrupt[2]++;
+    far.queue_packet(1, 4);
+    while ((arrival[0] < 0 || arrival[1] < 0) && far.rx_cycle - start < 2000) begin
+      cycles(1);
+      if (corrupted_cycle[0] < 0 && g_lane[0].channel.corrupted == lane_corrupt[0])
+        corrupted_cycle[0] = far.rx_cycle;
+      if (corrupted_cycle[1] < 0 && g_lane[2].channel.corrupted == lane_corrupt[2])
+        corrupted_cycle[1] = far.rx_cycle;
+      for (int l = 0; l < 2; l++)
+        if (arrival[l] < 0 && corrupted_cycle[l] >= 0 && far.nack_arrival_cycle[l] >= corrupted_cycle[l]) begin
+          arrival[l] = far.nack_arrival_cycle[l];
+          seq[l] = far.nack_arrival_seq[l];
+        end
+    end
+    for (int l = 0; l < 2; l++)
+      if (arrival[l] < 0)
+        fail($sformatf("%s: no NACK on link %0d after frame 0 failed there", when, l));
+      else begin
+        $display("[%0t] %s: NACK %0d on link %0d reached the far node %0d cycles after the corrupted word reached the node",
+                 $time, when, seq[l], l, arrival[l] - corrupted_cycle[l]);
+        if (seq[l] != 8'd0)
+          fail($sformatf("%s: link %0d answered a failed frame 0 with NACK %0d", when, l, seq[l]));
+        if (arrival[l] - corrupted_cycle[l] > NACK_LATENCY)
+          fail($sformatf("%s: NACK on link %0d came %0d cycles after the corrupted word, limit %0d", when, l,
+                         arrival[l] - corrupted_cycle[l], NACK_LATENCY));
+      end
+  endtask
+
+  // The NACK hold-off is core state, so a core reset clears it. The node answers a failed frame 0 with
+  // NACK 0 and is reset at once, and frame 0 fails again as soon as the exchange lets the far node send.
+  // That NACK 0 must come at once, although the NACK 0 before the reset is less than 512 cycles old.
+  task automatic nack_after_reset();
+    longint     first [2];
+    longint     second [2];
+    logic [7:0] restarts_before;
+    int         waited;
+    traffic(0);
+    node_reset_alone();
+    wait_links_up(2'b11);
+    wait_exchange("NACK hold-off, first reset");
+    first_frame_fails("before the reset", first);
+
+    restarts_before = far.restart_count;
+    node_reset_alone();
+    waited = 0;
+    while (far.restart_count == restarts_before && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+
+    // Frame 0 is still unreleased at the far node, which starts to replay it when the link comes up and
+    // stops at its restart. Those words must pass the lane channels before the next word is corrupted.
+    cycles(16);
+    first_frame_fails("after the reset", second);
+    for (int l = 0; l < 2; l++)
+      if (first[l] >= 0 && second[l] >= 0) begin
+        $display("[%0t] link %0d: NACK 0 after the reset came %0d cycles after NACK 0 before it", $time, l,
+                 second[l] - first[l]);
+        if (second[l] - first[l] >= NACK_HOLDOFF - 16)
+          fail($sformatf("link %0d: the second NACK 0 came %0d cycles after the first, outside the hold-off it should test",
+                         l, second[l] - first[l]));
+      end
+    wait_links_up(2'b11);
+    wait_exchange("NACK hold-off, second reset");
+    drain();
   endtask
 
   // With the links idle, every counter clears on a write and stays at 0

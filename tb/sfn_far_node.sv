@@ -55,6 +55,8 @@ module sfn_far_node
   int     gaps [2];
   int     nacks_sent [2];
   int     nacks_received [2];
+  logic [7:0] nack_arrival_seq [2];
+  longint nack_arrival_cycle [2] = '{-1, -1};
   int     acks_received [2];
   int     accepted [2];
   int     duplicates [2];
@@ -683,6 +685,8 @@ module sfn_far_node
   function automatic void nack_received(input int l, input logic [7:0] seq);
     int target;
     nacks_received[l]++;
+    nack_arrival_seq[l] = seq;
+    nack_arrival_cycle[l] = rx_cycle;
     if (nacks_received[l] <= 4)
       $display("[%0t] far node: NACK %0d received on link %0d", $time, seq, l);
     target = retry.nack_target(l, seq);
