@@ -6,14 +6,14 @@
 # make views          hand-off views of the final layout (build/views)
 # make model          Murphi models of the retry, release and merge protocol and of the node restart (outside CI)
 # make ci             what .ci/run runs on every landing
-# make signoff        the whole sign-off run on the final layout
+# make signoff        the whole sign-off run on the final layout (make feed-points first renews its IR feed points)
 
 SHELL := /bin/bash
 TOP   := birdwing_sfn
 BUILD := build
 CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci ci-function floorplan-check signoff-early signoff model picture clean
+.PHONY: all ci ci-function floorplan-check signoff-early signoff feed-points model picture clean
 
 all: pnr-final
 
@@ -37,8 +37,12 @@ signoff-early:
 	signoff run $(CONFIG) --early $(BUILD)/pnr/place/$(TOP).def --out $(BUILD)/signoff/early-place
 
 # Whole sign-off on the final layout, then the project's own checks and measurements
+# IR-drop feed points of the sign-off configuration, generated from the final layout's straps
+feed-points: pnr-final
+	python3 scripts/feed_points.py $(BUILD)/pnr/final/$(TOP).def $(CONFIG)
+
 # Every step runs, and the target fails if any of them failed.
-signoff: pnr-final
+signoff: pnr-final feed-points
 	status=0; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) equiv-final scan-sim four-state DFT_STAGE=final || status=1; \

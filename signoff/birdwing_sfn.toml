@@ -13,10 +13,11 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # Feed points where the chip's TopMetal2 straps (east-west, each net every 200 um, as the
-# integration note states) cross the block's full-height TopMetal1 straps: VDD straps at
-# x = 100.32 + 100k um, VSS at 50.32 + 100k um, feeds from y = 122.68 (VDD) and 222.68 (VSS).
-sources.VDD = [["TopMetal1", 100.32, 122.68], ["TopMetal1", 100.32, 322.68], ["TopMetal1", 100.32, 522.68], ["TopMetal1", 100.32, 722.68], ["TopMetal1", 100.32, 922.68], ["TopMetal1", 100.32, 1122.68], ["TopMetal1", 100.32, 1322.68], ["TopMetal1", 100.32, 1522.68], ["TopMetal1", 200.32, 122.68], ["TopMetal1", 200.32, 322.68], ["TopMetal1", 200.32, 522.68], ["TopMetal1", 200.32, 722.68], ["TopMetal1", 200.32, 922.68], ["TopMetal1", 200.32, 1122.68], ["TopMetal1", 200.32, 1322.68], ["TopMetal1", 200.32, 1522.68], ["TopMetal1", 300.32, 122.68], ["TopMetal1", 300.32, 322.68], ["TopMetal1", 300.32, 522.68], ["TopMetal1", 300.32, 722.68], ["TopMetal1", 300.32, 922.68], ["TopMetal1", 300.32, 1122.68], ["TopMetal1", 300.32, 1322.68], ["TopMetal1", 300.32, 1522.68], ["TopMetal1", 400.32, 122.68], ["TopMetal1", 400.32, 322.68], ["TopMetal1", 400.32, 522.68], ["TopMetal1", 400.32, 722.68], ["TopMetal1", 400.32, 922.68], ["TopMetal1", 400.32, 1122.68], ["TopMetal1", 400.32, 1322.68], ["TopMetal1", 400.32, 1522.68], ["TopMetal1", 500.32, 122.68], ["TopMetal1", 500.32, 322.68], ["TopMetal1", 500.32, 522.68], ["TopMetal1", 500.32, 722.68], ["TopMetal1", 500.32, 922.68], ["TopMetal1", 500.32, 1122.68], ["TopMetal1", 500.32, 1322.68], ["TopMetal1", 500.32, 1522.68], ["TopMetal1", 600.32, 122.68], ["TopMetal1", 600.32, 322.68], ["TopMetal1", 600.32, 522.68], ["TopMetal1", 600.32, 722.68], ["TopMetal1", 600.32, 922.68], ["TopMetal1", 600.32, 1122.68], ["TopMetal1", 600.32, 1322.68], ["TopMetal1", 600.32, 1522.68], ["TopMetal1", 700.32, 122.68], ["TopMetal1", 700.32, 322.68], ["TopMetal1", 700.32, 522.68], ["TopMetal1", 700.32, 722.68], ["TopMetal1", 700.32, 922.68], ["TopMetal1", 700.32, 1122.68], ["TopMetal1", 700.32, 1322.68], ["TopMetal1", 700.32, 1522.68], ["TopMetal1", 800.32, 122.68], ["TopMetal1", 800.32, 322.68], ["TopMetal1", 800.32, 522.68], ["TopMetal1", 800.32, 722.68], ["TopMetal1", 800.32, 922.68], ["TopMetal1", 800.32, 1122.68], ["TopMetal1", 800.32, 1322.68], ["TopMetal1", 800.32, 1522.68], ["TopMetal1", 900.32, 122.68], ["TopMetal1", 900.32, 322.68], ["TopMetal1", 900.32, 522.68], ["TopMetal1", 900.32, 722.68], ["TopMetal1", 900.32, 922.68], ["TopMetal1", 900.32, 1122.68], ["TopMetal1", 900.32, 1322.68], ["TopMetal1", 900.32, 1522.68], ["TopMetal1", 1000.32, 122.68], ["TopMetal1", 1000.32, 322.68], ["TopMetal1", 1000.32, 522.68], ["TopMetal1", 1000.32, 722.68], ["TopMetal1", 1000.32, 922.68], ["TopMetal1", 1000.32, 1122.68], ["TopMetal1", 1000.32, 1322.68], ["TopMetal1", 1000.32, 1522.68], ["TopMetal1", 1100.32, 122.68], ["TopMetal1", 1100.32, 322.68], ["TopMetal1", 1100.32, 522.68], ["TopMetal1", 1100.32, 722.68], ["TopMetal1", 1100.32, 922.68], ["TopMetal1", 1100.32, 1122.68], ["TopMetal1", 1100.32, 1322.68], ["TopMetal1", 1100.32, 1522.68], ["TopMetal1", 1200.32, 122.68], ["TopMetal1", 1200.32, 322.68], ["TopMetal1", 1200.32, 522.68], ["TopMetal1", 1200.32, 722.68], ["TopMetal1", 1200.32, 922.68], ["TopMetal1", 1200.32, 1122.68], ["TopMetal1", 1200.32, 1322.68], ["TopMetal1", 1200.32, 1522.68], ["TopMetal1", 1300.32, 122.68], ["TopMetal1", 1300.32, 322.68], ["TopMetal1", 1300.32, 522.68], ["TopMetal1", 1300.32, 722.68], ["TopMetal1", 1300.32, 922.68], ["TopMetal1", 1300.32, 1122.68], ["TopMetal1", 1300.32, 1322.68], ["TopMetal1", 1300.32, 1522.68], ["TopMetal1", 1400.32, 122.68], ["TopMetal1", 1400.32, 322.68], ["TopMetal1", 1400.32, 522.68], ["TopMetal1", 1400.32, 722.68], ["TopMetal1", 1400.32, 922.68], ["TopMetal1", 1400.32, 1122.68], ["TopMetal1", 1400.32, 1322.68], ["TopMetal1", 1400.32, 1522.68], ["TopMetal1", 1500.32, 122.68], ["TopMetal1", 1500.32, 322.68], ["TopMetal1", 1500.32, 522.68], ["TopMetal1", 1500.32, 722.68], ["TopMetal1", 1500.32, 922.68], ["TopMetal1", 1500.32, 1122.68], ["TopMetal1", 1500.32, 1322.68], ["TopMetal1", 1500.32, 1522.68], ["TopMetal1", 1600.32, 122.68], ["TopMetal1", 1600.32, 322.68], ["TopMetal1", 1600.32, 522.68], ["TopMetal1", 1600.32, 722.68], ["TopMetal1", 1600.32, 922.68], ["TopMetal1", 1600.32, 1122.68], ["TopMetal1", 1600.32, 1322.68], ["TopMetal1", 1600.32, 1522.68], ["TopMetal1", 1700.32, 122.68], ["TopMetal1", 1700.32, 322.68], ["TopMetal1", 1700.32, 522.68], ["TopMetal1", 1700.32, 722.68], ["TopMetal1", 1700.32, 922.68], ["TopMetal1", 1700.32, 1122.68], ["TopMetal1", 1700.32, 1322.68], ["TopMetal1", 1700.32, 1522.68], ["TopMetal1", 1800.32, 122.68], ["TopMetal1", 1800.32, 322.68], ["TopMetal1", 1800.32, 522.68], ["TopMetal1", 1800.32, 722.68], ["TopMetal1", 1800.32, 922.68], ["TopMetal1", 1800.32, 1122.68], ["TopMetal1", 1800.32, 1322.68], ["TopMetal1", 1800.32, 1522.68], ["TopMetal1", 1900.32, 122.68], ["TopMetal1", 1900.32, 322.68], ["TopMetal1", 1900.32, 522.68], ["TopMetal1", 1900.32, 722.68], ["TopMetal1", 1900.32, 922.68], ["TopMetal1", 1900.32, 1122.68], ["TopMetal1", 1900.32, 1322.68], ["TopMetal1", 1900.32, 1522.68], ["TopMetal1", 2000.32, 122.68], ["TopMetal1", 2000.32, 322.68], ["TopMetal1", 2000.32, 522.68], ["TopMetal1", 2000.32, 722.68], ["TopMetal1", 2000.32, 922.68], ["TopMetal1", 2000.32, 1122.68], ["TopMetal1", 2000.32, 1322.68], ["TopMetal1", 2000.32, 1522.68], ["TopMetal1", 2100.32, 122.68], ["TopMetal1", 2100.32, 322.68], ["TopMetal1", 2100.32, 522.68], ["TopMetal1", 2100.32, 722.68], ["TopMetal1", 2100.32, 922.68], ["TopMetal1", 2100.32, 1122.68], ["TopMetal1", 2100.32, 1322.68], ["TopMetal1", 2100.32, 1522.68], ["TopMetal1", 2200.32, 122.68], ["TopMetal1", 2200.32, 322.68], ["TopMetal1", 2200.32, 522.68], ["TopMetal1", 2200.32, 722.68], ["TopMetal1", 2200.32, 922.68], ["TopMetal1", 2200.32, 1122.68], ["TopMetal1", 2200.32, 1322.68], ["TopMetal1", 2200.32, 1522.68], ["TopMetal1", 2300.32, 122.68], ["TopMetal1", 2300.32, 322.68], ["TopMetal1", 2300.32, 522.68], ["TopMetal1", 2300.32, 722.68], ["TopMetal1", 2300.32, 922.68], ["TopMetal1", 2300.32, 1122.68], ["TopMetal1", 2300.32, 1322.68], ["TopMetal1", 2300.32, 1522.68], ["TopMetal1", 2400.32, 122.68], ["TopMetal1", 2400.32, 322.68], ["TopMetal1", 2400.32, 522.68], ["TopMetal1", 2400.32, 722.68], ["TopMetal1", 2400.32, 922.68], ["TopMetal1", 2400.32, 1122.68], ["TopMetal1", 2400.32, 1322.68], ["TopMetal1", 2400.32, 1522.68]]
-sources.VSS = [["TopMetal1", 50.32, 222.68], ["TopMetal1", 50.32, 422.68], ["TopMetal1", 50.32, 622.68], ["TopMetal1", 50.32, 822.68], ["TopMetal1", 50.32, 1022.68], ["TopMetal1", 50.32, 1222.68], ["TopMetal1", 50.32, 1422.68], ["TopMetal1", 150.32, 222.68], ["TopMetal1", 150.32, 422.68], ["TopMetal1", 150.32, 622.68], ["TopMetal1", 150.32, 822.68], ["TopMetal1", 150.32, 1022.68], ["TopMetal1", 150.32, 1222.68], ["TopMetal1", 150.32, 1422.68], ["TopMetal1", 250.32, 222.68], ["TopMetal1", 250.32, 422.68], ["TopMetal1", 250.32, 622.68], ["TopMetal1", 250.32, 822.68], ["TopMetal1", 250.32, 1022.68], ["TopMetal1", 250.32, 1222.68], ["TopMetal1", 250.32, 1422.68], ["TopMetal1", 350.32, 222.68], ["TopMetal1", 350.32, 422.68], ["TopMetal1", 350.32, 622.68], ["TopMetal1", 350.32, 822.68], ["TopMetal1", 350.32, 1022.68], ["TopMetal1", 350.32, 1222.68], ["TopMetal1", 350.32, 1422.68], ["TopMetal1", 450.32, 222.68], ["TopMetal1", 450.32, 422.68], ["TopMetal1", 450.32, 622.68], ["TopMetal1", 450.32, 822.68], ["TopMetal1", 450.32, 1022.68], ["TopMetal1", 450.32, 1222.68], ["TopMetal1", 450.32, 1422.68], ["TopMetal1", 550.32, 222.68], ["TopMetal1", 550.32, 422.68], ["TopMetal1", 550.32, 622.68], ["TopMetal1", 550.32, 822.68], ["TopMetal1", 550.32, 1022.68], ["TopMetal1", 550.32, 1222.68], ["TopMetal1", 550.32, 1422.68], ["TopMetal1", 650.32, 222.68], ["TopMetal1", 650.32, 422.68], ["TopMetal1", 650.32, 622.68], ["TopMetal1", 650.32, 822.68], ["TopMetal1", 650.32, 1022.68], ["TopMetal1", 650.32, 1222.68], ["TopMetal1", 650.32, 1422.68], ["TopMetal1", 750.32, 222.68], ["TopMetal1", 750.32, 422.68], ["TopMetal1", 750.32, 622.68], ["TopMetal1", 750.32, 822.68], ["TopMetal1", 750.32, 1022.68], ["TopMetal1", 750.32, 1222.68], ["TopMetal1", 750.32, 1422.68], ["TopMetal1", 850.32, 222.68], ["TopMetal1", 850.32, 422.68], ["TopMetal1", 850.32, 622.68], ["TopMetal1", 850.32, 822.68], ["TopMetal1", 850.32, 1022.68], ["TopMetal1", 850.32, 1222.68], ["TopMetal1", 850.32, 1422.68], ["TopMetal1", 950.32, 222.68], ["TopMetal1", 950.32, 422.68], ["TopMetal1", 950.32, 622.68], ["TopMetal1", 950.32, 822.68], ["TopMetal1", 950.32, 1022.68], ["TopMetal1", 950.32, 1222.68], ["TopMetal1", 950.32, 1422.68], ["TopMetal1", 1050.32, 222.68], ["TopMetal1", 1050.32, 422.68], ["TopMetal1", 1050.32, 622.68], ["TopMetal1", 1050.32, 822.68], ["TopMetal1", 1050.32, 1022.68], ["TopMetal1", 1050.32, 1222.68], ["TopMetal1", 1050.32, 1422.68], ["TopMetal1", 1150.32, 222.68], ["TopMetal1", 1150.32, 422.68], ["TopMetal1", 1150.32, 622.68], ["TopMetal1", 1150.32, 822.68], ["TopMetal1", 1150.32, 1022.68], ["TopMetal1", 1150.32, 1222.68], ["TopMetal1", 1150.32, 1422.68], ["TopMetal1", 1250.32, 222.68], ["TopMetal1", 1250.32, 422.68], ["TopMetal1", 1250.32, 622.68], ["TopMetal1", 1250.32, 822.68], ["TopMetal1", 1250.32, 1022.68], ["TopMetal1", 1250.32, 1222.68], ["TopMetal1", 1250.32, 1422.68], ["TopMetal1", 1350.32, 222.68], ["TopMetal1", 1350.32, 422.68], ["TopMetal1", 1350.32, 622.68], ["TopMetal1", 1350.32, 822.68], ["TopMetal1", 1350.32, 1022.68], ["TopMetal1", 1350.32, 1222.68], ["TopMetal1", 1350.32, 1422.68], ["TopMetal1", 1450.32, 222.68], ["TopMetal1", 1450.32, 422.68], ["TopMetal1", 1450.32, 622.68], ["TopMetal1", 1450.32, 822.68], ["TopMetal1", 1450.32, 1022.68], ["TopMetal1", 1450.32, 1222.68], ["TopMetal1", 1450.32, 1422.68], ["TopMetal1", 1550.32, 222.68], ["TopMetal1", 1550.32, 422.68], ["TopMetal1", 1550.32, 622.68], ["TopMetal1", 1550.32, 822.68], ["TopMetal1", 1550.32, 1022.68], ["TopMetal1", 1550.32, 1222.68], ["TopMetal1", 1550.32, 1422.68], ["TopMetal1", 1650.32, 222.68], ["TopMetal1", 1650.32, 422.68], ["TopMetal1", 1650.32, 622.68], ["TopMetal1", 1650.32, 822.68], ["TopMetal1", 1650.32, 1022.68], ["TopMetal1", 1650.32, 1222.68], ["TopMetal1", 1650.32, 1422.68], ["TopMetal1", 1750.32, 222.68], ["TopMetal1", 1750.32, 422.68], ["TopMetal1", 1750.32, 622.68], ["TopMetal1", 1750.32, 822.68], ["TopMetal1", 1750.32, 1022.68], ["TopMetal1", 1750.32, 1222.68], ["TopMetal1", 1750.32, 1422.68], ["TopMetal1", 1850.32, 222.68], ["TopMetal1", 1850.32, 422.68], ["TopMetal1", 1850.32, 622.68], ["TopMetal1", 1850.32, 822.68], ["TopMetal1", 1850.32, 1022.68], ["TopMetal1", 1850.32, 1222.68], ["TopMetal1", 1850.32, 1422.68], ["TopMetal1", 1950.32, 222.68], ["TopMetal1", 1950.32, 422.68], ["TopMetal1", 1950.32, 622.68], ["TopMetal1", 1950.32, 822.68], ["TopMetal1", 1950.32, 1022.68], ["TopMetal1", 1950.32, 1222.68], ["TopMetal1", 1950.32, 1422.68], ["TopMetal1", 2050.32, 222.68], ["TopMetal1", 2050.32, 422.68], ["TopMetal1", 2050.32, 622.68], ["TopMetal1", 2050.32, 822.68], ["TopMetal1", 2050.32, 1022.68], ["TopMetal1", 2050.32, 1222.68], ["TopMetal1", 2050.32, 1422.68], ["TopMetal1", 2150.32, 222.68], ["TopMetal1", 2150.32, 422.68], ["TopMetal1", 2150.32, 622.68], ["TopMetal1", 2150.32, 822.68], ["TopMetal1", 2150.32, 1022.68], ["TopMetal1", 2150.32, 1222.68], ["TopMetal1", 2150.32, 1422.68], ["TopMetal1", 2250.32, 222.68], ["TopMetal1", 2250.32, 422.68], ["TopMetal1", 2250.32, 622.68], ["TopMetal1", 2250.32, 822.68], ["TopMetal1", 2250.32, 1022.68], ["TopMetal1", 2250.32, 1222.68], ["TopMetal1", 2250.32, 1422.68], ["TopMetal1", 2350.32, 222.68], ["TopMetal1", 2350.32, 422.68], ["TopMetal1", 2350.32, 622.68], ["TopMetal1", 2350.32, 822.68], ["TopMetal1", 2350.32, 1022.68], ["TopMetal1", 2350.32, 1222.68], ["TopMetal1", 2350.32, 1422.68]]
+# integration note states) cross the block's full-height TopMetal1 straps, from y = 122.68 (VDD)
+# and 222.68 (VSS). The two sources lines are generated from the final DEF by
+# scripts/feed_points.py (make feed-points), since the straps follow the core outline.
+sources.VDD = [["TopMetal1", 104.16, 122.68], ["TopMetal1", 104.16, 322.68], ["TopMetal1", 104.16, 522.68], ["TopMetal1", 104.16, 722.68], ["TopMetal1", 104.16, 922.68], ["TopMetal1", 104.16, 1122.68], ["TopMetal1", 104.16, 1322.68], ["TopMetal1", 104.16, 1522.68], ["TopMetal1", 204.16, 122.68], ["TopMetal1", 204.16, 322.68], ["TopMetal1", 204.16, 522.68], ["TopMetal1", 204.16, 722.68], ["TopMetal1", 204.16, 922.68], ["TopMetal1", 204.16, 1122.68], ["TopMetal1", 204.16, 1322.68], ["TopMetal1", 204.16, 1522.68], ["TopMetal1", 304.16, 122.68], ["TopMetal1", 304.16, 322.68], ["TopMetal1", 304.16, 522.68], ["TopMetal1", 304.16, 722.68], ["TopMetal1", 304.16, 922.68], ["TopMetal1", 304.16, 1122.68], ["TopMetal1", 304.16, 1322.68], ["TopMetal1", 304.16, 1522.68], ["TopMetal1", 404.16, 122.68], ["TopMetal1", 404.16, 322.68], ["TopMetal1", 404.16, 522.68], ["TopMetal1", 404.16, 722.68], ["TopMetal1", 404.16, 922.68], ["TopMetal1", 404.16, 1122.68], ["TopMetal1", 404.16, 1322.68], ["TopMetal1", 404.16, 1522.68], ["TopMetal1", 504.16, 122.68], ["TopMetal1", 504.16, 322.68], ["TopMetal1", 504.16, 522.68], ["TopMetal1", 504.16, 722.68], ["TopMetal1", 504.16, 922.68], ["TopMetal1", 504.16, 1122.68], ["TopMetal1", 504.16, 1322.68], ["TopMetal1", 504.16, 1522.68], ["TopMetal1", 604.16, 122.68], ["TopMetal1", 604.16, 322.68], ["TopMetal1", 604.16, 522.68], ["TopMetal1", 604.16, 722.68], ["TopMetal1", 604.16, 922.68], ["TopMetal1", 604.16, 1122.68], ["TopMetal1", 604.16, 1322.68], ["TopMetal1", 604.16, 1522.68], ["TopMetal1", 704.16, 122.68], ["TopMetal1", 704.16, 322.68], ["TopMetal1", 704.16, 522.68], ["TopMetal1", 704.16, 722.68], ["TopMetal1", 704.16, 922.68], ["TopMetal1", 704.16, 1122.68], ["TopMetal1", 704.16, 1322.68], ["TopMetal1", 704.16, 1522.68], ["TopMetal1", 804.16, 122.68], ["TopMetal1", 804.16, 322.68], ["TopMetal1", 804.16, 522.68], ["TopMetal1", 804.16, 722.68], ["TopMetal1", 804.16, 922.68], ["TopMetal1", 804.16, 1122.68], ["TopMetal1", 804.16, 1322.68], ["TopMetal1", 804.16, 1522.68], ["TopMetal1", 904.16, 122.68], ["TopMetal1", 904.16, 322.68], ["TopMetal1", 904.16, 522.68], ["TopMetal1", 904.16, 722.68], ["TopMetal1", 904.16, 922.68], ["TopMetal1", 904.16, 1122.68], ["TopMetal1", 904.16, 1322.68], ["TopMetal1", 904.16, 1522.68], ["TopMetal1", 1004.16, 122.68], ["TopMetal1", 1004.16, 322.68], ["TopMetal1", 1004.16, 522.68], ["TopMetal1", 1004.16, 722.68], ["TopMetal1", 1004.16, 922.68], ["TopMetal1", 1004.16, 1122.68], ["TopMetal1", 1004.16, 1322.68], ["TopMetal1", 1004.16, 1522.68], ["TopMetal1", 1104.16, 122.68], ["TopMetal1", 1104.16, 322.68], ["TopMetal1", 1104.16, 522.68], ["TopMetal1", 1104.16, 722.68], ["TopMetal1", 1104.16, 922.68], ["TopMetal1", 1104.16, 1122.68], ["TopMetal1", 1104.16, 1322.68], ["TopMetal1", 1104.16, 1522.68], ["TopMetal1", 1204.16, 122.68], ["TopMetal1", 1204.16, 322.68], ["TopMetal1", 1204.16, 522.68], ["TopMetal1", 1204.16, 722.68], ["TopMetal1", 1204.16, 922.68], ["TopMetal1", 1204.16, 1122.68], ["TopMetal1", 1204.16, 1322.68], ["TopMetal1", 1204.16, 1522.68], ["TopMetal1", 1304.16, 122.68], ["TopMetal1", 1304.16, 322.68], ["TopMetal1", 1304.16, 522.68], ["TopMetal1", 1304.16, 722.68], ["TopMetal1", 1304.16, 922.68], ["TopMetal1", 1304.16, 1122.68], ["TopMetal1", 1304.16, 1322.68], ["TopMetal1", 1304.16, 1522.68], ["TopMetal1", 1404.16, 122.68], ["TopMetal1", 1404.16, 322.68], ["TopMetal1", 1404.16, 522.68], ["TopMetal1", 1404.16, 722.68], ["TopMetal1", 1404.16, 922.68], ["TopMetal1", 1404.16, 1122.68], ["TopMetal1", 1404.16, 1322.68], ["TopMetal1", 1404.16, 1522.68], ["TopMetal1", 1504.16, 122.68], ["TopMetal1", 1504.16, 322.68], ["TopMetal1", 1504.16, 522.68], ["TopMetal1", 1504.16, 722.68], ["TopMetal1", 1504.16, 922.68], ["TopMetal1", 1504.16, 1122.68], ["TopMetal1", 1504.16, 1322.68], ["TopMetal1", 1504.16, 1522.68], ["TopMetal1", 1604.16, 122.68], ["TopMetal1", 1604.16, 322.68], ["TopMetal1", 1604.16, 522.68], ["TopMetal1", 1604.16, 722.68], ["TopMetal1", 1604.16, 922.68], ["TopMetal1", 1604.16, 1122.68], ["TopMetal1", 1604.16, 1322.68], ["TopMetal1", 1604.16, 1522.68], ["TopMetal1", 1704.16, 122.68], ["TopMetal1", 1704.16, 322.68], ["TopMetal1", 1704.16, 522.68], ["TopMetal1", 1704.16, 722.68], ["TopMetal1", 1704.16, 922.68], ["TopMetal1", 1704.16, 1122.68], ["TopMetal1", 1704.16, 1322.68], ["TopMetal1", 1704.16, 1522.68], ["TopMetal1", 1804.16, 122.68], ["TopMetal1", 1804.16, 322.68], ["TopMetal1", 1804.16, 522.68], ["TopMetal1", 1804.16, 722.68], ["TopMetal1", 1804.16, 922.68], ["TopMetal1", 1804.16, 1122.68], ["TopMetal1", 1804.16, 1322.68], ["TopMetal1", 1804.16, 1522.68], ["TopMetal1", 1904.16, 122.68], ["TopMetal1", 1904.16, 322.68], ["TopMetal1", 1904.16, 522.68], ["TopMetal1", 1904.16, 722.68], ["TopMetal1", 1904.16, 922.68], ["TopMetal1", 1904.16, 1122.68], ["TopMetal1", 1904.16, 1322.68], ["TopMetal1", 1904.16, 1522.68], ["TopMetal1", 2004.16, 122.68], ["TopMetal1", 2004.16, 322.68], ["TopMetal1", 2004.16, 522.68], ["TopMetal1", 2004.16, 722.68], ["TopMetal1", 2004.16, 922.68], ["TopMetal1", 2004.16, 1122.68], ["TopMetal1", 2004.16, 1322.68], ["TopMetal1", 2004.16, 1522.68], ["TopMetal1", 2104.16, 122.68], ["TopMetal1", 2104.16, 322.68], ["TopMetal1", 2104.16, 522.68], ["TopMetal1", 2104.16, 722.68], ["TopMetal1", 2104.16, 922.68], ["TopMetal1", 2104.16, 1122.68], ["TopMetal1", 2104.16, 1322.68], ["TopMetal1", 2104.16, 1522.68], ["TopMetal1", 2204.16, 122.68], ["TopMetal1", 2204.16, 322.68], ["TopMetal1", 2204.16, 522.68], ["TopMetal1", 2204.16, 722.68], ["TopMetal1", 2204.16, 922.68], ["TopMetal1", 2204.16, 1122.68], ["TopMetal1", 2204.16, 1322.68], ["TopMetal1", 2204.16, 1522.68], ["TopMetal1", 2304.16, 122.68], ["TopMetal1", 2304.16, 322.68], ["TopMetal1", 2304.16, 522.68], ["TopMetal1", 2304.16, 722.68], ["TopMetal1", 2304.16, 922.68], ["TopMetal1", 2304.16, 1122.68], ["TopMetal1", 2304.16, 1322.68], ["TopMetal1", 2304.16, 1522.68], ["TopMetal1", 2404.16, 122.68], ["TopMetal1", 2404.16, 322.68], ["TopMetal1", 2404.16, 522.68], ["TopMetal1", 2404.16, 722.68], ["TopMetal1", 2404.16, 922.68], ["TopMetal1", 2404.16, 1122.68], ["TopMetal1", 2404.16, 1322.68], ["TopMetal1", 2404.16, 1522.68]]
+sources.VSS = [["TopMetal1", 54.16, 222.68], ["TopMetal1", 54.16, 422.68], ["TopMetal1", 54.16, 622.68], ["TopMetal1", 54.16, 822.68], ["TopMetal1", 54.16, 1022.68], ["TopMetal1", 54.16, 1222.68], ["TopMetal1", 54.16, 1422.68], ["TopMetal1", 54.16, 1622.68], ["TopMetal1", 154.16, 222.68], ["TopMetal1", 154.16, 422.68], ["TopMetal1", 154.16, 622.68], ["TopMetal1", 154.16, 822.68], ["TopMetal1", 154.16, 1022.68], ["TopMetal1", 154.16, 1222.68], ["TopMetal1", 154.16, 1422.68], ["TopMetal1", 154.16, 1622.68], ["TopMetal1", 254.16, 222.68], ["TopMetal1", 254.16, 422.68], ["TopMetal1", 254.16, 622.68], ["TopMetal1", 254.16, 822.68], ["TopMetal1", 254.16, 1022.68], ["TopMetal1", 254.16, 1222.68], ["TopMetal1", 254.16, 1422.68], ["TopMetal1", 254.16, 1622.68], ["TopMetal1", 354.16, 222.68], ["TopMetal1", 354.16, 422.68], ["TopMetal1", 354.16, 622.68], ["TopMetal1", 354.16, 822.68], ["TopMetal1", 354.16, 1022.68], ["TopMetal1", 354.16, 1222.68], ["TopMetal1", 354.16, 1422.68], ["TopMetal1", 354.16, 1622.68], ["TopMetal1", 454.16, 222.68], ["TopMetal1", 454.16, 422.68], ["TopMetal1", 454.16, 622.68], ["TopMetal1", 454.16, 822.68], ["TopMetal1", 454.16, 1022.68], ["TopMetal1", 454.16, 1222.68], ["TopMetal1", 454.16, 1422.68], ["TopMetal1", 454.16, 1622.68], ["TopMetal1", 554.16, 222.68], ["TopMetal1", 554.16, 422.68], ["TopMetal1", 554.16, 622.68], ["TopMetal1", 554.16, 822.68], ["TopMetal1", 554.16, 1022.68], ["TopMetal1", 554.16, 1222.68], ["TopMetal1", 554.16, 1422.68], ["TopMetal1", 554.16, 1622.68], ["TopMetal1", 654.16, 222.68], ["TopMetal1", 654.16, 422.68], ["TopMetal1", 654.16, 622.68], ["TopMetal1", 654.16, 822.68], ["TopMetal1", 654.16, 1022.68], ["TopMetal1", 654.16, 1222.68], ["TopMetal1", 654.16, 1422.68], ["TopMetal1", 654.16, 1622.68], ["TopMetal1", 754.16, 222.68], ["TopMetal1", 754.16, 422.68], ["TopMetal1", 754.16, 622.68], ["TopMetal1", 754.16, 822.68], ["TopMetal1", 754.16, 1022.68], ["TopMetal1", 754.16, 1222.68], ["TopMetal1", 754.16, 1422.68], ["TopMetal1", 754.16, 1622.68], ["TopMetal1", 854.16, 222.68], ["TopMetal1", 854.16, 422.68], ["TopMetal1", 854.16, 622.68], ["TopMetal1", 854.16, 822.68], ["TopMetal1", 854.16, 1022.68], ["TopMetal1", 854.16, 1222.68], ["TopMetal1", 854.16, 1422.68], ["TopMetal1", 854.16, 1622.68], ["TopMetal1", 954.16, 222.68], ["TopMetal1", 954.16, 422.68], ["TopMetal1", 954.16, 622.68], ["TopMetal1", 954.16, 822.68], ["TopMetal1", 954.16, 1022.68], ["TopMetal1", 954.16, 1222.68], ["TopMetal1", 954.16, 1422.68], ["TopMetal1", 954.16, 1622.68], ["TopMetal1", 1054.16, 222.68], ["TopMetal1", 1054.16, 422.68], ["TopMetal1", 1054.16, 622.68], ["TopMetal1", 1054.16, 822.68], ["TopMetal1", 1054.16, 1022.68], ["TopMetal1", 1054.16, 1222.68], ["TopMetal1", 1054.16, 1422.68], ["TopMetal1", 1054.16, 1622.68], ["TopMetal1", 1154.16, 222.68], ["TopMetal1", 1154.16, 422.68], ["TopMetal1", 1154.16, 622.68], ["TopMetal1", 1154.16, 822.68], ["TopMetal1", 1154.16, 1022.68], ["TopMetal1", 1154.16, 1222.68], ["TopMetal1", 1154.16, 1422.68], ["TopMetal1", 1154.16, 1622.68], ["TopMetal1", 1254.16, 222.68], ["TopMetal1", 1254.16, 422.68], ["TopMetal1", 1254.16, 622.68], ["TopMetal1", 1254.16, 822.68], ["TopMetal1", 1254.16, 1022.68], ["TopMetal1", 1254.16, 1222.68], ["TopMetal1", 1254.16, 1422.68], ["TopMetal1", 1254.16, 1622.68], ["TopMetal1", 1354.16, 222.68], ["TopMetal1", 1354.16, 422.68], ["TopMetal1", 1354.16, 622.68], ["TopMetal1", 1354.16, 822.68], ["TopMetal1", 1354.16, 1022.68], ["TopMetal1", 1354.16, 1222.68], ["TopMetal1", 1354.16, 1422.68], ["TopMetal1", 1354.16, 1622.68], ["TopMetal1", 1454.16, 222.68], ["TopMetal1", 1454.16, 422.68], ["TopMetal1", 1454.16, 622.68], ["TopMetal1", 1454.16, 822.68], ["TopMetal1", 1454.16, 1022.68], ["TopMetal1", 1454.16, 1222.68], ["TopMetal1", 1454.16, 1422.68], ["TopMetal1", 1454.16, 1622.68], ["TopMetal1", 1554.16, 222.68], ["TopMetal1", 1554.16, 422.68], ["TopMetal1", 1554.16, 622.68], ["TopMetal1", 1554.16, 822.68], ["TopMetal1", 1554.16, 1022.68], ["TopMetal1", 1554.16, 1222.68], ["TopMetal1", 1554.16, 1422.68], ["TopMetal1", 1554.16, 1622.68], ["TopMetal1", 1654.16, 222.68], ["TopMetal1", 1654.16, 422.68], ["TopMetal1", 1654.16, 622.68], ["TopMetal1", 1654.16, 822.68], ["TopMetal1", 1654.16, 1022.68], ["TopMetal1", 1654.16, 1222.68], ["TopMetal1", 1654.16, 1422.68], ["TopMetal1", 1654.16, 1622.68], ["TopMetal1", 1754.16, 222.68], ["TopMetal1", 1754.16, 422.68], ["TopMetal1", 1754.16, 622.68], ["TopMetal1", 1754.16, 822.68], ["TopMetal1", 1754.16, 1022.68], ["TopMetal1", 1754.16, 1222.68], ["TopMetal1", 1754.16, 1422.68], ["TopMetal1", 1754.16, 1622.68], ["TopMetal1", 1854.16, 222.68], ["TopMetal1", 1854.16, 422.68], ["TopMetal1", 1854.16, 622.68], ["TopMetal1", 1854.16, 822.68], ["TopMetal1", 1854.16, 1022.68], ["TopMetal1", 1854.16, 1222.68], ["TopMetal1", 1854.16, 1422.68], ["TopMetal1", 1854.16, 1622.68], ["TopMetal1", 1954.16, 222.68], ["TopMetal1", 1954.16, 422.68], ["TopMetal1", 1954.16, 622.68], ["TopMetal1", 1954.16, 822.68], ["TopMetal1", 1954.16, 1022.68], ["TopMetal1", 1954.16, 1222.68], ["TopMetal1", 1954.16, 1422.68], ["TopMetal1", 1954.16, 1622.68], ["TopMetal1", 2054.16, 222.68], ["TopMetal1", 2054.16, 422.68], ["TopMetal1", 2054.16, 622.68], ["TopMetal1", 2054.16, 822.68], ["TopMetal1", 2054.16, 1022.68], ["TopMetal1", 2054.16, 1222.68], ["TopMetal1", 2054.16, 1422.68], ["TopMetal1", 2054.16, 1622.68], ["TopMetal1", 2154.16, 222.68], ["TopMetal1", 2154.16, 422.68], ["TopMetal1", 2154.16, 622.68], ["TopMetal1", 2154.16, 822.68], ["TopMetal1", 2154.16, 1022.68], ["TopMetal1", 2154.16, 1222.68], ["TopMetal1", 2154.16, 1422.68], ["TopMetal1", 2154.16, 1622.68], ["TopMetal1", 2254.16, 222.68], ["TopMetal1", 2254.16, 422.68], ["TopMetal1", 2254.16, 622.68], ["TopMetal1", 2254.16, 822.68], ["TopMetal1", 2254.16, 1022.68], ["TopMetal1", 2254.16, 1222.68], ["TopMetal1", 2254.16, 1422.68], ["TopMetal1", 2254.16, 1622.68], ["TopMetal1", 2354.16, 222.68], ["TopMetal1", 2354.16, 422.68], ["TopMetal1", 2354.16, 622.68], ["TopMetal1", 2354.16, 822.68], ["TopMetal1", 2354.16, 1022.68], ["TopMetal1", 2354.16, 1222.68], ["TopMetal1", 2354.16, 1422.68], ["TopMetal1", 2354.16, 1622.68]]
 
 [[mode]]
 name = "func"
