@@ -267,6 +267,7 @@ The farthest leaves, in the corners of the lane band, are about 1.7 mm of wire f
 The root gates cost 0.3 ns of the budget (the kit gives 0.26 ns for sg13g2_slgcp_1 at a light load), and the plan keeps 0.2 ns in hand.
 The logic leaves are balanced within 0.15 ns of their target, and the SRAM clock pins are taken 0.3 ns early within 0.1 ns.
 The whole tree then spans 0.55 ns against the skew limit of 0.6 ns.
+On the layout of record 13, ``make measure`` reports an insertion delay of 2.35 ns and a register skew of 0.24 ns at the slow corner, 0.42 ns with the SRAM pins taken early.
 
 The early SRAM clock helps the slowest path in the block, from a retry buffer to its read data register.
 In the slow corner the 1024x32 macro's clock-to-output is about 7.45 ns, or 7.8 ns with the 5% late derate.
@@ -284,11 +285,12 @@ The data at ``rx_dataN`` can change as early as 2.0 ns after the clock edge at t
 The input register must not see that change at the same edge, so the clock's insertion delay L, with the late derate, plus the hold uncertainty of 0.05 ns must stay below 2.0 ns.
 The scan flip-flop's hold time is within about 0.1 ns of zero at normal slews, so L must be below (2.0 - 0.05) / 1.05 = 1.86 ns, about 1.9 ns.
 We aim at 1.0 ns, which keeps 0.9 ns of hold margin.
+On the layout of record 13 the lane trees reach 0.88 to 1.09 ns at the slow corner, with 0.05 ns of skew at most.
 Setup is no concern here, because the data is stable 4.5 ns after the edge and the slack is about 5 ns plus L.
 
 The write pointer leaves the lane domain as four Gray bits.
 The pointer flip-flops and the first stage of their synchronizer sit next to each other, so the bit-to-bit spread is a few tens of picoseconds against the limit of 1.0 ns, and each bit arrives well within 8 ns.
-Both figures are to be reported from the routed design.
+On the layout of record 13, ``make measure`` reports 0.43 ns of spread at most and 0.77 ns for the longest bit, at the slow corner.
 
 Forwarded clocks
 ----------------

@@ -126,11 +126,10 @@ The chip feeds them from TopMetal2 straps that run east to west, with the straps
 
 The static drop limit of the specification is 3% per rail for the chip and the block together.
 The block takes 1% (12 mV at the typical 1.2 V), from its TopMetal1 pins down to the cells and macro pins, and the chip keeps 2% for its own path from the pads to those pins.
-With the feed above, the block's drop is estimated at about 0.25 mV.
+With the feed above, sign-off measured a static drop of 0.535 mV on VDD and 0.900 mV on VSS in the block (0.045% and 0.075%), on the layout of record 13; the feed points it used are generated from the layout's straps by ``make feed-points``.
 
-The estimated power in the typical corner is about 69 mW under full load, 44 mW of it in the SRAMs, and about 5 mW in idle with the links up (Birdwing-SFN power budget).
-That is about 58 mA under full load.
-These figures are estimates, and the measured ones will come from the power and drop checks on the routed design.
+Sign-off gives 63.6 mW for the whole block under the workload in the typical corner, of which 22.8 mW are standard cells and the rest the SRAMs, and ``make power-ratio`` gives 4.3 mW of standard-cell power in idle with the links up (record 13).
+That is about 53 mA under full load.
 
 Scan
 ----

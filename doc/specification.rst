@@ -260,7 +260,7 @@ The rules:
 
 At power-up both nodes are ``restarting``. Each answers the other's RESTART without restarting, leaves ``restarting`` on the first answer, which also clears ``restartable``, and sends its FCTs. A RESTART that was still on its way then finds the far node not ``restartable`` and is only answered, so neither node restarts at power-up. Leaving ``restarting`` brings RESTART_ACK on every up link, and a link that comes up later brings one, so both links are heard.
 
-The restart model in ``model/`` (``make model``) checks these rules with two core resets and no link loss, and with one link loss and no reset; its limits are in ``model/README.rst``. It does not pass. With a link that stays up for a while at the far node after its reset, or with a link lost during the power-up exchange, it still finds a RESTART that is still on its way from an exchange that has ended taken as a new one, an answer sent while ``answering`` taken by a node that restarted meanwhile, and a restart count recorded from an answer sent before the far node's second reset (``model/README.rst`` gives each as a trace of words). The flags cannot tell those words from the words of a new reset; a restart word that carries a value which the far node cannot have sent before its latest reset is the planned fix, and until it is built these cases are listed as open. The model needed two readings stated:
+The restart model in ``model/`` (``make model``) checks these rules with two core resets and no link loss (a copy with one link loss and no reset was run too); its limits are in ``model/README.rst``. It does not pass. With a link that stays up for a while at the far node after its reset, or with a link lost during the power-up exchange, it still finds a RESTART that is still on its way from an exchange that has ended taken as a new one, an answer sent while ``answering`` taken by a node that restarted meanwhile, and a restart count recorded from an answer sent before the far node's second reset (``model/README.rst`` gives each as a trace of words). The flags cannot tell those words from the words of a new reset; a restart word that carries a value which the far node cannot have sent before its latest reset is the planned fix, and until it is built these cases are listed as open. The model needed two readings stated:
 
 * A waiting FCT register holds a request only, and the count is read when the word goes out, so an FCT that waits across a restart carries the new grant count. A waiting ACK or NACK is dropped by the restart.
 * When both nodes are reset at nearly the same time, a node can leave ``restarting`` on an answer from a far node that is still ``restarting`` and copy frames, which the far node does not take. If both links are then lost before the exchange ends, the far node's next RESTART restarts the node once more, and those frames are lost with the other unacknowledged frames. No frame is taken twice or out of order.
@@ -714,7 +714,7 @@ One case of the plan's second review is not built yet and is listed as pending.
 
 * Credit held by an idle VC.
   Shared credit granted to a VC that then stops stays with the far node until that VC sends again.
-  The cap of 8 slots in use or promised per VC bounds what it keeps: at ``NUM_VC`` = 4, VC 0 keeps 8 slots and the next busy VC gets 6, which the credit loop of about five frames covers, and the bench's switch from VC 0 to VC 1 measures 65.6 words in 72 cycles out and 66.7 in.
+  The cap of 8 slots in use or promised per VC bounds what it keeps: at ``NUM_VC`` = 4, VC 0 keeps 8 slots and the next busy VC gets 6, which the credit loop of about five frames covers, and the bench's switch from VC 0 to VC 1 measures 65.6 words in 72 cycles out and 66.65 in.
   At ``NUM_VC`` = 8 the next VC gets only 2 slots and carries 40 words in 72, below the requirement; the block is built at ``NUM_VC`` = 4.
   The planned rule: the receiver asks for the unused shared credit of a VC idle for 1024 cycles with a return word, and grants those slots to another VC only after the far node confirms the return.
   Counts must stay cumulative and only move forward, as for FCT, so that a return word lost or delivered twice on the two links cannot give the far node more credit than there are slots; the return is to be model-checked with the message model before it is built.

@@ -118,6 +118,36 @@ A dash means the stage did not report the figure.
      - -
      - 30,569
      - 604,759
+   * - 12 node restart, the tree builder's buffers
+     - ac702b8
+     - final (routed, ECO, fill, GDS)
+     - +1.145
+     - 0
+     - +0.056
+     - 8 over adjusted capacity
+     - -
+     - 31,220
+     - 611,979
+   * - 12 node restart, tree of sg13g2_buf_2, _4 and _8 with an sg13g2_buf_16 root
+     - ac702b8
+     - final (routed, ECO, fill, GDS)
+     - +1.451
+     - 0
+     - +0.061
+     - 7 over adjusted capacity
+     - -
+     - 31,416
+     - 635,929
+   * - 13 node restart and idle-power gates, whole sign-off runs (IR feed points fixed for the second)
+     - 5198fbb, 2f23a05
+     - final (routed, ECO, fill, GDS)
+     - +0.887
+     - 0
+     - +0.056 (sign-off +0.043)
+     - 15 over adjusted capacity
+     - 0
+     - 31,522
+     - 616,584
 
 Records
 -------
@@ -133,3 +163,5 @@ Records
 * ``09_rtl_freeze.rst``: the RTL freeze and its commit
 * ``10_first_signoff.rst``: the first whole sign-off run, SIGNOFF PASS, with excerpts of its report
 * ``11_idle_power_clock_tree.rst``: where the idle power goes on the routed layout, and four clock tree changes
+* ``12_node_restart_and_idle_gates.rst``: the node restart exchange and the idle-power clock gates, with the rules that bench and model rounds corrected
+* ``13_signoff_restart_gates.rst``: the whole sign-off run on the RTL with the node restart and the idle-power gates
