@@ -167,14 +167,22 @@ Lane 2L+1 carries a 16-bit parameter Q with no K flag.
      - K28.6 ``0xDC``
      - ``{5'b0, vc}``
      - ``{~count, count}``
+   * - RETURN
+     - K28.6 ``0xDC``
+     - ``{2'b01, 3'b0, vc}``
+     - ``{~P, P}``
+   * - RETURN_ACK
+     - K28.6 ``0xDC``
+     - ``{2'b10, 3'b0, vc}``
+     - ``{~count, count}``
    * - RESTART
      - K28.0 ``0x1C``
-     - ``8'h00``
+     - ``{1'b0, epoch}``
      - ``{8'h00, ~P}``
    * - RESTART_ACK
      - K28.2 ``0x5C``
-     - restart count
-     - ``{8'h01, ~P}`` for an answer to a RESTART, ``{8'h00, ~P}`` for a report
+     - ``{answer, epoch}``: 1 for an answer to a RESTART, 0 for a report
+     - ``{1'b0, echo, ~P}``, echo being the epoch answered or reported to
 
 A data word has all four K flags at 0.
 A control word whose check byte is wrong, an unknown K character, or a K flag outside byte 0 of a lane word is a code error.
@@ -195,7 +203,9 @@ Both links carry every frame under the same number.
 A received sequence number S is compared with the expected number E as ``D = (S - E) mod 256``: 0 is the next frame, 1 to 127 is a gap, and 128 to 255 is an old frame (duplicate).
 ACK S acknowledges every frame up to and including S.
 NACK S asks the link that carried it to send again from frame S.
-FCT carries the total number of receive slots granted to the VC since reset, modulo 256.
+FCT carries the total number of receive slots granted to the VC since reset, modulo 256, and RETURN_ACK the total number of credits that the sender has given back for the VC, modulo 256.
+An FCT word with P[7:3] other than 0, 8 or 16 is a code error.
+An epoch is seven bits, kept across a core reset and advanced by each one.
 
 Link behaviour
 --------------
@@ -214,16 +224,19 @@ This is what a far node sees on each link, and what it must do for the node to w
 * A received frame with a good CRC and D = 0 is accepted, whichever link brought it first.
   Every accepted frame and every duplicate is answered with ACK E-1 on both links.
   A frame with a bad CRC, or with a gap, is answered with NACK E on its own link, at most once per 512 cycles for the same E.
-* Node restart: after its core reset a node sends RESTART on its up links, at least once every 16 cycles, and takes nothing but RESTART and RESTART_ACK until a RESTART_ACK arrives.
-  A node that receives RESTART restarts if each of its links has been down since it last took an FCT on that link, left its own restart state or restarted, and the link that brought the RESTART has brought an FCT or gone down since then: its sequence numbers, unacknowledged frames and credit counts then go back to their reset values, and it sends no frame or FCT until it takes an FCT.
-  It answers RESTART with a RESTART_ACK answer carrying its restart count while it is restarting, and after a restart or after leaving its restart state until it takes an FCT; any other RESTART is not answered.
-  A restarting node takes only answers. A node sends RESTART_ACK reports on its up links when it leaves its restart state, on a link that comes up, and every 1024 cycles.
-  A node takes frames, ACK, NACK and FCT from a link only after that link has brought a RESTART_ACK with the count that ended its own restart state, or a later one.
+* Node restart: after its core reset a node sends RESTART with its epoch on its up links, at least once every 16 cycles, answers every RESTART it receives, and takes nothing else until an answer arrives that echoes its epoch.
+  A node that is not restarting answers a RESTART of the far node's recorded epoch while it has taken no FCT since it last went back to its reset state, and otherwise restarts, except within 128 cycles of leaving its restart state, restarting or taking its first FCT, when it drops the RESTART.
+  A restart returns its sequence numbers, unacknowledged frames and credit counts to their reset values, and it then sends no frame or FCT until it takes an FCT.
+  A node sends RESTART_ACK reports on its up links every 16 cycles until it takes its first FCT after a restart or after leaving its restart state, every 1024 cycles after that, and on a link that comes up.
+  It takes frames, ACK, NACK, FCT, RETURN and RETURN_ACK from a link only after that link has brought a RESTART_ACK with the far node's recorded epoch and an echo of its own.
   The specification's section Node restart gives every rule.
 * A VC may start a frame only while the sender holds a credit for it.
   The node grants one receive slot to every VC at reset and grants the rest of its 16 slots as FCTs.
   The FCT of every changed VC is sent on both links, and every VC's FCT is sent again on each link at least every 1024 cycles.
   A sender takes an FCT only if its count is ahead of the last one by 1 to 127.
+* Credit return: a node sends RETURN for a VC on both links when the VC has accepted no frame for 1024 cycles, has no slot in use and more than one credit outstanding, and again every 1024 cycles while that lasts.
+  The far node, if no frame of that VC waits, gives up all but one of its credits for the VC and answers with RETURN_ACK carrying its returned count on both links.
+  The node frees as many shared slots as the count moved, taking it only when it is 1 to 127 ahead of the last one.
 
 Outcomes where requests meet
 ----------------------------
@@ -318,7 +331,7 @@ The domain column says which reset clears the register: core registers are clear
      - NODE_STATUS
      - RO
      - core
-     - [7:0] next sequence number to write, [15:8] oldest unreleased sequence number, [20:16] free receive slots, [24] core domain ready, [25] restarting, set by the core reset and cleared by the first RESTART_ACK taken
+     - [7:0] next sequence number to write, [15:8] oldest unreleased sequence number, [20:16] free receive slots, [24] core domain ready, [25] restarting, set by the core reset and cleared by the first answer taken that echoes the node's epoch
    * - ``0x080 + 4V``
      - VC_STATUS V
      - RO

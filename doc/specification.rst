@@ -223,7 +223,7 @@ Ending the frame this way keeps words of a reused slot out of any frame, because
 A NACK S with S in ``[rel, rd)`` sets ``rd = S`` after the current frame ends; with S before ``rel`` it sets ``rd = rel``; with S at or after ``rd`` it is ignored.
 After RETRY_TIMEOUT cycles with frames outstanding on an up link and no release, and whenever the link comes up, ``rd`` is set to ``rel``.
 
-ACK, NACK and FCT words wait in single-entry registers and go out between any two words, ahead of frame words.
+ACK, NACK, FCT, RESTART_ACK, RETURN and RETURN_ACK words wait in single-entry registers and go out between any two words, ahead of frame words.
 A new ACK or FCT for the same VC replaces the waiting one, since the counts are cumulative.
 
 Node restart
@@ -231,39 +231,63 @@ Node restart
 
 A core reset of one node alone returns its sequence numbers, retry state and credit counts to their reset values, while the far node keeps its own.
 The two nodes agree again by a restart exchange on the links before any frame or FCT is taken.
-Two link words serve it, RESTART and RESTART_ACK (Birdwing-SFN interface, Lane words), and these flags per node:
+Two link words serve it, RESTART and RESTART_ACK (Birdwing-SFN interface, Lane words).
+Every one of them carries the sender's epoch, and a RESTART_ACK also echoes the epoch of the RESTART it answers or of the far node it reports to.
+A RESTART_ACK is an answer, sent in reply to a RESTART, or a report, sent on its own.
 
-* ``restarting``: set by the core reset, cleared by the first RESTART_ACK taken.
-* ``restartable``: set once each link has been down since the node last left ``restarting`` or restarted. A flag per link, ``down_seen[L]``, is set while link L is down, and cleared by a restart, by leaving ``restarting``, and by an FCT taken on link L after it was down; ``restartable`` is both flags together. A core reset of the far node takes both links down, since its lanes send INIT1, but not always at the same moment: a link can come up again in about 30 cycles, less than the difference between the harness delays of the two links.
-* ``holding``: set by a restart, cleared by the first FCT taken after it.
-* ``heard[L]`` for each link: cleared by the core reset, set by a RESTART_ACK taken on link L.
-* ``fresh[L]`` for each link: cleared by a restart and by leaving ``restarting``, set by an FCT taken on link L and when link L goes down. Until it is set, a RESTART on link L may still be on its way from the exchange that just ended: at power-up a link can come up after the node left ``restarting``, while the far node, still ``restarting``, sends RESTART on it, and that RESTART must not restart the node once the other link is lost. A far node's new reset takes every up link down first.
+The epoch is a 7-bit count in the core domain that survives a core reset.
+It is cleared only by the power-up reset, which is asserted while ``core_rst_n`` and ``cfg_rst_n`` are both low, and it advances by one at every release of the core reset.
+Two successive core resets of a node therefore never give the same epoch, and an answer meant for the earlier one is refused by the later one.
+A repeated epoch (128 core resets, or a reset of both domains together) is harmless, because a node answers without restarting only while it is still in its reset state, as shown below, and then an answer taken by mistake leaves both nodes in agreement.
+
+A node keeps these flags and counts:
+
+* ``restarting``: set by the core reset, cleared by the first answer taken that echoes the node's own epoch.
+* ``far_epoch``: the far node's epoch, taken from the answer that ends ``restarting`` and from the RESTART that causes a restart.
+* ``answering``: set by a restart and by leaving ``restarting``, cleared by the first FCT taken.
+  While it is set the node has taken no frame and no FCT since it last returned to its reset state, so it may answer a RESTART of the far node's current epoch without restarting.
+* ``holding``: set by a restart, cleared by the first FCT taken. While it is set the node sends no frame and no FCT.
+* ``heard[L]`` for each link: cleared by the core reset and by a restart, set by a RESTART_ACK taken on link L.
+* ``quiet``: a count of 128 cycles, started by a restart, by leaving ``restarting`` and by the first FCT taken.
+  A word lives at most about 55 cycles from the far node's link layer to this node's (harness 32, receive path 15, the far node's output registers), so once ``quiet`` has run out no word sent before the event that started it can still arrive.
 
 The rules:
 
-* While ``restarting``, the node sends RESTART on every up link at least once every 16 cycles and nothing else from the data link layer: no frame, ACK, NACK or FCT.
-  It takes no received word other than RESTART and RESTART_ACK.
-* A RESTART_ACK is either an answer to a RESTART or a report (Birdwing-SFN interface, Lane words). A ``restarting`` node takes only answers: a report can come from a far node whose reset has not yet taken this node's second link down, and which has therefore not restarted yet.
-* A node that receives RESTART on link L, is not ``restarting``, is ``restartable``, and has taken an FCT on link L or seen it go down since it last restarted or left ``restarting`` (``fresh[L]``), restarts: it counts one restart, clears ``restartable``, sets ``holding``, and returns the sequence numbers (``wr``, ``rel``, ``rd`` of both links and E), the frame table and both credit counts of every VC to their reset values.
+* While ``restarting``, the node sends RESTART on every up link at least once every 16 cycles, and answers, and nothing else from the data link layer: no frame, ACK, NACK, FCT or report.
+  It takes no received word other than RESTART and answers.
+* A ``restarting`` node answers every RESTART on the link that brought it, echoing the RESTART's epoch.
+  It takes an answer whose echo is its own epoch: it records the sender's epoch as ``far_epoch``, sets ``heard`` for that link, leaves ``restarting`` and sends the FCT of every VC on both links.
+  An answer with any other echo was meant for an earlier core reset of this node and is refused.
+* A node that is not ``restarting`` and receives RESTART on link L:
+
+  * answers it on link L if ``answering`` is set and the RESTART carries ``far_epoch``, since the far node has not yet taken an answer for this epoch;
+  * otherwise restarts if ``quiet`` has run out;
+  * otherwise drops it. It is either still on its way from an exchange that has ended, or it comes from a new core reset of the far node, which sends RESTART again within 16 cycles and is taken once ``quiet`` has run out.
+
+* A restart counts one restart, records the RESTART's epoch as ``far_epoch``, clears ``heard``, sets ``answering`` and ``holding``, starts ``quiet``, and returns the sequence numbers (``wr``, ``rel``, ``rd`` of both links and E), the frame table and both credit counts of every VC to their reset values.
   Its unacknowledged frames are lost, as the far node lost its receive state with its reset; frames already accepted into its receive pool are still delivered, and a frame that finds no slot for its VC is treated as a gap as before.
-  The restart waits until no frame is being copied into the retry buffers or into the receive pool, and takes one cycle. It sends an answer with its restart count on every up link.
-* A node answers a RESTART on the link that brought it while it is ``restarting``, and from a restart or from leaving ``restarting`` until it takes an FCT (``answering``): the far node sends RESTART until it has taken an answer, and its FCTs only after that. Any other RESTART is not answered. It is either still on its way from a far node that has left ``restarting``, or it comes from a far node whose reset has not yet taken the second link down; the next RESTART, at most 16 cycles later, then finds the node ``restartable``.
-* A node sends reports with its restart count on every up link when ``restartable`` clears and every 1024 cycles while it is not ``restarting``, and on a link that comes up while the node is not ``restartable``. ``heard`` is thus set on a link that was down during the exchange or lost its RESTART_ACK because the far end's receive side was not up yet, and never by a word sent before the far node's restart.
-* A RESTART_ACK with count X on link L: a ``restarting`` node takes an answer, records X, sets ``heard[L]``, leaves ``restarting`` and sends the FCT of every VC on both links.
-  A node that is not ``restarting`` takes it with the recorded X, or with a count 1 to 127 ahead of it, which it then records, only to set ``heard[L]``; an older count is a RESTART_ACK sent before the far node's last restart and is refused.
-  A restart forgets the recorded count, since the far node that caused it was reset and counts from 0 again, and no word from before its reset is still on a link; the first RESTART_ACK after the restart is taken with any count and recorded.
-* Every other received word of the data link layer (SOF to EOS, ACK, NACK, FCT) is taken from link L only while ``heard[L]`` is set.
+  The restart waits until no frame is being copied into the retry buffers or into the receive pool, and takes one cycle. It then sends an answer on every up link.
+* A node that is not ``restarting`` takes a RESTART_ACK, answer or report, on link L only if it carries ``far_epoch`` and echoes the node's own epoch, and not while ``answering`` is set and ``quiet`` runs.
+  Taking it sets ``heard[L]``.
+  The wait keeps out a report that the far node sent before a core reset of its own that this node has not yet seen, which can still be on the slower link when this node restarts.
+* Reports go out on every up link every 16 cycles while ``answering`` is set, every 1024 cycles otherwise, and on a link as it comes up, but never while ``restarting``.
+  While ``answering`` is set and ``holding`` is not, the FCT of every VC also goes out on both links every 128 cycles, so that the far node, once it has heard the link, takes one without waiting for the 1024-cycle repeat.
+* Every other received word of the data link layer (SOF to EOS, ACK, NACK, FCT and the credit return words) is taken from link L only while ``heard[L]`` is set.
   Words that the far node sent on the slower link before it restarted can therefore never be taken.
-* While ``holding``, the node sends no frame and no FCT. Its first FCT taken ends ``holding``.
-  The restarting node has then left ``restarting`` and sends no more RESTART, so a RESTART repeated on a link that went down and came up again cannot restart the node a second time after it has sent a frame.
-* A plain link loss changes none of this: the node keeps its state, and a link that comes back up brings the RESTART_ACK that sets ``heard`` again if it was lost.
+* A waiting answer is dropped when ``answering`` clears, since the node has then left its reset state. A waiting ACK or NACK is dropped by a restart.
+* A plain link loss changes none of this: the node keeps its state, and a link that comes back up brings the report that sets ``heard`` again.
 
-At power-up both nodes are ``restarting``. Each answers the other's RESTART without restarting, leaves ``restarting`` on the first answer, which also clears ``restartable``, and sends its FCTs. A RESTART that was still on its way then finds the far node not ``restartable`` and is only answered, so neither node restarts at power-up. Leaving ``restarting`` brings RESTART_ACK on every up link, and a link that comes up later brings one, so both links are heard.
+Why a node may answer without restarting while ``answering`` is set: a node that has taken no FCT since its restart or since leaving ``restarting`` has accepted no frame, because the far node sends its FCTs ahead of any frame on every link, and it has sent no frame, because it has had no credit.
+Its state is the reset state, so a far node that takes its answer, for whichever of its own core resets, agrees with it.
+Once the node has taken an FCT and ``quiet`` has run out, no RESTART of the exchange that has ended can still arrive, because the far node sent its last RESTART before its first FCT, and every RESTART is then a new core reset of the far node.
 
-The restart model in ``model/`` (``make model``) checks these rules with two core resets and no link loss (a copy with one link loss and no reset was run too); its limits are in ``model/README.rst``. It does not pass. With a link that stays up for a while at the far node after its reset, or with a link lost during the power-up exchange, it still finds a RESTART that is still on its way from an exchange that has ended taken as a new one, an answer sent while ``answering`` taken by a node that restarted meanwhile, and a restart count recorded from an answer sent before the far node's second reset (``model/README.rst`` gives each as a trace of words). The flags cannot tell those words from the words of a new reset; a restart word that carries a value which the far node cannot have sent before its latest reset is the planned fix, and until it is built these cases are listed as open. The model needed two readings stated:
+At power-up both nodes are ``restarting``. Each answers the other's RESTART, and each leaves ``restarting`` on the first answer that echoes its own epoch and sends its FCTs.
+A RESTART still on its way then finds the far node ``answering`` with the right ``far_epoch`` and is only answered, so neither node restarts at power-up.
 
-* A waiting FCT register holds a request only, and the count is read when the word goes out, so an FCT that waits across a restart carries the new grant count. A waiting ACK or NACK is dropped by the restart.
-* When both nodes are reset at nearly the same time, a node can leave ``restarting`` on an answer from a far node that is still ``restarting`` and copy frames, which the far node does not take. If both links are then lost before the exchange ends, the far node's next RESTART restarts the node once more, and those frames are lost with the other unacknowledged frames. No frame is taken twice or out of order.
+When both nodes are reset at nearly the same time, a node can leave ``restarting`` on an answer from a far node that is still ``restarting`` and copy frames, which the far node does not take; they are replayed once it takes its answer.
+A waiting FCT register holds a request only, and the count is read when the word goes out, so an FCT that waits across a restart carries the new grant count.
+
+The restart model in ``model/`` (``make model``) checks these rules, and its sizes and limits are in ``model/README.rst``.
 
 Redundancy
 ----------
@@ -329,6 +353,36 @@ Holding one VC until ``tlast`` would deadlock: a packet whose next frame waits f
 The receiver keeps for each VC its grant count G and its accepted count A.
 Every VC holds one slot for itself, and G is raised as soon as a VC has neither a slot in use nor credit outstanding.
 The other ``16 - NUM_VC`` slots are granted, one at a time, to VCs that accepted a frame in the last 1024 cycles and have fewer than 8 slots in use or promised.
+A VC that stops gives them back through the credit return below.
+
+Credit return
+~~~~~~~~~~~~~
+
+Shared credit granted to a VC that then stops would stay with the far node until that VC sends again.
+At ``NUM_VC`` = 8 a stopped VC can keep 7 shared slots of the 8, and the next busy VC would then get only 2 slots, which carry 40 words in 72 cycles.
+The receiver therefore asks for the unused shared credit of an idle VC, and grants those slots to other VCs only after the sender has given them up and said so.
+Two link words serve it (Birdwing-SFN interface, Lane words): RETURN, from the receiver, names a VC, and RETURN_ACK, from the sender, carries the VC's returned count.
+
+The sender keeps for each VC, next to G and S, the returned count R: the total number of credits it has given up since its reset, modulo 256.
+Its credit is ``(G - S - R) mod 256``.
+The receiver keeps for each VC the last returned count it has taken, R', next to its G and A.
+
+* The receiver sends RETURN for a VC on both links when the VC has accepted no frame for 1024 cycles, has no slot in use, and has more than one credit outstanding. It sends it again every 1024 cycles while that lasts.
+* A sender that takes RETURN for a VC with no frame waiting and not being handed to the copy gives up all but one of its credits for that VC: it adds ``credit - 1`` to R, if the credit is above 1.
+  It then sends RETURN_ACK with R on both links, whether R moved or not. A VC with a frame waiting keeps its credit, and its RETURN_ACK repeats the unchanged R.
+* The receiver takes a RETURN_ACK whose count is 1 to 127 ahead of R' and lowers the VC's outstanding credit by the difference, which frees that many shared slots. A count equal to R' or behind it is a copy or a repeat and changes nothing.
+* RETURN_ACK waits in a single-entry register per VC, like FCT, and the count is read when the word goes out. RETURN waits in a register per VC too.
+
+Each VC keeps one credit, so its own slot is never returned and a VC that starts again can send at once.
+The counts only move forward, so a RETURN_ACK lost on one link, carried by both, or delivered twice can never free more slots than the sender gave up.
+A lost RETURN or RETURN_ACK is covered by the next RETURN 1024 cycles later, which finds the credit already returned and brings the RETURN_ACK again.
+A frame that the sender hands over in the same cycle as a RETURN is counted in S before the return is worked out, so a credit is never both used and returned.
+The receiver's outstanding credit is never below the sender's credit, because frames in flight are counted in S before they reach A, so the difference it takes is never more than it has outstanding.
+
+A restart, or a core reset of either node, returns R and R' to 0 together with G, S and A, and drops waiting RETURN and RETURN_ACK words.
+Returns sent before it are kept out by the ``heard`` gate of Node restart, as FCTs are.
+
+The credit model in ``model/`` (``make model``) checks these rules with lost, repeated and reordered words on two links and a restart during a return. Its sizes and limits are in ``model/README.rst``.
 
 Memories
 --------
@@ -693,6 +747,7 @@ The harness delay, one way, is at most 32 cycles (serializers and cable).
 A credit goes round as follows: the far node sends a frame (68 cycles), the harness (32), the lane and link receive path (15), the merge and the copy into the pool (67), ``m_axis`` (64), the FCT waiting and leaving (5), the harness (32) and the far node's receive path (15).
 That is 298 cycles, or 4.4 frames of 68 words, so one VC needs 5 credits to keep full rate.
 The pool has 16 slots, of which ``NUM_VC`` are held one per VC, leaving 8 shared at NUM_VC = 8; a single busy VC can hold up to 8, which covers the loop at every NUM_VC.
+When that VC stops, the credit return (Credit return) frees its shared slots about 1,200 cycles later (1024 idle cycles and one round trip), so the next busy VC again gets up to 8.
 
 Retry window
 ~~~~~~~~~~~~
@@ -706,15 +761,3 @@ Deskew depth
 The harness gives up to four words of skew between the lanes of a link.
 The two synchronizers can differ by one cycle, and the two fills, within their band, by one more.
 Six words per lane cover all three.
-
-Open items
-----------
-
-One case of the plan's second review is not built yet and is listed as pending.
-
-* Credit held by an idle VC.
-  Shared credit granted to a VC that then stops stays with the far node until that VC sends again.
-  The cap of 8 slots in use or promised per VC bounds what it keeps: at ``NUM_VC`` = 4, VC 0 keeps 8 slots and the next busy VC gets 6, which the credit loop of about five frames covers, and the bench's switch from VC 0 to VC 1 measures 65.6 words in 72 cycles out and 66.65 in.
-  At ``NUM_VC`` = 8 the next VC gets only 2 slots and carries 40 words in 72, below the requirement; the block is built at ``NUM_VC`` = 4.
-  The planned rule: the receiver asks for the unused shared credit of a VC idle for 1024 cycles with a return word, and grants those slots to another VC only after the far node confirms the return.
-  Counts must stay cumulative and only move forward, as for FCT, so that a return word lost or delivered twice on the two links cannot give the far node more credit than there are slots; the return is to be model-checked with the message model before it is built.
