@@ -4,9 +4,9 @@
 # make (pnr-final)    the routed, filled layout and its GDS (build/pnr/final)
 # make pnr-place      floorplan, scan, placement (build/pnr/place); pnr-cts, pnr-route, pnr-final go on
 # make views          hand-off views of the final layout (build/views)
-# make model          Murphi models of the retry, release and merge protocol and of the node restart (outside CI)
+# make model          Murphi models of the retry, release and merge protocol, the node restart and the credit return
 # make ci             what .ci/run runs on every landing
-# make signoff        the whole sign-off run on the final layout (make feed-points first renews its IR feed points)
+# make signoff        the whole sign-off run on the final layout, then the project's own checks, the models and the VC bench
 
 SHELL := /bin/bash
 TOP   := birdwing_sfn
@@ -49,6 +49,8 @@ signoff: pnr-final feed-points
 	$(MAKE) measure || status=1; \
 	$(MAKE) power-ratio POWER_STAGE=final POWER_SPEF=$(BUILD)/signoff/full/parasitics/typ_1p20V_25C.spef || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) model || status=1; \
+	$(MAKE) vc-bench || status=1; \
 	exit $$status
 
 # Layout picture for the documents

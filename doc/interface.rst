@@ -235,7 +235,7 @@ This is what a far node sees on each link, and what it must do for the node to w
   The FCT of every changed VC is sent on both links, and every VC's FCT is sent again on each link at least every 1024 cycles.
   A sender takes an FCT only if its count is ahead of the last one by 1 to 127.
 * Credit return: a node sends RETURN for a VC on both links when the VC has accepted no frame for 1024 cycles, has no slot in use and more than one credit outstanding, and again every 1024 cycles while that lasts.
-  The far node, if no frame of that VC waits, gives up all but one of its credits for the VC and answers with RETURN_ACK carrying its returned count on both links.
+  The far node gives up all but one of its credits for the VC if no word of that VC waits, and answers with RETURN_ACK carrying its returned count on both links in every case. It sends the RETURN_ACK of every VC that has returned credit again with its FCT refresh.
   The node frees as many shared slots as the count moved, taking it only when it is 1 to 127 ahead of the last one.
 
 Outcomes where requests meet
@@ -336,7 +336,7 @@ The domain column says which reset clears the register: core registers are clear
      - VC_STATUS V
      - RO
      - core
-     - [7:0] transmit credit, [15:8] receive slots granted and not yet used; 0 for V at or above NUM_VC
+     - [7:0] transmit credit, [15:8] receive slots granted and neither used nor returned; 0 for V at or above NUM_VC
    * - ``0x100``
      - LANE_FLAGS
      - W1C
@@ -458,3 +458,4 @@ Throughput
 ``m_axis`` carries whole frames, and frames of different VCs may interleave between frames of one packet, so the processor must sort packets by ``tdest``.
 
 With both links up and the far node within 100 ppm, the node moves at least 64 data words in every 72 ``core_clk`` cycles in each direction, with ``m_axis_tready`` held high and ``s_axis_tvalid`` held high, on one VC or on several.
+The one exception is at ``NUM_VC`` of 7 or 8, with two VCs that each send a frame at least every 1024 cycles but hold their cap of shared credit, and a third that is busy: the busy VC is then limited to one credit (Birdwing-SFN specification, Credit return).

@@ -352,35 +352,44 @@ Between frames it moves round robin to the next VC with a frame waiting, so a pa
 Holding one VC until ``tlast`` would deadlock: a packet whose next frame waits for credit would block the frames that return that credit.
 The receiver keeps for each VC its grant count G and its accepted count A.
 Every VC holds one slot for itself, and G is raised as soon as a VC has neither a slot in use nor credit outstanding.
-The other ``16 - NUM_VC`` slots are granted, one at a time, to VCs that accepted a frame in the last 1024 cycles and have fewer than 8 slots in use or promised.
+The other ``16 - NUM_VC`` slots are granted, one at a time, to VCs that accepted a frame in the last 1024 cycles and have fewer slots in use or promised than the cap of Credit return (7 at ``NUM_VC`` = 4, 5 at 8).
 A VC that stops gives them back through the credit return below.
 
 Credit return
 ~~~~~~~~~~~~~
 
-Shared credit granted to a VC that then stops would stay with the far node until that VC sends again.
-At ``NUM_VC`` = 8 a stopped VC can keep 7 shared slots of the 8, and the next busy VC would then get only 2 slots, which carry 40 words in 72 cycles.
-The receiver therefore asks for the unused shared credit of an idle VC, and grants those slots to other VCs only after the sender has given them up and said so.
+Shared credit granted to a VC that then stops stays with the far node until that VC sends again.
+Two rules keep this from costing throughput.
+The cap on slots in use or promised per VC, ``1 + (16 - NUM_VC) / 2`` rounded down (8 at ``NUM_VC`` = 2, 7 at 3 and 4, 6 at 5 and 6, 5 at 7 and 8), leaves enough shared slots for a second busy VC to reach 5 credits while the first still holds all it was given, so a switch from one VC to another never waits for a return.
+The credit return then gives back the unused shared credit of a VC that has stopped, so that a third VC, or the same two later, find the shared slots free again.
+The receiver asks for it, and grants those slots to other VCs only after the sender has given them up and said so.
 Two link words serve it (Birdwing-SFN interface, Lane words): RETURN, from the receiver, names a VC, and RETURN_ACK, from the sender, carries the VC's returned count.
 
 The sender keeps for each VC, next to G and S, the returned count R: the total number of credits it has given up since its reset, modulo 256.
 Its credit is ``(G - S - R) mod 256``.
 The receiver keeps for each VC the last returned count it has taken, R', next to its G and A.
 
-* The receiver sends RETURN for a VC on both links when the VC has accepted no frame for 1024 cycles, has no slot in use, and has more than one credit outstanding. It sends it again every 1024 cycles while that lasts.
-* A sender that takes RETURN for a VC with no frame waiting and not being handed to the copy gives up all but one of its credits for that VC: it adds ``credit - 1`` to R, if the credit is above 1.
-  It then sends RETURN_ACK with R on both links, whether R moved or not. A VC with a frame waiting keeps its credit, and its RETURN_ACK repeats the unchanged R.
+* Each VC's accept timer runs 1024 cycles from its last accepted frame. When it runs out while the VC has no slot in use and more than one credit outstanding, the receiver sends RETURN for that VC on both links, and it starts the timer again, so RETURN repeats every 1024 cycles while that lasts.
+* A sender that takes RETURN for a VC gives up all but one of its credits for that VC, adding ``credit - 1`` to R, if the credit is above 1 and no word of that VC is in its transmit ring or being handed to the copy.
+  It then sends RETURN_ACK with R on both links, whether R moved or not. A RETURN on both links in one cycle counts once.
 * The receiver takes a RETURN_ACK whose count is 1 to 127 ahead of R' and lowers the VC's outstanding credit by the difference, which frees that many shared slots. A count equal to R' or behind it is a copy or a repeat and changes nothing.
+  When both links bring one in a cycle, the count further ahead is taken. A difference above the VC's outstanding credit lowers it to 0 and raises CREDIT_OVERFLOW, which the rules never allow.
 * RETURN_ACK waits in a single-entry register per VC, like FCT, and the count is read when the word goes out. RETURN waits in a register per VC too.
+  The RETURN_ACK of every VC whose R is not 0 goes out again on both links with the FCT refresh every 1024 cycles.
+  The two words go after FCT in the order of waiting words, and neither is sent while the node is ``restarting`` or ``holding``.
+* A RETURN or RETURN_ACK for a VC at or above ``NUM_VC`` is ignored, like such an FCT.
+* The shared slot count is worked out from the counts after every change in the cycle, so a return and a release of the same VC in one cycle free exactly the slots they give up.
 
 Each VC keeps one credit, so its own slot is never returned and a VC that starts again can send at once.
 The counts only move forward, so a RETURN_ACK lost on one link, carried by both, or delivered twice can never free more slots than the sender gave up.
-A lost RETURN or RETURN_ACK is covered by the next RETURN 1024 cycles later, which finds the credit already returned and brings the RETURN_ACK again.
+A lost RETURN is covered by the next one 1024 cycles later, and a lost RETURN_ACK by its refresh, even when the VC has started again and sends no longer idle.
 A frame that the sender hands over in the same cycle as a RETURN is counted in S before the return is worked out, so a credit is never both used and returned.
-The receiver's outstanding credit is never below the sender's credit, because frames in flight are counted in S before they reach A, so the difference it takes is never more than it has outstanding.
+The receiver's outstanding credit is never below the sender's credit, because frames in flight are counted in S before they reach A and FCTs in flight in G at the receiver first, so the difference it takes is never more than it has outstanding.
 
-A restart, or a core reset of either node, returns R and R' to 0 together with G, S and A, and drops waiting RETURN and RETURN_ACK words.
+A restart, or a core reset of either node, returns R and R' to 0 together with the other credit counts (G and S to 0 at the sender, G to 1 and one credit outstanding per VC at the receiver), and drops waiting RETURN and RETURN_ACK words.
 Returns sent before it are kept out by the ``heard`` gate of Node restart, as FCTs are.
+
+A VC that sends a short frame every few hundred cycles is never idle for 1024 cycles and keeps up to its cap. With two such VCs and a third busy one at ``NUM_VC`` = 8, the busy VC finds no shared slot left and is limited to one credit; the return does not cover that case.
 
 The credit model in ``model/`` (``make model``) checks these rules with lost, repeated and reordered words on two links and a restart during a return. Its sizes and limits are in ``model/README.rst``.
 
@@ -746,8 +755,8 @@ Receive credit loop
 The harness delay, one way, is at most 32 cycles (serializers and cable).
 A credit goes round as follows: the far node sends a frame (68 cycles), the harness (32), the lane and link receive path (15), the merge and the copy into the pool (67), ``m_axis`` (64), the FCT waiting and leaving (5), the harness (32) and the far node's receive path (15).
 That is 298 cycles, or 4.4 frames of 68 words, so one VC needs 5 credits to keep full rate.
-The pool has 16 slots, of which ``NUM_VC`` are held one per VC, leaving 8 shared at NUM_VC = 8; a single busy VC can hold up to 8, which covers the loop at every NUM_VC.
-When that VC stops, the credit return (Credit return) frees its shared slots about 1,200 cycles later (1024 idle cycles and one round trip), so the next busy VC again gets up to 8.
+The pool has 16 slots, of which ``NUM_VC`` are held one per VC, leaving 8 shared at NUM_VC = 8; a single busy VC can hold up to its cap of ``1 + (16 - NUM_VC) / 2``, at least 5, which covers the loop at every NUM_VC.
+Two busy VCs can hold their caps at once, and the credit return (Credit return) frees the shared slots of a VC that stops about 1,200 cycles later (1024 idle cycles and one round trip).
 
 Retry window
 ~~~~~~~~~~~~
