@@ -166,23 +166,25 @@ Lane 2L+1 carries a 16-bit parameter Q with no K flag.
    * - FCT
      - K28.6 ``0xDC``
      - ``{5'b0, vc}``
-     - ``{~count, count}``
+     - ``{~(count ^ P ^ 8'hDC), count}``
    * - RETURN
      - K28.6 ``0xDC``
      - ``{2'b01, 3'b0, vc}``
-     - ``{~P, P}``
+     - ``{~(P ^ 8'hDC), 8'h00}``
    * - RETURN_ACK
      - K28.6 ``0xDC``
      - ``{2'b10, 3'b0, vc}``
-     - ``{~count, count}``
+     - ``{~(count ^ P ^ 8'hDC), count}``
    * - RESTART
      - K28.0 ``0x1C``
      - ``{1'b0, epoch}``
-     - ``{8'h00, ~P}``
+     - ``{8'h00, ~P ^ 8'h1C}``
    * - RESTART_ACK
      - K28.2 ``0x5C``
      - ``{answer, epoch}``: 1 for an answer to a RESTART, 0 for a report
-     - ``{1'b0, echo, ~P}``, echo being the epoch answered or reported to
+     - ``{1'b0, echo, ~P ^ 8'h5C}``, echo being the epoch answered or reported to
+
+The check bytes of FCT, RETURN, RETURN_ACK, RESTART and RESTART_ACK also cover their K character and P, so that one corrupted byte cannot turn an ACK, a NACK or another control word into one of them, or move a count to another VC.
 
 A data word has all four K flags at 0.
 A control word whose check byte is wrong, an unknown K character, or a K flag outside byte 0 of a lane word is a code error.
@@ -224,11 +226,13 @@ This is what a far node sees on each link, and what it must do for the node to w
 * A received frame with a good CRC and D = 0 is accepted, whichever link brought it first.
   Every accepted frame and every duplicate is answered with ACK E-1 on both links.
   A frame with a bad CRC, or with a gap, is answered with NACK E on its own link, at most once per 512 cycles for the same E.
-* Node restart: after its core reset a node sends RESTART with its epoch on its up links, at least once every 16 cycles, answers every RESTART it receives, and takes nothing else until an answer arrives that echoes its epoch.
-  A node that is not restarting answers a RESTART of the far node's recorded epoch while it has taken no FCT since it last went back to its reset state, and otherwise restarts, except within 128 cycles of leaving its restart state, restarting or taking its first FCT, when it drops the RESTART.
-  A restart returns its sequence numbers, unacknowledged frames and credit counts to their reset values, and it then sends no frame or FCT until it takes an FCT.
-  A node sends RESTART_ACK reports on its up links every 16 cycles until it takes its first FCT after a restart or after leaving its restart state, every 1024 cycles after that, and on a link that comes up.
+* Node restart: after its core reset a node sends RESTART with its epoch on its up links, at least once every 16 cycles, answers every RESTART it receives on the link that brought it, and takes nothing else until an answer arrives that echoes its epoch.
+  A node that has left that state answers a RESTART of the far node's recorded epoch as long as it has taken no other word from the far node since it last went back to its reset state. Any other RESTART makes it restart, except within 128 cycles of leaving its restart state, of a restart or of the first word taken, when it drops the RESTART.
+  A restart returns its sequence numbers, unacknowledged frames and credit counts to their reset values and sends an answer on every up link; the node then sends no frame or FCT until it takes an FCT.
+  A node sends RESTART_ACK reports on its up links every 16 cycles until it takes its first word after a restart or after leaving its restart state, every 1024 cycles after that, and on a link that comes up, and in that first time it also sends its FCTs every 128 cycles unless it has restarted.
   It takes frames, ACK, NACK, FCT, RETURN and RETURN_ACK from a link only after that link has brought a RESTART_ACK with the far node's recorded epoch and an echo of its own.
+  It takes no RESTART_ACK, other than the answer that ends its restart state, in the first 128 cycles after a restart or after leaving that state until it has taken a word.
+  The epoch advances at every core reset and returns to 0 only when ``cfg_rst_n`` is low too.
   The specification's section Node restart gives every rule.
 * A VC may start a frame only while the sender holds a credit for it.
   The node grants one receive slot to every VC at reset and grants the rest of its 16 slots as FCTs.

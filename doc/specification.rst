@@ -236,20 +236,23 @@ Every one of them carries the sender's epoch, and a RESTART_ACK also echoes the 
 A RESTART_ACK is an answer, sent in reply to a RESTART, or a report, sent on its own.
 
 The epoch is a 7-bit count in the core domain that survives a core reset.
-It is cleared only by the power-up reset, which is asserted while ``core_rst_n`` and ``cfg_rst_n`` are both low, and it advances by one at every release of the core reset.
-Two successive core resets of a node therefore never give the same epoch, and an answer meant for the earlier one is refused by the later one.
-A repeated epoch (128 core resets, or a reset of both domains together) is harmless, because a node answers without restarting only while it is still in its reset state, as shown below, and then an answer taken by mistake leaves both nodes in agreement.
+It is cleared only by the power-up reset, which is asserted while ``core_rst_n`` and ``cfg_rst_n`` are both low, and it advances by one at every release of the core reset, so its value just after power-up is 0 or 1, which makes no difference.
+Two successive core resets of a node alone therefore never give the same epoch, and an answer meant for the earlier one is refused by the later one.
+A repeated epoch (128 core resets, or a core reset while ``cfg_rst_n`` is also low) is harmless, because a node answers without restarting only while it is still in its reset state, as shown below, and then an answer taken by mistake leaves both nodes in agreement.
 
 A node keeps these flags and counts:
 
 * ``restarting``: set by the core reset, cleared by the first answer taken that echoes the node's own epoch.
 * ``far_epoch``: the far node's epoch, taken from the answer that ends ``restarting`` and from the RESTART that causes a restart.
-* ``answering``: set by a restart and by leaving ``restarting``, cleared by the first FCT taken.
-  While it is set the node has taken no frame and no FCT since it last returned to its reset state, so it may answer a RESTART of the far node's current epoch without restarting.
-* ``holding``: set by a restart, cleared by the first FCT taken. While it is set the node sends no frame and no FCT.
+* ``answering``: set by a restart and by leaving ``restarting``, cleared by the first word taken through the ``heard`` gate below (a frame word, ACK, NACK, FCT, RETURN or RETURN_ACK, whether or not its count moves anything).
+  While it is set the node has taken nothing from the far node since it last returned to its reset state, so it may answer a RESTART of the far node's current epoch without restarting.
+* ``holding``: set by a restart, cleared by the first FCT taken through the ``heard`` gate. While it is set the node sends no frame and no FCT.
 * ``heard[L]`` for each link: cleared by the core reset and by a restart, set by a RESTART_ACK taken on link L.
-* ``quiet``: a count of 128 cycles, started by a restart, by leaving ``restarting`` and by the first FCT taken.
+* ``quiet``: a count of 128 cycles, started by a restart, by leaving ``restarting`` and when ``answering`` clears.
   A word lives at most about 55 cycles from the far node's link layer to this node's (harness 32, receive path 15, the far node's output registers), so once ``quiet`` has run out no word sent before the event that started it can still arrive.
+  The lanes of a node that has had a core reset send INIT1 for at least 16 cycles and take at least about 60 cycles to come up again with the far node, so no word of a new epoch can overtake a word sent before the reset.
+
+The core reset clears ``restarting``'s partners: ``answering``, ``holding`` and ``heard`` are 0 and ``quiet`` has run out.
 
 The rules:
 
@@ -274,17 +277,20 @@ The rules:
   While ``answering`` is set and ``holding`` is not, the FCT of every VC also goes out on both links every 128 cycles, so that the far node, once it has heard the link, takes one without waiting for the 1024-cycle repeat.
 * Every other received word of the data link layer (SOF to EOS, ACK, NACK, FCT and the credit return words) is taken from link L only while ``heard[L]`` is set.
   Words that the far node sent on the slower link before it restarted can therefore never be taken.
-* A waiting answer is dropped when ``answering`` clears, since the node has then left its reset state. A waiting ACK or NACK is dropped by a restart.
+* RESTART_ACK waits in one register per link, with its answer bit and echo latched when it is queued. A report due while an answer waits goes out as that answer, which the far node takes in the same way, and an answer is never replaced by a report.
+  A waiting answer is dropped when ``answering`` clears, since the node has then left its reset state. A waiting ACK or NACK is dropped by a restart.
+* From the RESTART that causes a restart until the restart takes effect, the node starts no copy and takes no word through the ``heard`` gate. A frame that either link is receiving at the restart is dropped and its slot freed, and a merge offer of that cycle is dropped with it.
+* An answer that the far node sent just before a second core reset of its own can still arrive on the slower link and end ``restarting`` with the far node's old epoch. The far node's next RESTART carries its new epoch and restarts the node once ``quiet`` has run out, and the node has taken nothing in between, because the far node sends nothing but RESTART while it is ``restarting``.
 * A plain link loss changes none of this: the node keeps its state, and a link that comes back up brings the report that sets ``heard`` again.
 
-Why a node may answer without restarting while ``answering`` is set: a node that has taken no FCT since its restart or since leaving ``restarting`` has accepted no frame, because the far node sends its FCTs ahead of any frame on every link, and it has sent no frame, because it has had no credit.
-Its state is the reset state, so a far node that takes its answer, for whichever of its own core resets, agrees with it.
-Once the node has taken an FCT and ``quiet`` has run out, no RESTART of the exchange that has ended can still arrive, because the far node sent its last RESTART before its first FCT, and every RESTART is then a new core reset of the far node.
+Why a node may answer without restarting while ``answering`` is set: a node that has taken no word through the ``heard`` gate since its restart or since leaving ``restarting`` has accepted no frame and no credit, so it has sent no frame either, and its receive and transmit state is the reset state.
+A far node that takes its answer, for whichever of its own core resets, therefore agrees with it.
+Once ``answering`` has cleared and ``quiet`` has run out, no RESTART of the exchange that has ended can still arrive, because the far node sent its last RESTART before leaving ``restarting`` and sends every other word after that, and every RESTART is then a new core reset of the far node.
 
 At power-up both nodes are ``restarting``. Each answers the other's RESTART, and each leaves ``restarting`` on the first answer that echoes its own epoch and sends its FCTs.
 A RESTART still on its way then finds the far node ``answering`` with the right ``far_epoch`` and is only answered, so neither node restarts at power-up.
 
-When both nodes are reset at nearly the same time, a node can leave ``restarting`` on an answer from a far node that is still ``restarting`` and copy frames, which the far node does not take; they are replayed once it takes its answer.
+When both nodes are reset at nearly the same time, a node can leave ``restarting`` on an answer from a far node that is still ``restarting``. It sends its FCTs, which the far node drops while it is still ``restarting``, and the 128-cycle FCT repeat brings them again once the far node has left ``restarting`` and heard the link.
 A waiting FCT register holds a request only, and the count is read when the word goes out, so an FCT that waits across a restart carries the new grant count.
 
 The restart model in ``model/`` (``make model``) checks these rules, and its sizes and limits are in ``model/README.rst``.
