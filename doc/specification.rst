@@ -274,7 +274,7 @@ The rules:
   Taking it sets ``heard[L]``.
   The wait keeps out a report that the far node sent before a core reset of its own that this node has not yet seen, which can still be on the slower link when this node restarts.
 * Reports go out on every up link every 16 cycles while ``answering`` is set, every 1024 cycles otherwise, and on a link as it comes up, but never while ``restarting``.
-  While ``answering`` is set and ``holding`` is not, the FCT of every VC also goes out on both links every 128 cycles, so that the far node, once it has heard the link, takes one without waiting for the 1024-cycle repeat.
+  For 1024 cycles after leaving ``restarting``, and after ``holding`` clears, the FCT of every VC also goes out on both links every 128 cycles, so that a far node that dropped the first FCTs while it was still ``restarting`` takes one soon after it has heard the link, without waiting for the 1024-cycle refresh.
 * Every other received word of the data link layer (SOF to EOS, ACK, NACK, FCT and the credit return words) is taken from link L only while ``heard[L]`` is set.
   Words that the far node sent on the slower link before it restarted can therefore never be taken.
 * RESTART_ACK waits in one register per link, with its answer bit and echo latched when it is queued. A report due while an answer waits goes out as that answer, which the far node takes in the same way, and an answer is never replaced by a report.
