@@ -463,4 +463,6 @@ Throughput
 ``m_axis`` carries whole frames, and frames of different VCs may interleave between frames of one packet, so the processor must sort packets by ``tdest``.
 
 With both links up and the far node within 100 ppm, the node moves at least 64 data words in every 72 ``core_clk`` cycles in each direction, with ``m_axis_tready`` held high and ``s_axis_tvalid`` held high, on one VC or on several.
-The one exception is at ``NUM_VC`` of 7 or 8, with two VCs that each send a frame at least every 1024 cycles but hold their cap of shared credit, and a third that is busy: the busy VC is then limited to one credit (Birdwing-SFN specification, Credit return).
+There are two exceptions (Birdwing-SFN specification, Credit return).
+At ``NUM_VC`` = 8, for about 1,120 cycles after one VC stops and another starts, the new VC carries about 50 words in 72 until the stopped VC's shared credit comes back.
+With two VCs that each send a frame at least every 1024 cycles and so keep their shared credit, a third busy VC is limited to one or two credits.

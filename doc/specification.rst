@@ -345,7 +345,7 @@ A frame closes at ``tlast`` or at its 64th word, and packets of different VCs ma
 Frames of one VC leave in order, VCs are served round robin, and a frame leaves only while its VC has credit.
 
 The sender keeps for each VC the grant count G (from FCT) and the count of frames handed to the copy S.
-Its credit is ``(G - S) mod 256``.
+Its credit is ``(G - S - R) mod 256``, R being the credit it has given back (Credit return).
 An FCT from either link with a count ahead of G by 1 to 127 sets G, so copies on both links and repeats are harmless.
 
 Receive
@@ -358,7 +358,7 @@ Between frames it moves round robin to the next VC with a frame waiting, so a pa
 Holding one VC until ``tlast`` would deadlock: a packet whose next frame waits for credit would block the frames that return that credit.
 The receiver keeps for each VC its grant count G and its accepted count A.
 Every VC holds one slot for itself, and G is raised as soon as a VC has neither a slot in use nor credit outstanding.
-The other ``16 - NUM_VC`` slots are granted, one at a time, to VCs that accepted a frame in the last 1024 cycles and have fewer slots in use or promised than the cap of Credit return (7 at ``NUM_VC`` = 4, 5 at 8).
+The other ``16 - NUM_VC`` slots are granted, one at a time, to VCs that accepted a frame in the last 1024 cycles and have fewer slots in use or promised than the cap of Credit return (7 at ``NUM_VC`` = 4, 6 at 8).
 A VC that stops gives them back through the credit return below.
 
 Credit return
@@ -366,8 +366,9 @@ Credit return
 
 Shared credit granted to a VC that then stops stays with the far node until that VC sends again.
 Two rules keep this from costing throughput.
-The cap on slots in use or promised per VC, ``1 + (16 - NUM_VC) / 2`` rounded down (8 at ``NUM_VC`` = 2, 7 at 3 and 4, 6 at 5 and 6, 5 at 7 and 8), leaves enough shared slots for a second busy VC to reach 5 credits while the first still holds all it was given, so a switch from one VC to another never waits for a return.
-The credit return then gives back the unused shared credit of a VC that has stopped, so that a third VC, or the same two later, find the shared slots free again.
+The cap on slots in use or promised per VC is 8 at ``NUM_VC`` = 2, 7 at 4 and 6 at 8, the most that leaves a second busy VC its own full cap at ``NUM_VC`` = 2 and 4 while the first still holds all it was given, and never below the 6 credits that one VC needs (Budgets, Receive credit loop).
+At ``NUM_VC`` = 2 and 4 a switch from one VC to another therefore never waits for a return. At ``NUM_VC`` = 8 the second VC gets 4 credits, about 50 words in 72 cycles, until the return frees the first VC's shared slots about 1,120 cycles after its last frame.
+The credit return gives back the unused shared credit of a VC that has stopped, so that the next VC, or a third one, finds the shared slots free again.
 The receiver asks for it, and grants those slots to other VCs only after the sender has given them up and said so.
 Two link words serve it (Birdwing-SFN interface, Lane words): RETURN, from the receiver, names a VC, and RETURN_ACK, from the sender, carries the VC's returned count.
 
@@ -395,7 +396,7 @@ The receiver's outstanding credit is never below the sender's credit, because fr
 A restart, or a core reset of either node, returns R and R' to 0 together with the other credit counts (G and S to 0 at the sender, G to 1 and one credit outstanding per VC at the receiver), and drops waiting RETURN and RETURN_ACK words.
 Returns sent before it are kept out by the ``heard`` gate of Node restart, as FCTs are.
 
-A VC that sends a short frame every few hundred cycles is never idle for 1024 cycles and keeps up to its cap. With two such VCs and a third busy one at ``NUM_VC`` = 8, the busy VC finds no shared slot left and is limited to one credit; the return does not cover that case.
+A VC that sends a short frame every few hundred cycles is never idle for 1024 cycles and keeps up to its cap. With two such VCs and a third busy one at ``NUM_VC`` = 8, the busy VC finds no shared slot left and is limited to one credit, and at ``NUM_VC`` = 4 with two such VCs it gets 1 to 2; the return does not cover these cases.
 
 The credit model in ``model/`` (``make model``) checks these rules with lost, repeated and reordered words on two links and a restart during a return. Its sizes and limits are in ``model/README.rst``.
 
@@ -760,9 +761,10 @@ Receive credit loop
 
 The harness delay, one way, is at most 32 cycles (serializers and cable).
 A credit goes round as follows: the far node sends a frame (68 cycles), the harness (32), the lane and link receive path (15), the merge and the copy into the pool (67), ``m_axis`` (64), the FCT waiting and leaving (5), the harness (32) and the far node's receive path (15).
-That is 298 cycles, or 4.4 frames of 68 words, so one VC needs 5 credits to keep full rate.
-The pool has 16 slots, of which ``NUM_VC`` are held one per VC, leaving 8 shared at NUM_VC = 8; a single busy VC can hold up to its cap of ``1 + (16 - NUM_VC) / 2``, at least 5, which covers the loop at every NUM_VC.
-Two busy VCs can hold their caps at once, and the credit return (Credit return) frees the shared slots of a VC that stops about 1,200 cycles later (1024 idle cycles and one round trip).
+That is 298 cycles, or 4.4 frames of 68 words.
+Two nodes of this design joined with 32 cycles of harness each way measured more: with 2 credits a VC carried 23 to 27 words in 72 cycles, a loop of about 370 cycles, or 5.4 frames, so one VC needs 6 credits to keep full rate.
+The pool has 16 slots, of which ``NUM_VC`` are held one per VC, leaving 8 shared at NUM_VC = 8; a single busy VC can hold up to its cap of 8, 7 or 6 (Credit return), which covers the loop at every NUM_VC.
+The credit return frees the shared slots of a VC that stops about 1,120 cycles after its last frame (1024 idle cycles and one round trip).
 
 Retry window
 ~~~~~~~~~~~~
