@@ -21,9 +21,17 @@ VIEWS_CAP_slow  = 1.12
 VIEWS_CAP_fast  = 0.88
 
 VIEWS_CORNERS := slow fast
-VIEWS_FILES    = $(TOP).gds $(TOP).v $(TOP).lef \
+VIEWS_MODES   := func shift
+VIEWS_FILES    = $(TOP).gds $(TOP).v $(TOP).lef $(TOP)_pins.csv \
                  $(foreach c,$(VIEWS_CORNERS),$(TOP)_$(c).lib $(TOP)_$(c).spef) \
-                 $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_final.sdc
+                 $(foreach m,$(VIEWS_MODES),$(TOP)_$(m).sdc) $(TOP)_final.sdc
+
+# Sign-off run of the same layout, whose parasitics and figures the stand-alone constraints are
+# measured and checked with, and the names of its corners
+VIEWS_SIGNOFF      ?= $(BUILD)/signoff/full
+VIEWS_SIGNOFF_slow := slow_1p08V_125C
+VIEWS_SIGNOFF_fast := fast_1p32V_m40C
+VIEWS_HELPER       := /opt/signoff/sdc.tcl
 
 .PHONY: views views-check
 
@@ -46,9 +54,34 @@ $(VIEWS_DIR)/$(TOP)_final.sdc: $(VIEWS_FINAL)/$(TOP).sdc
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
+# Pin order
+$(VIEWS_DIR)/$(TOP)_pins.csv: $(VIEWS_FINAL)/$(TOP).def scripts/pin_order.py
 	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	python3 scripts/pin_order.py $< $@
+
+# Stand-alone constraints. Each mode is read at each corner in a session of its own, which
+# records the commands and measures the mean clock arrivals; the writer then puts the numbers in.
+$(VIEWS_SIGNOFF)/parasitics/%.spef:
+	@echo "MISS no sign-off parasitics $@: run the sign-off of this layout first" \
+	  "(make signoff, or signoff run $(CONFIG) --only timing --out $(VIEWS_SIGNOFF))"; exit 1
+
+define views_arrivals
+$(VIEWS_WORK)/%_$(1).arrivals: $(VIEWS_ODB) $(VIEWS_SIGNOFF)/parasitics/$(VIEWS_SIGNOFF_$(1)).spef constraints/%.sdc flow/views_sdc.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LIBS='$(VIEWS_LIBS_$(1))' \
+	  VIEWS_SPEF=$(abspath $(VIEWS_SIGNOFF)/parasitics/$(VIEWS_SIGNOFF_$(1)).spef) \
+	  VIEWS_CONSTRAINTS=$$(abspath constraints/$$*.sdc) VIEWS_ARRIVAL_HELPER=$(VIEWS_HELPER) \
+	  VIEWS_PLAN=$$(abspath $(VIEWS_WORK)/$$*_$(1).plan) VIEWS_ARRIVALS=$$(abspath $$@) \
+	  $(VIEWS_RUN) flow/views_sdc.tcl > $(VIEWS_WORK)/$$*_$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/$$*_$(1).log; rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_arrivals,$(corner))))
+.SECONDARY: $(foreach m,$(VIEWS_MODES),$(foreach c,$(VIEWS_CORNERS),$(VIEWS_WORK)/$(m)_$(c).arrivals))
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS_WORK)/%_slow.arrivals $(VIEWS_WORK)/%_fast.arrivals \
+                           scripts/write_views_sdc.tcl
+	tclsh scripts/write_views_sdc.tcl $< $(VIEWS_WORK)/$*_slow.plan $(VIEWS_WORK)/$*_fast.plan \
+	  $(VIEWS_WORK)/$*_slow.arrivals $(VIEWS_WORK)/$*_fast.arrivals $@
 
 # Abstract
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_ODB) flow/views_lef.tcl
@@ -72,6 +105,15 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_ODB) $(VIEWS_WORK)
 	  VIEWS_SPEF=$(abspath $(VIEWS_DIR)/$(TOP)_$*.spef) VIEWS_LIB=$(abspath $(VIEWS_DIR)/$(TOP)_$*.lib) \
 	  $(VIEWS_RUN) flow/views_lib.tcl > $(VIEWS_WORK)/$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/$*.log; rm -f $(VIEWS_DIR)/$(TOP)_$*.lib $(VIEWS_DIR)/$(TOP)_$*.spef; exit 1; }
+
+# One timing session of the check: $(call views_timing,MODE,CORNER,KIND,SDC), KIND views or committed
+views_timing = VIEWS_LIBS='$(VIEWS_LIBS_$(2))' VIEWS_NETLIST=$$dir/$(TOP).v VIEWS_TOP=$(TOP) \
+  VIEWS_SPEF=$(VIEWS_SIGNOFF)/parasitics/$(VIEWS_SIGNOFF_$(2)).spef VIEWS_SDC=$(4) \
+  VIEWS_REPORT=$$dir/work/timing_$(1)_$(2)_$(3).tsv \
+  $(VIEWS_RUN) flow/views_timing.tcl > $$dir/work/timing_$(1)_$(2)_$(3).log 2>&1 \
+  || { echo "MISS timing of $(1) at $(2) with the $(3) constraints, see $$dir/work/timing_$(1)_$(2)_$(3).log"; status=1; };
+
+views_timing_runs = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_timing,$(mode),$(corner),views,$$dir/$(TOP)_$(mode).sdc) $(call views_timing,$(mode),$(corner),committed,constraints/$(mode).sdc)))
 
 # Self-check of the views in VIEWS_DIR. The port list comes from the routed netlist, one bit a line.
 VIEWS_PORTS_NETLIST ?= $(VIEWS_FINAL)/$(TOP).v
@@ -113,5 +155,25 @@ for corner in $(VIEWS_CORNERS); do \
 done; \
 grep -q -x '\*C_UNIT $(VIEWS_CAP_slow) PF' $$dir/$(TOP)_slow.spef 2>/dev/null || { echo "MISS slow SPEF without its capacitance factor"; status=1; }; \
 grep -q -x '\*C_UNIT $(VIEWS_CAP_fast) PF' $$dir/$(TOP)_fast.spef 2>/dev/null || { echo "MISS fast SPEF without its capacitance factor"; status=1; }; \
+csv=$$dir/$(TOP)_pins.csv; \
+head -1 $$csv 2>/dev/null | grep -q -x 'pin,direction,edge,order,layer,x_um,y_um,width_um,depth_um,lane,lane_west_um,lane_east_um' \
+  || { echo "MISS $$csv without its header line"; status=1; }; \
+tail -n +2 $$csv 2>/dev/null | cut -d, -f1 | sort > $$dir/work/csv_pins.txt; \
+twice=$$(uniq -d $$dir/work/csv_pins.txt | tr '\n' ' '); \
+[ -z "$$twice" ] || { echo "MISS ports with more than one row in $$csv: $$twice"; status=1; }; \
+missing=$$(comm -23 $$dir/work/ports.txt $$dir/work/csv_pins.txt | tr '\n' ' '); \
+[ -z "$$missing" ] || { echo "MISS ports without a row in $$csv: $$missing"; status=1; }; \
+extra=$$(comm -13 $$dir/work/ports.txt $$dir/work/csv_pins.txt | tr '\n' ' '); \
+[ -z "$$extra" ] || { echo "MISS rows of $$csv that are no port of the netlist: $$extra"; status=1; }; \
+echo "FIGURE pin_rows $$(wc -l < $$dir/work/csv_pins.txt) for $$ports ports"; \
+for mode in $(VIEWS_MODES); do \
+  grep -q -E '^ *(source|proc) |reference_pin|at_mean_arrival' $$dir/$(TOP)_$$mode.sdc 2>/dev/null \
+    && { echo "MISS $(TOP)_$$mode.sdc does not stand alone"; status=1; }; \
+done; \
+rm -f $$dir/work/timing_*.tsv; \
+$(views_timing_runs) \
+python3 scripts/check_views_sdc.py $(VIEWS_SIGNOFF) $(VIEWS_FINAL)/$(TOP).def $$dir/work $$dir/work/ports.txt \
+  '$(VIEWS_MODES)' $(VIEWS_SIGNOFF_slow) $(VIEWS_SIGNOFF_fast) > $$dir/work/sdc_check.txt; \
+result=$$?; grep -v '^RESULT' $$dir/work/sdc_check.txt; [ $$result -eq 0 ] || status=1; \
 if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL"; exit 1; fi
 endef
