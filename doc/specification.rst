@@ -273,7 +273,7 @@ The rules:
 * A node that is not ``restarting`` takes a RESTART_ACK, answer or report, on link L only if it carries ``far_epoch`` and echoes the node's own epoch, and not while ``answering`` is set and ``quiet`` runs.
   Taking it sets ``heard[L]``.
   The wait keeps out a report that the far node sent before a core reset of its own that this node has not yet seen, which can still be on the slower link when this node restarts.
-* Reports go out on every up link every 16 cycles while ``answering`` is set, every 1024 cycles otherwise, and on a link as it comes up, but never while ``restarting``.
+* Reports go out on every up link every 16 cycles while ``answering`` is set or ``quiet`` runs, every 1024 cycles otherwise, and on a link as it comes up, but never while ``restarting``. The 16-cycle reports go on for the 128 cycles after ``answering`` clears, because the far node refuses reports during its own quiet time after leaving ``restarting``, which can end after this node has taken its first word.
   For 1024 cycles after leaving ``restarting``, and after ``holding`` clears, the FCT of every VC also goes out on both links every 128 cycles, so that a far node that dropped the first FCTs while it was still ``restarting`` takes one soon after it has heard the link, without waiting for the 1024-cycle refresh.
 * Every other received word of the data link layer (SOF to EOS, ACK, NACK, FCT and the credit return words) is taken from link L only while ``heard[L]`` is set.
   Words that the far node sent on the slower link before it restarted can therefore never be taken.
