@@ -250,7 +250,8 @@ A node keeps these flags and counts:
 * ``heard[L]`` for each link: cleared by the core reset and by a restart, set by a RESTART_ACK taken on link L.
 * ``quiet``: a count of 128 cycles, started by a restart, by leaving ``restarting`` and when ``answering`` clears.
   A word lives at most about 55 cycles from the far node's link layer to this node's (harness 32, receive path 15, the far node's output registers), so once ``quiet`` has run out no word sent before the event that started it can still arrive.
-  The lanes of a node that has had a core reset send INIT1 for at least 16 cycles and take at least about 60 cycles to come up again with the far node, so no word of a new epoch can overtake a word sent before the reset.
+  The time covers two word lives, 110 cycles: a RESTART that the far node sent before it took this node's last answer or word can arrive up to a word life after that answer or word reached it, which was itself up to a word life after the event.
+  The lanes of a node that has had a core reset send INIT1 for at least 16 cycles and take at least about 60 cycles to come up again with the far node, and a link needs an ALIGN on both lanes, up to 256 cycles, so no word of a new epoch can overtake a word sent before the reset, and a link that stays up at the far node for a while after the reset goes down there before either link comes up again.
 
 The core reset clears ``restarting``'s partners: ``answering``, ``holding`` and ``heard`` are 0 and ``quiet`` has run out.
 
