@@ -2,7 +2,7 @@ Birdwing-SFN design review
 ==========================
 
 The plan was reviewed twice, against the requirements alone, by working concrete cases through it.
-DR-1 to DR-11 and the item not taken come from the first review, DR-12 to DR-16 from the second.
+DR-1 to DR-11 and the item not taken come from the first review, DR-12 to DR-16 from the second, and DR-17 to DR-28 from a third review of the node restart by epochs and of the credit return, together with what the restart and credit models found.
 Apart from the one item not taken, each finding is either fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget) or listed as open in the specification.
 The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
 
@@ -100,3 +100,63 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - serious
      - At NUM_VC = 4 the cap of 8 slots in use or promised per VC leaves the next VC 6 slots, enough for the credit loop. At NUM_VC = 8 it leaves 2, and the credit return planned in the specification's Open items is not built.
      - workload (a switch from VC 0 to VC 1 in both directions, at least 64 words in 72); the VC bench at NUM_VC = 8 with ``+test=vc_switch`` fails at 40 words in 72 and is listed in ``signoff/pending``
+   * - DR-17
+     - Power-up race: node X, still restarting, drops the far node's first FCT, leaves restarting and then accepts frames for up to 1,000 cycles with answering still set, since only an FCT cleared it. A later reset of the far node that repeats its epoch is answered without a restart, and the frames that follow are taken as duplicates and lost. The restart model found the same state (a frame taken while answering) on the first rules.
+     - serious
+     - answering clears on the first word of any kind taken through the heard gate, and quiet starts then (specification, Node restart).
+     - restart model (``make model``), reset_core (both_near, node_power)
+   * - DR-18
+     - A reset of both domains, or a core reset while cfg_rst_n is low, brings the epoch back to its power-up value, so the argument that a repeated epoch is harmless rested on DR-17.
+     - serious
+     - Kept: with DR-17 fixed, a node answers without restarting only in its reset state, so a repeated epoch leaves both nodes in agreement. Stated in the specification.
+     - restart model with the epoch held modulo 2, reset_core (node_power)
+   * - DR-19
+     - One corrupted K byte turns a NACK (0x9C) into a RESTART (0x1C) or a report into a RESTART, since the check byte covered P only, and a node restarts on a word that no far node sent. One flipped bit of P moves an FCT or RETURN_ACK count to another VC.
+     - serious
+     - The check bytes of RESTART, RESTART_ACK, FCT, RETURN and RETURN_ACK cover their K character and P (interface, Lane words).
+     - the bench's word checks (far node and reference model), errors
+   * - DR-20
+     - An answer that the far node sent just before a second core reset of its own reaches a restarting node on the slower link and ends its restart state with the old epoch.
+     - minor
+     - Allowed and stated: the far node's next RESTART carries its new epoch and restarts the node after quiet, and nothing is taken in between.
+     - restart model (its word check allows exactly this case)
+   * - DR-21
+     - The quiet time rests on the retraining time and the word life, which were not stated; a RESTART sent before the far node took the last answer arrives up to two word lives after the event that started quiet.
+     - unclear
+     - Stated: quiet is 128 cycles, more than two word lives of 55, and a link that stays up late at the far node goes down before either link comes up again.
+     - restart model (both facts are built into it)
+   * - DR-22
+     - After an exchange only the link that brought the answer is heard at once; reports on the other link arrive during the far node's quiet time and are refused, and the far node then drops to 1024-cycle reports, so the second link is unusable for up to 1,024 cycles.
+     - minor
+     - Reports every 16 cycles while answering or quiet runs; FCTs every 128 cycles for 1,024 cycles after leaving restarting or holding.
+     - reset_core (each link alone after every case)
+   * - DR-23
+     - Words in flight at a restart, answers and reports sharing one register, and the reset values of the new flags were not given.
+     - unclear
+     - Stated in the specification, Node restart.
+     - reset_core
+   * - DR-24
+     - A RETURN_ACK lost on both links while the VC starts again is never repeated, and a VC whose return gave up one credit and then used the one it kept can be left with one credit outstanding and no RETURN or regrant (deadlock of that VC). The credit model found this deadlock on the first rules.
+     - serious
+     - The RETURN_ACK of every VC that has returned credit goes out again with the FCT refresh every 1,024 cycles.
+     - credit model (``make model``), vc_switch_lost_return
+   * - DR-25
+     - RETURN_ACK on both links in one cycle, read word by word, frees the slots twice and wraps the outstanding count; a RETURN on both links gives up credit twice.
+     - serious
+     - The count further ahead is taken, a RETURN on both links counts once, and a difference above the outstanding credit stops at 0 and raises CREDIT_OVERFLOW.
+     - credit model, vc_switch
+   * - DR-26
+     - At NUM_VC = 8 a VC that stops keeps 7 shared slots, so the next VC carries about 31 words in 72 cycles for the 1,200 cycles until the return, against the interface's 64 in every 72.
+     - serious
+     - The cap per VC is 8, 7 and 6 at NUM_VC = 2, 4 and 8, so a second VC reaches its cap at once at 2 and 4 and 4 credits (about 50 words in 72) at 8 until the return. The interface states the dip at NUM_VC = 8.
+     - vc-bench (vc_switch at 2, 4 and 8, figures after the return), workload
+   * - DR-27
+     - A VC that sends a short frame every few hundred cycles is never idle for 1,024 cycles and keeps its cap, so two such VCs and a busy third at NUM_VC = 8 leave the busy VC one credit.
+     - minor
+     - Not fixed. Stated in the specification (Credit return) and the interface (Throughput) as not covered.
+     - none
+   * - DR-28
+     - The credit loop was estimated at 298 cycles (5 credits), and the specification's 40 words in 72 for two credits did not match it.
+     - minor
+     - Two nodes back to back measured about 370 cycles, so a VC needs 6 credits; the budget and the cap use that figure.
+     - vc-bench single_vc at NUM_VC = 8 (6 credits)
