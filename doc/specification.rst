@@ -383,7 +383,7 @@ The receiver keeps for each VC the last returned count it has taken, R', next to
 * The receiver takes a RETURN_ACK whose count is 1 to 127 ahead of R' and lowers the VC's outstanding credit by the difference, which frees that many shared slots. A count equal to R' or behind it is a copy or a repeat and changes nothing.
   When both links bring one in a cycle, the count further ahead is taken. A difference above the VC's outstanding credit lowers it to 0 and raises CREDIT_OVERFLOW, which the rules never allow.
 * RETURN_ACK waits in a single-entry register per VC, like FCT, and the count is read when the word goes out. RETURN waits in a register per VC too.
-  The RETURN_ACK of every VC whose R is not 0 goes out again on both links with the FCT refresh every 1024 cycles.
+  The RETURN_ACK of every VC that has given back credit since the latest reset or restart goes out again on both links with the FCT refresh every 1024 cycles. A flag per VC records this, because R itself comes back to 0 after 256 credits given back.
   The two words go after FCT in the order of waiting words, and neither is sent while the node is ``restarting`` or ``holding``.
 * A RETURN or RETURN_ACK for a VC at or above ``NUM_VC`` is ignored, like such an FCT.
 * The shared slot count is worked out from the counts after every change in the cycle, so a return and a release of the same VC in one cycle free exactly the slots they give up.
