@@ -4,7 +4,7 @@ THREADS ?= 4
 MODEL_TIMEOUT ?= 600
 BUILD ?= ../build/model
 
-MODELS := messages pipeline restart
+MODELS := messages pipeline restart credit
 
 .PHONY: all $(MODELS)
 
