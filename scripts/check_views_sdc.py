@@ -3,7 +3,8 @@
 
 Usage: check_views_sdc.py SIGNOFF_DIR DEF WORK PORTS MODES SLOW_CORNER FAST_CORNER
 WORK holds the reports timing_MODE_CORNER_views.tsv and timing_MODE_CORNER_committed.tsv of
-flow/views_timing.tcl, PORTS the netlist's ports one a line, and MODES is a list with spaces.
+flow/views_timing.tcl, the first timed with the file of that mode and corner, PORTS the netlist's
+ports one a line, and MODES is a list with spaces. Setup and hold are both checked at both corners.
 """
 import hashlib
 import json
@@ -98,50 +99,51 @@ def main():
         miss("no ports in %s" % ports_path)
 
     for mode in modes.split():
-        for corner, name, side, word in (("slow", slow, "max", "setup"), ("fast", fast, "min", "hold")):
+        for corner, name in (("slow", slow), ("fast", fast)):
             views = read_report(os.path.join(work, "timing_%s_%s_views.tsv" % (mode, corner)))
             committed = read_report(os.path.join(work, "timing_%s_%s_committed.tsv" % (mode, corner)))
             if views is None or committed is None:
                 continue
-            column = 1 if side == "max" else 2
-
-            # Worst slack against the sign-off figure
-            key = "%s_slack_%s_%s_ns" % (word, mode, name)
-            expected = figures.get(key)
-            if not isinstance(expected, (int, float)):
-                miss("%s/report.json has no %s" % (signoff, key))
-            else:
-                found = views["worst"][side]
-                print("FIGURE %s %s %.4f ns at %s, sign-off %.4f ns, difference %+.4f" %
-                      (mode, word, found, name, expected, found - expected))
-                if not abs(found - expected) <= tolerance:
-                    miss("%s %s slack %.4f ns at %s is more than %.3f ns from sign-off's %.4f ns" %
-                         (mode, word, found, name, tolerance, expected))
-
-            # Every port of the netlist, timed alike under both constraints
             if set(views["ports"]) != netlist_ports or set(committed["ports"]) != netlist_ports:
                 miss("%s at %s: the timed ports are not the netlist's (%s)" % (mode, corner, " ".join(
                     sorted(netlist_ports ^ set(views["ports"]) | netlist_ports ^ set(committed["ports"]))[:10])))
-            largest = (0.0, "")
-            untimed = []
-            moved = []
-            for port in sorted(netlist_ports & set(views["ports"]) & set(committed["ports"])):
-                own = views["ports"][port][column]
-                reference = committed["ports"][port][column]
-                if math.isinf(own) != math.isinf(reference):
-                    untimed.append("%s (%s, committed %s)" % (port, own, reference))
-                    continue
-                if math.isinf(own):
-                    continue
-                if abs(own - reference) > abs(largest[0]):
-                    largest = (own - reference, port)
-                if abs(own - reference) > tolerance:
-                    moved.append("%s (%+.4f ns)" % (port, own - reference))
-            print("FIGURE %s %s port slack at %s: largest move %+.4f ns (%s)" %
-                  (mode, word, corner, largest[0], largest[1] or "none"))
-            miss_ports("%s %s at %s: ports timed under one set of constraints only" % (mode, word, corner), untimed)
-            miss_ports("%s %s at %s: port slack moved by more than %.3f ns from the committed constraints" %
-                       (mode, word, corner, tolerance), moved)
+
+            for side, word, column in (("max", "setup", 1), ("min", "hold", 2)):
+                # Worst slack against the sign-off figure
+                key = "%s_slack_%s_%s_ns" % (word, mode, name)
+                expected = figures.get(key)
+                if not isinstance(expected, (int, float)):
+                    miss("%s/report.json has no %s" % (signoff, key))
+                else:
+                    found = views["worst"][side]
+                    print("FIGURE %s %s %.4f ns at %s, sign-off %.4f ns, difference %+.4f" %
+                          (mode, word, found, name, expected, found - expected))
+                    if not abs(found - expected) <= tolerance:
+                        miss("%s %s slack %.4f ns at %s is more than %.3f ns from sign-off's %.4f ns" %
+                             (mode, word, found, name, tolerance, expected))
+
+                # Every port of the netlist, timed alike under both constraints
+                largest = (0.0, "")
+                untimed = []
+                moved = []
+                for port in sorted(netlist_ports & set(views["ports"]) & set(committed["ports"])):
+                    own = views["ports"][port][column]
+                    reference = committed["ports"][port][column]
+                    if math.isinf(own) != math.isinf(reference):
+                        untimed.append("%s (%s, committed %s)" % (port, own, reference))
+                        continue
+                    if math.isinf(own):
+                        continue
+                    if abs(own - reference) > abs(largest[0]):
+                        largest = (own - reference, port)
+                    if abs(own - reference) > tolerance:
+                        moved.append("%s (%+.4f ns)" % (port, own - reference))
+                print("FIGURE %s %s port slack at %s: largest move %+.4f ns (%s)" %
+                      (mode, word, corner, largest[0], largest[1] or "none"))
+                miss_ports("%s %s at %s: ports timed under one set of constraints only" % (mode, word, corner),
+                           untimed)
+                miss_ports("%s %s at %s: port slack moved by more than %.3f ns from the committed constraints" %
+                           (mode, word, corner, tolerance), moved)
 
             # Gaps
             new = {}
