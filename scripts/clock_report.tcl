@@ -64,6 +64,7 @@ foreach clock [all_clocks] {
       puts [format "FIGURE %s_%s_skew_with_sram_ns %.3f" $name $corner \
               [expr { max([tcl::mathfunc::max {*}$logic], $sram_max) - min([tcl::mathfunc::min {*}$logic], $sram_min) }]]
     }
+    dict set seen $name 1
     if { [dict exists $limits $name] } {
       lassign [dict get $limits $name] insertion_limit skew_limit
       if { $late > $insertion_limit } {
@@ -74,14 +75,18 @@ foreach clock [all_clocks] {
         puts [format "MISS %s at %s: skew %.3f ns, limit %.1f ns" $name $corner $skew $skew_limit]
         incr failed
       }
-      dict set seen $name 1
     }
   }
 }
 
 # Forwarded clocks: core_clk at the cell that drives each tx_clkN port. The generated clock at
 # the port itself takes its source latency over both corners at once, so it is not used.
-foreach port [lsort [lmap object [get_ports tx_clk*] { get_name $object }]] {
+foreach port {tx_clk0 tx_clk1 tx_clk2 tx_clk3} {
+  if { [$block findBTerm $port] == "NULL" } {
+    puts "ERROR no port $port"
+    puts "RESULT FAIL"
+    exit 1
+  }
   set driver {}
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     if { [$iterm getIoType] == "OUTPUT" } {
@@ -100,7 +105,8 @@ foreach port [lsort [lmap object [get_ports tx_clk*] { get_name $object }]] {
   }
 }
 
-foreach name [dict keys $limits] {
+# Every clock of the block must have been reported, cfg_clk too, which has no limit
+foreach name {core_clk cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
   if { ![info exists seen] || ![dict exists $seen $name] } {
     puts "ERROR clock $name was not found"
     puts "RESULT FAIL"

@@ -1,5 +1,6 @@
 # Routed design at the slow and fast corners, for the measurement scripts
-# MEASURE_DEF and MEASURE_SDC name the layout, MEASURE_SPEF_DIR holds slow.spef and fast.spef.
+# MEASURE_DEF and MEASURE_SDC name the layout, MEASURE_SPEF_DIR holds slow.spef and fast.spef, and
+# MEASURE_CORNERS, if set, loads only some of the corners.
 
 foreach name {MEASURE_DEF MEASURE_SDC MEASURE_SPEF_DIR} {
   if { ![info exists ::env($name)] } {
@@ -10,18 +11,28 @@ foreach name {MEASURE_DEF MEASURE_SDC MEASURE_SPEF_DIR} {
 }
 set def_file $::env(MEASURE_DEF)
 set sdc_file $::env(MEASURE_SDC)
-set spef(slow) $::env(MEASURE_SPEF_DIR)/slow.spef
-set spef(fast) $::env(MEASURE_SPEF_DIR)/fast.spef
+set corners {slow fast}
+if { [info exists ::env(MEASURE_CORNERS)] } {
+  set corners $::env(MEASURE_CORNERS)
+}
+if { $corners == {} || [llength [lsearch -all -inline -not -regexp $corners {^(slow|fast)$}]] > 0 } {
+  puts "ERROR MEASURE_CORNERS must list slow, fast or both, not '$corners'"
+  puts "RESULT FAIL"
+  exit 1
+}
+foreach corner $corners {
+  set spef($corner) $::env(MEASURE_SPEF_DIR)/$corner.spef
+}
 
 # Parasitics older than the layout belong to another one
-foreach file [list $def_file $sdc_file $spef(slow) $spef(fast)] {
+foreach file [list $def_file $sdc_file {*}[lmap corner $corners { set spef($corner) }]] {
   if { ![file readable $file] } {
     puts "ERROR cannot read $file"
     puts "RESULT FAIL"
     exit 1
   }
 }
-foreach corner {slow fast} {
+foreach corner $corners {
   if { [file mtime $spef($corner)] < [file mtime $def_file] } {
     puts "ERROR $spef($corner) is older than $def_file"
     puts "RESULT FAIL"
@@ -37,17 +48,23 @@ read_lef $sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 read_lef $sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 # Corners as at sign-off: the kit's slow cells with maximum RC, its fast cells with minimum RC
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner slow $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
-read_liberty -corner fast $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C
+        RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C
+        RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  lassign [dict get $corner_libs $corner] cells large small
+  read_liberty -corner $corner $platform/lib/$cells.lib
+  read_liberty -corner $corner $sram/lib/$large.lib
+  read_liberty -corner $corner $sram/lib/$small.lib
+}
 
 read_def $def_file
 read_sdc $sdc_file
-foreach corner {slow fast} {
+foreach corner $corners {
   read_spef -corner $corner $spef($corner)
 }
 

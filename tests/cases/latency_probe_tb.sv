@@ -194,16 +194,34 @@ module latency_probe_tb;
              bench.lane_delay[0], bench.lane_delay[1], bench.lane_delay[2], bench.lane_delay[3]);
   end
 
+  // Aligned word of each link. On the routed netlist (LATENCY_NETLIST) the taps are the Q pins of
+  // the flops that hold these registers, listed by scripts/latency_taps.py.
+  logic [1:0]       link_up;
+  logic [1:0]       word_valid;
+  logic [1:0][31:0] word_data;
+  logic [1:0][3:0]  word_k;
+
+`ifdef LATENCY_NETLIST
+  `include "latency_taps.svh"
+`else
+  for (genvar l = 0; l < 2; l++) begin : g_tap
+    assign link_up[l]    = dut.g_link[l].u_multilane.link_up;
+    assign word_valid[l] = dut.g_link[l].u_multilane.rx_valid;
+    assign word_data[l]  = dut.g_link[l].u_multilane.rx_data;
+    assign word_k[l]     = dut.g_link[l].u_multilane.rx_k;
+  end
+`endif
+
   for (genvar l = 0; l < 2; l++) begin : g_probe
     latency_probe #(.LINK(l)) probe (
       .core_clk   (core_clk),
       .lane_clk   ({bench.rx_clk[2 * l + 1], bench.rx_clk[2 * l]}),
       .lane_data  ({bench.rx_data[2 * l + 1], bench.rx_data[2 * l]}),
       .lane_k     ({bench.rx_k[2 * l + 1], bench.rx_k[2 * l]}),
-      .link_up    (dut.g_link[l].u_multilane.link_up),
-      .word_valid (dut.g_link[l].u_multilane.rx_valid),
-      .word_data  (dut.g_link[l].u_multilane.rx_data),
-      .word_k     (dut.g_link[l].u_multilane.rx_k)
+      .link_up    (link_up[l]),
+      .word_valid (word_valid[l]),
+      .word_data  (word_data[l]),
+      .word_k     (word_k[l])
     );
   end
 
