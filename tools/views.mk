@@ -24,7 +24,7 @@ VIEWS_CORNERS := slow fast
 VIEWS_MODES   := func shift
 VIEWS_FILES    = $(TOP).gds $(TOP).v $(TOP).lef $(TOP)_pins.csv \
                  $(foreach c,$(VIEWS_CORNERS),$(TOP)_$(c).lib $(TOP)_$(c).spef) \
-                 $(foreach m,$(VIEWS_MODES),$(TOP)_$(m).sdc) $(TOP)_final.sdc
+                 $(foreach m,$(VIEWS_MODES),$(foreach c,$(VIEWS_CORNERS),$(TOP)_$(m)_$(c).sdc)) $(TOP)_final.sdc
 
 # Sign-off run of the same layout, whose parasitics and figures the stand-alone constraints are
 # measured and checked with, and the names of its corners
@@ -59,8 +59,9 @@ $(VIEWS_DIR)/$(TOP)_pins.csv: $(VIEWS_FINAL)/$(TOP).def scripts/pin_order.py
 	mkdir -p $(VIEWS_DIR)
 	python3 scripts/pin_order.py $< $@
 
-# Stand-alone constraints. Each mode is read at each corner in a session of its own, which
-# records the commands and measures the mean clock arrivals; the writer then puts the numbers in.
+# Stand-alone constraints, one file per mode and corner. Each mode is read at each corner in a
+# session of its own, which records the commands and measures the mean clock arrivals; the writer
+# then puts that corner's numbers in.
 $(VIEWS_SIGNOFF)/parasitics/%.spef:
 	@echo "MISS no sign-off parasitics $@: run the sign-off of this layout first" \
 	  "(make signoff, or signoff run $(CONFIG) --only timing --out $(VIEWS_SIGNOFF))"; exit 1
@@ -78,10 +79,11 @@ endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_arrivals,$(corner))))
 .SECONDARY: $(foreach m,$(VIEWS_MODES),$(foreach c,$(VIEWS_CORNERS),$(VIEWS_WORK)/$(m)_$(c).arrivals))
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS_WORK)/%_slow.arrivals $(VIEWS_WORK)/%_fast.arrivals \
-                           scripts/write_views_sdc.tcl
-	tclsh scripts/write_views_sdc.tcl $< $(VIEWS_WORK)/$*_slow.plan $(VIEWS_WORK)/$*_fast.plan \
-	  $(VIEWS_WORK)/$*_slow.arrivals $(VIEWS_WORK)/$*_fast.arrivals $@
+define views_sdc
+$(VIEWS_DIR)/$(TOP)_%_$(1).sdc: constraints/%.sdc $(VIEWS_WORK)/%_$(1).arrivals scripts/write_views_sdc.tcl
+	tclsh scripts/write_views_sdc.tcl $$< $(1) $(VIEWS_WORK)/$$*_$(1).plan $(VIEWS_WORK)/$$*_$(1).arrivals $$@
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc,$(corner))))
 
 # Abstract
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_ODB) flow/views_lef.tcl
@@ -113,7 +115,7 @@ views_timing = VIEWS_LIBS='$(VIEWS_LIBS_$(2))' VIEWS_NETLIST=$$dir/$(TOP).v VIEW
   $(VIEWS_RUN) flow/views_timing.tcl > $$dir/work/timing_$(1)_$(2)_$(3).log 2>&1 \
   || { echo "MISS timing of $(1) at $(2) with the $(3) constraints, see $$dir/work/timing_$(1)_$(2)_$(3).log"; status=1; };
 
-views_timing_runs = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_timing,$(mode),$(corner),views,$$dir/$(TOP)_$(mode).sdc) $(call views_timing,$(mode),$(corner),committed,constraints/$(mode).sdc)))
+views_timing_runs = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_timing,$(mode),$(corner),views,$$dir/$(TOP)_$(mode)_$(corner).sdc) $(call views_timing,$(mode),$(corner),committed,constraints/$(mode).sdc)))
 
 # Self-check of the views in VIEWS_DIR. The port list comes from the routed netlist, one bit a line.
 VIEWS_PORTS_NETLIST ?= $(VIEWS_FINAL)/$(TOP).v
@@ -166,9 +168,9 @@ missing=$$(comm -23 $$dir/work/ports.txt $$dir/work/csv_pins.txt | tr '\n' ' ');
 extra=$$(comm -13 $$dir/work/ports.txt $$dir/work/csv_pins.txt | tr '\n' ' '); \
 [ -z "$$extra" ] || { echo "MISS rows of $$csv that are no port of the netlist: $$extra"; status=1; }; \
 echo "FIGURE pin_rows $$(wc -l < $$dir/work/csv_pins.txt) for $$ports ports"; \
-for mode in $(VIEWS_MODES); do \
-  grep -q -E '^ *(source|proc) |reference_pin|at_mean_arrival' $$dir/$(TOP)_$$mode.sdc 2>/dev/null \
-    && { echo "MISS $(TOP)_$$mode.sdc does not stand alone"; status=1; }; \
+for file in $(foreach m,$(VIEWS_MODES),$(foreach c,$(VIEWS_CORNERS),$(TOP)_$(m)_$(c).sdc)); do \
+  grep -q -E '^ *(source|proc) |reference_pin|at_mean_arrival' $$dir/$$file 2>/dev/null \
+    && { echo "MISS $$file does not stand alone"; status=1; }; \
 done; \
 rm -f $$dir/work/timing_*.tsv; \
 $(views_timing_runs) \
