@@ -1,6 +1,7 @@
 # Measurements of the routed design that sign-off does not make, included by the top Makefile
-# after sim.mk. The lane latency runs the sign-off bench in the simulator's two-state mode (poppy
-# verilate), because its four-state run stops at time zero on the far node's unknown lane words.
+# after sim.mk. The lane latency on the RTL runs the sign-off bench in the simulator's two-state mode
+# (poppy verilate), because its four-state run stops at time zero on the far node's unknown lane
+# words. The same bench around the routed netlist runs in four states from X.
 
 MEASURE_DIR     := $(BUILD)/measure
 MEASURE_THREADS ?= 4
@@ -9,15 +10,17 @@ MEASURE_RUN     := $(MEASURE_DIR)/final
 MEASURE_ENV      = MEASURE_DEF=$(MEASURE_RUN)/$(TOP).def MEASURE_SDC=$(MEASURE_RUN)/$(TOP).sdc MEASURE_SPEF_DIR=$(MEASURE_RUN)
 MEASURE_STA      = openroad -no_splash -threads $(MEASURE_THREADS) -exit
 
-.PHONY: measure measure-gray measure-clocks measure-utilization latency latency-build measure-faults vc-bench
+.PHONY: measure measure-gray measure-clocks measure-forwarded measure-utilization latency latency-build \
+        latency-netlist measure-faults vc-bench
 
-measure: measure-gray measure-clocks measure-utilization latency
+measure: measure-gray measure-clocks measure-forwarded measure-utilization latency latency-netlist
 
 # Layout copy and its corner parasitics, so that a new layout cannot change under a run
-$(MEASURE_RUN)/slow.spef: $(MEASURE_LAYOUT)/$(TOP).def $(MEASURE_LAYOUT)/$(TOP).sdc scripts/extract_corners.tcl
+$(MEASURE_RUN)/slow.spef: $(MEASURE_LAYOUT)/$(TOP).def $(MEASURE_LAYOUT)/$(TOP).sdc $(MEASURE_LAYOUT)/$(TOP).v \
+                          scripts/extract_corners.tcl
 	rm -rf $(MEASURE_RUN)
 	mkdir -p $(MEASURE_RUN)
-	cp $(MEASURE_LAYOUT)/$(TOP).def $(MEASURE_LAYOUT)/$(TOP).sdc $(MEASURE_RUN)/
+	cp $(MEASURE_LAYOUT)/$(TOP).def $(MEASURE_LAYOUT)/$(TOP).sdc $(MEASURE_LAYOUT)/$(TOP).v $(MEASURE_RUN)/
 	MEASURE_DEF=$(MEASURE_RUN)/$(TOP).def MEASURE_SPEF_DIR=$(MEASURE_RUN) \
 	  $(MEASURE_STA) scripts/extract_corners.tcl > $(MEASURE_RUN)/extract.log 2>&1 \
 	  || { tail -20 $(MEASURE_RUN)/extract.log; exit 1; }
@@ -29,6 +32,21 @@ measure-gray: $(MEASURE_RUN)/slow.spef
 measure-clocks: $(MEASURE_RUN)/slow.spef
 	set -o pipefail; $(MEASURE_ENV) $(MEASURE_STA) scripts/clock_report.tcl 2>&1 \
 	  | tee $(MEASURE_RUN)/clocks.log | grep -E '^(clock|core_clk|cfg_clk|rx_clk|FIGURE|MISS|ERROR|RESULT)'
+
+# Forwarded clocks against their data, one corner per session. The flow's SDC names the slow library
+# in its driving cells, which a fast session does not load, so the copy drops the name and each
+# corner takes its own cell, as at sign-off.
+$(MEASURE_RUN)/corner.sdc: $(MEASURE_RUN)/slow.spef
+	sed -E 's/ -library [^ ]+//' $(MEASURE_RUN)/$(TOP).sdc > $@
+
+measure-forwarded: $(MEASURE_RUN)/corner.sdc
+	@status=0; for corner in slow fast; do \
+	  MEASURE_CORNERS=$$corner MEASURE_DEF=$(MEASURE_RUN)/$(TOP).def MEASURE_SDC=$< MEASURE_SPEF_DIR=$(MEASURE_RUN) \
+	    $(MEASURE_STA) scripts/forwarded_clocks.tcl > $(MEASURE_RUN)/forwarded_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(lane|[0-3] |FIGURE|MISS|ERROR)' $(MEASURE_RUN)/forwarded_$$corner.log; \
+	  grep -q -x 'RESULT PASS' $(MEASURE_RUN)/forwarded_$$corner.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL"; exit 1; fi
 
 measure-utilization: $(MEASURE_RUN)/slow.spef
 	set -o pipefail; MEASURE_DEF=$(MEASURE_RUN)/$(TOP).def $(MEASURE_STA) scripts/utilization.tcl 2>&1 \
@@ -54,30 +72,54 @@ latency-build:
 	  --top-module latency_probe_tb -o probe $(LATENCY_MODELS) $(LATENCY_RTL) $(BENCH_FILES) \
 	  tests/cases/latency_probe_tb.sv > $(LATENCY_DIR)/build.log 2>&1 || { tail -20 $(LATENCY_DIR)/build.log; exit 1; }
 
-# A run counts only with the bench passed and both probes passed
+# A run counts only with the bench passed and both probes passed:
+# $(call latency_sweep,DIR,COMMAND,FIGURE), COMMAND running one probe with the plusargs that follow
+define latency_sweep
+status=0; runs=0; \
+for period in $(LATENCY_PERIODS); do for phase in $(LATENCY_PHASES); do for step in $(LATENCY_STEPS); do \
+  log=$(1)/run_$${period}_$${phase}_$${step}.log; runs=$$((runs + 1)); \
+  timeout 600 $(2) +test=workload +far_period_ns=$$period \
+    +phase_ns=$$phase +phase_step_ns=$$step > $$log 2>&1 || status=1; \
+  grep -q '^BENCH PASS' $$log && [ $$(grep -c '^latency probe PASS' $$log) -eq 2 ] || status=1; \
+  printf '%s %s %s %s\n' $$period $$phase $$step "$$(grep -h -E '^FIGURE lane_to_word_(cycles|ns)' $$log | tr '\n' ' ')"; \
+done; done; done; \
+cycles=$$(cat $(1)/run_*.log | awk '/^FIGURE lane_to_word_cycles/ { if ($$3 > worst) worst = $$3; n++ } END { if (n) print worst }'); \
+ns=$$(cat $(1)/run_*.log | awk '/^FIGURE lane_to_word_ns/ { if ($$3 > worst) worst = $$3; n++ } END { if (n) print worst }'); \
+count=$$(grep -h -c '^FIGURE lane_to_word_cycles' $(1)/run_*.log | awk '{ n += $$1 } END { print n + 0 }'); \
+[ "$$count" -eq $$((2 * runs)) ] || status=1; \
+echo "FIGURE $(3)_runs $$runs"; \
+echo "FIGURE $(3)_cycles_max $${cycles:-none}"; \
+echo "FIGURE $(3)_ns_max $${ns:-none}"; \
+if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL"; exit 1; fi
+endef
+
 latency: latency-build
-	@status=0; runs=0; \
-	for period in $(LATENCY_PERIODS); do for phase in $(LATENCY_PHASES); do for step in $(LATENCY_STEPS); do \
-	  log=$(LATENCY_DIR)/run_$${period}_$${phase}_$${step}.log; runs=$$((runs + 1)); \
-	  timeout 600 $(LATENCY_DIR)/obj/probe +verilator+seed+1 +test=workload +far_period_ns=$$period \
-	    +phase_ns=$$phase +phase_step_ns=$$step > $$log 2>&1 || status=1; \
-	  grep -q '^BENCH PASS' $$log && [ $$(grep -c '^latency probe PASS' $$log) -eq 2 ] || status=1; \
-	  printf '%s %s %s %s\n' $$period $$phase $$step "$$(grep -h -E '^FIGURE lane_to_word_(cycles|ns)' $$log | tr '\n' ' ')"; \
-	done; done; done; \
-	cycles=$$(cat $(LATENCY_DIR)/run_*.log | awk '/^FIGURE lane_to_word_cycles/ { if ($$3 > worst) worst = $$3; n++ } END { if (n) print worst }'); \
-	ns=$$(cat $(LATENCY_DIR)/run_*.log | awk '/^FIGURE lane_to_word_ns/ { if ($$3 > worst) worst = $$3; n++ } END { if (n) print worst }'); \
-	count=$$(grep -h -c '^FIGURE lane_to_word_cycles' $(LATENCY_DIR)/run_*.log | awk '{ n += $$1 } END { print n + 0 }'); \
-	[ "$$count" -eq $$((2 * runs)) ] || status=1; \
-	echo "FIGURE lane_to_word_runs $$runs"; \
-	echo "FIGURE lane_to_word_cycles_max $${cycles:-none}"; \
-	echo "FIGURE lane_to_word_ns_max $${ns:-none}"; \
-	if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL"; exit 1; fi
+	@$(call latency_sweep,$(LATENCY_DIR),$(LATENCY_DIR)/obj/probe +verilator+seed+1,lane_to_word)
+
+# The same probe on the routed netlist with the kit's cell models, in four states from X. The taps
+# are the Q pins of the aligned-word flops, since the netlist is flat.
+LATENCY_NETLIST_DIR ?= $(MEASURE_DIR)/latency_netlist
+LATENCY_NETLIST     ?= $(MEASURE_RUN)/$(TOP).v
+LATENCY_GATE_SIM     = $(POPPY) sim -nospecify --threads $(MEASURE_THREADS) --build-threads $(MEASURE_THREADS) --seed 1 \
+                       $(KIT_MODELS) $(LATENCY_NETLIST) $(BENCH_FILES) -DLATENCY_NETLIST -I$(LATENCY_NETLIST_DIR) \
+                       tests/cases/latency_probe_tb.sv --top latency_probe_tb
+
+latency-netlist: $(LATENCY_NETLIST) scripts/latency_taps.py
+	@rm -rf $(LATENCY_NETLIST_DIR); mkdir -p $(LATENCY_NETLIST_DIR)
+	@python3 scripts/latency_taps.py $(LATENCY_NETLIST) $(LATENCY_NETLIST_DIR)/latency_taps.svh
+	@$(call latency_sweep,$(LATENCY_NETLIST_DIR),$(LATENCY_GATE_SIM),netlist_lane_to_word)
+
+# The copy is made with the parasitics; a copy from before the netlist was copied too is made again.
+$(MEASURE_RUN)/$(TOP).v: $(MEASURE_RUN)/slow.spef
+	@test -s $@ || { echo "MISS no $@ in the layout copy: remove $(MEASURE_RUN) and run again"; exit 1; }
 
 # Each measurement on an input with one fault must fail, and for the reason that the fault gives:
 # lane 1's write pointer bit 2 routed far out of its way at the slow corner, no parasitics for
-# the clock report, a DEF cut short, and six more rx_clk stages in front of every lane receiver.
+# the clock report, tx_clk2 routed far out of its way at the fast corner, a DEF cut short, six more
+# rx_clk stages in front of every lane receiver, and bit 3 of link 0's aligned word held at 0 in
+# the routed netlist.
 FAULT_RUN := $(MEASURE_DIR)/faults
-measure-faults: $(MEASURE_RUN)/slow.spef
+measure-faults: $(MEASURE_RUN)/corner.sdc
 	rm -rf $(FAULT_RUN)
 	mkdir -p $(FAULT_RUN)/gray $(FAULT_RUN)/nospef
 	cp $(MEASURE_RUN)/$(TOP).def $(MEASURE_RUN)/$(TOP).sdc $(MEASURE_RUN)/fast.spef $(FAULT_RUN)/gray/
@@ -90,6 +132,13 @@ measure-faults: $(MEASURE_RUN)/slow.spef
 	  $(MEASURE_STA) scripts/clock_report.tcl > $(FAULT_RUN)/clocks.log 2>&1
 	grep -E '^ERROR cannot read .*slow.spef' $(FAULT_RUN)/clocks.log
 	grep -x 'RESULT FAIL' $(FAULT_RUN)/clocks.log
+	mkdir -p $(FAULT_RUN)/forwarded
+	cp $(MEASURE_RUN)/$(TOP).def $(MEASURE_RUN)/corner.sdc $(FAULT_RUN)/forwarded/
+	python3 scripts/spef_fault.py $(MEASURE_RUN)/fast.spef $(FAULT_RUN)/forwarded/fast.spef tx_clk2 200
+	! MEASURE_CORNERS=fast MEASURE_DEF=$(FAULT_RUN)/forwarded/$(TOP).def MEASURE_SDC=$(FAULT_RUN)/forwarded/corner.sdc \
+	  MEASURE_SPEF_DIR=$(FAULT_RUN)/forwarded $(MEASURE_STA) scripts/forwarded_clocks.tcl > $(FAULT_RUN)/forwarded.log 2>&1
+	grep -E '^MISS lane 2 at fast: hold' $(FAULT_RUN)/forwarded.log
+	grep -x 'RESULT FAIL' $(FAULT_RUN)/forwarded.log
 	head -c 20000000 $(MEASURE_RUN)/$(TOP).def > $(FAULT_RUN)/cut.def
 	! MEASURE_DEF=$(FAULT_RUN)/cut.def $(MEASURE_STA) scripts/utilization.tcl > $(FAULT_RUN)/utilization.log 2>&1
 	! grep -q '^RESULT PASS' $(FAULT_RUN)/utilization.log
@@ -99,6 +148,13 @@ measure-faults: $(MEASURE_RUN)/slow.spef
 	  > $(FAULT_RUN)/latency.log 2>&1
 	grep -q -E 'took 1[3-9] core cycles' $(FAULT_RUN)/latency/run_*.log
 	grep -x 'RESULT FAIL' $(FAULT_RUN)/latency.log
+	python3 scripts/netlist_fault.py $(MEASURE_RUN)/$(TOP).v $(FAULT_RUN)/netlist.v \
+	  pin 'g_link[0].u_multilane.rx_data[3]' D "1'b0"
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) latency-netlist \
+	  LATENCY_NETLIST=$(FAULT_RUN)/netlist.v LATENCY_NETLIST_DIR=$(FAULT_RUN)/latency_netlist \
+	  LATENCY_PERIODS=9.999 LATENCY_PHASES=0.5 LATENCY_STEPS=1.3 > $(FAULT_RUN)/latency_netlist.log 2>&1
+	grep -q 'link 0 lane [01]: aligned word .* was not seen at the port' $(FAULT_RUN)/latency_netlist/run_*.log
+	grep -x 'RESULT FAIL' $(FAULT_RUN)/latency_netlist.log
 	@echo "Every measurement failed on its faulty input."
 
 # Throughput at other NUM_VC, outside sign-off: the bench around the design at NUM_VC = 2 and 8,
