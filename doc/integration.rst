@@ -99,14 +99,68 @@ Clocks
    * - ``tx_clk0`` to ``tx_clk3``
      - out
      - ``core_clk`` forwarded by the block
-     - routed to the serializer with its lane's data, delays matched within 0.1 ns
+     - routed to the serializer with its lane's data, delays matched as given under Forwarded clocks
 
 The block's constraints give ``core_clk`` and ``cfg_clk`` the same source latency, and the paths between them are timed.
 An offset between the two at the pins therefore comes straight out of the 50 ps hold uncertainty.
-The forwarded clocks leave with only 0.1 ns of hold margin at the serializer (Birdwing-SFN floorplan and clocking, Forwarded clocks), which is why the chip's routes from the block to the serializer must match that closely.
+The lane clocks are asynchronous to both and to one another, and every crossing is inside the block.
 
 In the ``shift`` mode every clock, ``cfg_clk`` and ``rx_clk0`` to ``rx_clk3`` included, runs at 40 ns from its own pin.
 The chip's test logic must bypass the divider and the deserializers to supply them.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+``tx_clkN`` leaves the block on the same ``core_clk`` edge as lane N's data, so the serializer's 4.0 ns setup and 1.0 ns hold are shared between the block and the chip's routes.
+``make measure`` gives the arrival of the clock edge at each ``tx_clkN`` pin and the earliest and latest data arrival over the lane's 18 ``tx_dataN`` and ``tx_kN`` pins, both counted from the ``core_clk`` edge at its pin, with the 5% derates, one corner per session.
+Setup is 10 ns plus the clock's early arrival, less 0.3 ns of uncertainty, the 4.0 ns and the latest data.
+Hold is the earliest data less the clock's late arrival, 0.05 ns of uncertainty and the 1.0 ns.
+These leave out the credit for the tree shared by clock and data, which the timer gives and which makes its own slack up to 0.13 ns better.
+
+.. list-table:: Forwarded clocks at the pins, layout of commit 2f23a05 (ns)
+   :header-rows: 1
+   :widths: 8 17 17 12 17 17 12
+
+   * - lane
+     - ``tx_clkN``, slow
+     - data, slow
+     - setup, slow
+     - ``tx_clkN``, fast
+     - data, fast
+     - hold, fast
+   * - 0
+     - 2.511 to 2.775
+     - 6.379 to 7.437
+     - 0.774
+     - 0.953 to 1.053
+     - 2.599 to 2.993
+     - 0.496
+   * - 1
+     - 2.506 to 2.770
+     - 6.386 to 7.365
+     - 0.841
+     - 0.956 to 1.057
+     - 2.628 to 2.996
+     - 0.522
+   * - 2
+     - 2.720 to 3.007
+     - 6.249 to 7.462
+     - 0.958
+     - 1.026 to 1.133
+     - 2.581 to 3.034
+     - 0.397
+   * - 3
+     - 2.921 to 3.228
+     - 6.590 to 7.619
+     - 1.001
+     - 1.073 to 1.186
+     - 2.732 to 3.099
+     - 0.495
+
+Hold at the slow corner (2.19 ns or more) and setup at the fast corner (3.66 ns or more) do not bind.
+The chip's routes from the block's pins to the serializer's pins come on top of these arrivals.
+A clock route that is slower than the data routes of its lane takes from hold, so at the fast corner it may be at most 0.39 ns slower than any of them (lane 2, the tightest, and 0.49 ns or more on the others).
+A data route that is slower than its clock route takes from setup, so at the slow corner it may be at most 0.77 ns slower (lane 0, and 0.84 ns or more on the others).
 
 Resets and test controls
 ------------------------
@@ -154,6 +208,9 @@ The stand-alone constraints below turn these budgets into plain port delays.
 
 In the ``shift`` mode the lane ports keep their budgets but count from the mean arrival too, ``rx_dataN`` of ``rx_clkN`` and ``tx_dataN`` of ``core_clk``, since no serializer is served then.
 
+A lane word reaches its link's aligned word register at most 12 core cycles after its ``rx_clkN`` edge at the pin, with the two lanes of the link in step (the specification's fixed latency).
+``make measure`` runs a probe of this on the sign-off bench over both far-node periods and 15 lane phases: the worst of the 30 runs was 8 cycles (70.02 ns), both on the RTL of commit 2f23a05 and on the routed netlist of its layout with the kit's cell models (simulated without cell delays, so the figure counts cycles and not the delay of the wires).
+
 The block is timed with every input driven by an sg13g2_buf_2 (clock inputs by an sg13g2_buf_8) and every output loaded with 20 fF, except the lane outputs at 40 fF.
 The chip must drive at least as strongly and load no more.
 
@@ -161,28 +218,125 @@ Supplies and power
 ------------------
 
 The supplies are VDD and VSS.
-Their pins are TopMetal1 straps 6 um wide that run north to south over the whole block, VDD and VSS alternating every 50 um.
-The chip feeds them from TopMetal2 straps that run east to west, with the straps of each net at most 200 um apart over the block and TopVia2 at every crossing with a block strap of the same net.
+Their pins are TopMetal1 straps 6 um wide that run north to south over almost the whole height of the block, VDD and VSS alternating every 50 um, so each net has a strap every 100 um.
+The positions below are the strap centrelines in the layout of commit 2f23a05, from the die's south-west corner.
+
+.. list-table:: TopMetal1 supply straps, layout of commit 2f23a05
+   :header-rows: 1
+   :widths: 10 10 40 12 28
+
+   * - net
+     - straps
+     - x (um)
+     - width (um)
+     - y (um)
+   * - VDD
+     - 24
+     - 104.16 to 2,404.16, every 100
+     - 6
+     - 22.46 to 1,625.62
+   * - VSS
+     - 24
+     - 54.16 to 2,354.16, every 100
+     - 6
+     - 22.05 to 1,626.03
+
+A few shorter TopMetal1 pieces near the west and east edges (VDD at x = 26.54, VSS at x = 35.66 and 2,415.98) belong to the same pins.
+They need no feed of their own.
+
+The chip feeds the straps from TopMetal2 straps that run east to west, VDD at y = 122.68 + 200 j um and VSS at y = 222.68 + 200 j um (j = 0 to 7), with a TopVia2 at every crossing with a block strap of the same net.
+That gives 192 feed points on each net, and these are the points at which sign-off held the supplies for its drop check, generated from the layout's straps by ``make feed-points``.
+A chip strap crosses the block's straps of the other net without a via.
 
 The static drop limit of the specification is 3% per rail for the chip and the block together.
 The block takes 1% (12 mV at the typical 1.2 V), from its TopMetal1 pins down to the cells and macro pins, and the chip keeps 2% for its own path from the pads to those pins.
-With the feed above, sign-off measured a static drop of 0.535 mV on VDD and 0.900 mV on VSS in the block (0.045% and 0.075%), on the layout of record 13; the feed points it used are generated from the layout's straps by ``make feed-points``.
 
-Sign-off gives 63.6 mW for the whole block under the workload in the typical corner, of which 22.8 mW are standard cells and the rest the SRAMs, and ``make power-ratio`` gives 4.3 mW of standard-cell power in idle with the links up (record 13).
+.. list-table:: Static drop in the block, sign-off of the layout of commit 2f23a05 (record 13)
+   :header-rows: 1
+   :widths: 10 16 16 22 36
+
+   * - rail
+     - worst drop
+     - of 1.2 V
+     - of the block's 12 mV
+     - where
+   * - VDD
+     - 0.535 mV
+     - 0.045%
+     - 4.5%
+     - ``g_link[0].u_multilane.rx_data[1]`` at (746.9, 358.6) um
+   * - VSS
+     - 0.900 mV
+     - 0.075%
+     - 7.5%
+     - ``clkbuf_3_2__f_core_clk`` at (1,580.4, 475.9) um
+
+The check takes the power of every instance from sign-off's power analysis of the workload, 63.6 mW for the whole block in the typical corner, of which 22.8 mW are standard cells and the rest the SRAMs.
 That is about 53 mA under full load.
+``make power-ratio`` gives 4.3 mW of standard-cell power in idle with the links up (record 13).
 
 Scan
 ----
 
 The block has 16 scan chains, each inside one clock domain, so no lockup latches are needed.
-In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, every reset comes straight from its port, and every internal reset source is gated off.
-Every clock gate takes ``scan_en`` as its test enable.
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]`` and shifts on the rising edge of its clock.
+The lengths are those of the layout's scan chain file (``build/pnr/place/scan_chains.tsv``) for the layout of commit 2f23a05.
+
+.. list-table:: Scan chains, layout of commit 2f23a05
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - chains
+     - clock
+     - flip-flops in each
+   * - 0
+     - ``cfg_clk``
+     - 288
+   * - 1
+     - ``cfg_clk``
+     - 289
+   * - 2
+     - ``core_clk``
+     - 412
+   * - 3 to 11
+     - ``core_clk``
+     - 413
+   * - 12 to 15
+     - ``rx_clk0`` to ``rx_clk3``, one each
+     - 196
+
+That is 5,490 flip-flops, and a load or unload takes 413 shift cycles, 16.5 us at 25 MHz.
+
+The ``shift`` mode is timed at 40 ns on every clock, for a tester at 25 MHz.
+The tester may change ``scan_in[N]`` from the edge of chain N's clock on and must have it settled 30 ns before the next edge, and ``scan_out[N]`` is valid from 10 ns before the next edge until that edge, both counted from the mean clock arrival at the registers as in Port timing.
+The tester must hold the following during the shift:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - pins
+     - held
+   * - ``test_mode``, ``scan_en``
+     - 1
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - 1, because in ``test_mode`` every reset comes straight from its port and a low clears the chains
+   * - ``core_clk``, ``cfg_clk``, ``rx_clk0`` to ``rx_clk3``
+     - a 40 ns clock on each, from the tester and not through the chip's divider or the deserializers
+   * - ``rx_lock0`` to ``rx_lock3``
+     - any value, since every internal reset source is gated off in ``test_mode``
+   * - all other inputs
+     - steady, while the outputs other than ``scan_out`` may be ignored
+
+Every clock gate takes ``scan_en`` as its test enable, so every gated branch shifts.
+The scan shift simulation (``make scan-sim``) shifts patterns through all 16 chains of the layout netlist with ``rx_lockN`` low, high and random.
+A capture cycle, with ``test_mode`` high and ``scan_en`` low, is timed by neither mode.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views below into ``build/views`` from the routed database of ``make pnr-final`` and the sign-off run of that layout, which ``make signoff`` leaves in ``build/signoff/full`` (``VIEWS_SIGNOFF=DIR`` names another).
-It only reads them, so it is run again after every new layout and its sign-off, and it took 17 s on the layout of commit 2f23a05.
+It only reads them, so it is run again after every new layout and its sign-off, and it took 1 min 48 s on the layout of commit 2f23a05, most of it in the eight timing sessions of its check.
 The design is not signed off yet (see the README), so these are the views of the current routed database.
 Unless a sentence names another run, the figures in this section come from that run.
 
@@ -208,9 +362,9 @@ Unless a sentence names another run, the figures in this section come from that 
    * - ``birdwing_sfn_slow.spef``, ``birdwing_sfn_fast.spef``
      - parasitics of the 31,570 routed nets
      - extraction of the final database with the kit's rules
-   * - ``birdwing_sfn_func.sdc``, ``birdwing_sfn_shift.sdc``
-     - the block's constraints of the ``func`` and ``shift`` modes, standing alone, with every port delay as a number
-     - written from ``constraints/`` and the mean clock arrivals of the final database with the sign-off parasitics
+   * - ``birdwing_sfn_func_slow.sdc``, ``birdwing_sfn_func_fast.sdc``, ``birdwing_sfn_shift_slow.sdc``, ``birdwing_sfn_shift_fast.sdc``
+     - the block's constraints of the ``func`` and ``shift`` modes, standing alone, one file for each corner, with every port delay as a number
+     - written from ``constraints/`` and the mean clock arrivals of the final database at that corner with the sign-off parasitics
    * - ``birdwing_sfn_pins.csv``
      - every signal pin with its edge, order along the edge, layer, centre, width and depth in um, and for lane pins the lane and its window on the south edge
      - read from the final DEF
@@ -264,7 +418,7 @@ The models leave out the following:
 * The derates. The delays stand without the 5% early and late derate of sign-off, so the chip applies its own 5% cell derate to the block's arcs. With that derate, the arrivals at ``m_axis_tvalid``, ``irq`` and ``s_axis_tready`` from the models matched the block's flat timing with the same SPEF within 2 ps at both corners in a check with OpenSTA.
 * The exceptions between clocks, that is the 8 ns bounds and the hold exceptions between the lane clocks and ``core_clk``. They act only on paths inside the block.
 * The 8 ns bound on the resets and ``rx_lockN``, which has no clock. The block's own sign-off times it.
-* The ``shift`` mode. The chip times scan shift with the netlist, the SPEF and ``birdwing_sfn_shift.sdc``.
+* The ``shift`` mode. The chip times scan shift with the netlist, the SPEF and ``birdwing_sfn_shift_slow.sdc`` or ``birdwing_sfn_shift_fast.sdc``.
 * Arcs on pins that the ``func`` mode does not time: the 19 unread AXI4-Lite address and data bits, ``test_mode`` and ``scan_en`` (held low), ``s_axil_rresp`` (constant) and ``scan_out``, which is held low in the ``func`` mode.
 * Power. The models have no leakage or internal power.
 
@@ -282,15 +436,20 @@ Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` take the AXI4 and scan port budgets from the layout that is loaded, through a helper of the sign-off installation, so the chip cannot read them on their own.
-``birdwing_sfn_func.sdc`` and ``birdwing_sfn_shift.sdc`` hold the same clocks, case analysis, drivers, loads, derates and exceptions with their comments, the loops written out, and every port delay as a number.
-Neither file sources a script, defines a procedure or names a reference pin.
+The stand-alone files hold the same clocks, case analysis, drivers, loads, derates and exceptions with their comments, the loops written out, and every port delay as a number.
+None of them sources a script, defines a procedure or names a reference pin.
+
+The mean clock arrival that a port delay counts from differs by more than 1 ns between the corners, so there is one file for each mode and corner.
+The chip reads ``birdwing_sfn_MODE_slow.sdc`` for setup and hold at the slow corner and ``birdwing_sfn_MODE_fast.sdc`` for both at the fast corner.
+A file read at the other corner gives wrong figures: the slow ``func`` file read at the fast corner shows 1.82 ns of setup where sign-off has 3.13 ns, and -1.23 ns of hold where sign-off has 0.04 ns.
 
 ``flow/views_sdc.tcl`` reads the committed file of a mode on the final database with the sign-off parasitics, in a session of its own for each corner.
 It records every command and measures the mean clock arrival at the registers of each clock, leaving out the SRAM clock pins, which the tree takes early on purpose.
-``scripts/write_views_sdc.tcl`` then writes the file.
+``scripts/write_views_sdc.tcl`` then writes the file of that corner.
 An input delay is its budget plus the mean arrival, since the chip launches the data at the registers' edge, and an output delay is its budget minus the mean arrival, since the chip captures at that edge.
-As at sign-off, the ``-max`` values take the slow corner, with the late arrival for inputs and the early one for outputs, and the ``-min`` values take the fast corner the other way round.
-For example, the AXI4-Stream inputs of the ``func`` mode get ``-max 7.7427`` (5.5 + 2.2427) and ``-min 0.8412``, and its outputs ``-max 3.4709`` (5.5 - 2.0291) and ``-min -0.9298``.
+As at sign-off, the ``-max`` values take the late arrival for inputs and the early one for outputs, and the ``-min`` values the other way round, all at the file's own corner.
+For example, the AXI4-Stream inputs of the ``func`` mode get ``-max 7.7427`` (5.5 + 2.2427) and ``-min 2.0291`` in the slow file and ``-max 6.4298`` and ``-min 0.8412`` in the fast one.
+Its outputs get ``-max 3.4709`` (5.5 - 2.0291) and ``-min -2.2427`` in the slow file and ``-max 4.6588`` and ``-min -0.9298`` in the fast one.
 
 .. list-table:: Mean clock arrival at the registers, layout of commit 2f23a05, sign-off parasitics (ns)
    :header-rows: 1
@@ -339,18 +498,11 @@ For example, the AXI4-Stream inputs of the ``func`` mode get ``-max 7.7427`` (5.
      - 0.3263
      - 0.3606
 
-The numbers hold for setup at the slow corner and hold at the fast corner, which are the checks that bind, and the chip should time the block's ports at those corners only.
-Read at the other two, they mislead.
-Hold at the slow corner shows -0.84 ns in the ``func`` mode on 84 AXI4 inputs and -0.95 ns in the ``shift`` mode on 94 AXI4 and scan inputs, because their ``-min`` values carry the fast corner's arrival, about 1.2 ns earlier than the slow one.
-Setup at the fast corner shows 1.82 ns in the ``func`` mode where sign-off has 3.13 ns.
+A plain number loses the credit that the timer gives for the clock path shared by the launching register and sign-off's reference register.
+The AXI4 and scan ports therefore read up to 0.15 ns worse than with the committed constraints (0.13 ns at ``s_axil_wready`` for ``func`` setup and 0.15 ns at ``scan_out[2]`` for ``shift`` hold, both at the slow corner).
+The worst slack of the block is not on a port, and it agrees with sign-off.
 
-A plain number also loses the credit that the timer gives for the clock path shared by the launching register and sign-off's reference register.
-The AXI4 and scan outputs therefore read up to 0.15 ns worse than at sign-off (0.13 ns at ``s_axil_wready`` in the ``func`` mode), and the data inputs agree within 3 ps.
-In the ``func`` mode the scan ports have a budget of 2.0 ns for both ``-min`` and ``-max``, so ``scan_out`` gets a ``-min`` (1.1286) above its ``-max`` (0.0104), which timers warn about.
-Those ports time no path in that mode.
-
-With the sign-off parasitics, the stand-alone files give the worst slack below on the hand-off netlist in the layout tool, against the sign-off figures of the same layout.
-Read into OpenSTA with the same netlist and parasitics, they gave the sign-off figures to 0.01 ps.
+With the sign-off parasitics, the stand-alone files give the worst slack below on the hand-off netlist in the layout tool, each at its own corner, against the sign-off figures of the same layout.
 
 .. list-table:: Worst slack, layout of commit 2f23a05 (ns)
    :header-rows: 1
@@ -368,6 +520,16 @@ Read into OpenSTA with the same netlist and parasitics, they gave the sign-off f
      - 0.8772
    * - ``func``
      - hold
+     - slow_1p08V_125C
+     - 0.2090
+     - 0.2091
+   * - ``func``
+     - setup
+     - fast_1p32V_m40C
+     - 3.1340
+     - 3.1345
+   * - ``func``
+     - hold
      - fast_1p32V_m40C
      - 0.0429
      - 0.0426
@@ -376,6 +538,16 @@ Read into OpenSTA with the same netlist and parasitics, they gave the sign-off f
      - slow_1p08V_125C
      - 1.2767
      - 1.2772
+   * - ``shift``
+     - hold
+     - slow_1p08V_125C
+     - 0.2090
+     - 0.2091
+   * - ``shift``
+     - setup
+     - fast_1p32V_m40C
+     - 5.3411
+     - 5.3412
    * - ``shift``
      - hold
      - fast_1p32V_m40C
@@ -394,10 +566,10 @@ It also fails when a model has no clock pin ``core_clk`` or no clock-to-output a
 On a copy of the views with the pin ``rx_data2[7]`` deleted from the LEF, it stopped with ``MISS ports without a LEF pin: rx_data2[7]`` and ``RESULT FAIL``.
 
 The check also fails when a port of the netlist has no row or more than one row in the pin order view, or a row is no port, and when a stand-alone SDC sources a file, defines a procedure or names a reference pin.
-It then times each mode in the layout tool on the hand-off netlist with the sign-off parasitics, setup at the slow corner and hold at the fast one, once with the stand-alone SDC and once with the committed one, each in a session of its own, and ``scripts/check_views_sdc.py`` compares them.
-A mode fails when its worst slack lies more than 2% of the 10 ns period (0.2 ns, the record tolerance of sign-off) from the sign-off figure, or when the worst slack through any port moves by more than that from the committed constraints.
+It then times each mode at each corner in the layout tool on the hand-off netlist with the sign-off parasitics, once with the stand-alone file of that corner and once with the committed constraints, each in a session of its own, and ``scripts/check_views_sdc.py`` compares them.
+A mode fails at a corner when its worst setup or hold slack lies more than 2% of the 10 ns period (0.2 ns, the record tolerance of sign-off) from the sign-off figure of that mode, check and corner, or when the worst slack through any port moves by more than that from the committed constraints.
 It fails too when a port lacks a delay and is neither a clock source nor bounded by a maximum delay (only the resets and ``rx_lockN`` are), when the stand-alone SDC leaves a gap in ``check_setup`` that the committed one does not, and when the sign-off run is of another layout by the hash of its DEF.
 A missing or incomplete report and a line that cannot be read fail as well.
 
-On a copy of the views whose ``birdwing_sfn_func.sdc`` lost the ``-max`` input delay of the AXI4-Stream inputs, the check failed with ``MISS func at slow: ports without a delay, a clock or a maximum delay: m_axis_tready s_axis_tdata[0] ...`` and ``RESULT FAIL``.
-On a copy whose AXI4-Lite output ``-max`` was raised by 1 ns (8.0473 for 7.0473), the worst setup slack stayed at 0.8775 ns, and the check failed on the port slack alone with ``MISS func setup at slow: port slack moved by more than 0.200 ns from the committed constraints: irq (-1.1293 ns) ...``.
+On a copy of the views whose ``birdwing_sfn_func_fast.sdc`` was replaced by the slow file, the check failed with ``MISS func setup slack 1.8211 ns at fast_1p32V_m40C is more than 0.200 ns from sign-off's 3.1345 ns``, the same for hold (-1.2345 ns against 0.0426 ns), and ``RESULT FAIL``.
+On a copy whose ``birdwing_sfn_shift_slow.sdc`` lost both input delays of the AXI4-Stream inputs, it failed with ``MISS shift at slow: ports without a delay, a clock or a maximum delay: m_axis_tready s_axis_tdata[0] ...`` and ``RESULT FAIL``.
