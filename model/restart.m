@@ -1,4 +1,4 @@
--- Restart exchange after a core reset of one node, by link word
+-- Node restart by epochs, two nodes and two links, by link word
 
 const
   SEQ_MOD: 2;
@@ -7,9 +7,9 @@ const
   WINDOW: 1;
   POOL: 1;
   DEPTH: 1;
-  COUNT_MOD: 4;
+  EPOCH_MOD: 2;
   RESETS: 2;
-  LOSSES: 0;
+  LOSSES: 1;
 
 type
   -- node 0 sends the frames and node 1 takes them
@@ -17,20 +17,27 @@ type
   Link: scalarset(2);
   Seq: 0..SEQ_MOD-1;
   Tag: 0..TAG_MOD-1;
-  Count: 0..COUNT_MOD-1;
+  Epoch: 0..EPOCH_MOD-1;
 
   -- A frame is one word. FRAME and ACK carry the frame count modulo
   -- TAG_MOD, and the protocol reads only its low bit, the sequence number.
   -- The count is also the credit count, since one VC carries every frame.
   -- FCT carries the grant count of node 1 and nothing from node 0, since no
-  -- frames go to node 0. A RESTART_ACK is an answer or a report, and
-  -- carries the restart count.
+  -- frames go to node 0.
   Kind: enum { RESTART, ANSWER, REPORT, FCT, FRAME, ACK };
   Word: record
     kind: Kind;
     value: Tag;
-    -- sent before the latest restart or core reset of either node
+    epoch: Epoch;
+    echo: Epoch;
+    -- in flight towards its node when that node's quiet started, and in
+    -- flight from its node when that node's quiet started
+    marked: boolean;
+    back: boolean;
+    -- for the checks only: sent before the latest restart of either node,
+    -- and sent before the latest core reset of its sender
     old: boolean;
+    prior: boolean;
   end;
 
   Channel: record
@@ -38,21 +45,40 @@ type
     used: 0..DEPTH;
   end;
 
-  -- down_seen, fresh and answering are undefined while restarting, since
-  -- leaving restarting sets all three.
+  -- far_epoch and answering are undefined while restarting, since leaving
+  -- restarting sets both.
   Flags: record
+    epoch: Epoch;
+    far_epoch: Epoch;
     restarting: boolean;
-    down_seen: array [Link] of boolean;
-    fresh: array [Link] of boolean;
     answering: boolean;
     holding: boolean;
+    quiet: boolean;
     heard: array [Link] of boolean;
-    count: Count;
-    known: boolean;
-    recorded: Count;
-    -- waiting answer and FCT of each link
+    -- waiting answer and FCT of each link, and whether each was queued
+    -- before the far node's quiet started
     answer: array [Link] of boolean;
+    echo: array [Link] of Epoch;
     fct: array [Link] of boolean;
+    answer_marked: array [Link] of boolean;
+    fct_marked: array [Link] of boolean;
+    answer_back: array [Link] of boolean;
+    fct_back: array [Link] of boolean;
+  end;
+
+  Ghost: record
+    -- a frame accepted or released while answering
+    took: boolean;
+    released: boolean;
+    -- a frame or FCT of this node's present state taken by the far node
+    frame_taken: boolean;
+    fct_taken: boolean;
+    -- a core reset of the far node that this node has to restart for
+    cause: boolean;
+    -- this node moved on before that reset, or took a word sent before it
+    owed: boolean;
+    -- the link brought a RESTART_ACK sent after the latest restart
+    synced: array [Link] of boolean;
   end;
 
 var
@@ -77,10 +103,8 @@ var
   pool: 0..POOL;
 
   -- for the checks only
-  synced: array [Node] of array [Link] of boolean;
-  restarted: array [Node] of boolean;
-  sent: array [Node] of boolean;
-  owed: array [Node] of boolean;
+  ghost: array [Node] of Ghost;
+  flowing: boolean;
   resets_left: 0..RESETS;
   losses_left: 0..LOSSES;
 
@@ -116,9 +140,9 @@ begin
   return 1 - n;
 end;
 
-function ahead(a: Count; b: Count): Count;
+function next_epoch(e: Epoch): Epoch;
 begin
-  return (a + COUNT_MOD - b) % COUNT_MOD;
+  return (e + 1) % EPOCH_MOD;
 end;
 
 -- Links
@@ -127,21 +151,6 @@ function sees_up(n: Node; l: Link): boolean;
 begin
   return up[l] & !(late[l] & late_node = n);
 end;
-
-function restartable(n: Node): boolean;
-begin
-  return forall l: Link do node[n].down_seen[l] end;
-end;
-
--- down_seen stays set while its link is down
-procedure clear_down_seen(n: Node);
-begin
-  for l: Link do
-    node[n].down_seen[l] := !sees_up(n, l);
-  end;
-end;
-
--- Channels
 
 function room(n: Node; l: Link): boolean;
 begin
@@ -160,16 +169,148 @@ begin
   return false;
 end;
 
-procedure push(n: Node; l: Link; k: Kind; v: Tag; valued: boolean);
-var i: 0..DEPTH-1;
+function word(k: Kind): Word;
+var w: Word;
+begin
+  undefine w;
+  w.kind := k;
+  w.marked := false;
+  w.back := false;
+  w.old := false;
+  w.prior := false;
+  return w;
+end;
+
+procedure mark_old();
+begin
+  for n: Node do
+    for l: Link do
+      for i: 0..DEPTH-1 do
+        if i < channel[n][l].used then
+          channel[n][l].words[i].old := true;
+        end;
+      end;
+    end;
+  end;
+  for n: Node do
+    for l: Link do
+      ghost[n].synced[l] := false;
+    end;
+  end;
+end;
+
+procedure clear_registers(n: Node; l: Link);
+begin
+  node[n].answer[l] := false;
+  undefine node[n].echo[l];
+  node[n].fct[l] := false;
+  node[n].answer_marked[l] := false;
+  node[n].fct_marked[l] := false;
+  node[n].answer_back[l] := false;
+  node[n].fct_back[l] := false;
+end;
+
+procedure clear_link(l: Link);
+begin
+  for n: Node do
+    undefine channel[n][l].words;
+    channel[n][l].used := 0;
+    clear_registers(n, l);
+  end;
+end;
+
+procedure link_down(l: Link);
+begin
+  up[l] := false;
+  late[l] := false;
+  clear_link(l);
+  undefine rd[l];
+  if !exists k: Link do late[k] end then
+    late_node := 0;
+  end;
+end;
+
+-- Quiet
+--
+-- The model has no time. A word lives at most 55 cycles, so within the 128
+-- cycles of quiet every word that was on its way at the start arrives or
+-- is lost, in either direction. A word that the far node sends before one
+-- of those reaches it arrives within 110 cycles, so it is marked too.
+
+procedure start_quiet(n: Node);
+begin
+  node[n].quiet := true;
+  for l: Link do
+    for i: 0..DEPTH-1 do
+      if i < channel[far(n)][l].used then
+        channel[far(n)][l].words[i].marked := true;
+      end;
+      if i < channel[n][l].used then
+        channel[n][l].words[i].back := true;
+      end;
+    end;
+    node[far(n)].answer_marked[l] := node[far(n)].answer[l];
+    node[far(n)].fct_marked[l] := node[far(n)].fct[l];
+    node[n].answer_back[l] := node[n].answer[l];
+    node[n].fct_back[l] := node[n].fct[l];
+  end;
+end;
+
+-- words from node n that were on their way when the far node's quiet
+-- started
+function back_pending(n: Node): boolean;
+begin
+  for l: Link do
+    if node[n].answer_back[l] | node[n].fct_back[l] then
+      return true;
+    end;
+    for i: 0..DEPTH-1 do
+      if i < channel[n][l].used then
+        if channel[n][l].words[i].back then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- a word that node n queues now reaches the far node before its quiet
+-- runs out
+function inside_quiet(n: Node): boolean;
+begin
+  return node[far(n)].quiet & back_pending(far(n));
+end;
+
+function nothing_marked(n: Node): boolean;
+begin
+  if back_pending(n) then
+    return false;
+  end;
+  for l: Link do
+    if node[far(n)].answer_marked[l] | node[far(n)].fct_marked[l] then
+      return false;
+    end;
+    for i: 0..DEPTH-1 do
+      if i < channel[far(n)][l].used then
+        if channel[far(n)][l].words[i].marked then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+procedure push(n: Node; l: Link; w: Word);
+var v: Word;
 begin
   assert channel[n][l].used < DEPTH "word sent into a full channel";
-  i := channel[n][l].used;
-  channel[n][l].words[i].kind := k;
-  if valued then
-    channel[n][l].words[i].value := v;
+  v := w;
+  if inside_quiet(n) then
+    v.marked := true;
   end;
-  channel[n][l].words[i].old := false;
+  channel[n][l].words[channel[n][l].used] := v;
   channel[n][l].used := channel[n][l].used + 1;
 end;
 
@@ -184,66 +325,26 @@ begin
   channel[n][l].used := channel[n][l].used - 1;
 end;
 
--- A RESTART_ACK left on a late link by a core reset answers for a node
--- that is restarting now, so it still counts for the RESTART_ACK check.
-procedure mark_old(reset: boolean);
-begin
-  for n: Node do
-    for l: Link do
-      for i: 0..DEPTH-1 do
-        if i < channel[n][l].used
-           & !(reset & (channel[n][l].words[i].kind = ANSWER
-                        | channel[n][l].words[i].kind = REPORT)) then
-          channel[n][l].words[i].old := true;
-        end;
-      end;
-    end;
-  end;
-end;
-
-procedure clear_link(l: Link);
-begin
-  for n: Node do
-    undefine channel[n][l].words;
-    channel[n][l].used := 0;
-    node[n].answer[l] := false;
-    node[n].fct[l] := false;
-  end;
-end;
-
--- A node that saw a late link go down at its core reset sees no second
--- edge when the far node does.
-procedure link_down(l: Link);
-begin
-  for n: Node do
-    if sees_up(n, l) & !node[n].restarting then
-      node[n].down_seen[l] := true;
-      node[n].fresh[l] := true;
-    end;
-  end;
-  up[l] := false;
-  late[l] := false;
-  clear_link(l);
-  undefine rd[l];
-  if !exists k: Link do late[k] end then
-    late_node := 0;
-  end;
-end;
-
 -- Channel delay bound
 --
 -- The harness delay is a fraction of a frame, so no number in flight is
 -- ever half a sequence space old. An untimed channel can hold one for
 -- ever, so the copy of a new frame waits until every frame and ACK in
 -- flight is within HALF frames of it, and a grant waits until every FCT in
--- flight carries the present count.
+-- flight carries the present count. Words from before a restart or a
+-- core reset are left out, because their numbers belong to another state.
+
+function current(w: Word): boolean;
+begin
+  return !w.old & !w.prior;
+end;
 
 function recent(k: Kind; n: Node; limit: Tag): boolean;
 begin
   for l: Link do
     for i: 0..DEPTH-1 do
       if i < channel[n][l].used then
-        if channel[n][l].words[i].kind = k & !channel[n][l].words[i].old
+        if channel[n][l].words[i].kind = k & current(channel[n][l].words[i])
            & span(advance(wr, 1), channel[n][l].words[i].value) > limit then
           return false;
         end;
@@ -258,7 +359,7 @@ begin
   for l: Link do
     for i: 0..DEPTH-1 do
       if i < channel[1][l].used then
-        if channel[1][l].words[i].kind = FCT & !channel[1][l].words[i].old
+        if channel[1][l].words[i].kind = FCT & current(channel[1][l].words[i])
            & channel[1][l].words[i].value != granted then
           return false;
         end;
@@ -268,16 +369,18 @@ begin
   return true;
 end;
 
+procedure request_fct(n: Node; l: Link);
+begin
+  node[n].fct[l] := true;
+  node[n].fct_marked[l] := node[n].fct_marked[l] | inside_quiet(n);
+end;
+
 -- Reset values
 
--- nothing sent and no count moved since the latest restart or core reset
-function untouched(n: Node): boolean;
+function moved_on(n: Node): boolean;
 begin
-  if n = 0 then
-    return !sent[0] & rel = 0 & grant = 1;
-  else
-    return !sent[1] & expected = 0 & granted = 1;
-  end;
+  return !node[n].answering | ghost[n].took | ghost[n].released
+         | ghost[n].frame_taken;
 end;
 
 procedure reset_sender();
@@ -310,8 +413,7 @@ begin
       late_node := n;
       undefine channel[far(n)][l].words;
       channel[far(n)][l].used := 0;
-      node[n].answer[l] := false;
-      node[n].fct[l] := false;
+      clear_registers(n, l);
     elsif up[l] then
       link_down(l);
     end;
@@ -320,18 +422,18 @@ end;
 
 procedure core_reset(n: Node);
 begin
-  owed[n] := false;
+  node[n].epoch := next_epoch(node[n].epoch);
   node[n].restarting := true;
-  node[n].holding := false;
-  undefine node[n].down_seen;
-  undefine node[n].fresh;
+  undefine node[n].far_epoch;
   undefine node[n].answering;
+  node[n].holding := false;
+  node[n].quiet := false;
   for l: Link do
     node[n].heard[l] := false;
+    clear_registers(n, l);
+    node[far(n)].answer_marked[l] := false;
+    node[far(n)].fct_marked[l] := false;
   end;
-  node[n].count := 0;
-  node[n].known := false;
-  undefine node[n].recorded;
   if n = 0 then
     reset_sender();
   else
@@ -339,65 +441,95 @@ begin
     pool := 0;
   end;
 
+  ghost[n].took := false;
+  ghost[n].released := false;
+  ghost[n].frame_taken := false;
+  ghost[n].fct_taken := false;
+  ghost[n].cause := false;
+  ghost[n].owed := false;
   for l: Link do
-    synced[n][l] := false;
+    ghost[n].synced[l] := false;
   end;
-  restarted[n] := false;
-  restarted[far(n)] := false;
-  sent[n] := false;
 end;
 
 -- Restart
 
-procedure answer_up_links(n: Node);
+procedure queue_answer(n: Node; l: Link; e: Epoch);
 begin
+  node[n].answer[l] := true;
+  node[n].echo[l] := e;
+  node[n].answer_marked[l] := inside_quiet(n);
+  node[n].answer_back[l] := false;
+end;
+
+procedure end_answering(n: Node);
+begin
+  node[n].answering := false;
+  ghost[n].took := false;
+  ghost[n].released := false;
+  start_quiet(n);
   for l: Link do
-    if sees_up(n, l) then
-      node[n].answer[l] := true;
-    end;
+    node[n].answer[l] := false;
+    undefine node[n].echo[l];
+    node[n].answer_marked[l] := false;
+    node[n].answer_back[l] := false;
   end;
 end;
 
--- Reports go out at any time, so leaving restarting and a restart send
--- none of their own.
-procedure begin_answering(n: Node);
+procedure restart(n: Node; e: Epoch);
 begin
-  clear_down_seen(n);
-  for l: Link do
-    node[n].fresh[l] := false;
-  end;
+  assert ghost[n].cause | !(ghost[n].frame_taken | ghost[n].fct_taken)
+    "node restarted again for one core reset after its frame or FCT was taken";
+  ghost[n].cause := false;
+  ghost[n].owed := false;
+  ghost[n].frame_taken := false;
+  ghost[n].fct_taken := false;
+  ghost[n].took := false;
+  ghost[n].released := false;
+  mark_old();
+
+  node[n].far_epoch := e;
   node[n].answering := true;
-end;
-
-procedure restart(n: Node);
-begin
-  assert !(restarted[n] & sent[n])
-    "node restarted twice for one core reset after sending";
-  restarted[n] := true;
-  sent[n] := false;
-  owed[n] := false;
-  mark_old(false);
-  for l: Link do
-    synced[far(n)][l] := false;
-  end;
-
-  node[n].count := (node[n].count + 1) % COUNT_MOD;
-  begin_answering(n);
   node[n].holding := true;
-  node[n].known := false;
-  undefine node[n].recorded;
+  for l: Link do
+    node[n].heard[l] := false;
+  end;
+  start_quiet(n);
   if n = 0 then
     reset_sender();
   else
     reset_receiver();
   end;
-  answer_up_links(n);
+  for l: Link do
+    if sees_up(n, l) then
+      queue_answer(n, l, e);
+    end;
+  end;
+end;
+
+procedure leave_restarting(m: Node; l: Link; w: Word);
+begin
+  node[m].restarting := false;
+  node[m].far_epoch := w.epoch;
+  node[m].answering := true;
+  node[m].heard[l] := true;
+  start_quiet(m);
+  for k: Link do
+    if sees_up(m, k) then
+      request_fct(m, k);
+    end;
+  end;
+  if !w.old then
+    ghost[m].synced[l] := true;
+  end;
 end;
 
 -- Sender
 
-procedure take_ack(t: Tag; old: boolean);
+procedure take_ack(w: Word);
+var t: Tag;
 begin
+  t := w.value;
   if dist(t, rel) < outstanding() then
     rel := advance(rel, dist(t, rel) + 1);
     for l: Link do
@@ -407,8 +539,12 @@ begin
         end;
       end;
     end;
-    assert old | span(expected, rel) <= span(wr, rel)
+    assert w.prior | span(expected, rel) <= span(wr, rel)
       "frame released before it was taken";
+    if node[0].answering then
+      ghost[0].released := true;
+    end;
+    flowing := true;
   end;
 end;
 
@@ -424,24 +560,36 @@ end;
 -- An ACK that finds its channel full is lost. The next duplicate brings
 -- another.
 procedure ack_up_links();
+var w: Word;
 begin
+  w := word(ACK);
+  w.value := advance(expected, TAG_MOD - 1);
   for l: Link do
     if room(1, l) then
-      push(1, l, ACK, advance(expected, TAG_MOD - 1), true);
+      push(1, l, w);
     end;
   end;
 end;
 
 -- A frame without a pool slot is not answered, and the retry timeout
 -- replays it.
-procedure take_frame(t: Tag);
+procedure take_frame(w: Word);
+var t: Tag;
 begin
+  t := w.value;
   if dist(t, expected) = 0 then
-    assert span(granted, expected) > 0 "frame beyond the receiver's grant";
+    assert w.prior | span(granted, expected) > 0
+      "frame beyond the receiver's grant";
     if pool < POOL then
-      assert t = expected "frame taken twice or out of order";
+      assert w.prior | t = expected "frame taken twice or out of order";
       expected := advance(expected, 1);
       pool := pool + 1;
+      if node[1].answering then
+        ghost[1].took := true;
+      end;
+      if current(w) then
+        ghost[0].frame_taken := true;
+      end;
       ack_up_links();
     end;
   elsif dist(t, expected) >= HALF then
@@ -451,18 +599,14 @@ end;
 
 -- Received words
 
--- A node that is not restarting takes the recorded count or a newer one
-procedure take_count(m: Node; l: Link; w: Word);
+procedure take_restart_ack(m: Node; l: Link; w: Word);
 begin
-  if !node[m].known | ahead(w.value, node[m].recorded) < COUNT_MOD / 2 then
-    node[m].known := true;
-    node[m].recorded := w.value;
+  if w.epoch = node[m].far_epoch & w.echo = node[m].epoch
+     & !(node[m].answering & node[m].quiet) then
     node[m].heard[l] := true;
     if !w.old then
-      synced[m][l] := true;
+      ghost[m].synced[l] := true;
     end;
-  else
-    assert w.old "RESTART_ACK sent after the latest restart refused";
   end;
 end;
 
@@ -471,64 +615,64 @@ begin
   switch w.kind
   case RESTART:
     if node[m].restarting then
-      node[m].answer[l] := true;
-    elsif restartable(m) & node[m].fresh[l] then
-      restart(m);
-    elsif node[m].answering then
-      node[m].answer[l] := true;
+      queue_answer(m, l, w.epoch);
+    elsif node[m].answering & w.epoch = node[m].far_epoch then
+      assert !ghost[m].took "answer without a restart after a frame was taken";
+      assert !ghost[m].released
+        "answer without a restart after a frame was released";
+      assert !ghost[m].owed | !current(w)
+        "answer without a restart after a word of a reset far node was taken";
+      queue_answer(m, l, w.epoch);
+    elsif !node[m].quiet then
+      restart(m, w.epoch);
     end;
 
   case ANSWER:
     if node[m].restarting then
-      node[m].known := true;
-      node[m].recorded := w.value;
-      node[m].heard[l] := true;
-      node[m].restarting := false;
-      for k: Link do
-        if sees_up(m, k) then
-          node[m].fct[k] := true;
-        end;
-      end;
-      begin_answering(m);
-      if !w.old then
-        synced[m][l] := true;
+      if w.echo = node[m].epoch then
+        leave_restarting(m, l, w);
       end;
     else
-      take_count(m, l, w);
+      take_restart_ack(m, l, w);
     end;
 
   case REPORT:
     if !node[m].restarting then
-      take_count(m, l, w);
+      take_restart_ack(m, l, w);
     end;
 
   else
     if !node[m].restarting & node[m].heard[l] then
+      if w.kind = FRAME then
+        assert !w.old "frame sent before a restart taken after it";
+      else
+        assert !w.old "FCT or ACK sent before a restart taken after it";
+      end;
+      assert ghost[m].synced[l] "word taken from a link before its RESTART_ACK";
+      assert !ghost[m].owed | w.prior
+        "word of a reset far node taken before this node restarted";
       -- A node that still has to restart may take the far node's words
       -- from before its core reset, and its restart discards them.
-      if w.old & late[l] & late_node = far(m) then
-        owed[m] := true;
+      if w.prior then
+        ghost[m].owed := true;
       end;
-      if w.kind = FRAME then
-        assert !w.old | owed[m] "frame sent before a restart taken after it";
-      end;
-      assert !owed[m] | w.old
-        "word of a reset far node taken before this node restarted";
-      assert synced[m][l] "word taken from a link before its RESTART_ACK";
 
       switch w.kind
       case FCT:
         if m = 0 then
           take_fct(w.value);
         end;
+        if current(w) then
+          ghost[far(m)].fct_taken := true;
+        end;
         node[m].holding := false;
-        node[m].answering := false;
-        node[m].fresh[l] := true;
-        node[m].down_seen[l] := false;
+        if node[m].answering then
+          end_answering(m);
+        end;
       case FRAME:
-        take_frame(w.value);
+        take_frame(w);
       case ACK:
-        take_ack(w.value, w.old);
+        take_ack(w);
       end;
     end;
   end;
@@ -545,10 +689,11 @@ begin
   end;
   late_node := 0;
   for n: Node do
+    node[n].epoch := EPOCH_MOD - 1;
     core_reset(n);
-    owed[n] := false;
   end;
   pool := 0;
+  flowing := false;
   resets_left := RESETS;
   losses_left := LOSSES;
 end;
@@ -557,49 +702,73 @@ end;
 
 ruleset n: Node; l: Link do
 
-  -- RESTART carries nothing, so a second one in flight on a link adds
-  -- nothing that one RESTART sent later does not.
+  -- RESTART carries the same epoch all through restarting, so a second
+  -- one in flight on a link adds nothing that one sent later does not.
   rule "send RESTART"
     node[n].restarting & room(n, l) & !in_flight(n, l, RESTART)
   ==>
+  var w: Word;
   begin
-    push(n, l, RESTART, 0, false);
+    w := word(RESTART);
+    w.epoch := node[n].epoch;
+    push(n, l, w);
   end;
 
   rule "send answer"
     node[n].answer[l] & room(n, l)
   ==>
+  var w: Word;
   begin
-    push(n, l, ANSWER, node[n].count, true);
+    w := word(ANSWER);
+    w.epoch := node[n].epoch;
+    w.echo := node[n].echo[l];
+    w.marked := node[n].answer_marked[l];
+    w.back := node[n].answer_back[l];
+    push(n, l, w);
     node[n].answer[l] := false;
+    undefine node[n].echo[l];
+    node[n].answer_marked[l] := false;
+    node[n].answer_back[l] := false;
   end;
 
-  -- Reports stand for those sent when restartable clears, on a link that
-  -- comes up and every 1024 cycles. One in flight on a link at a time is
-  -- enough, since a later one carries the same count or a newer one.
+  -- Reports stand for those sent every 16 or 1024 cycles and on a link
+  -- that comes up. One in flight on a link at a time is enough, since a
+  -- later one carries the same epochs.
   rule "send report"
     !node[n].restarting & room(n, l) & !in_flight(n, l, REPORT)
   ==>
+  var w: Word;
   begin
-    push(n, l, REPORT, node[n].count, true);
+    w := word(REPORT);
+    w.epoch := node[n].epoch;
+    w.echo := node[n].far_epoch;
+    push(n, l, w);
   end;
 
-  -- The FCT refresh every 1024 cycles
+  -- FCT refresh every 128 or 1024 cycles
   rule "refresh FCT"
-    !node[n].restarting & !node[n].holding & room(n, l) & !node[n].fct[l]
+    !node[n].restarting & !node[n].holding & sees_up(n, l) & !node[n].fct[l]
     & !in_flight(n, l, FCT)
   ==>
   begin
-    node[n].fct[l] := true;
+    request_fct(n, l);
   end;
 
   rule "send FCT"
     node[n].fct[l] & !node[n].restarting & !node[n].holding & room(n, l)
   ==>
+  var w: Word;
   begin
-    push(n, l, FCT, granted, n = 1);
+    w := word(FCT);
+    if n = 1 then
+      w.value := granted;
+    end;
+    w.marked := node[n].fct_marked[l];
+    w.back := node[n].fct_back[l];
+    push(n, l, w);
     node[n].fct[l] := false;
-    sent[n] := true;
+    node[n].fct_marked[l] := false;
+    node[n].fct_back[l] := false;
   end;
 
   rule "receive word"
@@ -614,6 +783,17 @@ ruleset n: Node; l: Link do
 
 end;
 
+ruleset n: Node do
+
+  rule "quiet runs out"
+    node[n].quiet & nothing_marked(n)
+  ==>
+  begin
+    node[n].quiet := false;
+  end;
+
+end;
+
 ruleset n: Node; slow: Link; delayed: boolean do
 
   rule "core reset"
@@ -621,12 +801,21 @@ ruleset n: Node; slow: Link; delayed: boolean do
   ==>
   begin
     resets_left := resets_left - 1;
-    mark_old(true);
+    flowing := false;
+    for l: Link do
+      for i: 0..DEPTH-1 do
+        if i < channel[n][l].used then
+          channel[n][l].words[i].prior := true;
+          channel[n][l].words[i].back := false;
+        end;
+      end;
+    end;
     reset_links(n, slow, delayed);
-    -- A node that is restarting has taken nothing since its last core
-    -- reset, so a second reset owes the far node no new restart.
-    if !node[n].restarting then
-      owed[far(n)] := !node[far(n)].restarting & !untouched(far(n));
+    if !node[far(n)].restarting then
+      ghost[far(n)].cause := true;
+      if moved_on(far(n)) then
+        ghost[far(n)].owed := true;
+      end;
     end;
     core_reset(n);
   end;
@@ -651,10 +840,12 @@ ruleset l: Link do
     & !node[0].answer[l] & !node[0].fct[l]
     & dist(rd[l], rel) < outstanding()
   ==>
+  var w: Word;
   begin
-    push(0, l, FRAME, rd[l], true);
+    w := word(FRAME);
+    w.value := rd[l];
+    push(0, l, w);
     rd[l] := advance(rd[l], 1);
-    sent[0] := true;
   end;
 
   rule "retry timeout"
@@ -674,8 +865,8 @@ rule "grant"
 begin
   granted := advance(granted, 1);
   for l: Link do
-    if up[l] then
-      node[1].fct[l] := true;
+    if sees_up(1, l) then
+      request_fct(1, l);
     end;
   end;
 end;
@@ -696,6 +887,7 @@ ruleset l: Link do
   ==>
   begin
     losses_left := losses_left - 1;
+    flowing := false;
     link_down(l);
   end;
 
@@ -706,8 +898,10 @@ ruleset l: Link do
     link_down(l);
   end;
 
+  -- Lane initialization after a core reset takes far longer than the
+  -- harness delay, so the late link is down before any link comes up.
   rule "link up"
-    !up[l]
+    !up[l] & !exists k: Link do late[k] end
   ==>
   begin
     up[l] := true;
@@ -716,7 +910,19 @@ ruleset l: Link do
 
 end;
 
+-- Faults stop for the rest of the run, for the liveness property
+rule "faults stop"
+  resets_left > 0 | losses_left > 0
+==>
+begin
+  resets_left := 0;
+  losses_left := 0;
+end;
+
 -- Checks
 
 invariant "outstanding frames within the window"
   span(wr, rel) <= WINDOW;
+
+liveness "both nodes out of restarting and frames flowing"
+  !node[0].restarting & !node[1].restarting & flowing;
