@@ -67,9 +67,9 @@ type
   end;
 
   Ghost: record
-    -- a frame accepted or released while answering
-    took: boolean;
-    released: boolean;
+    -- the node copied, sent, accepted or released a frame or took a grant
+    -- since its latest restart or core reset
+    moved: boolean;
     -- a frame or FCT of this node's present state taken by the far node
     frame_taken: boolean;
     fct_taken: boolean;
@@ -379,8 +379,7 @@ end;
 
 function moved_on(n: Node): boolean;
 begin
-  return !node[n].answering | ghost[n].took | ghost[n].released
-         | ghost[n].frame_taken;
+  return !node[n].answering | ghost[n].moved;
 end;
 
 procedure reset_sender();
@@ -394,7 +393,7 @@ begin
       undefine rd[l];
     end;
   end;
-  grant := 1;
+  grant := 0;
 end;
 
 procedure reset_receiver();
@@ -441,8 +440,7 @@ begin
     pool := 0;
   end;
 
-  ghost[n].took := false;
-  ghost[n].released := false;
+  ghost[n].moved := false;
   ghost[n].frame_taken := false;
   ghost[n].fct_taken := false;
   ghost[n].cause := false;
@@ -465,8 +463,6 @@ end;
 procedure end_answering(n: Node);
 begin
   node[n].answering := false;
-  ghost[n].took := false;
-  ghost[n].released := false;
   start_quiet(n);
   for l: Link do
     node[n].answer[l] := false;
@@ -484,8 +480,7 @@ begin
   ghost[n].owed := false;
   ghost[n].frame_taken := false;
   ghost[n].fct_taken := false;
-  ghost[n].took := false;
-  ghost[n].released := false;
+  ghost[n].moved := false;
   mark_old();
 
   node[n].far_epoch := e;
@@ -541,9 +536,7 @@ begin
     end;
     assert w.prior | span(expected, rel) <= span(wr, rel)
       "frame released before it was taken";
-    if node[0].answering then
-      ghost[0].released := true;
-    end;
+    ghost[0].moved := true;
     flowing := true;
   end;
 end;
@@ -552,6 +545,7 @@ procedure take_fct(t: Tag);
 begin
   if span(t, grant) >= 1 & span(t, grant) < TAG_MOD / 2 then
     grant := t;
+    ghost[0].moved := true;
   end;
 end;
 
@@ -584,9 +578,7 @@ begin
       assert w.prior | t = expected "frame taken twice or out of order";
       expected := advance(expected, 1);
       pool := pool + 1;
-      if node[1].answering then
-        ghost[1].took := true;
-      end;
+      ghost[1].moved := true;
       if current(w) then
         ghost[0].frame_taken := true;
       end;
@@ -617,9 +609,7 @@ begin
     if node[m].restarting then
       queue_answer(m, l, w.epoch);
     elsif node[m].answering & w.epoch = node[m].far_epoch then
-      assert !ghost[m].took "answer without a restart after a frame was taken";
-      assert !ghost[m].released
-        "answer without a restart after a frame was released";
+      assert !ghost[m].moved "answer without a restart outside the reset state";
       assert !ghost[m].owed | !current(w)
         "answer without a restart after a word of a reset far node was taken";
       queue_answer(m, l, w.epoch);
@@ -656,6 +646,9 @@ begin
       if w.prior then
         ghost[m].owed := true;
       end;
+      if node[m].answering then
+        end_answering(m);
+      end;
 
       switch w.kind
       case FCT:
@@ -666,9 +659,6 @@ begin
           ghost[far(m)].fct_taken := true;
         end;
         node[m].holding := false;
-        if node[m].answering then
-          end_answering(m);
-        end;
       case FRAME:
         take_frame(w);
       case ACK:
@@ -735,7 +725,8 @@ ruleset n: Node; l: Link do
   -- that comes up. One in flight on a link at a time is enough, since a
   -- later one carries the same epochs.
   rule "send report"
-    !node[n].restarting & room(n, l) & !in_flight(n, l, REPORT)
+    !node[n].restarting & !node[n].answer[l] & room(n, l)
+    & !in_flight(n, l, REPORT)
   ==>
   var w: Word;
   begin
@@ -830,6 +821,7 @@ rule "copy frame"
 ==>
 begin
   wr := advance(wr, 1);
+  ghost[0].moved := true;
 end;
 
 ruleset l: Link do
