@@ -1,7 +1,7 @@
 RUMUR ?= rumur
 CC ?= cc
 THREADS ?= 4
-MODEL_TIMEOUT ?= 600
+MODEL_TIMEOUT ?= 300
 BUILD ?= ../build/model
 
 MODELS := messages pipeline restart credit
