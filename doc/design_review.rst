@@ -83,7 +83,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
    * - DR-13
      - After a core reset of one node our sequence restarts at 0 while the far node expects 37 and sends 52. It replays 52 without end, our frame 0 is taken as a duplicate or NACKed, and its credit counts run on from before.
      - serious
-     - A restart exchange (specification, Node restart): the reset node sends RESTART and takes nothing else until a RESTART_ACK arrives; the far node restarts its sequence, retry and credit state once, holds its frames and FCTs until it takes an FCT, and each link is taken from only after it brought a RESTART_ACK with the far node's count. On the design before the exchange, the node-alone reset replayed without end and delivered nothing for 15,000 cycles. The restart model still finds corner cases with a link that stays up at the far node after its reset, a link lost during the power-up exchange, or two resets in quick succession; they stay open (specification, Node restart).
+     - A restart exchange (specification, Node restart): the reset node sends RESTART and takes nothing else until a RESTART_ACK arrives; the far node restarts its sequence, retry and credit state once, holds its frames and FCTs until it takes an FCT, and each link is taken from only after it brought a RESTART_ACK with the far node's count. On the design before the exchange, the node-alone reset replayed without end and delivered nothing for 15,000 cycles. The first form of the exchange, with link-down and fresh flags, left corner cases that the restart model found (a link that stays up at the far node after its reset, a link lost during the power-up exchange, two resets in quick succession); the exchange now works by epochs and echoes, with answering and a quiet time (DR-17 to DR-23).
      - reset_core (both nodes, the node alone with a link lost during the exchange, the far node alone, the far node hearing one link when the node resets), the far node's judge of every word against the rules, and ``make model`` (restart model)
    * - DR-14
      - rx_lock1 falls just before a core_clk edge and clears the core end of the lane's crossing while multilane 0 samples it. A management reset in mid-write clears strobe, address and data at different times, so a configuration register takes half-cleared data.
@@ -98,8 +98,8 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
    * - DR-16
      - VC 0 busy alone holds 13 credits. When it stops, VC 1 has one credit and carries 35 words in 72 until VC 0 sends again.
      - serious
-     - At NUM_VC = 4 the cap of 8 slots in use or promised per VC leaves the next VC 6 slots, enough for the credit loop. At NUM_VC = 8 it leaves 2, and the credit return planned in the specification's Open items is not built.
-     - workload (a switch from VC 0 to VC 1 in both directions, at least 64 words in 72); the VC bench at NUM_VC = 8 with ``+test=vc_switch`` fails at 40 words in 72 and is listed in ``signoff/pending``
+     - A cap on the slots in use or promised per VC, and a credit return by which the receiver takes back the unused shared credit of a VC idle for 1,024 cycles (specification, Credit return; DR-24 to DR-28).
+     - workload (a switch from VC 0 to VC 1 in both directions, at least 64 words in 72); ``make vc-bench`` at NUM_VC = 2, 4 and 8 (one VC alone, the switch, the switch with a lost return word)
    * - DR-17
      - Power-up race: node X, still restarting, drops the far node's first FCT, leaves restarting and then accepts frames for up to 1,000 cycles with answering still set, since only an FCT cleared it. A later reset of the far node that repeats its epoch is answered without a restart, and the frames that follow are taken as duplicates and lost. The restart model found the same state (a frame taken while answering) on the first rules.
      - serious
