@@ -11,7 +11,7 @@ MEASURE_ENV      = MEASURE_DEF=$(MEASURE_RUN)/$(TOP).def MEASURE_SDC=$(MEASURE_R
 MEASURE_STA      = openroad -no_splash -threads $(MEASURE_THREADS) -exit
 
 .PHONY: measure measure-gray measure-clocks measure-forwarded measure-utilization latency latency-build \
-        latency-netlist measure-faults vc-bench
+        latency-netlist measure-faults vc-bench exceptions exceptions-faults
 
 measure: measure-gray measure-clocks measure-forwarded measure-utilization latency latency-netlist
 
@@ -180,3 +180,54 @@ vc-bench:
 	  done; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL"; exit 1; fi
+
+# Timing exceptions of every mode, each with the endpoints that it covers, on the routed layout with
+# the sign-off run's own parasitics, and their total against the sign-off figure. The layout flow's
+# LAYOUT_SCAN_FREE is cleared, so that each mode is read as sign-off reads it.
+EXCEPTIONS_DIR     ?= $(MEASURE_DIR)/exceptions
+EXCEPTIONS_LAYOUT  ?= $(MEASURE_LAYOUT)
+EXCEPTIONS_SIGNOFF ?= $(BUILD)/signoff/full
+EXCEPTIONS_SDC_DIR ?= constraints
+EXCEPTIONS_MODES   := func shift
+
+# $(call exception_runs,DIR,SDC FOLDER,SIGN-OFF FOLDER), every mode's log and the table in DIR
+define exception_runs
+rm -rf $(1); mkdir -p $(1)/parasitics; \
+ln -s $(abspath $(3))/parasitics/slow_1p08V_125C.spef $(1)/parasitics/slow.spef; \
+ln -s $(abspath $(3))/parasitics/fast_1p32V_m40C.spef $(1)/parasitics/fast.spef; \
+status=0; \
+for mode in $(EXCEPTIONS_MODES); do \
+  env -u LAYOUT_SCAN_FREE MEASURE_DEF=$(EXCEPTIONS_LAYOUT)/$(TOP).def MEASURE_SDC=$(2)/$$mode.sdc \
+    MEASURE_SPEF_DIR=$(1)/parasitics $(MEASURE_STA) scripts/exception_table.tcl > $(1)/$$mode.log 2>&1 || status=1; \
+done; \
+python3 scripts/exception_table.py --report $(3)/report.json --out $(1)/table.rst \
+  $(foreach mode,$(EXCEPTIONS_MODES),$(1)/$(mode).log) || status=1; \
+exit $$status
+endef
+
+exceptions:
+	@$(call exception_runs,$(EXCEPTIONS_DIR),$(EXCEPTIONS_SDC_DIR),$(EXCEPTIONS_SIGNOFF))
+
+# The table must fail on an exception that matches nothing (configuration words straight into lane 0,
+# which no path takes) and on a missing fast-corner SPEF.
+EXCEPTIONS_FAULT_RUN := $(MEASURE_DIR)/exception_faults
+exceptions-faults:
+	rm -rf $(EXCEPTIONS_FAULT_RUN)
+	mkdir -p $(EXCEPTIONS_FAULT_RUN)/unmatched $(EXCEPTIONS_FAULT_RUN)/nospef/signoff/parasitics
+	{ cat $(EXCEPTIONS_SDC_DIR)/func.sdc; echo; \
+	  echo '# Configuration words into lane 0, held to the bound of every crossing'; \
+	  echo 'set_max_delay 8.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks rx_clk0]'; \
+	} > $(EXCEPTIONS_FAULT_RUN)/unmatched/func.sdc
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) exceptions \
+	  EXCEPTIONS_DIR=$(EXCEPTIONS_FAULT_RUN)/unmatched/run EXCEPTIONS_SDC_DIR=$(EXCEPTIONS_FAULT_RUN)/unmatched \
+	  EXCEPTIONS_MODES=func > $(EXCEPTIONS_FAULT_RUN)/unmatched.log 2>&1
+	grep -E '^MISS func line 12[0-9]: set_max_delay .* covers no endpoint' $(EXCEPTIONS_FAULT_RUN)/unmatched/run/func.log
+	grep -x 'RESULT FAIL' $(EXCEPTIONS_FAULT_RUN)/unmatched.log
+	ln -s $(abspath $(EXCEPTIONS_SIGNOFF))/report.json $(EXCEPTIONS_FAULT_RUN)/nospef/signoff/
+	ln -s $(abspath $(EXCEPTIONS_SIGNOFF))/parasitics/slow_1p08V_125C.spef $(EXCEPTIONS_FAULT_RUN)/nospef/signoff/parasitics/
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) exceptions \
+	  EXCEPTIONS_DIR=$(EXCEPTIONS_FAULT_RUN)/nospef/run EXCEPTIONS_SIGNOFF=$(EXCEPTIONS_FAULT_RUN)/nospef/signoff \
+	  EXCEPTIONS_MODES=func > $(EXCEPTIONS_FAULT_RUN)/nospef.log 2>&1
+	grep -E '^ERROR cannot read .*fast.spef' $(EXCEPTIONS_FAULT_RUN)/nospef/run/func.log
+	grep -x 'RESULT FAIL' $(EXCEPTIONS_FAULT_RUN)/nospef.log
+	@echo "The exception table failed on both faulty inputs."
