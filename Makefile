@@ -47,6 +47,7 @@ signoff: pnr-final feed-points
 	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) equiv-final scan-sim four-state DFT_STAGE=final || status=1; \
 	$(MAKE) measure || status=1; \
+	$(MAKE) exceptions || status=1; \
 	$(MAKE) power-ratio POWER_STAGE=final POWER_SPEF=$(BUILD)/signoff/full/parasitics/typ_1p20V_25C.spef || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) model || status=1; \
