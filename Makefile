@@ -41,10 +41,11 @@ signoff-early:
 feed-points: pnr-final
 	python3 scripts/feed_points.py $(BUILD)/pnr/final/$(TOP).def $(CONFIG)
 
-# Every step runs, and the target fails if any of them failed.
+# Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the run.
 signoff: pnr-final feed-points
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) equiv-final scan-sim four-state DFT_STAGE=final || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) exceptions || status=1; \
