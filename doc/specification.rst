@@ -235,8 +235,9 @@ Two link words serve it, RESTART and RESTART_ACK (Birdwing-SFN interface, Lane w
 Every one of them carries the sender's epoch, and a RESTART_ACK also echoes the epoch of the RESTART it answers or of the far node it reports to.
 A RESTART_ACK is an answer, sent in reply to a RESTART, or a report, sent on its own.
 
-The epoch is a 7-bit count in the core domain that survives a core reset.
-It is cleared only by the power-up reset, which is asserted while ``core_rst_n`` and ``cfg_rst_n`` are both low, and it advances by one at every release of the core reset, so its value just after power-up is 0 or 1, which makes no difference.
+The epoch is a 7-bit count in the core domain that survives a core reset, held in a register of the top level.
+It is cleared only by the power-up reset, which is asserted while ``core_rst_n`` and ``cfg_rst_n`` are both low and reaches the register through a synchronizer of its own, like the other resets.
+The epoch advances by one at every release of the core reset, in the second ``core_clk`` cycle after it, long before a lane can be up, so its value just after power-up is 0 or 1, which makes no difference.
 Two successive core resets of a node alone therefore never give the same epoch, and an answer meant for the earlier one is refused by the later one.
 A repeated epoch (128 core resets, or a core reset while ``cfg_rst_n`` is also low) is harmless, because a node answers without restarting only while it is still in its reset state, as shown below, and then an answer taken by mistake leaves both nodes in agreement.
 
@@ -248,7 +249,7 @@ A node keeps these flags and counts:
   While it is set the node has taken nothing from the far node since it last returned to its reset state, so it may answer a RESTART of the far node's current epoch without restarting.
 * ``holding``: set by a restart, cleared by the first FCT taken through the ``heard`` gate. While it is set the node sends no frame and no FCT.
 * ``heard[L]`` for each link: cleared by the core reset and by a restart, set by a RESTART_ACK taken on link L.
-* ``quiet``: a count of 128 cycles, started by a restart, by leaving ``restarting`` and when ``answering`` clears.
+* ``quiet``: a count of 128 cycles, started by a restart, by leaving ``restarting`` and when ``answering`` clears, which runs in the 128 cycles after the one of the event.
   A word lives at most about 55 cycles from the far node's link layer to this node's (harness 32, receive path 15, the far node's output registers), so once ``quiet`` has run out no word sent before the event that started it can still arrive.
   The time covers two word lives, 110 cycles: a RESTART that the far node sent before it took this node's last answer or word can arrive up to a word life after that answer or word reached it, which was itself up to a word life after the event.
   The lanes of a node that has had a core reset send INIT1 for at least 16 cycles and take at least about 60 cycles to come up again with the far node, and a link needs an ALIGN on both lanes, up to 256 cycles, so no word of a new epoch can overtake a word sent before the reset, and a link that stays up at the far node for a while after the reset goes down there before either link comes up again.
@@ -262,15 +263,17 @@ The rules:
 * A ``restarting`` node answers every RESTART on the link that brought it, echoing the RESTART's epoch.
   It takes an answer whose echo is its own epoch: it records the sender's epoch as ``far_epoch``, sets ``heard`` for that link, leaves ``restarting`` and sends the FCT of every VC on both links.
   An answer with any other echo was meant for an earlier core reset of this node and is refused.
+  When both links bring such an answer in one cycle, link 0's is taken, and link 1 is heard only if its answer carries the same sender's epoch.
 * A node that is not ``restarting`` and receives RESTART on link L:
 
   * answers it on link L if ``answering`` is set and the RESTART carries ``far_epoch``, since the far node has not yet taken an answer for this epoch;
   * otherwise restarts if ``quiet`` has run out;
   * otherwise drops it. It is either still on its way from an exchange that has ended, or it comes from a new core reset of the far node, which sends RESTART again within 16 cycles and is taken once ``quiet`` has run out.
 
-* A restart counts one restart, records the RESTART's epoch as ``far_epoch``, clears ``heard``, sets ``answering`` and ``holding``, starts ``quiet``, and returns the sequence numbers (``wr``, ``rel``, ``rd`` of both links and E), the frame table and both credit counts of every VC to their reset values.
+* A restart records the RESTART's epoch as ``far_epoch``, clears ``heard``, sets ``answering`` and ``holding``, starts ``quiet``, and returns the sequence numbers (``wr``, ``rel``, ``rd`` of both links and E), the frame table and both credit counts of every VC to their reset values.
   Its unacknowledged frames are lost, as the far node lost its receive state with its reset; frames already accepted into its receive pool are still delivered, and a frame that finds no slot for its VC is treated as a gap as before.
   The restart waits until no frame is being copied into the retry buffers or into the receive pool, and takes one cycle. It then sends an answer on every up link.
+  While it waits, a RESTART is not answered, and one with another epoch replaces ``far_epoch``. A RESTART that arrives in the cycle of the restart itself is dropped.
 * A node that is not ``restarting`` takes a RESTART_ACK, answer or report, on link L only if it carries ``far_epoch`` and echoes the node's own epoch, and not while ``answering`` is set and ``quiet`` runs.
   Taking it sets ``heard[L]``.
   The wait keeps out a report that the far node sent before a core reset of its own that this node has not yet seen, which can still be on the slower link when this node restarts.
@@ -278,7 +281,8 @@ The rules:
   For 1024 cycles after leaving ``restarting``, and after ``holding`` clears, the FCT of every VC also goes out on both links every 128 cycles, so that a far node that dropped the first FCTs while it was still ``restarting`` takes one soon after it has heard the link, without waiting for the 1024-cycle refresh.
 * Every other received word of the data link layer (SOF to EOS, ACK, NACK, FCT and the credit return words) is taken from link L only while ``heard[L]`` is set.
   Words that the far node sent on the slower link before it restarted can therefore never be taken.
-* RESTART_ACK waits in one register per link, with its answer bit and echo latched when it is queued. A report due while an answer waits goes out as that answer, which the far node takes in the same way, and an answer is never replaced by a report.
+  The redundancy unit judges the restart words of both links from a register behind each link's decode stage, so ``heard[L]`` is set two cycles after the RESTART_ACK leaves that stage, and the link word right behind it is not yet taken.
+* An answer waits in a register of its own on each link, with its echo latched when it is queued, and goes out ahead of a waiting report, so an answer is never replaced or held back by a report.
   A waiting answer is dropped when ``answering`` clears, since the node has then left its reset state. A waiting ACK or NACK is dropped by a restart.
 * From the RESTART that causes a restart until the restart takes effect, the node starts no copy and takes no word through the ``heard`` gate. A frame that either link is receiving at the restart is dropped and its slot freed, and a merge offer of that cycle is dropped with it.
 * An answer that the far node sent just before a second core reset of its own can still arrive on the slower link and end ``restarting`` with the far node's old epoch. The far node's next RESTART carries its new epoch and restarts the node once ``quiet`` has run out, and the node has taken nothing in between, because the far node sends nothing but RESTART while it is ``restarting``.
@@ -563,12 +567,15 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic crc_error_event, output logic seq_gap_event, output logic nack_rx_event,
      output logic retry_timeout_event, output logic rx_overflow_event, output logic link_down_event,
      output logic nack_tx_event, output logic replay_event, output logic frame_tx_event, output logic code_error_event,
-     // node restart (Node restart): flags and count from redundancy, received words to it
-     input  logic restart, input logic restarting, input logic holding,                 // restart (p)
-     input  logic [7:0] restart_count, input logic [7:0] far_count, input logic far_known,
-     input  logic restart_ack_send, input logic restart_answer_send,                    // (p) report, answer
-     output logic restart_valid, output logic restart_ack_valid, output logic [7:0] restart_ack_count,  // (p)
-     output logic restart_ack_answer
+     // node restart (Node restart): flags and epochs from redundancy, received restart words to it
+     input  logic restart, input logic restarting, input logic answering, input logic holding,  // restart (p)
+     input  logic heard,                              // frame and control words are taken
+     input  logic [6:0] epoch, input logic [6:0] far_epoch,
+     input  logic answer_send, input logic [6:0] answer_echo,                           // answer_send (p)
+     output logic restart_valid, output logic restart_ack_valid,                        // (p)
+     output logic restart_ack_answer,                 // P[7] of the RESTART_ACK
+     output logic [6:0] restart_epoch,                // sender's epoch of either word
+     output logic [6:0] restart_echo                  // echo of the RESTART_ACK
    );
 
 ``redundancy``
@@ -599,12 +606,13 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic [1:0] frame_rx_event, output logic [1:0] duplicate_event,
      // node restart: the node's flags, and the one-cycle restart pulse to both dlinks, vc_tx and vc_rx
      input  logic [1:0] link_up, input logic [1:0] fct_valid,
-     input  logic [1:0] restart_valid, input logic [1:0] restart_ack_valid, input logic [1:0][7:0] restart_ack_count,
-     input  logic [1:0] restart_ack_answer,
+     input  logic [6:0] epoch,                     // from the epoch register of the top level
+     input  logic [1:0] restart_valid, input logic [1:0] restart_ack_valid, input logic [1:0] restart_ack_answer,
+     input  logic [1:0][6:0] restart_epoch, input logic [1:0][6:0] restart_echo,
      input  logic pool_copying,                    // vc_rx is copying a frame into the pool
-     output logic restart, output logic restarting, output logic holding,   // restart (p)
-     output logic [7:0] restart_count, output logic [7:0] far_count, output logic far_known,
-     output logic [1:0] restart_ack_send, output logic [1:0] restart_answer_send        // (p) report, answer
+     output logic restart, output logic restarting, output logic answering, output logic holding,  // restart (p)
+     output logic [1:0] heard, output logic [6:0] far_epoch,
+     output logic [1:0] answer_send, output logic [1:0][6:0] answer_echo                 // answer_send (p)
    );
 
 ``vc_tx``
