@@ -558,6 +558,10 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic fct_valid, output logic [2:0] fct_vc, output logic [7:0] fct_count,  // (p)
      // credit grants to send
      input  logic [NUM_VC-1:0][7:0] grant_count, input logic [NUM_VC-1:0] grant_update,
+     // credit return: received words, whose VC and count are in fct_vc and fct_count, and words to send
+     output logic return_valid, output logic return_ack_valid,                          // (p)
+     input  logic [NUM_VC-1:0] return_request, input logic [NUM_VC-1:0] return_ack_request,  // (p)
+     input  logic [NUM_VC-1:0][7:0] return_count,
      // retry buffer, port B, and the frame table
      output logic retry_re, output logic [9:0] retry_raddr, input logic [31:0] retry_rdata,
      input  logic [7:0] wr_seq, input logic [7:0] rel_seq,
@@ -630,9 +634,12 @@ Names ending in ``_o`` are not used; direction is in the table.
      input  logic txf_ready,
      output logic txw_valid, output logic [31:0] txw_data,
      input  logic [1:0] fct_valid, input logic [1:0][2:0] fct_vc, input logic [1:0][7:0] fct_count,
-     output logic [NUM_VC-1:0][7:0] tx_credit,
+     input  logic [1:0] return_valid,                // (p) RETURN taken on link L, its VC in fct_vc[L]
+     output logic [NUM_VC-1:0] return_ack_request,   // (p) to both dlinks, one cycle after each RETURN
+     output logic [NUM_VC-1:0][7:0] return_count,    // R, read by dlink when RETURN_ACK goes out
+     output logic [NUM_VC-1:0][7:0] tx_credit,       // (G - S - R) mod 256
      output logic tdest_invalid_event,
-     input  logic restart                          // (p) G and S of every VC to 0; a frame on offer is withdrawn
+     input  logic restart                          // (p) G, S and R of every VC to 0; a frame on offer is withdrawn
    );
 
 ``vc_rx``
@@ -653,9 +660,12 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic [NUM_VC-1:0] slot_available,
      output logic [NUM_VC-1:0][7:0] grant_count, output logic [NUM_VC-1:0] grant_update,
      output logic [NUM_VC-1:0][7:0] grant_outstanding,
+     input  logic [1:0] return_ack_valid,           // (p) RETURN_ACK taken on link L
+     input  logic [1:0][2:0] return_ack_vc, input logic [1:0][7:0] return_ack_count,   // dlink's fct_vc, fct_count
+     output logic [NUM_VC-1:0] return_request,      // (p) RETURN due, to both dlinks
      output logic [4:0] free_slots,
      output logic credit_overflow_event,
-     input  logic restart,                         // (p) G = 1 and one outstanding grant per VC; pool slots in use stay
+     input  logic restart,                         // (p) G = 1, R' = 0 and one outstanding grant per VC; pool slots in use stay
      output logic pool_copying
    );
 
