@@ -444,7 +444,7 @@ Events
    * - RX_OVERFLOW
      - a frame arrives with no free receive frame buffer slot and is dropped
    * - CREDIT_OVERFLOW
-     - a frame is accepted on a VC that had no credit outstanding
+     - a frame is accepted on a VC that had no credit outstanding, or a RETURN_ACK returns more credit than the VC has outstanding
    * - TDEST_INVALID
      - an ``s_axis`` packet names a ``tdest`` at or above NUM_VC; its words are accepted and dropped
 

@@ -392,6 +392,11 @@ The receiver keeps for each VC the last returned count it has taken, R', next to
 * A RETURN or RETURN_ACK for a VC at or above ``NUM_VC`` is ignored, like such an FCT.
 * The shared slot count is worked out from the counts after every change in the cycle, so a return and a release of the same VC in one cycle free exactly the slots they give up.
 
+In ``vc_rx`` a RETURN_ACK is judged in the cycle after ``dlink`` takes it, its counts move one cycle later, and the shared slots it frees join the shared count in the cycle after that.
+A return that leaves the VC with no slot in use and no credit outstanding frees one slot less, because the VC is granted its own slot again at once.
+After its accept timer has run out, a VC takes no shared grant until an accept or its RETURN_ACK, since the restarted timer does not stand for an accept.
+The timer may also run out while a slot of the VC is still in use, and the RETURN is then due in the first cycle in which the other two conditions hold.
+
 Each VC keeps one credit, so its own slot is never returned and a VC that starts again can send at once.
 The counts only move forward, so a RETURN_ACK lost on one link, carried by both, or delivered twice can never free more slots than the sender gave up.
 A lost RETURN is covered by the next one 1024 cycles later, and a lost RETURN_ACK by its refresh, even when the VC has started again and sends no longer idle.
@@ -664,7 +669,7 @@ Names ending in ``_o`` are not used; direction is in the table.
      input  logic [1:0][2:0] return_ack_vc, input logic [1:0][7:0] return_ack_count,   // dlink's fct_vc, fct_count
      output logic [NUM_VC-1:0] return_request,      // (p) RETURN due, to both dlinks
      output logic [4:0] free_slots,
-     output logic credit_overflow_event,
+     output logic [1:0] credit_overflow_event,      // (p) on the link of the frame or the RETURN_ACK
      input  logic restart,                         // (p) G = 1, R' = 0 and one outstanding grant per VC; pool slots in use stay
      output logic pool_copying
    );
@@ -712,7 +717,7 @@ Both receive frame buffers are read through ``vc_rx``'s copy, and only one copy 
    );
 
 A lane's CODE_ERROR event is the OR of its ``lane_rx`` event and, for the lane's link, of ``dlink``'s code error event on its lower lane.
-CREDIT_OVERFLOW of link L is ``vc_rx``'s event for a frame accepted from link L.
+CREDIT_OVERFLOW of link L is ``vc_rx``'s event for a frame accepted from link L, or for a RETURN_ACK from link L that returns more credit than the VC has outstanding.
 
 Wrappers
 ~~~~~~~~
