@@ -380,7 +380,7 @@ module sfn_bench
     cfg_rst_n = 1;
     core_release_cycle = int'(cycle);
     far.core_reset();
-    far.node_reset();
+    far.node_reset(1);
     far.started = 1;
     monitors_on = 1;
     sink.ignore = 0;
@@ -941,25 +941,25 @@ module sfn_bench
     sink.ignore = 0;
   endtask
 
-  // The far node's side of the exchange is over: it has left restarting and holding, is no longer
-  // restartable and has heard both links
+  // The far node's side of the exchange is over: it has left restarting, answering and holding, and
+  // has heard both links with the node's epoch
   task automatic wait_exchange(input string when, input int limit = 3000);
     int waited;
     waited = 0;
-    while (far.restarting || far.holding || far.answering || far.restartable || far.restart_waiting || far.fct_waiting ||
+    while (far.restarting || far.holding || far.answering || far.restart_waiting || far.fct_waiting ||
            !far.heard[0] || !far.heard[1]) begin
       cycles(10);
       waited += 10;
       if (waited > limit) begin
-        fail($sformatf("%s: restart exchange not over after %0d cycles (restarting %0d holding %0d restartable %0d heard %0d %0d)",
-                       when, waited, far.restarting, far.holding, far.restartable, far.heard[0], far.heard[1]));
+        fail($sformatf("%s: restart exchange not over after %0d cycles (restarting %0d answering %0d holding %0d heard %0d %0d)",
+                       when, waited, far.restarting, far.answering, far.holding, far.heard[0], far.heard[1]));
         break;
       end
     end
-    $display("[%0t] %s: exchange over, far node restart count %0d, node count %0d", $time, when, far.restart_count,
-             far.recorded_count);
-    if (far.recorded_count != far.node_count)
-      fail($sformatf("%s: the node reports restart count %0d, expected %0d", when, far.recorded_count, far.node_count));
+    $display("[%0t] %s: exchange over, far node epoch %0d with %0d restarts, node epoch %0d", $time, when, far.epoch,
+             far.restart_count, far.far_epoch);
+    if (far.far_epoch != far.node_epoch || far.node_epoch_span != 0)
+      fail($sformatf("%s: the far node recorded the node's epoch as %0d, expected %0d", when, far.far_epoch, far.node_epoch));
   endtask
 
   task automatic clear_channel_counts();
@@ -1119,8 +1119,6 @@ module sfn_bench
     wait_links_up(2'b11);
     wait_exchange("far node reset alone");
     far.fct_delay = 0;
-    if (far.recorded_count != 8'd1)
-      fail($sformatf("far node reset alone: the node reports restart count %0d, expected 1", far.recorded_count));
     resume_check("far node reset alone");
     both_links_check("far node reset alone");
 
@@ -1143,9 +1141,7 @@ module sfn_bench
     if (waited >= 3000 || far.heard[1])
       fail($sformatf("far node reset with link 1 held: restarting %0d holding %0d heard %0d %0d after %0d cycles",
                      far.restarting, far.holding, far.heard[0], far.heard[1], waited));
-    $display("[%0t] far node heard link 0 only, node count %0d; core_rst_n on the node alone", $time, far.recorded_count);
-    if (seq_distance(8'd0, far.recorded_count) < 8'd128)
-      fail($sformatf("the far node recorded count %0d, which a count of 0 is not behind", far.recorded_count));
+    $display("[%0t] far node heard link 0 only, node epoch %0d; core_rst_n on the node alone", $time, far.far_epoch);
     cycles(300);
     restarts_before = far.restart_count;
     node_reset_alone();

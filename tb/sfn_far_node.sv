@@ -75,7 +75,8 @@ module sfn_far_node
   int     restart_acks_refused [2];
   int     answers_received [2];
   int     reports_ignored [2];
-  int     restarts_unanswered [2];
+  int     restarts_dropped [2];
+  int     answers_refused [2];
   int     reports_sent_restarting;
   int     frames_created;
   longint stall_window;
@@ -138,22 +139,27 @@ module sfn_far_node
 
   logic [32:0] source [8][$];
 
-  // Node restart, this side: the flags, the own restart count and the count recorded from the node.
-  // restartable is down_seen of both links together. A restart forgets the recorded count
-  // (count_known), because the node that called for it was reset and counts from 0 again.
+  // Node restart, this side. The epoch is kept across this side's core reset and advanced by it,
+  // far_epoch is the node's epoch as this side recorded it, and quiet_left counts down the quiet time.
+  // restart_count counts this side's restarts since its core reset.
+  localparam int QUIET_CYCLES = 128;
+  localparam int ANSWERING_REPORT_CYCLES = 16;
+  localparam int ANSWERING_FCT_CYCLES = 128;
   bit          restarting;
-  bit          restartable;
-  bit          down_seen [2];
   bit          holding;
   bit          answering;
   bit          heard [2];
+  logic [6:0]  epoch;
+  logic [6:0]  far_epoch;
+  int          quiet_left;
   logic [7:0]  restart_count;
-  logic [7:0]  recorded_count;
-  bit          count_known;
   bit          restart_waiting;
   int          restart_wait;
+  logic [6:0]  restart_epoch;
   bit          answer_pending [2];
+  logic [6:0]  answer_echo [2];
   bit          report_pending [2];
+  bit          report_early [2];
   int          report_timer;
   int          restart_timer [2];
   bit          fct_waiting;
@@ -161,21 +167,26 @@ module sfn_far_node
   logic [35:0] stale_words [2][$];
 
   // Node restart, as the far node expects the node to behave. The node counts as restarting from its
-  // reset until this side sends a RESTART_ACK, and as holding from its RESTART_ACK on a link until this
-  // side sends its first FCT. Words on a link are judged only once the link has gone down after the
-  // node's reset, because words sent before it may still be in flight. The node's restart count is 0
-  // after its reset and steps only where this side expects a restart; counts from node_count_low to
-  // node_count may still arrive, in order on each link.
+  // reset until this side sends an answer that echoes its epoch, and as holding from its answer on a
+  // link until this side sends its first FCT. Words on a link are judged only once the link has gone
+  // down after the node's reset, because words sent before it may still be in flight. The node's
+  // epoch is node_epoch, or one more while it has not been seen since a reset of both its domains.
+  // node_may_record holds the epochs of this side that the node can have taken as its far_epoch
+  // since its reset, and an answer must echo an epoch that this side sent in a RESTART at most
+  // ECHO_AGE_NS before.
+  localparam real ECHO_AGE_NS = 2000.0;
   bit          node_restarting;
   bit          node_fresh [2];
   bit          node_may_restart [2];
   bit          node_holding_watch;
   bit          node_holding [2];
-  logic [7:0]  node_count;
-  logic [7:0]  node_count_low;
-  bit          node_link_counted [2];
-  logic [7:0]  node_link_count [2];
+  logic [6:0]  node_epoch;
+  int          node_epoch_span;
+  bit [127:0]  node_may_record;
+  bit          node_echo_seen [2];
+  logic [6:0]  node_echo [2];
   int          node_restart_gap [2];
+  real         restart_sent_ns [128];
 
   // The node's answers, judged from the words at its receive ports, which the bench passes on. The
   // window opens at the node's reset or at the restart that this side's reset calls for, and closes
@@ -243,7 +254,7 @@ module sfn_far_node
           void'(capture[n].pop_front());
         if (n % 2 == 0 && tx_k[n] == 2'b01 && tx_data[n][7:0] inside {K_RESTART, K_RESTART_ACK}) begin
           node_link_shown[n / 2] = 1;
-          if (tx_data[n][7:0] == K_RESTART_ACK && tx_data[n + 1][8])
+          if (tx_data[n][7:0] == K_RESTART_ACK && tx_data[n][15])
             node_answer(n / 2);
         end
       end
@@ -308,15 +319,13 @@ module sfn_far_node
   function automatic void core_reset();
     for (int v = 0; v < 8; v++)
       board.allow_loss(TX_ENDPOINT, v);
+    epoch = epoch + 7'd1;
     restarting = 1;
-    down_seen[0] = 1;
-    down_seen[1] = 1;
-    restartable = 1;
     holding = 0;
     answering = 0;
+    far_epoch = 0;
+    quiet_left = 0;
     restart_count = 0;
-    recorded_count = 0;
-    count_known = 0;
     restart_waiting = 0;
     fct_waiting = 0;
     report_timer = 0;
@@ -325,6 +334,7 @@ module sfn_far_node
       node_fresh[l] = 1;
       answer_pending[l] = 0;
       report_pending[l] = 0;
+      report_early[l] = 0;
       restart_timer[l] = restart_interval;
       stale_words[l].delete();
     end
@@ -387,16 +397,21 @@ module sfn_far_node
     end
   endfunction
 
-  function automatic void node_reset();
+  // A core reset of the node alone advances its epoch, and a reset of both its domains clears it
+  function automatic void node_reset(input bit both_domains = 0);
     node_restarting = 1;
-    node_count = 0;
-    node_count_low = 0;
+    if (both_domains) begin
+      node_epoch = 0;
+      node_epoch_span = 1;
+    end else
+      node_epoch = node_epoch + 7'd1;
     node_holding_watch = 0;
+    node_may_record = '0;
     for (int l = 0; l < 2; l++) begin
       node_fresh[l] = !link_up[l];
       node_may_restart[l] = 1;
       node_holding[l] = 0;
-      node_link_counted[l] = 0;
+      node_echo_seen[l] = 0;
       node_restart_gap[l] = -1;
     end
     open_window(0);
@@ -404,8 +419,6 @@ module sfn_far_node
 
   function automatic void expect_node_restart();
     node_restarting = 0;
-    node_count_low = node_count;
-    node_count = node_count + 8'd1;
     node_holding_watch = 1;
     for (int l = 0; l < 2; l++) begin
       node_fresh[l] = 1;
@@ -416,29 +429,23 @@ module sfn_far_node
     open_window(1);
   endfunction
 
-  // Reports on every up link when restartable clears
-  function automatic void update_restartable();
-    bit now;
-    now = down_seen[0] && down_seen[1];
-    if (restartable && !now)
-      for (int l = 0; l < 2; l++)
-        if (link_up[l])
-          report_pending[l] = 1;
-    restartable = now;
+  function automatic bit node_epoch_possible(input logic [6:0] value);
+    return int'(7'(value - node_epoch)) <= node_epoch_span;
   endfunction
 
   // Restart on a RESTART: sequence numbers, frame table and credit back to reset, unacknowledged frames lost
   function automatic void restart();
     restart_count = restart_count + 8'd1;
-    down_seen[0] = 0;
-    down_seen[1] = 0;
-    restartable = 0;
+    far_epoch = restart_epoch;
+    heard[0] = 0;
+    heard[1] = 0;
     holding = 1;
     answering = 1;
-    count_known = 0;
+    quiet_left = QUIET_CYCLES;
     restart_waiting = 0;
     if (!quiet || trace_restart)
-      $display("[%0t] far node restarts (count %0d), frames %0d to %0d lost", $time, restart_count, retry.rel, retry.wr - 8'd1);
+      $display("[%0t] far node restarts for the node's epoch %0d, frames %0d to %0d lost", $time, far_epoch, retry.rel,
+               retry.wr - 8'd1);
     for (int v = 0; v < 8; v++)
       board.allow_loss(TX_ENDPOINT, v, source[v].size());
     ack_covered = 8'd255;
@@ -461,8 +468,10 @@ module sfn_far_node
       for (int v = 0; v < 8; v++)
         fct_pending[l][v] = 0;
       fct_timer[l] = 0;
-      if (link_up[l])
+      if (link_up[l]) begin
         answer_pending[l] = 1;
+        answer_echo[l] = far_epoch;
+      end
     end
   endfunction
 
@@ -493,7 +502,8 @@ module sfn_far_node
       restart_acks_refused[l] = 0;
       answers_received[l] = 0;
       reports_ignored[l] = 0;
-      restarts_unanswered[l] = 0;
+      restarts_dropped[l] = 0;
+      answers_refused[l] = 0;
       report_watch[l] = 0;
       report_gap[l] = 0;
       report_gap_max[l] = 0;
@@ -519,8 +529,11 @@ module sfn_far_node
       packet_id[v] = 0;
     link_up[0] = 0;
     link_up[1] = 0;
+    for (int e = 0; e < 128; e++)
+      restart_sent_ns[e] = -1.0;
+    epoch = 0;
     core_reset();
-    node_reset();
+    node_reset(1);
   end
 
   // Packets to send; each is registered with the scoreboard at once
@@ -698,7 +711,10 @@ module sfn_far_node
 
   function automatic string kind_name(input word_kind_t kind);
     case (kind)
+      WORD_DATA: return "a data word";
       WORD_SOF:  return "SOF";
+      WORD_EOF:  return "EOF";
+      WORD_EOS:  return "EOS";
       WORD_ACK:  return "ACK";
       WORD_NACK: return "NACK";
       WORD_FCT:  return "FCT";
@@ -706,9 +722,10 @@ module sfn_far_node
     endcase
   endfunction
 
-  // The node's words after its reset or its restart
+  // The node's words after its reset or its restart. A restarting node sends nothing of the data link
+  // layer but RESTART and answers.
   function automatic void judge_node(input int l, input word_kind_t kind);
-    if (!node_fresh[l] || !(kind inside {WORD_SOF, WORD_ACK, WORD_NACK, WORD_FCT}))
+    if (!node_fresh[l] || kind inside {WORD_INIT1, WORD_INIT2, WORD_IDLE, WORD_ALIGN, WORD_SKIP, WORD_CODE_ERROR})
       return;
     if (node_restarting)
       error($sformatf("link %0d: the node sent %s while it should be restarting, before any answer reached it", l,
@@ -736,84 +753,109 @@ module sfn_far_node
       $display("[%0t] far node: stale FCT, ACK and frame 0 sent on link %0d before the restart", $time, l);
   endfunction
 
-  // A RESTART restarts this side if it is restartable, is answered while restarting or answering,
-  // and is otherwise left unanswered
-  function automatic void restart_received(input int l);
+  // The node's epoch in its restart words
+  function automatic void judge_node_epoch(input int l, input logic [6:0] value, input string what);
+    if (!node_epoch_possible(value))
+      error($sformatf("link %0d: %s from the node carries epoch %0d, the node should be at %0d%s", l, what, value,
+                      node_epoch, node_epoch_span > 0 ? " or one more" : ""));
+    else begin
+      node_epoch = value;
+      node_epoch_span = 0;
+    end
+  endfunction
+
+  // While restarting every RESTART is answered. Otherwise a RESTART of the recorded epoch is answered
+  // while answering, any other restarts this side once quiet has run out, and the rest are dropped.
+  function automatic void restart_received(input int l, input logic [6:0] value);
     restarts_received[l]++;
-    if (node_fresh[l] && !node_may_restart[l])
-      error($sformatf("link %0d: RESTART from the node, which should not be restarting", l));
+    if (node_fresh[l]) begin
+      if (!node_may_restart[l])
+        error($sformatf("link %0d: RESTART from the node, which should not be restarting", l));
+      judge_node_epoch(l, value, "RESTART");
+    end
     node_restart_gap[l] = 0;
     if (restart_waiting)
       return;
-    if (!restarting && restartable) begin
+    if (restarting || (answering && value == far_epoch)) begin
+      answer_pending[l] = 1;
+      answer_echo[l] = value;
+    end else if (quiet_left == 0) begin
       restart_waiting = 1;
+      restart_epoch = value;
       restart_wait = answer_delay;
       if (report_first)
         for (int k = 0; k < 2; k++)
-          if (link_up[k])
+          if (link_up[k]) begin
             report_pending[k] = 1;
+            report_early[k] = 1;
+          end
       if (!quiet || trace_restart)
-        $display("[%0t] far node: RESTART on link %0d, restart in %0d cycles", $time, l, restart_wait);
-      return;
-    end
-    if (restarting || answering)
-      answer_pending[l] = 1;
-    else
-      restarts_unanswered[l]++;
+        $display("[%0t] far node: RESTART %0d on link %0d, restart in %0d cycles", $time, value, l, restart_wait);
+    end else
+      restarts_dropped[l]++;
   endfunction
 
-  // The node's count: never past the restarts that this side expects, never back on one link
-  function automatic void judge_node_count(input int l, input logic [7:0] count, input bit answer);
+  // An answer must echo an epoch of a recent RESTART of this side. A report must echo an epoch that the
+  // node can have recorded, and never an older one than the report before it on the link.
+  function automatic void judge_node_ack(input int l, input logic [6:0] value, input bit answer, input logic [6:0] echo);
     if (!node_fresh[l])
       return;
-    if (!answer && node_restarting)
-      error($sformatf("link %0d: report %0d from the node while it should be restarting", l, count));
-    if (seq_distance(count, node_count_low) > seq_distance(node_count, node_count_low))
-      error($sformatf("link %0d: RESTART_ACK carries restart count %0d, the node should be at %0d", l, count, node_count));
-    else if (node_link_counted[l] && seq_distance(count, node_link_count[l]) >= 8'd128)
-      error($sformatf("link %0d: RESTART_ACK carries restart count %0d after %0d on the same link", l, count,
-                      node_link_count[l]));
-    if (restarting && answer && count != node_count)
-      error($sformatf("link %0d: answer %0d ends the far node's restart, but the node should have restarted to %0d",
-                      l, count, node_count));
-    node_link_counted[l] = 1;
-    node_link_count[l] = count;
+    judge_node_epoch(l, value, answer ? "an answer" : "a report");
+    if (answer) begin
+      if (restart_sent_ns[echo] < 0.0 || $realtime - restart_sent_ns[echo] > ECHO_AGE_NS)
+        error($sformatf("link %0d: the node's answer echoes epoch %0d, which this side has not sent in a RESTART in the last %0.0f ns",
+                        l, echo, ECHO_AGE_NS));
+      return;
+    end
+    if (node_restarting)
+      error($sformatf("link %0d: report from the node while it should be restarting", l));
+    else if (!node_may_record[echo])
+      error($sformatf("link %0d: the node's report echoes epoch %0d, which it cannot have recorded (this side is at %0d)",
+                      l, echo, epoch));
+    else if (node_echo_seen[l] && 7'(echo - node_echo[l]) >= 7'd64)
+      error($sformatf("link %0d: the node's report echoes epoch %0d after %0d on the same link", l, echo, node_echo[l]));
+    node_echo_seen[l] = 1;
+    node_echo[l] = echo;
   endfunction
 
-  // A restarting side takes only answers; otherwise a count that is not older than the recorded one
-  function automatic void restart_ack_received(input int l, input logic [7:0] count, input bit answer);
+  // A restarting side takes only answers that echo its epoch. Otherwise a RESTART_ACK with the recorded
+  // epoch and an echo of its own is taken, apart from the quiet time while answering.
+  function automatic void restart_ack_received(input int l, input logic [7:0] p, input logic [15:0] q);
+    bit         answer;
+    logic [6:0] value;
+    logic [6:0] echo;
+    answer = p[7];
+    value = p[6:0];
+    echo = q[14:8];
     restart_acks_received[l]++;
     if (answer)
       answers_received[l]++;
     if (trace_restart)
-      $display("[%0t] far node: RESTART_ACK %0s %0d on link %0d (restarting %0d, recorded %0d)", $time,
-               answer ? "answer" : "report", count, l, restarting, recorded_count);
-    judge_node_count(l, count, answer);
+      $display("[%0t] far node: RESTART_ACK %0s %0d echo %0d on link %0d (restarting %0d, recorded %0d, epoch %0d)", $time,
+               answer ? "answer" : "report", value, echo, l, restarting, far_epoch, epoch);
+    judge_node_ack(l, value, answer, echo);
     if (node_holding_watch && node_fresh[l] && answer)
       node_holding[l] = 1;
     if (restarting && !answer)
       reports_ignored[l]++;
+    else if (restarting && echo != epoch)
+      answers_refused[l]++;
     else if (restarting) begin
       if (!quiet || trace_restart)
-        $display("[%0t] far node: RESTART_ACK %0d on link %0d ends its restart state", $time, count, l);
-      recorded_count = count;
-      count_known = 1;
+        $display("[%0t] far node: answer of epoch %0d on link %0d ends its restart state", $time, value, l);
+      far_epoch = value;
       heard[l] = 1;
       restarting = 0;
       answering = 1;
+      quiet_left = QUIET_CYCLES;
       fct_waiting = 1;
       fct_wait = fct_delay;
-      down_seen[0] = 0;
-      down_seen[1] = 0;
-      update_restartable();
       if (node_holding_watch)
         for (int v = 0; v < 8; v++)
           board.allow_loss(RX_ENDPOINT, v);
-    end else if (!count_known || seq_distance(count, recorded_count) < 8'd128) begin
-      recorded_count = count;
-      count_known = 1;
+    end else if (value == far_epoch && echo == epoch && !(answering && quiet_left > 0))
       heard[l] = 1;
-    end else
+    else
       restart_acks_refused[l]++;
   endfunction
 
@@ -834,11 +876,11 @@ module sfn_far_node
       error($sformatf("link %0d: %0s with the wrong check word, P %02h Q %04h", l,
                       word[7:0] == K_RESTART ? "RESTART" : "RESTART_ACK", p, q));
     if (kind == WORD_RESTART) begin
-      restart_received(l);
+      restart_received(l, p[6:0]);
       return;
     end
     if (kind == WORD_RESTART_ACK) begin
-      restart_ack_received(l, p, q[8]);
+      restart_ack_received(l, p, q);
       return;
     end
     judge_node(l, kind);
@@ -900,9 +942,12 @@ module sfn_far_node
         bit taken;
         taken = tx_credit.fct(p[2:0], q[7:0]);
         holding = 0;
-        answering = 0;
-        down_seen[l] = 0;
-        update_restartable();
+        if (answering) begin
+          answering = 0;
+          quiet_left = QUIET_CYCLES;
+          answer_pending[0] = 0;
+          answer_pending[1] = 0;
+        end
         if (trace_fct)
           $display("[%0t] far node link %0d FCT VC %0d count %0d %s, sent %0d", $time, l, p[2:0], q[7:0],
                    taken ? "taken" : "ignored", tx_credit.sent[p[2:0]]);
@@ -971,7 +1016,7 @@ module sfn_far_node
     if (!link_up[l]) begin
       link_up[l] = 1;
       replay_on_up[l] = 1;
-      if (!restartable)
+      if (!restarting)
         report_pending[l] = 1;
       if (!quiet)
         $display("[%0t] far node link %0d up", $time, l);
@@ -1009,8 +1054,6 @@ module sfn_far_node
       end
       for (int l = 0; l < 2; l++) begin
         link_step(l, present, word);
-        if (!link_up[l])
-          down_seen[l] = 1;
         if (!link_up[l] || !report_watch[l] || node_restarting)
           report_gap[l] = 0;
         else if (++report_gap[l] > report_interval + REPORT_MARGIN) begin
@@ -1020,7 +1063,6 @@ module sfn_far_node
         if (report_gap[l] > report_gap_max[l])
           report_gap_max[l] = report_gap[l];
       end
-      update_restartable();
       granted = rx_credit.tick();
       for (int v = 0; v < NUM_VC; v++)
         if (granted[v]) begin
@@ -1152,28 +1194,38 @@ module sfn_far_node
     end
     if (stale_words[l].size() != 0)
       return stale_words[l].pop_front();
-    // An answer also serves as the report. Answers wait for a restart that is due, since it sends its own.
-    if ((answer_pending[l] && !restart_waiting) || report_pending[l]) begin
-      bit answer;
-      answer = answer_pending[l] && !restart_waiting;
-      if (answer)
-        answer_pending[l] = 0;
-      report_pending[l] = 0;
+    // Answers wait for a restart that is due, since it sends its own. An early report echoes the epoch
+    // of the RESTART that called for the restart, so that only its answer bit tells it from an answer.
+    if (answer_pending[l] && !restart_waiting) begin
+      answer_pending[l] = 0;
       restart_acks_sent[l]++;
       if (trace_restart)
-        $display("[%0t] far node: RESTART_ACK %0s %0d sent on link %0d", $time, answer ? "answer" : "report",
-                 restart_count, l);
-      if (answer)
+        $display("[%0t] far node: answer %0d echo %0d sent on link %0d", $time, epoch, answer_echo[l], l);
+      if (node_epoch_possible(answer_echo[l])) begin
         node_restarting = 0;
-      else if (node_restarting)
+        node_may_record[epoch] = 1;
+      end
+      return restart_ack_word(epoch, 1'b1, answer_echo[l]);
+    end
+    if (report_pending[l] && !restarting) begin
+      logic [6:0] echo;
+      echo = report_early[l] ? restart_epoch : far_epoch;
+      report_pending[l] = 0;
+      report_early[l] = 0;
+      restart_acks_sent[l]++;
+      if (trace_restart)
+        $display("[%0t] far node: report %0d echo %0d sent on link %0d", $time, epoch, echo, l);
+      if (node_restarting)
         reports_sent_restarting++;
-      return restart_ack_word(restart_count, answer);
+      return restart_ack_word(epoch, 1'b0, echo);
     end
     if (restarting) begin
       if (restart_timer[l] < restart_interval)
         return lane_pair(TYPE_IDLE);
       restart_timer[l] = 0;
-      return restart_word();
+      restart_sent_ns[epoch] = $realtime;
+      node_may_record[epoch] = 1;
+      return restart_word(epoch);
     end
     if (nack_pending[l]) begin
       nack_pending[l] = 0;
@@ -1214,7 +1266,7 @@ module sfn_far_node
   function automatic void timers(input int l);
     restart_timer[l]++;
     fct_timer[l]++;
-    if (fct_timer[l] >= 512) begin
+    if (fct_timer[l] >= ((answering && !holding) ? ANSWERING_FCT_CYCLES : 512)) begin
       fct_timer[l] = 0;
       for (int v = 0; v < NUM_VC; v++)
         fct_pending[l][v] = 1;
@@ -1256,9 +1308,11 @@ module sfn_far_node
             fct_pending[l][v] = 1;
       end
     end
+    if (quiet_left > 0)
+      quiet_left--;
     if (restarting)
       report_timer = 0;
-    else if (++report_timer >= report_interval) begin
+    else if (++report_timer >= (answering ? ANSWERING_REPORT_CYCLES : report_interval)) begin
       report_timer = 0;
       for (int l = 0; l < 2; l++)
         if (link_up[l])
@@ -1284,8 +1338,8 @@ module sfn_far_node
   end
 
   function automatic void print_statistics();
-    $display("far node: restart count %0d, node's count %0d, restarting %0d holding %0d down_seen %0d %0d heard %0d %0d",
-             restart_count, recorded_count, restarting, holding, down_seen[0], down_seen[1], heard[0], heard[1]);
+    $display("far node: epoch %0d, %0d restarts since its reset, node's epoch %0d, restarting %0d answering %0d holding %0d heard %0d %0d",
+             epoch, restart_count, far_epoch, restarting, answering, holding, heard[0], heard[1]);
     $display("far node: %0d frames made, copy stalled %0d cycles by the window and %0d by credit, idle words %0d %0d",
              frames_created, stall_window, stall_credit, idle_words[0], idle_words[1]);
     for (int l = 0; l < 2; l++)
@@ -1294,10 +1348,10 @@ module sfn_far_node
                nacks_sent[l], nacks_received[l], frames_sent[l], short_frames_sent[l], replays[l], timeouts[l], link_downs[l],
                ignored_frames[l], restarts_received[l], restart_acks_received[l], restart_acks_sent[l]);
     for (int l = 0; l < 2; l++) begin
-      $display("far node link %0d: %0d answers among the RESTART_ACKs received, %0d reports ignored while restarting, %0d RESTARTs left unanswered, longest gap between the node's RESTART_ACKs %0d cycles",
-               l, answers_received[l], reports_ignored[l], restarts_unanswered[l], report_gap_max[l]);
+      $display("far node link %0d: %0d answers among the RESTART_ACKs received, %0d reports and %0d answers of another echo ignored while restarting, %0d RESTARTs dropped, longest gap between the node's RESTART_ACKs %0d cycles",
+               l, answers_received[l], reports_ignored[l], answers_refused[l], restarts_dropped[l], report_gap_max[l]);
       if (restart_acks_refused[l] != 0)
-        $display("far node link %0d: %0d RESTART_ACKs refused as older than the recorded count", l, restart_acks_refused[l]);
+        $display("far node link %0d: %0d RESTART_ACKs refused while not restarting", l, restart_acks_refused[l]);
     end
     $display("far node: %0d reports sent to the restarting node", reports_sent_restarting);
     $display("far node: %0d RESTARTs reached the node from %0.0f to %0.0f ns after an FCT, latest answer %0.0f ns after an FCT, answers at most %0.0f ns after the last RESTART on their link",

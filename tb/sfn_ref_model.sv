@@ -113,13 +113,13 @@ package sfn_ref_model;
     return link_control(K_FCT, {5'b0, vc}, {~count, count});
   endfunction
 
-  function automatic logic [35:0] restart_word();
-    return link_control(K_RESTART, 8'h00, 16'h00FF);
+  function automatic logic [35:0] restart_word(input logic [6:0] epoch);
+    return link_control(K_RESTART, {1'b0, epoch}, {8'h00, ~{1'b0, epoch}});
   endfunction
 
-  // Bit 8 of Q marks an answer to a RESTART, a report has it at 0
-  function automatic logic [35:0] restart_ack_word(input logic [7:0] count, input bit answer);
-    return link_control(K_RESTART_ACK, count, {7'h00, answer, ~count});
+  // P holds the answer bit (0 for a report) and the sender's epoch, Q the echo
+  function automatic logic [35:0] restart_ack_word(input logic [6:0] epoch, input bit answer, input logic [6:0] echo);
+    return link_control(K_RESTART_ACK, {answer, epoch}, {1'b0, echo, ~{answer, epoch}});
   endfunction
 
   function automatic logic [35:0] lane_pair(input logic [7:0] kind);
@@ -151,8 +151,8 @@ package sfn_ref_model;
       K_ACK:  return (q == {8'h00, ~p}) ? WORD_ACK : WORD_CODE_ERROR;
       K_NACK: return (q == {8'h00, ~p}) ? WORD_NACK : WORD_CODE_ERROR;
       K_FCT:  return (p[7:3] == 5'b0 && q[15:8] == ~q[7:0]) ? WORD_FCT : WORD_CODE_ERROR;
-      K_RESTART:     return (p == 8'h00 && q == 16'h00FF) ? WORD_RESTART : WORD_CODE_ERROR;
-      K_RESTART_ACK: return (q[15:9] == 7'h00 && q[7:0] == ~p) ? WORD_RESTART_ACK : WORD_CODE_ERROR;
+      K_RESTART:     return (!p[7] && q == {8'h00, ~p}) ? WORD_RESTART : WORD_CODE_ERROR;
+      K_RESTART_ACK: return (!q[15] && q[7:0] == ~p) ? WORD_RESTART_ACK : WORD_CODE_ERROR;
       default: return WORD_CODE_ERROR;
     endcase
   endfunction
