@@ -279,9 +279,9 @@ module sfn_bench
   for (genvar l = 0; l < 2; l++) begin : g_port
     always @(posedge rx_clk[2 * l])
       if (rx_k[2 * l] == 2'b01)
-        far.port_word(l, rx_data[2 * l][7:0]);
+        far.port_word(l, rx_data[2 * l][7:0], rx_data[2 * l][15:8], 1);
       else if (rx_k[2 * l] == 2'b10)
-        far.port_word(l, rx_data[2 * l][15:8]);
+        far.port_word(l, rx_data[2 * l][15:8], 8'h00, 0);
   end
 
   // Register access
@@ -972,26 +972,13 @@ module sfn_bench
     end
   endtask
 
-  // Full rate both ways on four VCs, then everything sent since the exchange must arrive cleanly
-  task automatic resume_check(input string when);
-    real tx_rate;
-    real rx_rate;
-    wait_links_up(2'b11);
-    clear_channel_counts();
-    traffic(1, 'hF, 'hF, 64, 64);
-    cycles(1000);
-    measure(2880, tx_rate, rx_rate);
-    $display("[%0t] %s: tx %0.2f rx %0.2f words per 72 cycles", $time, when, tx_rate, rx_rate);
-    if (tx_rate < 64.0 || rx_rate < 64.0)
-      fail($sformatf("%s: throughput below 64 words in 72 cycles (tx %0.2f rx %0.2f)", when, tx_rate, rx_rate));
-    drain();
-    check_clean_channel(when);
-  endtask
-
-  // core_rst_n on the node alone, with one write during it
-  task automatic node_reset_alone();
-    far.node_reset();
+  // core_rst_n on the node alone, with one write during it, or with cfg_rst_n too, which returns the
+  // node's epoch to its power-up value
+  task automatic node_reset_alone(input bit both_domains = 0);
+    far.node_reset(both_domains);
     core_rst_n = 0;
+    if (both_domains)
+      cfg_rst_n = 0;
     sink.ignore = 1;
     source.abort();
     source.hold = 1;
@@ -999,56 +986,133 @@ module sfn_bench
       board.allow_loss(ENDPOINT_FAR, v);
     mib.core_reset();
     cfg_cycles(3);
-    config_write_check(REG_RETRY_TIMEOUT, 32'd700, 1, "during the node's own core reset");
+    if (both_domains) begin
+      mib.mgmt_reset();
+      cfg_cycles(3);
+    end else
+      config_write_check(REG_RETRY_TIMEOUT, 32'd700, 1, "during the node's own core reset");
     @(posedge cfg_clk);
     #1;
     core_rst_n = 1;
+    cfg_rst_n = 1;
     core_release_cycle = int'(cycle);
     source.hold = 0;
     sink.ignore = 0;
   endtask
 
-  // Traffic both ways over one link alone. A node takes frames, ACKs and FCTs only from a link that it
-  // has heard, so this shows both flags. One link carries every frame, so the link word budget of
-  // two links holds for it.
-  task automatic single_link_check(input int l, input string when);
+  // The far node's own core reset. A node that has left restarting owes a restart, and one that has
+  // not yet been sent an answer for its epoch goes on as restarting.
+  bit node_restarted = 0;
+
+  task automatic far_reset();
+    bit restart_owed;
+    restart_owed = !far.node_restarting;
+    far.core_reset();
+    if (restart_owed) begin
+      far.expect_node_restart();
+      node_restarted = 1;
+    end
+  endtask
+
+  // Both nodes from power-up with the traffic drained first, and links held down through it
+  task automatic power_up(input logic [1:0] links_down, input int lane_delays [4]);
+    traffic(0);
+    drain();
+    lane_delay = lane_delays;
+    for (int l = 0; l < 2; l++)
+      if (links_down[l])
+        drop_link(l, 0);
+    reset_all();
+    traffic(1, 'hF, 'hF, 64, 64);
+  endtask
+
+  task automatic wait_node_status(input bit restarting, input string when, input int limit = 3000);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      reg_read(REG_NODE_STATUS, status);
+      if (status[25] == restarting)
+        break;
+      cycles(2);
+      waited += 8;
+      if (waited > limit) begin
+        fail($sformatf("%s: NODE_STATUS %08h, restarting is not %0d after %0d cycles", when, status, restarting, waited));
+        break;
+      end
+    end
+  endtask
+
+  // One link alone carries the traffic both ways: the other is lost by bit lock, and the node and
+  // the far node can reach 64 words in 72 cycles on it only if both have heard it
+  localparam int ALONE_WINDOW = 720;
+
+  task automatic link_alone_check(input int l, input string name);
     real tx_rate;
     real rx_rate;
     traffic(1, 'hF, 'hF, 64, 64);
-    cycles(300);
     drop_link(1 - l, 0);
-    cycles(300);
-    measure(1440, tx_rate, rx_rate);
-    $display("[%0t] %s, link %0d alone: tx %0.2f rx %0.2f words per 72 cycles", $time, when, l, tx_rate, rx_rate);
+    cycles(400);
+    measure(ALONE_WINDOW, tx_rate, rx_rate);
+    $display("FIGURE reset_%s_link%0d_tx_words_per_72 %0.2f", name, l, tx_rate);
+    $display("FIGURE reset_%s_link%0d_rx_words_per_72 %0.2f", name, l, rx_rate);
     if (tx_rate < 64.0 || rx_rate < 64.0)
-      fail($sformatf("%s: traffic over link %0d alone below 64 words in 72 cycles (tx %0.2f rx %0.2f)", when, l, tx_rate, rx_rate));
+      fail($sformatf("%s: traffic over link %0d alone below 64 words in 72 cycles (tx %0.2f rx %0.2f)", name, l, tx_rate, rx_rate));
     restore_link(1 - l);
     wait_links_up(2'b11);
-    drain();
   endtask
 
-  task automatic both_links_check(input string when);
-    single_link_check(0, when);
-    single_link_check(1, when);
-  endtask
+  // Every case ends alike: the exchange over with both links heard, traffic on both links with no CRC
+  // error or NACK, each link alone at full rate, and every packet queued since the reset delivered
+  // once and in order. A link that comes up while the node is answering and quiet may be refused its
+  // report and is then heard at the far node's next report, up to 1024 cycles later, so traffic runs
+  // on both links for HEARD_WAIT cycles before either is dropped.
+  localparam int HEARD_WAIT = 1100;
 
-  task automatic test_reset_core();
+  // After a restart of the node, frames already in its receive pool are still delivered while every
+  // VC is granted its slot again, so a frame may find no room and be answered with NACK as a gap
+  // (Node restart). Only CRC errors are then counted against the case.
+  task automatic case_end(input string name);
+    int          errors_before;
+    int          value;
     logic [31:0] flags;
-    logic [7:0]  restarts_before;
-    int          waited;
+    errors_before = board.errors;
+    wait_links_up(2'b11);
+    wait_exchange(name);
+    clear_channel_counts();
+    reg_write(REG_LINK_FLAGS, 32'h0000_FFFF);
+    traffic(1, 'hF, 'hF, 64, 64);
+    cycles(HEARD_WAIT);
+    if (!node_restarted)
+      check_clean_channel(name);
+    else begin
+      reg_read(REG_LINK_FLAGS, flags);
+      for (int l = 0; l < 2; l++) begin
+        read_counter(REG_NACKS_SENT + 4 * l, value);
+        $display("[%0t] %s: %0d NACKs on link %0d after the node's restart, LINK_FLAGS %08h", $time, name, value, l, flags);
+        read_counter(REG_CRC_ERRORS + 4 * l, value);
+        if (value != 0 || flags[8 * l + LINK_CRC_ERROR] || far.crc_errors[l] != 0)
+          fail($sformatf("%s: CRC errors on link %0d after the node's restart (CRC_ERRORS %0d, far node %0d)", name, l,
+                         value, far.crc_errors[l]));
+      end
+    end
+    node_restarted = 0;
+    link_alone_check(0, name);
+    link_alone_check(1, name);
+    drain();
+    if (board.errors != errors_before)
+      fail($sformatf("%s: %0d scoreboard errors", name, board.errors - errors_before));
+  endtask
 
-    // Link 1 towards the node has the longest harness, so that what the far node sends on it just
-    // before a restart arrives after the RESTART_ACK on link 0
-    lane_delay = '{4, 4, 32, 32};
-    bring_up();
-    source.invalid_packets = 1;
+  task automatic mid_traffic();
     traffic(1, 'hF, 'hF, 1, 200);
-    cycles(1500);
-    reg_read(REG_LINK_FLAGS, flags);
-    if (!flags[LINK_TDEST_INVALID])
-      fail("TDEST_INVALID not set by a packet to VC 4 or above");
+    cycles(600);
+  endtask
 
-    // Both nodes reset together in mid-traffic, then each register in each of the first three cfg cycles
+  // Both nodes reset together, as at power-up, and each register in each of the first three cfg cycles
+  task automatic case_both_together();
+    logic [31:0] flags;
+    mid_traffic();
     for (int offset = 0; offset < 3; offset++)
       for (int r = 0; r < 7; r++)
         core_reset_pulse(offset, r);
@@ -1060,20 +1124,16 @@ module sfn_bench
     reg_read(REG_LINK_FLAGS, flags);
     if (!flags[LINK_TDEST_INVALID])
       fail("TDEST_INVALID cleared by a core reset");
-    wait_links_up(2'b11);
-    wait_exchange("both nodes reset");
-    traffic(1, 'hF, 'hF, 1, 200);
-    cycles(1500);
-    drain();
-    check_clean_channel("after core reset");
-    resume_check("both nodes reset");
-    both_links_check("both nodes reset");
+    case_end("both_together");
+  endtask
 
-    // The node alone in mid-traffic, while the far node keeps its state. The far node waits 100 cycles
-    // before it restarts and sends old words on link 1 just before. Link 0 goes down once the node has
-    // left restarting and comes back during the exchange.
-    traffic(1, 'hF, 'hF, 1, 200);
-    cycles(1500);
+  // The node alone, while the far node keeps its state. The far node sends a report on both links
+  // that echoes the node's new epoch when the first RESTART arrives, restarts 100 cycles later and
+  // sends old words on link 1 just before. Link 0 goes down once the node has left restarting.
+  task automatic case_node_alone();
+    logic [7:0] restarts_before;
+    int         waited;
+    mid_traffic();
     $display("[%0t] core_rst_n on the node alone", $time);
     far.answer_delay = 100;
     far.report_first = 1;
@@ -1088,51 +1148,65 @@ module sfn_bench
       waited++;
     end
     if (waited >= 4000)
-      fail($sformatf("node reset alone: far node restart count %0d, holding %0d after 4000 cycles", far.restart_count, far.holding));
-    $display("[%0t] link 0 down after the node left restarting", $time);
+      fail($sformatf("node reset alone: far node restarts %0d, holding %0d after 4000 cycles", far.restart_count, far.holding));
     drop_link(0, 0);
     cycles(300);
     restore_link(0);
     wait_links_up(2'b11);
-    wait_exchange("node reset alone");
+    wait_exchange("node_alone");
     check_model_registers();
     far.answer_delay = 0;
     far.report_first = 0;
     far.stale_link = -1;
-    $display("[%0t] node reset alone: first FCT of the node at %0.0f ns, old frame words of the far node on lane 3 at %0.0f ns",
+    $display("[%0t] node alone: first FCT of the node at %0.0f ns, old frame words of the far node on lane 3 at %0.0f ns",
              $time, node_fct_ns, stale_ns);
     if (stale_ns == 0.0 || node_fct_ns == 0.0 || stale_ns < node_fct_ns)
       fail("node reset alone: the far node's old words did not reach link 1 after the node had left restarting");
     if (far.restart_count != restarts_before + 8'd1)
       fail($sformatf("the far node restarted %0d times after one core reset of the node", far.restart_count - restarts_before));
-    resume_check("node reset alone");
-    both_links_check("node reset alone");
+    case_end("node_alone");
+  endtask
 
-    // The far node's own core reset in mid-traffic: the node restarts once and holds until the far
-    // node's FCT, which the far node sends 150 cycles after the RESTART_ACK
-    traffic(1, 'hF, 'hF, 1, 200);
-    cycles(1500);
+  // The far node's own core reset: the node restarts once and holds until the far node's FCT, which
+  // the far node sends 150 cycles after it takes the node's answer
+  task automatic case_far_alone();
+    mid_traffic();
     $display("[%0t] core reset of the far node alone", $time);
     far.fct_delay = 150;
-    far.core_reset();
-    far.expect_node_restart();
+    far_reset();
     wait_links_up(2'b11);
-    wait_exchange("far node reset alone");
+    wait_exchange("far_alone");
     far.fct_delay = 0;
-    resume_check("far node reset alone");
-    both_links_check("far node reset alone");
+    case_end("far_alone");
+  endtask
 
-    // The far node resets alone while link 1 towards it is held down, so it hears link 0 only, and
-    // the node resets alone before link 1 comes up. The node's new count 0 is behind the count 2
-    // that the far node recorded, so the far node can take it on link 1 only because its restart
-    // forgot the old count.
-    traffic(1, 'hF, 'hF, 1, 200);
-    cycles(1500);
+  // Both reset within a few cycles, in each order, so that both are restarting during the exchange
+  task automatic case_both_near();
+    mid_traffic();
+    $display("[%0t] core reset of the node, of the far node 20 cycles later", $time);
+    node_reset_alone();
+    cycles(20);
+    far_reset();
+    wait_links_up(2'b11);
+    wait_exchange("both_near, node first");
+    mid_traffic();
+    $display("[%0t] core reset of the far node, of the node 20 cycles later", $time);
+    far_reset();
+    cycles(20);
+    node_reset_alone();
+    case_end("both_near");
+  endtask
+
+  // The far node resets with link 1 towards it held down, so that it hears link 0 only, and the node
+  // resets before link 1 comes up
+  task automatic case_one_link_heard();
+    logic [7:0] restarts_before;
+    int         waited;
+    mid_traffic();
     $display("[%0t] core reset of the far node alone, link 1 towards it held down", $time);
     far.rx_cut[2] = 1;
     far.rx_cut[3] = 1;
-    far.core_reset();
-    far.expect_node_restart();
+    far_reset();
     waited = 0;
     while ((far.restarting || far.holding || far.fct_waiting || !far.heard[0]) && waited < 3000) begin
       cycles(10);
@@ -1151,21 +1225,277 @@ module sfn_bench
       waited += 10;
     end
     if (waited >= 3000)
-      fail($sformatf("node reset after the far node heard link 0 only: far node restart count %0d, holding %0d",
+      fail($sformatf("node reset after the far node heard link 0 only: far node restarts %0d, holding %0d",
                      far.restart_count, far.holding));
     cycles(200);
     far.rx_cut[2] = 0;
     far.rx_cut[3] = 0;
     wait_links_up(2'b11);
-    wait_exchange("node reset while the far node heard link 0 only");
+    wait_exchange("one_link_heard");
     if (far.restart_count != restarts_before + 8'd1)
       fail($sformatf("the far node restarted %0d times after one core reset of the node", far.restart_count - restarts_before));
-    resume_check("node reset while the far node heard link 0 only");
-    both_links_check("node reset while the far node heard link 0 only");
+    case_end("one_link_heard");
+  endtask
 
+  // Link 1 towards the far node 32 words long, so that it stays up there after the node's reset and
+  // still brings the node's words from before it
+  task automatic case_late_link();
+    far.rx_delay = '{4, 4, 32, 32};
+    wait_links_up(2'b11);
+    mid_traffic();
+    $display("[%0t] core_rst_n on the node alone, link 1 late at the far node", $time);
+    node_reset_alone();
+    case_end("late_link");
+    far.rx_delay = '{4, 4, 4, 4};
+    wait_links_up(2'b11);
+  endtask
+
+  // Power-up with the link that brings the node's first RESTART lost at once, and back 300 cycles later
+  task automatic case_link_lost_exchange();
+    int restarts_before [2];
+    int waited;
+    int lost;
+    restarts_before = far.restarts_received;
+    power_up(2'b00, '{4, 4, 32, 32});
+    waited = 0;
+    lost = -1;
+    while (lost < 0 && waited < 3000) begin
+      cycles(1);
+      waited++;
+      for (int l = 0; l < 2; l++)
+        if (lost < 0 && far.restarts_received[l] != restarts_before[l])
+          lost = l;
+    end
+    if (lost < 0)
+      fail("link lost during the exchange: no RESTART after 3000 cycles");
+    else begin
+      $display("[%0t] link %0d lost during the power-up exchange", $time, lost);
+      drop_link(lost, 0);
+      cycles(300);
+      restore_link(lost);
+    end
+    case_end("link_lost_exchange");
+  endtask
+
+  // Two core resets of the node in quick succession: the second as soon as the far node has
+  // restarted for the first, with its answers on their way
+  task automatic case_node_twice();
+    logic [7:0] restarts_before;
+    int         waited;
+    mid_traffic();
+    $display("[%0t] two core resets of the node in quick succession", $time);
+    restarts_before = far.restart_count;
+    node_reset_alone();
+    waited = 0;
+    while (far.restart_count == restarts_before && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(4);
+    node_reset_alone();
+    case_end("node_twice");
+  endtask
+
+  // Two core resets of the far node in quick succession: the second as soon as it has taken the
+  // node's answer to the first, so that the node restarts again within its quiet time
+  task automatic case_far_twice();
+    int waited;
+    mid_traffic();
+    $display("[%0t] two core resets of the far node in quick succession", $time);
+    far_reset();
+    waited = 0;
+    while (far.restarting && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    far_reset();
+    case_end("far_twice");
+  endtask
+
+  // Both domains of the node reset together, so that its epoch returns to its power-up value while
+  // the far node still holds the old one
+  task automatic case_node_power();
+    mid_traffic();
+    $display("[%0t] core_rst_n and cfg_rst_n on the node, far node epoch %0d, node epoch %0d", $time, far.epoch,
+             far.far_epoch);
+    node_reset_alone(1);
+    case_end("node_power");
+    $display("[%0t] node power-up: epoch %0d", $time, far.far_epoch);
+  endtask
+
+  // The failing cases of the restart model (Node restart model, cases A to F), with the node in the
+  // role of the node that broke the rules. Each starts from a reset of both nodes together.
+  task automatic wait_far_restarting(input bit value, input string when);
+    int waited;
+    waited = 0;
+    while (far.restarting != value && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    if (far.restarting != value)
+      fail($sformatf("%s: the far node's restarting is not %0d after 3000 cycles", when, value));
+  endtask
+
+  task automatic wait_link_status(input int l, input string when);
+    logic [31:0] status;
+    int          waited;
+    waited = 0;
+    forever begin
+      reg_read(REG_LINK_STATUS + 4 * l, status);
+      if (status[0] && far.link_up[l])
+        break;
+      waited += 8;
+      if (waited > 3000) begin
+        fail($sformatf("%s: link %0d not up", when, l));
+        break;
+      end
+    end
+  endtask
+
+  // A: the node leaves restarting on link 0 with link 1 down, answers the still restarting far node
+  // on link 1 when it comes up, and link 0 is lost and comes back. The far node's RESTARTs on link 0,
+  // from its 32-word harness, reach the node after it has taken the far node's FCT on link 1.
+  task automatic case_a();
+    far.lose_answers_in = '{1, 1};
+    power_up(2'b10, '{32, 32, 4, 4});
+    wait_node_status(0, "case A, power-up on link 0");
+    restore_link(1);
+    wait_link_status(1, "case A");
+    cycles(60);
+    drop_link(0, 0);
+    cycles(100);
+    restore_link(0);
+    wait_link_status(0, "case A");
+    cycles(20);
+    far.lose_answers_in[1] = 0;
+    wait_far_restarting(0, "case A");
+    far.lose_answers_in[0] = 0;
+    if (far.restart_count != 0)
+      fail($sformatf("case A: the far node restarted %0d times", far.restart_count));
+    case_end("case_a");
+  endtask
+
+  // B: as A, with a core reset of the far node in place of the loss of link 0, before link 1 comes up
+  task automatic case_b();
+    far.lose_answers_in = '{1, 1};
+    power_up(2'b10, '{32, 32, 4, 4});
+    wait_node_status(0, "case B, power-up on link 0");
+    far_reset();
+    far.lose_answers_in = '{0, 0};
+    cycles(50);
+    restore_link(1);
+    case_end("case_b");
+  endtask
+
+  // C: both leave restarting at power-up, the far node's FCTs are held so that the node stays
+  // answering, and the far node resets with link 0 towards the node 32 words long, so that link 0
+  // stays up at the node while link 1 goes down at once
+  task automatic case_c();
+    int waited;
+    far.fct_hold = 1;
+    power_up(2'b00, '{32, 32, 4, 4});
+    traffic(1, 'hF, 'h0, 64, 64);
+    wait_node_status(0, "case C, power-up");
+    waited = 0;
+    while ((far.restarting || far.answering) && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(100);
+    far_reset();
+    far.fct_hold = 0;
+    case_end("case_c");
+  endtask
+
+  // D: link 0 down at power-up, the far node leaves restarting on link 1 while its answers are lost,
+  // the node resets, and the far node resets just after it has restarted and answered, so that the
+  // restarting node takes that answer from before the far node's reset on its 32-word link 1
+  task automatic case_d();
+    int waited;
+    far.lose_answers_out = '{1, 1};
+    power_up(2'b01, '{4, 4, 32, 32});
+    wait_far_restarting(0, "case D, power-up on link 1");
+    cycles(50);
+    node_reset_alone();
+    far.lose_answers_out = '{0, 0};
+    waited = 0;
+    while (far.node_restarting && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    if (far.node_restarting)
+      fail("case D: the far node sent no answer to the node's RESTART");
+    cycles(2);
+    far_reset();
+    wait_node_status(0, "case D, the old answer");
+    restore_link(0);
+    case_end("case_d");
+  endtask
+
+  // E: the node leaves restarting at power-up on link 0 with link 1 down and sends its FCTs, the far
+  // node resets, link 0 goes down and up at the node, and link 1 comes up for the first time
+  task automatic case_e();
+    int waited;
+    power_up(2'b10, '{32, 32, 4, 4});
+    waited = 0;
+    while ((far.restarting || far.answering) && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    far_reset();
+    wait_link_status(0, "case E");
+    restore_link(1);
+    case_end("case_e");
+  endtask
+
+  // F: the exchange ends on link 1 with link 0 down and the far node's FCTs held, link 0 comes up at
+  // the node, and the far node resets with link 1 towards the node 32 words long
+  task automatic case_f();
+    far.fct_hold = 1;
+    power_up(2'b01, '{4, 4, 32, 32});
+    traffic(1, 'hF, 'h0, 64, 64);
+    wait_node_status(0, "case F, power-up on link 1");
+    wait_far_restarting(0, "case F, power-up on link 1");
+    restore_link(0);
+    wait_link_status(0, "case F");
+    far_reset();
+    far.fct_hold = 0;
+    case_end("case_f");
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] flags;
+
+    // Link 1 towards the node has the longest harness, so that what the far node sends on it just
+    // before a restart arrives after the RESTART_ACK on link 0
+    lane_delay = '{4, 4, 32, 32};
+    bring_up();
+    source.invalid_packets = 1;
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(1500);
+    reg_read(REG_LINK_FLAGS, flags);
+    if (!flags[LINK_TDEST_INVALID])
+      fail("TDEST_INVALID not set by a packet to VC 4 or above");
+
+    case_both_together();
+    case_node_alone();
+    case_far_alone();
+    case_both_near();
+    case_one_link_heard();
+    case_late_link();
+    case_node_twice();
+    case_far_twice();
     reg_read(REG_LINK_FLAGS, flags);
     if (!flags[LINK_TDEST_INVALID])
       fail("TDEST_INVALID cleared by the node's core reset");
+    case_node_power();
+    case_link_lost_exchange();
+    case_a();
+    case_b();
+    case_c();
+    case_d();
+    case_e();
+    case_f();
 
     // A RESTART still on its way on link 1 after the far node left restarting must have reached the
     // node too late to be answered, and reports must have reached it while it was restarting

@@ -48,6 +48,8 @@ module sfn_far_node
   int     stale_link = -1;
   bit     log_vcs = 0;
   bit     fct_hold = 0;
+  bit     lose_answers_out [2] = '{0, 0};
+  bit     lose_answers_in [2] = '{0, 0};
 
   // Statistics
   int     crc_errors [2];
@@ -77,6 +79,7 @@ module sfn_far_node
   int     reports_ignored [2];
   int     restarts_dropped [2];
   int     answers_refused [2];
+  int     answers_lost [2];
   int     reports_sent_restarting;
   int     frames_created;
   longint stall_window;
@@ -189,26 +192,46 @@ module sfn_far_node
   real         restart_sent_ns [128];
 
   // The node's answers, judged from the words at its receive ports, which the bench passes on. The
-  // window opens at the node's reset or at the restart that this side's reset calls for, and closes
-  // when an FCT reaches the node on a link that it has heard and shown up. The node may answer only
-  // after a RESTART has reached it, and no later than ANSWER_LATE_NS after the window closed, which
-  // covers the receive path (12 cycles), the decision and the transmit word queue. A RESTART that
-  // reaches the node LATE_RESTART_NS after the close cannot be answered in time, because the receive
-  // path alone takes 7 cycles, so those show that the check was met.
+  // window opens at the node's reset or at the restart that this side's reset calls for. It closes
+  // when an FCT reaches the node on a link that it has shown up and must have heard: by the answer
+  // that ended its restarting, or by a RESTART_ACK of this side's epoch echoing the node's epoch that
+  // reached it at least QUIET_NS after that answer or after the node's first answer following its
+  // restart. The node may answer only after a RESTART has reached it, and no later than
+  // ANSWER_LATE_NS after the window closed, which covers the receive path (12 cycles), the decision
+  // and the transmit word queue. A RESTART that reaches the node LATE_RESTART_NS after the close
+  // cannot be answered in time, because the receive path alone takes 7 cycles, so those show that
+  // the check was met. The echo of each RESTART_ACK is kept as it is sent (port_acks), because only
+  // the lower lane of a link is watched at the port.
   localparam real ANSWER_LATE_NS = 240.0;
   localparam real LATE_RESTART_NS = 140.0;
+  localparam real QUIET_NS = 1380.0;
   bit          window_restart;
   bit          window_open;
   real         window_close_ns;
-  bit          port_answer_seen;
   bit          port_restart [2];
   bit          port_heard [2];
+  real         port_quiet_ns;
+  real         port_answering_ns;
   bit          node_link_shown [2];
+  logic [14:0] port_acks [2][$];
+  real         port_acks_ns [2][$];
   int          late_restarts;
   real         late_restart_ns;
   real         answer_lag_ns;
   real         restart_port_ns [2];
   real         answer_delay_max_ns;
+
+  // While the node is answering it must send a RESTART_ACK on every up link every 16 cycles, and while
+  // it is also not holding, an FCT every 128 cycles. Both are judged at this side's receive links from
+  // the node's leaving restarting, or its first answer after a restart, until an FCT of this side has
+  // reached it on a link that has brought any RESTART_ACK of this side's epoch (answering_close), the
+  // earliest that it can take one. ANSWERING_SLACK covers words queued ahead and ALIGN and SKIP.
+  localparam int ANSWERING_SLACK = 8;
+  bit          answering_watch;
+  bit          answering_close;
+  bit          port_epoch_ack [2];
+  longint      answering_ack_cycle [2];
+  longint      answering_fct_cycle [2];
 
   // Reports: while this side's link is up, the bench has seen the node's side up, and the node is not
   // restarting, no more than 1024 cycles plus REPORT_MARGIN may pass between two RESTART_ACKs
@@ -265,6 +288,10 @@ module sfn_far_node
   function automatic void node_answer(input int l);
     real lag;
     real delay;
+    if (window_restart && window_open && port_quiet_ns < 0.0) begin
+      port_quiet_ns = $realtime;
+      port_answering_ns = $realtime;
+    end
     lag = $realtime - window_close_ns;
     delay = $realtime - restart_port_ns[l];
     if (port_restart[l] && delay > answer_delay_max_ns && delay < 1000.0)
@@ -278,8 +305,11 @@ module sfn_far_node
       answer_lag_ns = lag;
   endfunction
 
-  // Link words of this side as they reach the node's receive port of a link's lower lane
-  function automatic void port_word(input int l, input logic [7:0] kchar);
+  // Link words of this side as they reach the node's receive port of a link's lower lane. P is not
+  // known on a lane at byte offset 1, and the oldest RESTART_ACK sent is then taken.
+  function automatic void port_word(input int l, input logic [7:0] kchar, input logic [7:0] p, input bit p_known);
+    logic [14:0] sent;
+    bit          found;
     if (!started)
       return;
     case (kchar)
@@ -293,14 +323,28 @@ module sfn_far_node
         end
       end
       K_RESTART_ACK: begin
-        if (node_link_shown[l]) begin
-          port_heard[l] = 1;
-          port_answer_seen = 1;
+        found = 0;
+        while (!found && port_acks[l].size() > 0) begin
+          sent = port_acks[l].pop_front();
+          found = ($realtime - port_acks_ns[l].pop_front() < ECHO_AGE_NS) && (!p_known || sent[14:7] == p);
+        end
+        if (found && sent[13:7] == epoch) begin
+          port_epoch_ack[l] = 1;
+          if (!window_restart && sent[14] && port_answering_ns < 0.0 && node_epoch_possible(sent[6:0]))
+            port_answering_ns = $realtime;
+          if (node_link_shown[l] && node_epoch_possible(sent[6:0])) begin
+            if (!window_restart && sent[14] && port_quiet_ns < 0.0) begin
+              port_quiet_ns = $realtime;
+              port_heard[l] = 1;
+            end else if (port_quiet_ns >= 0.0 && $realtime - port_quiet_ns >= QUIET_NS)
+              port_heard[l] = 1;
+          end
         end
       end
       K_FCT: begin
-        if (window_open && port_heard[l] && node_link_shown[l] &&
-            (window_restart ? port_restart[0] || port_restart[1] : port_answer_seen)) begin
+        if (port_epoch_ack[l] && port_answering_ns >= 0.0)
+          answering_close = 1;
+        if (window_open && port_heard[l] && node_link_shown[l]) begin
           window_open = 0;
           window_close_ns = $realtime;
         end
@@ -385,15 +429,21 @@ module sfn_far_node
   endfunction
 
   // What the far node expects of the node after the node's reset, where neither node restarts
+  // A RESTART that reached the node just before this side's reset may still be answered after it
   function automatic void open_window(input bit restart);
     window_restart = restart;
     window_open = 1;
-    port_answer_seen = 0;
+    port_quiet_ns = -1.0;
+    port_answering_ns = -1.0;
+    answering_watch = 0;
+    answering_close = 0;
     for (int l = 0; l < 2; l++) begin
-      port_restart[l] = 0;
+      answering_ack_cycle[l] = -1;
+      answering_fct_cycle[l] = -1;
+      port_restart[l] = restart && $realtime - restart_port_ns[l] < ANSWER_LATE_NS;
+      port_heard[l] = 0;
+      port_epoch_ack[l] = 0;
       node_link_shown[l] = 0;
-      if (!restart)
-        port_heard[l] = 0;
     end
   endfunction
 
@@ -504,6 +554,7 @@ module sfn_far_node
       reports_ignored[l] = 0;
       restarts_dropped[l] = 0;
       answers_refused[l] = 0;
+      answers_lost[l] = 0;
       report_watch[l] = 0;
       report_gap[l] = 0;
       report_gap_max[l] = 0;
@@ -511,6 +562,7 @@ module sfn_far_node
     late_restarts = 0;
     reports_sent_restarting = 0;
     late_restart_ns = 0.0;
+    restart_port_ns = '{-1.0e6, -1.0e6};
     answer_lag_ns = 0.0;
     answer_delay_max_ns = 0.0;
     window_close_ns = 0.0;
@@ -732,6 +784,12 @@ module sfn_far_node
                       kind_name(kind)));
     else if (node_holding[l] && kind inside {WORD_SOF, WORD_FCT})
       error($sformatf("link %0d: the node sent %s while it should be holding", l, kind_name(kind)));
+    if (kind == WORD_FCT && answering_watch && !answering_close && !window_restart) begin
+      if (answering_fct_cycle[l] >= 0 && rx_cycle - answering_fct_cycle[l] > ANSWERING_FCT_CYCLES + ANSWERING_SLACK)
+        error($sformatf("link %0d: %0d cycles between the node's FCTs while it should be answering and not holding", l,
+                        rx_cycle - answering_fct_cycle[l]));
+      answering_fct_cycle[l] = rx_cycle;
+    end
     node_may_restart[l] = 0;
   endfunction
 
@@ -834,8 +892,20 @@ module sfn_far_node
       $display("[%0t] far node: RESTART_ACK %0s %0d echo %0d on link %0d (restarting %0d, recorded %0d, epoch %0d)", $time,
                answer ? "answer" : "report", value, echo, l, restarting, far_epoch, epoch);
     judge_node_ack(l, value, answer, echo);
-    if (node_holding_watch && node_fresh[l] && answer)
+    if (node_holding_watch && node_fresh[l] && answer) begin
       node_holding[l] = 1;
+      answering_watch = 1;
+    end
+    if (node_fresh[l] && answering_watch && !answering_close) begin
+      if (answering_ack_cycle[l] >= 0 && rx_cycle - answering_ack_cycle[l] > ANSWERING_REPORT_CYCLES + ANSWERING_SLACK)
+        error($sformatf("link %0d: %0d cycles between the node's RESTART_ACKs while it should be answering", l,
+                        rx_cycle - answering_ack_cycle[l]));
+      answering_ack_cycle[l] = rx_cycle;
+    end
+    if (answer && lose_answers_in[l]) begin
+      answers_lost[l]++;
+      return;
+    end
     if (restarting && !answer)
       reports_ignored[l]++;
     else if (restarting && echo != epoch)
@@ -973,6 +1043,8 @@ module sfn_far_node
     deskewed[l] = 0;
     node_fresh[l] = 1;
     node_restart_gap[l] = -1;
+    answering_ack_cycle[l] = -1;
+    answering_fct_cycle[l] = -1;
   endfunction
 
   function automatic void link_step(input int l, input bit present [4], input logic [17:0] word [4]);
@@ -1182,6 +1254,15 @@ module sfn_far_node
     end
   endfunction
 
+  function automatic void port_sent(input int l, input logic [14:0] word);
+    port_acks[l].push_back(word);
+    port_acks_ns[l].push_back($realtime);
+    if (port_acks[l].size() > 64) begin
+      void'(port_acks[l].pop_front());
+      void'(port_acks_ns[l].pop_front());
+    end
+  endfunction
+
   function automatic logic [35:0] link_tx_word(input int l);
     logic [35:0] word;
     if (align_count == 8'd0)
@@ -1196,15 +1277,22 @@ module sfn_far_node
       return stale_words[l].pop_front();
     // Answers wait for a restart that is due, since it sends its own. An early report echoes the epoch
     // of the RESTART that called for the restart, so that only its answer bit tells it from an answer.
+    if (answer_pending[l] && !restart_waiting && lose_answers_out[l]) begin
+      answer_pending[l] = 0;
+      answers_lost[l]++;
+    end
     if (answer_pending[l] && !restart_waiting) begin
       answer_pending[l] = 0;
       restart_acks_sent[l]++;
       if (trace_restart)
         $display("[%0t] far node: answer %0d echo %0d sent on link %0d", $time, epoch, answer_echo[l], l);
       if (node_epoch_possible(answer_echo[l])) begin
+        if (node_restarting && !window_restart)
+          answering_watch = 1;
         node_restarting = 0;
         node_may_record[epoch] = 1;
       end
+      port_sent(l, {1'b1, epoch, answer_echo[l]});
       return restart_ack_word(epoch, 1'b1, answer_echo[l]);
     end
     if (report_pending[l] && !restarting) begin
@@ -1217,6 +1305,7 @@ module sfn_far_node
         $display("[%0t] far node: report %0d echo %0d sent on link %0d", $time, epoch, echo, l);
       if (node_restarting)
         reports_sent_restarting++;
+      port_sent(l, {1'b0, epoch, echo});
       return restart_ack_word(epoch, 1'b0, echo);
     end
     if (restarting) begin
@@ -1350,6 +1439,8 @@ module sfn_far_node
     for (int l = 0; l < 2; l++) begin
       $display("far node link %0d: %0d answers among the RESTART_ACKs received, %0d reports and %0d answers of another echo ignored while restarting, %0d RESTARTs dropped, longest gap between the node's RESTART_ACKs %0d cycles",
                l, answers_received[l], reports_ignored[l], answers_refused[l], restarts_dropped[l], report_gap_max[l]);
+      if (answers_lost[l] != 0)
+        $display("far node link %0d: %0d answers lost on purpose", l, answers_lost[l]);
       if (restart_acks_refused[l] != 0)
         $display("far node link %0d: %0d RESTART_ACKs refused while not restarting", l, restart_acks_refused[l]);
     end
