@@ -1739,7 +1739,10 @@ module sfn_bench
   localparam int NACK_LATENCY = 64;
   localparam int NACK_HOLDOFF = 512;
 
-  task automatic first_frame_fails(input string when, output longint arrival [2]);
+  // With one_link set a NACK is needed on one link only, and the other may ignore the frame: after a
+  // reset of both nodes the node takes words only on the link whose answer ended its restarting
+  // until the far node's next report on the other (Node restart).
+  task automatic first_frame_fails(input string when, output longint arrival [2], input bit one_link = 0);
     longint     start;
     longint     corrupted_cycle [2];
     logic [7:0] seq [2];
@@ -1751,7 +1754,8 @@ module sfn_bench
     lane_corrupt[0]++;
     lane_corrupt[2]++;
     far.queue_packet(1, 4);
-    while ((arrival[0] < 0 || arrival[1] < 0) && far.rx_cycle - start < 2000) begin
+    while ((arrival[0] < 0 || arrival[1] < 0) && far.rx_cycle - start < 2000 &&
+           !(one_link && (arrival[0] >= 0 || arrival[1] >= 0) && far.rx_cycle - (arrival[0] > arrival[1] ? arrival[0] : arrival[1]) > 100)) begin
       cycles(1);
       if (corrupted_cycle[0] < 0 && g_lane[0].channel.corrupted == lane_corrupt[0])
         corrupted_cycle[0] = far.rx_cycle;
@@ -1763,10 +1767,12 @@ module sfn_bench
           seq[l] = far.nack_arrival_seq[l];
         end
     end
+    if (one_link && arrival[0] < 0 && arrival[1] < 0)
+      fail($sformatf("%s: no NACK on either link after frame 0 failed", when));
     for (int l = 0; l < 2; l++)
-      if (arrival[l] < 0)
+      if (arrival[l] < 0 && !one_link)
         fail($sformatf("%s: no NACK on link %0d after frame 0 failed there", when, l));
-      else begin
+      else if (arrival[l] >= 0) begin
         $display("[%0t] %s: NACK %0d on link %0d reached the far node %0d cycles after the corrupted word reached the node",
                  $time, when, seq[l], l, arrival[l] - corrupted_cycle[l]);
         if (seq[l] != 8'd0)
@@ -1783,7 +1789,6 @@ module sfn_bench
   task automatic nack_after_reset();
     longint     first [2];
     longint     second [2];
-    logic [7:0] restarts_before;
     int         waited;
     traffic(0);
     node_reset_alone();
@@ -1791,18 +1796,16 @@ module sfn_bench
     wait_exchange("NACK hold-off, first reset");
     first_frame_fails("before the reset", first);
 
-    restarts_before = far.restart_count;
+    // Both nodes are reset, because a restart of the far node alone would hold its frames for the
+    // quiet time and its FCT refresh, which leaves the second NACK outside the hold-off
+    far_reset();
     node_reset_alone();
     waited = 0;
-    while (far.restart_count == restarts_before && waited < 2000) begin
+    while (far.restarting && waited < 2000) begin
       cycles(1);
       waited++;
     end
-
-    // Frame 0 is still unreleased at the far node, which starts to replay it when the link comes up and
-    // stops at its restart. Those words must pass the lane channels before the next word is corrupted.
-    cycles(16);
-    first_frame_fails("after the reset", second);
+    first_frame_fails("after the reset", second, 1);
     for (int l = 0; l < 2; l++)
       if (first[l] >= 0 && second[l] >= 0) begin
         $display("[%0t] link %0d: NACK 0 after the reset came %0d cycles after NACK 0 before it", $time, l,

@@ -1189,7 +1189,7 @@ module sfn_far_node
     if (sending[l]) begin
       seq = tx_seq[l];
       last = retry.frame_last[seq];
-      if (!retry.unreleased(seq) && tx_length[l] == retry.frame_len[seq]) begin
+      if (!retry.unreleased(seq) && tx_length[l] == retry.frame_len[seq] && tx_index[l] > 0) begin
         sending[l] = 0;
         short_frames_sent[l]++;
         frames_sent[l]++;
