@@ -1045,14 +1045,14 @@ module sfn_bench
 
   // One link alone carries the traffic both ways: the other is lost by bit lock, and the node and
   // the far node can reach 64 words in 72 cycles on it only if both have heard it
-  localparam int ALONE_WINDOW = 720;
+  localparam int ALONE_WINDOW = 1440;
 
   task automatic link_alone_check(input int l, input string name);
     real tx_rate;
     real rx_rate;
     traffic(1, 'hF, 'hF, 64, 64);
     drop_link(1 - l, 0);
-    cycles(400);
+    cycles(300);
     measure(ALONE_WINDOW, tx_rate, rx_rate);
     $display("FIGURE reset_%s_link%0d_tx_words_per_72 %0.2f", name, l, tx_rate);
     $display("FIGURE reset_%s_link%0d_rx_words_per_72 %0.2f", name, l, rx_rate);
