@@ -976,6 +976,8 @@ module sfn_bench
   // node's epoch to its power-up value
   task automatic node_reset_alone(input bit both_domains = 0);
     far.node_reset(both_domains);
+    restarts_owed = 0;
+    restarts_base = far.node_restarts_seen;
     core_rst_n = 0;
     if (both_domains)
       cfg_rst_n = 0;
@@ -1002,7 +1004,11 @@ module sfn_bench
 
   // The far node's own core reset. A node that has left restarting owes a restart, and one that has
   // not yet been sent an answer for its epoch goes on as restarting.
+  // Restarts of the node that the far node's resets call for since the case began, or since the
+  // node's own latest reset, which makes it restarting instead
   bit node_restarted = 0;
+  int restarts_owed = 0;
+  int restarts_base = 0;
 
   task automatic far_reset();
     bit restart_owed;
@@ -1011,6 +1017,7 @@ module sfn_bench
     if (restart_owed) begin
       far.expect_node_restart();
       node_restarted = 1;
+      restarts_owed++;
     end
   endtask
 
@@ -1023,6 +1030,8 @@ module sfn_bench
       if (links_down[l])
         drop_link(l, 0);
     reset_all();
+    restarts_owed = 0;
+    restarts_base = far.node_restarts_seen;
     traffic(1, 'hF, 'hF, 64, 64);
   endtask
 
@@ -1081,6 +1090,9 @@ module sfn_bench
     wait_exchange(name);
     clear_channel_counts();
     reg_write(REG_LINK_FLAGS, 32'h0000_FFFF);
+    if (far.node_restarts_seen - restarts_base != restarts_owed)
+      fail($sformatf("%s: the node restarted %0d times for %0d resets of the far node that called for it", name,
+                     far.node_restarts_seen - restarts_base, restarts_owed));
     traffic(1, 'hF, 'hF, 64, 64);
     cycles(HEARD_WAIT);
     if (!node_restarted)
@@ -1097,6 +1109,8 @@ module sfn_bench
       end
     end
     node_restarted = 0;
+    restarts_owed = 0;
+    restarts_base = far.node_restarts_seen;
     link_alone_check(0, name);
     link_alone_check(1, name);
     drain();
@@ -1353,9 +1367,12 @@ module sfn_bench
   endtask
 
   // A: the node leaves restarting on link 0 with link 1 down, answers the still restarting far node
-  // on link 1 when it comes up, and link 0 is lost and comes back. The far node's RESTARTs on link 0,
-  // from its 32-word harness, reach the node after it has taken the far node's FCT on link 1.
+  // on link 1 when it comes up, and link 0 is lost and comes back. The far node then takes an answer
+  // on link 1, and its last RESTARTs on link 0, from the 32-word harness, reach the node afterwards.
+  // The node must answer them on link 0 alone, since a restart would answer on both links.
   task automatic case_a();
+    real left_ns;
+    int  waited;
     far.lose_answers_in = '{1, 1};
     power_up(2'b10, '{32, 32, 4, 4});
     wait_node_status(0, "case A, power-up on link 0");
@@ -1369,6 +1386,14 @@ module sfn_bench
     cycles(20);
     far.lose_answers_in[1] = 0;
     wait_far_restarting(0, "case A");
+    left_ns = $realtime;
+    waited = 0;
+    while (far.restart_port_ns[0] < left_ns && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (far.restart_port_ns[0] < left_ns)
+      fail("case A: no RESTART of the ended exchange reached the node on link 0");
     far.lose_answers_in[0] = 0;
     if (far.restart_count != 0)
       fail($sformatf("case A: the far node restarted %0d times", far.restart_count));
@@ -1428,6 +1453,8 @@ module sfn_bench
     cycles(2);
     far_reset();
     wait_node_status(0, "case D, the old answer");
+    if (far.link_up[1])
+      fail("case D: the node left restarting only after the far node's reset, not on the answer from before it");
     restore_link(0);
     case_end("case_d");
   endtask

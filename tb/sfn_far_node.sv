@@ -95,7 +95,7 @@ module sfn_far_node
 
   // Protocol state
   sfn_retry_model retry = new();
-  sfn_tx_credit   tx_credit = new(8'd1);
+  sfn_tx_credit   tx_credit = new(8'd0);
   sfn_rx_credit   rx_credit = new(8);
 
   logic [1:0]  lane_state [4];
@@ -171,7 +171,8 @@ module sfn_far_node
 
   // Node restart, as the far node expects the node to behave. The node counts as restarting from its
   // reset until this side sends an answer that echoes its epoch, and as holding from its answer on a
-  // link until this side sends its first FCT. Words on a link are judged only once the link has gone
+  // link until this side sends its first FCT. That answer, after this side's own reset, can only
+  // follow a restart of the node, which node_restarts_seen counts. Words on a link are judged only once the link has gone
   // down after the node's reset, because words sent before it may still be in flight. The node's
   // epoch is node_epoch, or one more while it has not been seen since a reset of both its domains.
   // node_may_record holds the epochs of this side that the node can have taken as its far_epoch
@@ -190,6 +191,8 @@ module sfn_far_node
   logic [6:0]  node_echo [2];
   int          node_restart_gap [2];
   real         restart_sent_ns [128];
+  int          node_restarts_seen;
+  bit          node_restart_counted;
 
   // The node's answers, judged from the words at its receive ports, which the bench passes on. The
   // window opens at the node's reset or at the restart that this side's reset calls for. It closes
@@ -198,11 +201,13 @@ module sfn_far_node
   // reached it at least QUIET_NS after that answer or after the node's first answer following its
   // restart. The node may answer only after a RESTART has reached it, and no later than
   // ANSWER_LATE_NS after the window closed, which covers the receive path (12 cycles), the decision
-  // and the transmit word queue. A RESTART that reaches the node LATE_RESTART_NS after the close
+  // and the transmit word queue. After its reset the node answers only on the link that brought the
+  // RESTART, within ANSWER_RECENT_NS, so an answer on another link shows a restart. A RESTART that reaches the node LATE_RESTART_NS after the close
   // cannot be answered in time, because the receive path alone takes 7 cycles, so those show that
   // the check was met. The echo of each RESTART_ACK is kept as it is sent (port_acks), because only
   // the lower lane of a link is watched at the port.
   localparam real ANSWER_LATE_NS = 240.0;
+  localparam real ANSWER_RECENT_NS = 400.0;
   localparam real LATE_RESTART_NS = 140.0;
   localparam real QUIET_NS = 1380.0;
   bit          window_restart;
@@ -299,6 +304,8 @@ module sfn_far_node
     if (window_restart ? !(port_restart[0] || port_restart[1]) : !port_restart[l])
       error($sformatf("link %0d: the node sent an answer, but no RESTART has reached it since its %0s", l,
                       window_restart ? "restart was due" : "reset"));
+    else if (!window_restart && delay > ANSWER_RECENT_NS)
+      error($sformatf("link %0d: the node sent an answer %0.0f ns after the last RESTART reached it there", l, delay));
     else if (!window_open && lag > ANSWER_LATE_NS)
       error($sformatf("link %0d: the node sent an answer %0.0f ns after an FCT reached it", l, lag));
     else if (!window_open && lag > answer_lag_ns)
@@ -386,7 +393,7 @@ module sfn_far_node
     for (int i = 0; i < 256; i++)
       ack_timed[i] = 0;
     retry.restart();
-    tx_credit.restart(8'd1);
+    tx_credit.restart(8'd0);
     rx_credit.window = grant_window;
     rx_credit.pool = grant_pool;
     rx_credit.num_vc = NUM_VC;
@@ -470,6 +477,7 @@ module sfn_far_node
   function automatic void expect_node_restart();
     node_restarting = 0;
     node_holding_watch = 1;
+    node_restart_counted = 0;
     for (int l = 0; l < 2; l++) begin
       node_fresh[l] = 1;
       node_may_restart[l] = 0;
@@ -502,7 +510,7 @@ module sfn_far_node
     for (int i = 0; i < 256; i++)
       ack_timed[i] = 0;
     retry.restart();
-    tx_credit.restart(8'd1);
+    tx_credit.restart(8'd0);
     rx_credit.restart(1);
     expected_seq = 0;
     copy_next = 0;
@@ -560,6 +568,7 @@ module sfn_far_node
       report_gap_max[l] = 0;
     end
     late_restarts = 0;
+    node_restarts_seen = 0;
     reports_sent_restarting = 0;
     late_restart_ns = 0.0;
     restart_port_ns = '{-1.0e6, -1.0e6};
@@ -784,12 +793,8 @@ module sfn_far_node
                       kind_name(kind)));
     else if (node_holding[l] && kind inside {WORD_SOF, WORD_FCT})
       error($sformatf("link %0d: the node sent %s while it should be holding", l, kind_name(kind)));
-    if (kind == WORD_FCT && answering_watch && !answering_close && !window_restart) begin
-      if (answering_fct_cycle[l] >= 0 && rx_cycle - answering_fct_cycle[l] > ANSWERING_FCT_CYCLES + ANSWERING_SLACK)
-        error($sformatf("link %0d: %0d cycles between the node's FCTs while it should be answering and not holding", l,
-                        rx_cycle - answering_fct_cycle[l]));
+    if (kind == WORD_FCT && answering_watch && !answering_close && !window_restart)
       answering_fct_cycle[l] = rx_cycle;
-    end
     node_may_restart[l] = 0;
   endfunction
 
@@ -895,13 +900,12 @@ module sfn_far_node
     if (node_holding_watch && node_fresh[l] && answer) begin
       node_holding[l] = 1;
       answering_watch = 1;
+      if (!node_restart_counted)
+        node_restarts_seen++;
+      node_restart_counted = 1;
     end
-    if (node_fresh[l] && answering_watch && !answering_close) begin
-      if (answering_ack_cycle[l] >= 0 && rx_cycle - answering_ack_cycle[l] > ANSWERING_REPORT_CYCLES + ANSWERING_SLACK)
-        error($sformatf("link %0d: %0d cycles between the node's RESTART_ACKs while it should be answering", l,
-                        rx_cycle - answering_ack_cycle[l]));
+    if (node_fresh[l] && answering_watch && !answering_close)
       answering_ack_cycle[l] = rx_cycle;
-    end
     if (answer && lose_answers_in[l]) begin
       answers_lost[l]++;
       return;
@@ -1126,6 +1130,19 @@ module sfn_far_node
       end
       for (int l = 0; l < 2; l++) begin
         link_step(l, present, word);
+        if (answering_watch && !answering_close && link_up[l]) begin
+          if (answering_ack_cycle[l] >= 0 && rx_cycle - answering_ack_cycle[l] > ANSWERING_REPORT_CYCLES + ANSWERING_SLACK) begin
+            error($sformatf("link %0d: no RESTART_ACK from the node for %0d cycles while it should be answering", l,
+                            rx_cycle - answering_ack_cycle[l]));
+            answering_ack_cycle[l] = -1;
+          end
+          if (!window_restart && answering_fct_cycle[l] >= 0 &&
+              rx_cycle - answering_fct_cycle[l] > ANSWERING_FCT_CYCLES + ANSWERING_SLACK) begin
+            error($sformatf("link %0d: no FCT from the node for %0d cycles while it should be answering and not holding", l,
+                            rx_cycle - answering_fct_cycle[l]));
+            answering_fct_cycle[l] = -1;
+          end
+        end
         if (!link_up[l] || !report_watch[l] || node_restarting)
           report_gap[l] = 0;
         else if (++report_gap[l] > report_interval + REPORT_MARGIN) begin
