@@ -562,18 +562,54 @@ module sfn_bench
     drain();
   endtask
 
-  // Words taken per 72 cycles over a window that opens 500 cycles after the first word of a VC
-  task automatic rate_after_first(input bit transmit, input int vc, input int window, output real rate);
+  // Words that the far node receives per 72 cycles (transmit), or that leave m_axis (receive). The
+  // window opens 1000 cycles after VC 0's shared credit has come back to its receiver and VC 1 has
+  // moved its first word, which covers the freed slots being granted and used and the backlog that
+  // a hold of m_axis leaves, and it lasts 2880 cycles. The return is complete when VC 0 has no word
+  // left to move and its receiver holds one slot for it after the sender gave credit back: the far
+  // node's own count on transmit, VC_STATUS 0 on receive. return_cycles counts from VC 0's last word
+  // to that point.
+  task automatic return_window(input bit transmit, input int window, output real rate, output longint return_cycles);
+    longint last_word;
+    longint last_count;
+    longint count;
     longint start;
+    logic [31:0] status;
+    bit     pending;
+    bit     done;
     int     waited;
     waited = 0;
-    while ((transmit ? source.dest_words[vc] : sink.dest_words[vc]) == 0 && waited < 4000) begin
+    last_word = cycle;
+    last_count = -1;
+    forever begin
+      count = transmit ? far.vc_words[0] : sink.dest_words[0];
+      if (count != last_count) begin
+        last_count = count;
+        last_word = cycle;
+      end
+      pending = transmit ? source.dest_words[1] == 0 || board.expected[ENDPOINT_FAR][0].size() != 0
+                         : far.source[0].size() != 0 || board.expected[ENDPOINT_NODE][0].size() != 0;
+      done = 0;
+      if (!pending && transmit)
+        done = far.rx_credit.returned[0] != 0 && far.rx_credit.held(0) == 1;
+      else if (!pending && far.tx_credit.returned[0] != 0) begin
+        reg_read(REG_VC_STATUS, status);
+        done = status[15:8] == 8'd1;
+      end
+      if (done || waited >= 8000)
+        break;
+      cycles(10);
+      waited += 10;
+    end
+    return_cycles = cycle - last_word;
+    if (!done)
+      fail($sformatf("%s: VC 0's shared credit did not come back within 8000 cycles of the switch",
+                     transmit ? "transmit" : "receive"));
+    while ((transmit ? source.dest_words[1] : sink.dest_words[1]) == 0 && waited < 10000) begin
       cycles(1);
       waited++;
     end
-    if (waited >= 4000)
-      fail($sformatf("no %s word on VC %0d within 4000 cycles", transmit ? "s_axis" : "m_axis", vc));
-    cycles(500);
+    cycles(1000);
     start = transmit ? far.words_accepted : sink.words;
     cycles(window);
     rate = 72.0 * real'((transmit ? far.words_accepted : sink.words) - start) / real'(window);
@@ -590,37 +626,109 @@ module sfn_bench
     $display("[%0t] NODE_STATUS %s: free receive slots %0d", $time, when, status[20:16]);
   endtask
 
-  // Credit kept by a VC that stops. Both nodes start again from reset, and the far node's receiver
-  // grants by the specification's rule. VC 0 runs alone until it holds every slot that the rule lets
-  // it hold, then stops for good, and VC 1 carries all traffic on what VC 0 left.
-  task automatic vc_switch();
-    real tx_rate;
-    real rx_rate;
-    int  waited;
+  // m_axis words per VC, for the far node's judge of the node's RETURNs
+  always @(negedge core_clk)
+    far.m_axis_words = sink.dest_words;
+
+  // Credit kept by a VC that stops, and its return. Both nodes start again from reset, and the far
+  // node's receiver grants by the specification's rule. VC 0 runs alone until it holds every slot that
+  // the rule lets it hold, then stops for good, and VC 1 carries all traffic once VC 0's shared credit
+  // has come back. VC 0 then starts again on the credit it kept. With lost_return each of the four
+  // return words is spoilt once on one link, and once VC 0's words have left m_axis the far node
+  // sends one more VC 0 frame while m_axis is held low for 1,500 cycles. That frame holds its slot
+  // past VC 0's 1024 idle cycles while VC 0 has shared credit outstanding, so the node must hold its
+  // RETURN until the slot drains.
+  task automatic vc_switch(input bit lost_return = 0);
+    real    tx_rate;
+    real    rx_rate;
+    longint tx_return;
+    longint rx_return;
+    longint tx_words;
+    longint rx_words;
+    int     waited;
+    int     value;
+    string  name;
+    name = lost_return ? "lost_return" : "vc_switch";
     far.grant_pool = 1;
     reset_all();
     wait_links_up(2'b11);
     traffic(1, 'h1, 'h1, 256, 256);
     cycles(2000);
     waited = 0;
-    while (far.rx_credit.held(0) < 8 && waited < 2000) begin
+    while (far.rx_credit.held(0) < far.rx_credit.cap() && waited < 2000) begin
       cycles(1);
       waited++;
     end
     show_vc_credit("at the switch");
+    if (lost_return) begin
+      far.corrupt_return_ack[0] = 1;
+      far.corrupt_return[1] = 1;
+      far.corrupt_node_return[0] = 1;
+      far.corrupt_node_return_ack[1] = 1;
+    end
     traffic(1, 'h2, 'h2, 256, 256);
     fork
-      rate_after_first(1, 1, 2880, tx_rate);
-      rate_after_first(0, 1, 2880, rx_rate);
+      return_window(1, 2880, tx_rate, tx_return);
+      return_window(0, 2880, rx_rate, rx_return);
+      if (lost_return) begin
+        while (far.source[0].size() != 0 || board.expected[ENDPOINT_NODE][0].size() != 0)
+          cycles(1);
+        cycles(100);
+        sink.stall_percent = 100;
+        far.queue_packet(0, FRAME_WORDS);
+        cycles(1500);
+        sink.stall_percent = 0;
+      end
     join
     show_vc_credit("after the window");
-    $display("FIGURE tx_words_per_72_vc_switch %0.2f", tx_rate);
-    $display("FIGURE rx_words_per_72_vc_switch %0.2f", rx_rate);
+    tx_words = source.dest_words[0];
+    rx_words = sink.dest_words[0];
+    $display("FIGURE tx_return_cycles_%s %0d", name, tx_return);
+    $display("FIGURE rx_return_cycles_%s %0d", name, rx_return);
+    $display("FIGURE tx_words_per_72_%s %0.2f", name, tx_rate);
+    $display("FIGURE rx_words_per_72_%s %0.2f", name, rx_rate);
     if (tx_rate < 64.0 || rx_rate < 64.0)
       fail($sformatf("throughput below 64 words in 72 cycles on VC 1 after VC 0 stopped (tx %0.2f rx %0.2f)", tx_rate, rx_rate));
+
+    // VC 0 starts again on the credit it kept. The far node's pool stops draining for 1,500 cycles
+    // from VC 0's first packet on s_axis, so that it soon grants nothing and the node's VC 0 runs
+    // out of credit. Only VC 0 enters s_axis meanwhile, because a VC 1 packet waiting for credit
+    // would hold up the stream. Then both VCs run both ways.
+    traffic(1, 'h1, 'h3, 256, 256);
+    waited = 0;
+    while (!(source.busy && source.dest == 0) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    far.rx_credit.drain_hold = 1;
+    cycles(1500);
+    far.rx_credit.drain_hold = 0;
+    traffic(1, 'h3, 'h3, 256, 256);
+    cycles(1000);
+    if (source.dest_words[0] == tx_words || sink.dest_words[0] == rx_words)
+      fail("VC 0 moved no word when it started again after its return");
     drain();
-    check_clean_channel("VC switch");
-    check_flags(16'h0, 17'h0, "VC switch");
+    if (!lost_return) begin
+      check_clean_channel("VC switch");
+      check_flags(16'h0, 17'h0, "VC switch");
+    end else begin
+      if (far.corrupt_return[1] + far.corrupt_return_ack[0] + far.corrupt_node_return[0] + far.corrupt_node_return_ack[1] != 0)
+        fail($sformatf("lost return: words left to spoil, RETURN %0d RETURN_ACK %0d towards the node, RETURN %0d RETURN_ACK %0d from it",
+                       far.corrupt_return[1], far.corrupt_return_ack[0], far.corrupt_node_return[0], far.corrupt_node_return_ack[1]));
+      for (int n = 0; n < 4; n += 2) begin
+        read_counter(REG_CODE_ERRORS + 4 * n, value);
+        if (value != 1)
+          fail($sformatf("lost return: CODE_ERRORS %0d is %0d after one spoilt word", n, value));
+      end
+      // A spoilt word inside a frame fails that frame as well, so each link may see one CRC error each way
+      for (int l = 0; l < 2; l++) begin
+        read_counter(REG_CRC_ERRORS + 4 * l, value);
+        if (value > 1 || far.crc_errors[l] > 1 || far.code_errors[l] != 1)
+          fail($sformatf("lost return: link %0d CRC_ERRORS %0d, far node %0d CRC errors and %0d code errors, one word spoilt each way",
+                         l, value, far.crc_errors[l], far.code_errors[l]));
+      end
+      check_flags(16'h0101, 17'h0_0505, "lost return");
+    end
   endtask
 
   // One full frame from the far node after an idle gap, so that its copy into the pool runs with no
@@ -731,6 +839,8 @@ module sfn_bench
     int value;
     logic [31:0] held;
     logic [31:0] data;
+    logic [7:0]  grant;
+    int          returns;
     if (!$value$plusargs("window=%d", window))
       window = 3000;
     bring_up();
@@ -748,19 +858,25 @@ module sfn_bench
     check_clean_channel("idle");
     check_flags(16'h0, 17'h0, "idle");
 
-    // Shared slots go only to a VC that accepted a frame in the last 1024 cycles
+    // Shared slots go only to a VC that accepted a frame in the last 1024 cycles. Once it has been idle
+    // that long it gets none when its frames leave, and gives back all its credit but one, though not
+    // before its slots are free.
     sink.stall_percent = 100;
     for (int i = 0; i < 3; i++)
       far.queue_packet(1, FRAME_WORDS);
     cycles(1800);
     reg_read(REG_VC_STATUS + 4, held);
+    grant = far.tx_credit.grant[1];
+    returns = far.returns_received[0] + far.returns_received[1];
     sink.stall_percent = 0;
     drain();
-    cycles(100);
+    cycles(400);
     reg_read(REG_VC_STATUS + 4, data);
-    if (data[15:8] != held[15:8] || held[15:8] == 0)
-      fail($sformatf("VC 1 has %0d slots granted and unused while its frames wait, %0d after they leave and it is idle",
-                     held[15:8], data[15:8]));
+    if (held[15:8] <= 1 || data[15:8] != 1 || far.tx_credit.grant[1] != grant || far.tx_credit.returned[1] != held[15:8] - 1)
+      fail($sformatf("VC 1 has %0d slots granted and unused while its frames wait and %0d after they leave; the far node's grant moved from %0d to %0d and it gave back %0d",
+                     held[15:8], data[15:8], grant, far.tx_credit.grant[1], far.tx_credit.returned[1]));
+    if (returns != 0)
+      fail($sformatf("the node sent %0d RETURNs while the frames of VC 1 held its slots", returns));
   endtask
 
   task automatic wait_window_full(input int limit);
@@ -2100,6 +2216,7 @@ module sfn_bench
     real rx_rate;
     lane_delay = '{32, 32, 32, 32};
     far.rx_delay = '{32, 32, 32, 32};
+    far.grant_pool = 1;
     bring_up();
     traffic(1, 'h1, 'h1, 256, 256);
     cycles(1500);
@@ -2156,6 +2273,10 @@ module sfn_bench
       "vc_switch":  begin
         lanes_start();
         vc_switch();
+      end
+      "vc_switch_lost_return": begin
+        lanes_start();
+        vc_switch(1);
       end
       "single_vc":  test_single_vc();
       "test_mode":  test_test_mode();

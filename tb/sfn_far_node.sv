@@ -257,6 +257,56 @@ module sfn_far_node
   int          packet_id [8];
   logic [2:0]  accepted_vcs [$];
 
+  // Credit return, both roles. RETURN and RETURN_ACK words wait per link and VC. The corrupt counts
+  // spoil the next words of their kind on a link: this side's as they leave, the node's as they arrive.
+  bit          return_pending [2][8];
+  bit          return_ack_pending [2][8];
+  int          corrupt_return [2] = '{0, 0};
+  int          corrupt_return_ack [2] = '{0, 0};
+  int          corrupt_node_return [2] = '{0, 0};
+  int          corrupt_node_return_ack [2] = '{0, 0};
+  string       credit_fault = "";
+  bit          credit_fault_done;
+  int          returns_sent [2];
+  int          returns_received [2];
+  int          return_acks_sent [2];
+  int          return_acks_received [2];
+  int          credits_given_back;
+  int          credits_freed;
+  longint      vc_words [8] = '{default: 0};
+
+  // The node's credit return as this side judges it, all times in rx_cycle. A frame counts as accepted
+  // by the node before one of its RETURNs when an ACK covering it arrived on the RETURN's link at least
+  // RETURN_WAIT cycles earlier, because one link keeps the order of its words and a RETURN may wait that
+  // long behind other control words. A RETURN_ACK of this side counts as taken by the node before a
+  // RETURN when it left RETURN_ROUND cycles before that RETURN arrived, on a link that had then been up,
+  // heard and watched by the bench for LINK_SETTLED cycles and stayed so. The node's grant is bounded
+  // by the next FCT of the VC on the RETURN's link.
+  localparam int RETURN_WAIT = 64;
+  localparam int RETURN_ROUND = 512;
+  localparam int LINK_SETTLED = 2048;
+  localparam int IDLE_CYCLES = 1024;
+  longint      m_axis_words [8] = '{default: 0};
+  longint      frame_eof_cycle [256];
+  longint      ack_arrival_cycle [2][$];
+  logic [7:0]  ack_arrival_value [2][$];
+  logic [7:0]  known_seq [2];
+  int          known_frames [2][8];
+  longint      known_words [2][8];
+  longint      known_eof [2][8];
+  longint      settled_from [2];
+  longint      evidence_cycle [2][8][$];
+  logic [7:0]  evidence_count [2][8][$];
+  logic [7:0]  returned_known [8];
+  bit          node_return_counted [2][8];
+  logic [7:0]  node_return_count [2][8];
+  longint      check_cycle [2][8][$];
+  int          check_frames [2][8][$];
+  logic [7:0]  check_returned [2][8][$];
+  int          return_checks;
+  int          return_checks_dropped;
+  int          return_outstanding_min;
+
   // Far transmit clock
   // Edges are placed from a running sum, because a half period such as 5.0005 ns rounds to whole picoseconds
   // at every relative delay and would move the clock by 100 ppm.
@@ -398,6 +448,7 @@ module sfn_far_node
     rx_credit.pool = grant_pool;
     rx_credit.num_vc = NUM_VC;
     rx_credit.restart();
+    credit_restart();
     expected_seq = 0;
     probe_seq = -1;
     align_count = 0;
@@ -471,6 +522,7 @@ module sfn_far_node
       node_echo_seen[l] = 0;
       node_restart_gap[l] = -1;
     end
+    credit_judge_reset(1);
     open_window(0);
   endfunction
 
@@ -484,6 +536,7 @@ module sfn_far_node
       node_holding[l] = 0;
       node_restart_gap[l] = -1;
     end
+    credit_judge_reset(0);
     open_window(1);
   endfunction
 
@@ -512,6 +565,7 @@ module sfn_far_node
     retry.restart();
     tx_credit.restart(8'd0);
     rx_credit.restart(1);
+    credit_restart();
     expected_seq = 0;
     copy_next = 0;
     for (int l = 0; l < 2; l++) begin
@@ -709,11 +763,12 @@ module sfn_far_node
         accepted_now = 1;
         if (!rx_credit.accept(rx_vc[l], length)) begin
           credit_violations++;
-          error($sformatf("link %0d: frame %0d on VC %0d came without credit", l, seq, rx_vc[l]));
+          error(credit_violation(l, seq, rx_vc[l]));
         end
         for (int i = 0; i < length; i++)
           board.deliver(RX_ENDPOINT, rx_vc[l], rx_words[l][i], last && i == length - 1);
         words_accepted += length;
+        vc_words[rx_vc[l]] += length;
         if (log_vcs)
           accepted_vcs.push_back(rx_vc[l]);
         accepted_length[seq] = length;
@@ -753,6 +808,7 @@ module sfn_far_node
 
   function automatic void ack_received(input int l, input logic [7:0] seq);
     acks_received[l]++;
+    credit_ack_seen(l, seq);
     void'(retry.ack(seq));
   endfunction
 
@@ -933,6 +989,298 @@ module sfn_far_node
       restart_acks_refused[l]++;
   endfunction
 
+  // Credit return: this side's state after its own restart or core reset
+  function automatic void credit_restart();
+    for (int l = 0; l < 2; l++) begin
+      for (int v = 0; v < 8; v++) begin
+        return_pending[l][v] = 0;
+        return_ack_pending[l][v] = 0;
+      end
+      ack_arrival_cycle[l].delete();
+      ack_arrival_value[l].delete();
+    end
+    credit_judge_reset(0);
+  endfunction
+
+  // What this side knows of the node's counts, forgotten whenever either side's counts go back to reset.
+  // The node's accept times and its m_axis slots only go with the node's own reset.
+  function automatic void credit_judge_reset(input bit node_core_reset);
+    for (int l = 0; l < 2; l++) begin
+      known_seq[l] = 8'd255;
+      ack_arrival_cycle[l].delete();
+      ack_arrival_value[l].delete();
+      for (int v = 0; v < 8; v++) begin
+        known_frames[l][v] = 0;
+        node_return_counted[l][v] = 0;
+        evidence_cycle[l][v].delete();
+        evidence_count[l][v].delete();
+        check_cycle[l][v].delete();
+        check_frames[l][v].delete();
+        check_returned[l][v].delete();
+        if (node_core_reset) begin
+          known_words[l][v] = m_axis_words[v];
+          known_eof[l][v] = -100000;
+        end
+      end
+    end
+    for (int v = 0; v < 8; v++)
+      returned_known[v] = 0;
+  endfunction
+
+  function automatic void credit_ack_seen(input int l, input logic [7:0] seq);
+    ack_arrival_cycle[l].push_back(rx_cycle);
+    ack_arrival_value[l].push_back(seq);
+  endfunction
+
+  // Frames that an ACK covers count as accepted once the ACK is RETURN_WAIT cycles old
+  function automatic void credit_ack_known(input int l, input logic [7:0] seq);
+    logic [7:0] ahead;
+    logic [7:0] frame;
+    int         vc;
+    ahead = seq - known_seq[l];
+    if (ahead == 0 || ahead >= 8'd128 || ahead > 8'(retry.wr - 8'd1 - known_seq[l]))
+      return;
+    for (int i = 1; i <= int'(ahead); i++) begin
+      frame = known_seq[l] + 8'(i);
+      vc = retry.frame_vc[frame];
+      known_frames[l][vc]++;
+      known_words[l][vc] += retry.frame_len[frame];
+      if (frame_eof_cycle[frame] > known_eof[l][vc])
+        known_eof[l][vc] = frame_eof_cycle[frame];
+    end
+    known_seq[l] = seq;
+  endfunction
+
+  // First time each frame's end word leaves this side, on either link
+  function automatic void credit_word_sent(input logic [35:0] word);
+    if (word[35:32] == 4'b0001 && word[7:0] inside {K_EOF, K_EOS} && frame_eof_cycle[word[15:8]] < 0)
+      frame_eof_cycle[word[15:8]] = rx_cycle;
+  endfunction
+
+  // The RETURN_ACK of every VC that has given credit back goes again with the FCT refresh
+  function automatic void credit_refresh(input int l);
+    for (int v = 0; v < NUM_VC; v++)
+      if (tx_credit.returned[v] != 0)
+        return_ack_pending[l][v] = 1;
+  endfunction
+
+  // RETURN_ACK and RETURN words go out after FCTs and ahead of frames
+  function automatic bit credit_word(input int l, output logic [35:0] word);
+    for (int v = 0; v < NUM_VC; v++)
+      if (return_ack_pending[l][v]) begin
+        return_ack_pending[l][v] = 0;
+        return_acks_sent[l]++;
+        word = return_ack_word(v[2:0], tx_credit.returned[v]);
+        if (corrupt_return_ack[l] > 0) begin
+          corrupt_return_ack[l]--;
+          word[16] = ~word[16];
+        end else if (settled_from[l] >= 0 && rx_cycle - settled_from[l] >= LINK_SETTLED) begin
+          evidence_cycle[l][v].push_back(rx_cycle);
+          evidence_count[l][v].push_back(tx_credit.returned[v]);
+        end
+        return 1;
+      end
+    for (int v = 0; v < NUM_VC; v++)
+      if (return_pending[l][v]) begin
+        return_pending[l][v] = 0;
+        returns_sent[l]++;
+        word = return_word(v[2:0]);
+        if (corrupt_return[l] > 0) begin
+          corrupt_return[l]--;
+          word[16] = ~word[16];
+        end
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // The node's RETURN and RETURN_ACK as they arrive: corruption, and the faults that show the judge failing
+  function automatic logic [35:0] credit_arrival(input int l, input logic [35:0] word);
+    logic [2:0] vc;
+    logic [7:0] count;
+    if (word[35:32] != 4'b0001 || word[7:0] != K_FCT)
+      return word;
+    vc = word[10:8];
+    if (word[15:14] == 2'b01 && corrupt_node_return[l] > 0) begin
+      corrupt_node_return[l]--;
+      word[16] = ~word[16];
+    end
+    if (word[15:14] == 2'b01 && credit_fault == "return_vc" && !credit_fault_done && NUM_VC < 8) begin
+      credit_fault_done = 1;
+      $display("[%0t] far node: fault %s, RETURN VC %0d on link %0d taken as VC 7", $time, credit_fault, vc, l);
+      word = return_word(3'd7);
+    end
+    if (word[15:14] != 2'b10)
+      return word;
+    if (corrupt_node_return_ack[l] > 0) begin
+      corrupt_node_return_ack[l]--;
+      word[16] = ~word[16];
+      return word;
+    end
+    count = word[23:16];
+    if (credit_fault == "return_ack_back" && !credit_fault_done && node_return_counted[l][vc] &&
+        count != 8'd0) begin
+      credit_fault_done = 1;
+      count = node_return_count[l][vc] - 8'd1;
+    end
+    if (credit_fault == "return_ack_excess" && !credit_fault_done && count != rx_credit.returned[vc]) begin
+      credit_fault_done = 1;
+      count = rx_credit.returned[vc] + 8'(rx_credit.outstanding(vc)) + 8'd1;
+    end
+    if (count != word[23:16]) begin
+      $display("[%0t] far node: fault %s, RETURN_ACK VC %0d count %0d on link %0d taken as %0d", $time,
+               credit_fault, vc, word[23:16], l, count);
+      word[31:16] = credit_check(word[15:8], count);
+    end
+    return word;
+  endfunction
+
+  // A RETURN from the node: judged against the rules for an idle VC, then served as the sender
+  function automatic void node_return(input int l, input logic [2:0] vc);
+    returns_received[l]++;
+    if (trace_fct)
+      $display("[%0t] far node link %0d RETURN VC %0d, credit %0d, %0d words waiting", $time, l, vc,
+               tx_credit.credit(vc), source[vc].size());
+    if (vc >= NUM_VC) begin
+      error($sformatf("link %0d: RETURN for VC %0d, which the node does not have", l, vc));
+      return;
+    end
+    if (rx_cycle - known_eof[l][vc] < IDLE_CYCLES)
+      error($sformatf("link %0d: RETURN for VC %0d %0d cycles after a frame of that VC that the node had accepted left this side",
+                      l, vc, rx_cycle - known_eof[l][vc]));
+    if (known_words[l][vc] > m_axis_words[vc])
+      error($sformatf("link %0d: RETURN for VC %0d while %0d words of frames that the node had accepted had not left m_axis",
+                      l, vc, known_words[l][vc] - m_axis_words[vc]));
+    check_cycle[l][vc].push_back(rx_cycle);
+    check_frames[l][vc].push_back(known_frames[l][vc]);
+    check_returned[l][vc].push_back(returned_known[vc]);
+    if (source[vc].size() == 0)
+      credits_given_back += tx_credit.give_back(vc);
+    return_ack_pending[0][vc] = 1;
+    return_ack_pending[1][vc] = 1;
+  endfunction
+
+  // The node's grant, bounded by its next FCT on the link of a RETURN, and its outstanding credit then
+  function automatic void credit_fct_seen(input int l, input logic [2:0] vc, input logic [7:0] count);
+    logic [7:0] most;
+    while (check_cycle[l][vc].size() != 0) begin
+      most = count - 8'(check_frames[l][vc][0]) - check_returned[l][vc][0];
+      return_checks++;
+      if (int'(most) < return_outstanding_min)
+        return_outstanding_min = int'(most);
+      if (most <= 8'd1)
+        error($sformatf("link %0d: RETURN for VC %0d while the node had at most %0d credit outstanding (grant %0d, %0d frames accepted, %0d returned)",
+                        l, vc, most, count, check_frames[l][vc][0], check_returned[l][vc][0]));
+      void'(check_cycle[l][vc].pop_front());
+      void'(check_frames[l][vc].pop_front());
+      void'(check_returned[l][vc].pop_front());
+    end
+  endfunction
+
+  // A RETURN_ACK from the node: its count only moves forward on a link, and it never frees more than
+  // this side's receiver has outstanding
+  function automatic void node_return_ack(input int l, input logic [2:0] vc, input logic [7:0] count);
+    return_acks_received[l]++;
+    if (trace_fct)
+      $display("[%0t] far node link %0d RETURN_ACK VC %0d count %0d, R' %0d, outstanding %0d", $time, l, vc,
+               count, rx_credit.returned[vc], rx_credit.outstanding(vc));
+    if (node_return_counted[l][vc] && seq_distance(count, node_return_count[l][vc]) >= 8'd128)
+      error($sformatf("link %0d: RETURN_ACK for VC %0d with count %0d after %0d on the same link", l, vc, count,
+                      node_return_count[l][vc]));
+    node_return_counted[l][vc] = 1;
+    node_return_count[l][vc] = count;
+    if (vc >= NUM_VC)
+      return;
+    if (seq_distance(count, rx_credit.returned[vc]) < 8'd128 &&
+        int'(seq_distance(count, rx_credit.returned[vc])) > rx_credit.outstanding(vc))
+      error($sformatf("link %0d: RETURN_ACK for VC %0d gives back %0d credits, this side had %0d outstanding", l, vc,
+                      seq_distance(count, rx_credit.returned[vc]), rx_credit.outstanding(vc)));
+    credits_freed += rx_credit.take_return(vc, count);
+  endfunction
+
+  // Every receive cycle: RETURNs due, ACKs that have become old enough, and the links' settled state
+  function automatic void credit_tick();
+    logic [7:0] due;
+    due = rx_credit.return_due();
+    for (int v = 0; v < NUM_VC; v++)
+      if (due[v]) begin
+        return_pending[0][v] = 1;
+        return_pending[1][v] = 1;
+      end
+    for (int l = 0; l < 2; l++) begin
+      while (ack_arrival_cycle[l].size() != 0 && rx_cycle - ack_arrival_cycle[l][0] >= RETURN_WAIT) begin
+        credit_ack_known(l, ack_arrival_value[l][0]);
+        void'(ack_arrival_cycle[l].pop_front());
+        void'(ack_arrival_value[l].pop_front());
+      end
+      if (!link_up[l] || !heard[l] || restarting || !report_watch[l]) begin
+        settled_from[l] = -1;
+        for (int v = 0; v < 8; v++) begin
+          evidence_cycle[l][v].delete();
+          evidence_count[l][v].delete();
+        end
+      end else if (settled_from[l] < 0)
+        settled_from[l] = rx_cycle;
+      for (int v = 0; v < 8; v++) begin
+        while (evidence_cycle[l][v].size() != 0 && rx_cycle - evidence_cycle[l][v][0] >= RETURN_ROUND) begin
+          if (seq_distance(evidence_count[l][v][0], returned_known[v]) < 8'd128)
+            returned_known[v] = evidence_count[l][v][0];
+          void'(evidence_cycle[l][v].pop_front());
+          void'(evidence_count[l][v].pop_front());
+        end
+        while (check_cycle[l][v].size() != 0 && rx_cycle - check_cycle[l][v][0] > 2 * IDLE_CYCLES) begin
+          return_checks_dropped++;
+          void'(check_cycle[l][v].pop_front());
+          void'(check_frames[l][v].pop_front());
+          void'(check_returned[l][v].pop_front());
+        end
+      end
+    end
+  endfunction
+
+  // A frame that came without credit: beyond the grant, or on credit the node had given back
+  function automatic string credit_violation(input int l, input logic [7:0] seq, input logic [2:0] vc);
+    logic [7:0] granted;
+    granted = rx_credit.grant[vc] - rx_credit.accepted[vc] + 8'd1;
+    if (granted != 0 && granted < 8'd128)
+      return $sformatf("link %0d: frame %0d on VC %0d came on credit that the node had returned (R' %0d)", l, seq, vc,
+                       rx_credit.returned[vc]);
+    return $sformatf("link %0d: frame %0d on VC %0d came beyond the grant", l, seq, vc);
+  endfunction
+
+  function automatic void print_credit_statistics();
+    $display("far node credit return: RETURN sent %0d %0d received %0d %0d, RETURN_ACK sent %0d %0d received %0d %0d, credits given back %0d, freed %0d",
+             returns_sent[0], returns_sent[1], returns_received[0], returns_received[1], return_acks_sent[0],
+             return_acks_sent[1], return_acks_received[0], return_acks_received[1], credits_given_back, credits_freed);
+    $display("far node credit return: %0d RETURNs of the node judged against its next FCT (least bound %0d), %0d left undecided",
+             return_checks, return_outstanding_min, return_checks_dropped);
+    if (credit_fault != "")
+      $display("far node credit return: fault %s %0s", credit_fault, credit_fault_done ? "injected" : "never injected");
+  endfunction
+
+  initial begin
+    void'($value$plusargs("credit_fault=%s", credit_fault));
+    credit_fault_done = 0;
+    credits_given_back = 0;
+    credits_freed = 0;
+    return_checks = 0;
+    return_checks_dropped = 0;
+    return_outstanding_min = 256;
+    for (int l = 0; l < 2; l++) begin
+      returns_sent[l] = 0;
+      returns_received[l] = 0;
+      return_acks_sent[l] = 0;
+      return_acks_received[l] = 0;
+      settled_from[l] = -1;
+      for (int v = 0; v < 8; v++) begin
+        known_words[l][v] = 0;
+        known_eof[l][v] = -100000;
+      end
+    end
+    for (int i = 0; i < 256; i++)
+      frame_eof_cycle[i] = -1;
+  end
+
   function automatic void link_word(input int l, input logic [35:0] word);
     word_kind_t kind;
     logic [7:0]  p;
@@ -941,6 +1289,7 @@ module sfn_far_node
       word[0] = ~word[0];
       corrupt_rx_data[l]--;
     end
+    word = credit_arrival(l, word);
     kind = link_kind(word);
     p = word[15:8];
     q = word[31:16];
@@ -1025,7 +1374,10 @@ module sfn_far_node
         if (trace_fct)
           $display("[%0t] far node link %0d FCT VC %0d count %0d %s, sent %0d", $time, l, p[2:0], q[7:0],
                    taken ? "taken" : "ignored", tx_credit.sent[p[2:0]]);
+        credit_fct_seen(l, p[2:0], q[7:0]);
       end
+      WORD_RETURN:     node_return(l, p[2:0]);
+      WORD_RETURN_ACK: node_return_ack(l, p[2:0], q[7:0]);
       WORD_CODE_ERROR: begin
         code_errors[l]++;
         if (in_frame[l])
@@ -1158,6 +1510,7 @@ module sfn_far_node
           fct_pending[0][v] = 1;
           fct_pending[1][v] = 1;
         end
+      credit_tick();
     end
   end
 
@@ -1185,6 +1538,7 @@ module sfn_far_node
         length++;
       end
       retry.frame_vc[seq] = vc[2:0];
+      frame_eof_cycle[seq] = -1;
       retry.frame_len[seq] = length;
       retry.wr = retry.wr + 8'd1;
       frames_created++;
@@ -1364,6 +1718,8 @@ module sfn_far_node
         return word;
       end
     end
+    if (!holding && !fct_hold && credit_word(l, word))
+      return word;
     if (holding || (!tx_enable && !sending[l]))
       return lane_pair(TYPE_IDLE);
     return frame_word(l);
@@ -1376,6 +1732,7 @@ module sfn_far_node
       fct_timer[l] = 0;
       for (int v = 0; v < NUM_VC; v++)
         fct_pending[l][v] = 1;
+      credit_refresh(l);
     end
     if (!link_up[l] || retry.outstanding() == 0 || retry.rel != timer_rel[l]) begin
       retry_timer[l] = 0;
@@ -1427,6 +1784,7 @@ module sfn_far_node
     for (int l = 0; l < 2; l++) begin
       timers(l);
       word[l] = link_tx_word(l);
+      credit_word_sent(word[l]);
     end
     align_count <= align_count + 8'd1;
     for (int n = 0; n < 4; n++) begin
@@ -1464,6 +1822,7 @@ module sfn_far_node
     $display("far node: %0d reports sent to the restarting node", reports_sent_restarting);
     $display("far node: %0d RESTARTs reached the node from %0.0f to %0.0f ns after an FCT, latest answer %0.0f ns after an FCT, answers at most %0.0f ns after the last RESTART on their link",
              late_restarts, LATE_RESTART_NS, late_restart_ns, answer_lag_ns, answer_delay_max_ns);
+    print_credit_statistics();
   endfunction
 
 endmodule

@@ -23,9 +23,10 @@ package sfn_ref_model;
   localparam int MAX_OUTSTANDING = 15;
   localparam int POOL_SLOTS      = 16;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     WORD_DATA, WORD_SOF, WORD_EOF, WORD_EOS, WORD_ACK, WORD_NACK, WORD_FCT,
-    WORD_INIT1, WORD_INIT2, WORD_IDLE, WORD_ALIGN, WORD_SKIP, WORD_RESTART, WORD_RESTART_ACK, WORD_CODE_ERROR
+    WORD_INIT1, WORD_INIT2, WORD_IDLE, WORD_ALIGN, WORD_SKIP, WORD_RESTART, WORD_RESTART_ACK, WORD_CODE_ERROR,
+    WORD_RETURN, WORD_RETURN_ACK
   } word_kind_t;
 
   typedef logic [7:0] seq_t;
@@ -109,8 +110,22 @@ package sfn_ref_model;
     return link_control(K_NACK, seq, {8'h00, ~seq});
   endfunction
 
+  // FCT-type words: the check byte covers the count, P and the K character
+  function automatic logic [15:0] credit_check(input logic [7:0] p, input logic [7:0] count);
+    return {~(count ^ p ^ K_FCT), count};
+  endfunction
+
   function automatic logic [35:0] fct_word(input logic [2:0] vc, input logic [7:0] count);
-    return link_control(K_FCT, {5'b0, vc}, {~count, count});
+    return link_control(K_FCT, {5'b0, vc}, credit_check({5'b0, vc}, count));
+  endfunction
+
+  // RETURN and RETURN_ACK share K28.6 with FCT, told apart by P[7:6]. RETURN carries no count.
+  function automatic logic [35:0] return_word(input logic [2:0] vc);
+    return link_control(K_FCT, {2'b01, 3'b0, vc}, {~({2'b01, 3'b0, vc} ^ K_FCT), 8'h00});
+  endfunction
+
+  function automatic logic [35:0] return_ack_word(input logic [2:0] vc, input logic [7:0] count);
+    return link_control(K_FCT, {2'b10, 3'b0, vc}, credit_check({2'b10, 3'b0, vc}, count));
   endfunction
 
   function automatic logic [35:0] restart_word(input logic [6:0] epoch);
@@ -150,7 +165,16 @@ package sfn_ref_model;
       K_EOS:  return WORD_EOS;
       K_ACK:  return (q == {8'h00, ~p}) ? WORD_ACK : WORD_CODE_ERROR;
       K_NACK: return (q == {8'h00, ~p}) ? WORD_NACK : WORD_CODE_ERROR;
-      K_FCT:  return (p[7:3] == 5'b0 && q[15:8] == ~q[7:0]) ? WORD_FCT : WORD_CODE_ERROR;
+      K_FCT: begin
+        if (p[5:3] != 3'b0)
+          return WORD_CODE_ERROR;
+        case (p[7:6])
+          2'b00:   return q == credit_check(p, q[7:0]) ? WORD_FCT : WORD_CODE_ERROR;
+          2'b01:   return q == {~(p ^ K_FCT), 8'h00} ? WORD_RETURN : WORD_CODE_ERROR;
+          2'b10:   return q == credit_check(p, q[7:0]) ? WORD_RETURN_ACK : WORD_CODE_ERROR;
+          default: return WORD_CODE_ERROR;
+        endcase
+      end
       K_RESTART:     return (!p[7] && q == {8'h00, ~p}) ? WORD_RESTART : WORD_CODE_ERROR;
       K_RESTART_ACK: return (!q[15] && q[7:0] == ~p) ? WORD_RESTART_ACK : WORD_CODE_ERROR;
       default: return WORD_CODE_ERROR;
@@ -233,10 +257,11 @@ package sfn_ref_model;
     endfunction
   endclass
 
-  // Transmit credit of the sender: grant count from FCT and frames handed over
+  // Transmit credit of the sender: grant count from FCT, frames handed over and credits returned
   class sfn_tx_credit;
     logic [7:0] grant [8];
     logic [7:0] sent [8];
+    logic [7:0] returned [8];
 
     function new(input logic [7:0] initial_grant);
       restart(initial_grant);
@@ -246,11 +271,12 @@ package sfn_ref_model;
       for (int v = 0; v < 8; v++) begin
         grant[v] = initial_grant;
         sent[v] = 0;
+        returned[v] = 0;
       end
     endfunction
 
     function int credit(input int vc);
-      return int'(seq_t'(grant[vc] - sent[vc]));
+      return int'(seq_t'(grant[vc] - sent[vc] - returned[vc]));
     endfunction
 
     function bit fct(input int vc, input logic [7:0] count);
@@ -265,18 +291,34 @@ package sfn_ref_model;
     function void take(input int vc);
       sent[vc] = sent[vc] + 8'd1;
     endfunction
+
+    // On RETURN with no frame waiting: give up all but one credit; returns the number given up
+    function int give_back(input int vc);
+      int spare;
+      spare = credit(vc) - 1;
+      if (spare <= 0 || spare >= 127)
+        return 0;
+      returned[vc] = returned[vc] + 8'(spare);
+      return spare;
+    endfunction
   endclass
 
-  // Receive credit of the receiver: grants sent and frames accepted. By default each VC is granted up to
-  // a window of its own. With pool set it follows the specification's grant rule instead: every VC keeps
-  // one of the 16 slots, and the others are granted one a cycle to a VC that accepted a frame in the last
-  // 1024 cycles and has fewer than 8 slots in use or promised. A slot stays in use until the frame's
-  // words have drained at one word a cycle, in the order of acceptance.
+  // Receive credit of the receiver: grants sent, frames accepted and credits returned. By default each VC
+  // is granted up to a window of its own. With pool set it follows the specification's grant rule instead:
+  // every VC keeps one of the 16 slots, and the others are granted one a cycle to a VC that accepted a
+  // frame in the last 1024 cycles and has fewer slots in use or promised than its cap. A slot stays in use until
+  // the frame's words have drained at one word a cycle, in the order of acceptance, unless drain_hold
+  // stops the drain. A VC that has been
+  // idle for 1024 cycles with no slot in use and more than one credit outstanding asks for its credit back,
+  // again every 1024 cycles while that lasts, and its shared slots are free once a RETURN_ACK moves R'.
   class sfn_rx_credit;
     logic [7:0] grant [8];
     logic [7:0] accepted [8];
+    logic [7:0] returned [8];
+    int         return_timer [8];
     int         window;
     bit         pool;
+    bit         drain_hold;
     int         num_vc;
     int         in_use [8];
     longint     last_accept [8];
@@ -288,6 +330,7 @@ package sfn_ref_model;
     function new(input int slots);
       window = slots;
       pool = 0;
+      drain_hold = 0;
       num_vc = 8;
       now = 0;
       restart();
@@ -298,6 +341,8 @@ package sfn_ref_model;
       for (int v = 0; v < 8; v++) begin
         grant[v] = 8'd1;
         accepted[v] = 0;
+        returned[v] = 0;
+        return_timer[v] = 0;
       end
       if (!keep_slots) begin
         for (int v = 0; v < 8; v++) begin
@@ -311,11 +356,16 @@ package sfn_ref_model;
     endfunction
 
     function int outstanding(input int vc);
-      return int'(seq_t'(grant[vc] - accepted[vc]));
+      return int'(seq_t'(grant[vc] - accepted[vc] - returned[vc]));
     endfunction
 
     function int held(input int vc);
       return in_use[vc] + outstanding(vc);
+    endfunction
+
+    // Slots in use or promised per VC: 8 at NUM_VC = 2, 7 at 4 and 6 at 8
+    function int cap();
+      return num_vc <= 2 ? 8 : num_vc <= 4 ? 7 : 6;
     endfunction
 
     function int shared_free();
@@ -330,7 +380,7 @@ package sfn_ref_model;
     // Returns 0 when the frame came without credit
     function bit accept(input int vc, input int length = FRAME_WORDS);
       bit ok;
-      ok = outstanding(vc) != 0;
+      ok = outstanding(vc) != 0 && outstanding(vc) < 128;
       accepted[vc] = accepted[vc] + 8'd1;
       if (pool) begin
         in_use[vc]++;
@@ -362,7 +412,7 @@ package sfn_ref_model;
       now++;
       if (!pool)
         return changed;
-      if (drain_words.size() != 0) begin
+      if (drain_words.size() != 0 && !drain_hold) begin
         drain_words[0]--;
         if (drain_words[0] <= 0) begin
           in_use[drain_vc[0]]--;
@@ -378,7 +428,7 @@ package sfn_ref_model;
       if (shared_free() > 0)
         for (int i = 0; i < num_vc; i++) begin
           v = (next_shared + i) % num_vc;
-          if (held(v) >= 1 && held(v) < 8 && now - last_accept[v] < 1024) begin
+          if (held(v) >= 1 && held(v) < cap() && now - last_accept[v] < 1024) begin
             grant[v] = grant[v] + 8'd1;
             changed[v] = 1;
             next_shared = (v + 1) % num_vc;
@@ -386,6 +436,39 @@ package sfn_ref_model;
           end
         end
       return changed;
+    endfunction
+
+    function bit idle(input int vc);
+      return now - last_accept[vc] >= 1024 && in_use[vc] == 0 && outstanding(vc) > 1 && outstanding(vc) < 128;
+    endfunction
+
+    // After tick: the VCs that send RETURN in this cycle
+    function logic [7:0] return_due();
+      logic [7:0] due;
+      due = 0;
+      if (!pool)
+        return due;
+      for (int v = 0; v < num_vc; v++) begin
+        if (!idle(v))
+          return_timer[v] = 0;
+        else if (return_timer[v] > 0)
+          return_timer[v]--;
+        else begin
+          due[v] = 1;
+          return_timer[v] = 1023;
+        end
+      end
+      return due;
+    endfunction
+
+    // A RETURN_ACK count 1 to 127 ahead of R' frees that many credits; returns how many, else 0
+    function int take_return(input int vc, input logic [7:0] count);
+      logic [7:0] ahead;
+      ahead = count - returned[vc];
+      if (ahead == 0 || ahead >= 8'd128)
+        return 0;
+      returned[vc] = count;
+      return int'(ahead);
     endfunction
   endclass
 
