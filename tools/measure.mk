@@ -157,12 +157,15 @@ measure-faults: $(MEASURE_RUN)/corner.sdc
 	grep -x 'RESULT FAIL' $(FAULT_RUN)/latency_netlist.log
 	@echo "Every measurement failed on its faulty input."
 
-# Throughput at other NUM_VC, outside sign-off: the bench around the design at NUM_VC = 2 and 8,
-# one VC alone (single_vc) and the switch from VC 0 to VC 1 (vc_switch). Each run must end with
-# BENCH PASS as its last bench line; every run is made and the target fails if any failed.
-VC_BENCH_DIR    ?= $(MEASURE_DIR)/vc_bench
-VC_BENCH_VALUES := 2 8
-VC_BENCH_TESTS  := single_vc vc_switch
+# Throughput at every NUM_VC that the architects accept, outside sign-off: the bench around the design
+# at NUM_VC = 2, 4 and 8, one VC alone (single_vc), the switch from VC 0 to VC 1 once VC 0's shared
+# credit has come back (vc_switch), and the same switch with return words spoilt on one link
+# (vc_switch_lost_return). A run passes when BENCH PASS is its last bench line and it printed every
+# figure named for it below; every run is made and the target fails if any failed.
+VC_BENCH_DIR     ?= $(MEASURE_DIR)/vc_bench
+VC_BENCH_VALUES  := 2 4 8
+VC_BENCH_TESTS   := single_vc vc_switch vc_switch_lost_return
+VC_BENCH_TIMEOUT := 120
 
 vc-bench:
 	@status=0; rm -rf $(VC_BENCH_DIR); mkdir -p $(VC_BENCH_DIR); \
@@ -171,12 +174,21 @@ vc-bench:
 	    -j $(MEASURE_THREADS) --Mdir $(VC_BENCH_DIR)/obj_$$n -GNUM_VC=$$n \
 	    --top-module birdwing_sfn_vc_tb -o bench $(LATENCY_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 	    tb/birdwing_sfn_vc_tb.sv > $(VC_BENCH_DIR)/build_$$n.log 2>&1 \
-	    || { tail -20 $(VC_BENCH_DIR)/build_$$n.log; status=1; continue; }; \
+	    || { tail -20 $(VC_BENCH_DIR)/build_$$n.log; echo "NUM_VC=$$n build FAIL"; status=1; continue; }; \
 	  for t in $(VC_BENCH_TESTS); do \
+	    case $$t in \
+	      single_vc)             figures="tx_words_per_72_num_vc_$$n rx_words_per_72_num_vc_$$n" ;; \
+	      vc_switch)             figures="tx_words_per_72_vc_switch rx_words_per_72_vc_switch tx_return_cycles_vc_switch rx_return_cycles_vc_switch" ;; \
+	      vc_switch_lost_return) figures="tx_words_per_72_lost_return rx_words_per_72_lost_return tx_return_cycles_lost_return rx_return_cycles_lost_return" ;; \
+	      *)                     figures="no_figures_listed_for_$$t" ;; \
+	    esac; \
 	    log=$(VC_BENCH_DIR)/run_$${n}_$$t.log; \
-	    timeout 600 $(VC_BENCH_DIR)/obj_$$n/bench +verilator+seed+1 +test=$$t > $$log 2>&1; \
-	    if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ]; then result=PASS; else result=FAIL; status=1; fi; \
-	    echo "NUM_VC=$$n $$t $$result $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	    timeout $(VC_BENCH_TIMEOUT) $(VC_BENCH_DIR)/obj_$$n/bench +verilator+seed+1 +test=$$t > $$log 2>&1; \
+	    result=PASS; \
+	    [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] || result=FAIL; \
+	    for f in $$figures; do grep -q "^FIGURE $$f " $$log || { result=FAIL; echo "NUM_VC=$$n $$t: no figure $$f"; }; done; \
+	    [ $$result = PASS ] || status=1; \
+	    echo "NUM_VC=$$n $$t $$result $$(grep -h '^FIGURE' $$log | grep -v '^FIGURE cycles' | tr '\n' ' ')"; \
 	  done; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL"; exit 1; fi
