@@ -285,6 +285,8 @@ The rules:
 * An answer waits in a register of its own on each link, with its echo latched when it is queued, and goes out ahead of a waiting report, so an answer is never replaced or held back by a report.
   A waiting answer is dropped when ``answering`` clears, since the node has then left its reset state. A waiting ACK or NACK is dropped by a restart.
 * From the RESTART that causes a restart until the restart takes effect, the node starts no copy and takes no word through the ``heard`` gate. A frame that either link is receiving at the restart is dropped and its slot freed, and a merge offer of that cycle is dropped with it.
+  The redundancy unit closes the gate in the cycle in which it judges the RESTART, so the word right behind it is not taken, and since a frame can only end on a word taken, no merge offer reaches the restart cycle itself.
+  The dropped frame raises no CRC_ERROR and sends no NACK.
 * An answer that the far node sent just before a second core reset of its own can still arrive on the slower link and end ``restarting`` with the far node's old epoch. The far node's next RESTART carries its new epoch and restarts the node once ``quiet`` has run out, and the node has taken nothing in between, because the far node sends nothing but RESTART while it is ``restarting``.
 * A plain link loss changes none of this: the node keeps its state, and a link that comes back up brings the report that sets ``heard`` again.
 
@@ -561,6 +563,7 @@ Names ending in ``_o`` are not used; direction is in the table.
      // received control words
      output logic ack_valid, output logic [7:0] ack_seq,                               // (p)
      output logic fct_valid, output logic [2:0] fct_vc, output logic [7:0] fct_count,  // (p)
+     output logic word_taken,                         // (p) any word taken through the heard gate
      // credit grants to send
      input  logic [NUM_VC-1:0][7:0] grant_count, input logic [NUM_VC-1:0] grant_update,
      // credit return: received words, whose VC and count are in fct_vc and fct_count, and words to send
@@ -578,7 +581,9 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic nack_tx_event, output logic replay_event, output logic frame_tx_event, output logic code_error_event,
      // node restart (Node restart): flags and epochs from redundancy, received restart words to it
      input  logic restart, input logic restarting, input logic answering, input logic holding,  // restart (p)
-     input  logic heard,                              // frame and control words are taken
+     input  logic quiet_running,                      // 16-cycle reports while this or answering is set
+     input  logic fct_window,                         // FCT of every VC every 128 cycles
+     input  logic heard, input logic restart_hold,    // frame and control words are taken while heard and not held
      input  logic [6:0] epoch, input logic [6:0] far_epoch,
      input  logic answer_send, input logic [6:0] answer_echo,                           // answer_send (p)
      output logic restart_valid, output logic restart_ack_valid,                        // (p)
@@ -614,12 +619,14 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic [6:0] acc_len, output logic [2:0] acc_vc, output logic acc_last,
      output logic [1:0] frame_rx_event, output logic [1:0] duplicate_event,
      // node restart: the node's flags, and the one-cycle restart pulse to both dlinks, vc_tx and vc_rx
-     input  logic [1:0] link_up, input logic [1:0] fct_valid,
+     input  logic [1:0] link_up, input logic [1:0] fct_valid, input logic [1:0] word_taken,
      input  logic [6:0] epoch,                     // from the epoch register of the top level
      input  logic [1:0] restart_valid, input logic [1:0] restart_ack_valid, input logic [1:0] restart_ack_answer,
      input  logic [1:0][6:0] restart_epoch, input logic [1:0][6:0] restart_echo,
      input  logic pool_copying,                    // vc_rx is copying a frame into the pool
      output logic restart, output logic restarting, output logic answering, output logic holding,  // restart (p)
+     output logic quiet_running, output logic fct_window,
+     output logic restart_hold,                    // from the RESTART that causes a restart up to the pulse
      output logic [1:0] heard, output logic [6:0] far_epoch,
      output logic [1:0] answer_send, output logic [1:0][6:0] answer_echo                 // answer_send (p)
    );
