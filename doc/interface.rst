@@ -229,7 +229,7 @@ This is what a far node sees on each link, and what it must do for the node to w
 * Node restart: after its core reset a node sends RESTART with its epoch on its up links, at least once every 16 cycles, answers every RESTART it receives on the link that brought it, and takes nothing else until an answer arrives that echoes its epoch.
   A node that has left that state answers a RESTART of the far node's recorded epoch as long as it has taken no other word from the far node since it last went back to its reset state. Any other RESTART makes it restart, except within 128 cycles of leaving its restart state, of a restart or of the first word taken, when it drops the RESTART.
   A restart returns its sequence numbers, unacknowledged frames and credit counts to their reset values and sends an answer on every up link; the node then sends no frame or FCT until it takes an FCT.
-  A node sends RESTART_ACK reports on its up links every 16 cycles until 128 cycles after it takes its first word following a restart or its restart state, every 1024 cycles after that, and on a link that comes up.
+  A node sends RESTART_ACK reports on its up links every 16 cycles until 128 cycles after it takes its first word following a restart or its restart state, every 1024 cycles after that, and every 16 cycles for 512 cycles after a link comes up.
   For 1024 cycles after it leaves its restart state, and after it takes its first FCT following a restart, it sends its FCTs every 128 cycles.
   It takes frames, ACK, NACK, FCT, RETURN and RETURN_ACK from a link only after that link has brought a RESTART_ACK with the far node's recorded epoch and an echo of its own.
   It takes no RESTART_ACK, other than the answer that ends its restart state, in the first 128 cycles after a restart or after leaving that state until it has taken a word.

@@ -277,7 +277,7 @@ The rules:
 * A node that is not ``restarting`` takes a RESTART_ACK, answer or report, on link L only if it carries ``far_epoch`` and echoes the node's own epoch, and not while ``answering`` is set and ``quiet`` runs.
   Taking it sets ``heard[L]``.
   The wait keeps out a report that the far node sent before a core reset of its own that this node has not yet seen, which can still be on the slower link when this node restarts.
-* Reports go out on every up link every 16 cycles while ``answering`` is set or ``quiet`` runs, every 1024 cycles otherwise, and on a link as it comes up, but never while ``restarting``. The 16-cycle reports go on for the 128 cycles after ``answering`` clears, because the far node refuses reports during its own quiet time after leaving ``restarting``, which can end after this node has taken its first word.
+* Reports go out on every up link every 16 cycles while ``answering`` is set or ``quiet`` runs, every 1024 cycles otherwise, and every 16 cycles for 512 cycles after a link comes up, but never while ``restarting``. The far node's side of a link can come up up to 256 cycles later than this node's (it waits for an ALIGN), so a single report sent as the link comes up can be lost, and the link would then be heard only at the 1024-cycle repeat. The 16-cycle reports go on for the 128 cycles after ``answering`` clears, because the far node refuses reports during its own quiet time after leaving ``restarting``, which can end after this node has taken its first word.
   For 1024 cycles after leaving ``restarting``, and after ``holding`` clears, the FCT of every VC also goes out on both links every 128 cycles, so that a far node that dropped the first FCTs while it was still ``restarting`` takes one soon after it has heard the link, without waiting for the 1024-cycle refresh.
 * Every other received word of the data link layer (SOF to EOS, ACK, NACK, FCT and the credit return words) is taken from link L only while ``heard[L]`` is set.
   Words that the far node sent on the slower link before it restarted can therefore never be taken.
@@ -570,6 +570,7 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic return_valid, output logic return_ack_valid,                          // (p)
      input  logic [NUM_VC-1:0] return_request, input logic [NUM_VC-1:0] return_ack_request,  // (p)
      input  logic [NUM_VC-1:0][7:0] return_count,
+     input  logic [NUM_VC-1:0] return_given,          // VCs whose RETURN_ACK the refresh repeats
      // retry buffer, port B, and the frame table
      output logic retry_re, output logic [9:0] retry_raddr, input logic [31:0] retry_rdata,
      input  logic [7:0] wr_seq, input logic [7:0] rel_seq,
@@ -649,6 +650,7 @@ Names ending in ``_o`` are not used; direction is in the table.
      input  logic [1:0] return_valid,                // (p) RETURN taken on link L, its VC in fct_vc[L]
      output logic [NUM_VC-1:0] return_ack_request,   // (p) to both dlinks, one cycle after each RETURN
      output logic [NUM_VC-1:0][7:0] return_count,    // R, read by dlink when RETURN_ACK goes out
+     output logic [NUM_VC-1:0] return_given,         // credit given back since the reset or restart
      output logic [NUM_VC-1:0][7:0] tx_credit,       // (G - S - R) mod 256
      output logic tdest_invalid_event,
      input  logic restart                          // (p) G, S and R of every VC to 0; a frame on offer is withdrawn
