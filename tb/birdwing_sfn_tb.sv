@@ -896,6 +896,7 @@ module sfn_bench
   endtask
 
   task automatic drop_link(input int l, input bit stop_clocks);
+    far.port_down(l);
     for (int n = 2 * l; n < 2 * l + 2; n++) begin
       rx_lock[n] = 0;
       lane_stopped[n] = stop_clocks;
@@ -904,6 +905,7 @@ module sfn_bench
   endtask
 
   task automatic restore_link(input int l);
+    far.port_cut[l] = 0;
     for (int n = 2 * l; n < 2 * l + 2; n++) begin
       lane_stopped[n] = 0;
       far.rx_cut[n] = 0;
@@ -1169,16 +1171,25 @@ module sfn_bench
   endtask
 
   // One link alone carries the traffic both ways: the other is lost by bit lock, and the node and
-  // the far node can reach 64 words in 72 cycles on it only if both have heard it
-  localparam int ALONE_WINDOW = 1440;
+  // the far node can reach 64 words in 72 cycles on it only if both have heard it. The far node counts
+  // a frame's words at its accept, so tx is taken from the last accept before the window to the last
+  // one in it, which keeps a short window free of the step of one frame.
+  localparam int ALONE_SETTLE = 300;
+  localparam int ALONE_WINDOW = 720;
 
   task automatic link_alone_check(input int l, input string name);
-    real tx_rate;
-    real rx_rate;
+    real    tx_rate;
+    real    rx_rate;
+    longint tx_words;
+    longint tx_cycle;
     traffic(1, 'hF, 'hF, 64, 64);
     drop_link(1 - l, 0);
-    cycles(300);
+    cycles(ALONE_SETTLE);
+    tx_words = far.words_accepted;
+    tx_cycle = far.accept_cycle;
     measure(ALONE_WINDOW, tx_rate, rx_rate);
+    if (far.accept_cycle > tx_cycle)
+      tx_rate = 72.0 * real'(far.words_accepted - tx_words) / real'(far.accept_cycle - tx_cycle);
     $display("FIGURE reset_%s_link%0d_tx_words_per_72 %0.2f", name, l, tx_rate);
     $display("FIGURE reset_%s_link%0d_rx_words_per_72 %0.2f", name, l, rx_rate);
     if (tx_rate < 64.0 || rx_rate < 64.0)
@@ -1189,10 +1200,10 @@ module sfn_bench
 
   // Every case ends alike: the exchange over with both links heard, traffic on both links with no CRC
   // error or NACK, each link alone at full rate, and every packet queued since the reset delivered
-  // once and in order. A link that comes up while the node is answering and quiet may be refused its
-  // report and is then heard at the far node's next report, up to 1024 cycles later, so traffic runs
-  // on both links for HEARD_WAIT cycles before either is dropped.
-  localparam int HEARD_WAIT = 1100;
+  // once and in order. A link that comes up while the node is answering and quiet is refused its
+  // report and heard at the next one, which comes every 16 cycles until 128 cycles after the far node
+  // has taken its first word, so traffic runs on both links for HEARD_WAIT cycles before either is dropped.
+  localparam int HEARD_WAIT = 300;
 
   // After a restart of the node, frames already in its receive pool are still delivered while every
   // VC is granted its slot again, so a frame may find no room and be answered with NACK as a gap

@@ -48,6 +48,7 @@ module sfn_far_node
   int     stale_link = -1;
   bit     log_vcs = 0;
   bit     fct_hold = 0;
+  bit     ack_first = 0;
   bit     lose_answers_out [2] = '{0, 0};
   bit     lose_answers_in [2] = '{0, 0};
 
@@ -90,6 +91,7 @@ module sfn_far_node
   bit     probe_failed [2];
   bit     replay_watch [2];
   longint words_accepted;
+  longint accept_cycle;
   longint words_queued;
   int     packets_queued;
 
@@ -148,6 +150,7 @@ module sfn_far_node
   localparam int QUIET_CYCLES = 128;
   localparam int ANSWERING_REPORT_CYCLES = 16;
   localparam int ANSWERING_FCT_CYCLES = 128;
+  localparam int FAST_FCT_SPAN = 1024;
   bit          restarting;
   bit          holding;
   bit          answering;
@@ -167,6 +170,7 @@ module sfn_far_node
   int          restart_timer [2];
   bit          fct_waiting;
   int          fct_wait;
+  int          fct_fast_left;
   logic [35:0] stale_words [2][$];
 
   // Node restart, as the far node expects the node to behave. The node counts as restarting from its
@@ -226,17 +230,38 @@ module sfn_far_node
   real         restart_port_ns [2];
   real         answer_delay_max_ns;
 
-  // While the node is answering it must send a RESTART_ACK on every up link every 16 cycles, and while
-  // it is also not holding, an FCT every 128 cycles. Both are judged at this side's receive links from
-  // the node's leaving restarting, or its first answer after a restart, until an FCT of this side has
-  // reached it on a link that has brought any RESTART_ACK of this side's epoch (answering_close), the
-  // earliest that it can take one. ANSWERING_SLACK covers words queued ahead and ALIGN and SKIP.
+  // While the node is answering, and for the quiet time after it has taken its first word, it must send
+  // a RESTART_ACK on every up link every 16 cycles. This is judged at this side's receive links from the
+  // node's leaving restarting, or its first answer after a restart, until QUIET_CYCLES after a data link
+  // word of this side has reached it on a link that has brought any RESTART_ACK of this side's epoch
+  // (answering_close), the earliest that it can take one. ANSWERING_SLACK covers words queued ahead and
+  // ALIGN and SKIP.
   localparam int ANSWERING_SLACK = 8;
   bit          answering_watch;
   bit          answering_close;
+  longint      answering_close_cycle;
   bit          port_epoch_ack [2];
   longint      answering_ack_cycle [2];
-  longint      answering_fct_cycle [2];
+
+  // For FAST_FCT_SPAN cycles after leaving restarting, and after holding clears, the node sends its FCTs
+  // every 128 cycles. The span starts at the node's first FCT on either link after its RESTART_ACK on
+  // that link in the window, and FCT_SPAN_MARGIN covers the difference of the two links' paths.
+  localparam int FCT_SPAN_MARGIN = 48;
+  longint      fct_span_start;
+  bit          fct_span_link [2];
+  longint      fct_last_cycle [2];
+
+  // A RESTART of this side's epoch that reaches the node while it must answer it is owed an answer on
+  // its link within ANSWER_DUE_NS: after the node's reset on a link that it has shown up, and after its
+  // restart from its first answer on. Those that reach it less than OWED_GRACE_NS before the window
+  // closes are let go, since the node may take the closing word first and drop the answer.
+  localparam real ANSWER_DUE_NS = 400.0;
+  localparam real OWED_GRACE_NS = 200.0;
+  bit          port_live [2];
+  bit          port_cut [2] = '{0, 0};
+  real         owed_from_ns;
+  real         owed_ns [2][$];
+  int          owed_answered;
 
   // Reports: while this side's link is up, the bench has seen the node's side up, and the node is not
   // restarting, no more than 1024 cycles plus REPORT_MARGIN may pass between two RESTART_ACKs
@@ -332,20 +357,27 @@ module sfn_far_node
           void'(capture[n].pop_front());
         if (n % 2 == 0 && tx_k[n] == 2'b01 && tx_data[n][7:0] inside {K_RESTART, K_RESTART_ACK}) begin
           node_link_shown[n / 2] = 1;
+          port_live[n / 2] = !port_cut[n / 2];
           if (tx_data[n][7:0] == K_RESTART_ACK && tx_data[n][15])
-            node_answer(n / 2);
+            node_answer(n / 2, tx_data[n + 1][14:8]);
         end
       end
     end
   end
 
   // An answer of the node at its transmit port
-  function automatic void node_answer(input int l);
+  function automatic void node_answer(input int l, input logic [6:0] echo);
     real lag;
     real delay;
     if (window_restart && window_open && port_quiet_ns < 0.0) begin
       port_quiet_ns = $realtime;
       port_answering_ns = $realtime;
+    end
+    if (echo == epoch) begin
+      if (window_restart && window_open && owed_from_ns < 0.0)
+        owed_from_ns = $realtime;
+      owed_answered += owed_ns[l].size();
+      owed_ns[l].delete();
     end
     lag = $realtime - window_close_ns;
     delay = $realtime - restart_port_ns[l];
@@ -373,6 +405,8 @@ module sfn_far_node
       K_RESTART: begin
         port_restart[l] = 1;
         restart_port_ns[l] = $realtime;
+        if (window_open && p_known && p[6:0] == epoch && port_live[l] && owed_from_ns >= 0.0)
+          owed_ns[l].push_back($realtime);
         if (!window_open && $realtime - window_close_ns > LATE_RESTART_NS) begin
           late_restarts++;
           if ($realtime - window_close_ns > late_restart_ns)
@@ -398,12 +432,17 @@ module sfn_far_node
           end
         end
       end
-      K_FCT: begin
-        if (port_epoch_ack[l] && port_answering_ns >= 0.0)
+      K_SOF, K_ACK, K_NACK, K_FCT: begin
+        if (port_epoch_ack[l] && port_answering_ns >= 0.0 && !answering_close) begin
           answering_close = 1;
+          answering_close_cycle = rx_cycle;
+        end
         if (window_open && port_heard[l] && node_link_shown[l]) begin
           window_open = 0;
           window_close_ns = $realtime;
+          for (int k = 0; k < 2; k++)
+            while (owed_ns[k].size() != 0 && owed_ns[k][$] > window_close_ns - OWED_GRACE_NS)
+              void'(owed_ns[k].pop_back());
         end
       end
       default: ;
@@ -429,6 +468,7 @@ module sfn_far_node
     restart_count = 0;
     restart_waiting = 0;
     fct_waiting = 0;
+    fct_fast_left = 0;
     report_timer = 0;
     for (int l = 0; l < 2; l++) begin
       heard[l] = 0;
@@ -495,9 +535,14 @@ module sfn_far_node
     port_answering_ns = -1.0;
     answering_watch = 0;
     answering_close = 0;
+    fct_span_start = -1;
+    owed_from_ns = restart ? -1.0 : $realtime;
     for (int l = 0; l < 2; l++) begin
       answering_ack_cycle[l] = -1;
-      answering_fct_cycle[l] = -1;
+      fct_span_link[l] = 0;
+      fct_last_cycle[l] = -1;
+      port_live[l] = 0;
+      owed_ns[l].delete();
       port_restart[l] = restart && $realtime - restart_port_ns[l] < ANSWER_LATE_NS;
       port_heard[l] = 0;
       port_epoch_ack[l] = 0;
@@ -622,6 +667,7 @@ module sfn_far_node
       report_gap_max[l] = 0;
     end
     late_restarts = 0;
+    owed_answered = 0;
     node_restarts_seen = 0;
     reports_sent_restarting = 0;
     late_restart_ns = 0.0;
@@ -768,6 +814,7 @@ module sfn_far_node
         for (int i = 0; i < length; i++)
           board.deliver(RX_ENDPOINT, rx_vc[l], rx_words[l][i], last && i == length - 1);
         words_accepted += length;
+        accept_cycle = rx_cycle;
         vc_words[rx_vc[l]] += length;
         if (log_vcs)
           accepted_vcs.push_back(rx_vc[l]);
@@ -849,8 +896,11 @@ module sfn_far_node
                       kind_name(kind)));
     else if (node_holding[l] && kind inside {WORD_SOF, WORD_FCT})
       error($sformatf("link %0d: the node sent %s while it should be holding", l, kind_name(kind)));
-    if (kind == WORD_FCT && answering_watch && !answering_close && !window_restart)
-      answering_fct_cycle[l] = rx_cycle;
+    if (kind == WORD_FCT && fct_span_link[l]) begin
+      if (fct_span_start < 0)
+        fct_span_start = rx_cycle;
+      fct_last_cycle[l] = rx_cycle;
+    end
     node_may_restart[l] = 0;
   endfunction
 
@@ -960,8 +1010,10 @@ module sfn_far_node
         node_restarts_seen++;
       node_restart_counted = 1;
     end
-    if (node_fresh[l] && answering_watch && !answering_close)
+    if (node_fresh[l] && answering_watched())
       answering_ack_cycle[l] = rx_cycle;
+    if (node_fresh[l] && answering_watch)
+      fct_span_link[l] = 1;
     if (answer && lose_answers_in[l]) begin
       answers_lost[l]++;
       return;
@@ -980,6 +1032,13 @@ module sfn_far_node
       quiet_left = QUIET_CYCLES;
       fct_waiting = 1;
       fct_wait = fct_delay;
+      fct_fast_left = FAST_FCT_SPAN;
+      if (ack_first)
+        for (int k = 0; k < 2; k++)
+          if (link_up[k]) begin
+            ack_value = expected_seq - 8'd1;
+            ack_pending[k] = 1;
+          end
       if (node_holding_watch)
         for (int v = 0; v < 8; v++)
           board.allow_loss(RX_ENDPOINT, v);
@@ -1281,6 +1340,16 @@ module sfn_far_node
       frame_eof_cycle[i] = -1;
   end
 
+  // The first word taken through the heard gate ends answering and starts the quiet time again
+  function automatic void word_taken();
+    if (!answering)
+      return;
+    answering = 0;
+    quiet_left = QUIET_CYCLES;
+    answer_pending[0] = 0;
+    answer_pending[1] = 0;
+  endfunction
+
   function automatic void link_word(input int l, input logic [35:0] word);
     word_kind_t kind;
     logic [7:0]  p;
@@ -1318,6 +1387,9 @@ module sfn_far_node
       endcase
       return;
     end
+    if (kind inside {WORD_SOF, WORD_EOF, WORD_EOS, WORD_ACK, WORD_NACK, WORD_FCT, WORD_RETURN, WORD_RETURN_ACK} ||
+        (kind == WORD_DATA && in_frame[l]))
+      word_taken();
     if (kind inside {WORD_EOF, WORD_EOS} && !in_frame[l])
       ignored_frames[l]++;
     case (kind)
@@ -1364,13 +1436,9 @@ module sfn_far_node
       WORD_FCT: begin
         bit taken;
         taken = tx_credit.fct(p[2:0], q[7:0]);
+        if (holding)
+          fct_fast_left = FAST_FCT_SPAN;
         holding = 0;
-        if (answering) begin
-          answering = 0;
-          quiet_left = QUIET_CYCLES;
-          answer_pending[0] = 0;
-          answer_pending[1] = 0;
-        end
         if (trace_fct)
           $display("[%0t] far node link %0d FCT VC %0d count %0d %s, sent %0d", $time, l, p[2:0], q[7:0],
                    taken ? "taken" : "ignored", tx_credit.sent[p[2:0]]);
@@ -1400,7 +1468,19 @@ module sfn_far_node
     node_fresh[l] = 1;
     node_restart_gap[l] = -1;
     answering_ack_cycle[l] = -1;
-    answering_fct_cycle[l] = -1;
+    fct_last_cycle[l] = -1;
+  endfunction
+
+  // The bench takes the node's side of a link down: RESTARTs that reach it then are owed nothing
+  // until the bench restores it, since the node still sends for a few cycles after the cut
+  function automatic void port_down(input int l);
+    port_cut[l] = 1;
+    port_live[l] = 0;
+    owed_ns[l].delete();
+  endfunction
+
+  function automatic bit answering_watched();
+    return answering_watch && (!answering_close || rx_cycle < answering_close_cycle + QUIET_CYCLES);
   endfunction
 
   function automatic void link_step(input int l, input bit present [4], input logic [17:0] word [4]);
@@ -1482,18 +1562,22 @@ module sfn_far_node
       end
       for (int l = 0; l < 2; l++) begin
         link_step(l, present, word);
-        if (answering_watch && !answering_close && link_up[l]) begin
-          if (answering_ack_cycle[l] >= 0 && rx_cycle - answering_ack_cycle[l] > ANSWERING_REPORT_CYCLES + ANSWERING_SLACK) begin
-            error($sformatf("link %0d: no RESTART_ACK from the node for %0d cycles while it should be answering", l,
-                            rx_cycle - answering_ack_cycle[l]));
-            answering_ack_cycle[l] = -1;
-          end
-          if (!window_restart && answering_fct_cycle[l] >= 0 &&
-              rx_cycle - answering_fct_cycle[l] > ANSWERING_FCT_CYCLES + ANSWERING_SLACK) begin
-            error($sformatf("link %0d: no FCT from the node for %0d cycles while it should be answering and not holding", l,
-                            rx_cycle - answering_fct_cycle[l]));
-            answering_fct_cycle[l] = -1;
-          end
+        if (answering_watched() && link_up[l] && answering_ack_cycle[l] >= 0 &&
+            rx_cycle - answering_ack_cycle[l] > ANSWERING_REPORT_CYCLES + ANSWERING_SLACK) begin
+          error($sformatf("link %0d: no RESTART_ACK from the node for %0d cycles while it should be answering or quiet", l,
+                          rx_cycle - answering_ack_cycle[l]));
+          answering_ack_cycle[l] = -1;
+        end
+        if (link_up[l] && fct_last_cycle[l] >= 0 && rx_cycle < fct_span_start + FAST_FCT_SPAN - FCT_SPAN_MARGIN &&
+            rx_cycle - fct_last_cycle[l] > ANSWERING_FCT_CYCLES + ANSWERING_SLACK) begin
+          error($sformatf("link %0d: no FCT from the node for %0d cycles, %0d cycles after its first FCT of the exchange", l,
+                          rx_cycle - fct_last_cycle[l], fct_last_cycle[l] - fct_span_start));
+          fct_last_cycle[l] = -1;
+        end
+        while (owed_ns[l].size() != 0 && $realtime - owed_ns[l][0] > ANSWER_DUE_NS) begin
+          error($sformatf("link %0d: a RESTART of epoch %0d reached the node at %0.0f ns while it should answer it, and no answer followed within %0.0f ns",
+                          l, epoch, owed_ns[l][0], ANSWER_DUE_NS));
+          void'(owed_ns[l].pop_front());
         end
         if (!link_up[l] || !report_watch[l] || node_restarting)
           report_gap[l] = 0;
@@ -1728,7 +1812,7 @@ module sfn_far_node
   function automatic void timers(input int l);
     restart_timer[l]++;
     fct_timer[l]++;
-    if (fct_timer[l] >= ((answering && !holding) ? ANSWERING_FCT_CYCLES : 512)) begin
+    if (fct_timer[l] >= ((fct_fast_left > 0 && !holding) ? ANSWERING_FCT_CYCLES : 512)) begin
       fct_timer[l] = 0;
       for (int v = 0; v < NUM_VC; v++)
         fct_pending[l][v] = 1;
@@ -1773,9 +1857,11 @@ module sfn_far_node
     end
     if (quiet_left > 0)
       quiet_left--;
+    if (fct_fast_left > 0)
+      fct_fast_left--;
     if (restarting)
       report_timer = 0;
-    else if (++report_timer >= (answering ? ANSWERING_REPORT_CYCLES : report_interval)) begin
+    else if (++report_timer >= ((answering || quiet_left > 0) ? ANSWERING_REPORT_CYCLES : report_interval)) begin
       report_timer = 0;
       for (int l = 0; l < 2; l++)
         if (link_up[l])
@@ -1819,7 +1905,8 @@ module sfn_far_node
       if (restart_acks_refused[l] != 0)
         $display("far node link %0d: %0d RESTART_ACKs refused while not restarting", l, restart_acks_refused[l]);
     end
-    $display("far node: %0d reports sent to the restarting node", reports_sent_restarting);
+    $display("far node: %0d reports sent to the restarting node, %0d RESTARTs owed an answer and answered", reports_sent_restarting,
+             owed_answered);
     $display("far node: %0d RESTARTs reached the node from %0.0f to %0.0f ns after an FCT, latest answer %0.0f ns after an FCT, answers at most %0.0f ns after the last RESTART on their link",
              late_restarts, LATE_RESTART_NS, late_restart_ns, answer_lag_ns, answer_delay_max_ns);
     print_credit_statistics();

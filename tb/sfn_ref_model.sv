@@ -128,13 +128,14 @@ package sfn_ref_model;
     return link_control(K_FCT, {2'b10, 3'b0, vc}, credit_check({2'b10, 3'b0, vc}, count));
   endfunction
 
+  // Restart words: the check byte covers P and the K character
   function automatic logic [35:0] restart_word(input logic [6:0] epoch);
-    return link_control(K_RESTART, {1'b0, epoch}, {8'h00, ~{1'b0, epoch}});
+    return link_control(K_RESTART, {1'b0, epoch}, {8'h00, ~{1'b0, epoch} ^ K_RESTART});
   endfunction
 
   // P holds the answer bit (0 for a report) and the sender's epoch, Q the echo
   function automatic logic [35:0] restart_ack_word(input logic [6:0] epoch, input bit answer, input logic [6:0] echo);
-    return link_control(K_RESTART_ACK, {answer, epoch}, {1'b0, echo, ~{answer, epoch}});
+    return link_control(K_RESTART_ACK, {answer, epoch}, {1'b0, echo, ~{answer, epoch} ^ K_RESTART_ACK});
   endfunction
 
   function automatic logic [35:0] lane_pair(input logic [7:0] kind);
@@ -175,8 +176,8 @@ package sfn_ref_model;
           default: return WORD_CODE_ERROR;
         endcase
       end
-      K_RESTART:     return (!p[7] && q == {8'h00, ~p}) ? WORD_RESTART : WORD_CODE_ERROR;
-      K_RESTART_ACK: return (!q[15] && q[7:0] == ~p) ? WORD_RESTART_ACK : WORD_CODE_ERROR;
+      K_RESTART:     return (!p[7] && q == {8'h00, ~p ^ K_RESTART}) ? WORD_RESTART : WORD_CODE_ERROR;
+      K_RESTART_ACK: return (!q[15] && q[7:0] == (~p ^ K_RESTART_ACK)) ? WORD_RESTART_ACK : WORD_CODE_ERROR;
       default: return WORD_CODE_ERROR;
     endcase
   endfunction
