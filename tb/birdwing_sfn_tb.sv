@@ -915,8 +915,9 @@ module sfn_bench
       rx_lock[n] = 1;
   endtask
 
-  // Link 0's skew changed while it runs idle. FCTs are held, so that the link words taken before the
-  // next ALIGN, which pair words one apart, are IDLE on both lanes.
+  // Link 0's skew changed while it runs idle. FCTs and reports are held, so that the link words taken
+  // before the next ALIGN, which pair words one apart, are IDLE on both lanes. A control word split
+  // across two link words fails its check bytes, which counts as a code error of the lower lane.
   task automatic wait_deskew_error(input string when);
     logic [31:0] flags;
     int waited;
@@ -939,6 +940,7 @@ module sfn_bench
   task automatic skew_changes();
     logic [31:0] status;
     far.fct_hold = 1;
+    far.report_hold = 1;
     cycles(20);
 
     // Lower lane leads by fewer words, then the upper lane leads. A channel keeps its delay within
@@ -964,6 +966,7 @@ module sfn_bench
     lane_delay[0] = lane_delay[1] - 4;
     wait_links_up(2'b11);
     far.fct_hold = 0;
+    far.report_hold = 0;
   endtask
 
   task automatic test_link_drop();
@@ -1174,36 +1177,96 @@ module sfn_bench
   // the far node can reach 64 words in 72 cycles on it only if both have heard it. The far node counts
   // a frame's words at its accept, so tx is taken from the last accept before the window to the last
   // one in it, which keeps a short window free of the step of one frame.
-  localparam int ALONE_SETTLE = 300;
-  localparam int ALONE_WINDOW = 720;
+  // Both ends send a report every 16 cycles for 512 cycles after a link comes up, and the FCT of every
+  // VC every 128 cycles for 1024 cycles after an exchange, which take words from the frames. The window
+  // therefore starts UP_REPORT_SETTLE cycles after both links were last seen up, FCT_REPEAT_SETTLE
+  // cycles after the exchange was seen over, and never less than ALONE_SETTLE after the drop.
+  localparam int ALONE_SETTLE = 200;
+  localparam int ALONE_WINDOW = 576;
+  localparam int UP_REPORT_SETTLE = 528;
+  localparam int FCT_REPEAT_SETTLE = 1152;
+  localparam int HEARD_FLOW_CYCLES = 200;
+  localparam int HEARD_FLOW_WORDS = 128;
+  longint links_up_cycle = 0;
+  longint exchange_cycle = 0;
 
-  task automatic link_alone_check(input int l, input string name);
-    real    tx_rate;
-    real    rx_rate;
+  longint m_axis_count = 0;
+
+  always @(posedge core_clk)
+    if (m_axis_tvalid && m_axis_tready)
+      m_axis_count++;
+
+  // Words per 72 cycles on link l alone, from frame end to frame end: tx at the far node's accepts, and
+  // rx at the ends of the frames that the far node sends on the link for the first time. m_axis gives
+  // out frames from the receive pool by VC in turn, whose timing would put up to a few tens of cycles
+  // of noise on a short window, and the scoreboard sees every one of those words leave m_axis.
+  task automatic measure_frames(input int l, input int window, output real tx_rate, output real rx_rate);
     longint tx_words;
     longint tx_cycle;
-    traffic(1, 'hF, 'hF, 64, 64);
-    drop_link(1 - l, 0);
-    cycles(ALONE_SETTLE);
+    longint rx_words;
+    real    rx_ns;
     tx_words = far.words_accepted;
     tx_cycle = far.accept_cycle;
-    measure(ALONE_WINDOW, tx_rate, rx_rate);
+    rx_words = far.new_words[l];
+    rx_ns = far.new_end_ns[l];
+    measure(window, tx_rate, rx_rate);
     if (far.accept_cycle > tx_cycle)
       tx_rate = 72.0 * real'(far.words_accepted - tx_words) / real'(far.accept_cycle - tx_cycle);
+    if (far.new_end_ns[l] > rx_ns)
+      rx_rate = 72.0 * real'(far.new_words[l] - rx_words) * period_ns / (far.new_end_ns[l] - rx_ns);
+  endtask
+
+  task automatic link_alone_check(input int l, input string name, input bit last = 0);
+    real    tx_rate;
+    real    rx_rate;
+    longint settle;
+    traffic(1, 'hF, 'hF, 64, 64);
+    drop_link(1 - l, 0);
+    settle = links_up_cycle + UP_REPORT_SETTLE - cycle;
+    if (exchange_cycle + FCT_REPEAT_SETTLE - cycle > settle)
+      settle = exchange_cycle + FCT_REPEAT_SETTLE - cycle;
+    cycles(settle > ALONE_SETTLE ? int'(settle) : ALONE_SETTLE);
+    measure_frames(l, ALONE_WINDOW, tx_rate, rx_rate);
     $display("FIGURE reset_%s_link%0d_tx_words_per_72 %0.2f", name, l, tx_rate);
     $display("FIGURE reset_%s_link%0d_rx_words_per_72 %0.2f", name, l, rx_rate);
     if (tx_rate < 64.0 || rx_rate < 64.0)
       fail($sformatf("%s: traffic over link %0d alone below 64 words in 72 cycles (tx %0.2f rx %0.2f)", name, l, tx_rate, rx_rate));
+
+    // After the last window the traffic drains while the link comes back
+    if (last)
+      traffic(0);
     restore_link(1 - l);
     wait_links_up(2'b11);
+    links_up_cycle = cycle;
   endtask
+
+  // A link alone must carry frames both ways at once, which it can only if both nodes have heard it
+  task automatic link_heard_check(input int l, input string name);
+    longint tx_start;
+    longint rx_start;
+    traffic(1, 'hF, 'hF, 64, 64);
+    drop_link(1 - l, 0);
+    tx_start = far.words_accepted;
+    rx_start = m_axis_count;
+    cycles(HEARD_FLOW_CYCLES);
+    $display("[%0t] %s: link %0d alone carried %0d words to the far node and %0d to m_axis in %0d cycles", $time, name, l,
+             far.words_accepted - tx_start, m_axis_count - rx_start, HEARD_FLOW_CYCLES);
+    if (far.words_accepted - tx_start < HEARD_FLOW_WORDS || m_axis_count - rx_start < HEARD_FLOW_WORDS)
+      fail($sformatf("%s: link %0d alone carried %0d words to the far node and %0d to m_axis in %0d cycles, fewer than %0d",
+                     name, l, far.words_accepted - tx_start, m_axis_count - rx_start, HEARD_FLOW_CYCLES, HEARD_FLOW_WORDS));
+    restore_link(1 - l);
+    wait_links_up(2'b11);
+    links_up_cycle = cycle;
+  endtask
+
+  int case_count = 0;
 
   // Every case ends alike: the exchange over with both links heard, traffic on both links with no CRC
   // error or NACK, each link alone at full rate, and every packet queued since the reset delivered
   // once and in order. A link that comes up while the node is answering and quiet is refused its
   // report and heard at the next one, which comes every 16 cycles until 128 cycles after the far node
   // has taken its first word, so traffic runs on both links for HEARD_WAIT cycles before either is dropped.
-  localparam int HEARD_WAIT = 300;
+  localparam int HEARD_WAIT = 200;
 
   // After a restart of the node, frames already in its receive pool are still delivered while every
   // VC is granted its slot again, so a frame may find no room and be answered with NACK as a gap
@@ -1212,9 +1275,15 @@ module sfn_bench
     int          errors_before;
     int          value;
     logic [31:0] flags;
+    longint      start;
+    longint      alone_start;
+    longint      drain_start;
     errors_before = board.errors;
+    start = cycle;
     wait_links_up(2'b11);
     wait_exchange(name);
+    links_up_cycle = cycle;
+    exchange_cycle = cycle;
     clear_channel_counts();
     reg_write(REG_LINK_FLAGS, 32'h0000_FFFF);
     if (far.node_restarts_seen - restarts_base != restarts_owed)
@@ -1238,16 +1307,21 @@ module sfn_bench
     node_restarted = 0;
     restarts_owed = 0;
     restarts_base = far.node_restarts_seen;
-    link_alone_check(0, name);
-    link_alone_check(1, name);
+    alone_start = cycle;
+    link_heard_check(case_count % 2, name);
+    link_alone_check(1 - case_count % 2, name, 1);
+    case_count++;
+    drain_start = cycle;
     drain();
+    $display("[%0t] %s: %0d cycles to the exchange's end, %0d with both links, %0d for the links alone, %0d to drain",
+             $time, name, alone_start - start - HEARD_WAIT, HEARD_WAIT, drain_start - alone_start, cycle - drain_start);
     if (board.errors != errors_before)
       fail($sformatf("%s: %0d scoreboard errors", name, board.errors - errors_before));
   endtask
 
   task automatic mid_traffic();
     traffic(1, 'hF, 'hF, 1, 200);
-    cycles(600);
+    cycles(200);
   endtask
 
   // Both nodes reset together, as at power-up, and each register in each of the first three cfg cycles
@@ -1309,11 +1383,13 @@ module sfn_bench
   endtask
 
   // The far node's own core reset: the node restarts once and holds until the far node's FCT, which
-  // the far node sends 150 cycles after it takes the node's answer
+  // the far node sends 600 cycles after it takes the node's answer. The node is then still answering
+  // when its 512 cycles of link-up reports have run out, so that its reports while answering and in
+  // the quiet time after the FCT are seen on their own.
   task automatic case_far_alone();
     mid_traffic();
     $display("[%0t] core reset of the far node alone", $time);
-    far.fct_delay = 150;
+    far.fct_delay = 600;
     far_reset();
     wait_links_up(2'b11);
     wait_exchange("far_alone");
@@ -1321,15 +1397,22 @@ module sfn_bench
     case_end("far_alone");
   endtask
 
-  // Both reset within a few cycles, in each order, so that both are restarting during the exchange
+  // Both reset within a few cycles, in each order, so that both are restarting during the exchange.
+  // In the first the far node sends an ACK as it leaves restarting and its FCTs 200 cycles later, so
+  // that the node's answering ends on the ACK. RESTARTs still on their way on link 1 then reach it in
+  // its quiet time and must not be answered, which a node that ends answering only on an FCT would do.
   task automatic case_both_near();
     mid_traffic();
     $display("[%0t] core reset of the node, of the far node 20 cycles later", $time);
+    far.ack_first = 1;
+    far.fct_delay = 200;
     node_reset_alone();
     cycles(20);
     far_reset();
     wait_links_up(2'b11);
     wait_exchange("both_near, node first");
+    far.ack_first = 0;
+    far.fct_delay = 0;
     mid_traffic();
     $display("[%0t] core reset of the far node, of the node 20 cycles later", $time);
     far_reset();
@@ -1389,6 +1472,65 @@ module sfn_bench
     case_end("late_link");
     far.rx_delay = '{4, 4, 4, 4};
     wait_links_up(2'b11);
+  endtask
+
+  // A core reset while VC 0 gives its shared credit back. VC 0 runs alone both ways until the far
+  // node's receiver holds every slot that the rule lets it hold, VC 1 then carries the traffic, and
+  // the node is reset as its first RETURN reaches the far node (the node as receiver), or the far node
+  // as the node's next RETURN_ACK reaches it (the node as sender: a RETURN_ACK carries R, and the node
+  // must clear R in its restart). No CREDIT_OVERFLOW may follow, the far node judges every frame
+  // against its grant, and VC 1 alone must reach 64 words in 72 cycles after the reset.
+  task automatic case_return_reset(input bit far_side);
+    string       name;
+    int          waited;
+    int          returns_before;
+    real         tx_rate;
+    real         rx_rate;
+    longint      settle;
+    logic [31:0] flags;
+    name = far_side ? "far_return" : "node_return";
+    traffic(1, 'h1, 'h1, 256, 256);
+    waited = 0;
+    while (far.rx_credit.held(0) < far.rx_credit.cap() && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    traffic(1, 'h2, 'h2, 256, 256);
+    waited = 0;
+    returns_before = far_side ? far.return_acks_received[0] + far.return_acks_received[1]
+                              : far.returns_received[0] + far.returns_received[1];
+    while ((far_side ? far.return_acks_received[0] + far.return_acks_received[1]
+                     : far.returns_received[0] + far.returns_received[1]) == returns_before && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 3000)
+      fail($sformatf("%s: no return word of VC 0 within 3000 cycles of the switch", name));
+    if (far_side) begin
+      $display("[%0t] core reset of the far node as the node's next RETURN_ACK arrives, %0d cycles after the switch",
+               $time, waited);
+      far_reset();
+    end else begin
+      $display("[%0t] core reset of the node as its first RETURN of VC 0 arrives, %0d cycles after the switch", $time, waited);
+      node_reset_alone();
+    end
+    wait_links_up(2'b11);
+    wait_exchange(name);
+    links_up_cycle = cycle;
+    exchange_cycle = cycle;
+
+    // VC 1 goes on alone and must find the shared slots that VC 0 was giving back free again
+    settle = exchange_cycle + FCT_REPEAT_SETTLE - cycle;
+    cycles(int'(settle));
+    measure_frames(0, ALONE_WINDOW, tx_rate, rx_rate);
+    $display("FIGURE reset_%s_vc1_tx_words_per_72 %0.2f", name, tx_rate);
+    $display("FIGURE reset_%s_vc1_rx_words_per_72 %0.2f", name, rx_rate);
+    if (tx_rate < 64.0 || rx_rate < 64.0)
+      fail($sformatf("%s: VC 1 alone below 64 words in 72 cycles after the reset (tx %0.2f rx %0.2f)", name, tx_rate, rx_rate));
+    reg_read(REG_LINK_FLAGS, flags);
+    if (flags[LINK_CREDIT_OVERFLOW] || flags[8 + LINK_CREDIT_OVERFLOW])
+      fail($sformatf("%s: CREDIT_OVERFLOW after the reset, LINK_FLAGS %08h", name, flags));
+    case_end(name);
   endtask
 
   // Power-up with the link that brings the node's first RESTART lost at once, and back 300 cycles later
@@ -1621,8 +1763,11 @@ module sfn_bench
     logic [31:0] flags;
 
     // Link 1 towards the node has the longest harness, so that what the far node sends on it just
-    // before a restart arrives after the RESTART_ACK on link 0
+    // before a restart arrives after the RESTART_ACK on link 0. Both sources keep fewer words waiting,
+    // enough for full rate on one link, so that each case drains in a few hundred cycles.
     lane_delay = '{4, 4, 32, 32};
+    source.max_outstanding = 320;
+    far.queue_words = FRAME_WORDS;
     bring_up();
     source.invalid_packets = 1;
     traffic(1, 'hF, 'hF, 1, 200);
@@ -1650,6 +1795,15 @@ module sfn_bench
     case_d();
     case_e();
     case_f();
+
+    // The far node's receiver grants by the specification's rule from here on, so that it asks for
+    // credit back, which takes effect at its next core reset
+    far.grant_pool = 1;
+    power_up(2'b00, '{4, 4, 32, 32});
+    wait_links_up(2'b11);
+    wait_exchange("power-up for the credit return");
+    case_return_reset(0);
+    case_return_reset(1);
 
     // A RESTART still on its way on link 1 after the far node left restarting must have reached the
     // node too late to be answered, and reports must have reached it while it was restarting
@@ -1789,9 +1943,13 @@ module sfn_bench
     end
   endtask
 
+  // Link 0 towards the far node is eight words longer than link 1 in this run. With equal links the far
+  // node judges link 0 first in a cycle, so it accepts link 0's copy of a frame that fails on link 1
+  // and its NACK names the next frame, which the node ignores when it has not sent it yet.
   task automatic test_errors();
     int value;
     int nacks_before [2];
+    far.rx_delay = '{12, 12, 4, 4};
     bring_up();
     reg_write(REG_RETRY_TIMEOUT, 32'd901);
     traffic(1, 'hF, 'hF, 1, 200);

@@ -20,6 +20,7 @@ module sfn_axis_source
   int     min_length = 1;
   int     max_length = 64;
   int     gap_percent = 0;
+  int     max_outstanding = 0;
   int     invalid_packets = 0;
   int     packets_left = -1;
   longint words_accepted = 0;
@@ -93,7 +94,9 @@ module sfn_axis_source
       tvalid = 0;
       if (hold)
         continue;
-      if (!busy && enable && packets_left != 0) begin
+      // With max_outstanding set, a packet waits while that many words are still on their way
+      if (!busy && enable && packets_left != 0 &&
+          (max_outstanding == 0 || board.outstanding(ENDPOINT_FAR) < max_outstanding)) begin
         start_packet();
         if (packets_left > 0)
           packets_left--;

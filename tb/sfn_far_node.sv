@@ -36,6 +36,7 @@ module sfn_far_node
   int     traffic_vc_mask = 0;
   int     min_length = 1;
   int     max_length = 64;
+  int     queue_words = 128;
   bit     lane_restart [4] = '{0, 0, 0, 0};
   bit     quiet = 0;
   bit     trace_fct = 0;
@@ -48,6 +49,7 @@ module sfn_far_node
   int     stale_link = -1;
   bit     log_vcs = 0;
   bit     fct_hold = 0;
+  bit     report_hold = 0;
   bit     ack_first = 0;
   bit     lose_answers_out [2] = '{0, 0};
   bit     lose_answers_in [2] = '{0, 0};
@@ -92,6 +94,9 @@ module sfn_far_node
   bit     replay_watch [2];
   longint words_accepted;
   longint accept_cycle;
+  longint new_words [2] = '{0, 0};
+  real    new_end_ns [2] = '{0.0, 0.0};
+  logic [7:0] new_seq [2] = '{8'd255, 8'd255};
   longint words_queued;
   int     packets_queued;
 
@@ -151,6 +156,7 @@ module sfn_far_node
   localparam int ANSWERING_REPORT_CYCLES = 16;
   localparam int ANSWERING_FCT_CYCLES = 128;
   localparam int FAST_FCT_SPAN = 1024;
+  localparam int LINK_UP_REPORT_CYCLES = 512;
   bit          restarting;
   bit          holding;
   bit          answering;
@@ -167,6 +173,7 @@ module sfn_far_node
   bit          report_pending [2];
   bit          report_early [2];
   int          report_timer;
+  int          up_reports_left [2];
   int          restart_timer [2];
   bit          fct_waiting;
   int          fct_wait;
@@ -270,6 +277,20 @@ module sfn_far_node
   int          report_gap [2];
   int          report_gap_max [2];
 
+  // After the bench has taken the node's side of a link down and restored it, the node sends its reports
+  // there every 16 cycles for 512 cycles from its own link up, which lies within UP_FIRST_CYCLES of this
+  // side's (an ALIGN of each side). The first RESTART or RESTART_ACK within UP_FIRST_CYCLES of this side's
+  // link up opens a watch of UP_WATCH_CYCLES, which ends inside the node's 512 cycles in either order.
+  // A RESTART restarts the count, as a restarting node sends no report.
+  localparam int UP_FIRST_CYCLES = 320;
+  localparam int UP_WATCH_CYCLES = 192;
+  bit          up_watch_armed [2] = '{0, 0};
+  bit          up_watch_open [2] = '{0, 0};
+  longint      up_far_cycle [2];
+  longint      up_watch_start [2];
+  longint      up_watch_last [2];
+  int          up_watches [2] = '{0, 0};
+
   // Set by the bench once its first reset has acted, because the node's outputs are random before that
   bit          started;
 
@@ -369,7 +390,8 @@ module sfn_far_node
   function automatic void node_answer(input int l, input logic [6:0] echo);
     real lag;
     real delay;
-    if (window_restart && window_open && port_quiet_ns < 0.0) begin
+    // Only an answer that echoes this side's new epoch follows the node's restart, which starts its quiet time
+    if (window_restart && window_open && port_quiet_ns < 0.0 && echo == epoch) begin
       port_quiet_ns = $realtime;
       port_answering_ns = $realtime;
     end
@@ -389,7 +411,7 @@ module sfn_far_node
     else if (!window_restart && delay > ANSWER_RECENT_NS)
       error($sformatf("link %0d: the node sent an answer %0.0f ns after the last RESTART reached it there", l, delay));
     else if (!window_open && lag > ANSWER_LATE_NS)
-      error($sformatf("link %0d: the node sent an answer %0.0f ns after an FCT reached it", l, lag));
+      error($sformatf("link %0d: the node sent an answer %0.0f ns after a data link word of this side reached it", l, lag));
     else if (!window_open && lag > answer_lag_ns)
       answer_lag_ns = lag;
   endfunction
@@ -476,6 +498,7 @@ module sfn_far_node
       answer_pending[l] = 0;
       report_pending[l] = 0;
       report_early[l] = 0;
+      up_reports_left[l] = 0;
       restart_timer[l] = restart_interval;
       stale_words[l].delete();
     end
@@ -483,6 +506,7 @@ module sfn_far_node
     for (int i = 0; i < 256; i++)
       ack_timed[i] = 0;
     retry.restart();
+    new_seq = '{8'd255, 8'd255};
     tx_credit.restart(8'd0);
     rx_credit.window = grant_window;
     rx_credit.pool = grant_pool;
@@ -608,6 +632,7 @@ module sfn_far_node
     for (int i = 0; i < 256; i++)
       ack_timed[i] = 0;
     retry.restart();
+    new_seq = '{8'd255, 8'd255};
     tx_credit.restart(8'd0);
     rx_credit.restart(1);
     credit_restart();
@@ -1362,8 +1387,18 @@ module sfn_far_node
     kind = link_kind(word);
     p = word[15:8];
     q = word[31:16];
-    if (kind inside {WORD_RESTART, WORD_RESTART_ACK})
+    if (kind inside {WORD_RESTART, WORD_RESTART_ACK}) begin
       report_gap[l] = 0;
+      if (up_watch_open[l]) begin
+        if (up_watch_start[l] < 0 && rx_cycle - up_far_cycle[l] > UP_FIRST_CYCLES)
+          up_watch_open[l] = 0;
+        else if (up_watch_start[l] < 0) begin
+          up_watch_start[l] = rx_cycle;
+          up_watches[l]++;
+        end
+        up_watch_last[l] = rx_cycle;
+      end
+    end
     if (kind == WORD_CODE_ERROR && word[35:32] == 4'b0001 && word[7:0] inside {K_RESTART, K_RESTART_ACK})
       error($sformatf("link %0d: %0s with the wrong check word, P %02h Q %04h", l,
                       word[7:0] == K_RESTART ? "RESTART" : "RESTART_ACK", p, q));
@@ -1464,6 +1499,8 @@ module sfn_far_node
     if (in_frame[l])
       frame_failed(l);
     link_up[l] = 0;
+    up_reports_left[l] = 0;
+    up_watch_open[l] = 0;
     deskewed[l] = 0;
     node_fresh[l] = 1;
     node_restart_gap[l] = -1;
@@ -1477,6 +1514,8 @@ module sfn_far_node
     port_cut[l] = 1;
     port_live[l] = 0;
     owed_ns[l].delete();
+    up_watch_armed[l] = 1;
+    up_watch_open[l] = 0;
   endfunction
 
   function automatic bit answering_watched();
@@ -1524,6 +1563,13 @@ module sfn_far_node
     if (!link_up[l]) begin
       link_up[l] = 1;
       replay_on_up[l] = 1;
+      up_reports_left[l] = LINK_UP_REPORT_CYCLES;
+      if (up_watch_armed[l] && !port_cut[l]) begin
+        up_watch_armed[l] = 0;
+        up_watch_open[l] = 1;
+        up_far_cycle[l] = rx_cycle;
+        up_watch_start[l] = -1;
+      end
       if (!restarting)
         report_pending[l] = 1;
       if (!quiet)
@@ -1578,6 +1624,15 @@ module sfn_far_node
           error($sformatf("link %0d: a RESTART of epoch %0d reached the node at %0.0f ns while it should answer it, and no answer followed within %0.0f ns",
                           l, epoch, owed_ns[l][0], ANSWER_DUE_NS));
           void'(owed_ns[l].pop_front());
+        end
+        if (up_watch_open[l] && up_watch_start[l] >= 0) begin
+          if (rx_cycle >= up_watch_start[l] + UP_WATCH_CYCLES)
+            up_watch_open[l] = 0;
+          else if (!node_restarting && rx_cycle - up_watch_last[l] > ANSWERING_REPORT_CYCLES + ANSWERING_SLACK) begin
+            error($sformatf("link %0d: no RESTART_ACK from the node for %0d cycles, %0d cycles after this side of the link came up",
+                            l, rx_cycle - up_watch_last[l], rx_cycle - up_far_cycle[l]));
+            up_watch_open[l] = 0;
+          end
         end
         if (!link_up[l] || !report_watch[l] || node_restarting)
           report_gap[l] = 0;
@@ -1663,6 +1718,13 @@ module sfn_far_node
       sending[l] = 0;
       frames_sent[l]++;
       retry.rd[l] = seq + 8'd1;
+
+      // Data words of frames sent on the link for the first time, for the bench's rx figure
+      if (seq_distance(seq, new_seq[l]) != 8'd0 && seq_distance(seq, new_seq[l]) < 8'd128) begin
+        new_seq[l] = seq;
+        new_words[l] += retry.frame_len[seq];
+        new_end_ns[l] = $realtime;
+      end
       return end_word(last, seq, crc_close(tx_crc[l], seq, last));
     end
     if (replay_on_up[l]) begin
@@ -1750,7 +1812,7 @@ module sfn_far_node
       port_sent(l, {1'b1, epoch, answer_echo[l]});
       return restart_ack_word(epoch, 1'b1, answer_echo[l]);
     end
-    if (report_pending[l] && !restarting) begin
+    if (report_pending[l] && !restarting && !report_hold) begin
       logic [6:0] echo;
       echo = report_early[l] ? restart_epoch : far_epoch;
       report_pending[l] = 0;
@@ -1833,7 +1895,7 @@ module sfn_far_node
     logic [35:0] word [2];
     if (auto_traffic)
       for (int v = 0; v < NUM_VC; v++)
-        if (traffic_vc_mask[v] && source[v].size() < 2 * FRAME_WORDS)
+        if (traffic_vc_mask[v] && source[v].size() < queue_words)
           queue_packet(v, min_length + int'($urandom % (max_length - min_length + 1)));
     copy_frame();
     // Old words go out on the stale link in the last cycles before the restart
@@ -1867,6 +1929,14 @@ module sfn_far_node
         if (link_up[l])
           report_pending[l] = 1;
     end
+
+    // Reports every 16 cycles after a link comes up, since the node's side may come up later
+    for (int l = 0; l < 2; l++)
+      if (up_reports_left[l] > 0) begin
+        up_reports_left[l]--;
+        if (up_reports_left[l] % ANSWERING_REPORT_CYCLES == 0 && link_up[l] && !restarting)
+          report_pending[l] = 1;
+      end
     for (int l = 0; l < 2; l++) begin
       timers(l);
       word[l] = link_tx_word(l);
@@ -1907,6 +1977,8 @@ module sfn_far_node
     end
     $display("far node: %0d reports sent to the restarting node, %0d RESTARTs owed an answer and answered", reports_sent_restarting,
              owed_answered);
+    $display("far node: reports every 16 cycles after the link came up judged %0d times on link 0 and %0d on link 1",
+             up_watches[0], up_watches[1]);
     $display("far node: %0d RESTARTs reached the node from %0.0f to %0.0f ns after an FCT, latest answer %0.0f ns after an FCT, answers at most %0.0f ns after the last RESTART on their link",
              late_restarts, LATE_RESTART_NS, late_restart_ns, answer_lag_ns, answer_delay_max_ns);
     print_credit_statistics();
