@@ -2,7 +2,7 @@ Birdwing-SFN design review
 ==========================
 
 The plan was reviewed twice, against the requirements alone, by working concrete cases through it.
-DR-1 to DR-11 and the item not taken come from the first review, DR-12 to DR-16 from the second, and DR-17 to DR-28 from a third review of the node restart by epochs and of the credit return, together with what the restart and credit models found.
+DR-1 to DR-11 and the item not taken come from the first review, DR-12 to DR-16 from the second, and DR-17 to DR-29 from a third review of the node restart by epochs and of the credit return, together with what the restart and credit models found.
 Apart from the one item not taken, each finding is either fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget) or listed as open in the specification.
 The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
 
@@ -160,3 +160,8 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - minor
      - Two nodes back to back measured about 370 cycles, so a VC needs 6 credits; the budget and the cap use that figure.
      - vc-bench single_vc at NUM_VC = 8 (6 credits)
+   * - DR-29
+     - The reports every 16 cycles after a link comes up or an exchange ends, and the FCT repeats every 128 cycles for 1,024 cycles after it, take 2 to 4 words in 72 from the frames, so a link alone carries 58.7 to 65.4 words in 72 in that time.
+     - minor
+     - Not changed: the repeats are what makes a second link heard and a dropped FCT replaced within cycles. Stated in the interface (Throughput).
+     - reset_core measures each link alone only after that time

@@ -466,3 +466,4 @@ With both links up and the far node within 100 ppm, the node moves at least 64 d
 There are two exceptions (Birdwing-SFN specification, Credit return).
 At ``NUM_VC`` = 8, for about 1,120 cycles after one VC stops and another starts, the new VC carries about 50 words in 72 until the stopped VC's shared credit comes back.
 With two VCs that each send a frame at least every 1024 cycles and so keep their shared credit, a third busy VC is limited to one or two credits.
+After a node restart or a core reset of either node, and after a link comes up, the RESTART_ACK reports every 16 cycles (for up to 512 cycles) and the FCT repeats every 128 cycles (for 1024 cycles) take 2 to 4 words in 72 from the frames, so a link then carries 58 to 66 words in 72 until they end (testbench, reset_core).
