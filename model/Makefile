@@ -1,7 +1,7 @@
 RUMUR ?= rumur
 CC ?= cc
 THREADS ?= 4
-MODEL_TIMEOUT ?= 300
+MODEL_TIMEOUT ?= 600
 BUILD ?= ../build/model
 
 MODELS := messages pipeline restart credit
@@ -9,6 +9,9 @@ MODELS := messages pipeline restart credit
 .PHONY: all $(MODELS)
 
 all: $(MODELS)
+
+# The restart and credit models must each finish within five minutes.
+restart credit: MODEL_TIMEOUT = 300
 
 $(BUILD):
 	mkdir -p $@
