@@ -97,7 +97,7 @@ Every output apart from the forwarded clocks and the scan outputs is driven stra
      - scan chain ends; ``scan_out`` is 0 in functional RTL and driven by the chains after insertion
 
 Functional mode needs ``test_mode`` and ``scan_en`` at 0.
-``NUM_VC`` (2 to 8, default 4) is the number of virtual channels.
+``NUM_VC`` (2, 4 or 8, default 4) is the number of virtual channels.
 ``tdest`` is always three bits wide.
 
 Lane words

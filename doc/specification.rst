@@ -4,7 +4,7 @@ Birdwing-SFN specification
 Birdwing-SFN is a dual-redundant SpaceFibre node for a spacecraft payload computer chip.
 Four lanes from two pairs of external 2.0 Gbaud serializers arrive on their own recovered clocks.
 Lanes 0 and 1 form link 0 (nominal) and lanes 2 and 3 form link 1 (redundant), and both links carry the same frames.
-The payload processor sees four virtual channels (``NUM_VC``, 2 to 8) on AXI4-Stream in each direction, and management on AXI4-Lite.
+The payload processor sees four virtual channels (``NUM_VC``, 2, 4 or 8) on AXI4-Stream in each direction, and management on AXI4-Lite.
 The block is implemented flat as ``birdwing_sfn`` on IHP SG13G2 at 100 MHz in the slow corner (1.08 V, 125 C).
 
 What is seen at the ports and in the registers is in the Birdwing-SFN interface document.
@@ -300,7 +300,7 @@ A RESTART still on its way then finds the far node ``answering`` with the right 
 When both nodes are reset at nearly the same time, a node can leave ``restarting`` on an answer from a far node that is still ``restarting``. It sends its FCTs, which the far node drops while it is still ``restarting``, and the 128-cycle FCT repeat brings them again once the far node has left ``restarting`` and heard the link.
 A waiting FCT register holds a request only, and the count is read when the word goes out, so an FCT that waits across a restart carries the new grant count.
 
-The restart model in ``model/`` (``make model``) checks these rules, and its sizes and limits are in ``model/README.rst``.
+The restart model in ``model/`` (``make model``) checks these rules, and its sizes and limits are given in Protocol models, Node restart model.
 
 Redundancy
 ----------
@@ -338,7 +338,7 @@ The Murphi models in ``model/`` (``make model``) check the retry, release and me
 * Every duplicate is answered with ACK E-1, which liveness needs after ACKs are lost.
 * No sequence number in flight is ever half a sequence space older than ``wr``. An ACK takes E at the moment it is sent, so a waiting ACK is never stale. A NACK waiting while its link is down can be old when it leaves, and it then causes at most a replay, whose frames are duplicates.
 
-The models leave out lanes, CRC, VCs, credit and the NACK rate limit, and the cycle model has no link loss or NACK. Their sizes, run times and the broken rules each check was seen to fail on are in ``model/README.rst``.
+The models leave out lanes, CRC, VCs, credit and the NACK rate limit, and the cycle model has no link loss or NACK. Their sizes, run times and the broken rules that each check was seen to fail on are given in Protocol models.
 
 Virtual channels and credit
 ---------------------------
@@ -410,7 +410,7 @@ Returns sent before it are kept out by the ``heard`` gate of Node restart, as FC
 
 A VC that sends a short frame every few hundred cycles is never idle for 1024 cycles and keeps up to its cap. With two such VCs and a third busy one at ``NUM_VC`` = 8, the busy VC finds no shared slot left and is limited to one credit, and at ``NUM_VC`` = 4 with two such VCs it gets 1 to 2; the return does not cover these cases.
 
-The credit model in ``model/`` (``make model``) checks these rules with lost, repeated and reordered words on two links and a restart during a return. Its sizes and limits are in ``model/README.rst``.
+The credit model in ``model/`` (``make model``) checks these rules with lost, repeated and reordered words on two links and a restart during a return. Its sizes and limits are given in Protocol models, Credit model.
 
 Memories
 --------
@@ -489,6 +489,7 @@ Names ending in ``_o`` are not used; direction is in the table.
      input  logic        clk, input logic rst_n,
      input  logic        rst_port_n,      // core_rst_n port, for the test_mode bypass
      input  logic        test_mode,
+     input  logic        scan_en,
      input  logic        lane_reset,      // LANE_RESET, core domain level
      output logic        lane_clear,      // core, registered
      output logic        lock_sync,       // rx_lock synchronized
@@ -527,7 +528,7 @@ Names ending in ``_o`` are not used; direction is in the table.
 .. code-block:: systemverilog
 
    module multilane (
-     input  logic             clk, input logic rst_n,
+     input  logic             clk, input logic rst_n, input logic scan_en,
      input  logic [1:0]       lane_active,
      input  logic [1:0][15:0] lane_word_data, input logic [1:0][1:0] lane_word_k, input logic [1:0] lane_word_valid,
      input  logic [1:0][3:0]  lane_fill,
@@ -693,7 +694,7 @@ Both receive frame buffers are read through ``vc_rx``'s copy, and only one copy 
 
    module mib #(parameter int NUM_VC = 4) (
      input  logic cfg_clk, input logic cfg_rst_n,      // cfg_rst_n synchronized on both edges
-     input  logic clk, input logic rst_n,
+     input  logic clk, input logic rst_n, input logic scan_en,
      // AXI4-Lite
      input  logic [11:0] s_axil_awaddr, input logic s_axil_awvalid, output logic s_axil_awready,
      input  logic [31:0] s_axil_wdata, input logic [3:0] s_axil_wstrb, input logic s_axil_wvalid,
