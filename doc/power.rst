@@ -90,8 +90,8 @@ Each enable is an OR of register outputs and of conditions that the unit already
      - a word in the queue, a closed frame counted in ``complete``, ``pick_valid``, ``txf_valid``, ``txf_ready``, ``read_active``, ``word_valid``, ``txvc_we``, ``tdest_invalid_event``, ``restart``
    * - ``vc_rx``
      - ``u_frame_gate``
-     - as before, and the copy and output engines, ``rxvc_we``, ``rxfb_free``, ``m_axis_tvalid``, with ``u_pool_gate`` below it
-     - as before, and ``rxvc_we``, ``rxfb_free``, ``m_axis_tvalid``
+     - accept queue, copy and output engines, slot lists, ``rxvc_we``, ``rxfb_free``, ``m_axis_tvalid``, with ``u_pool_gate`` below it
+     - ``acc_valid``, a queued accept, a copy or output in progress, a slot list or read stage busy, ``rxvc_we``, ``rxfb_free``, ``m_axis_tvalid``
    * - ``vc_rx``
      - ``u_share_gate``
      - ``spare``, ``recent``, shared grant
@@ -106,16 +106,16 @@ Each enable is an OR of register outputs and of conditions that the unit already
      - ``offer_valid``, the merge outcome, ``restart``
    * - ``redundancy``
      - ``u_restart_gate``
-     - restart flags and counts, ``far_count``, ``restart_ack_send``, ``link_up_last``
-     - ``restart``, ``restart_wait``, ``holding``, restart words, ``down_seen`` nonzero, a link down now or in the last cycle, ``restart_ack_send``
+     - ``restarting``, ``answering``, ``holding``, ``heard``, ``far_epoch``, the ``quiet`` and FCT window counts, ``restart_wait``, ``restart``, the answer requests
+     - ``restart``, ``restart_wait``, a RESTART or RESTART_ACK received, the word that ends ``answering``, the FCT that ends ``holding``, ``quiet`` or the FCT window running, an answer request
    * - ``dlink``
      - ``u_rx_gate``
-     - as before, and the decode stage, restart words, frame parser and ``slot_busy``, received control words, NACK holdoff
+     - decode stage, restart words, frame parser and ``slot_busy``, received control words, NACK holdoff
      - ``rx_valid``, ``dec_valid``, ``rx_in_frame``, NACK holdoff running, the merge outcome and slot release for the link, and every receive pulse
    * - ``dlink``
      - ``u_control_gate``
-     - waiting ACK, NACK, RESTART and RESTART_ACK words, ``nack_tx_event``, ``frame_tx_event``
-     - ``ack_request``, a word waiting, ``rx_in_frame``, ``merge_gap``, ``restarting``, ``restart_ack_send``, ``send_active``, the two events
+     - waiting ACK, NACK, RESTART, answer and report words, the report window after a link comes up, ``nack_tx_event``, ``frame_tx_event``
+     - ``ack_request``, a word waiting, ``rx_in_frame``, ``merge_gap``, ``restarting``, an answer request, the report tick, a link coming up, ``send_active``, the two events
    * - ``dlink``
      - ``u_transmit_gate``
      - retry read (``rd``, ``read_index``, ``retry_re``, the read pipeline), with ``u_send_gate`` and ``u_pointer_gate`` below it
