@@ -3,7 +3,7 @@ Birdwing-SFN design review
 
 The plan was reviewed twice, against the requirements alone, by working concrete cases through it.
 DR-1 to DR-11 and the item not taken come from the first review, DR-12 to DR-16 from the second, and DR-17 to DR-29 from a third review of the node restart by epochs and of the credit return, together with what the restart and credit models found.
-Apart from the one item not taken, each finding is either fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget) or listed as open in the specification.
+Apart from the one item not taken and the two limits stated as not fixed (DR-27 and DR-29), each finding is fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget).
 The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
 
 .. list-table::
@@ -83,7 +83,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
    * - DR-13
      - After a core reset of one node our sequence restarts at 0 while the far node expects 37 and sends 52. It replays 52 without end, our frame 0 is taken as a duplicate or NACKed, and its credit counts run on from before.
      - serious
-     - A restart exchange (specification, Node restart): the reset node sends RESTART and takes nothing else until a RESTART_ACK arrives; the far node restarts its sequence, retry and credit state once, holds its frames and FCTs until it takes an FCT, and each link is taken from only after it brought a RESTART_ACK with the far node's count. On the design before the exchange, the node-alone reset replayed without end and delivered nothing for 15,000 cycles. The first form of the exchange, with link-down and fresh flags, left corner cases that the restart model found (a link that stays up at the far node after its reset, a link lost during the power-up exchange, two resets in quick succession); the exchange now works by epochs and echoes, with answering and a quiet time (DR-17 to DR-23).
+     - A restart exchange (specification, Node restart): the reset node sends RESTART and takes nothing else until a RESTART_ACK arrives; the far node restarts its sequence, retry and credit state once, holds its frames and FCTs until it takes an FCT, and each link is taken from only after it brought a RESTART_ACK with the far node's epoch and an echo of the node's own. On the design before the exchange, the node-alone reset replayed without end and delivered nothing for 15,000 cycles. The first form of the exchange, with link-down and fresh flags, left corner cases that the restart model found (a link that stays up at the far node after its reset, a link lost during the power-up exchange, two resets in quick succession); the exchange now works by epochs and echoes, with answering and a quiet time (DR-17 to DR-23).
      - reset_core (both nodes, the node alone with a link lost during the exchange, the far node alone, the far node hearing one link when the node resets), the far node's judge of every word against the rules, and ``make model`` (restart model)
    * - DR-14
      - rx_lock1 falls just before a core_clk edge and clears the core end of the lane's crossing while multilane 0 samples it. A management reset in mid-write clears strobe, address and data at different times, so a configuration register takes half-cleared data.
