@@ -435,7 +435,7 @@ The layout's 127,987 fill cells and 12 antenna diodes (``sg13g2_antennanp``) are
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``constraints/func.sdc`` and ``constraints/shift.sdc`` take the AXI4 and scan port budgets from the layout that is loaded, through a helper of the sign-off installation, so the chip cannot read them on their own.
+``constraints/func.sdc`` and ``constraints/shift.sdc`` take the AXI4 and scan port budgets from the layout that is loaded, through a Tcl procedure that the sign-off installation provides, so the chip cannot read them on their own.
 The stand-alone files hold the same clocks, case analysis, drivers, loads, derates and exceptions with their comments, the loops written out, and every port delay as a number.
 None of them sources a script, defines a procedure or names a reference pin.
 
