@@ -60,7 +60,7 @@ picture:
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 model:
-	$(MAKE) -C model
+	$(MAKE) -k -C model
 
 clean:
 	rm -rf $(BUILD)/*
