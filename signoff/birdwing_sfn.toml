@@ -16,8 +16,8 @@ to_ns = "workload_end_ns"
 # integration note states) cross the block's full-height TopMetal1 straps, from y = 122.68 (VDD)
 # and 222.68 (VSS). The two sources lines are generated from the final DEF by
 # scripts/feed_points.py (make feed-points), since the straps follow the core outline.
-sources.VDD = [["TopMetal1", 104.16, 122.68], ["TopMetal1", 104.16, 322.68], ["TopMetal1", 104.16, 522.68], ["TopMetal1", 104.16, 722.68], ["TopMetal1", 104.16, 922.68], ["TopMetal1", 104.16, 1122.68], ["TopMetal1", 104.16, 1322.68], ["TopMetal1", 104.16, 1522.68], ["TopMetal1", 204.16, 122.68], ["TopMetal1", 204.16, 322.68], ["TopMetal1", 204.16, 522.68], ["TopMetal1", 204.16, 722.68], ["TopMetal1", 204.16, 922.68], ["TopMetal1", 204.16, 1122.68], ["TopMetal1", 204.16, 1322.68], ["TopMetal1", 204.16, 1522.68], ["TopMetal1", 304.16, 122.68], ["TopMetal1", 304.16, 322.68], ["TopMetal1", 304.16, 522.68], ["TopMetal1", 304.16, 722.68], ["TopMetal1", 304.16, 922.68], ["TopMetal1", 304.16, 1122.68], ["TopMetal1", 304.16, 1322.68], ["TopMetal1", 304.16, 1522.68], ["TopMetal1", 404.16, 122.68], ["TopMetal1", 404.16, 322.68], ["TopMetal1", 404.16, 522.68], ["TopMetal1", 404.16, 722.68], ["TopMetal1", 404.16, 922.68], ["TopMetal1", 404.16, 1122.68], ["TopMetal1", 404.16, 1322.68], ["TopMetal1", 404.16, 1522.68], ["TopMetal1", 504.16, 122.68], ["TopMetal1", 504.16, 322.68], ["TopMetal1", 504.16, 522.68], ["TopMetal1", 504.16, 722.68], ["TopMetal1", 504.16, 922.68], ["TopMetal1", 504.16, 1122.68], ["TopMetal1", 504.16, 1322.68], ["TopMetal1", 504.16, 1522.68], ["TopMetal1", 604.16, 122.68], ["TopMetal1", 604.16, 322.68], ["TopMetal1", 604.16, 522.68], ["TopMetal1", 604.16, 722.68], ["TopMetal1", 604.16, 922.68], ["TopMetal1", 604.16, 1122.68], ["TopMetal1", 604.16, 1322.68], ["TopMetal1", 604.16, 1522.68], ["TopMetal1", 704.16, 122.68], ["TopMetal1", 704.16, 322.68], ["TopMetal1", 704.16, 522.68], ["TopMetal1", 704.16, 722.68], ["TopMetal1", 704.16, 922.68], ["TopMetal1", 704.16, 1122.68], ["TopMetal1", 704.16, 1322.68], ["TopMetal1", 704.16, 1522.68], ["TopMetal1", 804.16, 122.68], ["TopMetal1", 804.16, 322.68], ["TopMetal1", 804.16, 522.68], ["TopMetal1", 804.16, 722.68], ["TopMetal1", 804.16, 922.68], ["TopMetal1", 804.16, 1122.68], ["TopMetal1", 804.16, 1322.68], ["TopMetal1", 804.16, 1522.68], ["TopMetal1", 904.16, 122.68], ["TopMetal1", 904.16, 322.68], ["TopMetal1", 904.16, 522.68], ["TopMetal1", 904.16, 722.68], ["TopMetal1", 904.16, 922.68], ["TopMetal1", 904.16, 1122.68], ["TopMetal1", 904.16, 1322.68], ["TopMetal1", 904.16, 1522.68], ["TopMetal1", 1004.16, 122.68], ["TopMetal1", 1004.16, 322.68], ["TopMetal1", 1004.16, 522.68], ["TopMetal1", 1004.16, 722.68], ["TopMetal1", 1004.16, 922.68], ["TopMetal1", 1004.16, 1122.68], ["TopMetal1", 1004.16, 1322.68], ["TopMetal1", 1004.16, 1522.68], ["TopMetal1", 1104.16, 122.68], ["TopMetal1", 1104.16, 322.68], ["TopMetal1", 1104.16, 522.68], ["TopMetal1", 1104.16, 722.68], ["TopMetal1", 1104.16, 922.68], ["TopMetal1", 1104.16, 1122.68], ["TopMetal1", 1104.16, 1322.68], ["TopMetal1", 1104.16, 1522.68], ["TopMetal1", 1204.16, 122.68], ["TopMetal1", 1204.16, 322.68], ["TopMetal1", 1204.16, 522.68], ["TopMetal1", 1204.16, 722.68], ["TopMetal1", 1204.16, 922.68], ["TopMetal1", 1204.16, 1122.68], ["TopMetal1", 1204.16, 1322.68], ["TopMetal1", 1204.16, 1522.68], ["TopMetal1", 1304.16, 122.68], ["TopMetal1", 1304.16, 322.68], ["TopMetal1", 1304.16, 522.68], ["TopMetal1", 1304.16, 722.68], ["TopMetal1", 1304.16, 922.68], ["TopMetal1", 1304.16, 1122.68], ["TopMetal1", 1304.16, 1322.68], ["TopMetal1", 1304.16, 1522.68], ["TopMetal1", 1404.16, 122.68], ["TopMetal1", 1404.16, 322.68], ["TopMetal1", 1404.16, 522.68], ["TopMetal1", 1404.16, 722.68], ["TopMetal1", 1404.16, 922.68], ["TopMetal1", 1404.16, 1122.68], ["TopMetal1", 1404.16, 1322.68], ["TopMetal1", 1404.16, 1522.68], ["TopMetal1", 1504.16, 122.68], ["TopMetal1", 1504.16, 322.68], ["TopMetal1", 1504.16, 522.68], ["TopMetal1", 1504.16, 722.68], ["TopMetal1", 1504.16, 922.68], ["TopMetal1", 1504.16, 1122.68], ["TopMetal1", 1504.16, 1322.68], ["TopMetal1", 1504.16, 1522.68], ["TopMetal1", 1604.16, 122.68], ["TopMetal1", 1604.16, 322.68], ["TopMetal1", 1604.16, 522.68], ["TopMetal1", 1604.16, 722.68], ["TopMetal1", 1604.16, 922.68], ["TopMetal1", 1604.16, 1122.68], ["TopMetal1", 1604.16, 1322.68], ["TopMetal1", 1604.16, 1522.68], ["TopMetal1", 1704.16, 122.68], ["TopMetal1", 1704.16, 322.68], ["TopMetal1", 1704.16, 522.68], ["TopMetal1", 1704.16, 722.68], ["TopMetal1", 1704.16, 922.68], ["TopMetal1", 1704.16, 1122.68], ["TopMetal1", 1704.16, 1322.68], ["TopMetal1", 1704.16, 1522.68], ["TopMetal1", 1804.16, 122.68], ["TopMetal1", 1804.16, 322.68], ["TopMetal1", 1804.16, 522.68], ["TopMetal1", 1804.16, 722.68], ["TopMetal1", 1804.16, 922.68], ["TopMetal1", 1804.16, 1122.68], ["TopMetal1", 1804.16, 1322.68], ["TopMetal1", 1804.16, 1522.68], ["TopMetal1", 1904.16, 122.68], ["TopMetal1", 1904.16, 322.68], ["TopMetal1", 1904.16, 522.68], ["TopMetal1", 1904.16, 722.68], ["TopMetal1", 1904.16, 922.68], ["TopMetal1", 1904.16, 1122.68], ["TopMetal1", 1904.16, 1322.68], ["TopMetal1", 1904.16, 1522.68], ["TopMetal1", 2004.16, 122.68], ["TopMetal1", 2004.16, 322.68], ["TopMetal1", 2004.16, 522.68], ["TopMetal1", 2004.16, 722.68], ["TopMetal1", 2004.16, 922.68], ["TopMetal1", 2004.16, 1122.68], ["TopMetal1", 2004.16, 1322.68], ["TopMetal1", 2004.16, 1522.68], ["TopMetal1", 2104.16, 122.68], ["TopMetal1", 2104.16, 322.68], ["TopMetal1", 2104.16, 522.68], ["TopMetal1", 2104.16, 722.68], ["TopMetal1", 2104.16, 922.68], ["TopMetal1", 2104.16, 1122.68], ["TopMetal1", 2104.16, 1322.68], ["TopMetal1", 2104.16, 1522.68], ["TopMetal1", 2204.16, 122.68], ["TopMetal1", 2204.16, 322.68], ["TopMetal1", 2204.16, 522.68], ["TopMetal1", 2204.16, 722.68], ["TopMetal1", 2204.16, 922.68], ["TopMetal1", 2204.16, 1122.68], ["TopMetal1", 2204.16, 1322.68], ["TopMetal1", 2204.16, 1522.68], ["TopMetal1", 2304.16, 122.68], ["TopMetal1", 2304.16, 322.68], ["TopMetal1", 2304.16, 522.68], ["TopMetal1", 2304.16, 722.68], ["TopMetal1", 2304.16, 922.68], ["TopMetal1", 2304.16, 1122.68], ["TopMetal1", 2304.16, 1322.68], ["TopMetal1", 2304.16, 1522.68], ["TopMetal1", 2404.16, 122.68], ["TopMetal1", 2404.16, 322.68], ["TopMetal1", 2404.16, 522.68], ["TopMetal1", 2404.16, 722.68], ["TopMetal1", 2404.16, 922.68], ["TopMetal1", 2404.16, 1122.68], ["TopMetal1", 2404.16, 1322.68], ["TopMetal1", 2404.16, 1522.68]]
-sources.VSS = [["TopMetal1", 54.16, 222.68], ["TopMetal1", 54.16, 422.68], ["TopMetal1", 54.16, 622.68], ["TopMetal1", 54.16, 822.68], ["TopMetal1", 54.16, 1022.68], ["TopMetal1", 54.16, 1222.68], ["TopMetal1", 54.16, 1422.68], ["TopMetal1", 54.16, 1622.68], ["TopMetal1", 154.16, 222.68], ["TopMetal1", 154.16, 422.68], ["TopMetal1", 154.16, 622.68], ["TopMetal1", 154.16, 822.68], ["TopMetal1", 154.16, 1022.68], ["TopMetal1", 154.16, 1222.68], ["TopMetal1", 154.16, 1422.68], ["TopMetal1", 154.16, 1622.68], ["TopMetal1", 254.16, 222.68], ["TopMetal1", 254.16, 422.68], ["TopMetal1", 254.16, 622.68], ["TopMetal1", 254.16, 822.68], ["TopMetal1", 254.16, 1022.68], ["TopMetal1", 254.16, 1222.68], ["TopMetal1", 254.16, 1422.68], ["TopMetal1", 254.16, 1622.68], ["TopMetal1", 354.16, 222.68], ["TopMetal1", 354.16, 422.68], ["TopMetal1", 354.16, 622.68], ["TopMetal1", 354.16, 822.68], ["TopMetal1", 354.16, 1022.68], ["TopMetal1", 354.16, 1222.68], ["TopMetal1", 354.16, 1422.68], ["TopMetal1", 354.16, 1622.68], ["TopMetal1", 454.16, 222.68], ["TopMetal1", 454.16, 422.68], ["TopMetal1", 454.16, 622.68], ["TopMetal1", 454.16, 822.68], ["TopMetal1", 454.16, 1022.68], ["TopMetal1", 454.16, 1222.68], ["TopMetal1", 454.16, 1422.68], ["TopMetal1", 454.16, 1622.68], ["TopMetal1", 554.16, 222.68], ["TopMetal1", 554.16, 422.68], ["TopMetal1", 554.16, 622.68], ["TopMetal1", 554.16, 822.68], ["TopMetal1", 554.16, 1022.68], ["TopMetal1", 554.16, 1222.68], ["TopMetal1", 554.16, 1422.68], ["TopMetal1", 554.16, 1622.68], ["TopMetal1", 654.16, 222.68], ["TopMetal1", 654.16, 422.68], ["TopMetal1", 654.16, 622.68], ["TopMetal1", 654.16, 822.68], ["TopMetal1", 654.16, 1022.68], ["TopMetal1", 654.16, 1222.68], ["TopMetal1", 654.16, 1422.68], ["TopMetal1", 654.16, 1622.68], ["TopMetal1", 754.16, 222.68], ["TopMetal1", 754.16, 422.68], ["TopMetal1", 754.16, 622.68], ["TopMetal1", 754.16, 822.68], ["TopMetal1", 754.16, 1022.68], ["TopMetal1", 754.16, 1222.68], ["TopMetal1", 754.16, 1422.68], ["TopMetal1", 754.16, 1622.68], ["TopMetal1", 854.16, 222.68], ["TopMetal1", 854.16, 422.68], ["TopMetal1", 854.16, 622.68], ["TopMetal1", 854.16, 822.68], ["TopMetal1", 854.16, 1022.68], ["TopMetal1", 854.16, 1222.68], ["TopMetal1", 854.16, 1422.68], ["TopMetal1", 854.16, 1622.68], ["TopMetal1", 954.16, 222.68], ["TopMetal1", 954.16, 422.68], ["TopMetal1", 954.16, 622.68], ["TopMetal1", 954.16, 822.68], ["TopMetal1", 954.16, 1022.68], ["TopMetal1", 954.16, 1222.68], ["TopMetal1", 954.16, 1422.68], ["TopMetal1", 954.16, 1622.68], ["TopMetal1", 1054.16, 222.68], ["TopMetal1", 1054.16, 422.68], ["TopMetal1", 1054.16, 622.68], ["TopMetal1", 1054.16, 822.68], ["TopMetal1", 1054.16, 1022.68], ["TopMetal1", 1054.16, 1222.68], ["TopMetal1", 1054.16, 1422.68], ["TopMetal1", 1054.16, 1622.68], ["TopMetal1", 1154.16, 222.68], ["TopMetal1", 1154.16, 422.68], ["TopMetal1", 1154.16, 622.68], ["TopMetal1", 1154.16, 822.68], ["TopMetal1", 1154.16, 1022.68], ["TopMetal1", 1154.16, 1222.68], ["TopMetal1", 1154.16, 1422.68], ["TopMetal1", 1154.16, 1622.68], ["TopMetal1", 1254.16, 222.68], ["TopMetal1", 1254.16, 422.68], ["TopMetal1", 1254.16, 622.68], ["TopMetal1", 1254.16, 822.68], ["TopMetal1", 1254.16, 1022.68], ["TopMetal1", 1254.16, 1222.68], ["TopMetal1", 1254.16, 1422.68], ["TopMetal1", 1254.16, 1622.68], ["TopMetal1", 1354.16, 222.68], ["TopMetal1", 1354.16, 422.68], ["TopMetal1", 1354.16, 622.68], ["TopMetal1", 1354.16, 822.68], ["TopMetal1", 1354.16, 1022.68], ["TopMetal1", 1354.16, 1222.68], ["TopMetal1", 1354.16, 1422.68], ["TopMetal1", 1354.16, 1622.68], ["TopMetal1", 1454.16, 222.68], ["TopMetal1", 1454.16, 422.68], ["TopMetal1", 1454.16, 622.68], ["TopMetal1", 1454.16, 822.68], ["TopMetal1", 1454.16, 1022.68], ["TopMetal1", 1454.16, 1222.68], ["TopMetal1", 1454.16, 1422.68], ["TopMetal1", 1454.16, 1622.68], ["TopMetal1", 1554.16, 222.68], ["TopMetal1", 1554.16, 422.68], ["TopMetal1", 1554.16, 622.68], ["TopMetal1", 1554.16, 822.68], ["TopMetal1", 1554.16, 1022.68], ["TopMetal1", 1554.16, 1222.68], ["TopMetal1", 1554.16, 1422.68], ["TopMetal1", 1554.16, 1622.68], ["TopMetal1", 1654.16, 222.68], ["TopMetal1", 1654.16, 422.68], ["TopMetal1", 1654.16, 622.68], ["TopMetal1", 1654.16, 822.68], ["TopMetal1", 1654.16, 1022.68], ["TopMetal1", 1654.16, 1222.68], ["TopMetal1", 1654.16, 1422.68], ["TopMetal1", 1654.16, 1622.68], ["TopMetal1", 1754.16, 222.68], ["TopMetal1", 1754.16, 422.68], ["TopMetal1", 1754.16, 622.68], ["TopMetal1", 1754.16, 822.68], ["TopMetal1", 1754.16, 1022.68], ["TopMetal1", 1754.16, 1222.68], ["TopMetal1", 1754.16, 1422.68], ["TopMetal1", 1754.16, 1622.68], ["TopMetal1", 1854.16, 222.68], ["TopMetal1", 1854.16, 422.68], ["TopMetal1", 1854.16, 622.68], ["TopMetal1", 1854.16, 822.68], ["TopMetal1", 1854.16, 1022.68], ["TopMetal1", 1854.16, 1222.68], ["TopMetal1", 1854.16, 1422.68], ["TopMetal1", 1854.16, 1622.68], ["TopMetal1", 1954.16, 222.68], ["TopMetal1", 1954.16, 422.68], ["TopMetal1", 1954.16, 622.68], ["TopMetal1", 1954.16, 822.68], ["TopMetal1", 1954.16, 1022.68], ["TopMetal1", 1954.16, 1222.68], ["TopMetal1", 1954.16, 1422.68], ["TopMetal1", 1954.16, 1622.68], ["TopMetal1", 2054.16, 222.68], ["TopMetal1", 2054.16, 422.68], ["TopMetal1", 2054.16, 622.68], ["TopMetal1", 2054.16, 822.68], ["TopMetal1", 2054.16, 1022.68], ["TopMetal1", 2054.16, 1222.68], ["TopMetal1", 2054.16, 1422.68], ["TopMetal1", 2054.16, 1622.68], ["TopMetal1", 2154.16, 222.68], ["TopMetal1", 2154.16, 422.68], ["TopMetal1", 2154.16, 622.68], ["TopMetal1", 2154.16, 822.68], ["TopMetal1", 2154.16, 1022.68], ["TopMetal1", 2154.16, 1222.68], ["TopMetal1", 2154.16, 1422.68], ["TopMetal1", 2154.16, 1622.68], ["TopMetal1", 2254.16, 222.68], ["TopMetal1", 2254.16, 422.68], ["TopMetal1", 2254.16, 622.68], ["TopMetal1", 2254.16, 822.68], ["TopMetal1", 2254.16, 1022.68], ["TopMetal1", 2254.16, 1222.68], ["TopMetal1", 2254.16, 1422.68], ["TopMetal1", 2254.16, 1622.68], ["TopMetal1", 2354.16, 222.68], ["TopMetal1", 2354.16, 422.68], ["TopMetal1", 2354.16, 622.68], ["TopMetal1", 2354.16, 822.68], ["TopMetal1", 2354.16, 1022.68], ["TopMetal1", 2354.16, 1222.68], ["TopMetal1", 2354.16, 1422.68], ["TopMetal1", 2354.16, 1622.68]]
+sources.VDD = [["TopMetal1", 112.8, 122.68], ["TopMetal1", 112.8, 322.68], ["TopMetal1", 112.8, 522.68], ["TopMetal1", 112.8, 722.68], ["TopMetal1", 112.8, 922.68], ["TopMetal1", 112.8, 1122.68], ["TopMetal1", 112.8, 1322.68], ["TopMetal1", 112.8, 1522.68], ["TopMetal1", 212.8, 122.68], ["TopMetal1", 212.8, 322.68], ["TopMetal1", 212.8, 522.68], ["TopMetal1", 212.8, 722.68], ["TopMetal1", 212.8, 922.68], ["TopMetal1", 212.8, 1122.68], ["TopMetal1", 212.8, 1322.68], ["TopMetal1", 212.8, 1522.68], ["TopMetal1", 312.8, 122.68], ["TopMetal1", 312.8, 322.68], ["TopMetal1", 312.8, 522.68], ["TopMetal1", 312.8, 722.68], ["TopMetal1", 312.8, 922.68], ["TopMetal1", 312.8, 1122.68], ["TopMetal1", 312.8, 1322.68], ["TopMetal1", 312.8, 1522.68], ["TopMetal1", 412.8, 122.68], ["TopMetal1", 412.8, 322.68], ["TopMetal1", 412.8, 522.68], ["TopMetal1", 412.8, 722.68], ["TopMetal1", 412.8, 922.68], ["TopMetal1", 412.8, 1122.68], ["TopMetal1", 412.8, 1322.68], ["TopMetal1", 412.8, 1522.68], ["TopMetal1", 512.8, 122.68], ["TopMetal1", 512.8, 322.68], ["TopMetal1", 512.8, 522.68], ["TopMetal1", 512.8, 722.68], ["TopMetal1", 512.8, 922.68], ["TopMetal1", 512.8, 1122.68], ["TopMetal1", 512.8, 1322.68], ["TopMetal1", 512.8, 1522.68], ["TopMetal1", 612.8, 122.68], ["TopMetal1", 612.8, 322.68], ["TopMetal1", 612.8, 522.68], ["TopMetal1", 612.8, 722.68], ["TopMetal1", 612.8, 922.68], ["TopMetal1", 612.8, 1122.68], ["TopMetal1", 612.8, 1322.68], ["TopMetal1", 612.8, 1522.68], ["TopMetal1", 712.8, 122.68], ["TopMetal1", 712.8, 322.68], ["TopMetal1", 712.8, 522.68], ["TopMetal1", 712.8, 722.68], ["TopMetal1", 712.8, 922.68], ["TopMetal1", 712.8, 1122.68], ["TopMetal1", 712.8, 1322.68], ["TopMetal1", 712.8, 1522.68], ["TopMetal1", 812.8, 122.68], ["TopMetal1", 812.8, 322.68], ["TopMetal1", 812.8, 522.68], ["TopMetal1", 812.8, 722.68], ["TopMetal1", 812.8, 922.68], ["TopMetal1", 812.8, 1122.68], ["TopMetal1", 812.8, 1322.68], ["TopMetal1", 812.8, 1522.68], ["TopMetal1", 912.8, 122.68], ["TopMetal1", 912.8, 322.68], ["TopMetal1", 912.8, 522.68], ["TopMetal1", 912.8, 722.68], ["TopMetal1", 912.8, 922.68], ["TopMetal1", 912.8, 1122.68], ["TopMetal1", 912.8, 1322.68], ["TopMetal1", 912.8, 1522.68], ["TopMetal1", 1012.8, 122.68], ["TopMetal1", 1012.8, 322.68], ["TopMetal1", 1012.8, 522.68], ["TopMetal1", 1012.8, 722.68], ["TopMetal1", 1012.8, 922.68], ["TopMetal1", 1012.8, 1122.68], ["TopMetal1", 1012.8, 1322.68], ["TopMetal1", 1012.8, 1522.68], ["TopMetal1", 1112.8, 122.68], ["TopMetal1", 1112.8, 322.68], ["TopMetal1", 1112.8, 522.68], ["TopMetal1", 1112.8, 722.68], ["TopMetal1", 1112.8, 922.68], ["TopMetal1", 1112.8, 1122.68], ["TopMetal1", 1112.8, 1322.68], ["TopMetal1", 1112.8, 1522.68], ["TopMetal1", 1212.8, 122.68], ["TopMetal1", 1212.8, 322.68], ["TopMetal1", 1212.8, 522.68], ["TopMetal1", 1212.8, 722.68], ["TopMetal1", 1212.8, 922.68], ["TopMetal1", 1212.8, 1122.68], ["TopMetal1", 1212.8, 1322.68], ["TopMetal1", 1212.8, 1522.68], ["TopMetal1", 1312.8, 122.68], ["TopMetal1", 1312.8, 322.68], ["TopMetal1", 1312.8, 522.68], ["TopMetal1", 1312.8, 722.68], ["TopMetal1", 1312.8, 922.68], ["TopMetal1", 1312.8, 1122.68], ["TopMetal1", 1312.8, 1322.68], ["TopMetal1", 1312.8, 1522.68], ["TopMetal1", 1412.8, 122.68], ["TopMetal1", 1412.8, 322.68], ["TopMetal1", 1412.8, 522.68], ["TopMetal1", 1412.8, 722.68], ["TopMetal1", 1412.8, 922.68], ["TopMetal1", 1412.8, 1122.68], ["TopMetal1", 1412.8, 1322.68], ["TopMetal1", 1412.8, 1522.68], ["TopMetal1", 1512.8, 122.68], ["TopMetal1", 1512.8, 322.68], ["TopMetal1", 1512.8, 522.68], ["TopMetal1", 1512.8, 722.68], ["TopMetal1", 1512.8, 922.68], ["TopMetal1", 1512.8, 1122.68], ["TopMetal1", 1512.8, 1322.68], ["TopMetal1", 1512.8, 1522.68], ["TopMetal1", 1612.8, 122.68], ["TopMetal1", 1612.8, 322.68], ["TopMetal1", 1612.8, 522.68], ["TopMetal1", 1612.8, 722.68], ["TopMetal1", 1612.8, 922.68], ["TopMetal1", 1612.8, 1122.68], ["TopMetal1", 1612.8, 1322.68], ["TopMetal1", 1612.8, 1522.68], ["TopMetal1", 1712.8, 122.68], ["TopMetal1", 1712.8, 322.68], ["TopMetal1", 1712.8, 522.68], ["TopMetal1", 1712.8, 722.68], ["TopMetal1", 1712.8, 922.68], ["TopMetal1", 1712.8, 1122.68], ["TopMetal1", 1712.8, 1322.68], ["TopMetal1", 1712.8, 1522.68], ["TopMetal1", 1812.8, 122.68], ["TopMetal1", 1812.8, 322.68], ["TopMetal1", 1812.8, 522.68], ["TopMetal1", 1812.8, 722.68], ["TopMetal1", 1812.8, 922.68], ["TopMetal1", 1812.8, 1122.68], ["TopMetal1", 1812.8, 1322.68], ["TopMetal1", 1812.8, 1522.68], ["TopMetal1", 1912.8, 122.68], ["TopMetal1", 1912.8, 322.68], ["TopMetal1", 1912.8, 522.68], ["TopMetal1", 1912.8, 722.68], ["TopMetal1", 1912.8, 922.68], ["TopMetal1", 1912.8, 1122.68], ["TopMetal1", 1912.8, 1322.68], ["TopMetal1", 1912.8, 1522.68], ["TopMetal1", 2012.8, 122.68], ["TopMetal1", 2012.8, 322.68], ["TopMetal1", 2012.8, 522.68], ["TopMetal1", 2012.8, 722.68], ["TopMetal1", 2012.8, 922.68], ["TopMetal1", 2012.8, 1122.68], ["TopMetal1", 2012.8, 1322.68], ["TopMetal1", 2012.8, 1522.68], ["TopMetal1", 2112.8, 122.68], ["TopMetal1", 2112.8, 322.68], ["TopMetal1", 2112.8, 522.68], ["TopMetal1", 2112.8, 722.68], ["TopMetal1", 2112.8, 922.68], ["TopMetal1", 2112.8, 1122.68], ["TopMetal1", 2112.8, 1322.68], ["TopMetal1", 2112.8, 1522.68], ["TopMetal1", 2212.8, 122.68], ["TopMetal1", 2212.8, 322.68], ["TopMetal1", 2212.8, 522.68], ["TopMetal1", 2212.8, 722.68], ["TopMetal1", 2212.8, 922.68], ["TopMetal1", 2212.8, 1122.68], ["TopMetal1", 2212.8, 1322.68], ["TopMetal1", 2212.8, 1522.68], ["TopMetal1", 2312.8, 122.68], ["TopMetal1", 2312.8, 322.68], ["TopMetal1", 2312.8, 522.68], ["TopMetal1", 2312.8, 722.68], ["TopMetal1", 2312.8, 922.68], ["TopMetal1", 2312.8, 1122.68], ["TopMetal1", 2312.8, 1322.68], ["TopMetal1", 2312.8, 1522.68], ["TopMetal1", 2412.8, 122.68], ["TopMetal1", 2412.8, 322.68], ["TopMetal1", 2412.8, 522.68], ["TopMetal1", 2412.8, 722.68], ["TopMetal1", 2412.8, 922.68], ["TopMetal1", 2412.8, 1122.68], ["TopMetal1", 2412.8, 1322.68], ["TopMetal1", 2412.8, 1522.68]]
+sources.VSS = [["TopMetal1", 62.8, 222.68], ["TopMetal1", 62.8, 422.68], ["TopMetal1", 62.8, 622.68], ["TopMetal1", 62.8, 822.68], ["TopMetal1", 62.8, 1022.68], ["TopMetal1", 62.8, 1222.68], ["TopMetal1", 62.8, 1422.68], ["TopMetal1", 62.8, 1622.68], ["TopMetal1", 162.8, 222.68], ["TopMetal1", 162.8, 422.68], ["TopMetal1", 162.8, 622.68], ["TopMetal1", 162.8, 822.68], ["TopMetal1", 162.8, 1022.68], ["TopMetal1", 162.8, 1222.68], ["TopMetal1", 162.8, 1422.68], ["TopMetal1", 162.8, 1622.68], ["TopMetal1", 262.8, 222.68], ["TopMetal1", 262.8, 422.68], ["TopMetal1", 262.8, 622.68], ["TopMetal1", 262.8, 822.68], ["TopMetal1", 262.8, 1022.68], ["TopMetal1", 262.8, 1222.68], ["TopMetal1", 262.8, 1422.68], ["TopMetal1", 262.8, 1622.68], ["TopMetal1", 362.8, 222.68], ["TopMetal1", 362.8, 422.68], ["TopMetal1", 362.8, 622.68], ["TopMetal1", 362.8, 822.68], ["TopMetal1", 362.8, 1022.68], ["TopMetal1", 362.8, 1222.68], ["TopMetal1", 362.8, 1422.68], ["TopMetal1", 362.8, 1622.68], ["TopMetal1", 462.8, 222.68], ["TopMetal1", 462.8, 422.68], ["TopMetal1", 462.8, 622.68], ["TopMetal1", 462.8, 822.68], ["TopMetal1", 462.8, 1022.68], ["TopMetal1", 462.8, 1222.68], ["TopMetal1", 462.8, 1422.68], ["TopMetal1", 462.8, 1622.68], ["TopMetal1", 562.8, 222.68], ["TopMetal1", 562.8, 422.68], ["TopMetal1", 562.8, 622.68], ["TopMetal1", 562.8, 822.68], ["TopMetal1", 562.8, 1022.68], ["TopMetal1", 562.8, 1222.68], ["TopMetal1", 562.8, 1422.68], ["TopMetal1", 562.8, 1622.68], ["TopMetal1", 662.8, 222.68], ["TopMetal1", 662.8, 422.68], ["TopMetal1", 662.8, 622.68], ["TopMetal1", 662.8, 822.68], ["TopMetal1", 662.8, 1022.68], ["TopMetal1", 662.8, 1222.68], ["TopMetal1", 662.8, 1422.68], ["TopMetal1", 662.8, 1622.68], ["TopMetal1", 762.8, 222.68], ["TopMetal1", 762.8, 422.68], ["TopMetal1", 762.8, 622.68], ["TopMetal1", 762.8, 822.68], ["TopMetal1", 762.8, 1022.68], ["TopMetal1", 762.8, 1222.68], ["TopMetal1", 762.8, 1422.68], ["TopMetal1", 762.8, 1622.68], ["TopMetal1", 862.8, 222.68], ["TopMetal1", 862.8, 422.68], ["TopMetal1", 862.8, 622.68], ["TopMetal1", 862.8, 822.68], ["TopMetal1", 862.8, 1022.68], ["TopMetal1", 862.8, 1222.68], ["TopMetal1", 862.8, 1422.68], ["TopMetal1", 862.8, 1622.68], ["TopMetal1", 962.8, 222.68], ["TopMetal1", 962.8, 422.68], ["TopMetal1", 962.8, 622.68], ["TopMetal1", 962.8, 822.68], ["TopMetal1", 962.8, 1022.68], ["TopMetal1", 962.8, 1222.68], ["TopMetal1", 962.8, 1422.68], ["TopMetal1", 962.8, 1622.68], ["TopMetal1", 1062.8, 222.68], ["TopMetal1", 1062.8, 422.68], ["TopMetal1", 1062.8, 622.68], ["TopMetal1", 1062.8, 822.68], ["TopMetal1", 1062.8, 1022.68], ["TopMetal1", 1062.8, 1222.68], ["TopMetal1", 1062.8, 1422.68], ["TopMetal1", 1062.8, 1622.68], ["TopMetal1", 1162.8, 222.68], ["TopMetal1", 1162.8, 422.68], ["TopMetal1", 1162.8, 622.68], ["TopMetal1", 1162.8, 822.68], ["TopMetal1", 1162.8, 1022.68], ["TopMetal1", 1162.8, 1222.68], ["TopMetal1", 1162.8, 1422.68], ["TopMetal1", 1162.8, 1622.68], ["TopMetal1", 1262.8, 222.68], ["TopMetal1", 1262.8, 422.68], ["TopMetal1", 1262.8, 622.68], ["TopMetal1", 1262.8, 822.68], ["TopMetal1", 1262.8, 1022.68], ["TopMetal1", 1262.8, 1222.68], ["TopMetal1", 1262.8, 1422.68], ["TopMetal1", 1262.8, 1622.68], ["TopMetal1", 1362.8, 222.68], ["TopMetal1", 1362.8, 422.68], ["TopMetal1", 1362.8, 622.68], ["TopMetal1", 1362.8, 822.68], ["TopMetal1", 1362.8, 1022.68], ["TopMetal1", 1362.8, 1222.68], ["TopMetal1", 1362.8, 1422.68], ["TopMetal1", 1362.8, 1622.68], ["TopMetal1", 1462.8, 222.68], ["TopMetal1", 1462.8, 422.68], ["TopMetal1", 1462.8, 622.68], ["TopMetal1", 1462.8, 822.68], ["TopMetal1", 1462.8, 1022.68], ["TopMetal1", 1462.8, 1222.68], ["TopMetal1", 1462.8, 1422.68], ["TopMetal1", 1462.8, 1622.68], ["TopMetal1", 1562.8, 222.68], ["TopMetal1", 1562.8, 422.68], ["TopMetal1", 1562.8, 622.68], ["TopMetal1", 1562.8, 822.68], ["TopMetal1", 1562.8, 1022.68], ["TopMetal1", 1562.8, 1222.68], ["TopMetal1", 1562.8, 1422.68], ["TopMetal1", 1562.8, 1622.68], ["TopMetal1", 1662.8, 222.68], ["TopMetal1", 1662.8, 422.68], ["TopMetal1", 1662.8, 622.68], ["TopMetal1", 1662.8, 822.68], ["TopMetal1", 1662.8, 1022.68], ["TopMetal1", 1662.8, 1222.68], ["TopMetal1", 1662.8, 1422.68], ["TopMetal1", 1662.8, 1622.68], ["TopMetal1", 1762.8, 222.68], ["TopMetal1", 1762.8, 422.68], ["TopMetal1", 1762.8, 622.68], ["TopMetal1", 1762.8, 822.68], ["TopMetal1", 1762.8, 1022.68], ["TopMetal1", 1762.8, 1222.68], ["TopMetal1", 1762.8, 1422.68], ["TopMetal1", 1762.8, 1622.68], ["TopMetal1", 1862.8, 222.68], ["TopMetal1", 1862.8, 422.68], ["TopMetal1", 1862.8, 622.68], ["TopMetal1", 1862.8, 822.68], ["TopMetal1", 1862.8, 1022.68], ["TopMetal1", 1862.8, 1222.68], ["TopMetal1", 1862.8, 1422.68], ["TopMetal1", 1862.8, 1622.68], ["TopMetal1", 1962.8, 222.68], ["TopMetal1", 1962.8, 422.68], ["TopMetal1", 1962.8, 622.68], ["TopMetal1", 1962.8, 822.68], ["TopMetal1", 1962.8, 1022.68], ["TopMetal1", 1962.8, 1222.68], ["TopMetal1", 1962.8, 1422.68], ["TopMetal1", 1962.8, 1622.68], ["TopMetal1", 2062.8, 222.68], ["TopMetal1", 2062.8, 422.68], ["TopMetal1", 2062.8, 622.68], ["TopMetal1", 2062.8, 822.68], ["TopMetal1", 2062.8, 1022.68], ["TopMetal1", 2062.8, 1222.68], ["TopMetal1", 2062.8, 1422.68], ["TopMetal1", 2062.8, 1622.68], ["TopMetal1", 2162.8, 222.68], ["TopMetal1", 2162.8, 422.68], ["TopMetal1", 2162.8, 622.68], ["TopMetal1", 2162.8, 822.68], ["TopMetal1", 2162.8, 1022.68], ["TopMetal1", 2162.8, 1222.68], ["TopMetal1", 2162.8, 1422.68], ["TopMetal1", 2162.8, 1622.68], ["TopMetal1", 2262.8, 222.68], ["TopMetal1", 2262.8, 422.68], ["TopMetal1", 2262.8, 622.68], ["TopMetal1", 2262.8, 822.68], ["TopMetal1", 2262.8, 1022.68], ["TopMetal1", 2262.8, 1222.68], ["TopMetal1", 2262.8, 1422.68], ["TopMetal1", 2262.8, 1622.68], ["TopMetal1", 2362.8, 222.68], ["TopMetal1", 2362.8, 422.68], ["TopMetal1", 2362.8, 622.68], ["TopMetal1", 2362.8, 822.68], ["TopMetal1", 2362.8, 1022.68], ["TopMetal1", 2362.8, 1222.68], ["TopMetal1", 2362.8, 1422.68], ["TopMetal1", 2362.8, 1622.68]]
 
 [[mode]]
 name = "func"
