@@ -1185,8 +1185,14 @@ module sfn_bench
   localparam int ALONE_WINDOW = 576;
   localparam int UP_REPORT_SETTLE = 528;
   localparam int FCT_REPEAT_SETTLE = 1152;
-  localparam int HEARD_FLOW_CYCLES = 200;
-  localparam int HEARD_FLOW_WORDS = 128;
+  // The heard check counts a frame's words at its end, and the other link's copies of the frames
+  // already taken arrive first. With link 1 up to 28 words longer than link 0 and frames of up to 64
+  // words, the first new frame can end about 100 cycles after the drop, so a window of 200 cycles held
+  // only one or two frames (91 words in late_link at seed 3). Over 400 cycles, less those 100 and up to
+  // 72 for the frame still open at the end, 64 words in 72 cycles give 202 words, and we ask for three
+  // full frames. An unheard link passes none.
+  localparam int HEARD_FLOW_CYCLES = 400;
+  localparam int HEARD_FLOW_WORDS = 192;
   longint links_up_cycle = 0;
   longint exchange_cycle = 0;
 
