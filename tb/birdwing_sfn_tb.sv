@@ -731,6 +731,73 @@ module sfn_bench
     end
   endtask
 
+  // Receive pools at rest. Once every VC has been idle past its return, a round trip and a RETURN_ACK
+  // refresh, each VC holds exactly its own slot, granted and unused, and no frame holds a slot: VC_STATUS
+  // shows 1 for every VC and NODE_STATUS 16 free receive slots. The far node's pool must hold the same.
+  localparam int SETTLE_CYCLES = 1024 + 400 + 1024 + 200;
+
+  task automatic check_pool_at_rest(input string when);
+    logic [31:0] status;
+    for (int v = 0; v < NUM_VC; v++) begin
+      reg_read(REG_VC_STATUS + 4 * v, status);
+      if (status[15:8] != 8'd1)
+        fail($sformatf("%s: VC_STATUS %0d shows %0d receive slots granted and unused, not 1", when, v, status[15:8]));
+      if (far.rx_credit.held(v) != 1)
+        fail($sformatf("%s: the far node holds %0d slots for VC %0d, not 1", when, far.rx_credit.held(v), v));
+    end
+    reg_read(REG_NODE_STATUS, status);
+    if (status[20:16] != 5'(POOL_SLOTS))
+      fail($sformatf("%s: NODE_STATUS shows %0d free receive slots, not %0d", when, status[20:16], POOL_SLOTS));
+    if (far.rx_credit.shared_free() != POOL_SLOTS - NUM_VC)
+      fail($sformatf("%s: the far node has %0d shared slots free, not %0d", when, far.rx_credit.shared_free(),
+                     POOL_SLOTS - NUM_VC));
+    $display("[%0t] %s: pools at rest, VC_STATUS 1 on every VC and %0d free receive slots", $time, when, status[20:16]);
+  endtask
+
+  // Every VC gives back its shared credit both ways, and then the node's pool must fill completely
+  // while m_axis is held low. A return that lost a shared slot on the way leaves free slots that no
+  // VC can be granted, so NODE_STATUS stays above 0.
+  task automatic pool_after_returns();
+    logic [7:0]  node_returned [8];
+    logic [7:0]  far_returned [8];
+    logic [31:0] status;
+    for (int v = 0; v < NUM_VC; v++) begin
+      node_returned[v] = far.tx_credit.returned[v];
+      far_returned[v] = far.rx_credit.returned[v];
+    end
+    traffic(1, 'hF, 'hF, 64, 256);
+    cycles(1000);
+    drain();
+    cycles(SETTLE_CYCLES);
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (far.tx_credit.returned[v] == node_returned[v])
+        fail($sformatf("VC %0d gave no credit back to the node's receiver after the traffic stopped", v));
+      if (far.rx_credit.returned[v] == far_returned[v])
+        fail($sformatf("VC %0d gave no credit back to the far node's receiver after the traffic stopped", v));
+    end
+    check_pool_at_rest("after the returns");
+
+    // Fill the pool
+    sink.stall_percent = 100;
+    for (int v = 0; v < NUM_VC; v++)
+      for (int i = 0; i < POOL_SLOTS; i++)
+        far.queue_packet(v, 1);
+    cycles(1500);
+    reg_read(REG_NODE_STATUS, status);
+    $display("[%0t] m_axis held low after the returns: %0d free receive slots", $time, status[20:16]);
+    if (status[20:16] != 5'd0)
+      fail($sformatf("pool not full with m_axis held low: NODE_STATUS shows %0d free receive slots after the returns", status[20:16]));
+    for (int v = 0; v < NUM_VC; v++) begin
+      reg_read(REG_VC_STATUS + 4 * v, status);
+      if (status[15:8] != 8'd0 || far.tx_credit.credit(v) != 0)
+        fail($sformatf("pool full: VC_STATUS %0d shows %0d slots granted and unused, the far node has %0d credit",
+                       v, status[15:8], far.tx_credit.credit(v)));
+    end
+    sink.stall_percent = 0;
+    drain();
+    check_flags(16'h0, 17'h0, "pool after returns");
+  endtask
+
   // One full frame from the far node after an idle gap, so that its copy into the pool runs with no
   // other frame accepted or queued. Its words must leave m_axis within FRAME_LATENCY cycles of the
   // packet being queued: frame (68), harness (8), receive path (15), merge and copy (67) and m_axis (64)
@@ -832,6 +899,7 @@ module sfn_bench
     check_frame_counters();
     check_flags(16'h0, 17'h0, "workload");
     vc_switch();
+    pool_after_returns();
   endtask
 
   task automatic test_idle();
