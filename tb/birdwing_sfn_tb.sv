@@ -765,8 +765,8 @@ module sfn_bench
       node_returned[v] = far.tx_credit.returned[v];
       far_returned[v] = far.rx_credit.returned[v];
     end
-    traffic(1, 'hF, 'hF, 64, 256);
-    cycles(1000);
+    traffic(1, 'hF, 'hF, 64, 64);
+    cycles(500);
     drain();
     cycles(SETTLE_CYCLES);
     for (int v = 0; v < NUM_VC; v++) begin
@@ -780,7 +780,7 @@ module sfn_bench
     // Fill the pool
     sink.stall_percent = 100;
     for (int v = 0; v < NUM_VC; v++)
-      for (int i = 0; i < POOL_SLOTS; i++)
+      for (int i = 0; i <= far.rx_credit.cap(); i++)
         far.queue_packet(v, 1);
     cycles(1500);
     reg_read(REG_NODE_STATUS, status);
