@@ -909,10 +909,26 @@ module sfn_bench
     logic [31:0] data;
     logic [7:0]  grant;
     int          returns;
+    longint      quiet_cycle;
+    int          waited;
     if (!$value$plusargs("window=%d", window))
       window = 3000;
     bring_up();
-    cycles(600);
+
+    // The window opens only after the bring-up's repeats, the FCTs every 128 cycles for 1024 cycles after
+    // leaving restarting and the reports every 16 cycles for 512 cycles after a link comes up, which are
+    // not idle traffic. The 200 cycles to spare cover the answer's way to the node and the link polling.
+    quiet_cycle = cycle + 512 + 200;
+    waited = 0;
+    while ((far.restarting || far.node_restarting) && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    if (far.restarting || far.node_restarting)
+      fail("idle: the node or the far node still restarting 3000 cycles after the links came up");
+    if (cycle + 1024 + 200 > quiet_cycle)
+      quiet_cycle = cycle + 1024 + 200;
+    cycles(int'(quiet_cycle - cycle));
     power_window_start("idle");
     cycles(window);
     power_window_end("idle");
