@@ -1,7 +1,7 @@
 Birdwing-SFN integration note
 =============================
 
-Birdwing-SFN is delivered as one hard block, ``birdwing_sfn``, of 2,442.72 x 1,648.08 um (the die of the layout of commit 2f23a05).
+Birdwing-SFN is delivered as one hard block, ``birdwing_sfn``, of 2,460.48 x 1,659.42 um (the die of the layout of commit 75ffadb, run 15).
 It is placed once per chip with its long south edge toward the pad ring that holds the two pairs of serializers, so that the four lanes reach their pads on short routes.
 The block uses Metal1 to TopMetal1 and leaves TopMetal2 over its whole area to the chip.
 The LEF view gives the size, pin positions and pin layers, and the pin order view lists every pin with its place.
@@ -12,7 +12,7 @@ Pins
 Every signal pin is 0.2 um wide along its edge and 0.72 um deep, on Metal2 on the south and north edges and on Metal3 on the west edge.
 The east edge has no pins.
 Inside each group the pins follow one another at a fixed pitch in the order below, from west to east on the south and north edges and from south to north on the west edge.
-The spans are the outer edges of the group's first and last pin in the layout of commit 2f23a05, measured from the die's south-west corner, and ``build/views/birdwing_sfn_pins.csv`` gives every pin's centre.
+The spans are the outer edges of the group's first and last pin in the layout of commit 75ffadb (run 15), measured from the die's south-west corner, and ``build/views/birdwing_sfn_pins.csv`` gives every pin's centre.
 
 .. list-table::
    :header-rows: 1
@@ -27,32 +27,32 @@ The spans are the outer edges of the group's first and last pin in the layout of
      - lane 0
      - ``rx_data0[0]`` to ``rx_data0[8]``, ``rx_clk0``, ``rx_data0[9]`` to ``rx_data0[15]``, ``rx_k0[0]``, ``rx_k0[1]``, ``rx_lock0``, then ``tx_data0[0]`` to ``tx_data0[8]``, ``tx_clk0``, ``tx_data0[9]`` to ``tx_data0[15]``, ``tx_k0[0]``, ``tx_k0[1]``
      - 6.72
-     - x = 86.78 to 342.34
+     - x = 95.42 to 350.98
    * - south
      - lane 1
      - as lane 0, with lane 1's pins
      - 6.72
-     - x = 429.50 to 685.06
+     - x = 438.14 to 693.70
    * - south
      - lane 2
      - as lane 0, with lane 2's pins
      - 6.72
-     - x = 1,758.14 to 2,013.70
+     - x = 1,766.78 to 2,022.34
    * - south
      - lane 3
      - as lane 0, with lane 3's pins
      - 6.72
-     - x = 2,100.86 to 2,356.42
+     - x = 2,109.50 to 2,365.06
    * - north
      - AXI4-Stream in
      - ``s_axis_tdata[0]`` to ``s_axis_tdata[31]``, ``s_axis_tdest[0]`` to ``s_axis_tdest[2]``, ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_tvalid``
      - 6.72
-     - x = 925.82 to 1,174.66
+     - x = 934.46 to 1,183.30
    * - north
      - AXI4-Stream out
      - ``m_axis_tdata[0]`` to ``m_axis_tdata[31]``, ``m_axis_tdest[0]`` to ``m_axis_tdest[2]``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tvalid``
      - 6.72
-     - x = 1,268.54 to 1,517.38
+     - x = 1,277.18 to 1,526.02
    * - west
      - test
      - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
@@ -62,12 +62,12 @@ The spans are the outer edges of the group's first and last pin in the layout of
      - core clock
      - ``core_rst_n``, ``core_clk``
      - 6.72
-     - y = 628.64 to 635.56
+     - y = 632.42 to 639.34
    * - west
      - management
      - ``cfg_rst_n``, ``s_axil_araddr[0]`` to ``s_axil_araddr[11]``, ``s_axil_arready``, ``s_axil_arvalid``, ``s_axil_awaddr[0]`` to ``s_axil_awaddr[11]``, ``s_axil_awready``, ``s_axil_awvalid``, ``s_axil_bready``, ``s_axil_bresp[0]``, ``s_axil_bresp[1]``, ``s_axil_bvalid``, ``s_axil_rdata[0]`` to ``s_axil_rdata[20]``, ``cfg_clk``, ``s_axil_rdata[21]`` to ``s_axil_rdata[31]``, ``s_axil_rready``, ``s_axil_rresp[0]``, ``s_axil_rresp[1]``, ``s_axil_rvalid``, ``s_axil_wdata[0]`` to ``s_axil_wdata[31]``, ``s_axil_wready``, ``s_axil_wstrb[0]`` to ``s_axil_wstrb[3]``, ``s_axil_wvalid``, ``irq``
      - 4.2
-     - y = 1,171.70 to 1,625.50
+     - y = 1,181.36 to 1,635.16
 
 Each lane window is 255.56 um wide, with the receive pins in its west half and the transmit pins in its east half, and each lane clock sits between bits 8 and 9 of its data bus.
 Lanes 0 and 1 lie under the west SRAM column and lanes 2 and 3 under the east one.
@@ -115,9 +115,9 @@ Forwarded clocks
 ``make measure`` gives the arrival of the clock edge at each ``tx_clkN`` pin and the earliest and latest data arrival over the lane's 18 ``tx_dataN`` and ``tx_kN`` pins, both counted from the ``core_clk`` edge at its pin, with the 5% derates, one corner per session.
 Setup is 10 ns plus the clock's early arrival, less 0.3 ns of uncertainty, the 4.0 ns and the latest data.
 Hold is the earliest data less the clock's late arrival, 0.05 ns of uncertainty and the 1.0 ns.
-These leave out the credit for the tree shared by clock and data, which the timer gives and which makes its own slack up to 0.13 ns better.
+These leave out the credit for the tree shared by clock and data, which the timer gives and which makes its own slack up to 0.18 ns better.
 
-.. list-table:: Forwarded clocks at the pins, layout of commit 2f23a05 (ns)
+.. list-table:: Forwarded clocks at the pins, layout of commit 75ffadb, run 15 (ns)
    :header-rows: 1
    :widths: 8 17 17 12 17 17 12
 
@@ -129,38 +129,38 @@ These leave out the credit for the tree shared by clock and data, which the time
      - data, fast
      - hold, fast
    * - 0
-     - 2.511 to 2.775
-     - 6.379 to 7.437
-     - 0.774
-     - 0.953 to 1.053
-     - 2.599 to 2.993
-     - 0.496
+     - 2.714 to 3.000
+     - 6.138 to 7.121
+     - 1.293
+     - 1.047 to 1.157
+     - 2.531 to 2.853
+     - 0.324
    * - 1
-     - 2.506 to 2.770
-     - 6.386 to 7.365
-     - 0.841
-     - 0.956 to 1.057
-     - 2.628 to 2.996
-     - 0.522
+     - 2.598 to 2.871
+     - 5.608 to 7.038
+     - 1.259
+     - 1.011 to 1.118
+     - 2.296 to 2.840
+     - 0.129
    * - 2
-     - 2.720 to 3.007
-     - 6.249 to 7.462
-     - 0.958
-     - 1.026 to 1.133
-     - 2.581 to 3.034
-     - 0.397
+     - 2.655 to 2.935
+     - 5.994 to 6.908
+     - 1.447
+     - 1.008 to 1.114
+     - 2.464 to 2.790
+     - 0.299
    * - 3
-     - 2.921 to 3.228
-     - 6.590 to 7.619
-     - 1.001
-     - 1.073 to 1.186
-     - 2.732 to 3.099
-     - 0.495
+     - 2.669 to 2.950
+     - 6.090 to 7.071
+     - 1.297
+     - 1.016 to 1.123
+     - 2.476 to 2.832
+     - 0.303
 
-Hold at the slow corner (2.19 ns or more) and setup at the fast corner (3.66 ns or more) do not bind.
+Hold at the slow corner (1.68 ns or more) and setup at the fast corner (3.87 ns or more) do not bind.
 The chip's routes from the block's pins to the serializer's pins come on top of these arrivals.
-A clock route that is slower than the data routes of its lane takes from hold, so at the fast corner it may be at most 0.39 ns slower than any of them (lane 2, the tightest, and 0.49 ns or more on the others).
-A data route that is slower than its clock route takes from setup, so at the slow corner it may be at most 0.77 ns slower (lane 0, and 0.84 ns or more on the others).
+A clock route that is slower than the data routes of its lane takes from hold, so at the fast corner it may be at most 0.12 ns slower than any of them (lane 1, the tightest, and 0.29 ns or more on the others).
+A data route that is slower than its clock route takes from setup, so at the slow corner it may be at most 1.25 ns slower (lane 1, and 1.29 ns or more on the others).
 
 Resets and test controls
 ------------------------
@@ -209,7 +209,7 @@ The stand-alone constraints below turn these budgets into plain port delays.
 In the ``shift`` mode the lane ports keep their budgets but count from the mean arrival too, ``rx_dataN`` of ``rx_clkN`` and ``tx_dataN`` of ``core_clk``, since no serializer is served then.
 
 A lane word reaches its link's aligned word register at most 12 core cycles after its ``rx_clkN`` edge at the pin, with the two lanes of the link in step (the specification's fixed latency).
-``make measure`` runs a probe of this on the sign-off bench over both far-node periods and 15 lane phases: the worst of the 30 runs was 8 cycles (70.02 ns), both on the RTL of commit 2f23a05 and on the routed netlist of its layout with the kit's cell models (simulated without cell delays, so the figure counts cycles and not the delay of the wires).
+``make measure`` runs a probe of this on the sign-off bench over both far-node periods and 15 lane phases: the worst of the 30 runs was 8 cycles, both on the RTL of commit 75ffadb (70.25 ns) and on the routed netlist of its layout, run 15 (70.15 ns), with the kit's cell models (simulated without cell delays, so the figure counts cycles and not the delay of the wires).
 
 The block is timed with every input driven by an sg13g2_buf_2 (clock inputs by an sg13g2_buf_8) and every output loaded with 20 fF, except the lane outputs at 40 fF.
 The chip must drive at least as strongly and load no more.
@@ -219,9 +219,9 @@ Supplies and power
 
 The supplies are VDD and VSS.
 Their pins are TopMetal1 straps 6 um wide that run north to south over almost the whole height of the block, VDD and VSS alternating every 50 um, so each net has a strap every 100 um.
-The positions below are the strap centrelines in the layout of commit 2f23a05, from the die's south-west corner.
+The positions below are the strap centrelines in the layout of commit 75ffadb (run 15), from the die's south-west corner.
 
-.. list-table:: TopMetal1 supply straps, layout of commit 2f23a05
+.. list-table:: TopMetal1 supply straps, layout of commit 75ffadb (run 15)
    :header-rows: 1
    :widths: 10 10 40 12 28
 
@@ -232,16 +232,16 @@ The positions below are the strap centrelines in the layout of commit 2f23a05, f
      - y (um)
    * - VDD
      - 24
-     - 104.16 to 2,404.16, every 100
+     - 112.80 to 2,412.80, every 100
      - 6
-     - 22.46 to 1,625.62
+     - 22.46 to 1,637.37
    * - VSS
      - 24
-     - 54.16 to 2,354.16, every 100
+     - 62.80 to 2,362.80, every 100
      - 6
-     - 22.05 to 1,626.03
+     - 22.05 to 1,636.96
 
-A few shorter TopMetal1 pieces near the west and east edges (VDD at x = 26.54, VSS at x = 35.66 and 2,415.98) belong to the same pins.
+A few shorter TopMetal1 pieces near the west and east edges (VDD at x = 31.10, VSS at x = 40.22 and 2,429.66) belong to the same pins.
 They need no feed of their own.
 
 The chip feeds the straps from TopMetal2 straps that run east to west, VDD at y = 122.68 + 200 j um and VSS at y = 222.68 + 200 j um (j = 0 to 7), with a TopVia2 at every crossing with a block strap of the same net.
@@ -251,7 +251,7 @@ A chip strap crosses the block's straps of the other net without a via.
 The static drop limit of the specification is 3% per rail for the chip and the block together.
 The block takes 1% (12 mV at the typical 1.2 V), from its TopMetal1 pins down to the cells and macro pins, and the chip keeps 2% for its own path from the pads to those pins.
 
-.. list-table:: Static drop in the block, sign-off of the layout of commit 2f23a05 (record 13)
+.. list-table:: Static drop in the block, sign-off of the layout of commit 75ffadb (run 15)
    :header-rows: 1
    :widths: 10 16 16 22 36
 
@@ -261,18 +261,18 @@ The block takes 1% (12 mV at the typical 1.2 V), from its TopMetal1 pins down to
      - of the block's 12 mV
      - where
    * - VDD
-     - 0.535 mV
-     - 0.045%
-     - 4.5%
-     - ``g_link[0].u_multilane.rx_data[1]`` at (746.9, 358.6) um
+     - 0.572 mV
+     - 0.048%
+     - 4.8%
+     - ``u_vc_tx._2160_`` at (872.6, 880.4) um
    * - VSS
-     - 0.900 mV
-     - 0.075%
-     - 7.5%
-     - ``clkbuf_3_2__f_core_clk`` at (1,580.4, 475.9) um
+     - 0.873 mV
+     - 0.073%
+     - 7.3%
+     - ``clkbuf_4_0__f_core_clk`` at (1,589.0, 468.3) um
 
-The check takes the power of every instance from sign-off's power analysis of the workload, 63.6 mW for the whole block in the typical corner, of which 22.8 mW are standard cells and the rest the SRAMs.
-That is about 53 mA under full load.
+The check takes the power of every instance from sign-off's power analysis of the workload, which gave 62.9 mW for the whole block in the typical corner in run 15, of which 40.4 mW are the SRAMs and 22.5 mW the standard cells.
+That is about 52 mA under full load.
 ``make power-ratio`` gives 4.3 mW of standard-cell power in idle with the links up (record 13).
 
 Scan
@@ -280,9 +280,9 @@ Scan
 
 The block has 16 scan chains, each inside one clock domain, so no lockup latches are needed.
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]`` and shifts on the rising edge of its clock.
-The lengths are those of the layout's scan chain file (``build/pnr/place/scan_chains.tsv``) for the layout of commit 2f23a05.
+The lengths are those of the layout's scan chain file (``build/pnr/place/scan_chains.tsv``) for the layout of commit 75ffadb (run 15).
 
-.. list-table:: Scan chains, layout of commit 2f23a05
+.. list-table:: Scan chains, layout of commit 75ffadb (run 15)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -295,17 +295,17 @@ The lengths are those of the layout's scan chain file (``build/pnr/place/scan_ch
    * - 1
      - ``cfg_clk``
      - 289
-   * - 2
+   * - 2 to 5, 7 to 10
      - ``core_clk``
-     - 412
-   * - 3 to 11
+     - 432
+   * - 6, 11
      - ``core_clk``
-     - 413
+     - 433
    * - 12 to 15
      - ``rx_clk0`` to ``rx_clk3``, one each
      - 196
 
-That is 5,490 flip-flops, and a load or unload takes 413 shift cycles, 16.5 us at 25 MHz.
+That is 5,683 flip-flops, and a load or unload takes 433 shift cycles, 17.3 us at 25 MHz.
 
 The ``shift`` mode is timed at 40 ns on every clock, for a tester at 25 MHz.
 The tester may change ``scan_in[N]`` from the edge of chain N's clock on and must have it settled 30 ns before the next edge, and ``scan_out[N]`` is valid from 10 ns before the next edge until that edge, both counted from the mean clock arrival at the registers as in Port timing.
@@ -336,9 +336,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views below into ``build/views`` from the routed database of ``make pnr-final`` and the sign-off run of that layout, which ``make signoff`` leaves in ``build/signoff/full`` (``VIEWS_SIGNOFF=DIR`` names another).
-It only reads them, so it is run again after every new layout and its sign-off, and it took 1 min 48 s on the layout of commit 2f23a05, most of it in the eight timing sessions of its check.
+It only reads them, so it is run again after every new layout and its sign-off.
+On the layout of commit 75ffadb (run 15) it took about 33 s by the times of the files that it wrote, 11 s of them in the eight timing sessions of its check.
 The design is not signed off yet (see the README), so these are the views of the current routed database.
-Unless a sentence names another run, the figures in this section come from that run.
+The figures in this section come from run 15 unless a sentence names another run.
 
 .. list-table::
    :header-rows: 1
@@ -348,19 +349,19 @@ Unless a sentence names another run, the figures in this section come from that 
      - content
      - made by
    * - ``birdwing_sfn.gds``
-     - the routed block with both SRAM layouts, Metal1 to TopMetal1, 2,442.72 x 1,648.08 um, without metal fill
+     - the routed block with both SRAM layouts, Metal1 to TopMetal1, 2,460.48 x 1,659.42 um, without metal fill
      - copy of the flow's final GDS
    * - ``birdwing_sfn.lef``
      - the outline, 377 signal pins (232 on Metal2 along the north and south edges, 145 on Metal3 along the west edge), VDD and VSS on TopMetal1, and an obstruction over the whole outline on Metal1 to TopMetal1
      - abstract of the final database, read back by the layout tool and compared with the block's ports
    * - ``birdwing_sfn.v``
-     - the routed netlist, 31,120 instances with the scan chains and the tie cells, and no physical-only cells
+     - the routed netlist, 34,302 instances with the scan chains and the tie cells, and no physical-only cells
      - copy of the flow's final netlist
    * - ``birdwing_sfn_slow.lib``, ``birdwing_sfn_fast.lib``
      - timing model of the ``func`` mode, one cell ``birdwing_sfn`` with 377 signal pins and VDD and VSS
      - written from the final database with the SPEF of its corner, one corner per session
    * - ``birdwing_sfn_slow.spef``, ``birdwing_sfn_fast.spef``
-     - parasitics of the 31,570 routed nets
+     - parasitics of the 34,755 routed nets
      - extraction of the final database with the kit's rules
    * - ``birdwing_sfn_func_slow.sdc``, ``birdwing_sfn_func_fast.sdc``, ``birdwing_sfn_shift_slow.sdc``, ``birdwing_sfn_shift_fast.sdc``
      - the block's constraints of the ``func`` and ``shift`` modes, standing alone, one file for each corner, with every port delay as a number
@@ -397,9 +398,9 @@ Parasitics
 The kit's reference extraction rules (``IHP_rcx_patterns.rules``, the same file as in the flow's platform) hold one typical model.
 Sign-off makes its slow and fast wires from that extraction by scaling every capacitance by 1.12 or 0.88 and keeping the resistance, and we do the same.
 The two SPEF files therefore hold the same extraction and differ only in the capacitance unit of their header (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``).
-Their nominal net capacitance adds up to 360.5 pF, where the sign-off run on the same layout extracted 353.1 pF, 2% less.
+Their nominal net capacitance adds up to 378.8 pF, where the sign-off run on the same layout extracted 370.3 pF, 2% less.
 The kit also has minimum, nominal and maximum rules made with open tools.
-We do not use them, because the nominal set gave 921 pF on the same layout in a trial extraction.
+We do not use them, because the nominal set gave 921 pF in a trial extraction of the layout of commit 2f23a05, against 360.5 pF from the reference rules.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -407,7 +408,7 @@ Timing models
 The models are written with the ``func`` constraints on the built clock tree, so the clocks are propagated and the port budgets stand at the mean clock arrival, as at sign-off.
 The constraints for the model leave out the ``sg13g2_buf_8`` driving cell of the clock ports, since the model would count it into every arc and the chip's own clock driver would then be counted twice.
 Each corner is written in a session of its own, because with both corners loaded the fast model gets the slow corner's clock-to-output.
-Read with OpenSTA, the clock-to-output delay of ``m_axis_tvalid`` into 20 fF with propagated clocks is 2.41 ns in the slow model and 0.95 ns in the fast one.
+Read with OpenSTA, the clock-to-output delay of ``m_axis_tvalid`` into 20 fF with propagated clocks is 2.98 ns in the slow model and 1.18 ns in the fast one.
 
 Each model holds clock-to-output arcs on 150 outputs, setup and hold arcs on 172 inputs, the insertion delay, minimum period and pulse width of the six clock inputs, and a combinational arc from ``core_clk`` to each of ``tx_clk0`` to ``tx_clk3``.
 The chip must declare the forwarded clocks as generated clocks on those pins itself.
@@ -415,7 +416,7 @@ The resets and ``rx_lockN`` get setup arcs to the clocks of the synchronizers th
 
 The models leave out the following:
 
-* The derates. The delays stand without the 5% early and late derate of sign-off, so the chip applies its own 5% cell derate to the block's arcs. With that derate, the arrivals at ``m_axis_tvalid``, ``irq`` and ``s_axis_tready`` from the models matched the block's flat timing with the same SPEF within 2 ps at both corners in a check with OpenSTA.
+* The derates. The delays stand without the 5% early and late derate of sign-off, so the chip applies its own 5% cell derate to the block's arcs. With that derate, the arrivals at ``m_axis_tvalid``, ``irq`` and ``s_axis_tready`` from the models matched the block's flat timing with the same SPEF within 2 ps at both corners in a check with OpenSTA on the layout of commit 2f23a05, which was not repeated on run 15.
 * The exceptions between clocks, that is the 8 ns bounds and the hold exceptions between the lane clocks and ``core_clk``. They act only on paths inside the block.
 * The 8 ns bound on the resets and ``rx_lockN``, which has no clock. The block's own sign-off times it.
 * The ``shift`` mode. The chip times scan shift with the netlist, the SPEF and ``birdwing_sfn_shift_slow.sdc`` or ``birdwing_sfn_shift_fast.sdc``.
@@ -426,9 +427,9 @@ Other views
 ~~~~~~~~~~~
 
 The LEF blocks every layer that the block uses over the whole outline, because the chip routes only TopMetal2 over it.
-Its signal pins carry the antenna areas of the wires and gates behind them (gate area on 186 inputs, diffusion area on 178 pins).
+Its signal pins carry the antenna areas of the wires and gates behind them (gate area on 186 inputs, diffusion area on 180 pins).
 
-The layout's 127,987 fill cells and 12 antenna diodes (``sg13g2_antennanp``) are left out of the netlist, and so are the supply connections.
+The layout's 133,753 fill cells and 11 antenna diodes (``sg13g2_antennanp``) are left out of the netlist, and so are the supply connections.
 
 ``birdwing_sfn_final.sdc`` was written by the flow with ``test_mode`` and ``scan_en`` free and with the reference pins as they were after the clock tree, so it is not a sign-off constraint.
 
@@ -441,17 +442,17 @@ None of them sources a script, defines a procedure or names a reference pin.
 
 The mean clock arrival that a port delay counts from differs by more than 1 ns between the corners, so there is one file for each mode and corner.
 The chip reads ``birdwing_sfn_MODE_slow.sdc`` for setup and hold at the slow corner and ``birdwing_sfn_MODE_fast.sdc`` for both at the fast corner.
-A file read at the other corner gives wrong figures: the slow ``func`` file read at the fast corner shows 1.82 ns of setup where sign-off has 3.13 ns, and -1.23 ns of hold where sign-off has 0.04 ns.
+A file read at the other corner gives wrong figures: the slow ``func`` file read at the fast corner shows 2.03 ns of setup where sign-off has 3.35 ns, and -1.27 ns of hold where sign-off has 0.02 ns.
 
 ``flow/views_sdc.tcl`` reads the committed file of a mode on the final database with the sign-off parasitics, in a session of its own for each corner.
 It records every command and measures the mean clock arrival at the registers of each clock, leaving out the SRAM clock pins, which the tree takes early on purpose.
 ``scripts/write_views_sdc.tcl`` then writes the file of that corner.
 An input delay is its budget plus the mean arrival, since the chip launches the data at the registers' edge, and an output delay is its budget minus the mean arrival, since the chip captures at that edge.
 As at sign-off, the ``-max`` values take the late arrival for inputs and the early one for outputs, and the ``-min`` values the other way round, all at the file's own corner.
-For example, the AXI4-Stream inputs of the ``func`` mode get ``-max 7.7427`` (5.5 + 2.2427) and ``-min 2.0291`` in the slow file and ``-max 6.4298`` and ``-min 0.8412`` in the fast one.
-Its outputs get ``-max 3.4709`` (5.5 - 2.0291) and ``-min -2.2427`` in the slow file and ``-max 4.6588`` and ``-min -0.9298`` in the fast one.
+For example, the AXI4-Stream inputs of the ``func`` mode get ``-max 7.7959`` (5.5 + 2.2959) and ``-min 2.0772`` in the slow file and ``-max 6.4782`` and ``-min 0.8850`` in the fast one.
+Its outputs get ``-max 3.4228`` (5.5 - 2.0772) and ``-min -2.2959`` in the slow file and ``-max 4.6150`` and ``-min -0.9782`` in the fast one.
 
-.. list-table:: Mean clock arrival at the registers, layout of commit 2f23a05, sign-off parasitics (ns)
+.. list-table:: Mean clock arrival at the registers, layout of commit 75ffadb (run 15), sign-off parasitics (ns)
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -462,49 +463,50 @@ Its outputs get ``-max 3.4709`` (5.5 - 2.0291) and ``-min -2.2427`` in the slow 
      - fast, early
      - fast, late
    * - ``core_clk``
-     - 4,129
-     - 2.0291
-     - 2.2427
-     - 0.8412
-     - 0.9298
+     - 4,322
+     - 2.0772
+     - 2.2959
+     - 0.8850
+     - 0.9782
    * - ``cfg_clk``
      - 577
-     - 1.9527
-     - 2.1583
-     - 0.8114
-     - 0.8969
+     - 2.0518
+     - 2.2678
+     - 0.8639
+     - 0.9549
    * - ``rx_clk0``
      - 196
-     - 0.9695
-     - 1.0715
-     - 0.4091
-     - 0.4522
+     - 0.8648
+     - 0.9559
+     - 0.3682
+     - 0.4070
    * - ``rx_clk1``
      - 196
-     - 0.9396
-     - 1.0385
-     - 0.3988
-     - 0.4408
+     - 0.7831
+     - 0.8655
+     - 0.3377
+     - 0.3732
    * - ``rx_clk2``
      - 196
-     - 0.9156
-     - 1.0120
-     - 0.3856
-     - 0.4262
+     - 0.9115
+     - 1.0074
+     - 0.3840
+     - 0.4245
    * - ``rx_clk3``
      - 196
-     - 0.7777
-     - 0.8596
-     - 0.3263
-     - 0.3606
+     - 0.9565
+     - 1.0571
+     - 0.4006
+     - 0.4428
 
 A plain number loses the credit that the timer gives for the clock path shared by the launching register and sign-off's reference register.
-The AXI4 and scan ports therefore read up to 0.15 ns worse than with the committed constraints (0.13 ns at ``s_axil_wready`` for ``func`` setup and 0.15 ns at ``scan_out[2]`` for ``shift`` hold, both at the slow corner).
-The worst slack of the block is not on a port, and it agrees with sign-off.
+The AXI4 and scan ports therefore read up to 0.19 ns worse than with the committed constraints (at ``m_axis_tdata[10]`` for ``func`` setup and at ``m_axis_tdata[2]`` for ``func`` hold, both at the slow corner, and by the same amounts in the ``shift`` mode).
+At the slow corner this puts the worst hold slack of both modes on the AXI4-Stream output ``m_axis_tdest[1]``, 0.05 ns below the sign-off figure, which lies inside the block.
+Every other worst slack agrees with sign-off within 2 ps.
 
 With the sign-off parasitics, the stand-alone files give the worst slack below on the hand-off netlist in the layout tool, each at its own corner, against the sign-off figures of the same layout.
 
-.. list-table:: Worst slack, layout of commit 2f23a05 (ns)
+.. list-table:: Worst slack, layout of commit 75ffadb, run 15 (ns)
    :header-rows: 1
    :widths: 16 16 24 22 22
 
@@ -516,45 +518,45 @@ With the sign-off parasitics, the stand-alone files give the worst slack below o
    * - ``func``
      - setup
      - slow_1p08V_125C
-     - 0.8775
-     - 0.8772
+     - 1.4061
+     - 1.4067
    * - ``func``
      - hold
      - slow_1p08V_125C
-     - 0.2090
-     - 0.2091
+     - 0.1911
+     - 0.2454
    * - ``func``
      - setup
      - fast_1p32V_m40C
-     - 3.1340
-     - 3.1345
+     - 3.3496
+     - 3.3498
    * - ``func``
      - hold
      - fast_1p32V_m40C
-     - 0.0429
-     - 0.0426
+     - 0.0226
+     - 0.0229
    * - ``shift``
      - setup
      - slow_1p08V_125C
-     - 1.2767
-     - 1.2772
+     - 1.5881
+     - 1.5893
    * - ``shift``
      - hold
      - slow_1p08V_125C
-     - 0.2090
-     - 0.2091
+     - 0.1911
+     - 0.2409
    * - ``shift``
      - setup
      - fast_1p32V_m40C
-     - 5.3411
-     - 5.3412
+     - 5.4309
+     - 5.4310
    * - ``shift``
      - hold
      - fast_1p32V_m40C
-     - 0.0429
-     - 0.0426
+     - 0.0213
+     - 0.0214
 
-The hand-off SPEF is the layout tool's own extraction, on which the mean ``core_clk`` arrival at the slow corner comes out 2.1990 ns late, 0.044 ns earlier than with the sign-off parasitics.
+The hand-off SPEF is the layout tool's own extraction, on which the mean ``core_clk`` arrival at the slow corner comes out 2.2180 ns late in run 15, 0.078 ns earlier than with the sign-off parasitics.
 The chip timing the block with that SPEF sees its port paths shifted by about that much.
 
 Check
@@ -571,5 +573,5 @@ A mode fails at a corner when its worst setup or hold slack lies more than 2% of
 It fails too when a port lacks a delay and is neither a clock source nor bounded by a maximum delay (only the resets and ``rx_lockN`` are), when the stand-alone SDC leaves a gap in ``check_setup`` that the committed one does not, and when the sign-off run is of another layout by the hash of its DEF.
 A missing or incomplete report and a line that cannot be read fail as well.
 
-On a copy of the views whose ``birdwing_sfn_func_fast.sdc`` was replaced by the slow file, the check failed with ``MISS func setup slack 1.8211 ns at fast_1p32V_m40C is more than 0.200 ns from sign-off's 3.1345 ns``, the same for hold (-1.2345 ns against 0.0426 ns), and ``RESULT FAIL``.
+On a copy of the views of run 15 whose ``birdwing_sfn_func_fast.sdc`` was replaced by the slow file, the check failed with ``MISS func setup slack 2.0319 ns at fast_1p32V_m40C is more than 0.200 ns from sign-off's 3.3498 ns``, the same for hold (-1.2697 ns against 0.0229 ns), a port slack move of more than 0.2 ns on 178 ports for setup and 176 for hold, and ``RESULT FAIL``.
 On a copy whose ``birdwing_sfn_shift_slow.sdc`` lost both input delays of the AXI4-Stream inputs, it failed with ``MISS shift at slow: ports without a delay, a clock or a maximum delay: m_axis_tready s_axis_tdata[0] ...`` and ``RESULT FAIL``.
