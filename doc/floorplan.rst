@@ -43,7 +43,7 @@ A change of 10% in the cell area moves each side of the core by about 1.5%.
 The layout flow therefore derives the outline from the synthesized netlist in the same way.
 It counts every flip-flop at the size of its scan twin, adds 15% for the repair buffers and the clock tree, and keeps at least 20 um between core and die edge.
 The core is snapped to the kit's 0.48 x 3.78 um site, and the macro rows keep their places, so only the logic bands and the side margins follow the cell area.
-The layout of sign-off run 13 (commit 2f23a05) has a die of 2,442.72 x 1,648.08 um.
+The layout of sign-off run 15 (commit 75ffadb) has a die of 2,460.48 x 1,659.42 um.
 
 Bands and columns
 -----------------
@@ -269,7 +269,7 @@ The farthest leaves, in the corners of the lane band, are about 1.7 mm of wire f
 The root gates cost 0.3 ns of the budget (the kit gives 0.26 ns for sg13g2_slgcp_1 at a light load), and the plan keeps 0.2 ns in hand.
 The logic leaves are balanced within 0.15 ns of their target, and the SRAM clock pins are taken 0.3 ns early within 0.1 ns.
 The whole tree then spans 0.55 ns against the skew limit of 0.6 ns.
-On the layout of sign-off run 13, ``make measure`` reports an insertion delay of 2.35 ns and a register skew of 0.24 ns at the slow corner, 0.42 ns with the SRAM pins taken early.
+On the layout of sign-off run 15, ``make measure`` reports an insertion delay of 2.47 ns and a register skew of 0.29 ns at the slow corner, 0.57 ns with the SRAM pins taken early.
 
 The early SRAM clock helps the slowest path in the block, from a retry buffer to its read data register.
 In the slow corner the 1024x32 macro's clock-to-output is about 7.45 ns, or 7.8 ns with the 5% late derate.
@@ -287,12 +287,12 @@ The data at ``rx_dataN`` can change as early as 2.0 ns after the clock edge at t
 The input register must not see that change at the same edge, so the clock's insertion delay L, with the late derate, plus the hold uncertainty of 0.05 ns must stay below 2.0 ns.
 The scan flip-flop's hold time is within about 0.1 ns of zero at normal slews, so L must be below (2.0 - 0.05) / 1.05 = 1.86 ns, about 1.9 ns.
 We aim at 1.0 ns, which keeps 0.9 ns of hold margin.
-On the layout of sign-off run 13 the lane trees reach 0.88 to 1.09 ns at the slow corner, with 0.05 ns of skew at most.
+On the layout of sign-off run 15 the lane trees reach 0.89 to 1.08 ns at the slow corner, with 0.04 ns of skew at most.
 Setup is no concern here, because the data is stable 4.5 ns after the edge and the slack is about 5 ns plus L.
 
 The write pointer leaves the lane domain as four Gray bits.
 The pointer flip-flops and the first stage of their synchronizer sit next to each other, so the bit-to-bit spread is a few tens of picoseconds against the limit of 1.0 ns, and each bit arrives well within 8 ns.
-On the layout of sign-off run 13, ``make measure`` reports 0.43 ns of spread at most and 0.77 ns for the longest bit, at the slow corner.
+On the layout of sign-off run 15, ``make measure`` reports 0.25 ns of spread at most and 0.61 ns for the longest bit, at the slow corner.
 
 Forwarded clocks
 ----------------
@@ -377,5 +377,5 @@ Status
 ------
 
 The budgets in this document are derived as shown.
-The figures measured on a layout name their run: the outline, the insertion delay and skew of the trees and the Gray-bus spread come from the layout of sign-off run 13, and the drop in the block and the forwarded clock arrivals are given in the Birdwing-SFN integration note.
+The figures measured on a layout name their run: the outline, the insertion delay and skew of the trees and the Gray-bus spread come from the layout of sign-off run 15 (commit 75ffadb), and the drop in the block and the forwarded clock arrivals are given in the Birdwing-SFN integration note.
 The CI floorplan check holds the placed design to the utilization, keep-outs, pin sides, macro orientation and routing layers, and the global-route congestion report of each layout run shows whether the channels hold the budget above.
