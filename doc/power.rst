@@ -272,7 +272,7 @@ Measured
 
 ``make power-ratio`` simulates the idle and workload runs of the testbench on a gate-level netlist, cuts them to the windows that the runs print and reads them into the timer at the typical corner.
 On the routed netlist (``POWER_STAGE=final``) it takes a typical-corner SPEF of the final layout.
-The figures below come from ``make synth``, ``make pnr-final`` and ``make power-ratio`` on the RTL with the node restart before the unit clock gates (commit 63c146c and later, before) and on the RTL with them (after), laid out with the tree builder's own choice of buffers; the last row is the layout of sign-off run 13 with sign-off's typical SPEF.
+The figures below come from ``make synth``, ``make pnr-final`` and ``make power-ratio`` on the RTL with the node restart before the unit clock gates (commit 63c146c and later, before) and on the RTL with them (after), laid out with the tree builder's own choice of buffers; the last two rows are the layouts of sign-off runs 13 (commit 2f23a05) and 15 (commit 75ffadb) with sign-off's typical SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +302,10 @@ The figures below come from ``make synth``, ``make pnr-final`` and ``make power-
      - 4.31
      - 22.8
      - 18.9%
+   * - routed, after, run 15, full load only (sign-off's typical SPEF)
+     -
+     - 22.8
+     -
 
 The breakdown below was taken on trial layouts of the same RTL with a clock tree of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` and an ``sg13g2_buf_8`` root, on which the ratio went from 24.2% to 16.2%; that tree was given up because its insertion delay passed the limit of 2.7 ns (run 11), but the cell counts per group hold for the flow's tree too.
 
@@ -352,7 +356,7 @@ Of these gates, 34 open in idle: the forwarded clock and output word gates of th
 The other 47 stay closed in idle, and they are the unit gates above with the older gates beside them, the read gates of the wrappers and the state, status, control and timer gates of the lanes.
 The largest share left is the tree itself, whose buffers carry the clock to the root gates and delay the free sinks to the latency of the gated branches.
 
-On the layout of run 13 the ``core_clk`` tree has an insertion delay of 2.35 ns and a register skew of 0.24 ns at the slow corner (``make measure``), against the limits of 2.7 and 0.6 ns.
+On the layout of run 15 the ``core_clk`` tree has an insertion delay of 2.47 ns and a register skew of 0.29 ns at the slow corner (``make measure``), against the limits of 2.7 and 0.6 ns.
 The slowest enable path into a gate on the trial layouts was the core reset into the frame gate of ``vc_rx``, with 1.66 ns of setup slack at the slow corner.
 
 Memories
