@@ -148,6 +148,16 @@ A dash means the stage did not report the figure.
      - 0
      - 31,522
      - 616,584
+   * - 15 node restart by epochs and credit return, release runs from a clean checkout
+     - 75ffadb, b20dfcf
+     - final (routed, ECO, fill, GDS)
+     - +1.419 (sign-off +1.407)
+     - 0
+     - +0.074 (sign-off +0.021)
+     - 134 tracks on 107 gcell edges over adjusted capacity
+     - 0
+     - 34,313
+     - 647,296
 
 Records
 -------
@@ -165,3 +175,5 @@ Records
 * ``11_idle_power_clock_tree.rst``: where the idle power goes on the routed layout, and four clock tree changes
 * ``12_node_restart_and_idle_gates.rst``: the node restart exchange and the idle-power clock gates, with the rules that bench and model rounds corrected
 * ``13_signoff_restart_gates.rst``: the whole sign-off run on the RTL with the node restart and the idle-power gates
+* ``14_restart_epochs_and_credit_return.rst``: the node restart by epochs and the credit return, with what the review, the models and the bench changed
+* ``15_release.rst``: the release runs of 1.0 from a clean checkout, their verdicts and the table of timing exceptions
