@@ -1,37 +1,79 @@
 name,figure,value
-birdwing_sfn,bench_cycles,30839
+birdwing_sfn,bench_cycles,42703
 birdwing_sfn,bench_idle_cycles,3001
-birdwing_sfn,bench_idle_end_ns,39586
+birdwing_sfn,bench_idle_end_ns,45826
 birdwing_sfn,bench_idle_rx_words,0
 birdwing_sfn,bench_idle_rx_words_per_72,0
-birdwing_sfn,bench_idle_start_ns,9576
+birdwing_sfn,bench_idle_start_ns,15816
 birdwing_sfn,bench_idle_tx_words,0
 birdwing_sfn,bench_idle_tx_words_per_72,0
-birdwing_sfn,bench_rx_words_per_72,66.65
-birdwing_sfn,bench_rx_words_per_72_long_packets,66.65
-birdwing_sfn,bench_rx_words_per_72_single_vc,66.78
-birdwing_sfn,bench_rx_words_per_72_vc_switch,66.62
+birdwing_sfn,bench_reset_both_near_link0_rx_words_per_72,66.45
+birdwing_sfn,bench_reset_both_near_link0_tx_words_per_72,66.42
+birdwing_sfn,bench_reset_both_together_link1_rx_words_per_72,66.44
+birdwing_sfn,bench_reset_both_together_link1_tx_words_per_72,67.15
+birdwing_sfn,bench_reset_case_a_link1_rx_words_per_72,66.79
+birdwing_sfn,bench_reset_case_a_link1_tx_words_per_72,67.27
+birdwing_sfn,bench_reset_case_b_link0_rx_words_per_72,66.79
+birdwing_sfn,bench_reset_case_b_link0_tx_words_per_72,67.27
+birdwing_sfn,bench_reset_case_c_link1_rx_words_per_72,66.79
+birdwing_sfn,bench_reset_case_c_link1_tx_words_per_72,67.22
+birdwing_sfn,bench_reset_case_d_link0_rx_words_per_72,66.67
+birdwing_sfn,bench_reset_case_d_link0_tx_words_per_72,66.57
+birdwing_sfn,bench_reset_case_e_link1_rx_words_per_72,66.79
+birdwing_sfn,bench_reset_case_e_link1_tx_words_per_72,67.32
+birdwing_sfn,bench_reset_case_f_link0_rx_words_per_72,66.79
+birdwing_sfn,bench_reset_case_f_link0_tx_words_per_72,67.15
+birdwing_sfn,bench_reset_far_alone_link1_rx_words_per_72,66.45
+birdwing_sfn,bench_reset_far_alone_link1_tx_words_per_72,66.25
+birdwing_sfn,bench_reset_far_return_link0_rx_words_per_72,66.31
+birdwing_sfn,bench_reset_far_return_link0_tx_words_per_72,66.42
+birdwing_sfn,bench_reset_far_return_vc1_rx_words_per_72,66.47
+birdwing_sfn,bench_reset_far_return_vc1_tx_words_per_72,65.48
+birdwing_sfn,bench_reset_far_twice_link0_rx_words_per_72,66.6
+birdwing_sfn,bench_reset_far_twice_link0_tx_words_per_72,66.3
+birdwing_sfn,bench_reset_late_link_link0_rx_words_per_72,66.4
+birdwing_sfn,bench_reset_late_link_link0_tx_words_per_72,66.46
+birdwing_sfn,bench_reset_link_lost_exchange_link0_rx_words_per_72,66.67
+birdwing_sfn,bench_reset_link_lost_exchange_link0_tx_words_per_72,67.27
+birdwing_sfn,bench_reset_node_alone_link0_rx_words_per_72,66.36
+birdwing_sfn,bench_reset_node_alone_link0_tx_words_per_72,66.57
+birdwing_sfn,bench_reset_node_power_link1_rx_words_per_72,65.56
+birdwing_sfn,bench_reset_node_power_link1_tx_words_per_72,66.42
+birdwing_sfn,bench_reset_node_return_link1_rx_words_per_72,66.43
+birdwing_sfn,bench_reset_node_return_link1_tx_words_per_72,66.46
+birdwing_sfn,bench_reset_node_return_vc1_rx_words_per_72,65.95
+birdwing_sfn,bench_reset_node_return_vc1_tx_words_per_72,65.48
+birdwing_sfn,bench_reset_node_twice_link1_rx_words_per_72,66.79
+birdwing_sfn,bench_reset_node_twice_link1_tx_words_per_72,66.54
+birdwing_sfn,bench_reset_one_link_heard_link1_rx_words_per_72,65.51
+birdwing_sfn,bench_reset_one_link_heard_link1_tx_words_per_72,66.78
+birdwing_sfn,bench_rx_return_cycles_vc_switch,920
+birdwing_sfn,bench_rx_words_per_72,65.58
+birdwing_sfn,bench_rx_words_per_72_long_packets,65.65
+birdwing_sfn,bench_rx_words_per_72_single_vc,65.65
+birdwing_sfn,bench_rx_words_per_72_vc_switch,66.6
+birdwing_sfn,bench_tx_return_cycles_vc_switch,1050
 birdwing_sfn,bench_tx_words_per_72,65.6
-birdwing_sfn,bench_tx_words_per_72_long_packets,67.2
+birdwing_sfn,bench_tx_words_per_72_long_packets,65.6
 birdwing_sfn,bench_tx_words_per_72_single_vc,65.6
-birdwing_sfn,bench_tx_words_per_72_vc_switch,65.6
+birdwing_sfn,bench_tx_words_per_72_vc_switch,67.2
 birdwing_sfn,bench_workload_cycles,10641
 birdwing_sfn,bench_workload_end_ns,119986
-birdwing_sfn,bench_workload_rx_words,9852
-birdwing_sfn,bench_workload_rx_words_per_72,66.66
+birdwing_sfn,bench_workload_rx_words,9704
+birdwing_sfn,bench_workload_rx_words_per_72,65.66
 birdwing_sfn,bench_workload_start_ns,13576
 birdwing_sfn,bench_workload_tx_words,9728
 birdwing_sfn,bench_workload_tx_words_per_72,65.82
-birdwing_sfn,cell_area_um2,616584
-birdwing_sfn,core_area_um2,3.85037e+06
-birdwing_sfn,die_area_um2,4.0258e+06
-birdwing_sfn,excepted_endpoints,14154
+birdwing_sfn,cell_area_um2,647296
+birdwing_sfn,core_area_um2,3.90628e+06
+birdwing_sfn,die_area_um2,4.08297e+06
+birdwing_sfn,excepted_endpoints,14548
 birdwing_sfn,exceptions,14
-birdwing_sfn,hold_slack_ns,0.042615
+birdwing_sfn,hold_slack_ns,0.021398
 birdwing_sfn,max_delays_ns,8
 birdwing_sfn,period_ns,10
-birdwing_sfn,power_mw,63.6084
-birdwing_sfn,setup_slack_ns,0.877236
-birdwing_sfn,synth_cells,22721
-birdwing_sfn,timed_endpoints,34900
-birdwing_sfn,wire_length_um,2.43093e+06
+birdwing_sfn,power_mw,62.9128
+birdwing_sfn,setup_slack_ns,1.40668
+birdwing_sfn,synth_cells,24311
+birdwing_sfn,timed_endpoints,36124
+birdwing_sfn,wire_length_um,2.57321e+06
