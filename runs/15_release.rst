@@ -43,10 +43,41 @@ Every other check passed. Excerpts of the report:
 
 The project's own checks on the same layout: the routed netlist equal to the synthesized one, scan shift through 16 chains (5,683 flip-flops, 196 to 433 long) with ``rx_lock`` low, high and random, and the four-state simulation pass; ``make measure`` gives the figures of the README table; ``make model`` fails on the restart model's time-out and stopped there, so the credit model was run alone afterwards (no error, 11.3 million states in 123 s), and ``make model`` now goes on after a failure.
 
+Second run: commit b20dfcf
+--------------------------
+
+The same ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clean checkout of b20dfcf, which holds the three bench corrections and the documents, started at 23:35.
+Synthesis and the layout came out the same as in the first run (24,311 cells, 34,313 instances, the same DEF figures).
+``SIGNOFF PASS birdwing_sfn: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, after 66 minutes of ``signoff run`` (drc took 3,967 s, with the landing check of the same commit running beside it).
+``--record`` renewed ``runs/signoff.csv`` from this run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - excerpt
+   * - slack, both modes
+     - as in the first run: setup 1.407 ns at slow, hold 0.023 ns in ``func`` and 0.021 ns in ``shift`` (``scan_in[2]`` to ``g_lane[1].u_ctrl.tx_data[0]``) at fast
+   * - bench, goals
+     - 12 runs, each ``BENCH PASS``; 65.6 words in 72 cycles out and 65.58 in; reset_core 20 cases, each link alone 65.48 out and 65.51 in at least, 0 scoreboard errors; link_drop 84 packets to the far node and 98 to ``m_axis``, 0 errors
+   * - gatesim
+     - the 12 runs pass on the synthesized and the final netlist from every start (24 of 24)
+   * - mutants
+     - 26 of 30 caught over all modules (86.7%, at least 85), 17 of 20 in control (85%, at least 70); survivors argued in ``tb/README.rst``
+   * - coverage
+     - lines 99.667%, branches 98.745%
+   * - power, ir, drc, lvs
+     - 62.91 mW; VDD 0.048%, VSS 0.073%; 0 markers of 862 rules; clean
+   * - goals
+     - die 4,082,970 um2 against at most 4,100,000
+
+OWN_CHECKS
+
 Timing exceptions
 -----------------
 
-``make exceptions`` on the layout of 75ffadb, the sign-off parasitics and each mode's committed constraints.
+``make exceptions`` on the layout of 75ffadb (the same in both runs), the sign-off parasitics and each mode's committed constraints.
 Endpoint pins are those of the paths that an exception changes; case analysis is left out of the total, which equals the sign-off figure (1,678 in ``func`` and 12,870 in ``shift``).
 None of them is a multicycle path or a false path inside one clock: every one is between asynchronous clocks, from a port with no clock, or a constant on the test controls.
 
