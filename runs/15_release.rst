@@ -6,7 +6,7 @@ The RTL of record 14 was signed off by ``make signoff SIGNOFF_FLAGS=--record`` f
 First run: commit 75ffadb
 -------------------------
 
-Started at 21:57 on the day's session, the layout was ready after 6 minutes and the ``signoff run`` after 62 more.
+Started at 21:57, about three and a half hours into the session, the layout was ready after 6 minutes and the ``signoff run`` after 62 more; the whole target took 5,697 s.
 ``SIGNOFF FAIL birdwing_sfn (not signed off): 27 passed; failed: mutants, gatesim``.
 
 * gatesim: reset_core failed on both netlists from the random starts 2 and 3, in the late_link case, at the short check that the link not measured at full rate still carries traffic: ``link 1 alone carried 80 words to the far node and 131 to m_axis in 200 cycles, fewer than 128``.
@@ -46,7 +46,7 @@ The project's own checks on the same layout: the routed netlist equal to the syn
 Second run: commit b20dfcf
 --------------------------
 
-The same ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clean checkout of b20dfcf, which holds the three bench corrections and the documents, started at 23:35.
+The same ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clean checkout of b20dfcf, which holds the three bench corrections and the documents, started at 23:35, five hours into the session.
 Synthesis and the layout came out the same as in the first run (24,311 cells, 34,313 instances, the same DEF figures).
 ``SIGNOFF PASS birdwing_sfn: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, after 66 minutes of ``signoff run`` (drc took 3,967 s, with the landing check of the same commit running beside it).
 ``--record`` renewed ``runs/signoff.csv`` from this run.
@@ -72,7 +72,9 @@ Synthesis and the layout came out the same as in the first run (24,311 cells, 34
    * - goals
      - die 4,082,970 um2 against at most 4,100,000
 
-OWN_CHECKS
+The project's own checks of ``make signoff`` on this run: the routed netlist equal to the synthesized one, scan shift through the 16 chains with ``rx_lock`` low, high and random and the four-state simulation pass; ``make measure`` and ``make exceptions`` pass with the figures of the first run; ``make power-ratio`` gives ``power_ratio: PASS, idle is 19.8% of full load, limit 20%`` (4.517 mW idle, 22.8 mW load), with the idle window now from 15,816 ns; ``make views`` passes its check (377 pin rows for 377 ports, the stand-alone constraints of both modes at both corners within the record tolerance of the sign-off figures). ``make model`` passes the message, pipeline and credit models (7.1 million states in 206 s, 1.4 million in 69 s, 11.3 million in 134 s) and fails on the restart model's time-out of five minutes, the item in ``signoff/pending``; ``make vc-bench`` passes at NUM_VC = 2, 4 and 8 with the figures of record 14.
+``make signoff`` therefore ended with status 2 after 6,562 s (109 minutes, the landing check of the same commit running beside it for its first 10), its one failed step being ``make model``.
+The landing check (``.ci/run`` with an empty HOME on a clean clone of commit de520e1, which has the same design, bench and flow as b20dfcf) passed in 557 s.
 
 Timing exceptions
 -----------------
