@@ -1,33 +1,30 @@
--- Node restart by epochs, two nodes and two links, by link word
+-- Node restart by epochs: the exchange and the heard gate, two nodes and two links, by link word
 
+-- The faults are run in five configurations (model/Makefile sets the last
+-- four constants): two core resets of node 0, two of node 1, one of each,
+-- and one core reset of either node with one link loss.
 const
-  SEQ_MOD: 2;
-  HALF: 1;
-  TAG_MOD: 2 * SEQ_MOD;
-  WINDOW: 1;
-  POOL: 1;
   DEPTH: 1;
   EPOCH_MOD: 2;
   RESETS: 2;
+  NODE0_RESETS: 1;
+  NODE1_RESETS: 1;
   LOSSES: 1;
 
 type
   -- node 0 sends the frames and node 1 takes them
   Node: 0..1;
   Link: scalarset(2);
-  Seq: 0..SEQ_MOD-1;
-  Tag: 0..TAG_MOD-1;
   Epoch: 0..EPOCH_MOD-1;
 
-  -- A frame is one word. FRAME and ACK carry the frame count modulo
-  -- TAG_MOD, and the protocol reads only its low bit, the sequence number.
-  -- The count is also the credit count, since one VC carries every frame.
-  -- FCT carries the grant count of node 1 and nothing from node 0, since no
-  -- frames go to node 0.
+  -- Counts are left out. Node 0 copies one frame in each reset state, on
+  -- the grant of one slot that node 1 gives at its reset, and node 1 gives
+  -- no further grant, so FRAME, ACK and FCT carry no number. The frame
+  -- numbers and counts between two exchanges are the messages and credit
+  -- models' part.
   Kind: enum { RESTART, ANSWER, REPORT, FCT, FRAME, ACK };
   Word: record
     kind: Kind;
-    value: Tag;
     epoch: Epoch;
     echo: Epoch;
     -- in flight towards its node when that node's quiet started, and in
@@ -59,11 +56,8 @@ type
     -- before the far node's quiet started
     answer: array [Link] of boolean;
     echo: array [Link] of Epoch;
-    fct: array [Link] of boolean;
     answer_marked: array [Link] of boolean;
-    fct_marked: array [Link] of boolean;
     answer_back: array [Link] of boolean;
-    fct_back: array [Link] of boolean;
   end;
 
   Ghost: record
@@ -79,6 +73,9 @@ type
     owed: boolean;
     -- the link brought a RESTART_ACK sent after the latest restart
     synced: array [Link] of boolean;
+    -- the far node took an FCT of this node since the latest event that
+    -- the FCT refresh follows
+    fed: boolean;
   end;
 
 var
@@ -91,49 +88,21 @@ var
   channel: array [Node] of array [Link] of Channel;
   node: array [Node] of Flags;
 
-  -- sender, node 0
-  wr: Tag;
-  rel: Tag;
-  rd: array [Link] of Tag;
-  grant: Tag;
+  -- sender, node 0: the grant taken, the frame copied and released
+  credit: boolean;
+  copied: boolean;
+  released: boolean;
 
-  -- receiver, node 1
-  expected: Tag;
-  granted: Tag;
-  pool: 0..POOL;
+  -- receiver, node 1: the frame accepted
+  accepted: boolean;
 
   -- for the checks only
   ghost: array [Node] of Ghost;
   flowing: boolean;
+  rest: boolean;
   resets_left: 0..RESETS;
+  node_resets_left: array [Node] of 0..RESETS;
   losses_left: 0..LOSSES;
-
--- Sequence arithmetic
-
-function seq(t: Tag): Seq;
-begin
-  return t % SEQ_MOD;
-end;
-
-function dist(a: Tag; b: Tag): Seq;
-begin
-  return (seq(a) + SEQ_MOD - seq(b)) % SEQ_MOD;
-end;
-
-function span(a: Tag; b: Tag): Tag;
-begin
-  return (a + TAG_MOD - b) % TAG_MOD;
-end;
-
-function advance(t: Tag; n: Tag): Tag;
-begin
-  return (t + n) % TAG_MOD;
-end;
-
-function outstanding(): Seq;
-begin
-  return dist(wr, rel);
-end;
 
 function far(n: Node): Node;
 begin
@@ -203,11 +172,8 @@ procedure clear_registers(n: Node; l: Link);
 begin
   node[n].answer[l] := false;
   undefine node[n].echo[l];
-  node[n].fct[l] := false;
   node[n].answer_marked[l] := false;
-  node[n].fct_marked[l] := false;
   node[n].answer_back[l] := false;
-  node[n].fct_back[l] := false;
 end;
 
 procedure clear_link(l: Link);
@@ -224,7 +190,6 @@ begin
   up[l] := false;
   late[l] := false;
   clear_link(l);
-  undefine rd[l];
   if !exists k: Link do late[k] end then
     late_node := 0;
   end;
@@ -250,9 +215,7 @@ begin
       end;
     end;
     node[far(n)].answer_marked[l] := node[far(n)].answer[l];
-    node[far(n)].fct_marked[l] := node[far(n)].fct[l];
     node[n].answer_back[l] := node[n].answer[l];
-    node[n].fct_back[l] := node[n].fct[l];
   end;
 end;
 
@@ -261,7 +224,7 @@ end;
 function back_pending(n: Node): boolean;
 begin
   for l: Link do
-    if node[n].answer_back[l] | node[n].fct_back[l] then
+    if node[n].answer_back[l] then
       return true;
     end;
     for i: 0..DEPTH-1 do
@@ -288,7 +251,7 @@ begin
     return false;
   end;
   for l: Link do
-    if node[far(n)].answer_marked[l] | node[far(n)].fct_marked[l] then
+    if node[far(n)].answer_marked[l] then
       return false;
     end;
     for i: 0..DEPTH-1 do
@@ -325,54 +288,9 @@ begin
   channel[n][l].used := channel[n][l].used - 1;
 end;
 
--- Channel delay bound
---
--- The harness delay is a fraction of a frame, so no number in flight is
--- ever half a sequence space old. An untimed channel can hold one for
--- ever, so the copy of a new frame waits until every frame and ACK in
--- flight is within HALF frames of it, and a grant waits until every FCT in
--- flight carries the present count. Words from before a restart or a
--- core reset are left out, because their numbers belong to another state.
-
 function current(w: Word): boolean;
 begin
   return !w.old & !w.prior;
-end;
-
-function recent(k: Kind; n: Node; limit: Tag): boolean;
-begin
-  for l: Link do
-    for i: 0..DEPTH-1 do
-      if i < channel[n][l].used then
-        if channel[n][l].words[i].kind = k & current(channel[n][l].words[i])
-           & span(advance(wr, 1), channel[n][l].words[i].value) > limit then
-          return false;
-        end;
-      end;
-    end;
-  end;
-  return true;
-end;
-
-function fct_current(): boolean;
-begin
-  for l: Link do
-    for i: 0..DEPTH-1 do
-      if i < channel[1][l].used then
-        if channel[1][l].words[i].kind = FCT & current(channel[1][l].words[i])
-           & channel[1][l].words[i].value != granted then
-          return false;
-        end;
-      end;
-    end;
-  end;
-  return true;
-end;
-
-procedure request_fct(n: Node; l: Link);
-begin
-  node[n].fct[l] := true;
-  node[n].fct_marked[l] := node[n].fct_marked[l] | inside_quiet(n);
 end;
 
 -- Reset values
@@ -384,22 +302,22 @@ end;
 
 procedure reset_sender();
 begin
-  wr := 0;
-  rel := 0;
-  for l: Link do
-    if up[l] then
-      rd[l] := 0;
-    else
-      undefine rd[l];
-    end;
-  end;
-  grant := 0;
+  credit := false;
+  copied := false;
+  released := false;
 end;
 
 procedure reset_receiver();
 begin
-  expected := 0;
-  granted := 1;
+  accepted := false;
+end;
+
+-- The events after which the FCT refresh runs again
+procedure refresh_again();
+begin
+  for n: Node do
+    ghost[n].fed := false;
+  end;
 end;
 
 -- A link that stays up at the far node for a while only loses the words
@@ -431,14 +349,14 @@ begin
     node[n].heard[l] := false;
     clear_registers(n, l);
     node[far(n)].answer_marked[l] := false;
-    node[far(n)].fct_marked[l] := false;
   end;
   if n = 0 then
     reset_sender();
   else
     reset_receiver();
-    pool := 0;
   end;
+  flowing := false;
+  refresh_again();
 
   ghost[n].moved := false;
   ghost[n].frame_taken := false;
@@ -495,6 +413,8 @@ begin
   else
     reset_receiver();
   end;
+  flowing := false;
+  refresh_again();
   for l: Link do
     if sees_up(n, l) then
       queue_answer(n, l, e);
@@ -509,11 +429,7 @@ begin
   node[m].answering := true;
   node[m].heard[l] := true;
   start_quiet(m);
-  for k: Link do
-    if sees_up(m, k) then
-      request_fct(m, k);
-    end;
-  end;
+  refresh_again();
   if !w.old then
     ghost[m].synced[l] := true;
   end;
@@ -522,42 +438,31 @@ end;
 -- Sender
 
 procedure take_ack(w: Word);
-var t: Tag;
 begin
-  t := w.value;
-  if dist(t, rel) < outstanding() then
-    rel := advance(rel, dist(t, rel) + 1);
-    for l: Link do
-      if up[l] then
-        if dist(rd[l], rel) > outstanding() then
-          rd[l] := rel;
-        end;
-      end;
-    end;
-    assert w.prior | span(expected, rel) <= span(wr, rel)
-      "frame released before it was taken";
+  if copied & !released then
+    assert w.prior | ghost[0].frame_taken "frame released before it was taken";
+    released := true;
     ghost[0].moved := true;
     flowing := true;
   end;
 end;
 
-procedure take_fct(t: Tag);
+procedure take_fct();
 begin
-  if span(t, grant) >= 1 & span(t, grant) < TAG_MOD / 2 then
-    grant := t;
+  if !credit then
+    credit := true;
     ghost[0].moved := true;
   end;
 end;
 
 -- Receiver
 
--- An ACK that finds its channel full is lost. The next duplicate brings
--- another.
+-- An ACK that finds its channel full is lost. A later copy of the frame
+-- brings another.
 procedure ack_up_links();
 var w: Word;
 begin
   w := word(ACK);
-  w.value := advance(expected, TAG_MOD - 1);
   for l: Link do
     if room(1, l) then
       push(1, l, w);
@@ -565,28 +470,16 @@ begin
   end;
 end;
 
--- A frame without a pool slot is not answered, and the retry timeout
--- replays it.
 procedure take_frame(w: Word);
-var t: Tag;
 begin
-  t := w.value;
-  if dist(t, expected) = 0 then
-    assert w.prior | span(granted, expected) > 0
-      "frame beyond the receiver's grant";
-    if pool < POOL then
-      assert w.prior | t = expected "frame taken twice or out of order";
-      expected := advance(expected, 1);
-      pool := pool + 1;
-      ghost[1].moved := true;
-      if current(w) then
-        ghost[0].frame_taken := true;
-      end;
-      ack_up_links();
+  if !accepted then
+    accepted := true;
+    ghost[1].moved := true;
+    if current(w) then
+      ghost[0].frame_taken := true;
     end;
-  elsif dist(t, expected) >= HALF then
-    ack_up_links();
   end;
+  ack_up_links();
 end;
 
 -- Received words
@@ -641,6 +534,8 @@ begin
       assert ghost[m].synced[l] "word taken from a link before its RESTART_ACK";
       assert !ghost[m].owed | w.prior
         "word of a reset far node taken before this node restarted";
+      assert !current(w) | node[m].far_epoch = node[far(m)].epoch
+        "word taken from a far node whose epoch the node has not recorded";
       -- A node that still has to restart may take the far node's words
       -- from before its core reset, and its restart discards them.
       if w.prior then
@@ -653,12 +548,16 @@ begin
       switch w.kind
       case FCT:
         if m = 0 then
-          take_fct(w.value);
+          take_fct();
         end;
         if current(w) then
           ghost[far(m)].fct_taken := true;
         end;
-        node[m].holding := false;
+        if node[m].holding then
+          node[m].holding := false;
+          refresh_again();
+        end;
+        ghost[far(m)].fed := true;
       case FRAME:
         take_frame(w);
       case ACK:
@@ -671,7 +570,6 @@ end;
 startstate "power-up"
 begin
   undefine channel;
-  undefine rd;
   for l: Link do
     up[l] := false;
     late[l] := false;
@@ -682,9 +580,11 @@ begin
     node[n].epoch := EPOCH_MOD - 1;
     core_reset(n);
   end;
-  pool := 0;
   flowing := false;
+  rest := false;
   resets_left := RESETS;
+  node_resets_left[0] := NODE0_RESETS;
+  node_resets_left[1] := NODE1_RESETS;
   losses_left := LOSSES;
 end;
 
@@ -723,10 +623,11 @@ ruleset n: Node; l: Link do
 
   -- Reports stand for those sent every 16 or 1024 cycles and on a link
   -- that comes up. One in flight on a link at a time is enough, since a
-  -- later one carries the same epochs.
+  -- later one carries the same epochs, and none is sent while the far
+  -- node has heard the link, since it could only set heard again.
   rule "send report"
     !node[n].restarting & !node[n].answer[l] & room(n, l)
-    & !in_flight(n, l, REPORT)
+    & !in_flight(n, l, REPORT) & !node[far(n)].heard[l]
   ==>
   var w: Word;
   begin
@@ -736,30 +637,14 @@ ruleset n: Node; l: Link do
     push(n, l, w);
   end;
 
-  -- FCT refresh every 128 or 1024 cycles
-  rule "refresh FCT"
-    !node[n].restarting & !node[n].holding & sees_up(n, l) & !node[n].fct[l]
-    & !in_flight(n, l, FCT)
-  ==>
-  begin
-    request_fct(n, l);
-  end;
-
+  -- FCTs on leaving restarting and the refresh every 128 or 1024 cycles,
+  -- until the far node has taken an FCT of this node since the latest event
   rule "send FCT"
-    node[n].fct[l] & !node[n].restarting & !node[n].holding & room(n, l)
+    !node[n].restarting & !node[n].holding & room(n, l) & !in_flight(n, l, FCT)
+    & !ghost[n].fed
   ==>
-  var w: Word;
   begin
-    w := word(FCT);
-    if n = 1 then
-      w.value := granted;
-    end;
-    w.marked := node[n].fct_marked[l];
-    w.back := node[n].fct_back[l];
-    push(n, l, w);
-    node[n].fct[l] := false;
-    node[n].fct_marked[l] := false;
-    node[n].fct_back[l] := false;
+    push(n, l, word(FCT));
   end;
 
   rule "receive word"
@@ -788,11 +673,11 @@ end;
 ruleset n: Node; slow: Link; delayed: boolean do
 
   rule "core reset"
-    resets_left > 0
+    resets_left > 0 & node_resets_left[n] > 0
   ==>
   begin
     resets_left := resets_left - 1;
-    flowing := false;
+    node_resets_left[n] := node_resets_left[n] - 1;
     for l: Link do
       for i: 0..DEPTH-1 do
         if i < channel[n][l].used then
@@ -816,58 +701,27 @@ end;
 -- Sender, copy and links
 
 rule "copy frame"
-  outstanding() < WINDOW & span(grant, wr) > 0
-  & recent(FRAME, 0, HALF) & recent(ACK, 1, HALF + 1)
+  credit & !copied
 ==>
 begin
-  wr := advance(wr, 1);
+  copied := true;
   ghost[0].moved := true;
 end;
 
 ruleset l: Link do
 
-  -- Waiting link control words go out ahead of frames.
+  -- Waiting link control words go out ahead of frames. The frame goes on
+  -- either link until it is released, which stands for the copy on both
+  -- links and for the replays.
   rule "send frame"
     !node[0].restarting & !node[0].holding & room(0, l)
-    & !node[0].answer[l] & !node[0].fct[l]
-    & dist(rd[l], rel) < outstanding()
-  ==>
-  var w: Word;
-  begin
-    w := word(FRAME);
-    w.value := rd[l];
-    push(0, l, w);
-    rd[l] := advance(rd[l], 1);
-  end;
-
-  rule "retry timeout"
-    up[l] & outstanding() != 0 & seq(rd[l]) = seq(wr)
+    & !node[0].answer[l]
+    & copied & !released & !in_flight(0, l, FRAME)
   ==>
   begin
-    rd[l] := rel;
+    push(0, l, word(FRAME));
   end;
 
-end;
-
--- Receiver grants and m_axis
-
-rule "grant"
-  span(granted, expected) + pool < POOL & fct_current()
-==>
-begin
-  granted := advance(granted, 1);
-  for l: Link do
-    if sees_up(1, l) then
-      request_fct(1, l);
-    end;
-  end;
-end;
-
-rule "deliver"
-  pool > 0
-==>
-begin
-  pool := pool - 1;
 end;
 
 -- Links
@@ -879,7 +733,6 @@ ruleset l: Link do
   ==>
   begin
     losses_left := losses_left - 1;
-    flowing := false;
     link_down(l);
   end;
 
@@ -897,7 +750,7 @@ ruleset l: Link do
   ==>
   begin
     up[l] := true;
-    rd[l] := rel;
+    refresh_again();
   end;
 
 end;
@@ -908,13 +761,23 @@ rule "faults stop"
 ==>
 begin
   resets_left := 0;
+  node_resets_left[0] := 0;
+  node_resets_left[1] := 0;
   losses_left := 0;
 end;
 
--- Checks
+-- Once the faults have stopped and the nodes have settled, the cut
+-- refreshes and reports leave nothing to send. This rule keeps such a state
+-- from counting as a deadlock, and only such a state.
+rule "at rest"
+  resets_left = 0 & losses_left = 0
+  & !node[0].restarting & !node[1].restarting & flowing
+==>
+begin
+  rest := !rest;
+end;
 
-invariant "outstanding frames within the window"
-  span(wr, rel) <= WINDOW;
+-- Checks
 
 liveness "both nodes out of restarting and frames flowing"
   !node[0].restarting & !node[1].restarting & flowing;
