@@ -104,3 +104,56 @@ dft-faults: $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
 	! $(MAKE) --no-print-directory dft-four-state DFT_NETLIST=$(FAULT_DIR)/bvalid.v DFT_RUN=$(FAULT_DIR)/four_state_bvalid
 	grep -q 's_axil_bvalid unknown' $(FAULT_DIR)/four_state_bvalid/four_state.log
 	@echo "Every check failed on its faulty netlist."
+
+# Unit bench of one link's receive path (tb/lane_link_tb.sv), two-state. It passes when BENCH PASS
+# is its last bench line and more than LANE_BENCH_MIN_CASES compensations fell due in a cycle in
+# which the leading lane consumed its SKIP. LANE_BENCH_RTL_DIR takes the units from another copy.
+LANE_BENCH_DIR       ?= $(BUILD)/lane_bench
+LANE_BENCH_RTL_DIR   ?= rtl
+LANE_BENCH_UNITS     := sfn_pkg sync_2ff reset_sync clock_gate lane_rx lane_ctrl multilane
+LANE_BENCH_THREADS   ?= 4
+LANE_BENCH_TIMEOUT   := 120
+LANE_BENCH_MIN_CASES := 80
+
+.PHONY: lane-bench lane-bench-mutant
+
+lane-bench:
+	@rm -rf $(LANE_BENCH_DIR); mkdir -p $(LANE_BENCH_DIR)
+	@$(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -j $(LANE_BENCH_THREADS) --Mdir $(LANE_BENCH_DIR)/obj --top-module lane_link_tb -o bench \
+	  tests/cases/latency_cells.sv $(foreach unit,$(LANE_BENCH_UNITS),$(LANE_BENCH_RTL_DIR)/$(unit).sv) \
+	  tb/lane_link_tb.sv > $(LANE_BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(LANE_BENCH_DIR)/build.log; echo "RESULT FAIL"; exit 1; }
+	@log=$(LANE_BENCH_DIR)/run.log; status=0; \
+	timeout $(LANE_BENCH_TIMEOUT) $(LANE_BENCH_DIR)/obj/bench +verilator+seed+1 > $$log 2>&1 \
+	  || { echo "the bench exited with $$? (124 is the time-out of $(LANE_BENCH_TIMEOUT) s)"; status=1; }; \
+	grep -E '^config|ERROR' $$log | head -30; \
+	grep -E '^FIGURE' $$log; \
+	[ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] || status=1; \
+	cases=$$(awk '/^FIGURE lane_skip_cases / { print $$3 }' $$log); \
+	[ -n "$$cases" ] && [ "$$cases" -gt $(LANE_BENCH_MIN_CASES) ] \
+	  || { echo "MISS $${cases:-no} directed cases, more than $(LANE_BENCH_MIN_CASES) needed"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL"; exit 1; fi
+
+# The bench must end with BENCH FAIL on a copy of the units with each deliberate fault of
+# tests/faults: a compensation order named in a cycle in which a lane consumes a SKIP, and every
+# order carried out by lane 0 alone.
+LANE_BENCH_FAULT_DIR := $(BUILD)/lane_bench_faults
+LANE_BENCH_FAULTS    := multilane_order_in_skip multilane_order_one_lane
+
+lane-bench-mutant:
+	@status=0; rm -rf $(LANE_BENCH_FAULT_DIR); \
+	for fault in $(LANE_BENCH_FAULTS); do \
+	  copy=$(LANE_BENCH_FAULT_DIR)/$$fault; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
+	  patch -s -p1 -d $$copy < tests/faults/$$fault.patch \
+	    || { echo "$$fault: the patch does not apply"; status=1; continue; }; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-bench LANE_BENCH_DIR=$$copy/run \
+	    LANE_BENCH_RTL_DIR=$$copy/rtl > $$copy/make.log 2>&1; then \
+	    echo "$$fault: the bench passed"; status=1; \
+	  elif grep -q -x 'BENCH FAIL' $$copy/run/run.log; then \
+	    echo "$$fault: BENCH FAIL, first error: $$(grep -m 1 ERROR $$copy/run/run.log)"; \
+	  else \
+	    echo "$$fault: the bench failed without BENCH FAIL"; tail -5 $$copy/make.log; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL"; exit 1; fi
