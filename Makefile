@@ -6,7 +6,9 @@
 # make views          hand-off views of the final layout (build/views)
 # make model          Murphi models of the retry, release and merge protocol, the node restart and the credit return
 # make ci             what .ci/run runs on every landing
-# make signoff        the whole sign-off run on the final layout, then the project's own checks, the models and the VC bench
+# make lane-bench     unit bench of one link's lane receive and multi-lane path; lane-bench-mutant runs it on its faults
+# make signoff        the whole sign-off run on the final layout, then the project's own checks, the models, the VC bench
+#                     and the lane bench
 
 SHELL := /bin/bash
 TOP   := birdwing_sfn
@@ -53,6 +55,7 @@ signoff: pnr-final feed-points
 	$(MAKE) views || status=1; \
 	$(MAKE) model || status=1; \
 	$(MAKE) vc-bench || status=1; \
+	$(MAKE) lane-bench lane-bench-mutant || status=1; \
 	exit $$status
 
 # Layout picture for the documents
