@@ -105,9 +105,10 @@ dft-faults: $(SYNTH_NETLIST) $(LAYOUT_NETLIST)
 	grep -q 's_axil_bvalid unknown' $(FAULT_DIR)/four_state_bvalid/four_state.log
 	@echo "Every check failed on its faulty netlist."
 
-# Unit bench of one link's receive path (tb/lane_link_tb.sv), two-state. It passes when BENCH PASS
-# is its last bench line and more than LANE_BENCH_MIN_CASES compensations fell due in a cycle in
-# which the leading lane consumed its SKIP. LANE_BENCH_RTL_DIR takes the units from another copy.
+# Unit bench of one link's receive path (tb/lane_link_tb.sv), two-state, with the units' own
+# assertions on. It passes when BENCH PASS is its last bench line and more than
+# LANE_BENCH_MIN_CASES compensations fell due in a cycle in which the leading lane consumed its SKIP.
+# LANE_BENCH_RTL_DIR takes the units from another copy.
 LANE_BENCH_DIR       ?= $(BUILD)/lane_bench
 LANE_BENCH_RTL_DIR   ?= rtl
 LANE_BENCH_UNITS     := sfn_pkg sync_2ff reset_sync clock_gate lane_rx lane_ctrl multilane
@@ -119,7 +120,7 @@ LANE_BENCH_MIN_CASES := 80
 
 lane-bench:
 	@rm -rf $(LANE_BENCH_DIR); mkdir -p $(LANE_BENCH_DIR)
-	@$(POPPY) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	@$(POPPY) verilate --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -j $(LANE_BENCH_THREADS) --Mdir $(LANE_BENCH_DIR)/obj --top-module lane_link_tb -o bench \
 	  tests/cases/latency_cells.sv $(foreach unit,$(LANE_BENCH_UNITS),$(LANE_BENCH_RTL_DIR)/$(unit).sv) \
 	  tb/lane_link_tb.sv > $(LANE_BENCH_DIR)/build.log 2>&1 \
