@@ -137,7 +137,7 @@ lane-bench:
 	if [ $$status -eq 0 ]; then echo "RESULT PASS"; else echo "RESULT FAIL"; exit 1; fi
 
 # The bench must end with BENCH FAIL on a copy of the units with each deliberate fault of
-# tests/faults: a compensation order named in a cycle in which a lane consumes a SKIP, and every
+# tests/cases: a compensation order named in a cycle in which a lane consumes a SKIP, and every
 # order carried out by lane 0 alone.
 LANE_BENCH_FAULT_DIR := $(BUILD)/lane_bench_faults
 LANE_BENCH_FAULTS    := multilane_order_in_skip multilane_order_one_lane
@@ -146,7 +146,7 @@ lane-bench-mutant:
 	@status=0; rm -rf $(LANE_BENCH_FAULT_DIR); \
 	for fault in $(LANE_BENCH_FAULTS); do \
 	  copy=$(LANE_BENCH_FAULT_DIR)/$$fault; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
-	  patch -s -p1 -d $$copy < tests/faults/$$fault.patch \
+	  patch -s -p1 -d $$copy < tests/cases/$$fault.patch \
 	    || { echo "$$fault: the patch does not apply"; status=1; continue; }; \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-bench LANE_BENCH_DIR=$$copy/run \
 	    LANE_BENCH_RTL_DIR=$$copy/rtl > $$copy/make.log 2>&1; then \
