@@ -275,6 +275,49 @@ module sfn_bench
     if (stale_ns == 0.0 && rx_k[3] == 2'b00 && rx_data[3] == 16'hDEAD)
       stale_ns = $realtime;
 
+  // The far node's words at the node's lower-lane ports while port_watch is set: its first ACK, FCT
+  // and word of the data link layer on each link, whether the node must have heard the link when that
+  // ACK arrived, and its reports. Also the node's first FCT on lane 0 in that time.
+  bit  port_watch = 0;
+  real port_ack_ns [2];
+  real port_fct_ns [2];
+  real port_word_ns [2];
+  bit  port_ack_heard [2];
+  real port_report_ns [2][$];
+  real node_watched_fct_ns;
+
+  task automatic port_watch_start();
+    for (int l = 0; l < 2; l++) begin
+      port_ack_ns[l] = 0.0;
+      port_fct_ns[l] = 0.0;
+      port_word_ns[l] = 0.0;
+      port_ack_heard[l] = 0;
+      port_report_ns[l].delete();
+    end
+    node_watched_fct_ns = 0.0;
+    port_watch = 1;
+  endtask
+
+  for (genvar l = 0; l < 2; l++) begin : g_port_log
+    always @(posedge rx_clk[2 * l])
+      if (port_watch && rx_k[2 * l] == 2'b01) begin
+        if (port_word_ns[l] == 0.0 && rx_data[2 * l][7:0] inside {K_SOF, K_ACK, K_NACK, K_FCT})
+          port_word_ns[l] = $realtime;
+        if (port_ack_ns[l] == 0.0 && rx_data[2 * l][7:0] == K_ACK) begin
+          port_ack_ns[l] = $realtime;
+          port_ack_heard[l] = far.port_heard[l];
+        end
+        if (port_fct_ns[l] == 0.0 && rx_data[2 * l][7:0] == K_FCT && rx_data[2 * l][15:14] == 2'b00)
+          port_fct_ns[l] = $realtime;
+        if (rx_data[2 * l][7:0] == K_RESTART_ACK && !rx_data[2 * l][15])
+          port_report_ns[l].push_back($realtime);
+      end
+  end
+
+  always @(negedge core_clk)
+    if (port_watch && node_watched_fct_ns == 0.0 && tx_k[0][0] && tx_data[0][7:0] == K_FCT && tx_data[0][15:14] == 2'b00)
+      node_watched_fct_ns = $realtime;
+
   // Restart words and FCTs of the far node at the node's receive ports, for the judge of its answers
   for (genvar l = 0; l < 2; l++) begin : g_port
     always @(posedge rx_clk[2 * l])
@@ -1487,6 +1530,77 @@ module sfn_bench
     case_end("far_alone");
   endtask
 
+  // The far node's core reset with link 1 held down, an ACK 300 cycles after the far node leaves
+  // restarting and its FCTs 600 cycles after. The node hears link 0 after its quiet time, so the ACK
+  // ends its answering, and the FCT comes after the quiet time that the ACK started, with no other
+  // restart word in that cycle, since link 0 alone is up. Taking the FCT must end holding: the node's
+  // FCTs are due within 128 cycles of it (FCT_DUE_NS adds the receive path and the words queued
+  // ahead), and a frame's worth of words must then flow each way on link 0 alone. The receive credit
+  // after a restart is one slot per VC at first, so the far node's frames come slowly (192 words in
+  // 400 cycles are seen).
+  localparam real FCT_DUE_NS = 1520.0;
+  localparam real ACK_QUIET_NS = 1440.0;
+
+  task automatic case_far_ack();
+    longint tx_start;
+    longint rx_start;
+    int     waited;
+    int     errors_before;
+    errors_before = board.errors;
+    mid_traffic();
+    $display("[%0t] core reset of the far node alone with link 1 down, its ACK 300 cycles and its FCTs 600 cycles after the exchange", $time);
+    drop_link(1, 0);
+    cycles(50);
+    far.ack_first = 1;
+    far.ack_delay = 300;
+    far.fct_delay = 600;
+    far_reset();
+    waited = 0;
+    while (far.restarting && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    port_watch_start();
+    waited = 0;
+    while (port_fct_ns[0] == 0.0 && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    tx_start = far.words_accepted;
+    rx_start = m_axis_count;
+    cycles(HEARD_FLOW_CYCLES);
+    port_watch = 0;
+    far.ack_first = 0;
+    far.ack_delay = 0;
+    far.fct_delay = 0;
+    $display("[%0t] far_ack: the far node's ACK reached the node at %0.0f ns and its FCT at %0.0f ns, the node's first FCT left at %0.0f ns; link 0 alone carried %0d words to the far node and %0d to m_axis in %0d cycles",
+             $time, port_ack_ns[0], port_fct_ns[0], node_watched_fct_ns, far.words_accepted - tx_start,
+             m_axis_count - rx_start, HEARD_FLOW_CYCLES);
+    if (port_ack_ns[0] == 0.0 || port_fct_ns[0] == 0.0 || !port_ack_heard[0] || port_fct_ns[0] - port_ack_ns[0] < ACK_QUIET_NS)
+      fail($sformatf("far_ack: the ACK did not reach the node on a heard link %0.0f ns or more before the FCT (ACK %0.0f ns, heard %0d, FCT %0.0f ns)",
+                     ACK_QUIET_NS, port_ack_ns[0], port_ack_heard[0], port_fct_ns[0]));
+    else if (node_watched_fct_ns == 0.0 || node_watched_fct_ns - port_fct_ns[0] > FCT_DUE_NS)
+      fail($sformatf("far_ack: no FCT from the node on link 0 within %0.0f ns of the far node's first FCT, so it stayed holding",
+                     FCT_DUE_NS));
+    if (far.words_accepted - tx_start < FRAME_WORDS || m_axis_count - rx_start < FRAME_WORDS)
+      fail($sformatf("far_ack: link 0 alone carried %0d words to the far node and %0d to m_axis in %0d cycles after the FCT, fewer than %0d",
+                     far.words_accepted - tx_start, m_axis_count - rx_start, HEARD_FLOW_CYCLES, FRAME_WORDS));
+
+    // The last case ends shorter: its own window stands in for the heard and link-alone checks
+    restore_link(1);
+    wait_links_up(2'b11);
+    wait_exchange("far_ack");
+    if (far.node_restarts_seen - restarts_base != restarts_owed)
+      fail($sformatf("far_ack: the node restarted %0d times for %0d resets of the far node that called for it",
+                     far.node_restarts_seen - restarts_base, restarts_owed));
+    node_restarted = 0;
+    restarts_owed = 0;
+    restarts_base = far.node_restarts_seen;
+    drain();
+    if (board.errors != errors_before)
+      fail($sformatf("far_ack: %0d scoreboard errors", board.errors - errors_before));
+  endtask
+
   // Both reset within a few cycles, in each order, so that both are restarting during the exchange.
   // In the first the far node sends an ACK as it leaves restarting and its FCTs 200 cycles later, so
   // that the node's answering ends on the ACK. RESTARTs still on their way on link 1 then reach it in
@@ -1894,6 +2008,7 @@ module sfn_bench
     wait_exchange("power-up for the credit return");
     case_return_reset(0);
     case_return_reset(1);
+    case_far_ack();
 
     // A RESTART still on its way on link 1 after the far node left restarting must have reached the
     // node too late to be answered, and reports must have reached it while it was restarting
@@ -2141,10 +2256,11 @@ module sfn_bench
   localparam int NACK_LATENCY = 64;
   localparam int NACK_HOLDOFF = 512;
 
-  // With one_link set a NACK is needed on one link only, and the other may ignore the frame: after a
-  // reset of both nodes the node takes words only on the link whose answer ended its restarting
-  // until the far node's next report on the other (Node restart).
-  task automatic first_frame_fails(input string when, output longint arrival [2], input bit one_link = 0);
+  function automatic int lower_lane_corrupted(input int l);
+    return l == 0 ? g_lane[0].channel.corrupted : g_lane[2].channel.corrupted;
+  endfunction
+
+  task automatic first_frame_fails(input string when, output longint arrival [2]);
     longint     start;
     longint     corrupted_cycle [2];
     logic [7:0] seq [2];
@@ -2156,38 +2272,104 @@ module sfn_bench
     lane_corrupt[0]++;
     lane_corrupt[2]++;
     far.queue_packet(1, 4);
-    while ((arrival[0] < 0 || arrival[1] < 0) && far.rx_cycle - start < 2000 &&
-           !(one_link && (arrival[0] >= 0 || arrival[1] >= 0) && far.rx_cycle - (arrival[0] > arrival[1] ? arrival[0] : arrival[1]) > 100)) begin
+    while ((arrival[0] < 0 || arrival[1] < 0) && far.rx_cycle - start < 2000) begin
       cycles(1);
-      if (corrupted_cycle[0] < 0 && g_lane[0].channel.corrupted == lane_corrupt[0])
-        corrupted_cycle[0] = far.rx_cycle;
-      if (corrupted_cycle[1] < 0 && g_lane[2].channel.corrupted == lane_corrupt[2])
-        corrupted_cycle[1] = far.rx_cycle;
-      for (int l = 0; l < 2; l++)
+      for (int l = 0; l < 2; l++) begin
+        if (corrupted_cycle[l] < 0 && lower_lane_corrupted(l) == lane_corrupt[2 * l])
+          corrupted_cycle[l] = far.rx_cycle;
         if (arrival[l] < 0 && corrupted_cycle[l] >= 0 && far.nack_arrival_cycle[l] >= corrupted_cycle[l]) begin
           arrival[l] = far.nack_arrival_cycle[l];
           seq[l] = far.nack_arrival_seq[l];
         end
-    end
-    if (one_link && arrival[0] < 0 && arrival[1] < 0)
-      fail($sformatf("%s: no NACK on either link after frame 0 failed", when));
-    for (int l = 0; l < 2; l++)
-      if (arrival[l] < 0 && !one_link)
-        fail($sformatf("%s: no NACK on link %0d after frame 0 failed there", when, l));
-      else if (arrival[l] >= 0) begin
-        $display("[%0t] %s: NACK %0d on link %0d reached the far node %0d cycles after the corrupted word reached the node",
-                 $time, when, seq[l], l, arrival[l] - corrupted_cycle[l]);
-        if (seq[l] != 8'd0)
-          fail($sformatf("%s: link %0d answered a failed frame 0 with NACK %0d", when, l, seq[l]));
-        if (arrival[l] - corrupted_cycle[l] > NACK_LATENCY)
-          fail($sformatf("%s: NACK on link %0d came %0d cycles after the corrupted word, limit %0d", when, l,
-                         arrival[l] - corrupted_cycle[l], NACK_LATENCY));
       end
+    end
+    for (int l = 0; l < 2; l++)
+      if (arrival[l] < 0)
+        fail($sformatf("%s: no NACK on link %0d after frame 0 failed there", when, l));
+      else
+        nack_judge(when, l, seq[l], arrival[l] - corrupted_cycle[l]);
+  endtask
+
+  function automatic void nack_judge(input string when, input int l, input logic [7:0] seq, input longint latency);
+    $display("[%0t] %s: NACK %0d on link %0d reached the far node %0d cycles after the corrupted word reached the node",
+             $time, when, seq, l, latency);
+    if (seq != 8'd0)
+      fail($sformatf("%s: link %0d answered a failed frame 0 with NACK %0d", when, l, seq));
+    if (latency > NACK_LATENCY)
+      fail($sformatf("%s: NACK on link %0d came %0d cycles after the corrupted word, limit %0d", when, l, latency,
+                     NACK_LATENCY));
+  endfunction
+
+  // After a reset of both nodes the node takes words only on the link whose answer ended its
+  // restarting (first), until it has taken a word there and then a report of the far node on the
+  // other (Node restart). Frame 0 fails on both links, and the first link must answer NACK 0. Its
+  // replay is spoilt too, so that E stays at 0, and a frame of VC 2 is spoilt on the other link once
+  // a report has reached the node there HEARD_AFTER_NS after the far node's first word on the first
+  // link. The receive path of up to 15 cycles (HEARD_PATH_NS) then makes the link heard, and that
+  // frame must also be answered with NACK 0. When frame 0 reaches the other link after it is heard,
+  // both links answer it and no frame of VC 2 is needed.
+  localparam real HEARD_AFTER_NS = 160.0;
+  localparam real HEARD_PATH_NS = 150.0;
+
+  task automatic frames_fail_after_reset(output longint arrival [2]);
+    longint     start;
+    longint     corrupted_cycle [2];
+    logic [7:0] seq [2];
+    int         first;
+    int         other;
+    real        heard_ns;
+    string      when;
+    start = far.rx_cycle;
+    for (int l = 0; l < 2; l++) begin
+      corrupted_cycle[l] = -1;
+      arrival[l] = -1;
+    end
+    first = -1;
+    other = -1;
+    heard_ns = 0.0;
+    lane_corrupt[0]++;
+    lane_corrupt[2]++;
+    far.queue_packet(1, 4);
+    while ((arrival[0] < 0 || arrival[1] < 0) && far.rx_cycle - start < 2000) begin
+      cycles(1);
+      for (int l = 0; l < 2; l++) begin
+        if (corrupted_cycle[l] < 0 && lower_lane_corrupted(l) == lane_corrupt[2 * l])
+          corrupted_cycle[l] = far.rx_cycle;
+        if (arrival[l] < 0 && corrupted_cycle[l] >= 0 && far.nack_arrival_cycle[l] >= corrupted_cycle[l]) begin
+          arrival[l] = far.nack_arrival_cycle[l];
+          seq[l] = far.nack_arrival_seq[l];
+          nack_judge(l == other ? "after the reset, once heard" : "after the reset", l, seq[l],
+                     arrival[l] - corrupted_cycle[l]);
+          if (first < 0) begin
+            first = l;
+            lane_corrupt[2 * l]++;
+          end
+        end
+      end
+
+      // The other link is heard at the first report that reaches the node after it took a word
+      if (first >= 0 && other < 0 && arrival[1 - first] < 0 && port_word_ns[first] > 0.0)
+        foreach (port_report_ns[1 - first][i])
+          if (heard_ns == 0.0 && port_report_ns[1 - first][i] >= port_word_ns[first] + HEARD_AFTER_NS)
+            heard_ns = port_report_ns[1 - first][i] + HEARD_PATH_NS;
+      if (heard_ns > 0.0 && other < 0 && $realtime >= heard_ns) begin
+        other = 1 - first;
+        corrupted_cycle[other] = -1;
+        lane_corrupt[2 * other]++;
+        far.queue_packet(2, 4);
+        $display("[%0t] link %0d is heard after the reset, frame of VC 2 spoilt there", $time, other);
+      end
+    end
+    for (int l = 0; l < 2; l++)
+      if (arrival[l] < 0)
+        fail($sformatf("after the reset: no NACK on link %0d after a frame failed there%s", l,
+                       l == other ? " once it was heard" : ""));
   endtask
 
   // The NACK hold-off is core state, so a core reset clears it. The node answers a failed frame 0 with
-  // NACK 0 and is reset at once, and frame 0 fails again as soon as the exchange lets the far node send.
-  // That NACK 0 must come at once, although the NACK 0 before the reset is less than 512 cycles old.
+  // NACK 0 on both links and is reset at once, and frame 0 fails again as soon as the exchange lets the
+  // far node send. Each link must answer NACK 0 again as soon as it is heard, although the NACK 0 before
+  // the reset is less than 512 cycles old.
   task automatic nack_after_reset();
     longint     first [2];
     longint     second [2];
@@ -2207,7 +2389,9 @@ module sfn_bench
       cycles(1);
       waited++;
     end
-    first_frame_fails("after the reset", second, 1);
+    port_watch_start();
+    frames_fail_after_reset(second);
+    port_watch = 0;
     for (int l = 0; l < 2; l++)
       if (first[l] >= 0 && second[l] >= 0) begin
         $display("[%0t] link %0d: NACK 0 after the reset came %0d cycles after NACK 0 before it", $time, l,

@@ -51,6 +51,7 @@ module sfn_far_node
   bit     fct_hold = 0;
   bit     report_hold = 0;
   bit     ack_first = 0;
+  int     ack_delay = 0;
   bit     lose_answers_out [2] = '{0, 0};
   bit     lose_answers_in [2] = '{0, 0};
 
@@ -177,6 +178,8 @@ module sfn_far_node
   int          restart_timer [2];
   bit          fct_waiting;
   int          fct_wait;
+  bit          ack_waiting;
+  int          ack_wait;
   int          fct_fast_left;
   logic [35:0] stale_words [2][$];
 
@@ -490,6 +493,7 @@ module sfn_far_node
     restart_count = 0;
     restart_waiting = 0;
     fct_waiting = 0;
+    ack_waiting = 0;
     fct_fast_left = 0;
     report_timer = 0;
     for (int l = 0; l < 2; l++) begin
@@ -623,6 +627,7 @@ module sfn_far_node
     answering = 1;
     quiet_left = QUIET_CYCLES;
     restart_waiting = 0;
+    ack_waiting = 0;
     if (!quiet || trace_restart)
       $display("[%0t] far node restarts for the node's epoch %0d, frames %0d to %0d lost", $time, far_epoch, retry.rel,
                retry.wr - 8'd1);
@@ -1012,6 +1017,16 @@ module sfn_far_node
     node_echo[l] = echo;
   endfunction
 
+  // The ACK of ack_first on every up link, which covers no frame of the node
+  function automatic void send_ack_first();
+    ack_waiting = 0;
+    for (int k = 0; k < 2; k++)
+      if (link_up[k]) begin
+        ack_value = expected_seq - 8'd1;
+        ack_pending[k] = 1;
+      end
+  endfunction
+
   // A restarting side takes only answers that echo its epoch. Otherwise a RESTART_ACK with the recorded
   // epoch and an echo of its own is taken, apart from the quiet time while answering.
   function automatic void restart_ack_received(input int l, input logic [7:0] p, input logic [15:0] q);
@@ -1058,12 +1073,10 @@ module sfn_far_node
       fct_waiting = 1;
       fct_wait = fct_delay;
       fct_fast_left = FAST_FCT_SPAN;
-      if (ack_first)
-        for (int k = 0; k < 2; k++)
-          if (link_up[k]) begin
-            ack_value = expected_seq - 8'd1;
-            ack_pending[k] = 1;
-          end
+      ack_waiting = ack_first;
+      ack_wait = ack_delay;
+      if (ack_waiting && ack_wait == 0)
+        send_ack_first();
       if (node_holding_watch)
         for (int v = 0; v < 8; v++)
           board.allow_loss(RX_ENDPOINT, v);
@@ -1916,6 +1929,12 @@ module sfn_far_node
           for (int v = 0; v < NUM_VC; v++)
             fct_pending[l][v] = 1;
       end
+    end
+    if (ack_waiting) begin
+      if (ack_wait > 0)
+        ack_wait--;
+      else
+        send_ack_first();
     end
     if (quiet_left > 0)
       quiet_left--;
