@@ -158,6 +158,16 @@ A dash means the stage did not report the figure.
      - 0
      - 34,313
      - 647,296
+   * - 16 release 1.0 signed off in full: restart model cut, three survivor cases, release run
+     - 445f55e
+     - final (routed, ECO, fill, GDS), ``signoff run --release``
+     - +1.419 (sign-off +1.407)
+     - 0
+     - +0.074 (sign-off +0.021)
+     - as run 15
+     - 0
+     - 34,313
+     - 647,296
 
 Records
 -------
@@ -177,3 +187,4 @@ Records
 * ``13_signoff_restart_gates.rst``: the whole sign-off run on the RTL with the node restart and the idle-power gates
 * ``14_restart_epochs_and_credit_return.rst``: the node restart by epochs and the credit return, with what the review, the models and the bench changed
 * ``15_release.rst``: the release runs of 1.0 from a clean checkout, their verdicts and the table of timing exceptions
+* ``16_release_signed_off.rst``: the restart model cut to pass within five minutes, the bench cases for three survivors, and the release run that signs 1.0 off in full
