@@ -4,7 +4,7 @@ THREADS ?= 4
 MODEL_TIMEOUT ?= 600
 BUILD ?= ../build/model
 
-MODELS := messages pipeline restart credit
+MODELS := messages pipeline restart credit credit_share
 
 .PHONY: all $(MODELS)
 
@@ -12,6 +12,7 @@ all: $(MODELS)
 
 # The restart and credit models must each finish within five minutes.
 restart credit: MODEL_TIMEOUT = 300
+credit_share: MODEL_TIMEOUT = 300
 
 $(BUILD):
 	mkdir -p $@
