@@ -236,10 +236,11 @@ This is what a far node sees on each link, and what it must do for the node to w
   The epoch advances at every core reset and returns to 0 only when ``cfg_rst_n`` is low too.
   The specification's section Node restart gives every rule.
 * A VC may start a frame only while the sender holds a credit for it.
-  The node grants one receive slot to every VC at reset and grants the rest of its 16 slots as FCTs.
+  The node grants one receive slot to every VC at reset and grants the rest of its 16 slots as FCTs, a shared slot only to a VC whose accepted frames show that it uses what it holds (Throughput).
   The FCT of every changed VC is sent on both links, and every VC's FCT is sent again on each link at least every 1024 cycles.
   A sender takes an FCT only if its count is ahead of the last one by 1 to 127.
-* Credit return: a node sends RETURN for a VC on both links when the VC has accepted no frame for 1024 cycles, has no slot in use and more than one credit outstanding, and again every 1024 cycles while that lasts.
+* Credit return: a node sends RETURN for a VC on both links when the VC holds more than one slot, in use or promised, above the allowance of its use (Throughput), has no slot in use and more than one credit outstanding, and again every 512 cycles while that lasts.
+  A VC that has stopped gets it 512 to 1024 cycles after its last accepted frame, once its frames have left ``m_axis``.
   The far node gives up all but one of its credits for the VC if no word of that VC waits, and answers with RETURN_ACK carrying its returned count on both links in every case. It sends the RETURN_ACK of every VC that has returned credit again with its FCT refresh.
   The node frees as many shared slots as the count moved, taking it only when it is 1 to 127 ahead of the last one.
 
@@ -463,7 +464,39 @@ Throughput
 ``m_axis`` carries whole frames, and frames of different VCs may interleave between frames of one packet, so the processor must sort packets by ``tdest``.
 
 With both links up and the far node within 100 ppm, the node moves at least 64 data words in every 72 ``core_clk`` cycles in each direction, with ``m_axis_tready`` held high and ``s_axis_tvalid`` held high, on one VC or on several.
-There are two exceptions (Birdwing-SFN specification, Credit return).
-At ``NUM_VC`` = 8, for about 1,120 cycles after one VC stops and another starts, the new VC carries about 50 words in 72 until the stopped VC's shared credit comes back.
-With two VCs that each send a frame at least every 1024 cycles and so keep their shared credit, a third busy VC is limited to one or two credits.
+This holds beside trickling VCs within the table below, counting their words in the 64.
+A busy VC sends full frames back to back, and a trickling VC sends a frame of 1 to 16 words every P cycles, P from 200 to 1,000, with traffic alike in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_VC``
+     - busy VCs
+     - most trickling VCs beside them
+   * - 2
+     - 1
+     - 1
+   * - 4
+     - 1, 2 or 3
+     - every other VC
+   * - 8
+     - 1
+     - 3
+   * - 8
+     - 2
+     - 4
+   * - 8
+     - 3 or more
+     - every other VC
+
+The trickling VCs' own words must also fit on the link, whatever ``NUM_VC``: P must be at least 83 cycles times the number of trickling VCs (two at P = 200, three from P = 249).
+
+The receive pool grants by use, in windows of 512 cycles counted from the end of the core reset, so that every second window ends with the 1024-cycle FCT refresh.
+A frame of n words accepted in a window counts ``ceil(n / 16)`` quarter slots for its VC, and the VC's allowance is the quarters of the current window or of the last one, whichever is more, divided by 4 and rounded up.
+A shared slot goes only to a VC with no more slots in use or promised than its allowance, so a VC holds at most one slot above it (VC_STATUS shows the promised part).
+A trickling VC therefore holds at most 2 slots, unless credit granted before its use fell is still being returned.
+
+There are three exceptions (Birdwing-SFN specification, Credit return and Budgets, Receive credit loop).
+A VC that starts from its own slot climbs to full rate within three credit loops, about 1,100 cycles after its first frame, because every frame accepted allows it one more slot.
+At ``NUM_VC`` = 8, for 600 to 1,150 cycles after one VC stops and another starts, the new VC carries about 50 words in 72 until the stopped VC's shared credit comes back.
 After a node restart or a core reset of either node, and after a link comes up, the RESTART_ACK reports every 16 cycles (for up to 512 cycles) and the FCT repeats every 128 cycles (for 1024 cycles) take 2 to 4 words in 72 from the frames, so a link then carries 58 to 66 words in 72 until they end (testbench, reset_core).

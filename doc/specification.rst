@@ -365,17 +365,57 @@ Between frames it moves round robin to the next VC with a frame waiting, so a pa
 Holding one VC until ``tlast`` would deadlock: a packet whose next frame waits for credit would block the frames that return that credit.
 The receiver keeps for each VC its grant count G and its accepted count A.
 Every VC holds one slot for itself, and G is raised as soon as a VC has neither a slot in use nor credit outstanding.
-The other ``16 - NUM_VC`` slots are granted, one at a time, to VCs that accepted a frame in the last 1024 cycles and have fewer slots in use or promised than the cap of Credit return (7 at ``NUM_VC`` = 4, 6 at 8).
-A VC that stops gives them back through the credit return below.
+The other ``16 - NUM_VC`` slots are shared, and a VC gets them only as far as its accepted frames show that it uses them.
+
+The receiver measures use in windows of 512 cycles, which end together for every VC when the low nine bits of link 0's refresh count are 0.
+That count runs from the core reset whatever the links do.
+In each window the receiver adds up the frames that it accepts for a VC in quarter slots, a frame of n words counting ``ceil(n / 16)``: 1 for a frame of up to 16 words and 4 for a full frame.
+The VC's allowance is ``ceil(U / 4)`` for the count U of the current window, or the same figure kept from the last window if that is larger.
+At the end of a window the figure is kept and U starts again from 0, and a frame accepted in that cycle counts in the new window.
+
+A shared slot is granted, one at a time, to a VC that has at least one slot in use or promised, fewer than its cap (Credit return), and no more than its allowance, and that does not wait for the answer to a RETURN.
+A VC therefore holds at most one slot above its allowance.
+A VC that sends as fast as its credit allows gets a frame accepted for every credit in every window, so each accept lets it climb by one slot until its cap.
+Two examples at ``NUM_VC`` = 4:
+
+* A VC that sends full frames back to back on 3 credits gets about 4 of them accepted in a window, one per credit in each loop of about 370 cycles (Budgets, Receive credit loop). Its allowance of 4 lets it hold 5, and it climbs on in the same way to its cap of 7.
+* A VC that sends an 8-word housekeeping frame every 200 cycles gets at most 4 of them accepted in a window, 4 quarters, so its allowance is 1 and it holds its own slot and at most one shared slot. That is also what its own short loop needs at that rate.
+
+Counting whole frames would not tell these two apart, because a VC with a short frame every 200 cycles gets as many frames accepted as a VC waiting on 2 or 3 credits.
+A VC that needs the pool for throughput sends long frames, since 64 data words in 72 cycles need frames of at least 35 words (Budgets, Receive credit loop).
+
+The window is long enough to hold more than one credit loop, so that a VC limited by its credit never shows less use than it has credits, and short enough that four short frames give an allowance of 1 (Budgets, Receive credit loop).
+The use state adds these registers to each VC's receive credit.
+They are clocked only at an accept, at the end of a window while the VC has use counted or a RETURN waits, and by the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - register
+     - bits
+     - function
+   * - use of the current window
+     - 5
+     - quarter slots accepted, saturating at 28 (seven full frames, the most that the cap of 8 reads)
+   * - allowance of the last window
+     - 3
+     - ``ceil(U / 4)`` at the end of the window, 0 to 7
+   * - window end (one for all VCs)
+     - 1
+     - link 0's refresh count at 0 in its low nine bits, registered
+
+The accept timer of 1024 cycles that each VC had for the credit return is not needed, because two window ends without an accept bring the allowance to 0.
+A VC that stops gives its shared slots back through the credit return below.
 
 Credit return
 ~~~~~~~~~~~~~
 
-Shared credit granted to a VC that then stops stays with the far node until that VC sends again.
+Shared credit granted to a VC stays with the far node until that VC uses it, so a VC whose use falls, or that stops, keeps slots that another VC needs.
 Two rules keep this from costing throughput.
 The cap on slots in use or promised per VC is 8 at ``NUM_VC`` = 2, 7 at 4 and 6 at 8, the most that leaves a second busy VC its own full cap at ``NUM_VC`` = 2 and 4 while the first still holds all it was given, and never below the 6 credits that one VC needs (Budgets, Receive credit loop).
-At ``NUM_VC`` = 2 and 4 a switch from one VC to another therefore never waits for a return. At ``NUM_VC`` = 8 the second VC gets 4 credits, about 50 words in 72 cycles, until the return frees the first VC's shared slots about 1,120 cycles after its last frame.
-The credit return gives back the unused shared credit of a VC that has stopped, so that the next VC, or a third one, finds the shared slots free again.
+At ``NUM_VC`` = 2 and 4 a switch from one VC to another therefore never waits for a return. At ``NUM_VC`` = 8 the second VC gets 4 credits, about 50 words in 72 cycles, until the return frees the first VC's shared slots 600 to 1,150 cycles after its last frame.
+The credit return gives back the shared credit that a VC holds beyond its use (Receive), so that a busy VC finds the shared slots free again.
 The receiver asks for it, and grants those slots to other VCs only after the sender has given them up and said so.
 Two link words serve it (Birdwing-SFN interface, Lane words): RETURN, from the receiver, names a VC, and RETURN_ACK, from the sender, carries the VC's returned count.
 
@@ -383,7 +423,8 @@ The sender keeps for each VC, next to G and S, the returned count R: the total n
 Its credit is ``(G - S - R) mod 256``.
 The receiver keeps for each VC the last returned count it has taken, R', next to its G and A.
 
-* Each VC's accept timer runs 1024 cycles from its last accepted frame. When it runs out while the VC has no slot in use and more than one credit outstanding, the receiver sends RETURN for that VC on both links, and it starts the timer again, so RETURN repeats every 1024 cycles while that lasts.
+* A VC is due a RETURN when it holds more than one slot above its allowance, counting slots in use and promised, and has no slot in use and more than one credit outstanding. The receiver then sends RETURN for that VC on both links and waits for the answer.
+  The wait ends at an accept of the VC, at a RETURN_ACK that leaves the VC with at most one credit outstanding, and at the end of every window, so the RETURN repeats every 512 cycles while it is due.
 * A sender that takes RETURN for a VC gives up all but one of its credits for that VC, adding ``credit - 1`` to R, if the credit is above 1 and no word of that VC is in its transmit ring or being handed to the copy.
   It then sends RETURN_ACK with R on both links, whether R moved or not. A RETURN on both links in one cycle counts once.
 * The receiver takes a RETURN_ACK whose count is 1 to 127 ahead of R' and lowers the VC's outstanding credit by the difference, which frees that many shared slots. A count equal to R' or behind it is a copy or a repeat and changes nothing.
@@ -394,23 +435,32 @@ The receiver keeps for each VC the last returned count it has taken, R', next to
 * A RETURN or RETURN_ACK for a VC at or above ``NUM_VC`` is ignored, like such an FCT.
 * The shared slot count is worked out from the counts after every change in the cycle, so a return and a release of the same VC in one cycle free exactly the slots they give up.
 
+A VC that stops has an allowance of 0 from the second window end after its last accept, and gets its RETURN 512 to 1024 cycles after that accept, once its frames have left the pool.
+A VC whose use falls, from bulk data to housekeeping frames say, gets it at the first window end that leaves it more than one slot above its allowance.
+Since the sender gives back all but one credit, a return takes the VC down to one credit, and the grants then bring it back up to one slot above its allowance.
+A busy sender keeps its credit, because words of the VC wait in its transmit ring, and the return then costs only its two words on each link.
+
 In ``vc_rx`` a RETURN_ACK is judged in the cycle after ``dlink`` takes it, its counts move one cycle later, and the shared slots it frees join the shared count in the cycle after that.
 A return that leaves the VC with no slot in use and no credit outstanding frees one slot less, because the VC is granted its own slot again at once.
-After its accept timer has run out, a VC takes no shared grant until an accept or its RETURN_ACK, since the restarted timer does not stand for an accept.
-The timer may also run out while a slot of the VC is still in use, and the RETURN is then due in the first cycle in which the other two conditions hold.
+The allowance is read from its registers, so a grant or a RETURN decided in the cycle of an accept or of a window end still sees the allowance from before it.
 
 Each VC keeps one credit, so its own slot is never returned and a VC that starts again can send at once.
 The counts only move forward, so a RETURN_ACK lost on one link, carried by both, or delivered twice can never free more slots than the sender gave up.
-A lost RETURN is covered by the next one 1024 cycles later, and a lost RETURN_ACK by its refresh, even when the VC has started again and sends no longer idle.
+A lost RETURN is covered by its repeat at the next window end, and a lost RETURN_ACK by its refresh, even when the VC has started again.
 A frame that the sender hands over in the same cycle as a RETURN is counted in S before the return is worked out, so a credit is never both used and returned.
 The receiver's outstanding credit is never below the sender's credit, because frames in flight are counted in S before they reach A and FCTs in flight in G at the receiver first, so the difference it takes is never more than it has outstanding.
 
 A restart, or a core reset of either node, returns R and R' to 0 together with the other credit counts (G and S to 0 at the sender, G to 1 and one credit outstanding per VC at the receiver), and drops waiting RETURN and RETURN_ACK words.
 Returns sent before it are kept out by the ``heard`` gate of Node restart, as FCTs are.
+A restart leaves the use counts and allowances as they are, because they count frames that were accepted, and the core reset clears them.
 
-A VC that sends a short frame every few hundred cycles is never idle for 1024 cycles and keeps up to its cap. With two such VCs and a third busy one at ``NUM_VC`` = 8, the busy VC finds no shared slot left and is limited to one credit, and at ``NUM_VC`` = 4 with two such VCs it gets 1 to 2; the return does not cover these cases.
+The grants by use change only the receiver's grants and RETURNs.
+The link words and the sender's rules are those of the earlier rule, under which a shared slot went to any VC with an accept in the last 1024 cycles and the RETURN waited for 1024 cycles without one, so a far node that still grants that way works with this node in both directions.
+Under that rule a VC that sent a short frame every few hundred cycles kept up to its cap, and at ``NUM_VC`` = 4 two such VCs left a busy third one 1 or 2 credits.
+Now such a VC holds at most two slots, and Budgets, Receive credit loop, gives the mixes of busy and trickling VCs that the pool carries.
 
-The credit model in ``model/`` (``make model``) checks these rules with lost, repeated and reordered words on two links and a restart during a return. Its sizes and limits are given in Protocol models, Credit model.
+The credit models in ``model/`` (``make model``) check these rules with lost, repeated and reordered words on two links and a restart during a return.
+Their sizes and limits are given in Protocol models, Credit model and Credit model of the demand rule.
 
 Memories
 --------
@@ -798,7 +848,66 @@ A credit goes round as follows: the far node sends a frame (68 cycles), the harn
 That is 298 cycles, or 4.4 frames of 68 words.
 Two nodes of this design joined with 32 cycles of harness each way measured more: with 2 credits a VC carried 23 to 27 words in 72 cycles, a loop of about 370 cycles, or 5.4 frames, so one VC needs 6 credits to keep full rate.
 The pool has 16 slots, of which ``NUM_VC`` are held one per VC, leaving 8 shared at NUM_VC = 8; a single busy VC can hold up to its cap of 8, 7 or 6 (Credit return), which covers the loop at every NUM_VC.
-The credit return frees the shared slots of a VC that stops about 1,120 cycles after its last frame (1024 idle cycles and one round trip).
+The credit return frees the shared slots of a VC that stops 600 to 1,150 cycles after its last frame (its last accept about 120 cycles after the frame leaves, one or two window ends of 512 cycles, and one round trip of about 100).
+
+Shared slots follow each VC's use (Receive).
+A busy VC limited by its credit has each credit accepted once per loop.
+A window of 512 cycles is 1.38 loops, so it holds at least c frames of a VC on c credits and the VC's allowance is at least c, which earns it one more slot.
+Each loop therefore at least doubles the VC's credit, from its own slot to 2, 4 and then its cap, and the VC reaches the 6 credits of full rate within three loops, about 1,100 cycles after its first frame.
+At full rate the link carries 67.2 words in 72 cycles, 7.47 full frames in a window, so the allowance stays at 7 and the VC keeps its cap of 8, 7 or 6.
+The window leaves room for a loop of up to 512 cycles before a VC limited by credit shows less use than it has credits.
+
+A trickling VC sends a frame of 1 to 16 words every P cycles, P from 200 to 1,000.
+Its frames reach the merge with a spread of at most 68 cycles for a full frame of a busy VC ahead on the link and 18 for a frame of each other trickling VC, 176 cycles with seven of them.
+A window then holds at most ``ceil((512 + 176) / P)`` of its frames, 4 at P = 200, so its use is at most 4 quarters, its allowance at most 1, and it holds at most 2 slots, its own and one shared.
+The loop of a frame of n words is about ``370 - 3 * (64 - n)`` cycles, because the frame's own time on the link, in the copy and on ``m_axis`` shrinks with it, which gives 226 cycles for 16 words.
+Behind a busy VC's full frames it can wait up to 68, 67 and 64 cycles more at those three stages, 425 cycles in all.
+Two slots therefore carry a frame every 113 cycles without waits and every 213 cycles when every stage waits, so a trickling VC at P = 200 falls behind only while its frames meet a busy VC's frame at all three stages.
+
+The busy VCs of a mix share the link, so together they need the 6 credits of one busy VC.
+Each has its own slot, so they need ``6 - nb`` shared slots for nb busy VCs, while each of nt trickling VCs can hold one.
+The pool keeps the busy VCs at full rate when ``nt + max(0, 6 - nb) <= 16 - NUM_VC``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_VC``
+     - shared slots
+     - busy VCs
+     - shared slots they need
+     - trickling VCs the pool carries
+   * - 2
+     - 14
+     - 1
+     - 5
+     - 1, every other VC
+   * - 4
+     - 12
+     - 1, 2 or 3
+     - 5, 4 or 3
+     - every other VC
+   * - 8
+     - 8
+     - 1
+     - 5
+     - 3
+   * - 8
+     - 8
+     - 2
+     - 4
+     - 4
+   * - 8
+     - 8
+     - 3 or more
+     - 3 or fewer
+     - every other VC
+
+The trickling VCs' frames also take link words.
+A frame of n words takes ``n + 2`` words of its link, and with traffic both ways alike it brings the ACK and FCT of the far node's frame into the same direction, ``n + 4`` in all (Link word budget).
+Frames of one size alone carry ``71.44 * n / (n + 4)`` data words in 72 cycles, so 64 need frames of at least 35 words.
+With T trickling frames in 72 cycles, the busy VCs carry ``64 / 68 * (71.44 - T * (n + 4))`` words, and the direction keeps 64 data words in 72 cycles, the trickling VCs' own words included, while ``T * (0.941 * (n + 4) - n) <= 3.24``.
+Frames of one word are the worst case, with T at most 0.87, so each trickling VC needs P of at least 83 cycles times the number of trickling VCs: two at P = 200, three from P = 249, and seven from P = 581.
+This limit is the link's, and holds under any credit rule.
 
 Retry window
 ~~~~~~~~~~~~
