@@ -379,13 +379,13 @@ A VC that sends as fast as its credit allows gets a frame accepted for every cre
 Two examples at ``NUM_VC`` = 4:
 
 * A VC that sends full frames back to back on 3 credits gets about 4 of them accepted in a window, one per credit in each loop of about 370 cycles (Budgets, Receive credit loop). Its allowance of 4 lets it hold 5, and it climbs on in the same way to its cap of 7.
-* A VC that sends an 8-word housekeeping frame every 200 cycles gets at most 4 of them accepted in a window, 4 quarters, so its allowance is 1 and it holds its own slot and at most one shared slot. That is also what its own short loop needs at that rate.
+* A VC that sends an 8-word housekeeping frame every 200 cycles gets at most 4 of them accepted in a window, 4 quarters, so its allowance is 1 and it holds its own slot and at most one shared slot. Two slots carry its frames at that rate unless they wait behind a busy VC's frames at every stage of their loop (Budgets, Receive credit loop).
 
 Counting whole frames would not tell these two apart, because a VC with a short frame every 200 cycles gets as many frames accepted as a VC waiting on 2 or 3 credits.
 A VC that needs the pool for throughput sends long frames, since 64 data words in 72 cycles need frames of at least 35 words (Budgets, Receive credit loop).
 
-The window is long enough to hold more than one credit loop, so that a VC limited by its credit never shows less use than it has credits, and short enough that four short frames give an allowance of 1 (Budgets, Receive credit loop).
-The use state adds these registers to each VC's receive credit.
+The window is long enough to hold more than one credit loop, so that a VC limited by its credit never shows less use than it has credits, and short enough that a VC with a short frame every 200 cycles gets no more than four of them into one window (Budgets, Receive credit loop).
+The use state adds these registers, the first two for each VC.
 They are clocked only at an accept, at the end of a window while the VC has use counted or a RETURN waits, and by the core reset.
 
 .. list-table::
