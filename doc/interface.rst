@@ -236,11 +236,12 @@ This is what a far node sees on each link, and what it must do for the node to w
   The epoch advances at every core reset and returns to 0 only when ``cfg_rst_n`` is low too.
   The specification's section Node restart gives every rule.
 * A VC may start a frame only while the sender holds a credit for it.
-  The node grants one receive slot to every VC at reset and grants the rest of its 16 slots as FCTs, a shared slot only to a VC whose accepted frames show that it uses what it holds (Throughput).
+  The node grants one receive slot to every VC at reset and grants the rest of its 16 slots as FCTs, a shared slot only to a VC whose accepted frames show that it uses what it holds, and first to the VC whose use shows the most (Throughput).
   The FCT of every changed VC is sent on both links, and every VC's FCT is sent again on each link at least every 1024 cycles.
   A sender takes an FCT only if its count is ahead of the last one by 1 to 127.
-* Credit return: a node sends RETURN for a VC on both links when the VC holds more than one slot, in use or promised, above the allowance of its use (Throughput), has no slot in use and more than one credit outstanding, and again every 512 cycles while that lasts.
-  A VC that has stopped gets it 512 to 1024 cycles after its last accepted frame, once its frames have left ``m_axis``.
+* Credit return: a node sends RETURN for a VC on both links when the VC holds more slots, in use or promised and its own slot included, than its bound (Throughput), has no slot in use and more than one credit outstanding, and again at every window end while that lasts.
+  A VC that has stopped at full rate gets it 238 to 750 cycles after its last accepted frame at ``NUM_VC`` = 8, 169 to 681 at 4 and 131 to 613 at 2, once its frames have left ``m_axis``.
+  A trickling VC with P above 512 can get one between any two of its frames.
   The far node gives up all but one of its credits for the VC if no word of that VC waits, and answers with RETURN_ACK carrying its returned count on both links in every case. It sends the RETURN_ACK of every VC that has returned credit again with its FCT refresh.
   The node frees as many shared slots as the count moved, taking it only when it is 1 to 127 ahead of the last one.
 
@@ -464,39 +465,55 @@ Throughput
 ``m_axis`` carries whole frames, and frames of different VCs may interleave between frames of one packet, so the processor must sort packets by ``tdest``.
 
 With both links up and the far node within 100 ppm, the node moves at least 64 data words in every 72 ``core_clk`` cycles in each direction, with ``m_axis_tready`` held high and ``s_axis_tvalid`` held high, on one VC or on several.
-This holds beside trickling VCs within the table below, counting their words in the 64.
-A busy VC sends full frames back to back, and a trickling VC sends a frame of 1 to 16 words every P cycles, P from 200 to 1,000, with traffic alike in both directions.
+With busy VCs alone this holds as the average over any 576 cycles.
+Beside trickling VCs it holds as the average over any 2,048 cycles, counting their words in the 64, for the mixes below.
+A busy VC sends full frames back to back.
+A trickling VC sends a frame of 1 to 16 words every P cycles, P from 200 to 1,000, counted where the far node's processor offers its first word on ``s_axis``, and offers the frame's words back to back.
+Traffic is alike in both directions.
+Every VC that is not busy and has had a frame accepted in the last 1,024 cycles counts as trickling, even if it sent one frame only, and every other VC sends nothing.
 
 .. list-table::
    :header-rows: 1
 
    * - ``NUM_VC``
      - busy VCs
-     - most trickling VCs beside them
+     - trickling VCs from P = 200
+     - trickling VCs from P = 430
    * - 2
+     - 1
      - 1
      - 1
    * - 4
      - 1, 2 or 3
      - every other VC
+     - every other VC
    * - 8
      - 1
      - 3
+     - every other VC
    * - 8
-     - 2
-     - 4
-   * - 8
-     - 3 or more
+     - 2 or more
+     - none
      - every other VC
 
-The trickling VCs' own words must also fit on the link, whatever ``NUM_VC``: P must be at least 83 cycles times the number of trickling VCs (two at P = 200, three from P = 249).
+The trickling VCs' words must also fit on the link.
+A trickling VC at P sends at most ``ceil(2048 / P)`` frames in 2,048 cycles, and a frame at P above 512 counts 1.76 times.
+The sum over the trickling VCs must be at most 22 at ``NUM_VC`` = 2, 20 at 4 and 16 at 8, which holds for frames of every length from 1 word.
+For example, three trickling VCs at ``NUM_VC`` = 4 need P of at least 342, and at ``NUM_VC`` = 8 one trickling VC may send at P = 200 and three at P = 410.
 
-The receive pool grants by use, in windows of 512 cycles counted from the end of the core reset, so that every second window ends with the 1024-cycle FCT refresh.
-A frame of n words accepted in a window counts ``ceil(n / 16)`` quarter slots for its VC, and the VC's allowance is the quarters of the current window or of the last one, whichever is more, divided by 4 and rounded up.
-A shared slot goes only to a VC with no more slots in use or promised than its allowance, so a VC holds at most one slot above it (VC_STATUS shows the promised part).
+The receive pool grants by use, in windows of 512 cycles that end when the low nine bits of the free-running refresh count of link 0 are 0, so every second window ends with the 1024-cycle FCT refresh.
+That count starts at the end of the core reset, and neither a restart nor a link coming up moves it.
+A frame of n words accepted in a window counts ``ceil(n / 16)`` quarter slots for its VC.
+The VC's allowance is the quarters of the current window or of the last one, whichever is more, divided by 4 and rounded up, and its bound is its allowance plus one slot, at most its cap of 8, 7 or 6 at ``NUM_VC`` = 2, 4 or 8.
+The bound counts every slot of the VC in use or promised, its own included (VC_STATUS shows the promised part).
+A shared slot goes only to a VC that holds at least one slot and no more than its allowance, and among those, to the VC with the highest allowance, round robin between equals.
 A trickling VC therefore holds at most 2 slots, unless credit granted before its use fell is still being returned.
+A restart of either node clears every VC's use, and a VC then climbs again from its own slot.
 
-There are three exceptions (Birdwing-SFN specification, Credit return and Budgets, Receive credit loop).
-A VC that starts from its own slot climbs to full rate within three credit loops, about 1,100 cycles after its first frame, because every frame accepted allows it one more slot.
-At ``NUM_VC`` = 8, for 600 to 1,150 cycles after one VC stops and another starts, the new VC carries about 50 words in 72 until the stopped VC's shared credit comes back.
+There are four exceptions (Birdwing-SFN specification, Credit return and Budgets, Receive credit loop).
+A VC that starts from its own slot climbs by one slot per accept, and sends back to back from 850 to 1,350 cycles after its first frame, depending on where the window ends fall (estimate).
+When one busy VC stops and another starts, the new VC gets only the shared slots that are left until the stopped VC's return, 460 to 970 cycles after the stopped VC's last frame at ``NUM_VC`` = 8.
+With busy VCs alone that is 4 credits and about 50 words in 72 at ``NUM_VC`` = 8, and no dip at 2 and 4.
+Beside trickling VCs it is less: at ``NUM_VC`` = 4 with two trickling VCs the new VC has 5 credits (about 62 words in 72), and at ``NUM_VC`` = 8 with three it has its own slot alone (about 12.5 words in 72), and then climbs as above once the slots come back.
+A VC whose frame comes in slowly on ``s_axis`` and that holds more than its bound gets a RETURN at every window end while the frame is open, two link words in every 512 cycles on each link, up to 2.25 words in 72 at ``NUM_VC`` = 8.
 After a node restart or a core reset of either node, and after a link comes up, the RESTART_ACK reports every 16 cycles (for up to 512 cycles) and the FCT repeats every 128 cycles (for 1024 cycles) take 2 to 4 words in 72 from the frames, so a link then carries 58 to 66 words in 72 until they end (testbench, reset_core).

@@ -368,25 +368,42 @@ Every VC holds one slot for itself, and G is raised as soon as a VC has neither 
 The other ``16 - NUM_VC`` slots are shared, and a VC gets them only as far as its accepted frames show that it uses them.
 
 The receiver measures use in windows of 512 cycles, which end together for every VC when the low nine bits of link 0's refresh count are 0.
-That count runs from the core reset whatever the links do.
+That count is the 10-bit count of link 0's data link layer that times the FCT refresh.
+It runs freely from the end of the core reset, and the 16-cycle and 128-cycle repeats of Node restart only read its low bits, so neither a restart nor a link coming up moves it.
 In each window the receiver adds up the frames that it accepts for a VC in quarter slots, a frame of n words counting ``ceil(n / 16)``: 1 for a frame of up to 16 words and 4 for a full frame.
-The VC's allowance is ``ceil(U / 4)`` for the count U of the current window, or the same figure kept from the last window if that is larger.
-At the end of a window the figure is kept and U starts again from 0, and a frame accepted in that cycle counts in the new window.
+The VC's allowance is the larger of ``ceil(U / 4)``, for the count U of the current window, and the figure K kept from the last window.
+At the end of a window K takes ``ceil(U / 4)`` and U starts again from 0, and a frame accepted in that cycle counts in the new window.
+A VC's allowance is therefore 0 from the second window end after its last accept.
 
-A shared slot is granted, one at a time, to a VC that has at least one slot in use or promised, fewer than its cap (Credit return), and no more than its allowance, and that does not wait for the answer to a RETURN.
-A VC therefore holds at most one slot above its allowance.
-A VC that sends as fast as its credit allows gets a frame accepted for every credit in every window, so each accept lets it climb by one slot until its cap.
+A VC's bound is its allowance plus one slot, and never more than its cap (Credit return).
+The bound counts every slot that the VC holds, its own slot included, in use or promised (H below).
+A VC with an allowance of 1 holds at most 2 slots.
+
+A VC may take a shared slot while all of these hold:
+
+* it holds at least one slot (H of at least 1; at H = 0 it is granted its own slot instead),
+* H is below its cap and at most its allowance, so that the grant leaves it at most at its bound,
+* it does not wait for the answer to a RETURN,
+* the shared count is above 0.
+
+The receiver makes at most one shared grant every other cycle for all VCs together, so that each decision sees the last one applied.
+The grant goes to the VC with the highest allowance among those that may take one, and between VCs of equal allowance it goes round robin from the VC served last.
+A busy VC therefore gets a freed shared slot before a VC whose use shows less demand, for example a VC that sent a single short frame in the last two windows.
+A VC that sends as fast as its credit allows gets a frame accepted for every credit in every loop, so each accept past the first K of a window lets it climb by one slot until its cap.
 Two examples at ``NUM_VC`` = 4:
 
 * A VC that sends full frames back to back on 3 credits gets about 4 of them accepted in a window, one per credit in each loop of about 370 cycles (Budgets, Receive credit loop). Its allowance of 4 lets it hold 5, and it climbs on in the same way to its cap of 7.
 * A VC that sends an 8-word housekeeping frame every 200 cycles gets at most 4 of them accepted in a window, 4 quarters, so its allowance is 1 and it holds its own slot and at most one shared slot. Two slots carry its frames at that rate unless they wait behind a busy VC's frames at every stage of their loop (Budgets, Receive credit loop).
 
 Counting whole frames would not tell these two apart, because a VC with a short frame every 200 cycles gets as many frames accepted as a VC waiting on 2 or 3 credits.
-A VC that needs the pool for throughput sends long frames, since 64 data words in 72 cycles need frames of at least 35 words (Budgets, Receive credit loop).
+A VC that needs the pool for throughput sends long frames.
+On the 6 credits of its cap at ``NUM_VC`` = 8 a VC reaches 64 data words in 72 cycles only with frames of at least 48 words, on 7 credits at ``NUM_VC`` = 4 with at least 37, and at ``NUM_VC`` = 2 the link's limit of 35 words governs (Budgets, Receive credit loop).
 
 The window is long enough to hold more than one credit loop, so that a VC limited by its credit never shows less use than it has credits, and short enough that a VC with a short frame every 200 cycles gets no more than four of them into one window (Budgets, Receive credit loop).
+
 The use state adds these registers, the first two for each VC.
-They are clocked only at an accept, at the end of a window while the VC has use counted or a RETURN waits, and by the core reset.
+U and K of a VC are clocked only at an accept of that VC, at the end of a window while U or K is not 0, at a restart and by the core reset.
+The grant's order needs no register beyond the round-robin pointer that the shared grants already have.
 
 .. list-table::
    :header-rows: 1
@@ -395,10 +412,10 @@ They are clocked only at an accept, at the end of a window while the VC has use 
    * - register
      - bits
      - function
-   * - use of the current window
+   * - U, use of the current window
      - 5
      - quarter slots accepted, saturating at 28 (seven full frames, the most that the cap of 8 reads)
-   * - allowance of the last window
+   * - K, allowance of the last window
      - 3
      - ``ceil(U / 4)`` at the end of the window, 0 to 7
    * - window end (one for all VCs)
@@ -406,7 +423,12 @@ They are clocked only at an accept, at the end of a window while the VC has use 
      - link 0's refresh count at 0 in its low nine bits, registered
 
 The accept timer of 1024 cycles that each VC had for the credit return is not needed, because two window ends without an accept bring the allowance to 0.
+A restart clears U and K of every VC and ends every wait for a RETURN's answer, since the far node's grant starts again from one slot per VC and the use from before says nothing about the traffic after it.
 A VC that stops gives its shared slots back through the credit return below.
+
+The shared count is a signed count of 5 bits.
+A restart sets it to the shared slots less the slots still in use, which can be below 0 (at ``NUM_VC`` = 8 with 9 slots in use after a restart it is -1).
+No shared grant is made while it is 0 or less, and a frame that then finds no slot for its VC is refused as a gap and replayed, as in Merge.
 
 Credit return
 ~~~~~~~~~~~~~
@@ -414,7 +436,8 @@ Credit return
 Shared credit granted to a VC stays with the far node until that VC uses it, so a VC whose use falls, or that stops, keeps slots that another VC needs.
 Two rules keep this from costing throughput.
 The cap on slots in use or promised per VC is 8 at ``NUM_VC`` = 2, 7 at 4 and 6 at 8, the most that leaves a second busy VC its own full cap at ``NUM_VC`` = 2 and 4 while the first still holds all it was given, and never below the 6 credits that one VC needs (Budgets, Receive credit loop).
-At ``NUM_VC`` = 2 and 4 a switch from one VC to another therefore never waits for a return. At ``NUM_VC`` = 8 the second VC gets 4 credits, about 50 words in 72 cycles, until the return frees the first VC's shared slots 600 to 1,150 cycles after its last frame.
+With busy VCs alone, a switch from one VC to another therefore never waits for a return at ``NUM_VC`` = 2 and 4, and at ``NUM_VC`` = 8 the second VC gets 4 credits, about 50 words in 72 cycles, until the return frees the first VC's shared slots.
+Trickling VCs hold shared slots too, and then the second VC gets only what is left until the return (Budgets, Receive credit loop).
 The credit return gives back the shared credit that a VC holds beyond its use (Receive), so that a busy VC finds the shared slots free again.
 The receiver asks for it, and grants those slots to other VCs only after the sender has given them up and said so.
 Two link words serve it (Birdwing-SFN interface, Lane words): RETURN, from the receiver, names a VC, and RETURN_ACK, from the sender, carries the VC's returned count.
@@ -423,8 +446,8 @@ The sender keeps for each VC, next to G and S, the returned count R: the total n
 Its credit is ``(G - S - R) mod 256``.
 The receiver keeps for each VC the last returned count it has taken, R', next to its G and A.
 
-* A VC is due a RETURN when it holds more than one slot above its allowance, counting slots in use and promised, and has no slot in use and more than one credit outstanding. The receiver then sends RETURN for that VC on both links and waits for the answer.
-  The wait ends at an accept of the VC, at a RETURN_ACK that leaves the VC with at most one credit outstanding, and at the end of every window, so the RETURN repeats every 512 cycles while it is due.
+* A VC is due a RETURN when H is above its bound (Receive), it has no slot in use and more than one credit outstanding, and it does not wait for the answer to an earlier RETURN. The receiver then sends RETURN for that VC on both links and waits for the answer.
+  The wait ends at an accept of the VC, at a RETURN_ACK after which the VC has a slot in use or at most one credit outstanding, at the end of every window and at a restart, so the RETURN repeats every 512 cycles while it is due.
 * A sender that takes RETURN for a VC gives up all but one of its credits for that VC, adding ``credit - 1`` to R, if the credit is above 1 and no word of that VC is in its transmit ring or being handed to the copy.
   It then sends RETURN_ACK with R on both links, whether R moved or not. A RETURN on both links in one cycle counts once.
 * The receiver takes a RETURN_ACK whose count is 1 to 127 ahead of R' and lowers the VC's outstanding credit by the difference, which frees that many shared slots. A count equal to R' or behind it is a copy or a repeat and changes nothing.
@@ -435,13 +458,24 @@ The receiver keeps for each VC the last returned count it has taken, R', next to
 * A RETURN or RETURN_ACK for a VC at or above ``NUM_VC`` is ignored, like such an FCT.
 * The shared slot count is worked out from the counts after every change in the cycle, so a return and a release of the same VC in one cycle free exactly the slots they give up.
 
-A VC that stops has an allowance of 0 from the second window end after its last accept, and gets its RETURN 512 to 1024 cycles after that accept, once its frames have left the pool.
-A VC whose use falls, from bulk data to housekeeping frames say, gets it at the first window end that leaves it more than one slot above its allowance.
-Since the sender gives back all but one credit, a return takes the VC down to one credit, and the grants then bring it back up to one slot above its allowance.
+A VC that stops at its cap gets its RETURN at the first window end at which H is above its bound and its frames have left the pool.
+That is the first window end after its last accept if the window of that accept held at most cap - 2 of its frames, and the second otherwise, when the allowance is 0.
+At full rate, frames 68.5 cycles apart with the last one leaving ``m_axis`` about 130 cycles after its accept, the RETURN goes out 238 to 750 cycles after the last accept at ``NUM_VC`` = 8, 169 to 681 at 4 and 131 to 613 at 2.
+The RETURN_ACK frees the shared slots about 100 cycles later, 460 to 970 cycles after the last frame left the far node at ``NUM_VC`` = 8.
+A VC whose use falls, from bulk data to housekeeping frames say, gets it at the first window end that leaves it above its bound.
+Since the sender gives back all but one credit, a return takes the VC down to one credit, and the grants then bring it back up to its bound.
 A busy sender keeps its credit, because words of the VC wait in its transmit ring, and the return then costs only its two words on each link.
 
+Two cases cost link words without freeing slots, and Budgets, Receive credit loop, counts the first.
+A trickling VC with P above 512 can see two window ends between two of its frames, so its allowance falls to 0 and its second slot is asked back.
+That frame then costs a RETURN, a RETURN_ACK and one more FCT, three link words in each direction when the traffic is alike both ways.
+A VC whose frame comes in slowly on ``s_axis`` keeps a word in the sender's ring, so the sender refuses each RETURN and answers with an unchanged count.
+The RETURN then repeats at every window end while the frame stays open and the VC is above its bound, two link words per VC in every 512 cycles on each link, up to 2.25 words in 72 cycles at ``NUM_VC`` = 8.
+The throughput conditions of the interface offer every frame's words back to back, so this second case lies outside them, and it is not fixed because the receiver cannot tell a refused RETURN from a repeated answer.
+
 In ``vc_rx`` a RETURN_ACK is judged in the cycle after ``dlink`` takes it, its counts move one cycle later, and the shared slots it frees join the shared count in the cycle after that.
-A return that leaves the VC with no slot in use and no credit outstanding frees one slot less, because the VC is granted its own slot again at once.
+A return never leaves a VC with nothing committed, because the sender keeps one credit and the receiver's outstanding credit is never below the sender's.
+Only a RETURN_ACK that raises CREDIT_OVERFLOW can, and it then frees one slot less, because the VC is granted its own slot again at once and that slot is not a shared one.
 The allowance is read from its registers, so a grant or a RETURN decided in the cycle of an accept or of a window end still sees the allowance from before it.
 
 Each VC keeps one credit, so its own slot is never returned and a VC that starts again can send at once.
@@ -452,12 +486,12 @@ The receiver's outstanding credit is never below the sender's credit, because fr
 
 A restart, or a core reset of either node, returns R and R' to 0 together with the other credit counts (G and S to 0 at the sender, G to 1 and one credit outstanding per VC at the receiver), and drops waiting RETURN and RETURN_ACK words.
 Returns sent before it are kept out by the ``heard`` gate of Node restart, as FCTs are.
-A restart leaves the use counts and allowances as they are, because they count frames that were accepted, and the core reset clears them.
+A restart clears the use registers and the RETURN waits of every VC (Receive), so a VC that was busy before it climbs again from its own slot.
 
 The grants by use change only the receiver's grants and RETURNs.
 The link words and the sender's rules are those of the earlier rule, under which a shared slot went to any VC with an accept in the last 1024 cycles and the RETURN waited for 1024 cycles without one, so a far node that still grants that way works with this node in both directions.
 Under that rule a VC that sent a short frame every few hundred cycles kept up to its cap, and at ``NUM_VC`` = 4 two such VCs left a busy third one 1 or 2 credits.
-Now such a VC holds at most two slots, and Budgets, Receive credit loop, gives the mixes of busy and trickling VCs that the pool carries.
+Now such a VC holds at most two slots and yields a freed shared slot to a busy VC, and Budgets, Receive credit loop, gives the mixes of busy and trickling VCs that the pool and the link carry.
 
 The credit models in ``model/`` (``make model``) check these rules with lost, repeated and reordered words on two links and a restart during a return.
 Their sizes and limits are given in Protocol models, Credit model and Credit model of the demand rule.
@@ -848,25 +882,36 @@ A credit goes round as follows: the far node sends a frame (68 cycles), the harn
 That is 298 cycles, or 4.4 frames of 68 words.
 Two nodes of this design joined with 32 cycles of harness each way measured more: with 2 credits a VC carried 23 to 27 words in 72 cycles, a loop of about 370 cycles, or 5.4 frames, so one VC needs 6 credits to keep full rate.
 The pool has 16 slots, of which ``NUM_VC`` are held one per VC, leaving 8 shared at NUM_VC = 8; a single busy VC can hold up to its cap of 8, 7 or 6 (Credit return), which covers the loop at every NUM_VC.
-The credit return frees the shared slots of a VC that stops 600 to 1,150 cycles after its last frame (its last accept about 120 cycles after the frame leaves, one or two window ends of 512 cycles, and one round trip of about 100).
+The credit return frees the shared slots of a VC that stops 460 to 970 cycles after its last frame at ``NUM_VC`` = 8 (Credit return).
 
 Shared slots follow each VC's use (Receive).
 A busy VC limited by its credit has each credit accepted once per loop.
-A window of 512 cycles is 1.38 loops, so it holds at least c frames of a VC on c credits and the VC's allowance is at least c, which earns it one more slot.
-Each loop therefore at least doubles the VC's credit, from its own slot to 2, 4 and then its cap, and the VC reaches the 6 credits of full rate within three loops, about 1,100 cycles after its first frame.
+A window of 512 cycles is 1.38 loops, so it holds at least c frames of a VC on c credits, and the VC's allowance reaches c, which earns it one more slot.
+Within a window every accept past the first K lets the VC climb by one slot.
+After a window end U starts again from 0, and the VC climbs again only once its count in the new window passes K, so a window end can hold the climb for up to one loop.
+We worked the climb through cycle by cycle with the loop figures above (151 cycles from a frame leaving the far node to its accept, 128 more to the slot's release, 88 from a grant to the FCT at the far node, and 68 cycles a frame on the link), for every phase of the window ends.
+A VC that starts from its own slot then sends back to back from 848 to 1,344 cycles after its first frame, 848 when no window end falls in the climb.
+These figures are estimates until the bench cases of the demand rule measure them.
 At full rate the link carries 67.2 words in 72 cycles, 7.47 full frames in a window, so the allowance stays at 7 and the VC keeps its cap of 8, 7 or 6.
 The window leaves room for a loop of up to 512 cycles before a VC limited by credit shows less use than it has credits.
 
-A trickling VC sends a frame of 1 to 16 words every P cycles, P from 200 to 1,000.
-Its frames reach the merge with a spread of at most 68 cycles for a full frame of a busy VC ahead on the link and 18 for a frame of each other trickling VC, 176 cycles with seven of them.
-A window then holds at most ``ceil((512 + 176) / P)`` of its frames, 4 at P = 200, so its use is at most 4 quarters, its allowance at most 1, and it holds at most 2 slots, its own and one shared.
+A trickling VC sends a frame of 1 to 16 words every P cycles, P from 200 to 1,000, counted where the far node's processor offers the frame's first word on ``s_axis``.
+Its accepts then spread by the waits on the way, at most 68 cycles on ``s_axis`` behind a busy VC's full ring, one full frame (68 cycles) of every busy VC ahead on the link and 18 cycles for a frame of every other trickling VC.
+A window holds at most ``ceil((512 + s) / P)`` of its frames for a spread s.
+In every mix of the table below, s is at most 272 cycles for the VCs that send from P = 200 (three busy VCs and one trickling VC at ``NUM_VC`` = 4), so a window holds at most 4 of their frames, 16 cycles short of a fifth.
+For the VCs that send from P = 430, s is at most 544 cycles and a window holds at most 3.
+Each trickling VC therefore has a use of at most 4 quarters, an allowance of at most 1, and holds at most 2 slots, its own and one shared.
+Retries and a trickling VC's own wait for credit are not counted in s.
 The loop of a frame of n words is about ``370 - 3 * (64 - n)`` cycles, because the frame's own time on the link, in the copy and on ``m_axis`` shrinks with it, which gives 226 cycles for 16 words.
 Behind a busy VC's full frames it can wait up to 68, 67 and 64 cycles more at those three stages, 425 cycles in all.
 Two slots therefore carry a frame every 113 cycles without waits and every 213 cycles when every stage waits, so a trickling VC at P = 200 falls behind only while its frames meet a busy VC's frame at all three stages.
+Its own slot alone carries a frame every 425 cycles at worst, so a trickling VC that holds no shared slot keeps its rate from P = 430.
 
-The busy VCs of a mix share the link, so together they need the 6 credits of one busy VC.
-Each has its own slot, so they need ``6 - nb`` shared slots for nb busy VCs, while each of nt trickling VCs can hold one.
-The pool keeps the busy VCs at full rate when ``nt + max(0, 6 - nb) <= 16 - NUM_VC``.
+The shared grants favour the highest allowance (Receive), so the busy VCs climb to their bounds first and the trickling VCs share what is left, one slot each at most.
+The link carries at most 8 full frames in a window, shared round robin by the nb busy VCs once each of them sends back to back, so a busy VC's allowance is then at most ``ceil(8 / nb)`` and it takes at most ``min(cap, ceil(8 / nb) + 1) - 1`` shared slots.
+Every VC that is neither busy nor idle for the last two windows counts as trickling, because it can hold a shared slot, and a VC that sent a single frame counts too.
+The trickling VCs that find no shared slot left run on their own slot, and since the round robin between equals does not say which, all of them then need P of at least 430.
+Together the busy VCs need the 6 credits of one busy VC, and their bounds give them at least that in every mix.
 
 .. list-table::
    :header-rows: 1
@@ -874,40 +919,57 @@ The pool keeps the busy VCs at full rate when ``nt + max(0, 6 - nb) <= 16 - NUM_
    * - ``NUM_VC``
      - shared slots
      - busy VCs
-     - shared slots they need
-     - trickling VCs the pool carries
+     - shared slots the busy VCs take at most
+     - trickling VCs from P = 200
+     - trickling VCs from P = 430
    * - 2
      - 14
      - 1
-     - 5
-     - 1, every other VC
+     - 7
+     - 1
+     - 1
+   * - 2
+     - 14
+     - 2
+     - 8
+     - no other VC
+     - no other VC
    * - 4
      - 12
      - 1, 2 or 3
-     - 5, 4 or 3
+     - 6, 8 or 9
      - every other VC
+     - every other VC
+   * - 4
+     - 12
+     - 4
+     - 8
+     - no other VC
+     - no other VC
    * - 8
      - 8
      - 1
      - 5
      - 3
+     - every other VC
    * - 8
      - 8
-     - 2
-     - 4
-     - 4
-   * - 8
+     - 2 or more
      - 8
-     - 3 or more
-     - 3 or fewer
+     - none
      - every other VC
 
-The trickling VCs' frames also take link words.
+The trickling VCs' frames and the refresh words also take link words, and the throughput is measured as the average over 2,048 cycles, two refresh periods, so that the refresh words count at their mean.
+In 2,048 cycles a link carries ``2048 * 254 / 256 = 2032`` words, and 64 data words in 72 cycles make 1,820 data words.
 A frame of n words takes ``n + 2`` words of its link, and with traffic both ways alike it brings the ACK and FCT of the far node's frame into the same direction, ``n + 4`` in all (Link word budget).
 Frames of one size alone carry ``71.44 * n / (n + 4)`` data words in 72 cycles, so 64 need frames of at least 35 words.
-With T trickling frames in 72 cycles, the busy VCs carry ``64 / 68 * (71.44 - T * (n + 4))`` words, and the direction keeps 64 data words in 72 cycles, the trickling VCs' own words included, while ``T * (0.941 * (n + 4) - n) <= 3.24``.
-Frames of one word are the worst case, with T at most 0.87, so each trickling VC needs P of at least 83 cycles times the number of trickling VCs: two at P = 200, three from P = 249, and seven from P = 581.
-This limit is the link's, and holds under any credit rule.
+The refresh of every 1024 cycles sends on each link the FCT of every VC, the RETURN_ACK of every VC that has returned credit and one RESTART_ACK report, up to ``2 * NUM_VC + 1`` words, so X_r = 10, 18 or 34 words in 2,048 cycles at ``NUM_VC`` = 2, 4 or 8.
+With trickling frames taking X_t link words and carrying D_t data words, the busy VCs carry ``64 / 68 * (2032 - X_r - X_t)`` data words, and the direction keeps 1,820 while ``0.941 * (X_r + X_t) - D_t <= 92.1``.
+A trickling frame of n words costs ``0.941 * (n + 4) - n`` of that margin, 3.71 for one word, and a frame at P above 512 that is also asked back (Credit return) costs ``0.941 * (n + 7) - n``, 6.53 for one word, 1.76 times as much.
+Frames of one word are the worst case.
+The margin left after the refresh, 82.7, 75.2 and 60.1, then holds 22, 20 and 16 one-word frames in 2,048 cycles at ``NUM_VC`` = 2, 4 and 8, and a VC at P sends at most ``ceil(2048 / P)`` frames in that time.
+For example, at ``NUM_VC`` = 4 three trickling VCs need P of at least 342 (6 frames each), and at ``NUM_VC`` = 8 one trickling VC may send at P = 200 (11 frames) and three at P = 410 (5 each).
+With busy VCs alone the refresh words take at most ``2 * NUM_VC + 1`` words of any 576 cycles, which leaves them 65.2 words in 72 at ``NUM_VC`` = 8, so 64 in 72 also holds over any 576 cycles.
 
 Retry window
 ~~~~~~~~~~~~
