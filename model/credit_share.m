@@ -15,9 +15,10 @@ type
   Count: 0..COUNT_MOD-1;
   Slots: 0..POOL;
   Credit: 0..CAP;
-  -- Slots that the VC's use in the current or the last window stands for,
-  -- up to the most that the grant test reads
-  Allowance: 0..CAP-1;
+  -- Slots that the VC's use in the current or the last window stands for.
+  -- The grant bound reads only 0 and 1 at this cap, and the shared
+  -- arbitration also tells 1 from 2, which stands for 2 or more.
+  Allowance: 0..CAP;
   Spare: -POOL..SHARED;
 
   -- FCT and RETURN go from the receiver to the sender, RETURN_ACK back.
@@ -70,6 +71,9 @@ var
   -- the allowance fell or the restart came (0 when it holds no more).
   leftover: array [VC] of Slots;
   held_over: array [VC] of 0..POOL+CAP;
+  -- For the checks only: window ends since the stopped VC's last accept or
+  -- since the faults stopped, up to 2
+  idle_windows: 0..2;
 
   -- Set once faults stop. The VC named in stopped then opens no more
   -- frames and the other goes on, so a state in which no rule can fire is
@@ -264,12 +268,14 @@ begin
   undefine to_receiver;
 end;
 
--- Reset values, at power-up and at a restart of either node. The use of
--- each VC stays, since it counts frames that were accepted.
+-- Reset values, at power-up and at a restart of either node. A restart
+-- also clears the use of every VC, because the far node's grant starts
+-- again from one slot.
 
 procedure reset_counts();
 begin
   for v: VC do
+    allowance[v] := 0;
     grant[v] := 0;
     sent[v] := 0;
     returned[v] := 0;
@@ -366,9 +372,24 @@ begin
          & !return_wait[v] & spare > 0;
 end;
 
+function offered_shared(v: VC): boolean;
+begin
+  return may_grant_shared(v) & fresh(FCT, v, plus(granted[v], 1));
+end;
+
+-- A shared slot goes to the VC with the highest allowance among those that
+-- may take one. Round robin between equals is left free here.
+function outranked(v: VC): boolean;
+begin
+  return exists w: VC do w != v & offered_shared(w) & allowance[w] > allowance[v] end;
+end;
+
 procedure grant_slot(v: VC);
 begin
   if committed(v) != 0 then
+    assert forall w: VC do
+      w = v | !(offered_shared(w) & allowance[w] > allowance[v])
+    end "shared slot granted past a VC whose use shows more demand";
     spare := spare - 1;
   end;
   granted[v] := plus(granted[v], 1);
@@ -416,12 +437,12 @@ begin
   for v: VC do
     ring[v] := NO_WORD;
     in_use[v] := 0;
-    allowance[v] := 0;
   end;
   reset_counts();
   credit_overflow := false;
   calm := false;
   undefine stopped;
+  undefine idle_windows;
 end;
 
 -- Sender
@@ -536,8 +557,10 @@ end;
 
 -- Merge and receive pool
 
--- The frame's length decides whether its accept raises the VC's
--- allowance by one slot or leaves it, so both are taken.
+-- Any accept gives the window a use of at least one slot. The frame's
+-- length decides whether it raises the use by one more slot or leaves it,
+-- so both are taken. Use of 2 is reached only by the VC that goes on once
+-- the faults stop, where it meets the stopped VC in the arbitration.
 ruleset rise: boolean do
 
   rule "accept frame"
@@ -557,8 +580,13 @@ ruleset rise: boolean do
       frame_count := frame_count - 1;
       outstanding[v] := outstanding[v] - 1;
       in_use[v] := in_use[v] + 1;
-      if rise & allowance[v] < CAP - 1 then
+      if allowance[v] = 0 then
+        allowance[v] := 1;
+      elsif rise & allowance[v] < CAP & calm & stopped != v then
         allowance[v] := allowance[v] + 1;
+      end;
+      if calm & stopped = v then
+        idle_windows := 0;
       end;
       return_wait[v] := false;
       settle(v);
@@ -594,7 +622,7 @@ ruleset v: VC do
   end;
 
   rule "grant shared slot"
-    may_grant_shared(v) & fresh(FCT, v, plus(granted[v], 1))
+    offered_shared(v) & !outranked(v)
   ==>
   begin
     grant_slot(v);
@@ -607,15 +635,33 @@ end;
 -- accept, and the window also ends the wait for a RETURN's answer. The
 -- chip ends the windows of all VCs together, and one VC at a time covers
 -- that.
+--
+-- Once the faults stop, the windows of the stopped VC are counted as the
+-- chip counts them: the first window end after its last accept may keep
+-- its allowance, and the second brings it to 0, because the use registers
+-- are clocked while the use or the kept figure is not 0.
+
+function window_level(v: VC; level: Allowance): boolean;
+begin
+  if calm & stopped = v & idle_windows = 1 then
+    return level = 0;
+  end;
+  return true;
+end;
 
 ruleset v: VC; level: Allowance do
 
   rule "window passes"
-    level < allowance[v] | (level = allowance[v] & return_wait[v])
+    level <= allowance[v] & window_level(v, level)
+    & (level < allowance[v] | return_wait[v]
+       | (calm & stopped = v & idle_windows < 2))
   ==>
   begin
     allowance[v] := level;
     return_wait[v] := false;
+    if calm & stopped = v & idle_windows < 2 then
+      idle_windows := idle_windows + 1;
+    end;
     if committed(v) > bound(v) & committed(v) > held_over[v] then
       held_over[v] := committed(v);
     end;
@@ -719,12 +765,18 @@ end;
 
 ruleset v: VC do
 
+  -- Faults stop only while no word is in flight. A word in flight at that
+  -- moment could as well have arrived or been lost before it.
   rule "faults stop"
     !calm
+    & forall l: Link do
+        isundefined(to_sender[l].kind) & isundefined(to_receiver[l].kind)
+      end
   ==>
   begin
     calm := true;
     stopped := v;
+    idle_windows := 0;
   end;
 
 end;
@@ -759,6 +811,11 @@ invariant "a VC with demand is refused a shared slot only for a reason of the ru
      & !return_wait[v] & shared_held() < SHARED)
     -> may_grant_shared(v)
   end;
+
+invariant "a stopped VC with no accept for two window ends has its shared credit asked back"
+  calm ->
+  ((idle_windows = 2 & in_use[stopped] = 0 & committed(stopped) > 1)
+   -> (return_due(stopped) | return_wait[stopped]));
 
 invariant "counts never half a range apart"
   forall v: VC do
