@@ -1,9 +1,11 @@
 Birdwing-SFN design review
 ==========================
 
-The plan was reviewed twice, against the requirements alone, by working concrete cases through it.
+The plan was reviewed against the requirements alone, by working concrete cases through it.
 DR-1 to DR-11 and the item not taken come from the first review, DR-12 to DR-16 from the second, and DR-17 to DR-29 from a third review of the node restart by epochs and of the credit return, together with what the restart and credit models found.
-Apart from the one item not taken and the two limits stated as not fixed (DR-27 and DR-29), each finding is fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget).
+DR-30 to DR-50 come from a review of the demand rule of release 1.1, by which shared receive slots follow each VC's use (DR-27), made on the requirements and the changed sections of the specification and the interface only.
+Apart from the one item not taken and the limits stated and not fixed (DR-29, DR-32, DR-38 and DR-40), each finding is fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget).
+The bench cases of the demand rule come with its ECO and do not exist yet, so the rows that name them say so.
 The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
 
 .. list-table::
@@ -151,10 +153,10 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - The cap per VC is 8, 7 and 6 at NUM_VC = 2, 4 and 8, so a second VC reaches its cap at once at 2 and 4 and 4 credits (about 50 words in 72) at 8 until the return. The interface states the dip at NUM_VC = 8.
      - vc-bench (vc_switch at 2, 4 and 8, figures after the return), workload
    * - DR-27
-     - A VC that sends a short frame every few hundred cycles is never idle for 1,024 cycles and keeps its cap, so two such VCs and a busy third at NUM_VC = 8 leave the busy VC one credit.
-     - minor
-     - Not fixed. Stated in the specification (Credit return) and the interface (Throughput) as not covered.
-     - none
+     - A VC that sends a short frame every few hundred cycles is never idle for 1,024 cycles and keeps its cap. Two such VCs at NUM_VC = 4 leave a busy third VC 1 to 2 credits, 12 to 25 words in 72 against 64, and at NUM_VC = 8 one credit. A payload processor with housekeeping on two VCs and bulk data on a third is ordinary operation.
+     - serious
+     - The demand rule: shared slots are granted by each VC's use in windows of 512 cycles, up to one slot above it, and the highest use first, and a VC above that gets a RETURN at the next window end. A trickling VC holds at most 2 slots. The link words and the sender's rules are those of release 1.0 (specification, Receive and Credit return).
+     - credit model of the demand rule (``make model``); the mixed-traffic bench cases of the demand rule, to be added with the ECO
    * - DR-28
      - The credit loop was estimated at 298 cycles (5 credits), and the specification's 40 words in 72 for two credits did not match it.
      - minor
@@ -165,3 +167,108 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - minor
      - Not changed: the repeats are what makes a second link heard and a dropped FCT replaced within cycles. Stated in the interface (Throughput).
      - reset_core measures each link alone only after that time
+   * - DR-30
+     - At NUM_VC = 8 a busy VC 0 holds 6 slots and three trickling VCs one shared slot each, which fills the pool. VC 4 sends a single 1-word frame, its allowance becomes 1, and under round robin it takes the next slot that VC 0 frees, so VC 0 runs on 5 credits (62.3 words in 72) until the RETURN of VC 4.
+     - serious
+     - A shared slot goes to the VC with the highest allowance, round robin between equals, so VC 0 gets it back. Every VC with a frame accepted in the last 1,024 cycles counts as trickling in the bound table (interface, Throughput).
+     - credit model of the demand rule (grant order assertion); mixed-traffic bench cases, to be added with the ECO
+   * - DR-31
+     - At NUM_VC = 4 one busy VC and three trickling VCs of 1-word frames at P = 249, inside the old link rule, carry 63.4 to 63.7 words in 72, because the FCT, RETURN_ACK and RESTART_ACK refresh words were not counted. The rule also claimed to hold under any credit rule.
+     - serious
+     - The link rule counts the refresh words (``2 * NUM_VC + 1`` per 1024 cycles) and the extra words of DR-38 over 2,048 cycles: at most 22, 20 and 16 one-word trickling frames in 2,048 cycles at NUM_VC = 2, 4 and 8 (specification, Budgets, Receive credit loop).
+     - mixed-traffic bench cases, to be added with the ECO
+   * - DR-32
+     - At NUM_VC = 8 with three trickling VCs, a switch from busy VC 0 to VC 4 leaves VC 4 its own slot alone (12.5 words in 72) until the return of VC 0, and at NUM_VC = 4 with two trickling VCs the new VC has 5 credits (62 words in 72). The interface said about 50 words, and no dip at NUM_VC = 4.
+     - minor
+     - Not changed, because a RETURN started by another VC's demand would add a rule to vc_rx for a transient. The exception is restated with the trickling VCs and its figures (interface, Throughput).
+     - vc-bench vc_switch for busy VCs alone; the switch beside trickling VCs, to be added with the ECO
+   * - DR-33
+     - A window end soon after a VC's first frame holds its climb for a loop, because the count of the new window must pass K first. Back-to-back sending starts 848 to 1,349 cycles after the first frame, not about 1,100, and the climb is one slot per accept, not a doubling per loop.
+     - minor
+     - Figures corrected to 848 to 1,344 cycles over every window phase (estimate from the loop figures, specification Budgets). Raising K at an accept was not taken, because it would let a trickling VC climb too.
+     - ramp case at each NUM_VC, to be added with the ECO
+   * - DR-34
+     - A VC at its cap of 6 that stops 250 cycles after a window end, with 4 frames in that window, gets its RETURN at the next window end, 262 cycles after its last accept, against the 512 to 1,024 cycles stated.
+     - minor
+     - Ranges corrected: 238 to 750, 169 to 681 and 131 to 613 cycles after the last accept at NUM_VC = 8, 4 and 2, and the slots free 460 to 970 cycles after the last frame at 8.
+     - vc-bench vc_switch (after the return); the timing itself, to be added with the ECO
+   * - DR-35
+     - The spread of a trickling VC's accepts was taken as one busy frame ahead, but round robin can put a frame of every other VC ahead (204 cycles with three busy VCs at NUM_VC = 4), and the head-of-line wait on s_axis adds about 68.
+     - minor
+     - The spread counts the s_axis wait, a frame of every busy VC and 18 cycles for every other trickling VC. It is at most 272 cycles in the table's mixes from P = 200, so a window still holds at most 4 of their frames. Retries and the VC's own credit wait are not counted, as stated.
+     - derivation only; mixed-traffic bench cases, to be added with the ECO
+   * - DR-36
+     - Frames of at least 35 words were said to be enough for full rate, but 6 credits carry 64 words in 72 only with frames of at least 48 words, and 7 credits with 37.
+     - minor
+     - Stated per NUM_VC (specification, Receive).
+     - derivation only
+   * - DR-37
+     - A restart kept the allowances, so after a core reset of the far node VC 0 with an allowance of 7 was granted its cap at once, while new traffic on VC 4 got 4 credits, or 1 beside trickling VCs.
+     - minor
+     - A restart clears U and K of every VC and ends every RETURN wait.
+     - credit model of the demand rule (restart rule); reset cases of the demand rule, to be added with the ECO
+   * - DR-38
+     - A trickling VC at P from 512 to 1,000 sees two window ends without an accept for up to (P - 512) / 512 of its frames. Its second slot is then asked back, and each such frame costs a RETURN, a RETURN_ACK and an extra FCT, three words each way.
+     - minor
+     - Not changed, because the VC's use is then below two slots. The words are counted in the link rule, where a frame at P above 512 counts 1.76 times.
+     - mixed-traffic bench cases, to be added with the ECO
+   * - DR-39
+     - A return that leaves the VC with no slot in use and no credit outstanding was said to free one slot less, but the counts never produce it, because the sender keeps one credit.
+     - minor
+     - Rewritten: it applies only to a RETURN_ACK that raises CREDIT_OVERFLOW.
+     - credit model of the demand rule (no CREDIT_OVERFLOW); the case itself is not reached at the model's cap
+   * - DR-40
+     - A VC whose frame comes in slowly on s_axis has its RETURN refused at every window end while a word waits, so it repeats every 512 cycles: two words per VC per 512 cycles each way, up to 2.25 words in 72 at NUM_VC = 8.
+     - minor
+     - Not fixed, because the receiver cannot tell a refused RETURN from a repeated answer, and the case lies outside the throughput conditions, which offer a frame's words back to back. Listed as an exception in the interface (Throughput).
+     - none
+   * - DR-41
+     - The use registers were "clocked at the end of a window while the VC has use counted or a RETURN waits". Read as U not 0, the second window end after a stop leaves K as it was, and a VC at cap 6 that stopped after 7 frames in its last window holds 5 shared slots for good, leaving the next busy VC 4 credits (about 50 words in 72).
+     - serious
+     - The use registers are clocked at a window end while U or K is not 0.
+     - credit model of the demand rule (once faults stop, a stopped VC with no accept for two window ends has its shared credit asked back, which the other reading fails)
+   * - DR-42
+     - "At least one slot in use or promised" read as a slot in use regrants shared credit only while a frame sits in the pool, and a trickling VC then runs a single-credit loop of 239 cycles, too slow for P = 200.
+     - unclear
+     - Stated: H counts slots in use and promised, the VC's own slot included, and at H = 0 the own slot is granted instead.
+     - credit model of the demand rule
+   * - DR-43
+     - "Granted one at a time" said neither whether it was per VC or for all VCs, nor which VC wins.
+     - unclear
+     - One shared grant every other cycle for all VCs, to the highest allowance, round robin between equals.
+     - credit model of the demand rule (grant order assertion)
+   * - DR-44
+     - "In every 72 core cycles" as a sliding window fails at any trickling frame (62.1 + 1 words in the 72 cycles of a 1-word frame), and the refresh words come together.
+     - unclear
+     - Averages over any 2,048 cycles beside trickling VCs, and over any 576 cycles with busy VCs alone (interface, Throughput).
+     - workload and vc-bench measure over 2,880 and 5,760 cycles; mixed-traffic bench cases over 2,048, to be added with the ECO
+   * - DR-45
+     - A restart during a RETURN's wait: cleared, or kept to the next window end, which holds the VC's shared grants for up to 512 cycles?
+     - unclear
+     - The restart ends every RETURN wait.
+     - credit model of the demand rule (restart rule)
+   * - DR-46
+     - After a restart at NUM_VC = 8 with 9 slots in use, the shared count of 8 goes to -1: signed, or wrapping to a count that grants far too many?
+     - unclear
+     - A signed count of 5 bits. No shared grant is made at 0 or below, and a frame without a slot is refused as a gap and replayed.
+     - credit model of the demand rule (the shared count below 0 only by slots from before a restart); reset_core
+   * - DR-47
+     - "Link 0's refresh count" could be a free count or one that restarts with the 128-cycle repeats after a restart or a link coming up.
+     - unclear
+     - The 10-bit refresh count of link 0's data link layer, free from the end of the core reset. The repeats only read its low bits.
+     - window end against the FCT refresh, to be added with the ECO
+   * - DR-48
+     - "More than one slot above its allowance" did not say whether the VC's own slot counts.
+     - unclear
+     - The bound counts every slot of the VC, its own included.
+     - credit model of the demand rule (bound invariant)
+   * - DR-49
+     - The bound table did not say what the VCs outside a row may do, and DR-30 depends on it.
+     - unclear
+     - Every VC that is not busy and had a frame accepted in the last 1,024 cycles counts as trickling, and every other VC sends nothing.
+     - mixed-traffic bench cases, to be added with the ECO
+   * - DR-50
+     - Where P is measured decides whether the head-of-line wait on s_axis counts in the spread of DR-35.
+     - unclear
+     - P is counted where the processor offers the frame's first word on s_axis, so the wait is in the spread.
+     - mixed-traffic bench cases, to be added with the ECO
