@@ -13,7 +13,7 @@ restart_each_once   := 2 1 1 0
 restart_node0_loss  := 1 1 0 1
 restart_node1_loss  := 1 0 1 1
 
-MODELS := messages pipeline $(RESTART_CONFIGS) credit
+MODELS := messages pipeline $(RESTART_CONFIGS) credit credit_share
 
 .PHONY: all restart $(MODELS)
 
@@ -25,7 +25,7 @@ all: $(MODELS)
 restart: $(RESTART_CONFIGS)
 
 # The restart and credit models must each finish within five minutes.
-$(RESTART_CONFIGS) credit: MODEL_TIMEOUT = 300
+$(RESTART_CONFIGS) credit credit_share: MODEL_TIMEOUT = 300
 
 $(BUILD):
 	mkdir -p $@
