@@ -366,6 +366,9 @@ Holding one VC until ``tlast`` would deadlock: a packet whose next frame waits f
 The receiver keeps for each VC its grant count G and its accepted count A.
 Every VC holds one slot for itself, and G is raised as soon as a VC has neither a slot in use nor credit outstanding.
 The other ``16 - NUM_VC`` slots are shared, and a VC gets them only as far as its accepted frames show that it uses them.
+This is the rule of release 1.1, which an ECO brings to the layout of release 1.0.
+The RTL of release 1.0 (commit 445f55e) grants a shared slot to any VC that accepted a frame in the last 1024 cycles and holds fewer slots than its cap, and asks for shared credit back only after 1024 cycles without an accept, so two VCs that each send a short frame every few hundred cycles keep their cap and leave a busy third VC one or two credits (design review, DR-27).
+``credit.m`` models that rule, and ``credit_share.m`` this one.
 
 The receiver measures use in windows of 512 cycles, which end together for every VC when the low nine bits of link 0's refresh count are 0.
 That count is the 10-bit count of link 0's data link layer that times the FCT refresh.
