@@ -471,6 +471,8 @@ A busy VC sends full frames back to back.
 A trickling VC sends a frame of 1 to 16 words every P cycles, P from 200 to 1,000, counted where the far node's processor offers its first word on ``s_axis``, and offers the frame's words back to back.
 Traffic is alike in both directions.
 Every VC that is not busy and has had a frame accepted in the last 1,024 cycles counts as trickling, even if it sent one frame only, and every other VC sends nothing.
+The mixes are those of release 1.1, whose receiver grants shared slots by use (Birdwing-SFN specification, Virtual channels and credit).
+A node of release 1.0 carries busy VCs alone as stated, but beside two VCs that each send a frame at least every 1024 cycles a busy third VC gets one or two credits and carries far less.
 
 .. list-table::
    :header-rows: 1
