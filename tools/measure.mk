@@ -164,7 +164,8 @@ measure-faults: $(MEASURE_RUN)/corner.sdc
 # figure named for it below; every run is made and the target fails if any failed.
 VC_BENCH_DIR     ?= $(MEASURE_DIR)/vc_bench
 VC_BENCH_VALUES  := 2 4 8
-VC_BENCH_TESTS   := single_vc vc_switch vc_switch_lost_return
+VC_BENCH_TESTS   ?= single_vc vc_switch vc_switch_lost_return
+VC_BENCH_TB      ?= tb/birdwing_sfn_vc_tb.sv
 VC_BENCH_TIMEOUT := 120
 
 vc-bench:
@@ -173,13 +174,14 @@ vc-bench:
 	  poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    -j $(MEASURE_THREADS) --Mdir $(VC_BENCH_DIR)/obj_$$n -GNUM_VC=$$n \
 	    --top-module birdwing_sfn_vc_tb -o bench $(LATENCY_MODELS) $(RTL_FILES) $(BENCH_FILES) \
-	    tb/birdwing_sfn_vc_tb.sv > $(VC_BENCH_DIR)/build_$$n.log 2>&1 \
+	    $(VC_BENCH_TB) > $(VC_BENCH_DIR)/build_$$n.log 2>&1 \
 	    || { tail -20 $(VC_BENCH_DIR)/build_$$n.log; echo "NUM_VC=$$n build FAIL"; status=1; continue; }; \
 	  for t in $(VC_BENCH_TESTS); do \
 	    case $$t in \
 	      single_vc)             figures="tx_words_per_72_num_vc_$$n rx_words_per_72_num_vc_$$n" ;; \
 	      vc_switch)             figures="tx_words_per_72_vc_switch rx_words_per_72_vc_switch tx_return_cycles_vc_switch rx_return_cycles_vc_switch" ;; \
 	      vc_switch_lost_return) figures="tx_words_per_72_lost_return rx_words_per_72_lost_return tx_return_cycles_lost_return rx_return_cycles_lost_return" ;; \
+	      mixed)                 figures="mixed_tx_words_per_72_num_vc_$$n mixed_rx_words_per_72_num_vc_$$n" ;; \
 	      *)                     figures="no_figures_listed_for_$$t" ;; \
 	    esac; \
 	    log=$(VC_BENCH_DIR)/run_$${n}_$$t.log; \
