@@ -8,14 +8,15 @@
 # make ci             what .ci/run runs on every landing
 # make lane-bench     unit bench of one link's lane receive and multi-lane path; lane-bench-mutant runs it on its faults
 # make signoff        the whole sign-off run on the final layout, then the project's own checks, the models, the VC bench
-#                     and the lane bench
+#                     and the lane bench, then the same for release 1.1's ECO layout (eco-signoff)
+# make eco-layout     release 1.1: the patched RTL synthesized and the 1.0 layout taken onto it (build/eco)
 
 SHELL := /bin/bash
 TOP   := birdwing_sfn
 BUILD := build
 CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci ci-function floorplan-check signoff-early signoff feed-points model picture clean
+.PHONY: all ci ci-function floorplan-check signoff-early signoff feed-points model picture clean eco-signoff eco-ci
 
 all: pnr-final
 
@@ -25,9 +26,10 @@ all: pnr-final
 -include tools/power.mk
 -include tools/measure.mk
 -include tools/views.mk
+-include tools/eco.mk
 
 # Landing check
-ci: ci-function synth equiv pnr-place floorplan-check equiv-place scan-sim four-state signoff-early
+ci: ci-function synth equiv pnr-place floorplan-check equiv-place scan-sim four-state signoff-early eco-ci
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
@@ -41,7 +43,7 @@ signoff-early:
 # Whole sign-off on the final layout, then the project's own checks and measurements
 # IR-drop feed points of the sign-off configuration, generated from the final layout's straps
 feed-points: pnr-final
-	python3 scripts/feed_points.py $(BUILD)/pnr/final/$(TOP).def $(CONFIG)
+	python3 scripts/feed_points.py $(BUILD)/pnr/final/$(TOP).def signoff/$(TOP).common.toml
 
 # Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from the run.
@@ -56,7 +58,28 @@ signoff: pnr-final feed-points
 	$(MAKE) model || status=1; \
 	$(MAKE) vc-bench || status=1; \
 	$(MAKE) lane-bench lane-bench-mutant || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+# Release 1.1: the ECO layout on the 1.0 layout of this build, its whole sign-off with the [frozen]
+# table, and the project's own checks on the patched copy and the ECO layout
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_VC_TESTS := single_vc vc_switch vc_switch_lost_return mixed
+
+eco-signoff: eco-layout
+	status=0; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/full || status=1; \
+	$(MAKE) $(ECO_VARS) equiv-final scan-sim four-state DFT_STAGE=final || status=1; \
+	$(MAKE) $(ECO_VARS) measure || status=1; \
+	$(MAKE) $(ECO_VARS) exceptions || status=1; \
+	$(MAKE) $(ECO_VARS) power-ratio POWER_STAGE=final POWER_SPEF=$(ECO_DIR)/signoff/full/parasitics/typ_1p20V_25C.spef || status=1; \
+	$(MAKE) $(ECO_VARS) views || status=1; \
+	$(MAKE) $(ECO_VARS) vc-bench VC_BENCH_TESTS="$(ECO_VC_TESTS)" || status=1; \
+	exit $$status
+
+# Landing checks of the ECO configuration on the patched copy
+eco-ci: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-eco
 
 # Layout picture for the documents
 picture:

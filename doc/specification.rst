@@ -404,9 +404,10 @@ On the 6 credits of its cap at ``NUM_VC`` = 8 a VC reaches 64 data words in 72 c
 
 The window is long enough to hold more than one credit loop, so that a VC limited by its credit never shows less use than it has credits, and short enough that a VC with a short frame every 200 cycles gets no more than four of them into one window (Budgets, Receive credit loop).
 
-The use state adds these registers, the first two for each VC.
-U and K of a VC are clocked only at an accept of that VC, at the end of a window while U or K is not 0, at a restart and by the core reset.
-The grant's order needs no register beyond the round-robin pointer that the shared grants already have.
+The use state adds these registers for each VC.
+U and K of a VC sit behind a clock gate of their own and are clocked only at an accept of that VC, at the end of a window while U or K is not 0, at a restart and by the core reset.
+The shared-slot clock that feeds those gates runs while any VC has U or K above 0, as the 1.0 accept timers kept it running for 1024 cycles after an accept, so a VC that may take a shared grant always finds it running.
+The window end is decoded from the registers of link 0's refresh count and needs no register of its own, and the grant's order needs none beyond the round-robin pointer that the shared grants already have.
 
 .. list-table::
    :header-rows: 1
@@ -421,9 +422,6 @@ The grant's order needs no register beyond the round-robin pointer that the shar
    * - K, allowance of the last window
      - 3
      - ``ceil(U / 4)`` at the end of the window, 0 to 7
-   * - window end (one for all VCs)
-     - 1
-     - link 0's refresh count at 0 in its low nine bits, registered
 
 The accept timer of 1024 cycles that each VC had for the credit return is not needed, because two window ends without an accept bring the allowance to 0.
 A restart clears U and K of every VC and ends every wait for a RETURN's answer, since the far node's grant starts again from one slot per VC and the use from before says nothing about the traffic after it.
