@@ -41,6 +41,24 @@ while { $swept } {
 }
 utl::info FLW 952 "$dead buffers and inverters that drove nothing were taken out."
 
+# New registers start at the clock driver that feeds them, so that legalization keeps them in a
+# cluster around it. Spread out, eight of them on a start leaf inverter went over the clock slew
+# limit.
+set clustered 0
+foreach inst [$block getInsts] {
+  if { [dict exists $start [$inst getName]] || ![[$inst getMaster] isSequential] } { continue }
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } { continue }
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      $inst setLocation $x $y
+      incr clustered
+    }
+  }
+}
+utl::info FLW 953 "$clustered new registers placed at their clock drivers."
+
 # Start cells stay where they are and as they are
 set kept {}
 foreach inst [$block getInsts] {
@@ -60,7 +78,9 @@ report_worst_slack -min
 
 # New logic: limits first, then setup and hold, each on the cells that came
 repair_design -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -skip_pin_swap
+# The setup margin covers what sign-off adds to the flow's estimate (OCV and its extraction), about
+# 0.3 ns on the grant paths from the use registers in the first layout of this stage
+repair_timing -setup -skip_pin_swap -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
