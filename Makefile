@@ -16,7 +16,7 @@ TOP   := birdwing_sfn
 BUILD := build
 CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci ci-function floorplan-check signoff-early signoff feed-points model picture clean eco-signoff eco-ci
+.PHONY: all ci ci-function floorplan-check signoff-early signoff feed-points model picture clean eco-signoff eco-checks eco-ci
 
 all: pnr-final
 
@@ -69,6 +69,12 @@ ECO_VC_TESTS := single_vc vc_switch vc_switch_lost_return mixed
 eco-signoff: eco-layout
 	status=0; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/full || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the ECO layout; power-ratio reads the parasitics of the sign-off run
+eco-checks:
+	status=0; \
 	$(MAKE) $(ECO_VARS) equiv-final scan-sim four-state DFT_STAGE=final || status=1; \
 	$(MAKE) $(ECO_VARS) measure || status=1; \
 	$(MAKE) $(ECO_VARS) exceptions || status=1; \
