@@ -168,6 +168,16 @@ A dash means the stage did not report the figure.
      - 0
      - 34,313
      - 647,296
+   * - 17 release 1.1 functional ECO on the 1.0 layout, first sign-off of the ECO configuration
+     - f4b7d79
+     - final (ECO, fill, GDS), whole ``signoff run``, bench not patched
+     - +0.67 (sign-off +0.406)
+     - 0
+     - +0.07 (sign-off +0.022)
+     - 0
+     - 0
+     - 34,629
+     - 649,548
 
 Records
 -------
@@ -188,3 +198,4 @@ Records
 * ``14_restart_epochs_and_credit_return.rst``: the node restart by epochs and the credit return, with what the review, the models and the bench changed
 * ``15_release.rst``: the release runs of 1.0 from a clean checkout, their verdicts and the table of timing exceptions
 * ``16_release_signed_off.rst``: the restart model cut to pass within five minutes, the bench cases for three survivors, and the release run that signs 1.0 off in full
+* ``17_functional_eco.rst``: the functional ECO of release 1.1 on the routed 1.0 database, its first sign-off and what stays open
