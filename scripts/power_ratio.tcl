@@ -41,7 +41,8 @@ package require json
 proc measure {vcd report} {
   read_vcd -scope $::env(SCOPE) $vcd
   report_activity_annotation
-  report_power -format json > $report
+  # Six digits: the default three move the ratio by up to 0.3 of a point
+  report_power -format json -digits 6 > $report
   set stream [open $report]
   set groups [json::json2dict [read $stream]]
   close $stream
@@ -64,10 +65,10 @@ if {$load <= 0.0} {
 set ratio [expr {$idle / $load}]
 puts [format "FIGURE idle_power_mw %.3f" [expr {$idle * 1e3}]]
 puts [format "FIGURE load_power_mw %.3f" [expr {$load * 1e3}]]
-puts [format "FIGURE idle_power_ratio %.4f" $ratio]
+puts [format "FIGURE idle_power_ratio %.5f" $ratio]
 if {$ratio > $limit} {
-  puts [format "power_ratio: FAIL, idle is %.1f%% of full load, limit %.0f%%" [expr {$ratio * 100}] [expr {$limit * 100}]]
+  puts [format "power_ratio: FAIL, idle is %.3f%% of full load, limit %.0f%%" [expr {$ratio * 100}] [expr {$limit * 100}]]
   exit 1
 }
-puts [format "power_ratio: PASS, idle is %.1f%% of full load, limit %.0f%%" [expr {$ratio * 100}] [expr {$limit * 100}]]
+puts [format "power_ratio: PASS, idle is %.3f%% of full load, limit %.0f%%" [expr {$ratio * 100}] [expr {$limit * 100}]]
 exit 0
