@@ -9,7 +9,64 @@ diff -ruN a/tb/birdwing_sfn_tb.sv b/tb/birdwing_sfn_tb.sv
      far.core_reset();
      far.node_reset(1);
      far.started = 1;
-@@ -673,14 +674,33 @@
+@@ -516,6 +517,8 @@
+   longint power_cycle;
+   longint power_tx_words;
+   longint power_rx_words;
++  real    power_tx_rate;
++  real    power_rx_rate;
+ 
+   task automatic power_links_up(input string name);
+     logic [31:0] status;
+@@ -526,8 +529,19 @@
+     end
+   endtask
+ 
+-  task automatic power_window_start(input string name);
++  // With at_accept the window opens and closes as the far node accepts a frame, so that the transmit
++  // words are not counted a frame at a time at its edges
++  task automatic wait_far_accept();
++    longint words;
++    words = far.words_accepted;
++    while (far.words_accepted == words)
++      cycles(1);
++  endtask
++
++  task automatic power_window_start(input string name, input bit at_accept = 0);
+     power_links_up(name);
++    if (at_accept)
++      wait_far_accept();
+     @(posedge core_clk);
+     #1;
+     power_cycle = cycle;
+@@ -536,10 +550,12 @@
+     $display("FIGURE %s_start_ns %0d", name, longint'($realtime));
+   endtask
+ 
+-  task automatic power_window_end(input string name);
++  task automatic power_window_end(input string name, input bit at_accept = 0);
+     longint length;
+     longint tx_words;
+     longint rx_words;
++    if (at_accept)
++      wait_far_accept();
+     @(posedge core_clk);
+     #1;
+     length = cycle - power_cycle;
+@@ -549,8 +565,10 @@
+     $display("FIGURE %s_cycles %0d", name, length);
+     $display("FIGURE %s_tx_words %0d", name, tx_words);
+     $display("FIGURE %s_rx_words %0d", name, rx_words);
+-    $display("FIGURE %s_tx_words_per_72 %0.2f", name, 72.0 * real'(tx_words) / real'(length));
+-    $display("FIGURE %s_rx_words_per_72 %0.2f", name, 72.0 * real'(rx_words) / real'(length));
++    power_tx_rate = 72.0 * real'(tx_words) / real'(length);
++    power_rx_rate = 72.0 * real'(rx_words) / real'(length);
++    $display("FIGURE %s_tx_words_per_72 %0.2f", name, power_tx_rate);
++    $display("FIGURE %s_rx_words_per_72 %0.2f", name, power_rx_rate);
+     power_links_up(name);
+   endtask
+ 
+@@ -673,14 +691,33 @@
    always @(negedge core_clk)
      far.m_axis_words = sink.dest_words;
  
@@ -45,7 +102,7 @@ diff -ruN a/tb/birdwing_sfn_tb.sv b/tb/birdwing_sfn_tb.sv
    task automatic vc_switch(input bit lost_return = 0);
      real    tx_rate;
      real    rx_rate;
-@@ -774,10 +794,11 @@
+@@ -774,10 +811,11 @@
      end
    endtask
  
@@ -59,7 +116,7 @@ diff -ruN a/tb/birdwing_sfn_tb.sv b/tb/birdwing_sfn_tb.sv
  
    task automatic check_pool_at_rest(input string when);
      logic [31:0] status;
-@@ -797,13 +818,15 @@
+@@ -797,13 +835,15 @@
      $display("[%0t] %s: pools at rest, VC_STATUS 1 on every VC and %0d free receive slots", $time, when, status[20:16]);
    endtask
  
@@ -78,7 +135,7 @@ diff -ruN a/tb/birdwing_sfn_tb.sv b/tb/birdwing_sfn_tb.sv
      for (int v = 0; v < NUM_VC; v++) begin
        node_returned[v] = far.tx_credit.returned[v];
        far_returned[v] = far.rx_credit.returned[v];
-@@ -820,22 +843,32 @@
+@@ -820,22 +860,32 @@
      end
      check_pool_at_rest("after the returns");
  
@@ -121,7 +178,7 @@ diff -ruN a/tb/birdwing_sfn_tb.sv b/tb/birdwing_sfn_tb.sv
      sink.stall_percent = 0;
      drain();
      check_flags(16'h0, 17'h0, "pool after returns");
-@@ -948,10 +981,6 @@
+@@ -948,10 +998,6 @@
    task automatic test_idle();
      int window;
      int value;
@@ -132,7 +189,7 @@ diff -ruN a/tb/birdwing_sfn_tb.sv b/tb/birdwing_sfn_tb.sv
      longint      quiet_cycle;
      int          waited;
      if (!$value$plusargs("window=%d", window))
-@@ -985,25 +1014,112 @@
+@@ -985,25 +1031,112 @@
      check_clean_channel("idle");
      check_flags(16'h0, 17'h0, "idle");
  
@@ -263,6 +320,147 @@ diff -ruN a/tb/birdwing_sfn_tb.sv b/tb/birdwing_sfn_tb.sv
    endtask
  
    task automatic wait_window_full(input int limit);
+@@ -2653,6 +2786,120 @@
+     drain();
+   endtask
+ 
++  // Busy and trickling VCs together, both ways. One VC sends full frames back to back, and the others
++  // of the mix send a frame of 1 to 16 words every P cycles, P from 200 to 1,000, drawn again until
++  // the trickling frames fit on the link: ceil(2048 / P) frames each in 2,048 cycles, 1.76 times that
++  // above P = 512, together at most 22, 20 or 16 at NUM_VC = 2, 4 or 8. The trickling VCs run for
++  // five windows before the busy VC starts, its climb gets 2,000 cycles, and the measure takes 4,096,
++  // two refresh periods of each node.
++  localparam int MIXED_LEAD = 5 * 512;
++  localparam int MIXED_CLIMB = 2000;
++  localparam int MIXED_WINDOW = 4096;
++
++  // The far node's processor side of the trickling VCs
++  int     far_trickle_mask = 0;
++  int     far_trickle_period [8];
++  longint far_trickle_due [8];
++
++  always @(posedge core_clk)
++    for (int v = 0; v < NUM_VC; v++)
++      if (far_trickle_mask[v] && cycle >= far_trickle_due[v]) begin
++        far.queue_packet(v, 1 + int'($urandom % 16));
++        far_trickle_due[v] += far_trickle_period[v];
++      end
++
++  task automatic test_mixed();
++    int     trickling;
++    int     limit;
++    int     period [8];
++    real    load;
++    longint due [8];
++    int     mask;
++    int     window;
++    int     value;
++    int     crc_errors [2];
++    int     code_errors [2];
++    int     nacks_sent [2];
++    if (!$value$plusargs("window=%d", window))
++      window = MIXED_WINDOW;
++    trickling = NUM_VC <= 2 ? 1 : NUM_VC <= 4 ? 2 : 3;
++    limit = NUM_VC <= 2 ? 22 : NUM_VC <= 4 ? 20 : 16;
++    do begin
++      load = 0.0;
++      for (int v = 1; v <= trickling; v++) begin
++        period[v] = 200 + int'($urandom % 801);
++        load += real'((2048 + period[v] - 1) / period[v]) * (period[v] > 512 ? 1.76 : 1.0);
++      end
++    end while (load > real'(limit));
++    mask = 0;
++    for (int v = 1; v <= trickling; v++) begin
++      mask |= 1 << v;
++      source.trickle_period[v] = period[v];
++      $display("mixed: VC %0d trickling every %0d cycles", v, period[v]);
++    end
++    $display("mixed: VC 0 busy, %0d trickling VCs, link load %0.2f of %0d", trickling, load, limit);
++
++    // The workload run's harness, also when this case follows another in one run
++    lane_delay = '{4, 8, 6, 4};
++    far.rx_delay = '{4, 4, 4, 4};
++    far.grant_pool = 1;
++    bring_up();
++    for (int l = 0; l < 2; l++) begin
++      crc_errors[l] = far.crc_errors[l];
++      code_errors[l] = far.code_errors[l];
++      nacks_sent[l] = far.nacks_sent[l];
++    end
++    cycles(1500);
++
++    // Trickling VCs first, then the busy VC beside them
++    for (int v = 1; v <= trickling; v++) begin
++      due[v] = cycle + int'($urandom % period[v]);
++      source.trickle_due[v] = source.clock_count + (due[v] - cycle);
++    end
++    source.trickle_mask = mask;
++    source.busy_mask = 0;
++    source.enable = 1;
++    trickle_watch = 8'(mask);
++    for (int v = 1; v <= trickling; v++) begin
++      far_trickle_period[v] = period[v];
++      far_trickle_due[v] = due[v];
++    end
++    far_trickle_mask = mask;
++    cycles(MIXED_LEAD);
++    source.busy_mask = 1;
++    far.traffic_vc_mask = 1;
++    far.min_length = FRAME_WORDS;
++    far.max_length = FRAME_WORDS;
++    far.auto_traffic = 1;
++    cycles(MIXED_CLIMB);
++    power_window_start("mixed", 1);
++    cycles(window);
++    power_window_end("mixed", 1);
++    far_trickle_mask = 0;
++    trickle_watch = 0;
++    $display("FIGURE mixed_tx_words_per_72_num_vc_%0d %0.2f", NUM_VC, power_tx_rate);
++    $display("FIGURE mixed_rx_words_per_72_num_vc_%0d %0.2f", NUM_VC, power_rx_rate);
++    for (int v = 1; v <= trickling; v++)
++      $display("mixed: VC %0d held at most %0d slots at the node", v, trickle_held_max[v]);
++    if (power_tx_rate < 64.0 || power_rx_rate < 64.0)
++      fail($sformatf("mixed traffic below 64 words in 72 cycles (tx %0.2f rx %0.2f)", power_tx_rate, power_rx_rate));
++
++    source.trickle_mask = 0;
++    source.busy_mask = 0;
++    drain();
++
++    // The far node's counts run on from the runs before this one
++    for (int l = 0; l < 2; l++) begin
++      read_counter(REG_CRC_ERRORS + 4 * l, value);
++      if (value != 0 || far.crc_errors[l] != crc_errors[l] || far.nacks_sent[l] != nacks_sent[l] ||
++          far.code_errors[l] != code_errors[l])
++        fail($sformatf("mixed: link %0d CRC_ERRORS %0d, and the far node saw %0d CRC errors and %0d code errors and sent %0d NACKs",
++                       l, value, far.crc_errors[l] - crc_errors[l], far.code_errors[l] - code_errors[l],
++                       far.nacks_sent[l] - nacks_sent[l]));
++    end
++    check_flags(16'h0, 17'h0, "mixed");
++  endtask
++
+   // One VC over the longest harness, for the NUM_VC builds
+   task automatic test_single_vc();
+     real tx_rate;
+@@ -2712,7 +2959,10 @@
+         test_management();
+         test_test_mode();
+       end
+-      "release":    test_release();
++      "release":    begin
++        test_release();
++        test_mixed();
++      end
+       "vc_switch":  begin
+         lanes_start();
+         vc_switch();
+@@ -2722,6 +2972,7 @@
+         vc_switch(1);
+       end
+       "single_vc":  test_single_vc();
++      "mixed":      test_mixed();
+       "test_mode":  test_test_mode();
+       default:      fail($sformatf("unknown test %s", test_name));
+     endcase
 diff -ruN a/tb/sfn_axis_sink.sv b/tb/sfn_axis_sink.sv
 --- a/tb/sfn_axis_sink.sv
 +++ b/tb/sfn_axis_sink.sv
@@ -283,6 +481,80 @@ diff -ruN a/tb/sfn_axis_sink.sv b/tb/sfn_axis_sink.sv
        frame_dest = tdest;
      end
    end
+diff -ruN a/tb/sfn_axis_source.sv b/tb/sfn_axis_source.sv
+--- a/tb/sfn_axis_source.sv
++++ b/tb/sfn_axis_source.sv
+@@ -28,6 +28,14 @@
+   longint invalid_words = 0;
+   int     packets_started = 0;
+ 
++  // Mixed traffic: each VC of trickle_mask offers a packet of 1 to 16 words every trickle_period
++  // cycles, ahead of the full frames of the VCs of busy_mask
++  int     trickle_mask = 0;
++  int     busy_mask = 0;
++  int     trickle_period [8] = '{default: 1000};
++  longint trickle_due [8] = '{default: 0};
++  longint clock_count = 0;
++
+   bit          busy = 0;
+   bit          ready_seen = 0;
+   int          length;
+@@ -46,6 +54,10 @@
+ 
+   function automatic void start_packet();
+     int v;
++    if (trickle_mask != 0 || busy_mask != 0) begin
++      start_mixed();
++      return;
++    end
+     if (invalid_packets > 0) begin
+       invalid_packets--;
+       dest = 3'(NUM_VC + ($urandom % (8 - NUM_VC)));
+@@ -66,6 +78,36 @@
+     packets_started++;
+   endfunction
+ 
++  function automatic void start_mixed();
++    int v;
++    for (int i = 0; i < NUM_VC; i++)
++      if (trickle_mask[i] && clock_count >= trickle_due[i]) begin
++        trickle_due[i] += trickle_period[i];
++        dest = i[2:0];
++        length = 1 + int'($urandom % 16);
++        index = 0;
++        busy = 1;
++        packet_id++;
++        packets_started++;
++        return;
++      end
++    if (busy_mask == 0)
++      return;
++    v = next_vc;
++    for (int i = 0; i < NUM_VC; i++) begin
++      v = (next_vc + i) % NUM_VC;
++      if (busy_mask[v])
++        break;
++    end
++    next_vc = (v + 1) % NUM_VC;
++    dest = v[2:0];
++    length = 64;
++    index = 0;
++    busy = 1;
++    packet_id++;
++    packets_started++;
++  endfunction
++
+   initial begin
+     bit taken;
+     tdata = 0;
+@@ -74,6 +116,7 @@
+     tdest = 0;
+     forever begin
+       @(posedge clk);
++      clock_count++;
+       taken = tvalid && ready_seen;
+       if (taken) begin
+         if (trace)
 diff -ruN a/tb/sfn_far_node.sv b/tb/sfn_far_node.sv
 --- a/tb/sfn_far_node.sv
 +++ b/tb/sfn_far_node.sv
