@@ -4,8 +4,9 @@ Birdwing-SFN design review
 The plan was reviewed against the requirements alone, by working concrete cases through it.
 DR-1 to DR-11 and the item not taken come from the first review, DR-12 to DR-16 from the second, and DR-17 to DR-29 from a third review of the node restart by epochs and of the credit return, together with what the restart and credit models found.
 DR-30 to DR-50 come from a review of the demand rule of release 1.1, by which shared receive slots follow each VC's use (DR-27), made on the requirements and the changed sections of the specification and the interface only.
-Apart from the one item not taken and the limits stated and not fixed (DR-29, DR-32, DR-38 and DR-40), each finding is fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget).
-The bench cases of the demand rule come with its ECO and do not exist yet, so the rows that name them say so.
+Apart from the one item not taken, the limits stated and not fixed (DR-29, DR-32, DR-38 and DR-40) and the open DR-51, each finding is fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget).
+Their bench cases are those of the bench patch of release 1.1 (``eco/bench.patch``), and a row that names none has no bench case.
+DR-51 comes from the mixed-traffic runs of that bench.
 The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
 
 .. list-table::
@@ -156,7 +157,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - A VC that sends a short frame every few hundred cycles is never idle for 1,024 cycles and keeps its cap. Two such VCs at NUM_VC = 4 leave a busy third VC 1 to 2 credits, 12 to 25 words in 72 against 64, and at NUM_VC = 8 one credit. A payload processor with housekeeping on two VCs and bulk data on a third is ordinary operation.
      - serious
      - The demand rule: shared slots are granted by each VC's use in windows of 512 cycles, up to one slot above it, and the highest use first, and a VC above that gets a RETURN at the next window end. A trickling VC holds at most 2 slots. The link words and the sender's rules are those of release 1.0 (specification, Receive and Credit return).
-     - credit model of the demand rule (``make model``); the mixed-traffic bench cases of the demand rule, to be added with the ECO
+     - credit model of the demand rule (``make model``); the mixed case of the release run at NUM_VC = 4 and ``+test=mixed`` of ``make vc-bench`` at NUM_VC = 2, 4 and 8, where a trickling VC must hold at most 2 slots and the direction 64 words in 72 (missed at NUM_VC = 8, DR-51)
    * - DR-28
      - The credit loop was estimated at 298 cycles (5 credits), and the specification's 40 words in 72 for two credits did not match it.
      - minor
@@ -171,32 +172,32 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - At NUM_VC = 8 a busy VC 0 holds 6 slots and three trickling VCs one shared slot each, which fills the pool. VC 4 sends a single 1-word frame, its allowance becomes 1, and under round robin it takes the next slot that VC 0 frees, so VC 0 runs on 5 credits (62.3 words in 72) until the RETURN of VC 4.
      - serious
      - A shared slot goes to the VC with the highest allowance, round robin between equals, so VC 0 gets it back. Every VC with a frame accepted in the last 1,024 cycles counts as trickling in the bound table (interface, Throughput).
-     - credit model of the demand rule (grant order assertion); mixed-traffic bench cases, to be added with the ECO
+     - credit model of the demand rule (grant order assertion); the mixed case, where a VC with one 1-word frame must show at most 2 slots. A copy of the RTL that grants round robin whatever the allowance passes every run (testbench, Known weaknesses)
    * - DR-31
      - At NUM_VC = 4 one busy VC and three trickling VCs of 1-word frames at P = 249, inside the old link rule, carry 63.4 to 63.7 words in 72, because the FCT, RETURN_ACK and RESTART_ACK refresh words were not counted. The rule also claimed to hold under any credit rule.
      - serious
      - The link rule counts the refresh words (``2 * NUM_VC + 1`` per 1024 cycles) and the extra words of DR-38 over 2,048 cycles: at most 22, 20 and 16 one-word trickling frames in 2,048 cycles at NUM_VC = 2, 4 and 8 (specification, Budgets, Receive credit loop).
-     - mixed-traffic bench cases, to be added with the ECO
+     - the mixed case at NUM_VC = 2, 4 and 8 with trickling VCs that fit the link rule (missed at NUM_VC = 8, DR-51)
    * - DR-32
      - At NUM_VC = 8 with three trickling VCs, a switch from busy VC 0 to VC 4 leaves VC 4 its own slot alone (12.5 words in 72) until the return of VC 0, and at NUM_VC = 4 with two trickling VCs the new VC has 5 credits (62 words in 72). The interface said about 50 words, and no dip at NUM_VC = 4.
      - minor
      - Not changed, because a RETURN started by another VC's demand would add a rule to vc_rx for a transient. The exception is restated with the trickling VCs and its figures (interface, Throughput).
-     - vc-bench vc_switch for busy VCs alone; the switch beside trickling VCs, to be added with the ECO
+     - vc-bench vc_switch for busy VCs alone; the switch beside trickling VCs has no bench case
    * - DR-33
      - A window end soon after a VC's first frame holds its climb for a loop, because the count of the new window must pass K first. Back-to-back sending starts 848 to 1,349 cycles after the first frame, not about 1,100, and the climb is one slot per accept, not a doubling per loop.
      - minor
      - Figures corrected to 848 to 1,344 cycles over every window phase (estimate from the loop figures, specification Budgets). Raising K at an accept was not taken, because it would let a trickling VC climb too.
-     - ramp case at each NUM_VC, to be added with the ECO
+     - no bench case; the mixed case gives the busy VC 2,000 cycles to climb and does not time it
    * - DR-34
      - A VC at its cap of 6 that stops 250 cycles after a window end, with 4 frames in that window, gets its RETURN at the next window end, 262 cycles after its last accept, against the 512 to 1,024 cycles stated.
      - minor
      - Ranges corrected: 238 to 750, 169 to 681 and 131 to 613 cycles after the last accept at NUM_VC = 8, 4 and 2, and the slots free 460 to 970 cycles after the last frame at 8.
-     - vc-bench vc_switch (after the return); the timing itself, to be added with the ECO
+     - vc-bench vc_switch (after the return); idle, where a VC that stops must get its first RETURN within two windows and 100 cycles of its last word
    * - DR-35
      - The spread of a trickling VC's accepts was taken as one busy frame ahead, but round robin can put a frame of every other VC ahead (204 cycles with three busy VCs at NUM_VC = 4), and the head-of-line wait on s_axis adds about 68.
      - minor
      - The spread counts the s_axis wait, a frame of every busy VC and 18 cycles for every other trickling VC. It is at most 272 cycles in the table's mixes from P = 200, so a window still holds at most 4 of their frames. Retries and the VC's own credit wait are not counted, as stated.
-     - derivation only; mixed-traffic bench cases, to be added with the ECO
+     - derivation; the mixed case, where a trickling packet waits on s_axis at most for the busy packet in progress
    * - DR-36
      - Frames of at least 35 words were said to be enough for full rate, but 6 credits carry 64 words in 72 only with frames of at least 48 words, and 7 credits with 37.
      - minor
@@ -206,12 +207,12 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - A restart kept the allowances, so after a core reset of the far node VC 0 with an allowance of 7 was granted its cap at once, while new traffic on VC 4 got 4 credits, or 1 beside trickling VCs.
      - minor
      - A restart clears U and K of every VC and ends every RETURN wait.
-     - credit model of the demand rule (restart rule); reset cases of the demand rule, to be added with the ECO
+     - credit model of the demand rule (restart rule); workload, the receive pools after the returns with a core reset of the far node during a fill
    * - DR-38
      - A trickling VC at P from 512 to 1,000 sees two window ends without an accept for up to (P - 512) / 512 of its frames. Its second slot is then asked back, and each such frame costs a RETURN, a RETURN_ACK and an extra FCT, three words each way.
      - minor
      - Not changed, because the VC's use is then below two slots. The words are counted in the link rule, where a frame at P above 512 counts 1.76 times.
-     - mixed-traffic bench cases, to be added with the ECO
+     - the mixed case, whose P is drawn from 200 to 1,000 and counted so in its link rule
    * - DR-39
      - A return that leaves the VC with no slot in use and no credit outstanding was said to free one slot less, but the counts never produce it, because the sender keeps one credit.
      - minor
@@ -241,7 +242,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - "In every 72 core cycles" as a sliding window fails at any trickling frame (62.1 + 1 words in the 72 cycles of a 1-word frame), and the refresh words come together.
      - unclear
      - Averages over any 2,048 cycles beside trickling VCs, and over any 576 cycles with busy VCs alone (interface, Throughput).
-     - workload and vc-bench measure over 2,880 and 5,760 cycles; mixed-traffic bench cases over 2,048, to be added with the ECO
+     - workload and vc-bench measure over 2,880 and 5,760 cycles, and the mixed case over 4,096
    * - DR-45
      - A restart during a RETURN's wait: cleared, or kept to the next window end, which holds the VC's shared grants for up to 512 cycles?
      - unclear
@@ -256,7 +257,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - "Link 0's refresh count" could be a free count or one that restarts with the 128-cycle repeats after a restart or a link coming up.
      - unclear
      - The 10-bit refresh count of link 0's data link layer, free from the end of the core reset. The repeats only read its low bits.
-     - window end against the FCT refresh, to be added with the ECO
+     - no bench case, because the far node cannot see the node's refresh count (testbench, Known weaknesses)
    * - DR-48
      - "More than one slot above its allowance" did not say whether the VC's own slot counts.
      - unclear
@@ -266,9 +267,14 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - The bound table did not say what the VCs outside a row may do, and DR-30 depends on it.
      - unclear
      - Every VC that is not busy and had a frame accepted in the last 1,024 cycles counts as trickling, and every other VC sends nothing.
-     - mixed-traffic bench cases, to be added with the ECO
+     - the mixed case, in which the VCs outside the mix send nothing but one 1-word frame
    * - DR-50
      - Where P is measured decides whether the head-of-line wait on s_axis counts in the spread of DR-35.
      - unclear
      - P is counted where the processor offers the frame's first word on s_axis, so the wait is in the spread.
-     - mixed-traffic bench cases, to be added with the ECO
+     - the mixed case, which counts P where the source offers the first word
+   * - DR-51
+     - At NUM_VC = 8 one busy VC beside three trickling VCs at 15.56 of the 16 one-word frames that the link rule allows carries 63.83 words in 72 from the node (63.92 over 16,384 cycles), with the link full and the busy VC at its cap at the far node. In that run the node sent 143 ACKs beside 71 frames of its own, so the second ACK of a frame is not coalesced with the first as the link word budget takes it, which costs about one word in 72.
+     - serious
+     - Open. Either the link rule counts the ACKs that the node sends, which takes the allowed trickling frames down at every NUM_VC, or the node coalesces the second ACK as the budget says, which is a change to the data link layer beyond this ECO. Until then the mixed case at NUM_VC = 8 is a listed miss.
+     - ``+test=mixed`` of ``make vc-bench`` at NUM_VC = 8 (fails on transmit)
