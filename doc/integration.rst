@@ -575,3 +575,30 @@ A missing or incomplete report and a line that cannot be read fail as well.
 
 On a copy of the views of run 15 whose ``birdwing_sfn_func_fast.sdc`` was replaced by the slow file, the check failed with ``MISS func setup slack 2.0319 ns at fast_1p32V_m40C is more than 0.200 ns from sign-off's 3.3498 ns``, the same for hold (-1.2697 ns against 0.0229 ns), a port slack move of more than 0.2 ns on 178 ports for setup and 176 for hold, and ``RESULT FAIL``.
 On a copy whose ``birdwing_sfn_shift_slow.sdc`` lost both input delays of the AXI4-Stream inputs, it failed with ``MISS shift at slow: ports without a delay, a clock or a maximum delay: m_axis_tready s_axis_tdata[0] ...`` and ``RESULT FAIL``.
+
+Release 1.1
+-----------
+
+Release 1.1 changes how the receive pool grants its shared slots (Birdwing-SFN specification, Virtual channels and credit) and comes as a functional ECO on the routed 1.0 layout, so the block keeps its outline, pins and supplies.
+We compared the views that ``make eco-checks`` writes to ``build/eco/views`` with those of 1.0 from ``make views``, both from the builds of run 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - change from 1.0
+   * - LEF, pin order
+     - none: the files are the same
+   * - GDS, routed netlist
+     - 542 cells added near ``u_vc_rx`` and 226 removed, none moved or resized, 954 nets routed again
+   * - timing models
+     - the same pins and arcs; port arcs move by at most 0.065 ns at the slow corner (``m_axis_tdata[20]``) and 0.068 ns at the fast one (``tx_data1[9]``), and the model's ``core_clk`` minimum period at the slow corner goes from 8.36 to 9.68 ns, inside the 10 ns clock
+   * - SPEF
+     - extracted again from the ECO layout
+   * - stand-alone constraints
+     - ``core_clk`` has 4,314 registers in place of 4,322, and its mean arrival at the slow corner moves from 2.0772 / 2.2959 ns (early / late) to 2.0795 / 2.2984 ns, at the fast corner from 0.8850 / 0.9782 ns to 0.8859 / 0.9792 ns, so the AXI4 and scan port delays move by up to 2.5 ps
+   * - registers and ports
+     - none
+
+Power at the sign-off workload goes from 62.91 to 62.64 mW, and the idle standard-cell power stays within 4 uW of 1.0.

@@ -178,6 +178,16 @@ A dash means the stage did not report the figure.
      - 0
      - 34,629
      - 649,548
+   * - 18 release 1.1 bench patch and whole sign-off of the ECO configuration, release run
+     - ef92c04
+     - final (ECO, fill, GDS), ``signoff run --record`` and ``--release``
+     - +0.67 (sign-off +0.406)
+     - 0
+     - +0.07 (sign-off +0.022)
+     - 0
+     - 0
+     - 34,629
+     - 649,548
 
 Records
 -------
@@ -199,3 +209,4 @@ Records
 * ``15_release.rst``: the release runs of 1.0 from a clean checkout, their verdicts and the table of timing exceptions
 * ``16_release_signed_off.rst``: the restart model cut to pass within five minutes, the bench cases for three survivors, and the release run that signs 1.0 off in full
 * ``17_functional_eco.rst``: the functional ECO of release 1.1 on the routed 1.0 database, its first sign-off and what stays open
+* ``18_release_1_1_bench_signoff.rst``: the bench patch of release 1.1, two faults of the bench found on random starts, the idle ratio read at six digits, and the ECO's whole sign-off and release run
