@@ -4,9 +4,9 @@ Birdwing-SFN design review
 The plan was reviewed against the requirements alone, by working concrete cases through it.
 DR-1 to DR-11 and the item not taken come from the first review, DR-12 to DR-16 from the second, and DR-17 to DR-29 from a third review of the node restart by epochs and of the credit return, together with what the restart and credit models found.
 DR-30 to DR-50 come from a review of the demand rule of release 1.1, by which shared receive slots follow each VC's use (DR-27), made on the requirements and the changed sections of the specification and the interface only.
-Apart from the one item not taken, the limits stated and not fixed (DR-29, DR-32, DR-38 and DR-40) and the open DR-51, each finding is fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget).
+Apart from the one item not taken and the limits stated and not fixed (DR-29, DR-32, DR-38, DR-40 and DR-58), each finding is fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget).
 Their bench cases are those of the bench patch of release 1.1 (``eco/bench.patch``), and a row that names none has no bench case.
-DR-51 comes from the mixed-traffic runs of that bench.
+DR-51 comes from the mixed-traffic runs of that bench, and DR-52 to DR-59 from a review of the link budget recounted for it, made on the requirements and the changed sections only.
 The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
 
 .. list-table::
@@ -157,7 +157,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - A VC that sends a short frame every few hundred cycles is never idle for 1,024 cycles and keeps its cap. Two such VCs at NUM_VC = 4 leave a busy third VC 1 to 2 credits, 12 to 25 words in 72 against 64, and at NUM_VC = 8 one credit. A payload processor with housekeeping on two VCs and bulk data on a third is ordinary operation.
      - serious
      - The demand rule: shared slots are granted by each VC's use in windows of 512 cycles, up to one slot above it, and the highest use first, and a VC above that gets a RETURN at the next window end. A trickling VC holds at most 2 slots. The link words and the sender's rules are those of release 1.0 (specification, Receive and Credit return).
-     - credit model of the demand rule (``make model``); the mixed case of the release run at NUM_VC = 4 and ``+test=mixed`` of ``make vc-bench`` at NUM_VC = 2, 4 and 8, where a trickling VC must hold at most 2 slots and the direction 64 words in 72 (missed at NUM_VC = 8, DR-51)
+     - credit model of the demand rule (``make model``); the mixed case of the release run at NUM_VC = 4 and ``+test=mixed`` of ``make vc-bench`` at NUM_VC = 2, 4 and 8, where a trickling VC must hold at most 2 slots and the direction 64 words in 72
    * - DR-28
      - The credit loop was estimated at 298 cycles (5 credits), and the specification's 40 words in 72 for two credits did not match it.
      - minor
@@ -176,8 +176,8 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
    * - DR-31
      - At NUM_VC = 4 one busy VC and three trickling VCs of 1-word frames at P = 249, inside the old link rule, carry 63.4 to 63.7 words in 72, because the FCT, RETURN_ACK and RESTART_ACK refresh words were not counted. The rule also claimed to hold under any credit rule.
      - serious
-     - The link rule counts the refresh words (``2 * NUM_VC + 1`` per 1024 cycles) and the extra words of DR-38 over 2,048 cycles: at most 22, 20 and 16 one-word trickling frames in 2,048 cycles at NUM_VC = 2, 4 and 8 (specification, Budgets, Receive credit loop).
-     - the mixed case at NUM_VC = 2, 4 and 8 with trickling VCs that fit the link rule (missed at NUM_VC = 8, DR-51)
+     - The link rule counts the refresh words (``2 * NUM_VC + 1`` per 1024 cycles) and the extra words of DR-38 over 2,048 cycles: at most 22, 20 and 16 one-word trickling frames in 2,048 cycles at NUM_VC = 2, 4 and 8 (specification, Budgets, Receive credit loop), and 12, 10 and 7 since DR-51.
+     - the mixed case at NUM_VC = 2, 4 and 8 with trickling VCs that fit the link rule (recounted by DR-51)
    * - DR-32
      - At NUM_VC = 8 with three trickling VCs, a switch from busy VC 0 to VC 4 leaves VC 4 its own slot alone (12.5 words in 72) until the return of VC 0, and at NUM_VC = 4 with two trickling VCs the new VC has 5 credits (62 words in 72). The interface said about 50 words, and no dip at NUM_VC = 4.
      - minor
@@ -211,7 +211,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
    * - DR-38
      - A trickling VC at P from 512 to 1,000 sees two window ends without an accept for up to (P - 512) / 512 of its frames. Its second slot is then asked back, and each such frame costs a RETURN, a RETURN_ACK and an extra FCT, three words each way.
      - minor
-     - Not changed, because the VC's use is then below two slots. The words are counted in the link rule, where a frame at P above 512 counts 1.76 times.
+     - Not changed, because the VC's use is then below two slots. The words are counted in the link rule, where a frame at P above 512 counts 1.61 times (1.76 before DR-51).
      - the mixed case, whose P is drawn from 200 to 1,000 and counted so in its link rule
    * - DR-39
      - A return that leaves the VC with no slot in use and no credit outstanding was said to free one slot less, but the counts never produce it, because the sender keeps one credit.
@@ -274,7 +274,47 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - P is counted where the processor offers the frame's first word on s_axis, so the wait is in the spread.
      - the mixed case, which counts P where the source offers the first word
    * - DR-51
-     - At NUM_VC = 8 one busy VC beside three trickling VCs at 15.56 of the 16 one-word frames that the link rule allows carries 63.83 words in 72 from the node (63.92 over 16,384 cycles), with the link full and the busy VC at its cap at the far node. In that run the node sent 143 ACKs beside 71 frames of its own, so the second ACK of a frame is not coalesced with the first as the link word budget takes it, which costs about one word in 72.
+     - At NUM_VC = 8 one busy VC beside three trickling VCs at 15.56 of the 16 one-word frames that the link rule allowed carried 63.83 words in 72 from the node (63.92 over 16,384 cycles), with the link full and the busy VC at its cap at the far node. In that run the node sent 143 ACKs beside 71 frames of its own: the copy of a frame on the later link arrives after the first ACK has left, and its ACK goes on its own, where the link word budget took it as coalesced.
      - serious
-     - Open. Either the link rule counts the ACKs that the node sends, which takes the allowed trickling frames down at every NUM_VC, or the node coalesces the second ACK as the budget says, which is a change to the data link layer beyond this ECO. Until then the mixed case at NUM_VC = 8 is a listed miss.
-     - ``+test=mixed`` of ``make vc-bench`` at NUM_VC = 8 (fails on transmit)
+     - The budget counts two ACKs for each frame received, 69 link words for a full frame (66.3 data words in 72 cycles), and the link rule allows 12, 10 and 7 one-word trickling frames at NUM_VC = 2, 4 and 8, a frame at P above 512 counting 1.61 times (specification, Budgets; interface, Throughput). Three trickling VCs no longer fit at NUM_VC = 4, nor more than one at 8.
+     - ``+test=mixed`` of ``make vc-bench`` at NUM_VC = 2, 4 and 8 and the mixed case of the release run, drawn under the recounted rule
+   * - DR-52
+     - The link rule counted ``ceil(2048 / P)`` frames at the s_axis offer, but the throughput holds over any 2,048 cycles on the link, where the frames arrive spread. At NUM_VC = 8 one trickling VC at P = 293 puts 8 frames on the link in some 2,048 cycles, not 7 (63.87 words in 72), and at NUM_VC = 4 two at P = 410 to 440 put 6 each (63.91).
+     - serious
+     - A VC at P counts ``ceil((2048 + s) / P)`` frames, s being the spread of Receive credit loop (specification, Budgets; interface, Throughput).
+     - derivation; the mixed case draws its P by a count without the spread, so some of its mixes lie beyond the rule (testbench, Mixed traffic)
+   * - DR-53
+     - A VC at P up to 512 can still be asked back, because the spread can put ``P + s`` cycles between two accepts, a whole window without one. At NUM_VC = 4 two VCs at P = 500 at the limit of 10 carry 63.97 words in 72 with one frame asked back.
+     - serious
+     - Every frame of a VC counts 1.61 times once ``P + s`` is above 512.
+     - derivation
+   * - DR-54
+     - The margin took 1,820 data words for 64 in 72 over 2,048 cycles, not 1,820.4, so it was 64.8 for 64.3.
+     - minor
+     - Corrected. The limits of 12, 10 and 7 frames stand and leave 64.01, 64.07 and 64.03 words in 72.
+     - derivation
+   * - DR-55
+     - With busy VCs alone at NUM_VC = 8, 576 cycles hold 64.3 words in 72 on average but exactly 64.0 at the worst phase of ALIGN and SKIP.
+     - minor
+     - Stated.
+     - derivation; workload and vc-bench measure over 2,880 and 5,760 cycles
+   * - DR-56
+     - The budget named a harness difference of 28 words for the workload run, where its links differ by about 2 words and still carry both ACKs, and it gave 67.2 words in 72 without its run.
+     - minor
+     - Corrected: the ACKs merge only while the first still waits, and 67.2 is vc-bench single_vc at NUM_VC = 2 in run 18.
+     - vc-bench single_vc
+   * - DR-57
+     - Receive still said that at NUM_VC = 2 the link's limit of 35 words governs the frame length, which is 44 words with two ACKs and more with the refresh words, so the link governs at NUM_VC = 4 too.
+     - minor
+     - Corrected.
+     - derivation
+   * - DR-58
+     - The RETURN timings of Credit return take frames 68.5 cycles apart, 69.5 with the second ACK, which moves them by up to 4 cycles (234 to 750 cycles at NUM_VC = 8, slots free 456 to 970).
+     - minor
+     - Not changed, because they are estimates and move by less than their stated spread.
+     - vc-bench vc_switch (return cycles)
+   * - DR-59
+     - The table of mixes gave three trickling VCs beside a busy one at NUM_VC = 4 and 8, which the recounted link rule never allows.
+     - minor
+     - The specification and the interface say that the link sets the mixes, give those it allows with one busy VC, and keep the table as what the pool would carry.
+     - the mixed case at NUM_VC = 2, 4 and 8 with one and two trickling VCs

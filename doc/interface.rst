@@ -499,9 +499,10 @@ A node of release 1.0 carries busy VCs alone as stated, but beside two VCs that 
      - every other VC
 
 The trickling VCs' words must also fit on the link.
-A trickling VC at P sends at most ``ceil(2048 / P)`` frames in 2,048 cycles, and a frame at P above 512 counts 1.76 times.
-The sum over the trickling VCs must be at most 22 at ``NUM_VC`` = 2, 20 at 4 and 16 at 8, which holds for frames of every length from 1 word.
-For example, three trickling VCs at ``NUM_VC`` = 4 need P of at least 342, and at ``NUM_VC`` = 8 one trickling VC may send at P = 200 and three at P = 410.
+A trickling VC at P puts at most ``ceil((2048 + s) / P)`` frames on the link in any 2,048 cycles, s being the spread of its frames on the way, ``68 + 68 * nb + 18 * (nt - 1)`` cycles for nb busy and nt trickling VCs (Birdwing-SFN specification, Budgets, Receive credit loop), and each counts 1.61 times once ``P + s`` is above 512.
+The sum over the trickling VCs must be at most 12 at ``NUM_VC`` = 2, 10 at 4 and 7 at 8, which holds for frames of every length from 1 word.
+With one busy VC that allows one trickling VC at any P from 200 at ``NUM_VC`` = 2, one from P = 219 or two from P = 734 at ``NUM_VC`` = 4, and one at P from 312 to 376 or from 546 at ``NUM_VC`` = 8, so the link allows fewer trickling VCs than the table above.
+The rule counts two ACKs for each frame that the node receives, one for each copy, because the copy on the later link arrives after the first ACK has left when the harnesses differ (Birdwing-SFN specification, Budgets).
 
 The receive pool grants by use, in windows of 512 cycles that end when the low nine bits of the free-running refresh count of link 0 are 0, so every second window ends with the 1024-cycle FCT refresh.
 That count starts at the end of the core reset, and neither a restart nor a link coming up moves it.

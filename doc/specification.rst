@@ -400,7 +400,7 @@ Two examples at ``NUM_VC`` = 4:
 
 Counting whole frames would not tell these two apart, because a VC with a short frame every 200 cycles gets as many frames accepted as a VC waiting on 2 or 3 credits.
 A VC that needs the pool for throughput sends long frames.
-On the 6 credits of its cap at ``NUM_VC`` = 8 a VC reaches 64 data words in 72 cycles only with frames of at least 48 words, on 7 credits at ``NUM_VC`` = 4 with at least 37, and at ``NUM_VC`` = 2 the link's limit of 35 words governs (Budgets, Receive credit loop).
+On the 6 credits of its cap at ``NUM_VC`` = 8 a VC reaches 64 data words in 72 cycles only with frames of at least 48 words, on 7 credits at ``NUM_VC`` = 4 with at least 37, and at ``NUM_VC`` = 2 and 4 the link's limit of 44 words governs, more once the refresh words count (Budgets, Receive credit loop).
 
 The window is long enough to hold more than one credit loop, so that a VC limited by its credit never shows less use than it has credits, and short enough that a VC with a short frame every 200 cycles gets no more than four of them into one window (Budgets, Receive credit loop).
 
@@ -869,11 +869,12 @@ Link word budget
 ~~~~~~~~~~~~~~~~
 
 A full frame is 66 link words (SOF, 64 data words, EOF).
-With traffic both ways each frame also brings one ACK and one FCT in the same direction, for 68 words.
+With traffic both ways each frame also brings two ACKs and one FCT in the same direction, for 69 words.
+The node sends an ACK on both links at the accept of a frame's first copy and again at the copy that arrives later as a duplicate. An ACK leaves at the next word, so the two merge only while the first still waits, and the testbench's workload harness, whose links differ by about 2 words, already carries both.
 ALIGN and SKIP take 2 of every 256 cycles, so 72 cycles carry ``72 * 254 / 256 = 71.44`` link words.
-That gives ``64 * 71.44 / 68 = 67.2`` data words in 72 cycles, 5% above the 64 required.
-A far node 100 ppm slow delivers 0.9999 of that, 67.2 words, and a fast one cannot deliver more than the receive path takes, because the read side drops a SKIP whenever the fill rises.
-A second ACK per frame (a duplicate answered after the accept) is coalesced with the first while it waits, so the budget holds.
+That gives ``64 * 71.44 / 69 = 66.3`` data words in 72 cycles, 3.5% above the 64 required.
+A far node 100 ppm slow delivers 0.9999 of that, 66.3 words, and a fast one cannot deliver more than the receive path takes, because the read side drops a SKIP whenever the fill rises.
+Where they merge, a link carries up to 67.2, as ``+test=single_vc`` of ``make vc-bench`` measured at ``NUM_VC`` = 2 in run 18 with 32 words of harness on every lane.
 
 Receive credit loop
 ~~~~~~~~~~~~~~~~~~~
@@ -893,7 +894,7 @@ After a window end U starts again from 0, and the VC climbs again only once its 
 We worked the climb through cycle by cycle with the loop figures above (151 cycles from a frame leaving the far node to its accept, 128 more to the slot's release, 88 from a grant to the FCT at the far node, and 68 cycles a frame on the link), for every phase of the window ends.
 A VC that starts from its own slot then sends back to back from 848 to 1,344 cycles after its first frame, 848 when no window end falls in the climb.
 These figures are estimates until the bench cases of the demand rule measure them.
-At full rate the link carries 67.2 words in 72 cycles, 7.47 full frames in a window, so the allowance stays at 7 and the VC keeps its cap of 8, 7 or 6.
+At full rate the link carries 66.3 to 67.2 words in 72 cycles, 7.36 to 7.47 full frames in a window, so the allowance stays at 7 and the VC keeps its cap of 8, 7 or 6.
 The window leaves room for a loop of up to 512 cycles before a VC limited by credit shows less use than it has credits.
 
 A trickling VC sends a frame of 1 to 16 words every P cycles, P from 200 to 1,000, counted where the far node's processor offers the frame's first word on ``s_axis``.
@@ -961,16 +962,20 @@ Together the busy VCs need the 6 credits of one busy VC, and their bounds give t
      - every other VC
 
 The trickling VCs' frames and the refresh words also take link words, and the throughput is measured as the average over 2,048 cycles, two refresh periods, so that the refresh words count at their mean.
-In 2,048 cycles a link carries ``2048 * 254 / 256 = 2032`` words, and 64 data words in 72 cycles make 1,820 data words.
-A frame of n words takes ``n + 2`` words of its link, and with traffic both ways alike it brings the ACK and FCT of the far node's frame into the same direction, ``n + 4`` in all (Link word budget).
-Frames of one size alone carry ``71.44 * n / (n + 4)`` data words in 72 cycles, so 64 need frames of at least 35 words.
+In 2,048 cycles a link carries ``2048 * 254 / 256 = 2032`` words, and 64 data words in 72 cycles make 1,820.4 data words.
+A frame of n words takes ``n + 2`` words of its link, and with traffic both ways alike it brings the two ACKs and the FCT of the far node's frame into the same direction, ``n + 5`` in all (Link word budget).
+Frames of one size alone carry ``71.44 * n / (n + 5)`` data words in 72 cycles, so 64 need frames of at least 44 words.
 The refresh of every 1024 cycles sends on each link the FCT of every VC, the RETURN_ACK of every VC that has returned credit and one RESTART_ACK report, up to ``2 * NUM_VC + 1`` words, so X_r = 10, 18 or 34 words in 2,048 cycles at ``NUM_VC`` = 2, 4 or 8.
-With trickling frames taking X_t link words and carrying D_t data words, the busy VCs carry ``64 / 68 * (2032 - X_r - X_t)`` data words, and the direction keeps 1,820 while ``0.941 * (X_r + X_t) - D_t <= 92.1``.
-A trickling frame of n words costs ``0.941 * (n + 4) - n`` of that margin, 3.71 for one word, and a frame at P above 512 that is also asked back (Credit return) costs ``0.941 * (n + 7) - n``, 6.53 for one word, 1.76 times as much.
+With trickling frames taking X_t link words and carrying D_t data words, the busy VCs carry ``64 / 69 * (2032 - X_r - X_t)`` data words, and the direction keeps 1,820.4 while ``0.928 * (X_r + X_t) - D_t <= 64.3``.
+A trickling frame of n words costs ``0.928 * (n + 5) - n`` of that margin, 4.57 for one word, and a frame at P above 512 that is also asked back (Credit return) costs ``0.928 * (n + 8) - n``, 7.35 for one word, 1.61 times as much.
 Frames of one word are the worst case.
-The margin left after the refresh, 82.7, 75.2 and 60.1, then holds 22, 20 and 16 one-word frames in 2,048 cycles at ``NUM_VC`` = 2, 4 and 8, and a VC at P sends at most ``ceil(2048 / P)`` frames in that time.
-For example, at ``NUM_VC`` = 4 three trickling VCs need P of at least 342 (6 frames each), and at ``NUM_VC`` = 8 one trickling VC may send at P = 200 (11 frames) and three at P = 410 (5 each).
-With busy VCs alone the refresh words take at most ``2 * NUM_VC + 1`` words of any 576 cycles, which leaves them 65.2 words in 72 at ``NUM_VC`` = 8, so 64 in 72 also holds over any 576 cycles.
+The margin left after the refresh, 55.0, 47.6 and 32.8, then holds 12, 10 and 7 one-word frames in 2,048 cycles at ``NUM_VC`` = 2, 4 and 8, which leaves the direction 64.01, 64.07 and 64.03 words in 72 at the limit.
+The frames are counted on the link, where they arrive spread by up to s cycles (the spread of Receive credit loop, ``68 + 68 * nb + 18 * (nt - 1)`` for nb busy and nt trickling VCs), so a VC at P puts at most ``ceil((2048 + s) / P)`` frames into any 2,048 cycles.
+Its frames can then be ``P + s`` cycles apart, so they all count 1.61 times once ``P + s`` is above 512, although only some are asked back.
+With one busy VC this allows one trickling VC at any P from 200 at ``NUM_VC`` = 2, one from P = 219 or two from P = 734 at ``NUM_VC`` = 4, and one at P from 312 to 376 or from 546 at ``NUM_VC`` = 8.
+Three trickling VCs never fit beside a busy VC, nor two at ``NUM_VC`` = 8, so the link, not the pool, sets the mixes, and the table above gives only what the pool would carry.
+The link rule was first counted with one ACK per frame, 22, 20 and 16 frames, and the mixed case of the testbench at ``NUM_VC`` = 8 then carried 63.83 words in 72 at 15.56 of 16 (design review DR-51).
+With busy VCs alone the refresh words take at most ``2 * NUM_VC + 1`` words of any 576 cycles, which leaves them 64.3 words in 72 on average at ``NUM_VC`` = 8 and exactly 64.0 at the worst phase of the ALIGN and SKIP words, so 64 in 72 also holds over any 576 cycles.
 
 Retry window
 ~~~~~~~~~~~~
