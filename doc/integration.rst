@@ -580,7 +580,7 @@ Release 1.1
 -----------
 
 Release 1.1 changes how the receive pool grants its shared slots (Birdwing-SFN specification, Virtual channels and credit) and comes as a functional ECO on the routed 1.0 layout, so the block keeps its outline, pins and supplies.
-We compared the views that ``make eco-checks`` writes to ``build/eco/views`` with those of 1.0 from ``make views``, both from the builds of run 18.
+We compared the views that ``make eco-checks`` writes to ``build/eco/views`` with those of 1.0 from ``make views``, both from the builds of run 19.
 
 .. list-table::
    :header-rows: 1

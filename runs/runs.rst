@@ -188,6 +188,16 @@ A dash means the stage did not report the figure.
      - 0
      - 34,629
      - 649,548
+   * - 19 link rule recounted, mixed case under it, release 1.1
+     - 80917fe
+     - final (ECO, fill, GDS), ``signoff run --record`` and ``--release``
+     - +0.67 (sign-off +0.406)
+     - 0
+     - +0.07 (sign-off +0.022)
+     - 0
+     - 0
+     - 34,629
+     - 649,548
 
 Records
 -------
@@ -210,3 +220,4 @@ Records
 * ``16_release_signed_off.rst``: the restart model cut to pass within five minutes, the bench cases for three survivors, and the release run that signs 1.0 off in full
 * ``17_functional_eco.rst``: the functional ECO of release 1.1 on the routed 1.0 database, its first sign-off and what stays open
 * ``18_release_1_1_bench_signoff.rst``: the bench patch of release 1.1, two faults of the bench found on random starts, the idle ratio read at six digits, and the ECO's whole sign-off and release run
+* ``19_link_rule_recount_release_1_1.rst``: the link budget recounted with the ACK of each copy, the review of the recount, and the release runs of 1.1

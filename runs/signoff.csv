@@ -85,15 +85,15 @@ birdwing_sfn_eco,bench_idle_rx_words_per_72,0
 birdwing_sfn_eco,bench_idle_start_ns,15816
 birdwing_sfn_eco,bench_idle_tx_words,0
 birdwing_sfn_eco,bench_idle_tx_words_per_72,0
-birdwing_sfn_eco,bench_mixed_cycles,4165
-birdwing_sfn_eco,bench_mixed_end_ns,172436
-birdwing_sfn_eco,bench_mixed_rx_words,3783
-birdwing_sfn_eco,bench_mixed_rx_words_per_72,65.4
-birdwing_sfn_eco,bench_mixed_rx_words_per_72_num_vc_4,65.4
-birdwing_sfn_eco,bench_mixed_start_ns,130786
-birdwing_sfn_eco,bench_mixed_tx_words,3726
-birdwing_sfn_eco,bench_mixed_tx_words_per_72,64.41
-birdwing_sfn_eco,bench_mixed_tx_words_per_72_num_vc_4,64.41
+birdwing_sfn_eco,bench_mixed_cycles,4123
+birdwing_sfn_eco,bench_mixed_end_ns,172396
+birdwing_sfn_eco,bench_mixed_rx_words,3756
+birdwing_sfn_eco,bench_mixed_rx_words_per_72,65.59
+birdwing_sfn_eco,bench_mixed_rx_words_per_72_num_vc_4,65.59
+birdwing_sfn_eco,bench_mixed_start_ns,131166
+birdwing_sfn_eco,bench_mixed_tx_words,3708
+birdwing_sfn_eco,bench_mixed_tx_words_per_72,64.75
+birdwing_sfn_eco,bench_mixed_tx_words_per_72_num_vc_4,64.75
 birdwing_sfn_eco,bench_reset_both_near_link0_rx_words_per_72,66.67
 birdwing_sfn_eco,bench_reset_both_near_link0_tx_words_per_72,66.57
 birdwing_sfn_eco,bench_reset_both_together_link1_rx_words_per_72,66.31
