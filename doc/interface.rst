@@ -223,7 +223,7 @@ This is what a far node sees on each link, and what it must do for the node to w
 * Every frame is sent on both links under one sequence number.
   A link replays from the frame that a NACK names, or from the oldest unacknowledged frame if that one is already acknowledged.
   It replays from the oldest unacknowledged frame after ``RETRY_TIMEOUT`` cycles without an acknowledgment while frames are outstanding, and after it comes back up.
-* A received frame with a good CRC and D = 0 is accepted, whichever link brought it first.
+* A received frame with a good CRC and D = 0 is accepted, whichever link brought it first, if its VC has a receive pool slot and the node's accept queue has a free entry; otherwise it counts as a gap (Throughput, short frames).
   Every accepted frame and every duplicate is answered with ACK E-1 on both links.
   A frame with a bad CRC, or with a gap, is answered with NACK E on its own link, at most once per 512 cycles for the same E.
 * Node restart: after its core reset a node sends RESTART with its epoch on its up links, at least once every 16 cycles, answers every RESTART it receives on the link that brought it, and takes nothing else until an answer arrives that echoes its epoch.
@@ -520,3 +520,10 @@ With busy VCs alone that is 4 credits and about 50 words in 72 at ``NUM_VC`` = 8
 Beside trickling VCs it is less: at ``NUM_VC`` = 4 with two trickling VCs the new VC has 5 credits (about 62 words in 72), and at ``NUM_VC`` = 8 with three it has its own slot alone (about 12.5 words in 72), and then climbs as above once the slots come back.
 A VC whose frame comes in slowly on ``s_axis`` and that holds more than its bound gets a RETURN at every window end while the frame is open, two link words in every 512 cycles on each link, up to 2.25 words in 72 at ``NUM_VC`` = 8.
 After a node restart or a core reset of either node, and after a link comes up, the RESTART_ACK reports every 16 cycles (for up to 512 cycles) and the FCT repeats every 128 cycles (for 1024 cycles) take 2 to 4 words in 72 from the frames, so a link then carries 58 to 66 words in 72 until they end (testbench, reset_core).
+
+Short frames sent back to back are a limit of releases 1.0 and 1.1 (design review, DR-60).
+The node holds at most four accepted frames waiting behind the one that it copies into the receive pool, one word per cycle.
+While a full frame is copied for 64 cycles, frames of up to about ten words sent back to back on other VCs can end five times on the link, and the fifth is refused as a gap although the far node had credit for it.
+Its replay usually comes back while the same copy still runs and is refused again, and the NACK hold-off then leaves the frame to the far node's ``RETRY_TIMEOUT``, so that direction stands still for about 1,000 cycles at the default.
+No word is lost or repeated, but in a trial at ``NUM_VC`` = 4 with three VCs sending 1- and 2-word frames back to back beside a busy fourth, the busy VC carried 56.8 words in 72 instead of 65.5.
+The mixes above send at most one frame every 200 cycles on a trickling VC and did not reach the limit in that trial.

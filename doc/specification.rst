@@ -323,6 +323,11 @@ Only one frame is handed to the receive pool per cycle, so an offer of E+1 on li
 An accepted frame goes to ``vc_rx``; a duplicate or a gap frees its slot at once.
 After each accept or duplicate, both links send ACK E-1; after a gap, its own link sends NACK E.
 An accept needs a receive pool slot for its VC; without one the offer is treated as a gap, so that the far node replays it.
+An accepted frame waits in the four-entry accept queue of ``vc_rx`` until its copy into the pool begins, so an accept also needs a free entry there, and an offer that finds the queue full is treated as a gap in the same way.
+The copy of a frame of n words takes n cycles, and a frame of m words takes at least ``m + 2`` link words, so the queue fills only when five frames of about ten words or fewer end during the copy of a long frame.
+The far node then replays a frame for which it had credit, usually into the same copy, and after the NACK hold-off it waits for ``RETRY_TIMEOUT``.
+This limit of releases 1.0 and 1.1 is listed in the design review (DR-60).
+A deeper queue alone does not remove it: the pool's credit lets up to 16 frames travel at once, and behind a long copy they wait in the receive frame buffers, whose eight slots a link then overruns (RX_OVERFLOW).
 
 Rules settled by the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
