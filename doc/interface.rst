@@ -526,4 +526,4 @@ The node holds at most four accepted frames waiting behind the one that it copie
 While a full frame is copied for 64 cycles, frames of up to about ten words sent back to back on other VCs can end five times on the link, and the fifth is refused as a gap although the far node had credit for it.
 Its replay usually comes back while the same copy still runs and is refused again, and the NACK hold-off then leaves the frame to the far node's ``RETRY_TIMEOUT``, so that direction stands still for about 1,000 cycles at the default.
 No word is lost or repeated, but in a trial at ``NUM_VC`` = 4 with three VCs sending 1- and 2-word frames back to back beside a busy fourth, the busy VC carried 56.8 words in 72 instead of 65.5.
-The mixes above send at most one frame every 200 cycles on a trickling VC and did not reach the limit in that trial.
+In the same trial two mixes within the link rule above (one trickling VC at P = 219, and two at P = 734) had no frame refused, and three trickling VCs at P = 200, which the rule excludes, had four refused. An estimate, not a proof, puts every mix of the rule below the limit: full frames arrive at least 66 cycles apart and are copied in 64, the frames of one trickling VC arrive at least ``P - s`` cycles apart (64 cycles or more under the rule), and the rule allows at most two trickling VCs beside a busy one, so at most four frames wait at once. A replay after a lost word can bunch frames closer than that.
