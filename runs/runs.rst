@@ -198,6 +198,26 @@ A dash means the stage did not report the figure.
      - 0
      - 34,629
      - 649,548
+   * - 20 make signoff from a clean checkout, both releases
+     - 0896d73
+     - 1.0 and ECO final, both sign-offs with ``--record``, every own check
+     - +0.67 (sign-off +0.406)
+     - 0
+     - +0.07 (sign-off +0.022)
+     - 0
+     - 0
+     - 34,629
+     - 649,548
+   * - 21 contention case in the bench, make signoff from a clean checkout
+     - 4955c78
+     - 1.0 and ECO final, both sign-offs with ``--record``, every own check
+     - +0.67 (sign-off +0.406)
+     - 0
+     - +0.07 (sign-off +0.022)
+     - 0
+     - 0
+     - 34,629
+     - 649,548
 
 Records
 -------
@@ -221,3 +241,5 @@ Records
 * ``17_functional_eco.rst``: the functional ECO of release 1.1 on the routed 1.0 database, its first sign-off and what stays open
 * ``18_release_1_1_bench_signoff.rst``: the bench patch of release 1.1, two faults of the bench found on random starts, the idle ratio read at six digits, and the ECO's whole sign-off and release run
 * ``19_link_rule_recount_release_1_1.rst``: the link budget recounted with the ACK of each copy, the review of the recount, and the release runs of 1.1
+* ``20_clean_checkout_signoff.rst``: ``make signoff`` as one command from a clean checkout, both releases passing with the committed record
+* ``21_contention_case.rst``: the bench case that kills model cases B and H and a mutant, the short-frame limit of the accept queue (DR-60), and the seed-5 start traced

@@ -77,7 +77,7 @@ birdwing_sfn,setup_slack_ns,1.40668
 birdwing_sfn,synth_cells,24311
 birdwing_sfn,timed_endpoints,36124
 birdwing_sfn,wire_length_um,2.57321e+06
-birdwing_sfn_eco,bench_cycles,53143
+birdwing_sfn_eco,bench_cycles,61851
 birdwing_sfn_eco,bench_idle_cycles,3001
 birdwing_sfn_eco,bench_idle_end_ns,45826
 birdwing_sfn_eco,bench_idle_rx_words,0
