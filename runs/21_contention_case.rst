@@ -103,6 +103,8 @@ Of the figures that ``--record`` wrote, only ``bench_cycles`` of the ECO configu
 
 Every own check passed again, with the figures of run 20: routed-netlist equivalence of both layouts, scan shift (16 chains, 8,080 bits for each rx_lock setting, 0 mismatches), four-state, ``make measure``, ``make exceptions``, ``make views``, idle ratio 19.818% for 1.0 and 19.995% for 1.1, ``make vc-bench`` with mixed tx 65.52 / 64.59 / 65.02 and rx 66.43 / 65.42 / 65.50 at ``NUM_VC`` = 2 / 4 / 8, the lane bench, and every model (``credit_share`` 143 s, the longest).
 
+``signoff run signoff/birdwing_sfn_eco.toml --release`` on the same build, after the record of this run was committed (cbf4014), ended with ``PASS  record  89 of 89 items passed`` and ``SIGNOFF PASS birdwing_sfn_eco: 31 passed; not applicable: rebuilt, levels, faults``.
+
 CI (``.ci/run``) passed on a clean clone of 2d00826, whose bench is that of this run, in 5 minutes 54 seconds with an empty home folder.
 
 Open
