@@ -150,6 +150,7 @@ for corner in $(VIEWS_CORNERS); do \
   [ "$${arcs:-0}" -gt 0 ] || { echo "MISS no timing arc from core_clk in $$lib"; status=1; }; \
   echo "FIGURE $${corner}_lib_pins $$(wc -l < $$dir/work/lib_pins_$$corner.txt), core_clk arcs $$arcs"; \
 done; \
+python3 scripts/check_views_corners.py $$dir/$(TOP)_slow.lib $$dir/$(TOP)_fast.lib || status=1; \
 grep -q -E '^set_driving_cell .*(core_clk|cfg_clk|rx_clk)' $$dir/work/func_model.sdc 2>/dev/null \
   && { echo "MISS the model constraints drive a clock port"; status=1; }; \
 for corner in $(VIEWS_CORNERS); do \
