@@ -10,13 +10,15 @@
 # make signoff        the whole sign-off run on the final layout, then the project's own checks, the models, the VC bench
 #                     and the lane bench, then the same for release 1.1's ECO layout (eco-signoff)
 # make eco-layout     release 1.1: the patched RTL synthesized and the 1.0 layout taken onto it (build/eco)
+# make short-frames   short frames beside full frames on the patched copy, an open miss (DR-60)
 
 SHELL := /bin/bash
 TOP   := birdwing_sfn
 BUILD := build
 CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci ci-function floorplan-check signoff-early signoff feed-points model picture clean eco-signoff eco-checks eco-ci
+.PHONY: all ci ci-function floorplan-check signoff-early signoff feed-points model picture clean eco-signoff eco-checks eco-ci \
+        short-frames
 
 all: pnr-final
 
@@ -86,6 +88,11 @@ eco-checks:
 # Landing checks of the ECO configuration on the patched copy
 eco-ci: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-eco
+
+# Short frames back to back beside full frames, at NUM_VC = 2, 4 and 8 on the patched copy. Both
+# releases fail it (design review DR-60), so it stays outside signoff and ci until that is fixed.
+short-frames: eco-src
+	$(MAKE) $(ECO_VARS) vc-bench VC_BENCH_TESTS=short_frames VC_BENCH_DIR=$(ECO_DIR)/short_frames
 
 # Layout picture for the documents
 picture:

@@ -7,7 +7,7 @@ DR-30 to DR-50 come from a review of the demand rule of release 1.1, by which sh
 Apart from the one item not taken and the limits stated and not fixed (DR-29, DR-32, DR-38, DR-40, DR-58 and DR-60), each finding is fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget).
 Their bench cases are those of the bench patch of release 1.1 (``eco/bench.patch``), and a row that names none has no bench case.
 DR-51 comes from the mixed-traffic runs of that bench, and DR-52 to DR-59 from a review of the link budget recounted for it, made on the requirements and the changed sections only.
-DR-60 comes from trial runs of short frames on copies of the bench and of both releases' RTL, made outside the repository while the bench's contention case was written.
+DR-60 comes from trial runs of short frames on copies of the bench and of both releases' RTL, made outside the repository while the bench's contention case was written. Its traffic is now the VC bench's ``short_frames`` case.
 The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
 
 .. list-table::
@@ -323,4 +323,4 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - At NUM_VC = 4 VCs 0 to 2 send 1- and 2-word frames back to back within their credit while VC 3's 64-word frame is copied into the pool. Five frames end during the copy, the four-entry accept queue of ``vc_rx`` is full, and the fifth, whose VC has a pool slot, is refused as a gap. Its replay comes back about 30 cycles later into the same copy and is refused again, the NACK hold-off keeps a second NACK back, and the direction stands still for 1,021 to 1,055 cycles until RETRY_TIMEOUT, at each of VC 3's frames. VC 3 carried 56.8 words in 72 on release 1.1 against 65.5 with a 16-entry queue. Release 1.0 fails the same way. No word was lost or repeated, and the specification's Merge did not state the queue.
      - serious
      - Not fixed in releases 1.0 and 1.1. The specification (Merge) and the interface (Link behaviour, Throughput) now state the limit and its cost. A 16-entry queue alone moved the loss to RX_OVERFLOW on link 1, because the credit lets 16 frames travel and a long copy backs up more than a receive frame buffer's eight slots, so the fix needs the buffer's slots and the credit settled together in a later release. The mixes of the interface's Throughput section did not reach the limit in the trial (one VC at P = 219, two at P = 734).
-     - no bench case; the trial is described in run record 20
+     - vc-bench short_frames (``make short-frames``), which fails at NUM_VC = 4 and 8 on release 1.1 and at 2, 4 and 8 on the 1.0 RTL; the trial is described in run record 21

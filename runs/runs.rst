@@ -243,3 +243,4 @@ Records
 * ``19_link_rule_recount_release_1_1.rst``: the link budget recounted with the ACK of each copy, the review of the recount, and the release runs of 1.1
 * ``20_clean_checkout_signoff.rst``: ``make signoff`` as one command from a clean checkout, both releases passing with the committed record
 * ``21_contention_case.rst``: the bench case that kills model cases B and H and a mutant, the short-frame limit of the accept queue (DR-60), and the seed-5 start traced
+* ``22_short_frames_case.rst``: the short-frame traffic of DR-60 as a failing case of the VC bench, and a check of the timing models across corners
