@@ -218,6 +218,16 @@ A dash means the stage did not report the figure.
      - 0
      - 34,629
      - 649,548
+   * - 22 short-frame case and corner check of the views, make signoff from a clean checkout
+     - 53f3551
+     - 1.0 and ECO final, both sign-offs with ``--record``, every own check
+     - +0.67 (sign-off +0.406)
+     - 0
+     - +0.07 (sign-off +0.022)
+     - 0
+     - 0
+     - 34,629
+     - 649,548
 
 Records
 -------
