@@ -73,3 +73,4 @@ Every own check passed: routed-netlist equivalence of both layouts, scan shift (
 ``make short-frames`` is not part of ``make signoff`` and was run on its own, as above.
 
 ``signoff run signoff/birdwing_sfn_eco.toml --release`` on the same build ended with ``PASS  record  89 of 89 items passed`` and ``SIGNOFF PASS birdwing_sfn_eco: 31 passed; not applicable: rebuilt, levels, faults``.
+CI (``.ci/run``) passed on a clean clone of 648c826 in 4 minutes 35 seconds with an empty home folder.
