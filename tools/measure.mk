@@ -183,6 +183,7 @@ vc-bench:
 	      vc_switch_lost_return) figures="tx_words_per_72_lost_return rx_words_per_72_lost_return tx_return_cycles_lost_return rx_return_cycles_lost_return" ;; \
 	      mixed)                 figures="mixed_tx_words_per_72_num_vc_$$n mixed_rx_words_per_72_num_vc_$$n" ;; \
 	      short_frames)          figures="short_frames_rx_words_per_72" ;; \
+	      contention)            figures="" ;; \
 	      *)                     figures="no_figures_listed_for_$$t" ;; \
 	    esac; \
 	    log=$(VC_BENCH_DIR)/run_$${n}_$$t.log; \
