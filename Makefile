@@ -74,7 +74,8 @@ eco-signoff: eco-layout
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
-# The project's own checks on the ECO layout; power-ratio reads the parasitics of the sign-off run
+# The project's own checks on the ECO layout; power-ratio reads the parasitics of the sign-off run.
+# The contention case needs a VC below the last that can hold the pool whole, so not NUM_VC = 2.
 eco-checks:
 	status=0; \
 	$(MAKE) $(ECO_VARS) equiv-final scan-sim four-state DFT_STAGE=final || status=1; \
@@ -83,6 +84,8 @@ eco-checks:
 	$(MAKE) $(ECO_VARS) power-ratio POWER_STAGE=final POWER_SPEF=$(ECO_DIR)/signoff/full/parasitics/typ_1p20V_25C.spef || status=1; \
 	$(MAKE) $(ECO_VARS) views || status=1; \
 	$(MAKE) $(ECO_VARS) vc-bench VC_BENCH_TESTS="$(ECO_VC_TESTS)" || status=1; \
+	$(MAKE) $(ECO_VARS) vc-bench VC_BENCH_TESTS=contention VC_BENCH_VALUES="4 8" \
+	  VC_BENCH_DIR=$(ECO_DIR)/measure/vc_bench_contention || status=1; \
 	exit $$status
 
 # Landing checks of the ECO configuration on the patched copy
