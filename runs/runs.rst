@@ -228,6 +228,16 @@ A dash means the stage did not report the figure.
      - 0
      - 34,629
      - 649,548
+   * - 23 contention case at NUM_VC = 4 and 8, case E fault, make signoff from a clean checkout on a new machine
+     - f80bb53
+     - 1.0 and ECO final, both sign-offs with ``--record``, every own check
+     - +0.67 (sign-off +0.406)
+     - 0
+     - +0.07 (sign-off +0.022)
+     - 0
+     - 0
+     - 34,629
+     - 649,548
 
 Records
 -------
@@ -254,3 +264,4 @@ Records
 * ``20_clean_checkout_signoff.rst``: ``make signoff`` as one command from a clean checkout, both releases passing with the committed record
 * ``21_contention_case.rst``: the bench case that kills model cases B and H and a mutant, the short-frame limit of the accept queue (DR-60), and the seed-5 start traced
 * ``22_short_frames_case.rst``: the short-frame traffic of DR-60 as a failing case of the VC bench, and a check of the timing models across corners
+* ``23_contention_num_vc_case_e.rst``: the contention case at ``NUM_VC`` = 4 and 8 with its faults, a broken copy of model case E, and ``make signoff`` from a clean checkout on a new machine
