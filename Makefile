@@ -10,7 +10,7 @@
 # make signoff        the whole sign-off run on the final layout, then the project's own checks, the models, the VC bench
 #                     and the lane bench, then the same for release 1.1's ECO layout (eco-signoff)
 # make eco-layout     release 1.1: the patched RTL synthesized and the 1.0 layout taken onto it (build/eco)
-# make short-frames   short frames beside full frames on the patched copy, an open miss (DR-60)
+# make short-frames   short frames beside full frames on the patched copy, run by make signoff, an open miss (DR-60)
 
 SHELL := /bin/bash
 TOP   := birdwing_sfn
@@ -61,6 +61,7 @@ signoff: pnr-final feed-points
 	$(MAKE) vc-bench || status=1; \
 	$(MAKE) lane-bench lane-bench-mutant || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) short-frames || status=1; \
 	exit $$status
 
 # Release 1.1: the ECO layout on the 1.0 layout of this build, its whole sign-off with the [frozen]
@@ -93,7 +94,7 @@ eco-ci: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-eco
 
 # Short frames back to back beside full frames, at NUM_VC = 2, 4 and 8 on the patched copy. Both
-# releases fail it (design review DR-60), so it stays outside signoff and ci until that is fixed.
+# releases fail it (design review DR-60): it runs in make signoff as a listed miss and stays out of ci.
 short-frames: eco-src
 	$(MAKE) $(ECO_VARS) vc-bench VC_BENCH_TESTS=short_frames VC_BENCH_DIR=$(ECO_DIR)/short_frames
 
