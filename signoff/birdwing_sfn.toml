@@ -5,3 +5,13 @@ design = "design.json"
 synth = "build/synth/birdwing_sfn.v"
 def = "build/pnr/final/birdwing_sfn.def"
 gds = "build/pnr/final/birdwing_sfn.gds"
+
+# The mix of the interface's Throughput section at NUM_VC = 4: two VCs with a short frame every 200
+# to 1,000 cycles beside one that sends full frames back to back
+[[goal]]
+figure = "bench_mixed_tx_words_per_72"
+min = 64
+
+[[goal]]
+figure = "bench_mixed_rx_words_per_72"
+min = 64

@@ -422,6 +422,7 @@ module sfn_bench
     core_rst_n = 1;
     cfg_rst_n = 1;
     core_release_cycle = int'(cycle);
+    frames_at_reset = sink.dest_frames;
     far.core_reset();
     far.node_reset(1);
     far.started = 1;
@@ -516,6 +517,8 @@ module sfn_bench
   longint power_cycle;
   longint power_tx_words;
   longint power_rx_words;
+  real    power_tx_rate;
+  real    power_rx_rate;
 
   task automatic power_links_up(input string name);
     logic [31:0] status;
@@ -526,8 +529,19 @@ module sfn_bench
     end
   endtask
 
-  task automatic power_window_start(input string name);
+  // With at_accept the window opens and closes as the far node accepts a frame, so that the transmit
+  // words are not counted a frame at a time at its edges
+  task automatic wait_far_accept();
+    longint words;
+    words = far.words_accepted;
+    while (far.words_accepted == words)
+      cycles(1);
+  endtask
+
+  task automatic power_window_start(input string name, input bit at_accept = 0);
     power_links_up(name);
+    if (at_accept)
+      wait_far_accept();
     @(posedge core_clk);
     #1;
     power_cycle = cycle;
@@ -536,10 +550,12 @@ module sfn_bench
     $display("FIGURE %s_start_ns %0d", name, longint'($realtime));
   endtask
 
-  task automatic power_window_end(input string name);
+  task automatic power_window_end(input string name, input bit at_accept = 0);
     longint length;
     longint tx_words;
     longint rx_words;
+    if (at_accept)
+      wait_far_accept();
     @(posedge core_clk);
     #1;
     length = cycle - power_cycle;
@@ -549,8 +565,10 @@ module sfn_bench
     $display("FIGURE %s_cycles %0d", name, length);
     $display("FIGURE %s_tx_words %0d", name, tx_words);
     $display("FIGURE %s_rx_words %0d", name, rx_words);
-    $display("FIGURE %s_tx_words_per_72 %0.2f", name, 72.0 * real'(tx_words) / real'(length));
-    $display("FIGURE %s_rx_words_per_72 %0.2f", name, 72.0 * real'(rx_words) / real'(length));
+    power_tx_rate = 72.0 * real'(tx_words) / real'(length);
+    power_rx_rate = 72.0 * real'(rx_words) / real'(length);
+    $display("FIGURE %s_tx_words_per_72 %0.2f", name, power_tx_rate);
+    $display("FIGURE %s_rx_words_per_72 %0.2f", name, power_rx_rate);
     power_links_up(name);
   endtask
 
@@ -673,14 +691,33 @@ module sfn_bench
   always @(negedge core_clk)
     far.m_axis_words = sink.dest_words;
 
+  // Slots that the node holds for a trickling VC, counted from below: the grant that the far node has
+  // taken, less the credit it gave back and the frames that have left m_axis since the reset. The grant
+  // lags the node's own, so this is never more than what the node held a few tens of cycles earlier.
+  bit [7:0] trickle_watch = 0;
+  int       trickle_held_max [8] = '{default: 0};
+  longint   frames_at_reset [8] = '{default: 0};
+
+  always @(negedge core_clk)
+    for (int v = 0; v < NUM_VC; v++)
+      if (trickle_watch[v]) begin
+        logic [7:0] held;
+        held = far.tx_credit.grant[v] - far.tx_credit.returned[v] - 8'(sink.dest_frames[v] - frames_at_reset[v]);
+        if (held < 8'd128 && int'(held) > trickle_held_max[v]) begin
+          trickle_held_max[v] = int'(held);
+          if (held > 8'd2)
+            fail($sformatf("trickling VC %0d holds at least %0d slots at the node", v, held));
+        end
+      end
+
   // Credit kept by a VC that stops, and its return. Both nodes start again from reset, and the far
   // node's receiver grants by the specification's rule. VC 0 runs alone until it holds every slot that
   // the rule lets it hold, then stops for good, and VC 1 carries all traffic once VC 0's shared credit
   // has come back. VC 0 then starts again on the credit it kept. With lost_return each of the four
   // return words is spoilt once on one link, and once VC 0's words have left m_axis the far node
   // sends one more VC 0 frame while m_axis is held low for 1,500 cycles. That frame holds its slot
-  // past VC 0's 1024 idle cycles while VC 0 has shared credit outstanding, so the node must hold its
-  // RETURN until the slot drains.
+  // past two window ends, after which VC 0's use allows it no shared slot, while VC 0 may still have
+  // shared credit outstanding, so the node must hold its RETURN until the slot drains.
   task automatic vc_switch(input bit lost_return = 0);
     real    tx_rate;
     real    rx_rate;
@@ -774,10 +811,11 @@ module sfn_bench
     end
   endtask
 
-  // Receive pools at rest. Once every VC has been idle past its return, a round trip and a RETURN_ACK
+  // Receive pools at rest. A VC with no accept for two windows has an allowance of 0, so it is asked
+  // for its credit at the second window end at the latest. Past that, a round trip and a RETURN_ACK
   // refresh, each VC holds exactly its own slot, granted and unused, and no frame holds a slot: VC_STATUS
   // shows 1 for every VC and NODE_STATUS 16 free receive slots. The far node's pool must hold the same.
-  localparam int SETTLE_CYCLES = 1024 + 400 + 1024 + 200;
+  localparam int SETTLE_CYCLES = 2 * 512 + 400 + 1024 + 200;
 
   task automatic check_pool_at_rest(input string when);
     logic [31:0] status;
@@ -797,13 +835,13 @@ module sfn_bench
     $display("[%0t] %s: pools at rest, VC_STATUS 1 on every VC and %0d free receive slots", $time, when, status[20:16]);
   endtask
 
-  // Every VC gives back its shared credit both ways, and then the node's pool must fill completely
-  // while m_axis is held low. A return that lost a shared slot on the way leaves free slots that no
-  // VC can be granted, so NODE_STATUS stays above 0.
+  // Every VC gives back its shared credit both ways, and then the node's pool must account for every
+  // frame that waits in it while m_axis is held low.
   task automatic pool_after_returns();
     logic [7:0]  node_returned [8];
     logic [7:0]  far_returned [8];
-    logic [31:0] status;
+    int          frames;
+    int          in_use;
     for (int v = 0; v < NUM_VC; v++) begin
       node_returned[v] = far.tx_credit.returned[v];
       far_returned[v] = far.rx_credit.returned[v];
@@ -819,26 +857,172 @@ module sfn_bench
         fail($sformatf("VC %0d gave no credit back to the far node's receiver after the traffic stopped", v));
     end
     check_pool_at_rest("after the returns");
+    pool_contention();
 
-    // Fill the pool
-    sink.stall_percent = 100;
+    // One short frame on every VC first, so that each release of an own slot has come before the fill
     for (int v = 0; v < NUM_VC; v++)
-      for (int i = 0; i <= far.rx_credit.cap(); i++)
-        far.queue_packet(v, 1);
-    cycles(1500);
-    reg_read(REG_NODE_STATUS, status);
-    $display("[%0t] m_axis held low after the returns: %0d free receive slots", $time, status[20:16]);
-    if (status[20:16] != 5'd0)
-      fail($sformatf("pool not full with m_axis held low: NODE_STATUS shows %0d free receive slots after the returns", status[20:16]));
-    for (int v = 0; v < NUM_VC; v++) begin
-      reg_read(REG_VC_STATUS + 4 * v, status);
-      if (status[15:8] != 8'd0 || far.tx_credit.credit(v) != 0)
-        fail($sformatf("pool full: VC_STATUS %0d shows %0d slots granted and unused, the far node has %0d credit",
-                       v, status[15:8], far.tx_credit.credit(v)));
-    end
+      far.queue_packet(v, 1);
+    cycles(300);
+    drain();
+    sink.stall_percent = 100;
+    pool_fill("m_axis held low after the returns", 0, 2, in_use);
+
+    // A core reset of the far node restarts the node with those frames still in its pool. Its shared
+    // count must leave room for them, so the pool must account for them beside the new frames.
+    far_reset();
+    wait_links_up(2'b11);
+    wait_exchange("pool after returns");
+    pool_fill("m_axis held low after a restart", in_use, 1, frames);
+
+    // Once the old frames have left, the pool fills again from what the restart left
     sink.stall_percent = 0;
     drain();
-    check_flags(16'h0, 17'h0, "pool after returns");
+    sink.stall_percent = 100;
+    pool_fill("m_axis held low after the old frames left", 0, 2, frames);
+    sink.stall_percent = 0;
+    drain();
+    check_flags(16'h4444, 17'h0_1010, "pool after returns");
+  endtask
+
+  // Slots that the node holds per VC, counted from below from a point at which every VC holds exactly
+  // its own slot: the grant that the far node has taken, less the credit it gave back and the frames
+  // that have begun to leave m_axis. A slot is freed once the last word of its frame is read out, and
+  // up to five words may still wait for m_axis then, so a frame counts as gone from its first word.
+  // The count stays below the node's only for frames of six words or more.
+  bit         pool_watch = 0;
+  bit         pool_watch_failed = 0;
+  logic [7:0] pool_base [8];
+  int         pool_limit [8] = '{default: POOL_SLOTS};
+  int         pool_held_max [8];
+  int         pool_total_max = 0;
+
+  function automatic int pool_held(input int v);
+    logic [7:0] count;
+    count = far.tx_credit.grant[v] - far.tx_credit.returned[v] - 8'(sink.dest_starts[v]) - pool_base[v];
+    return int'($signed(count)) + 1;
+  endfunction
+
+  function automatic void pool_watch_start();
+    for (int v = 0; v < NUM_VC; v++) begin
+      pool_base[v] = far.tx_credit.grant[v] - far.tx_credit.returned[v] - 8'(sink.dest_starts[v]);
+      pool_held_max[v] = 1;
+    end
+    pool_total_max = NUM_VC;
+    pool_watch_failed = 0;
+    pool_watch = 1;
+  endfunction
+
+  always @(negedge core_clk)
+    if (pool_watch) begin
+      int total;
+      total = 0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        int held;
+        held = pool_held(v);
+        total += held;
+        if (held > pool_held_max[v])
+          pool_held_max[v] = held;
+        if (held > pool_limit[v] && !pool_watch_failed) begin
+          pool_watch_failed = 1;
+          fail($sformatf("VC %0d holds at least %0d slots at the node, at most %0d allowed", v, held, pool_limit[v]));
+        end
+      end
+      if (total > pool_total_max)
+        pool_total_max = total;
+      if (total > POOL_SLOTS && !pool_watch_failed) begin
+        pool_watch_failed = 1;
+        fail($sformatf("the node holds at least %0d receive slots for the far node, more than its pool of %0d", total,
+                       POOL_SLOTS));
+      end
+    end
+
+  // Contention for the shared slots. The VCs below the last send 6-word frames back to back with m_axis
+  // high, which earns them more slots than the pool has, so each freed slot goes at once to the VC of the
+  // highest allowance. The last VC, with a frame every 600 cycles and an allowance of 1, must never get a
+  // shared slot, and its frame leaving its own slot alone must not free one. Once m_axis is held low
+  // and no credit moves, every free slot must be promised to some VC.
+  task automatic pool_contention();
+    logic [31:0] status;
+    int          credit;
+    int          promised;
+    int          total;
+    int          probe;
+    probe = NUM_VC - 1;
+    pool_watch_start();
+    traffic(1, 'h0, (1 << probe) - 1, 6, 6);
+    cycles(1500);
+    $display("[%0t] contention: at most %0d slots held before VC %0d sends", $time, pool_total_max, probe);
+    if (pool_total_max != POOL_SLOTS)
+      fail($sformatf("contention: VCs 0 to %0d held at most %0d slots with VC %0d's own, not the whole pool", probe - 1,
+                     pool_total_max, probe));
+
+    pool_limit[probe] = 1;
+    for (int i = 0; i < 5; i++) begin
+      far.queue_packet(probe, 6);
+      cycles(600);
+    end
+
+    sink.stall_percent = 100;
+    cycles(800);
+    total = 0;
+    promised = 0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      credit = far.tx_credit.credit(v);
+      reg_read(REG_VC_STATUS + 4 * v, status);
+      total += pool_held(v);
+      promised += int'(status[15:8]);
+      $display("[%0t] contention: VC %0d holds %0d slots, at most %0d, with %0d credit at the far node and %0d in VC_STATUS",
+               $time, v, pool_held(v), pool_held_max[v], credit, status[15:8]);
+      if (int'(status[15:8]) != credit)
+        fail($sformatf("contention with m_axis held low: VC %0d has %0d credit at the far node and %0d in VC_STATUS", v,
+                       credit, status[15:8]));
+    end
+    reg_read(REG_NODE_STATUS, status);
+    $display("[%0t] contention: %0d slots held, at most %0d, %0d free receive slots, %0d of them promised", $time, total,
+             pool_total_max, status[20:16], promised);
+    if (int'(status[20:16]) != promised)
+      fail($sformatf("contention with m_axis held low: %0d free receive slots but %0d promised in VC_STATUS, where every free slot must be promised",
+                     status[20:16], promised));
+
+    traffic(0);
+    sink.stall_percent = 0;
+    pool_limit[probe] = POOL_SLOTS;
+    drain();
+    pool_watch = 0;
+    cycles(SETTLE_CYCLES);
+    check_pool_at_rest("after the contention");
+  endtask
+
+  // Fill the pool with m_axis held low. Each VC climbs by a slot per accepted full frame until the
+  // first window end, where its use starts again from the one or two frames that it could still send,
+  // so the climb stops there and the pool stays part full. Once nothing moves every VC must have used
+  // all its credit, and the free slots must be the pool less the frames that wait in it, those from
+  // before (held) and those that the far node sent since. A VC whose slots are all free gets a shared
+  // slot with its first accept, so it sends at least two frames (least).
+  task automatic pool_fill(input string when, input int held, input int least, output int in_use);
+    logic [7:0]  frames_before [8];
+    logic [31:0] status;
+    int          frames;
+    for (int v = 0; v < NUM_VC; v++)
+      frames_before[v] = far.tx_credit.sent[v];
+    for (int v = 0; v < NUM_VC; v++)
+      for (int i = 0; i <= far.rx_credit.cap(); i++)
+        far.queue_packet(v, FRAME_WORDS);
+    cycles(2500);
+    in_use = held;
+    for (int v = 0; v < NUM_VC; v++) begin
+      frames = int'(8'(far.tx_credit.sent[v] - frames_before[v]));
+      in_use += frames;
+      reg_read(REG_VC_STATUS + 4 * v, status);
+      if (status[15:8] != 8'd0 || far.tx_credit.credit(v) != 0 || frames < least)
+        fail($sformatf("%s: VC_STATUS %0d shows %0d slots granted and unused, the far node has %0d credit and sent %0d frames",
+                       when, v, status[15:8], far.tx_credit.credit(v), frames));
+    end
+    reg_read(REG_NODE_STATUS, status);
+    $display("[%0t] %s: %0d free receive slots, %0d frames waiting", $time, when, status[20:16], in_use);
+    if (int'(status[20:16]) != POOL_SLOTS - in_use)
+      fail($sformatf("%s: NODE_STATUS shows %0d free receive slots with %0d frames waiting in the pool", when,
+                     status[20:16], in_use));
   endtask
 
   // One full frame from the far node after an idle gap, so that its copy into the pool runs with no
@@ -948,10 +1132,6 @@ module sfn_bench
   task automatic test_idle();
     int window;
     int value;
-    logic [31:0] held;
-    logic [31:0] data;
-    logic [7:0]  grant;
-    int          returns;
     longint      quiet_cycle;
     int          waited;
     if (!$value$plusargs("window=%d", window))
@@ -985,25 +1165,153 @@ module sfn_bench
     check_clean_channel("idle");
     check_flags(16'h0, 17'h0, "idle");
 
-    // Shared slots go only to a VC that accepted a frame in the last 1024 cycles. Once it has been idle
-    // that long it gets none when its frames leave, and gives back all its credit but one, though not
-    // before its slots are free.
+    idle_grants();
+    vc_stops(1, 1);
+    vc_stops(2, 0);
+    vc_trickles(3, 200, 8, 4096);
+    check_flags(16'h0, 17'h0, "idle, VCs that stop and trickle");
+  endtask
+
+  // With no frame yet every VC holds only its own slot (FCT count 1). A full frame held in the pool
+  // by m_axis shows use enough for one shared slot, so FCT 2 must follow its accept. Two short frames
+  // 2,000 cycles apart on another VC must both arrive, the first leaving the VC with credit again.
+  task automatic idle_grants();
+    logic [31:0] status;
+    int          waited;
+    for (int v = 0; v < NUM_VC; v++) begin
+      reg_read(REG_VC_STATUS + 4 * v, status);
+      if (status[15:8] != 8'd1 || far.tx_credit.grant[v] != 8'd1)
+        fail($sformatf("idle: VC %0d shows %0d slots granted and unused and the far node took FCT %0d, not 1 and 1", v,
+                       status[15:8], far.tx_credit.grant[v]));
+    end
+
     sink.stall_percent = 100;
-    for (int i = 0; i < 3; i++)
-      far.queue_packet(1, FRAME_WORDS);
-    cycles(1800);
-    reg_read(REG_VC_STATUS + 4, held);
-    grant = far.tx_credit.grant[1];
-    returns = far.returns_received[0] + far.returns_received[1];
+    far.queue_packet(1, FRAME_WORDS);
+    waited = 0;
+    while (far.tx_credit.grant[1] == 8'd1 && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (far.tx_credit.grant[1] != 8'd2)
+      fail($sformatf("idle: FCT %0d for VC 1 within 400 cycles of a full frame held in the pool, not 2", far.tx_credit.grant[1]));
+    else
+      $display("[%0t] VC 1: FCT 2 %0d cycles after a full frame was queued with m_axis held low", $time, waited);
+    cycles(200);
     sink.stall_percent = 0;
     drain();
-    cycles(400);
-    reg_read(REG_VC_STATUS + 4, data);
-    if (held[15:8] <= 1 || data[15:8] != 1 || far.tx_credit.grant[1] != grant || far.tx_credit.returned[1] != held[15:8] - 1)
-      fail($sformatf("VC 1 has %0d slots granted and unused while its frames wait and %0d after they leave; the far node's grant moved from %0d to %0d and it gave back %0d",
-                     held[15:8], data[15:8], grant, far.tx_credit.grant[1], far.tx_credit.returned[1]));
-    if (returns != 0)
-      fail($sformatf("the node sent %0d RETURNs while the frames of VC 1 held its slots", returns));
+
+    for (int i = 0; i < 2; i++) begin
+      far.queue_packet(0, 4);
+      cycles(400);
+      if (sink.dest_frames[0] - frames_at_reset[0] != i + 1 || far.tx_credit.grant[0] == 8'd1)
+        fail($sformatf("idle: %0d of %0d short frames of VC 0 left m_axis, and the far node took FCT %0d", 
+                       sink.dest_frames[0] - frames_at_reset[0], i + 1, far.tx_credit.grant[0]));
+      cycles(1600);
+    end
+  endtask
+
+  // A VC of the far node that sends full frames back to back and stops. Its use climbs to the cap
+  // while it sends, and the node grants ahead of its frames, so it still holds promised slots when it
+  // stops. Once two windows have passed without an accept its allowance is 0 and its bound one slot,
+  // so it must be asked back by RETURN and end with exactly one slot granted and unused. With hold,
+  // m_axis is held low for 1,800 cycles, past two window ends, once the last frame has begun to leave,
+  // and no RETURN may come while that frame holds its slot, but one must follow once it has left.
+  localparam int STOP_FRAMES = 24;
+  localparam int RETURN_LATE = 2 * 512 + 100;
+
+  task automatic vc_stops(input int vc, input bit hold);
+    logic [31:0] status;
+    logic [7:0]  grant;
+    logic [7:0]  returned;
+    longint      words;
+    longint      last_word;
+    longint      release_cycle;
+    int          returns;
+    int          waited;
+    string       name;
+    name = $sformatf("VC %0d stops%s", vc, hold ? " with m_axis held low" : "");
+    words = sink.dest_words[vc];
+    returned = far.tx_credit.returned[vc];
+    for (int i = 0; i < STOP_FRAMES; i++)
+      far.queue_packet(vc, FRAME_WORDS);
+    waited = 0;
+    while (far.source[vc].size() != 0 && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (hold) begin
+      while (sink.dest_words[vc] - words <= (STOP_FRAMES - 1) * FRAME_WORDS && waited < 8000) begin
+        cycles(1);
+        waited++;
+      end
+      sink.stall_percent = 100;
+      returns = far.vc_returns[vc];
+      cycles(1800);
+      reg_read(REG_VC_STATUS + 4 * vc, status);
+      grant = far.tx_credit.grant[vc];
+      if (far.vc_returns[vc] != returns)
+        fail($sformatf("%s: %0d RETURNs while its frames held their slots", name, far.vc_returns[vc] - returns));
+      if (status[15:8] <= 1)
+        fail($sformatf("%s: only %0d slots granted and unused while its frames wait, so the case shows no return", name,
+                       status[15:8]));
+      sink.stall_percent = 0;
+      release_cycle = cycle;
+    end
+    waited = 0;
+    while (sink.dest_words[vc] - words < STOP_FRAMES * FRAME_WORDS && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    last_word = cycle;
+    returns = far.vc_returns[vc];
+    waited = 0;
+    while (far.vc_returns[vc] == returns && waited < RETURN_LATE) begin
+      cycles(1);
+      waited++;
+    end
+    if (far.vc_returns[vc] == returns)
+      fail($sformatf("%s: no RETURN within %0d cycles of its last word leaving m_axis", name, RETURN_LATE));
+    else
+      $display("[%0t] %s: first RETURN %0d cycles after its last word left m_axis%s", $time, name, waited,
+               hold ? $sformatf(", %0d after m_axis rose", cycle - release_cycle) : "");
+    if (hold && far.vc_returns[vc] != returns && cycle - release_cycle > FRAME_WORDS + 200)
+      fail($sformatf("%s: RETURN %0d cycles after m_axis rose, though nothing but its frames kept it", name,
+                     cycle - release_cycle));
+
+    // Two window ends past the last accept, a round trip and a RETURN_ACK refresh
+    cycles(int'(last_word + RETURN_LATE + 400 + 1024 - cycle));
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_VC_STATUS + 4 * vc, status);
+      if (status[15:8] != 8'd1 || far.tx_credit.credit(vc) != 1)
+        fail($sformatf("%s: %0d slots granted and unused and %0d credit at the far node %0d cycles after its last word, not 1",
+                       name, status[15:8], far.tx_credit.credit(vc), cycle - last_word));
+      cycles(256);
+    end
+    if (far.tx_credit.returned[vc] == returned)
+      fail($sformatf("%s: gave no credit back", name));
+    if (hold && far.tx_credit.grant[vc] != grant)
+      fail($sformatf("%s: granted from %0d to %0d after its allowance had fallen to 0", name, grant, far.tx_credit.grant[vc]));
+    $display("[%0t] %s: %0d RETURN words on the two links, %0d credits given back", $time, name, far.vc_returns[vc] - returns + 1,
+             far.tx_credit.returned[vc] - returned);
+  endtask
+
+  // A VC of the far node that sends a short frame every period cycles. Its use shows at most 4
+  // quarters in a window, so the node holds at most 2 slots for it.
+  task automatic vc_trickles(input int vc, input int period, input int words, input int length);
+    logic [31:0] status;
+    int          start;
+    trickle_watch[vc] = 1;
+    start = int'(cycle);
+    while (cycle - start < length) begin
+      far.queue_packet(vc, words);
+      cycles(period);
+      reg_read(REG_VC_STATUS + 4 * vc, status);
+      if (status[15:8] > 8'd2)
+        fail($sformatf("trickling VC %0d shows %0d slots granted and unused", vc, status[15:8]));
+    end
+    trickle_watch[vc] = 0;
+    $display("[%0t] VC %0d trickling every %0d cycles: at most %0d slots held", $time, vc, period, trickle_held_max[vc]);
+    drain();
   endtask
 
   task automatic wait_window_full(input int limit);
@@ -2154,6 +2462,9 @@ module sfn_bench
   task automatic test_errors();
     int value;
     int nacks_before [2];
+    int shadowed_before [2];
+    int nacks;
+    int shadowed;
     far.rx_delay = '{12, 12, 4, 4};
     bring_up();
     reg_write(REG_RETRY_TIMEOUT, 32'd901);
@@ -2196,6 +2507,7 @@ module sfn_bench
     for (int l = 0; l < 2; l++) begin
       reg_write(REG_REPLAYS + 4 * l, 32'h0);
       nacks_before[l] = far.nacks_sent[l];
+      shadowed_before[l] = far.nacks_shadowed[l];
     end
     far.nack_probe = 1;
     nack_probe_wait(3000);
@@ -2203,8 +2515,11 @@ module sfn_bench
     far.hold_ack = 0;
     for (int l = 0; l < 2; l++) begin
       read_counter(REG_REPLAYS + 4 * l, value);
-      if (value != far.nacks_sent[l] - nacks_before[l])
-        fail($sformatf("REPLAYS %0d is %0d after %0d NACKs with no timeout", l, value, far.nacks_sent[l] - nacks_before[l]));
+      nacks = far.nacks_sent[l] - nacks_before[l];
+      shadowed = far.nacks_shadowed[l] - shadowed_before[l];
+      if (value > nacks || value < nacks - shadowed)
+        fail($sformatf("REPLAYS %0d is %0d after %0d NACKs with no timeout, %0d of them sent before the replay of the failed frame arrived",
+                       l, value, nacks, shadowed));
     end
     reg_write(REG_RETRY_TIMEOUT, 32'd901);
     cycles(400);
@@ -2653,6 +2968,222 @@ module sfn_bench
     drain();
   endtask
 
+  // Busy and trickling VCs together, both ways. One VC sends full frames back to back, and the others
+  // of the mix send a frame of 1 to 16 words every P cycles, P from 200 to 1,000, drawn again until
+  // the trickling frames fit on the link: ceil(2048 / P) frames each in 2,048 cycles, 1.61 times that
+  // above P = 512, together at most 12, 10 or 7 at NUM_VC = 2, 4 or 8. The mix has one, two and one
+  // trickling VCs there, since three never fit at NUM_VC = 8 and the draw would not end. The trickling
+  // VCs run for five windows before the busy VC starts, its climb gets 2,000 cycles, and the measure
+  // takes 4,096, two refresh periods of each node.
+  localparam int MIXED_LEAD = 5 * 512;
+  localparam int MIXED_CLIMB = 2000;
+  localparam int MIXED_WINDOW = 4096;
+
+  // The far node's processor side of the trickling VCs
+  int     far_trickle_mask = 0;
+  int     far_trickle_period [8];
+  longint far_trickle_due [8];
+
+  always @(posedge core_clk)
+    for (int v = 0; v < NUM_VC; v++)
+      if (far_trickle_mask[v] && cycle >= far_trickle_due[v]) begin
+        far.queue_packet(v, 1 + int'($urandom % 16));
+        far_trickle_due[v] += far_trickle_period[v];
+      end
+
+  task automatic test_mixed();
+    int     trickling;
+    int     limit;
+    int     period [8];
+    real    load;
+    longint due [8];
+    int     mask;
+    int     window;
+    int     value;
+    int     crc_errors [2];
+    int     code_errors [2];
+    int     nacks_sent [2];
+    longint window_end;
+    logic [31:0] status;
+    if (!$value$plusargs("window=%d", window))
+      window = MIXED_WINDOW;
+    trickling = NUM_VC <= 2 ? 1 : NUM_VC <= 4 ? 2 : 1;
+    limit = NUM_VC <= 2 ? 12 : NUM_VC <= 4 ? 10 : 7;
+    do begin
+      load = 0.0;
+      for (int v = 1; v <= trickling; v++) begin
+        period[v] = 200 + int'($urandom % 801);
+        load += real'((2048 + period[v] - 1) / period[v]) * (period[v] > 512 ? 1.61 : 1.0);
+      end
+    end while (load > real'(limit));
+    mask = 0;
+    for (int v = 1; v <= trickling; v++) begin
+      mask |= 1 << v;
+      source.trickle_period[v] = period[v];
+      $display("mixed: VC %0d trickling every %0d cycles", v, period[v]);
+    end
+    $display("mixed: VC 0 busy, %0d trickling VCs, link load %0.2f of %0d", trickling, load, limit);
+
+    // The workload run's harness, also when this case follows another in one run
+    lane_delay = '{4, 8, 6, 4};
+    far.rx_delay = '{4, 4, 4, 4};
+    far.grant_pool = 1;
+    bring_up();
+    for (int l = 0; l < 2; l++) begin
+      crc_errors[l] = far.crc_errors[l];
+      code_errors[l] = far.code_errors[l];
+      nacks_sent[l] = far.nacks_sent[l];
+    end
+    cycles(1500);
+
+    // Trickling VCs first, then the busy VC beside them
+    for (int v = 1; v <= trickling; v++) begin
+      due[v] = cycle + int'($urandom % period[v]);
+      source.trickle_due[v] = source.clock_count + (due[v] - cycle);
+    end
+    source.trickle_mask = mask;
+    source.busy_mask = 0;
+    source.enable = 1;
+    trickle_watch = 8'(mask);
+    for (int v = 1; v <= trickling; v++) begin
+      far_trickle_period[v] = period[v];
+      far_trickle_due[v] = due[v];
+    end
+    far_trickle_mask = mask;
+    cycles(MIXED_LEAD);
+    source.busy_mask = 1;
+    far.traffic_vc_mask = 1;
+    far.min_length = FRAME_WORDS;
+    far.max_length = FRAME_WORDS;
+    far.auto_traffic = 1;
+    cycles(MIXED_CLIMB);
+    power_window_start("mixed", 1);
+
+    // Halfway through, a VC that has sent nothing sends one 1-word frame. Its use of one quarter gives it
+    // an allowance of 1 and a bound of 2 slots, and it may take a shared slot only where no VC of more
+    // use may, so it must never show more than 2 granted and unused.
+    window_end = cycle + window;
+    cycles(window / 2);
+    if (trickling + 1 < NUM_VC) begin
+      far.queue_packet(trickling + 1, 1);
+      while (cycle < window_end) begin
+        reg_read(REG_VC_STATUS + 4 * (trickling + 1), status);
+        if (status[15:8] > 8'd2)
+          fail($sformatf("mixed: VC %0d shows %0d slots granted and unused after one 1-word frame", trickling + 1,
+                         status[15:8]));
+        cycles(32);
+      end
+    end
+    cycles(int'(window_end - cycle));
+    power_window_end("mixed", 1);
+    far_trickle_mask = 0;
+    trickle_watch = 0;
+    $display("FIGURE mixed_tx_words_per_72_num_vc_%0d %0.2f", NUM_VC, power_tx_rate);
+    $display("FIGURE mixed_rx_words_per_72_num_vc_%0d %0.2f", NUM_VC, power_rx_rate);
+    for (int v = 1; v <= trickling; v++)
+      $display("mixed: VC %0d held at most %0d slots at the node", v, trickle_held_max[v]);
+    if (power_tx_rate < 64.0 || power_rx_rate < 64.0)
+      fail($sformatf("mixed traffic below 64 words in 72 cycles (tx %0.2f rx %0.2f)", power_tx_rate, power_rx_rate));
+
+    source.trickle_mask = 0;
+    source.busy_mask = 0;
+    drain();
+
+    // The far node's counts run on from the runs before this one
+    for (int l = 0; l < 2; l++) begin
+      read_counter(REG_CRC_ERRORS + 4 * l, value);
+      if (value != 0 || far.crc_errors[l] != crc_errors[l] || far.nacks_sent[l] != nacks_sent[l] ||
+          far.code_errors[l] != code_errors[l])
+        fail($sformatf("mixed: link %0d CRC_ERRORS %0d, and the far node saw %0d CRC errors and %0d code errors and sent %0d NACKs",
+                       l, value, far.crc_errors[l] - crc_errors[l], far.code_errors[l] - code_errors[l],
+                       far.nacks_sent[l] - nacks_sent[l]));
+    end
+    check_flags(16'h0, 17'h0, "mixed");
+  endtask
+
+  // The contention case on its own, for the NUM_VC builds
+  task automatic test_contention();
+    lane_delay = '{4, 8, 6, 4};
+    far.rx_delay = '{4, 4, 4, 4};
+    far.grant_pool = 1;
+    bring_up();
+    traffic(1, (1 << NUM_VC) - 1, (1 << NUM_VC) - 1, 64, 64);
+    cycles(500);
+    drain();
+    cycles(SETTLE_CYCLES);
+    check_pool_at_rest("before the contention");
+    pool_contention();
+  endtask
+
+  // Short frames back to back beside full frames
+  localparam int SHORT_LEAD = 3000;
+  localparam int SHORT_SETTLE = 2000;
+  localparam int SHORT_WINDOW = 8192;
+
+  bit short_feed = 0;
+  bit short_busy = 0;
+
+  always @(posedge core_clk)
+    if (short_feed)
+      for (int v = 0; v < NUM_VC; v++)
+        if (v == NUM_VC - 1) begin
+          if (short_busy && far.source[v].size() < 2 * FRAME_WORDS)
+            far.queue_packet(v, FRAME_WORDS);
+        end else if (far.source[v].size() < 8)
+          far.queue_packet(v, 1 + int'($urandom % 2));
+
+  // The far node keeps VCs 0 to NUM_VC - 2 queued with frames of 1 and 2 words and then also the last VC
+  // with full frames, all within its credit and over clean lanes. A frame that the far node has credit for must be
+  // taken, so it must never wait for its retry timeout, no receive frame buffer may overflow, and the
+  // direction must carry 64 words in 72 cycles (design review, DR-60).
+  task automatic test_short_frames();
+    longint words [8];
+    int     nacks [2];
+    int     timeouts [2];
+    longint start;
+    longint total;
+    real    rate;
+    logic [31:0] flags;
+    bring_up();
+    cycles(1000);
+    short_feed = 1;
+    cycles(SHORT_LEAD);
+    short_busy = 1;
+    for (int l = 0; l < 2; l++) begin
+      nacks[l] = far.nacks_received[l];
+      timeouts[l] = far.timeouts[l];
+    end
+    cycles(SHORT_SETTLE);
+    for (int v = 0; v < NUM_VC; v++)
+      words[v] = sink.dest_words[v];
+    start = cycle;
+    cycles(SHORT_WINDOW);
+
+    total = 0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      $display("FIGURE short_frames_rx_words_per_72_vc_%0d %0.2f", v,
+               72.0 * real'(sink.dest_words[v] - words[v]) / real'(cycle - start));
+      total += sink.dest_words[v] - words[v];
+    end
+    rate = 72.0 * real'(total) / real'(cycle - start);
+    $display("FIGURE short_frames_rx_words_per_72 %0.2f", rate);
+    for (int l = 0; l < 2; l++)
+      $display("FIGURE short_frames_link_%0d nacks %0d timeouts %0d", l, far.nacks_received[l] - nacks[l],
+               far.timeouts[l] - timeouts[l]);
+    for (int l = 0; l < 2; l++)
+      if (far.timeouts[l] != timeouts[l])
+        fail($sformatf("short frames: the far node waited for its retry timeout %0d times on link %0d",
+                       far.timeouts[l] - timeouts[l], l));
+    reg_read(REG_LINK_FLAGS, flags);
+    if (flags[LINK_RX_OVERFLOW] || flags[8 + LINK_RX_OVERFLOW])
+      fail($sformatf("short frames: RX_OVERFLOW, LINK_FLAGS %08h", flags));
+    if (rate < 64.0)
+      fail($sformatf("short frames: %0.2f words in 72 cycles, below 64", rate));
+    short_feed = 0;
+    short_busy = 0;
+    drain();
+  endtask
+
   // One VC over the longest harness, for the NUM_VC builds
   task automatic test_single_vc();
     real tx_rate;
@@ -2712,7 +3243,10 @@ module sfn_bench
         test_management();
         test_test_mode();
       end
-      "release":    test_release();
+      "release":    begin
+        test_release();
+        test_mixed();
+      end
       "vc_switch":  begin
         lanes_start();
         vc_switch();
@@ -2722,6 +3256,9 @@ module sfn_bench
         vc_switch(1);
       end
       "single_vc":  test_single_vc();
+      "mixed":      test_mixed();
+      "short_frames": test_short_frames();
+      "contention": test_contention();
       "test_mode":  test_test_mode();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

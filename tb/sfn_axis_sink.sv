@@ -16,6 +16,8 @@ module sfn_axis_sink
   bit     ignore = 1;
   longint words = 0;
   longint dest_words [8] = '{default: 0};
+  longint dest_frames [8] = '{default: 0};
+  longint dest_starts [8] = '{default: 0};
   int     errors = 0;
   int     vc_switches = 0;
 
@@ -46,11 +48,15 @@ module sfn_axis_sink
       end
       if (words > 0 && tdest != frame_dest)
         vc_switches++;
+      if (!frame_open)
+        dest_starts[tdest]++;
       board.deliver(ENDPOINT_NODE, tdest, tdata, tlast);
       words++;
       dest_words[tdest]++;
       packet_words[tdest] = tlast ? 0 : packet_words[tdest] + 1;
       frame_open = !tlast && packet_words[tdest] % FRAME_WORDS != 0;
+      if (!frame_open)
+        dest_frames[tdest]++;
       frame_dest = tdest;
     end
   end

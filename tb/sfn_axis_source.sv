@@ -28,6 +28,14 @@ module sfn_axis_source
   longint invalid_words = 0;
   int     packets_started = 0;
 
+  // Mixed traffic: each VC of trickle_mask offers a packet of 1 to 16 words every trickle_period
+  // cycles, ahead of the full frames of the VCs of busy_mask
+  int     trickle_mask = 0;
+  int     busy_mask = 0;
+  int     trickle_period [8] = '{default: 1000};
+  longint trickle_due [8] = '{default: 0};
+  longint clock_count = 0;
+
   bit          busy = 0;
   bit          ready_seen = 0;
   int          length;
@@ -46,6 +54,10 @@ module sfn_axis_source
 
   function automatic void start_packet();
     int v;
+    if (trickle_mask != 0 || busy_mask != 0) begin
+      start_mixed();
+      return;
+    end
     if (invalid_packets > 0) begin
       invalid_packets--;
       dest = 3'(NUM_VC + ($urandom % (8 - NUM_VC)));
@@ -66,6 +78,36 @@ module sfn_axis_source
     packets_started++;
   endfunction
 
+  function automatic void start_mixed();
+    int v;
+    for (int i = 0; i < NUM_VC; i++)
+      if (trickle_mask[i] && clock_count >= trickle_due[i]) begin
+        trickle_due[i] += trickle_period[i];
+        dest = i[2:0];
+        length = 1 + int'($urandom % 16);
+        index = 0;
+        busy = 1;
+        packet_id++;
+        packets_started++;
+        return;
+      end
+    if (busy_mask == 0)
+      return;
+    v = next_vc;
+    for (int i = 0; i < NUM_VC; i++) begin
+      v = (next_vc + i) % NUM_VC;
+      if (busy_mask[v])
+        break;
+    end
+    next_vc = (v + 1) % NUM_VC;
+    dest = v[2:0];
+    length = 64;
+    index = 0;
+    busy = 1;
+    packet_id++;
+    packets_started++;
+  endfunction
+
   initial begin
     bit taken;
     tdata = 0;
@@ -74,6 +116,7 @@ module sfn_axis_source
     tdest = 0;
     forever begin
       @(posedge clk);
+      clock_count++;
       taken = tvalid && ready_seen;
       if (taken) begin
         if (trace)

@@ -60,6 +60,7 @@ module sfn_far_node
   int     code_errors [2];
   int     gaps [2];
   int     nacks_sent [2];
+  int     nacks_shadowed [2];
   int     nacks_received [2];
   logic [7:0] nack_arrival_seq [2];
   longint nack_arrival_cycle [2] = '{-1, -1};
@@ -334,7 +335,17 @@ module sfn_far_node
   localparam int RETURN_WAIT = 64;
   localparam int RETURN_ROUND = 512;
   localparam int LINK_SETTLED = 2048;
-  localparam int IDLE_CYCLES = 1024;
+  localparam int CHECK_SPAN = 2048;
+
+  // The node's use windows, whose phase this side cannot see. Frames whose first end word left within
+  // USE_SPAN cycles of a RETURN's arrival and that the node had accepted fall into its current window or
+  // the last one. A repeat of a RETURN waits for a window end, less REPEAT_SLACK for the words queued
+  // ahead of it, and a frame whose end word left up to FRAME_SLACK cycles before the earlier RETURN
+  // arrived can still have been accepted after it was sent.
+  localparam int WINDOW_CYCLES = 512;
+  localparam int USE_SPAN = 512;
+  localparam int REPEAT_SLACK = 64;
+  localparam int FRAME_SLACK = 256;
   longint      m_axis_words [8] = '{default: 0};
   longint      frame_eof_cycle [256];
   longint      ack_arrival_cycle [2][$];
@@ -342,7 +353,15 @@ module sfn_far_node
   logic [7:0]  known_seq [2];
   int          known_frames [2][8];
   longint      known_words [2][8];
-  longint      known_eof [2][8];
+  longint      known_use_eof [2][8][$];
+  int          known_use_quarters [2][8][$];
+  longint      last_frame_end [8];
+  longint      return_last [2][8];
+  longint      return_before [2][8];
+  int          return_repeats;
+  int          vc_returns [8] = '{default: 0};
+  longint      vc_return_first [8] = '{default: -1};
+  int          return_bound_max;
   longint      settled_from [2];
   longint      evidence_cycle [2][8][$];
   logic [7:0]  evidence_count [2][8][$];
@@ -352,6 +371,7 @@ module sfn_far_node
   longint      check_cycle [2][8][$];
   int          check_frames [2][8][$];
   logic [7:0]  check_returned [2][8][$];
+  int          check_bound [2][8][$];
   int          return_checks;
   int          return_checks_dropped;
   int          return_outstanding_min;
@@ -671,6 +691,7 @@ module sfn_far_node
       code_errors[l] = 0;
       gaps[l] = 0;
       nacks_sent[l] = 0;
+      nacks_shadowed[l] = 0;
       nacks_received[l] = 0;
       acks_received[l] = 0;
       accepted[l] = 0;
@@ -810,6 +831,11 @@ module sfn_far_node
     nack_pending[l] = 1;
     nack_value[l] = expected_seq;
     nacks_sent[l]++;
+
+    // A NACK past the probe frame sent before that frame's replay arrives may find the node's rd
+    // already back at the probe frame, and the node then ignores it
+    if (replay_watch[l] && expected_seq != probe_seq[7:0])
+      nacks_shadowed[l]++;
   endfunction
 
   function automatic void frame_failed(input int l);
@@ -1103,7 +1129,9 @@ module sfn_far_node
   // The node's accept times and its m_axis slots only go with the node's own reset.
   function automatic void credit_judge_reset(input bit node_core_reset);
     for (int l = 0; l < 2; l++) begin
-      known_seq[l] = 8'd255;
+      // ACKs that the node sent before its own core reset still arrive until this side restarts, and
+      // they cover frames that left m_axis before the reset or were lost in it, so they must not count
+      known_seq[l] = node_core_reset ? retry.wr - 8'd1 : 8'd255;
       ack_arrival_cycle[l].delete();
       ack_arrival_value[l].delete();
       for (int v = 0; v < 8; v++) begin
@@ -1114,10 +1142,13 @@ module sfn_far_node
         check_cycle[l][v].delete();
         check_frames[l][v].delete();
         check_returned[l][v].delete();
-        if (node_core_reset) begin
+        check_bound[l][v].delete();
+        known_use_eof[l][v].delete();
+        known_use_quarters[l][v].delete();
+        return_last[l][v] = -1;
+        return_before[l][v] = -1;
+        if (node_core_reset)
           known_words[l][v] = m_axis_words[v];
-          known_eof[l][v] = -100000;
-        end
       end
     end
     for (int v = 0; v < 8; v++)
@@ -1142,16 +1173,41 @@ module sfn_far_node
       vc = retry.frame_vc[frame];
       known_frames[l][vc]++;
       known_words[l][vc] += retry.frame_len[frame];
-      if (frame_eof_cycle[frame] > known_eof[l][vc])
-        known_eof[l][vc] = frame_eof_cycle[frame];
+      known_use_eof[l][vc].push_back(frame_eof_cycle[frame]);
+      known_use_quarters[l][vc].push_back((retry.frame_len[frame] + 15) / 16);
     end
     known_seq[l] = seq;
   endfunction
 
-  // First time each frame's end word leaves this side, on either link
+  // First time each frame's end word leaves this side, on either link, and the last end word of each VC
   function automatic void credit_word_sent(input logic [35:0] word);
-    if (word[35:32] == 4'b0001 && word[7:0] inside {K_EOF, K_EOS} && frame_eof_cycle[word[15:8]] < 0)
+    if (word[35:32] != 4'b0001 || !(word[7:0] inside {K_EOF, K_EOS}))
+      return;
+    if (frame_eof_cycle[word[15:8]] < 0)
       frame_eof_cycle[word[15:8]] = rx_cycle;
+    last_frame_end[retry.frame_vc[word[15:8]]] = rx_cycle;
+  endfunction
+
+  // The least bound that the node's use allows, from the frames that it had accepted within USE_SPAN
+  // cycles. Those frames fall into two windows at most, so one of the two holds at least half of their
+  // quarters, each window's count saturating at 28.
+  function automatic int use_bound(input int l, input int vc);
+    int quarters;
+    int allowance;
+    int cap;
+    while (known_use_eof[l][vc].size() != 0 && known_use_eof[l][vc][0] < rx_cycle - USE_SPAN) begin
+      void'(known_use_eof[l][vc].pop_front());
+      void'(known_use_quarters[l][vc].pop_front());
+    end
+    quarters = 0;
+    foreach (known_use_quarters[l][vc][i])
+      quarters += known_use_quarters[l][vc][i];
+    quarters = (quarters + 1) / 2;
+    if (quarters > 28)
+      quarters = 28;
+    allowance = (quarters + 3) / 4;
+    cap = NUM_VC <= 2 ? 8 : NUM_VC <= 4 ? 7 : 6;
+    return allowance + 1 < cap ? allowance + 1 : cap;
   endfunction
 
   // The RETURN_ACK of every VC that has given credit back goes again with the FCT refresh
@@ -1242,15 +1298,28 @@ module sfn_far_node
       error($sformatf("link %0d: RETURN for VC %0d, which the node does not have", l, vc));
       return;
     end
-    if (rx_cycle - known_eof[l][vc] < IDLE_CYCLES)
-      error($sformatf("link %0d: RETURN for VC %0d %0d cycles after a frame of that VC that the node had accepted left this side",
-                      l, vc, rx_cycle - known_eof[l][vc]));
+    vc_returns[vc]++;
+    if (vc_return_first[vc] < 0)
+      vc_return_first[vc] = rx_cycle;
     if (known_words[l][vc] > m_axis_words[vc])
       error($sformatf("link %0d: RETURN for VC %0d while %0d words of frames that the node had accepted had not left m_axis",
                       l, vc, known_words[l][vc] - m_axis_words[vc]));
+
+    // With no frame of the VC in between, only the first RETURN can come inside a window, and every
+    // repeat after the next waits for a window end of its own
+    if (return_before[l][vc] >= 0 && last_frame_end[vc] < return_before[l][vc] - FRAME_SLACK) begin
+      return_repeats++;
+      if (rx_cycle - return_last[l][vc] < WINDOW_CYCLES - REPEAT_SLACK)
+        error($sformatf("link %0d: RETURN for VC %0d %0d cycles after the one before, with no frame of that VC since the one before that",
+                        l, vc, rx_cycle - return_last[l][vc]));
+    end
+    return_before[l][vc] = return_last[l][vc];
+    return_last[l][vc] = rx_cycle;
+
     check_cycle[l][vc].push_back(rx_cycle);
     check_frames[l][vc].push_back(known_frames[l][vc]);
     check_returned[l][vc].push_back(returned_known[vc]);
+    check_bound[l][vc].push_back(use_bound(l, vc));
     if (source[vc].size() == 0)
       credits_given_back += tx_credit.give_back(vc);
     return_ack_pending[0][vc] = 1;
@@ -1265,12 +1334,18 @@ module sfn_far_node
       return_checks++;
       if (int'(most) < return_outstanding_min)
         return_outstanding_min = int'(most);
+      if (check_bound[l][vc][0] > return_bound_max)
+        return_bound_max = check_bound[l][vc][0];
       if (most <= 8'd1)
         error($sformatf("link %0d: RETURN for VC %0d while the node had at most %0d credit outstanding (grant %0d, %0d frames accepted, %0d returned)",
                         l, vc, most, count, check_frames[l][vc][0], check_returned[l][vc][0]));
+      else if (int'(most) <= check_bound[l][vc][0])
+        error($sformatf("link %0d: RETURN for VC %0d while the node had at most %0d credits outstanding, and its use allowed at least %0d (grant %0d, %0d frames accepted, %0d returned)",
+                        l, vc, most, check_bound[l][vc][0], count, check_frames[l][vc][0], check_returned[l][vc][0]));
       void'(check_cycle[l][vc].pop_front());
       void'(check_frames[l][vc].pop_front());
       void'(check_returned[l][vc].pop_front());
+      void'(check_bound[l][vc].pop_front());
     end
   endfunction
 
@@ -1325,11 +1400,12 @@ module sfn_far_node
           void'(evidence_cycle[l][v].pop_front());
           void'(evidence_count[l][v].pop_front());
         end
-        while (check_cycle[l][v].size() != 0 && rx_cycle - check_cycle[l][v][0] > 2 * IDLE_CYCLES) begin
+        while (check_cycle[l][v].size() != 0 && rx_cycle - check_cycle[l][v][0] > CHECK_SPAN) begin
           return_checks_dropped++;
           void'(check_cycle[l][v].pop_front());
           void'(check_frames[l][v].pop_front());
           void'(check_returned[l][v].pop_front());
+          void'(check_bound[l][v].pop_front());
         end
       end
     end
@@ -1349,8 +1425,8 @@ module sfn_far_node
     $display("far node credit return: RETURN sent %0d %0d received %0d %0d, RETURN_ACK sent %0d %0d received %0d %0d, credits given back %0d, freed %0d",
              returns_sent[0], returns_sent[1], returns_received[0], returns_received[1], return_acks_sent[0],
              return_acks_sent[1], return_acks_received[0], return_acks_received[1], credits_given_back, credits_freed);
-    $display("far node credit return: %0d RETURNs of the node judged against its next FCT (least bound %0d), %0d left undecided",
-             return_checks, return_outstanding_min, return_checks_dropped);
+    $display("far node credit return: %0d RETURNs of the node judged against its next FCT (least bound %0d, highest use bound %0d), %0d left undecided, %0d repeats judged against the window",
+             return_checks, return_outstanding_min, return_bound_max, return_checks_dropped, return_repeats);
     if (credit_fault != "")
       $display("far node credit return: fault %s %0s", credit_fault, credit_fault_done ? "injected" : "never injected");
   endfunction
@@ -1363,6 +1439,10 @@ module sfn_far_node
     return_checks = 0;
     return_checks_dropped = 0;
     return_outstanding_min = 256;
+    return_bound_max = 0;
+    return_repeats = 0;
+    for (int v = 0; v < 8; v++)
+      last_frame_end[v] = -100000;
     for (int l = 0; l < 2; l++) begin
       returns_sent[l] = 0;
       returns_received[l] = 0;
@@ -1371,7 +1451,8 @@ module sfn_far_node
       settled_from[l] = -1;
       for (int v = 0; v < 8; v++) begin
         known_words[l][v] = 0;
-        known_eof[l][v] = -100000;
+        return_last[l][v] = -1;
+        return_before[l][v] = -1;
       end
     end
     for (int i = 0; i < 256; i++)

@@ -306,27 +306,36 @@ package sfn_ref_model;
 
   // Receive credit of the receiver: grants sent, frames accepted and credits returned. By default each VC
   // is granted up to a window of its own. With pool set it follows the specification's grant rule instead:
-  // every VC keeps one of the 16 slots, and the others are granted one a cycle to a VC that accepted a
-  // frame in the last 1024 cycles and has fewer slots in use or promised than its cap. A slot stays in use until
-  // the frame's words have drained at one word a cycle, in the order of acceptance, unless drain_hold
-  // stops the drain. A VC that has been
-  // idle for 1024 cycles with no slot in use and more than one credit outstanding asks for its credit back,
-  // again every 1024 cycles while that lasts, and its shared slots are free once a RETURN_ACK moves R'.
+  // every VC keeps one of the 16 slots, and the others are granted by use. Use is counted in quarter
+  // slots per 512-cycle window of a free-running count, and a shared slot goes one every other cycle to
+  // the VC with the highest allowance that holds at most its allowance. A slot stays in use until the
+  // frame's words have drained at one word a cycle, in the order of acceptance, unless drain_hold stops
+  // the drain. A VC that holds more than its bound with no slot in use and more than one credit
+  // outstanding asks for its credit back, and again at every window end while that lasts.
   class sfn_rx_credit;
     logic [7:0] grant [8];
     logic [7:0] accepted [8];
     logic [7:0] returned [8];
-    int         return_timer [8];
     int         window;
     bit         pool;
     bit         drain_hold;
     int         num_vc;
     int         in_use [8];
-    longint     last_accept [8];
     int         drain_vc [$];
     int         drain_words [$];
     int         next_shared;
     longint     now;
+
+    // Use by window. The window count runs freely from the core reset, and a restart leaves it alone.
+    int         window_count;
+    bit         window_end;
+    int         use_quarters [8];
+    int         use_last [8];
+    int         quarters_now [8];
+    bit         accept_now [8];
+    bit         return_wait [8];
+    bit         grant_turn;
+    logic [7:0] due;
 
     function new(input int slots);
       window = slots;
@@ -343,16 +352,21 @@ package sfn_ref_model;
         grant[v] = 8'd1;
         accepted[v] = 0;
         returned[v] = 0;
-        return_timer[v] = 0;
+        use_quarters[v] = 0;
+        use_last[v] = 0;
+        quarters_now[v] = 0;
+        accept_now[v] = 0;
+        return_wait[v] = 0;
       end
+      due = 0;
       if (!keep_slots) begin
-        for (int v = 0; v < 8; v++) begin
+        for (int v = 0; v < 8; v++)
           in_use[v] = 0;
-          last_accept[v] = -100000;
-        end
         drain_vc.delete();
         drain_words.delete();
         next_shared = 0;
+        window_count = 0;
+        grant_turn = 0;
       end
     endfunction
 
@@ -367,6 +381,17 @@ package sfn_ref_model;
     // Slots in use or promised per VC: 8 at NUM_VC = 2, 7 at 4 and 6 at 8
     function int cap();
       return num_vc <= 2 ? 8 : num_vc <= 4 ? 7 : 6;
+    endfunction
+
+    // ceil(quarters / 4) of the current window or the figure kept from the last one, whichever is more
+    function int allowance(input int vc);
+      int current;
+      current = (use_quarters[vc] + 3) / 4;
+      return current > use_last[vc] ? current : use_last[vc];
+    endfunction
+
+    function int bound(input int vc);
+      return allowance(vc) + 1 < cap() ? allowance(vc) + 1 : cap();
     endfunction
 
     function int shared_free();
@@ -385,9 +410,10 @@ package sfn_ref_model;
       accepted[vc] = accepted[vc] + 8'd1;
       if (pool) begin
         in_use[vc]++;
-        last_accept[vc] = now;
         drain_vc.push_back(vc);
         drain_words.push_back(length);
+        quarters_now[vc] += (length + 15) / 16;
+        accept_now[vc] = 1;
       end
       return ok;
     endfunction
@@ -404,13 +430,24 @@ package sfn_ref_model;
       return 1;
     endfunction
 
-    // One cycle of the pool: drain a word, grant the own slot of every VC that holds none, and one
-    // shared slot. Returns the VCs whose grant changed.
+    function bit may_share(input int vc);
+      return !return_wait[vc] && held(vc) >= 1 && held(vc) < cap() && held(vc) <= allowance(vc);
+    endfunction
+
+    // One cycle of the pool: drain a word, grant the own slot of every VC that holds none, one shared
+    // slot every other cycle, the RETURNs due, and the use counts last. The grants and RETURNs of a
+    // cycle see the allowance from before its accepts and its window end. Returns the VCs whose grant
+    // changed.
     function logic [7:0] tick();
       logic [7:0] changed;
       int         v;
+      int         top;
+      int         pick;
       changed = 0;
+      due = 0;
       now++;
+      window_count = (window_count + 1) % 1024;
+      window_end = window_count % 512 == 0;
       if (!pool)
         return changed;
       if (drain_words.size() != 0 && !drain_hold) begin
@@ -426,40 +463,60 @@ package sfn_ref_model;
           grant[i] = grant[i] + 8'd1;
           changed[i] = 1;
         end
-      if (shared_free() > 0)
+
+      // Shared grant: highest allowance first, round robin between equals
+      grant_turn = !grant_turn;
+      if (grant_turn && shared_free() > 0) begin
+        top = -1;
+        pick = -1;
         for (int i = 0; i < num_vc; i++) begin
           v = (next_shared + i) % num_vc;
-          if (held(v) >= 1 && held(v) < cap() && now - last_accept[v] < 1024) begin
-            grant[v] = grant[v] + 8'd1;
-            changed[v] = 1;
-            next_shared = (v + 1) % num_vc;
-            break;
+          if (may_share(v) && allowance(v) > top) begin
+            top = allowance(v);
+            pick = v;
           end
         end
+        if (pick >= 0) begin
+          grant[pick] = grant[pick] + 8'd1;
+          changed[pick] = 1;
+          next_shared = (pick + 1) % num_vc;
+        end
+      end
+
+      // RETURNs due, and the waits for their answers
+      for (int i = 0; i < num_vc; i++) begin
+        if (!accept_now[i] && !return_wait[i] && returnable(i)) begin
+          due[i] = 1;
+          return_wait[i] = 1;
+        end else if (accept_now[i] || (return_wait[i] && (window_end || in_use[i] != 0 || outstanding(i) <= 1)))
+          return_wait[i] = 0;
+      end
+
+      // Use counts, a frame accepted at the window end counting in the new window
+      for (int i = 0; i < 8; i++) begin
+        if (window_end) begin
+          use_last[i] = (use_quarters[i] + 3) / 4;
+          use_quarters[i] = quarters_now[i];
+        end else
+          use_quarters[i] += quarters_now[i];
+        if (use_quarters[i] > 28)
+          use_quarters[i] = 28;
+        quarters_now[i] = 0;
+        accept_now[i] = 0;
+      end
       return changed;
     endfunction
 
-    function bit idle(input int vc);
-      return now - last_accept[vc] >= 1024 && in_use[vc] == 0 && outstanding(vc) > 1 && outstanding(vc) < 128;
+    // Above the bound with no slot in use and more than one credit outstanding
+    function bit returnable(input int vc);
+      if (in_use[vc] != 0 || outstanding(vc) <= 1 || outstanding(vc) >= 128)
+        return 0;
+      return held(vc) > bound(vc);
     endfunction
 
     // After tick: the VCs that send RETURN in this cycle
     function logic [7:0] return_due();
-      logic [7:0] due;
-      due = 0;
-      if (!pool)
-        return due;
-      for (int v = 0; v < num_vc; v++) begin
-        if (!idle(v))
-          return_timer[v] = 0;
-        else if (return_timer[v] > 0)
-          return_timer[v]--;
-        else begin
-          due[v] = 1;
-          return_timer[v] = 1023;
-        end
-      end
-      return due;
+      return pool ? due : 8'd0;
     endfunction
 
     // A RETURN_ACK count 1 to 127 ahead of R' frees that many credits; returns how many, else 0
