@@ -46,7 +46,7 @@ feed-points: pnr-final
 
 # Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from the run.
-signoff: pnr-final feed-points
+signoff: pnr-final feed-points $(VIEWS_DIR)/$(TOP)_pins.csv
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) equiv-final scan-sim four-state DFT_STAGE=final || status=1; \

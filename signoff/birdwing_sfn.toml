@@ -6,6 +6,11 @@ synth = "build/synth/birdwing_sfn.v"
 def = "build/pnr/final/birdwing_sfn.def"
 gds = "build/pnr/final/birdwing_sfn.gds"
 
+# The chip's pin order, that of release 1.0, against the one built from this layout
+[[rebuilt]]
+committed = "handoff/birdwing_sfn_pins.csv"
+built = "build/views/birdwing_sfn_pins.csv"
+
 # The mix of the interface's Throughput section at NUM_VC = 4: two VCs with a short frame every 200
 # to 1,000 cycles beside one that sends full frames back to back
 [[goal]]
