@@ -4,10 +4,11 @@ Birdwing-SFN design review
 The plan was reviewed against the requirements alone, by working concrete cases through it.
 DR-1 to DR-11 and the item not taken come from the first review, DR-12 to DR-16 from the second, and DR-17 to DR-29 from a third review of the node restart by epochs and of the credit return, together with what the restart and credit models found.
 DR-30 to DR-50 come from a review of the demand rule of release 1.1, by which shared receive slots follow each VC's use (DR-27), made on the requirements and the changed sections of the specification and the interface only.
-Apart from the one item not taken and the limits stated and not fixed (DR-29, DR-32, DR-38, DR-40, DR-58 and DR-60), each finding is fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget).
+Apart from the one item not taken and the limits stated and not fixed (DR-29, DR-32, DR-38, DR-40, DR-58 and DR-61), each finding is fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget).
 Their bench cases are those of the bench patch of release 1.1 (``eco/bench.patch``), and a row that names none has no bench case.
 DR-51 comes from the mixed-traffic runs of that bench, and DR-52 to DR-59 from a review of the link budget recounted for it, made on the requirements and the changed sections only.
-DR-60 comes from trial runs of short frames on copies of the bench and of both releases' RTL, made outside the repository while the bench's contention case was written. Its traffic is now the VC bench's ``short_frames`` case.
+DR-60 comes from trial runs of short frames on copies of the bench and of both releases' RTL, made outside the repository while the bench's contention case was written. Its traffic is now the VC bench's ``short_frames`` case, and release 2.0 fixes it with a new receive path.
+DR-61 was found while the budgets of that receive path were derived, and it concerns the transmit side, which release 2.0 leaves as it was.
 The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
 
 .. list-table::
@@ -322,5 +323,10 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
    * - DR-60
      - At NUM_VC = 4 VCs 0 to 2 send 1- and 2-word frames back to back within their credit while VC 3's 64-word frame is copied into the pool. Five frames end during the copy, the four-entry accept queue of ``vc_rx`` is full, and the fifth, whose VC has a pool slot, is refused as a gap. Its replay comes back about 30 cycles later into the same copy and is refused again, the NACK hold-off keeps a second NACK back, and the direction stands still for 1,021 to 1,055 cycles until RETRY_TIMEOUT, at each of VC 3's frames. VC 3 carried 56.8 words in 72 on release 1.1 against 65.5 with a 16-entry queue. Release 1.0 fails the same way. No word was lost or repeated, and the specification's Merge did not state the queue.
      - serious
-     - Not fixed in releases 1.0 and 1.1. The specification (Merge) and the interface (Link behaviour, Throughput) now state the limit and its cost. A 16-entry queue alone moved the loss to RX_OVERFLOW on link 1, because the credit lets 16 frames travel and a long copy backs up more than a receive frame buffer's eight slots, so the fix needs the buffer's slots and the credit settled together in a later release. The mixes of the interface's Throughput section did not reach the limit in the trial (one VC at P = 219, two at P = 734).
-     - vc-bench short_frames (``make short-frames``), which fails at NUM_VC = 4 and 8 on release 1.1 and at 2, 4 and 8 on the 1.0 RTL; the trial is described in run record 21
+     - Fixed in release 2.0: the receive frame buffer of each link is a ring of 512 words with a fill pointer, a room check on every word against a keep pointer, rewinds for failed frames and a count of pending frames, and the accept queue of ``vc_rx`` has 16 entries, each standing for a committed pool slot, so a frame within credit always finds an entry. The copy work waiting at an accept is at most 64 cycles on one link's stream, 127 after a switch of the accepting link and 190 after two, and the ring then holds at most 145, 271 and 397 words (specification, Data link layer Receive, Merge, and Budgets, Receive frame buffer and accept queue, which gives the loss model). A refusal as a gap and RX_OVERFLOW remain only for a far node sending beyond its credit and after a restart. Not fixed in releases 1.0 and 1.1: a 1.1 trial with a 16-entry queue alone moved the loss to RX_OVERFLOW on link 1, and a far node of those releases still refuses short frames that a 2.0 node sends within its credit (interface, Link behaviour).
+     - vc-bench short_frames and short_frames_lost_word at NUM_VC = 2, 4 and 8 (``make short-frames``), and the receive path model (``model/rxpath.m``, ``make model``); on release 1.1 short_frames fails at NUM_VC = 4 and 8, and on the 1.0 RTL at 2, 4 and 8; the trial is described in run record 21
+   * - DR-61
+     - A node sends frames of 1 word back to back on its VCs with 32 cycles of harness each way. Each frame holds a 64-word slot of both retry buffers until its ACK, about 87 cycles, and at most 15 frames are outstanding, so the direction carries about 12.4 words in 72 cycles where the link's framing allows 23.8 (24.5 against 35.7 for frames of 2 words, 36.4 against 42.9 for 3). The far node's receive pool, a 64-word slot per frame for its credit loop, holds such frames lower still, about 6.4 words in 72 for 1-word frames. The transmit VC slots (16 / NUM_VC per VC) are freed at the hand-over to the copy and set no rate of their own. The figures are derived, not measured, and the 64 words in 72 of the interface hold with full frames.
+     - minor
+     - Not fixed in release 2.0, because the sender's rules and link words stay those of release 1.1 so that a 2.0 node works with a 1.0 or 1.1 far node, and the retry window is not what DR-60 is about. Stated in the specification (Budgets, Short frames on the transmit side) and the interface (Throughput, Short frames).
+     - derivation only; no bench case sends short frames from the node

@@ -223,7 +223,9 @@ This is what a far node sees on each link, and what it must do for the node to w
 * Every frame is sent on both links under one sequence number.
   A link replays from the frame that a NACK names, or from the oldest unacknowledged frame if that one is already acknowledged.
   It replays from the oldest unacknowledged frame after ``RETRY_TIMEOUT`` cycles without an acknowledgment while frames are outstanding, and after it comes back up.
-* A received frame with a good CRC and D = 0 is accepted, whichever link brought it first, if its VC has a receive pool slot and the node's accept queue has a free entry; otherwise it counts as a gap (Throughput, short frames).
+* A received frame with a good CRC and D = 0 is accepted, whichever link brought it first, if its VC has a receive pool slot and the node's accept queue has a free entry; otherwise it counts as a gap.
+  Every frame that the far node sends within its credit, of any length from 1 to 64 words and on any mix of VCs, finds both and is accepted at its first such arrival.
+  Only a frame sent beyond credit is refused as a gap. A frame is dropped for a full receive frame buffer (RX_OVERFLOW) only after a node restart, while pool slots are still held by frames from before it, or under a burst of losses beyond the specification's loss model.
   Every accepted frame and every duplicate is answered with ACK E-1 on both links.
   A frame with a bad CRC, or with a gap, is answered with NACK E on its own link, at most once per 512 cycles for the same E.
 * Node restart: after its core reset a node sends RESTART with its epoch on its up links, at least once every 16 cycles, answers every RESTART it receives on the link that brought it, and takes nothing else until an answer arrives that echoes its epoch.
@@ -244,6 +246,10 @@ This is what a far node sees on each link, and what it must do for the node to w
   A trickling VC with P above 512 can get one between any two of its frames.
   The far node gives up all but one of its credits for the VC if no word of that VC waits, and answers with RETURN_ACK carrying its returned count on both links in every case. It sends the RETURN_ACK of every VC that has returned credit again with its FCT refresh.
   The node frees as many shared slots as the count moved, taking it only when it is 1 to 127 ahead of the last one.
+* Releases: the link words and the sender's rules of release 2.0 are those of releases 1.0 and 1.1, so a node of any of these releases works with a far node of any other.
+  What a node refuses is decided by its own receive path.
+  A node of release 2.0 accepts every frame sent to it within credit, as above.
+  A far node of release 1.0 or 1.1 still refuses, as a gap, short frames that this node sends to it within its credit behind the copy of a long frame, and this node replays them (Throughput, Short frames).
 
 Outcomes where requests meet
 ----------------------------
@@ -444,7 +450,7 @@ Events
    * - RETRY_TIMEOUT
      - the retry timeout starts a replay
    * - RX_OVERFLOW
-     - a frame arrives with no free receive frame buffer slot and is dropped
+     - a data word of a frame finds the link's receive frame buffer full, and the frame is dropped; frames sent within credit never cause it, and it can occur only after a node restart, while pool slots are still held by frames from before it and accepted frames wait for them, or under a burst of losses on both links beyond the specification's loss model (Birdwing-SFN specification, Budgets, Receive frame buffer and accept queue); a far node that sends beyond its credit is refused as a gap instead
    * - CREDIT_OVERFLOW
      - a frame is accepted on a VC that had no credit outstanding, or a RETURN_ACK returns more credit than the VC has outstanding
    * - TDEST_INVALID
@@ -521,9 +527,52 @@ Beside trickling VCs it is less: at ``NUM_VC`` = 4 with two trickling VCs the ne
 A VC whose frame comes in slowly on ``s_axis`` and that holds more than its bound gets a RETURN at every window end while the frame is open, two link words in every 512 cycles on each link, up to 2.25 words in 72 at ``NUM_VC`` = 8.
 After a node restart or a core reset of either node, and after a link comes up, the RESTART_ACK reports every 16 cycles (for up to 512 cycles) and the FCT repeats every 128 cycles (for 1024 cycles) take 2 to 4 words in 72 from the frames, so a link then carries 58 to 66 words in 72 until they end (testbench, reset_core).
 
-Short frames sent back to back are a limit of releases 1.0 and 1.1 (design review, DR-60).
-The node holds at most four accepted frames waiting behind the one that it copies into the receive pool, one word per cycle.
-While a full frame is copied for 64 cycles, frames of up to about ten words sent back to back on other VCs can end five times on the link, and the fifth is refused as a gap although the far node had credit for it.
-Its replay usually comes back while the same copy still runs and is refused again, and the NACK hold-off then leaves the frame to the far node's ``RETRY_TIMEOUT``, so that direction stands still for about 1,000 cycles at the default.
-No word is lost or repeated, but in a trial at ``NUM_VC`` = 4 with three VCs sending 1- and 2-word frames back to back beside a busy fourth, the busy VC carried 56.8 words in 72 instead of 65.5.
-In the same trial two mixes within the link rule above (one trickling VC at P = 219, and two at P = 734) had no frame refused, and three trickling VCs at P = 200, which the rule excludes, had four refused. An estimate, not a proof, puts every mix of the rule below the limit: full frames arrive at least 66 cycles apart and are copied in 64, the frames of one trickling VC arrive at least ``P - s`` cycles apart (64 cycles or more under the rule), and the rule allows at most two trickling VCs beside a busy one, so at most four frames wait at once. A replay after a lost word can bunch frames closer than that.
+Short frames
+~~~~~~~~~~~~
+
+A frame of n words takes ``n + 2`` link words, so frames of a few words carry fewer data words in 72 cycles than full frames.
+The node accepts every frame that the far node sends within its credit at its first arrival with a good CRC and D = 0, whatever its length and VC, so the receive direction carries what the far node's link carries.
+The 64 words in 72 above hold with full frames, and short frames cost their framing.
+
+In the testbench's short-frame mix the far node sends on each of VCs 0 to ``NUM_VC`` - 2 frames of 1, 2, ..., 10 words in turn (5.5 words on average) back to back as its credit allows, and on VC ``NUM_VC`` - 1 full 64-word frames back to back.
+Traffic goes one way only: the node sends nothing, so the far node's link carries its frames, ALIGN and SKIP (2 of every 256 cycles) and its refresh words, ``2 * NUM_VC + 1`` in every 1,024 cycles.
+ALIGN and SKIP leave 1,016 link words in 1,024 cycles, and the refresh takes X_r = 5, 9 and 17 of them at ``NUM_VC`` = 2, 4 and 8, so the link carries ``71.4375 * (1016 - X_r) / 1016`` link words in 72 cycles.
+With every VC served once per round, a round takes ``(NUM_VC - 1) * 7.5 + 66`` link words and carries ``(NUM_VC - 1) * 5.5 + 64`` data words, of which 64 are on the busy VC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_VC``
+     - link words in 72
+     - link words per round
+     - data words per round
+     - direction, words in 72
+     - busy VC, words in 72
+   * - 2
+     - 71.09
+     - 73.5
+     - 69.5
+     - 67.22
+     - 61.90
+   * - 4
+     - 70.80
+     - 88.5
+     - 80.5
+     - 64.40
+     - 51.20
+   * - 8
+     - 70.24
+     - 118.5
+     - 102.5
+     - 60.76
+     - 37.94
+
+The figures are derived, not measured, and hold as averages over whole refresh periods of 1,024 cycles.
+A short VC that is short of credit is skipped by the round robin, which leaves fewer short frames in a round and raises both figures, so they are lower bounds that the direction and the busy VC must reach.
+The busy VC sends one frame per round, so with a credit loop of about 370 cycles it needs 5.0, 4.2 and 3.1 credits at ``NUM_VC`` = 2, 4 and 8, and its use earns it at least 7, 6 and 5 slots.
+One lost word on one link does not lower the figures: the other link brings the frame, and the replay takes only words of the link that lost it.
+At ``NUM_VC`` = 4 and 8 the direction's figure lies below 64 words in 72.
+
+Releases 1.0 and 1.1 refuse frames of such mixes that the far node had credit for, because their accept queue holds four frames behind the copy of a full frame, and the direction then stands still until the far node's ``RETRY_TIMEOUT`` (design review, DR-60).
+A far node of those releases keeps that limit for the frames that this node sends to it.
+For the frames that this node sends, the transmit side of every release holds a retry slot of 64 words per frame until its acknowledgment, so frames of 1 to 3 words go out below their framing rate (Birdwing-SFN specification, Budgets, Short frames on the transmit side; design review, DR-61).

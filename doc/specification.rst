@@ -201,11 +201,30 @@ Data link layer
 Receive
 ~~~~~~~
 
-``dlink`` parses the aligned words into frames and writes the data words of each frame into its receive frame buffer, a 512x32 SRAM of eight slots of 64 words.
+``dlink`` parses the aligned words into frames and writes the data words of each frame into its receive frame buffer, a 512x32 SRAM used as a ring of words.
+A fill pointer F of 9 bits gives the address of the next data word, and the words of a frame go to F, F+1 and on, modulo 512.
 The frame's CRC is computed 32 bits at a time as its words arrive.
-At the end word the frame is offered to the merge with its sequence number, slot, length, VC and last flag, if its CRC is good.
-A frame with a bad CRC, a code error inside it, a SOF inside it or a link loss is dropped, its slot is freed, and NACK E is sent on the link.
-A frame that finds no free slot is dropped and raises RX_OVERFLOW.
+At the end word the frame is offered to the merge with its sequence number, start address, length, VC and last flag, if its CRC is good.
+A frame with a bad CRC, a code error inside it, more than 64 words or a link loss is dropped, F returns to the frame's start so that its words are free at once, and NACK E is sent on the link.
+A SOF inside a frame drops the old frame in the same way and starts the new one at the old one's start.
+
+Each link counts its pending frames P, those that the merge has accepted and whose copy into the receive pool has not yet ended, from 0 to 16.
+The words from the keep point up to F are kept.
+While P is 0 the keep point is the start of the frame being received, or F between frames, so nothing before that frame is kept.
+While P is above 0 the keep point is a register K of 9 bits.
+When a frame of the link is accepted while P is 0 (not counting a copy of the link that ends in the same cycle), K takes the frame's start.
+When the copy of a frame of the link ends and other frames of the link remain pending, K takes the address just after that frame, its start plus its length.
+``vc_rx`` reports the end of every copy to the frame's link with that address.
+K is conservative: the duplicates and gaps that lie between two pending frames stay until the later one has been copied.
+Duplicates and gaps free nothing, because their words lie behind the keep point or are passed when P returns to 0.
+
+While P is above 0 the room is checked for every data word.
+A word whose address is K would overwrite the oldest kept word, so the ring is full.
+Its frame is then dropped, F returns to the frame's start and RX_OVERFLOW is raised, as for a frame that found no free slot in releases 1.0 and 1.1.
+The ring can therefore keep all 512 words.
+No frame waits for room at its SOF.
+Within credit and the loss model of Budgets, Receive frame buffer and accept queue, the ring never fills.
+Releases 1.0 and 1.1 divided the buffer into eight slots of 64 words, one per frame.
 
 Transmit and replay
 ~~~~~~~~~~~~~~~~~~~
@@ -271,7 +290,7 @@ The rules:
   * otherwise drops it. It is either still on its way from an exchange that has ended, or it comes from a new core reset of the far node, which sends RESTART again within 16 cycles and is taken once ``quiet`` has run out.
 
 * A restart records the RESTART's epoch as ``far_epoch``, clears ``heard``, sets ``answering`` and ``holding``, starts ``quiet``, and returns the sequence numbers (``wr``, ``rel``, ``rd`` of both links and E), the frame table and both credit counts of every VC to their reset values.
-  Its unacknowledged frames are lost, as the far node lost its receive state with its reset; frames already accepted into its receive pool are still delivered, and a frame that finds no slot for its VC is treated as a gap as before.
+  Its unacknowledged frames are lost, as the far node lost its receive state with its reset; frames already accepted, in its receive pool or in the accept queue of ``vc_rx``, are still delivered, and a frame that finds no slot for its VC is treated as a gap as before.
   The restart waits until no frame is being copied into the retry buffers or into the receive pool, and takes one cycle. It then sends an answer on every up link.
   While it waits, a RESTART is not answered, and one with another epoch replaces ``far_epoch``. A RESTART that arrives in the cycle of the restart itself is dropped.
 * A node that is not ``restarting`` takes a RESTART_ACK, answer or report, on link L only if it carries ``far_epoch`` and echoes the node's own epoch, and not while ``answering`` is set and ``quiet`` runs.
@@ -284,7 +303,7 @@ The rules:
   The redundancy unit judges the restart words of both links from a register behind each link's decode stage, so ``heard[L]`` is set two cycles after the RESTART_ACK leaves that stage, and the link word right behind it is not yet taken.
 * An answer waits in a register of its own on each link, with its echo latched when it is queued, and goes out ahead of a waiting report, so an answer is never replaced or held back by a report.
   A waiting answer is dropped when ``answering`` clears, since the node has then left its reset state. A waiting ACK or NACK is dropped by a restart.
-* From the RESTART that causes a restart until the restart takes effect, the node starts no copy and takes no word through the ``heard`` gate. A frame that either link is receiving at the restart is dropped and its slot freed, and a merge offer of that cycle is dropped with it.
+* From the RESTART that causes a restart until the restart takes effect, the node starts no copy and takes no word through the ``heard`` gate. A frame that either link is receiving at the restart is dropped and its words freed, and a merge offer of that cycle is dropped with it.
   The redundancy unit closes the gate in the cycle in which it judges the RESTART, so the word right behind it is not taken, and since a frame can only end on a word taken, no merge offer reaches the restart cycle itself.
   The dropped frame raises no CRC_ERROR and sends no NACK.
 * An answer that the far node sent just before a second core reset of its own can still arrive on the slower link and end ``restarting`` with the far node's old epoch. The far node's next RESTART carries its new epoch and restarts the node once ``quiet`` has run out, and the node has taken nothing in between, because the far node sends nothing but RESTART while it is ``restarting``.
@@ -320,14 +339,24 @@ The merge takes the end-of-frame offers of both links and decides in one cycle.
 With ``D = (S - E) mod 256``, an offer with D = 0 is accepted and moves E on, an offer with D from 128 to 255 is a duplicate, and an offer with D from 1 to 127 is a gap.
 When both links offer in one cycle, link 0 is judged first, and link 1 against the E that follows.
 Only one frame is handed to the receive pool per cycle, so an offer of E+1 on link 1 in the cycle that link 0's E is accepted counts as a gap and is replayed.
-An accepted frame goes to ``vc_rx``; a duplicate or a gap frees its slot at once.
+An accepted frame goes to ``vc_rx``, and a duplicate or a gap frees nothing (Data link layer, Receive).
 After each accept or duplicate, both links send ACK E-1; after a gap, its own link sends NACK E.
-An accept needs a receive pool slot for its VC; without one the offer is treated as a gap, so that the far node replays it.
-An accepted frame waits in the four-entry accept queue of ``vc_rx`` until its copy into the pool begins, so an accept also needs a free entry there, and an offer that finds the queue full is treated as a gap in the same way.
-The copy of a frame of n words takes n cycles, and a frame of m words takes at least ``m + 2`` link words, so the queue fills only when five frames of about ten words or fewer end during the copy of a long frame.
-The far node then replays a frame for which it had credit, usually into the same copy, and after the NACK hold-off it waits for ``RETRY_TIMEOUT``.
-This limit of releases 1.0 and 1.1 is listed in the design review (DR-60).
-A deeper queue alone does not remove it: the pool's credit lets up to 16 frames travel at once, and behind a long copy they wait in the receive frame buffers, whose eight slots a link then overruns (RX_OVERFLOW).
+An accept needs a receive pool slot committed to its VC, as credit outstanding or as a spare shared slot; without one the offer is treated as a gap, so that the far node replays it.
+An accepted frame waits in the accept queue of ``vc_rx`` until its copy into the pool begins, so an accept also needs a free entry there, and an offer that finds the queue full is treated as a gap in the same way.
+The queue has 16 entries.
+Every entry stands for a committed pool slot, and the pool has 16 slots, so a frame sent within credit always finds an entry, whatever the lengths and VCs of the frames around it.
+The copy of a frame of n words takes n cycles, back to back with the next, and frames from one link end at least ``n + 2`` cycles apart, so the copy keeps up with either link and the work waiting for it stays within about two full frames (Budgets, Receive frame buffer and accept queue).
+
+Every frame that the far node sends within its credit, of any length from 1 to 64 words and in any mix of VCs at ``NUM_VC`` = 2, 4 and 8, therefore finds room in the receive frame buffers of both links and is accepted at its first offer whose CRC is good and whose sequence number is E.
+A refusal as a gap and RX_OVERFLOW stay only for what credit does not cover:
+
+* A far node that sends beyond its credit finds no pool slot for the frame, which is refused as a gap and replayed. The frames behind it on the link are gaps until the replay, and their words stay in the receive frame buffer only for the time bounded in Budgets.
+* After a restart the shared count can stand below 0 (Virtual channels and credit, Receive), and a queued copy can then wait for a pool slot while words keep arriving, so the receive frame buffer can fill (RX_OVERFLOW).
+
+Losses beyond the loss model of Budgets, Receive frame buffer and accept queue, are not covered either.
+Releases 1.0 and 1.1 had a four-entry queue and eight slots of 64 words in each receive frame buffer, and this was their limit (design review, DR-60).
+Five frames of about ten words or fewer that ended during the copy of a long frame filled the queue, and the far node replayed a frame for which it had credit, usually into the same copy, and after the NACK hold-off waited for ``RETRY_TIMEOUT``.
+A deeper queue alone did not remove it, because the credit lets up to 16 frames travel at once and behind a long copy they overran the eight slots of a receive frame buffer.
 
 Rules settled by the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,6 +373,17 @@ The Murphi models in ``model/`` (``make model``) check the retry, release and me
 * No sequence number in flight is ever half a sequence space older than ``wr``. An ACK takes E at the moment it is sent, so a waiting ACK is never stale. A NACK waiting while its link is down can be old when it leaves, and it then causes at most a replay, whose frames are duplicates.
 
 The models leave out lanes, CRC, VCs, credit and the NACK rate limit, and the cycle model has no link loss or NACK. Their sizes, run times and the broken rules that each check was seen to fail on are given in Protocol models.
+
+Rules settled by the receive path model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rxpath.m`` follows the receive path of release 2.0 one cycle at a time: both links' rings with F, P and K, the merge decision register, the accept queue, the copy and the pool, with frames of 1 and 4 words, a ring of 11 words per link, 3 pool slots and 3 queue entries, one VC and two bad CRCs in a run.
+Within credit no frame is refused at an offer of E, no RX_OVERFLOW is raised, no word of a pending frame is overwritten before the copy reads it, frames are copied and leave ``m_axis`` in order, each once, and every frame written leaves.
+The model settled these rules: the room check reads P and K as registered, so a copy end frees nothing until the next word; the merge counts the queue entries and the decision register, not the entry that a starting copy takes; an accept at P = 0, less a copy of the link reported ended in the same cycle, sets K to the frame's start even when that copy end is reported in the same cycle, which happens at every frame of a run of equal lengths; an offer of E + 1 on link 1 in the cycle of link 0's accept of E is a gap, not a frame refused within credit, and is accepted from link 0 later.
+It needs no data word between a frame's end word and its decision, which holds because the decision takes one cycle and the next frame's SOF fills it. The model writes P and K at the edge of the merge decision, while ``dlink`` writes them one cycle later from the decision register; a copy of the model with that timing also ran clean, and it is not the committed one (Protocol models, Receive path model).
+At 4-word frames the least ring that runs clean is 11 words, below the bound of Budgets (13 words for one stream and 19 for one switch at the model's timing), and 3 words above the least ring in which no pending word is overwritten, because K keeps the frame being copied whole until its copy end is reported.
+An accept queue of one entry fewer than the pool's slots never fills, since the frame being copied holds a slot and no entry.
+The model leaves out more than one VC and the credit rules, link loss, restart, code errors, a SOF inside a frame, the cut of a frame that a release passes, the retry timeout, the NACK rate limit, a release that lags E, and more than one switch of the accepting link, so it checks the ring within the bound of Budgets rather than at it.
 
 Virtual channels and credit
 ---------------------------
@@ -365,6 +405,8 @@ Receive
 
 The receive pool is 16 slots of 64 words: slots 0 to 7 in ``u_rxvc0`` and 8 to 15 in ``u_rxvc1``.
 An accepted frame is copied from the receive frame buffer into a free slot, one word per cycle, and the slot is queued on its VC.
+Until its copy begins the frame waits in the accept queue, whose 16 entries each hold a frame's link, its start address in that link's receive frame buffer, its length, its VC and its last flag.
+An entry is written at the accept and read in order by the copy, which picks the pool slot at the start of the copy and reads the frame's words from the start address on, modulo 512.
 ``m_axis`` sends whole frames, the frames of a VC in order, and frees each slot after its last word.
 Between frames it moves round robin to the next VC with a frame waiting, so a packet of several frames can interleave with frames of other VCs, told apart by ``tdest``.
 Holding one VC until ``tlast`` would deadlock: a packet whose next frame waits for credit would block the frames that return that credit.
@@ -434,6 +476,8 @@ A VC that stops gives its shared slots back through the credit return below.
 
 The shared count is a signed count of 5 bits.
 A restart sets it to the shared slots less the slots still in use, which can be below 0 (at ``NUM_VC`` = 8 with 9 slots in use after a restart it is -1).
+The frames still in the accept queue count as slots in use here, because each of them takes a slot when its copy starts.
+After a restart the copy at the head of the queue can therefore find no free slot, and it and the copies behind it wait until ``m_axis`` frees one.
 No shared grant is made while it is 0 or less, and a frame that then finds no slot for its VC is refused as a gap and replayed, as in Merge.
 
 Credit return
@@ -521,7 +565,7 @@ The wrappers tie the BIST inputs off, tie A_DLY and B_DLY to 1, keep every enabl
      - retry buffer of each link, 16 slots of 64 words
    * - ``u_rxfb0``, ``u_rxfb1``
      - RM_IHPSG13_2P_512x32_c2_bm_bist
-     - receive frame buffer of each link, 8 slots
+     - receive frame buffer of each link, a ring of 512 words
    * - ``u_txvc0``, ``u_txvc1``
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - transmit VC rings
@@ -645,9 +689,9 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic [31:0] tx_data, output logic [3:0] tx_k, output logic tx_valid, input logic tx_ready,
      // receive frame buffer, port A
      output logic rxfb_we, output logic [8:0] rxfb_waddr, output logic [31:0] rxfb_wdata,
-     input  logic rxfb_free, input logic [2:0] rxfb_free_slot,       // (p) from vc_rx after the copy
+     input  logic rxfb_free, input logic [8:0] rxfb_free_addr,       // (p) a copy of this link ended; address after the frame
      // offer to the merge and its decision one cycle later
-     output logic offer_valid, output logic [7:0] offer_seq, output logic [2:0] offer_slot,
+     output logic offer_valid, output logic [7:0] offer_seq, output logic [8:0] offer_start,
      output logic [6:0] offer_len, output logic [2:0] offer_vc, output logic offer_last,
      input  logic merge_accept, input logic merge_duplicate, input logic merge_gap,   // (p)
      input  logic [7:0] expected_seq, input logic ack_request,                          // (p)
@@ -702,12 +746,12 @@ Names ending in ``_o`` are not used; direction is in the table.
      input  logic [1:0][7:0] rd_seq, input logic [1:0] reading,
      input  logic [1:0] ack_valid, input logic [1:0][7:0] ack_seq,
      // merge
-     input  logic [1:0] offer_valid, input logic [1:0][7:0] offer_seq, input logic [1:0][2:0] offer_slot,
+     input  logic [1:0] offer_valid, input logic [1:0][7:0] offer_seq, input logic [1:0][8:0] offer_start,
      input  logic [1:0][6:0] offer_len, input logic [1:0][2:0] offer_vc, input logic [1:0] offer_last,
      input  logic [NUM_VC-1:0] slot_available,     // vc_rx can take a frame of this VC
      output logic [1:0] merge_accept, output logic [1:0] merge_duplicate, output logic [1:0] merge_gap,
      output logic [7:0] expected_seq, output logic ack_request,
-     output logic acc_valid, output logic acc_link, output logic [2:0] acc_slot,
+     output logic acc_valid, output logic acc_link, output logic [8:0] acc_start,
      output logic [6:0] acc_len, output logic [2:0] acc_vc, output logic acc_last,
      output logic [1:0] frame_rx_event, output logic [1:0] duplicate_event,
      // node restart: the node's flags, and the one-cycle restart pulse to both dlinks, vc_tx and vc_rx
@@ -754,10 +798,10 @@ Names ending in ``_o`` are not used; direction is in the table.
 
    module vc_rx #(parameter int NUM_VC = 4) (
      input  logic clk, input logic rst_n, input logic scan_en,
-     input  logic acc_valid, input logic acc_link, input logic [2:0] acc_slot,
+     input  logic acc_valid, input logic acc_link, input logic [8:0] acc_start,
      input  logic [6:0] acc_len, input logic [2:0] acc_vc, input logic acc_last,
      output logic [1:0] rxfb_re, output logic [1:0][8:0] rxfb_raddr, input logic [1:0][31:0] rxfb_rdata,
-     output logic [1:0] rxfb_free, output logic [1:0][2:0] rxfb_free_slot,
+     output logic [1:0] rxfb_free, output logic [1:0][8:0] rxfb_free_addr,   // (p) copy ended, per link, address after the frame
      output logic [1:0] rxvc_we, output logic [1:0][8:0] rxvc_waddr, output logic [1:0][31:0] rxvc_wdata,
      output logic [1:0] rxvc_re, output logic [1:0][8:0] rxvc_raddr, input logic [1:0][31:0] rxvc_rdata,
      output logic [31:0] m_axis_tdata, output logic m_axis_tvalid, output logic m_axis_tlast,
@@ -776,6 +820,7 @@ Names ending in ``_o`` are not used; direction is in the table.
 
 ``acc_valid`` comes from the merge's decision register.
 Both receive frame buffers are read through ``vc_rx``'s copy, and only one copy runs at a time.
+``acc_start`` and ``offer_start`` are the 9-bit start address of the frame in its link's receive frame buffer, in place of the 3-bit slot of releases 1.0 and 1.1.
 
 ``mib``
 ~~~~~~~
@@ -982,11 +1027,124 @@ Three trickling VCs never fit beside a busy VC, nor two at ``NUM_VC`` = 8, so th
 The link rule was first counted with one ACK per frame, 22, 20 and 16 frames, and the mixed case of the testbench at ``NUM_VC`` = 8 then carried 63.83 words in 72 at 15.56 of 16 (design review DR-51).
 With busy VCs alone the refresh words take at most ``2 * NUM_VC + 1`` words of any 576 cycles, which leaves them 64.3 words in 72 on average at ``NUM_VC`` = 8 and exactly 64.0 at the worst phase of the ALIGN and SKIP words, so 64 in 72 also holds over any 576 cycles.
 
+Receive frame buffer and accept queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We count the copy's work in cycles, one per word.
+Let W be the copy work outstanding just after an accept: the rest of the copy in progress, the frames waiting in the accept queue and the accepted frame itself.
+A frame's copy then ends at most ``W + p`` cycles after its accept, p being the pipeline from the accept to the last write of the copy and the report of its end.
+The credit loop above counts 3 cycles for the merge and the copy beyond the frame's words, and we take p = 8 for margin.
+The figures below are derived, not measured.
+
+One link's stream.
+Frames from one link end at least ``n + 2`` cycles apart, n being the later frame's length (its SOF, n data words and its end word), and ALIGN, SKIP and control words only spread them further.
+Between two accepts from one link the copy therefore does ``n + 2`` cycles of work or runs dry, while the new frame brings n.
+W after an accept is at most the larger of the new frame's n and the previous W less 2, so on one link's stream W never exceeds the largest frame, 64 cycles.
+For example, in the testbench's mix at ``NUM_VC`` = 4 a 64-word frame of VC 3 is accepted at cycle 0 (W = 64), and frames of 1, 2 and 3 words of VCs 0 to 2 are accepted at cycles 3, 7 and 12 (W = 62, 60 and 58).
+VC 3's next full frame is accepted at cycle 78, when the copy has been idle since cycle 70, and W is 64 again.
+Frames of 1 word back to back bring 1 cycle of work every 3 cycles, so behind a full frame they only bring W down.
+
+Switch of the accepting link.
+Both links carry every frame, and the merge takes each one from the link that completes it first.
+When both links bring frame k intact, neither link can bring frame k + 1 within ``n + 2`` cycles of the earlier one, so the merged stream keeps the spacing of one link.
+It loses that spacing only where the link that brings frame k + 1 first lost frame k, and frame k came late from the other link.
+One lost word on the leading link does this: frame k comes from the other link as many cycles late as that link lags, and the leading link's frame k + 1 can follow from one cycle after it.
+The lag is the difference of the two links' harness delays and receive paths, up to 32 cycles and a few more, and the switch raises W to at most 64 cycles plus the lag less 2.
+While the other link lags further, because it replays after a lost word of its own, frame k can come up to a whole frame late and frame k + 1 then follows within a cycle, so a switch adds at most one frame: W is at most ``64 + 64 - 1 = 127`` cycles.
+
+An example with full frames back to back and link 1 lagging link 0 by 32 cycles: frame k fails on link 0 with its end word at cycle 0.
+Link 1 brings frame k with its end word at cycle 32, it is accepted at 33, and its copy into the pool ends by 105.
+Link 0's frame k + 1 ends at 66 and is accepted at 67, when 30 cycles of frame k's copy remain, which gives W = 30 + 64 = 94, that is ``64 + 32 - 2``, and its copy ends by 169.
+Had link 1 lagged by 64 cycles after a replay of its own, frame k would have been accepted at 65 and frame k + 1 at 67, with W = 126.
+
+A replay after a lost word or a retry timeout sends the frames of the retry buffer back to back, at least ``n + 2`` cycles apart, which is the stream assumed above, so a replay bunches frames only through a switch of the accepting link.
+W falls by at least 2 cycles at every accepted frame and by 1 in every cycle in which the copy is idle.
+With full frames back to back at full rate, one frame of bunching takes about 32 frames, some 2,100 cycles, to clear, and in the testbench's short-frame mixes at most 16, 8 and 4 rounds at ``NUM_VC`` = 2, 4 and 8.
+Each further switch of the same kind before that adds at most one frame more.
+The bound is stated for at most two such switches in one busy period of the copy, W of at most ``64 + 2 * 63 = 190`` cycles.
+A switch that adds close to a whole frame needs lost words on both links, so two of them need lost words on both links twice within about 2,000 cycles.
+
+Queue depth.
+Every entry of the accept queue stands for a committed pool slot, so the queue holds at most 16 entries less the pool slots in use, and a frame within credit always finds one.
+It is the credit, not the copy's work, that bounds the count.
+Behind a 64-cycle copy, 1-word frames that end every 3 cycles could add 21 entries.
+At ``NUM_VC`` = 8 in the testbench's mix the busy VC holds up to its cap of 6 slots and the seven short VCs the other 10, so up to 10 short frames and a full frame can wait behind one copy, 11 entries, where releases 1.0 and 1.1 had 4.
+
+Ring occupancy.
+While P of a link is 0 the link keeps only the frame it receives, at most 64 words.
+Once P is above 0 it keeps the words from the end of its last copied frame, or from the start of its first pending frame, up to F.
+Take the link's next pending frame j.
+If j was accepted after the copy of the link's previous frame had ended, P was 0 in between and K is j's own start.
+Otherwise the ring holds at most the words that arrive on the link from the end word of the last copied frame to the end of j's copy.
+That copy ended at most ``W + p`` cycles after its accept, which came one cycle after its end word, and j's copy ends at most ``W + p`` cycles after that, since j was already queued.
+A link writes at most one data word per cycle, so the ring holds at most ``2 * (W + p) + 1`` words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - W, cycles
+     - ring, words
+   * - one link's stream
+     - 64
+     - 145
+   * - one switch of the accepting link
+     - 127
+     - 271
+   * - two switches in one busy period
+     - 190
+     - 397
+
+All three lie below 512.
+The bound counts every word that arrives on the link, duplicates, gaps and frames sent beyond credit included, so it holds whatever the far node sends.
+In the example above link 0 keeps frame k + 1 from cycle 2 until its copy ends at 169, with frames k + 2 and k + 3 behind it, 164 words, and link 1 keeps frame k from cycle -32 until 105, with the duplicates behind it, 134 words.
+
+Outside the bound:
+
+* A far node that sends beyond its credit. The frame finds no pool slot and is refused as a gap and replayed, and its words stay in the ring only for the time above.
+* A restart. The frames in the accept queue count as slots in use and the shared count can stand below 0, so a copy can wait for a pool slot while words keep arriving. The frames that wait are at most those of the VCs' own credit, one per VC. For example, at ``NUM_VC`` = 8 with ``m_axis_tready`` low and all 16 pool slots in use when the far node resets, each VC has one credit after the restart, and the far node can send eight 64-word frames. While they all come first on link 0 and wait for slots, link 0 keeps 512 words, the whole ring. If instead a word of the seventh is lost on link 0 while link 1 lags, the seventh comes from link 1, the eighth is a gap on link 0 and stays there, and the replay of both on link 0 finds the ring full, so it is dropped with RX_OVERFLOW.
+* A core reset of this node during a copy. It clears the receive frame buffers' pointers, the accept queue and the counts with every frame in flight (Resets), so nothing is left to bound. A core reset of the far node reaches this node as a restart, which waits for the copy in progress to end.
+* More than two switches of the accepting link in one busy period of the copy, a burst of losses on both links beyond the model above. W can then pass 250 cycles and the ring can fill (RX_OVERFLOW), and the frame is replayed.
+
 Retry window
 ~~~~~~~~~~~~
 
 The retry loop is a frame (68), the harness twice (64), the receive path and the ACK (20): about 150 cycles, or 2.2 frames.
 Fifteen outstanding frames allow a harness round trip of about 900 cycles before the retry buffer limits throughput.
+
+Short frames on the transmit side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 leaves the transmit side as it was.
+A frame of n words holds a 64-word slot of each retry buffer from its copy until an ACK releases it, and at most 15 frames are outstanding.
+With 32 cycles of harness each way its loop is the retry loop above with its own length, about ``n + 86`` cycles, so the retry window carries about ``15 * 72 * n / (n + 86)`` data words in 72 cycles.
+The link's framing allows ``71.44 * n / (n + 2)`` in one direction (Link word budget).
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame, words
+     - retry window, words in 72
+     - framing, words in 72
+   * - 1
+     - 12.4
+     - 23.8
+   * - 2
+     - 24.5
+     - 35.7
+   * - 3
+     - 36.4
+     - 42.9
+   * - 4
+     - 48.0
+     - 47.6
+
+For frames of 1 to 3 words the retry window, not the link, sets the rate, and from 4 words on the framing does.
+These figures are derived, not measured, and a longer loop, as the credit loop turned out to be, moves the crossing to longer frames.
+The transmit VC slots (``16 / NUM_VC`` per VC) are held only from ``s_axis`` until the frame is handed to the copy, so they fill only behind the credit or the retry window and then hold ``s_axis`` for their VC, and they set no rate of their own.
+The far node's receive pool limits short frames before the retry window does, because each frame holds a 64-word slot for its credit loop, about ``370 - 3 * (64 - n)`` cycles, so 16 slots carry about 6.4 words in 72 in frames of 1 word and 12.5 in frames of 2.
+The 64 words in 72 of the requirements hold with full frames.
+The limit is listed in the design review (DR-61), and it is not changed, because the sender's rules and link words stay those of release 1.1 so that a node of release 2.0 works with a far node of 1.0 or 1.1.
 
 Deskew depth
 ~~~~~~~~~~~~
