@@ -89,7 +89,7 @@
       "+test=errors",
       "+test=offset +far_period_ns=9.999",
       "+test=offset +far_period_ns=10.001",
-      "+test=fast_lane",
+      "+test=short_frames",
       "+test=management",
       "+test=release"
     ]

@@ -118,6 +118,8 @@ module sfn_bench
   logic             far_clk;
   logic [3:0][15:0] far_data;
   logic [3:0][1:0]  far_k;
+  logic [3:0][63:0] far_tag;
+  logic [3:0][63:0] node_tag;
 
   sfn_far_node #(.NUM_VC(NUM_VC)) far (
     .rx_side_clk (core_clk),
@@ -126,7 +128,8 @@ module sfn_bench
     .tx_k        (tx_k),
     .far_clk     (far_clk),
     .lane_data   (far_data),
-    .lane_k      (far_k)
+    .lane_k      (far_k),
+    .lane_tag    (far_tag)
   );
 
   real  lane_period_ns [4] = '{10.0, 10.0, 10.0, 10.0};
@@ -144,6 +147,7 @@ module sfn_bench
       .far_clk       (far_clk),
       .word_data     (far_data[n]),
       .word_k        (far_k[n]),
+      .word_tag      (far_tag[n]),
       .period_ns     (lane_period_ns[n]),
       .phase_ns      (lane_phase_ns[n]),
       .data_delay_ns (lane_data_delay_ns[n]),
@@ -155,7 +159,8 @@ module sfn_bench
       .corrupt_total (lane_corrupt[n]),
       .rx_clk        (rx_clk[n]),
       .rx_data       (rx_data[n]),
-      .rx_k          (rx_k[n])
+      .rx_k          (rx_k[n]),
+      .rx_tag        (node_tag[n])
     );
   end
 
@@ -327,21 +332,114 @@ module sfn_bench
         far.port_word(l, rx_data[2 * l][15:8], 8'h00, 0);
   end
 
+  // Frames as they reach the node's lane ports, and what disturbs a link there: a channel that drops,
+  // inserts or alters a word, a lane without bit lock, a byte offset, a core reset, test_mode and any
+  // write of a command or of the link and lane configuration
+  for (genvar n = 0; n < 4; n++) begin : g_delivery
+    always @(posedge rx_clk[n])
+      far.lane_delivered(n, node_tag[n]);
+  end
+
+  int   lane_disturbances [4] = '{0, 0, 0, 0};
+  logic [3:0] lane_shift_seen = 4'b0000;
+
+  always @(negedge core_clk)
+    for (int n = 0; n < 4; n++) begin
+      int count;
+      count = n == 0 ? g_lane[0].channel.disturbances : n == 1 ? g_lane[1].channel.disturbances :
+              n == 2 ? g_lane[2].channel.disturbances : g_lane[3].channel.disturbances;
+      if (count != lane_disturbances[n] || !rx_lock[n] || lane_byte_shift[n] != lane_shift_seen[n] || lane_stopped[n] ||
+          lane_code_errors[n] || !core_rst_n || test_mode_level)
+        far.hit_cycle[n / 2] = far.rx_cycle;
+      lane_disturbances[n] = count;
+      lane_shift_seen[n] = lane_byte_shift[n];
+    end
+
+  function automatic void node_side_write(input logic [11:0] address, input logic [31:0] data);
+    if ((address == REG_CMD && data != 0) ||
+        ((address == REG_LINK_CTRL || (address >= REG_LANE_CTRL && address < REG_LANE_CTRL + 12'h10)) &&
+         longint'(data) != mib.expected(address))) begin
+      far.hit_cycle = '{far.rx_cycle, far.rx_cycle};
+      far.disturb_cycle = far.rx_cycle;
+    end
+  endfunction
+
+  // RX_OVERFLOW as the bench reads it in LINK_FLAGS, once per setting of the flag. A write that clears
+  // the flag reads it first. A flag cleared by cfg_rst_n before any read is not counted.
+  int       rx_overflows = 0;
+  bit [1:0] rx_overflow_seen = 2'b00;
+
+  function automatic void rx_overflow_note(input logic [31:0] flags);
+    for (int l = 0; l < 2; l++)
+      if (flags[8 * l + LINK_RX_OVERFLOW] && !rx_overflow_seen[l]) begin
+        rx_overflows++;
+        rx_overflow_seen[l] = 1;
+        $display("[%0t] RX_OVERFLOW set on link %0d (LINK_FLAGS %08h)", $time, l, flags);
+      end
+  endfunction
+
+  always @(negedge cfg_rst_n)
+    rx_overflow_seen = 2'b00;
+
   // Register access
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     logic [1:0] response;
     axil.read(address, data, response);
     if (response != 2'b00)
       fail($sformatf("read of %03h answered %0d", address, response));
+    else if (address == REG_LINK_FLAGS)
+      rx_overflow_note(data);
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
     logic [1:0] response;
+    logic [1:0] cleared;
+    logic [31:0] flags;
+    cleared = 2'b00;
+    for (int l = 0; l < 2; l++)
+      cleared[l] = address == REG_LINK_FLAGS && data[8 * l + LINK_RX_OVERFLOW] && strobe[l];
+    if (cleared != 2'b00) begin
+      axil.read(REG_LINK_FLAGS, flags, response);
+      if (response != 2'b00)
+        fail($sformatf("read of LINK_FLAGS before clearing answered %0d", response));
+      rx_overflow_note(flags);
+    end
     axil.write(address, data, strobe, response);
     if (response != 2'b00)
       fail($sformatf("write of %03h answered %0d", address, response));
-    else
+    else begin
+      node_side_write(address, data);
       mib.write(address, data, strobe);
+      rx_overflow_seen &= ~cleared;
+    end
+  endtask
+
+  // The counts of every run: refusals of frames sent within credit, retry timeouts of the far node and
+  // RX_OVERFLOW, each with the events that an injected fault or a restart explains
+  task automatic credit_judge_end();
+    logic [31:0] flags;
+    logic [1:0]  response;
+    if (cfg_rst_n) begin
+      axil.read(REG_LINK_FLAGS, flags, response);
+      if (response != 2'b00)
+        fail($sformatf("final read of LINK_FLAGS answered %0d", response));
+      else
+        rx_overflow_note(flags);
+    end else
+      fail("LINK_FLAGS not read at the end: cfg_rst_n is asserted");
+    $display("far node judge: %0d frames reached the node, %0d of them intact and in sequence; NACKs explained %0d, in a restart's settling time %0d; retry timeouts explained %0d",
+             far.frames_delivered, far.frames_delivered_good, far.refusals_explained, far.refusals_settling,
+             far.timeouts_explained);
+    $display("FIGURE refused_within_credit %0d", far.refused_within_credit);
+    $display("FIGURE retry_timeouts %0d", far.timeouts_counted);
+    $display("FIGURE rx_overflow %0d", rx_overflows);
+    if (far.refused_within_credit != 0)
+      fail($sformatf("%0d refusals of frames that the far node sent within credit and that reached the node intact and in sequence",
+                     far.refused_within_credit));
+    if (far.timeouts_counted != 0)
+      fail($sformatf("%0d retry timeouts of the far node that no injected fault explains", far.timeouts_counted));
+    if (rx_overflows != 0)
+      fail($sformatf("RX_OVERFLOW raised %0d times", rx_overflows));
   endtask
 
   task automatic expect_reg(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = 32'hFFFF_FFFF);
@@ -414,6 +512,7 @@ module sfn_bench
 
   // Resets
   task automatic reset_all();
+    longint settle;
     core_rst_n = 0;
     cfg_rst_n = 0;
     cycles(12);
@@ -423,8 +522,13 @@ module sfn_bench
     cfg_rst_n = 1;
     core_release_cycle = int'(cycle);
     frames_at_reset = sink.dest_frames;
+
+    // Both pools are empty after a reset of both nodes, so no refusal is let go after it
+    settle = far.settle_cycle;
     far.core_reset();
     far.node_reset(1);
+    far.settle_cycle = settle;
+    far.reset_together = 1;
     far.started = 1;
     monitors_on = 1;
     sink.ignore = 0;
@@ -1454,6 +1558,8 @@ module sfn_bench
     logic [1:0]  response;
     logic [31:0] data;
     axil.write(address, value, 4'hF, response);
+    if (response == 2'b00)
+      node_side_write(address, value);
     if (response == 2'b00 && !must_fail)
       mib.write(address, value, 4'hF);
     else if (response != 2'b10)
@@ -3116,72 +3222,90 @@ module sfn_bench
   endtask
 
   // Short frames back to back beside full frames
-  localparam int SHORT_LEAD = 3000;
-  localparam int SHORT_SETTLE = 2000;
+  localparam int SHORT_SETTLE = 3000;
   localparam int SHORT_WINDOW = 8192;
+  localparam int SHORT_LOSS_CYCLES = 1000;
 
   bit short_feed = 0;
-  bit short_busy = 0;
+  int short_length [8] = '{1, 1, 1, 1, 1, 1, 1, 1};
 
   always @(posedge core_clk)
     if (short_feed)
       for (int v = 0; v < NUM_VC; v++)
         if (v == NUM_VC - 1) begin
-          if (short_busy && far.source[v].size() < 2 * FRAME_WORDS)
+          if (far.source[v].size() < 2 * FRAME_WORDS)
             far.queue_packet(v, FRAME_WORDS);
-        end else if (far.source[v].size() < 8)
-          far.queue_packet(v, 1 + int'($urandom % 2));
+        end else if (far.source[v].size() < 2 * 10) begin
+          far.queue_packet(v, short_length[v]);
+          short_length[v] = short_length[v] % 10 + 1;
+        end
 
-  // The far node keeps VCs 0 to NUM_VC - 2 queued with frames of 1 and 2 words and then also the last VC
-  // with full frames, all within its credit and over clean lanes. A frame that the far node has credit for must be
-  // taken, so it must never wait for its retry timeout, no receive frame buffer may overflow, and the
-  // direction must carry 64 words in 72 cycles (design review, DR-60).
-  task automatic test_short_frames();
+  // Lower bounds of the direction and the busy VC (Birdwing-SFN interface, Throughput, Short frames)
+  function automatic real short_direction_bound();
+    return NUM_VC == 2 ? 67.22 : NUM_VC == 4 ? 64.40 : 60.76;
+  endfunction
+
+  function automatic real short_busy_bound();
+    return NUM_VC == 2 ? 61.90 : NUM_VC == 4 ? 51.20 : 37.94;
+  endfunction
+
+  // The far node sends frames of 1 to 10 words in turn on every VC but the last and full frames on the
+  // last, back to back as its credit allows, and the node sends nothing. With lost_word one data word
+  // on link 1, whose copy of a frame reaches the node first, is lost 1,000 cycles into the window.
+  task automatic test_short_frames(input bit lost_word);
+    string  name;
     longint words [8];
-    int     nacks [2];
     int     timeouts [2];
     longint start;
     longint total;
     real    rate;
-    logic [31:0] flags;
+    real    busy_rate;
+    name = lost_word ? "short_frames_lost_word" : "short_frames";
+    lane_delay = '{4, 8, 6, 4};
+    far.rx_delay = '{4, 4, 4, 4};
+    sink.stall_percent = 0;
+    traffic(0);
     bring_up();
+    clear_channel_counts();
     cycles(1000);
     short_feed = 1;
-    cycles(SHORT_LEAD);
-    short_busy = 1;
-    for (int l = 0; l < 2; l++) begin
-      nacks[l] = far.nacks_received[l];
-      timeouts[l] = far.timeouts[l];
-    end
     cycles(SHORT_SETTLE);
+    for (int l = 0; l < 2; l++)
+      timeouts[l] = far.timeouts[l];
     for (int v = 0; v < NUM_VC; v++)
       words[v] = sink.dest_words[v];
     start = cycle;
-    cycles(SHORT_WINDOW);
+    if (lost_word) begin
+      cycles(SHORT_LOSS_CYCLES);
+      far.lose_data_word[1] = 1;
+      cycles(SHORT_WINDOW - SHORT_LOSS_CYCLES);
+      if (far.lose_data_word[1] != 0)
+        fail("short frames: no data word was lost on link 1");
+    end else
+      cycles(SHORT_WINDOW);
 
     total = 0;
     for (int v = 0; v < NUM_VC; v++) begin
-      $display("FIGURE short_frames_rx_words_per_72_vc_%0d %0.2f", v,
+      $display("FIGURE %s_rx_words_per_72_vc_%0d %0.2f", name, v,
                72.0 * real'(sink.dest_words[v] - words[v]) / real'(cycle - start));
       total += sink.dest_words[v] - words[v];
     end
     rate = 72.0 * real'(total) / real'(cycle - start);
-    $display("FIGURE short_frames_rx_words_per_72 %0.2f", rate);
-    for (int l = 0; l < 2; l++)
-      $display("FIGURE short_frames_link_%0d nacks %0d timeouts %0d", l, far.nacks_received[l] - nacks[l],
-               far.timeouts[l] - timeouts[l]);
+    busy_rate = 72.0 * real'(sink.dest_words[NUM_VC - 1] - words[NUM_VC - 1]) / real'(cycle - start);
+    $display("FIGURE %s_rx_words_per_72 %0.2f", name, rate);
+    $display("FIGURE %s_busy_vc_rx_words_per_72 %0.2f", name, busy_rate);
     for (int l = 0; l < 2; l++)
       if (far.timeouts[l] != timeouts[l])
-        fail($sformatf("short frames: the far node waited for its retry timeout %0d times on link %0d",
+        fail($sformatf("short frames: the far node waited for its retry timeout %0d times on link %0d in the window",
                        far.timeouts[l] - timeouts[l], l));
-    reg_read(REG_LINK_FLAGS, flags);
-    if (flags[LINK_RX_OVERFLOW] || flags[8 + LINK_RX_OVERFLOW])
-      fail($sformatf("short frames: RX_OVERFLOW, LINK_FLAGS %08h", flags));
-    if (rate < 64.0)
-      fail($sformatf("short frames: %0.2f words in 72 cycles, below 64", rate));
+    if (rate < short_direction_bound())
+      fail($sformatf("short frames: %0.2f words in 72 cycles, below %0.2f", rate, short_direction_bound()));
+    if (busy_rate < short_busy_bound())
+      fail($sformatf("short frames: busy VC %0.2f words in 72 cycles, below %0.2f", busy_rate, short_busy_bound()));
     short_feed = 0;
-    short_busy = 0;
     drain();
+    if (!lost_word)
+      check_clean_channel("short frames");
   endtask
 
   // One VC over the longest harness, for the NUM_VC builds
@@ -3235,7 +3359,10 @@ module sfn_bench
       "link_drop":  test_link_drop();
       "reset_core": test_reset_core();
       "reset_cfg":  test_reset_cfg();
-      "reset_lane": test_reset_lane();
+      "reset_lane": begin
+        test_reset_lane();
+        test_fast_lane();
+      end
       "errors":     test_errors();
       "offset":     test_offset();
       "fast_lane":  test_fast_lane();
@@ -3257,11 +3384,16 @@ module sfn_bench
       end
       "single_vc":  test_single_vc();
       "mixed":      test_mixed();
-      "short_frames": test_short_frames();
+      "short_frames": begin
+        test_short_frames(0);
+        test_short_frames(1);
+      end
+      "short_frames_lost_word": test_short_frames(1);
       "contention": test_contention();
       "test_mode":  test_test_mode();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
+    credit_judge_end();
     board.final_check();
     if (g_lane[0].channel.illegal_words + g_lane[1].channel.illegal_words +
         g_lane[2].channel.illegal_words + g_lane[3].channel.illegal_words != 0)

@@ -14,7 +14,8 @@ module sfn_far_node
   input  logic [3:0][1:0]  tx_k,
   output logic             far_clk,
   output logic [3:0][15:0] lane_data,
-  output logic [3:0][1:0]  lane_k
+  output logic [3:0][1:0]  lane_k,
+  output logic [3:0][63:0] lane_tag
 );
 
   // Settings that the bench changes
@@ -54,6 +55,7 @@ module sfn_far_node
   int     ack_delay = 0;
   bit     lose_answers_out [2] = '{0, 0};
   bit     lose_answers_in [2] = '{0, 0};
+  int     lose_data_word [2] = '{0, 0};
 
   // Statistics
   int     crc_errors [2];
@@ -101,6 +103,38 @@ module sfn_far_node
   logic [7:0] new_seq [2] = '{8'd255, 8'd255};
   longint words_queued;
   int     packets_queued;
+
+  // Refusals of frames sent within credit and retry timeouts, judged from what reached the node's ports
+  localparam int JUDGE_SETTLE_CYCLES = 2048;
+  localparam int JUDGE_PATH_CYCLES = 8;
+  int     refused_within_credit = 0;
+  int     refusals_explained = 0;
+  int     refusals_settling = 0;
+  int     timeouts_counted = 0;
+  int     timeouts_explained = 0;
+  int     frames_delivered = 0;
+  int     frames_delivered_good = 0;
+  int     frame_id [256];
+  int     next_frame_id = 1;
+  logic [63:0] word_tag [2];
+  int     tx_count [2] = '{0, 0};
+  bit     tx_restart_ok [2];
+  bit     tx_bad [2];
+  bit     tx_last_valid [2] = '{0, 0};
+  logic [7:0] tx_last_seq [2];
+  logic [63:0] lane_end [4][$];
+  longint hit_cycle [2] = '{0, 0};
+  longint start_cycle [2] = '{0, 0};
+  logic [19:0] start_count [2] = '{0, 0};
+  bit     chain_ok [2] = '{0, 0};
+  logic [7:0] chain_seq [2];
+  int     delivered_id [2][256];
+  bit     delivered_good [2][256];
+  longint delivered_cycle [2][256];
+  longint settle_cycle = -100000;
+  bit     settle_armed = 0;
+  bit     reset_together = 0;
+  longint disturb_cycle = 0;
 
   // Protocol state
   sfn_retry_model retry = new();
@@ -502,6 +536,9 @@ module sfn_far_node
 
   // Core reset of the far node: every buffer, sequence and credit state, and its lanes to RESET
   function automatic void core_reset();
+    if (settle_armed)
+      settle_cycle = rx_cycle;
+    tx_last_valid = '{0, 0};
     for (int v = 0; v < 8; v++)
       board.allow_loss(TX_ENDPOINT, v);
     epoch = epoch + 7'd1;
@@ -600,6 +637,8 @@ module sfn_far_node
 
   // A core reset of the node alone advances its epoch, and a reset of both its domains clears it
   function automatic void node_reset(input bit both_domains = 0);
+    if (settle_armed)
+      settle_cycle = rx_cycle;
     node_restarting = 1;
     if (both_domains) begin
       node_epoch = 0;
@@ -639,6 +678,9 @@ module sfn_far_node
 
   // Restart on a RESTART: sequence numbers, frame table and credit back to reset, unacknowledged frames lost
   function automatic void restart();
+    if (settle_armed)
+      settle_cycle = rx_cycle;
+    tx_last_valid = '{0, 0};
     restart_count = restart_count + 8'd1;
     far_epoch = restart_epoch;
     heard[0] = 0;
@@ -1561,7 +1603,10 @@ module sfn_far_node
         end
       end
       WORD_ACK:  ack_received(l, p);
-      WORD_NACK: nack_received(l, p);
+      WORD_NACK: begin
+        refusal_judge(l, p);
+        nack_received(l, p);
+      end
       WORD_FCT: begin
         bit taken;
         taken = tx_credit.fct(p[2:0], q[7:0]);
@@ -1585,6 +1630,8 @@ module sfn_far_node
   endfunction
 
   function automatic void link_lost(input int l);
+    hit_cycle[l] = rx_cycle;
+    disturb_cycle = rx_cycle;
     if (link_up[l]) begin
       link_downs[l]++;
       if (!quiet)
@@ -1686,6 +1733,15 @@ module sfn_far_node
     logic [7:0]  granted;
     rx_cycle++;
     accepted_now = 0;
+    if (!started || restarting || node_restarting) begin
+      if (settle_armed && !reset_together)
+        settle_cycle = rx_cycle;
+    end else begin
+      settle_armed = 1;
+      reset_together = 0;
+    end
+    if (!link_up[0] || !link_up[1] || rx_cut[0] || rx_cut[1] || rx_cut[2] || rx_cut[3])
+      disturb_cycle = rx_cycle;
     if (started) begin
       for (int n = 0; n < 4; n++) begin
         present[n] = 0;
@@ -1773,6 +1829,8 @@ module sfn_far_node
       retry.frame_vc[seq] = vc[2:0];
       frame_eof_cycle[seq] = -1;
       retry.frame_len[seq] = length;
+      frame_id[seq] = next_frame_id;
+      next_frame_id++;
       retry.wr = retry.wr + 8'd1;
       frames_created++;
       tx_credit.take(vc);
@@ -1784,6 +1842,99 @@ module sfn_far_node
         stall_credit++;
         break;
       end
+  endfunction
+
+  // Tag of a frame word on its way to the node: valid, end word, start of a chain, spoilt at the source,
+  // sequence number, transmission count on the link and frame identity
+  function automatic logic [63:0] frame_tag(input int l, input logic [7:0] seq, input bit end_word, input bit restart_ok,
+                                            input bit bad);
+    return {1'b1, end_word, restart_ok, bad, seq, 20'(tx_count[l]), 32'(frame_id[seq])};
+  endfunction
+
+  // A frame reached the node once both lanes of its link have delivered its end word. It is good when
+  // nothing disturbed the link since the frame before and it continues a chain of good frames from a
+  // frame that the node held or expected.
+  function automatic void lane_delivered(input int n, input logic [63:0] tag);
+    if (!tag[63])
+      return;
+    if (!tag[62] && tag[51:32] != start_count[n / 2]) begin
+      start_count[n / 2] = tag[51:32];
+      start_cycle[n / 2] = rx_cycle;
+    end
+    if (!tag[62])
+      return;
+    for (int i = 0; i < lane_end[n ^ 1].size(); i++)
+      if (lane_end[n ^ 1][i] == tag) begin
+        lane_end[n ^ 1] = lane_end[n ^ 1][i + 1:$];
+        frame_delivered(n / 2, tag);
+        return;
+      end
+    lane_end[n].push_back(tag);
+    if (lane_end[n].size() > 16)
+      void'(lane_end[n].pop_front());
+  endfunction
+
+  function automatic void frame_delivered(input int l, input logic [63:0] tag);
+    logic [7:0] seq;
+    bit         continued;
+    bit         hit;
+    seq = tag[59:52];
+    hit = hit_cycle[l] >= start_cycle[l] - 2;
+    continued = tag[61] || !retry.unreleased(seq) || seq == retry.rel || (chain_ok[l] && seq == chain_seq[l] + 8'd1);
+    if (!quiet && chain_ok[l] && !(continued && !hit && !tag[60]))
+      $display("[%0t] far node: chain of link %0d broken at frame %0d (continued %0d hit %0d spoilt %0d)", $time, l, seq,
+               continued, hit, tag[60]);
+    chain_ok[l] = continued && !hit && !tag[60];
+    chain_seq[l] = seq;
+    delivered_id[l][seq] = int'(tag[31:0]);
+    delivered_good[l][seq] = chain_ok[l];
+    delivered_cycle[l][seq] = rx_cycle;
+    frames_delivered++;
+    if (chain_ok[l])
+      frames_delivered_good++;
+  endfunction
+
+  function automatic bit delivered_good_since(input int l, input logic [7:0] seq, input longint latest);
+    return retry.unreleased(seq) && delivered_id[l][seq] == frame_id[seq] && delivered_good[l][seq] &&
+           delivered_cycle[l][seq] <= latest;
+  endfunction
+
+  // A NACK of a frame that reached the node good on that link is a refusal of a frame sent within credit
+  function automatic void refusal_judge(input int l, input logic [7:0] seq);
+    if (!delivered_good_since(l, seq, rx_cycle - JUDGE_PATH_CYCLES)) begin
+      refusals_explained++;
+      if (!quiet)
+        $display("[%0t] far node: NACK %0d on link %0d explained: frame %0d of %0d, reached the node as %0d, good %0d, %0d cycles before",
+                 $time, seq, l, frame_id[seq], retry.unreleased(seq), delivered_id[l][seq], delivered_good[l][seq],
+                 rx_cycle - delivered_cycle[l][seq]);
+    end else if (settle_armed && delivered_cycle[l][seq] <= settle_cycle + JUDGE_SETTLE_CYCLES)
+      refusals_settling++;
+    else begin
+      refused_within_credit++;
+      if (refused_within_credit <= 10)
+        $display("[%0t] far node: NACK %0d on link %0d refuses frame %0d, which reached the node intact and in sequence %0d cycles before",
+                 $time, seq, l, seq, rx_cycle - delivered_cycle[l][seq]);
+    end
+  endfunction
+
+  // A retry timeout with the oldest frame delivered good on a link is one that no injected fault explains
+  function automatic void timeout_judge(input int l);
+    logic [7:0] seq;
+    bit         good;
+    seq = retry.rel;
+    good = 0;
+    for (int k = 0; k < 2; k++)
+      if (delivered_good_since(k, seq, rx_cycle) && (!settle_armed || delivered_cycle[k][seq] > settle_cycle + JUDGE_SETTLE_CYCLES))
+        good = 1;
+    if (!good || rx_cycle - retry_timeout <= disturb_cycle ||
+        (settle_armed && rx_cycle - retry_timeout <= settle_cycle + JUDGE_SETTLE_CYCLES))
+      timeouts_explained++;
+    else begin
+      timeouts_counted++;
+      if (timeouts_counted <= 10)
+        $display("[%0t] far node: retry timeout on link %0d with frame %0d unacknowledged, which reached the node intact and in sequence",
+                 $time, l, seq);
+    end
   endfunction
 
   function automatic logic [35:0] frame_word(input int l);
@@ -1798,18 +1949,29 @@ module sfn_far_node
         short_frames_sent[l]++;
         frames_sent[l]++;
         retry.rd[l] = retry.rel;
+        word_tag[l] = frame_tag(l, seq, 1, 1, tx_bad[l]);
         return end_word(last, seq, crc_close(tx_crc[l], seq, last));
       end
-      if (tx_index[l] < tx_length[l]) begin
+      while (tx_index[l] < tx_length[l]) begin
         if (tx_index[l] < retry.frame_len[seq])
           word = {4'b0000, retry.frame_data[seq][tx_index[l]]};
         else
           word = {4'b0000, 16'hA5A5, 16'(tx_index[l])};
         tx_crc[l] = crc_word(tx_crc[l], word[31:0]);
         tx_index[l]++;
+
+        // A data word lost on the way: the node gets the next word in its place
+        if (lose_data_word[l] > 0 && tx_index[l] <= retry.frame_len[seq]) begin
+          lose_data_word[l]--;
+          tx_bad[l] = 1;
+          $display("[%0t] far node: word %0d of frame %0d lost on link %0d", $time, tx_index[l] - 1, seq, l);
+          continue;
+        end
+        word_tag[l] = frame_tag(l, seq, 0, 0, 0);
         return word;
       end
       sending[l] = 0;
+      word_tag[l] = frame_tag(l, seq, 1, tx_restart_ok[l], tx_bad[l]);
       frames_sent[l]++;
       retry.rd[l] = seq + 8'd1;
 
@@ -1841,17 +2003,28 @@ module sfn_far_node
     tx_index[l] = 0;
     tx_length[l] = retry.frame_len[seq];
 
+    // A frame that follows a jump of rd, or that is not past the release pointer, is one that the node
+    // already holds or expects next
+    tx_count[l]++;
+    tx_restart_ok[l] = !tx_last_valid[l] || seq != tx_last_seq[l] + 8'd1 || !retry.unreleased(seq) || seq == retry.rel;
+    tx_last_valid[l] = 1;
+    tx_last_seq[l] = seq;
+    tx_bad[l] = 0;
+
     // Frames that the node must fail like a bad CRC
     if (empty_frames[l] > 0) begin
       empty_frames[l]--;
       tx_length[l] = 0;
+      tx_bad[l] = 1;
     end else if (long_frames[l] > 0) begin
       long_frames[l]--;
       tx_length[l] = FRAME_WORDS + 1;
+      tx_bad[l] = 1;
     end
     if (tx_length[l] != retry.frame_len[seq])
       $display("[%0t] far node: frame %0d sent with %0d data words on link %0d", $time, seq, tx_length[l], l);
     tx_crc[l] = crc_byte(16'hFFFF, {5'b0, retry.frame_vc[seq]});
+    word_tag[l] = frame_tag(l, seq, 0, 0, 0);
     return sof_word(retry.frame_vc[seq]);
   endfunction
 
@@ -1937,6 +2110,7 @@ module sfn_far_node
       if (corrupt_ack[l] > 0) begin
         corrupt_ack[l]--;
         word[24] = ~word[24];
+        tx_bad[l] |= sending[l];
       end else
         ack_sent(ack_value);
       return word;
@@ -1954,6 +2128,7 @@ module sfn_far_node
         if (corrupt_fct[l] > 0) begin
           corrupt_fct[l]--;
           word[16] = ~word[16];
+          tx_bad[l] |= sending[l];
         end
         return word;
       end
@@ -1980,6 +2155,7 @@ module sfn_far_node
     end else if (++retry_timer[l] >= retry_timeout) begin
       retry_timer[l] = 0;
       timeouts[l]++;
+      timeout_judge(l);
       rd_pending[l] = 1;
       rd_target[l] = retry.rel;
     end
@@ -2039,15 +2215,18 @@ module sfn_far_node
       end
     for (int l = 0; l < 2; l++) begin
       timers(l);
+      word_tag[l] = 0;
       word[l] = link_tx_word(l);
       credit_word_sent(word[l]);
     end
     align_count <= align_count + 8'd1;
     for (int n = 0; n < 4; n++) begin
+      lane_tag[n] <= 0;
       case (lane_state[n])
         STATE_RESET, STATE_STARTED: {lane_k[n], lane_data[n]} <= lane_control(TYPE_INIT1);
         STATE_CONNECTING:           {lane_k[n], lane_data[n]} <= lane_control(TYPE_INIT2);
         default: begin
+          lane_tag[n] <= word_tag[n / 2];
           if (n % 2 == 0)
             {lane_k[n], lane_data[n]} <= {word[n / 2][33:32], word[n / 2][15:0]};
           else

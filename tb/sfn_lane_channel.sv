@@ -6,6 +6,7 @@ module sfn_lane_channel
   input  logic        far_clk,
   input  logic [15:0] word_data,
   input  logic [1:0]  word_k,
+  input  logic [63:0] word_tag,
   input  real         period_ns,
   input  real         phase_ns,
   input  real         data_delay_ns,
@@ -17,28 +18,48 @@ module sfn_lane_channel
   input  int          corrupt_total,
   output logic        rx_clk,
   output logic [15:0] rx_data,
-  output logic [1:0]  rx_k
+  output logic [1:0]  rx_k,
+  output logic [63:0] rx_tag
 );
 
   int  corrupted = 0;
   int  underflows = 0;
   int  illegal_words = 0;
 
+  // Every word that the channel drops, inserts or alters, and every edge of a stopped clock, for the
+  // far node's judge of which frames reached the node intact
+  int  disturbances = 0;
+  bit  delivering = 0;
+
   logic [17:0] queue [$];
+  logic [63:0] tags [$];
+  logic [63:0] tag;
   logic [17:0] previous;
 
   always @(posedge far_clk) begin
     queue.push_back({word_k, word_data});
-    if (queue.size() > 80)
+    tags.push_back(word_tag);
+    if (queue.size() > 80) begin
       void'(queue.pop_front());
+      void'(tags.pop_front());
+      if (delivering)
+        disturbances++;
+    end
   end
 
   function automatic logic [17:0] next_word();
     logic [17:0] word;
-    while (queue.size() > delay_words + 2)
+    while (queue.size() > delay_words + 2) begin
       void'(queue.pop_front());
+      void'(tags.pop_front());
+      if (delivering)
+        disturbances++;
+    end
+    delivering = 1;
+    tag = 0;
     if (queue.size() > delay_words) begin
       word = queue.pop_front();
+      tag = tags.pop_front();
       if (!lane_word_legal(word)) begin
         illegal_words++;
         if (illegal_words <= 4)
@@ -47,13 +68,17 @@ module sfn_lane_channel
     end else begin
       word = lane_control(TYPE_IDLE);
       underflows++;
+      disturbances++;
     end
     if (corrupted < corrupt_total && word[17:16] == 2'b00) begin
       word[3] = ~word[3];
       corrupted++;
+      disturbances++;
     end
-    if (code_errors && lane_kind(word) == WORD_IDLE)
+    if (code_errors && lane_kind(word) == WORD_IDLE) begin
       word[7:0] = 8'hF7;
+      disturbances++;
+    end
     if (byte_shift) begin
       logic [17:0] shifted;
       shifted = {word[16], previous[17], word[7:0], previous[15:8]};
@@ -72,18 +97,21 @@ module sfn_lane_channel
     rx_clk = 1'b0;
     rx_data = 16'h0000;
     rx_k = 2'b00;
+    rx_tag = 0;
     previous = 0;
     wait (running);
     edge_ns = $realtime + phase_ns;
     forever begin
       #(edge_ns - $realtime);
-      if (stopped)
+      if (stopped) begin
         rx_clk = 1'b0;
-      else begin
+        disturbances++;
+      end else begin
         rx_clk = 1'b1;
         word = next_word();
         #(data_delay_ns);
         {rx_k, rx_data} = word;
+        rx_tag = tag;
         #(edge_ns + period_ns / 2.0 - $realtime);
         rx_clk = 1'b0;
       end
