@@ -178,13 +178,14 @@ vc-bench:
 	    || { tail -20 $(VC_BENCH_DIR)/build_$$n.log; echo "NUM_VC=$$n build FAIL"; status=1; continue; }; \
 	  for t in $(VC_BENCH_TESTS); do \
 	    case $$t in \
-	      single_vc)             figures="tx_words_per_72_num_vc_$$n rx_words_per_72_num_vc_$$n" ;; \
-	      vc_switch)             figures="tx_words_per_72_vc_switch rx_words_per_72_vc_switch tx_return_cycles_vc_switch rx_return_cycles_vc_switch" ;; \
-	      vc_switch_lost_return) figures="tx_words_per_72_lost_return rx_words_per_72_lost_return tx_return_cycles_lost_return rx_return_cycles_lost_return" ;; \
-	      mixed)                 figures="mixed_tx_words_per_72_num_vc_$$n mixed_rx_words_per_72_num_vc_$$n" ;; \
-	      short_frames)          figures="short_frames_rx_words_per_72" ;; \
-	      contention)            figures="" ;; \
-	      *)                     figures="no_figures_listed_for_$$t" ;; \
+	      single_vc)              figures="tx_words_per_72_num_vc_$$n rx_words_per_72_num_vc_$$n refused_within_credit retry_timeouts rx_overflow" ;; \
+	      vc_switch)              figures="tx_words_per_72_vc_switch rx_words_per_72_vc_switch tx_return_cycles_vc_switch rx_return_cycles_vc_switch refused_within_credit retry_timeouts rx_overflow" ;; \
+	      vc_switch_lost_return)  figures="tx_words_per_72_lost_return rx_words_per_72_lost_return tx_return_cycles_lost_return rx_return_cycles_lost_return refused_within_credit retry_timeouts rx_overflow" ;; \
+	      mixed)                  figures="mixed_tx_words_per_72_num_vc_$$n mixed_rx_words_per_72_num_vc_$$n refused_within_credit retry_timeouts rx_overflow" ;; \
+	      short_frames)           figures="short_frames_rx_words_per_72 short_frames_busy_vc_rx_words_per_72 short_frames_lost_word_rx_words_per_72 short_frames_lost_word_busy_vc_rx_words_per_72 refused_within_credit retry_timeouts rx_overflow" ;; \
+	      short_frames_lost_word) figures="short_frames_lost_word_rx_words_per_72 short_frames_lost_word_busy_vc_rx_words_per_72 refused_within_credit retry_timeouts rx_overflow" ;; \
+	      contention)             figures="refused_within_credit retry_timeouts rx_overflow" ;; \
+	      *)                      figures="no_figures_listed_for_$$t" ;; \
 	    esac; \
 	    log=$(VC_BENCH_DIR)/run_$${n}_$$t.log; \
 	    timeout $(VC_BENCH_TIMEOUT) $(VC_BENCH_DIR)/obj_$$n/bench +verilator+seed+1 +test=$$t > $$log 2>&1; \
