@@ -68,7 +68,8 @@ VC_TESTS := single_vc vc_switch vc_switch_lost_return mixed
 contention:
 	$(MAKE) vc-bench VC_BENCH_TESTS=contention VC_BENCH_VALUES="4 8" VC_BENCH_DIR=$(BUILD)/measure/vc_bench_contention
 
-# Short frames back to back beside full frames. Releases 1.0 and 1.1 fail it (design review DR-60).
+# Short frames back to back beside full frames, clean and with a word lost on one link. Releases
+# 1.0 and 1.1 fail it (design review DR-60).
 short-frames:
 	$(MAKE) vc-bench VC_BENCH_TESTS=short_frames VC_BENCH_DIR=$(BUILD)/measure/short_frames
 

@@ -20,3 +20,22 @@ min = 64
 [[goal]]
 figure = "bench_mixed_rx_words_per_72"
 min = 64
+
+# Short frames of 1 to 10 words on VCs 0 to 2 beside full frames on VC 3, clean and with a data word
+# lost on one link: the words in 72 cycles that the link's framing allows (interface, Throughput,
+# Short frames), for the direction and for the busy VC
+[[goal]]
+figure = "bench_short_frames_rx_words_per_72"
+min = 64.40
+
+[[goal]]
+figure = "bench_short_frames_busy_vc_rx_words_per_72"
+min = 51.20
+
+[[goal]]
+figure = "bench_short_frames_lost_word_rx_words_per_72"
+min = 64.40
+
+[[goal]]
+figure = "bench_short_frames_lost_word_busy_vc_rx_words_per_72"
+min = 51.20
