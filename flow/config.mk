@@ -47,8 +47,9 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_TCL)/place_checks.tcl
 
 # Sign-off reads the slow corner with maximum RC, about 11% over the nominal wires that repair sees,
-# so repair keeps 15% of each capacitance limit in hand.
-export CAP_MARGIN             = 15
+# and the router's extraction reads most nets quickly, a few percent off, so repair keeps 20% of each
+# capacitance limit in hand. With 15% the first 2.0 layout left one net at 301 fF against 300.
+export CAP_MARGIN             = 20
 
 # Clock tree and repair
 # Leaves drive 8 sinks at most, the Liberty fanout limit. The tree spends skew on timing unless
