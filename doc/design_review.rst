@@ -9,6 +9,7 @@ Their bench cases are those of the bench patch of release 1.1 (``eco/bench.patch
 DR-51 comes from the mixed-traffic runs of that bench, and DR-52 to DR-59 from a review of the link budget recounted for it, made on the requirements and the changed sections only.
 DR-60 comes from trial runs of short frames on copies of the bench and of both releases' RTL, made outside the repository while the bench's contention case was written. Its traffic is now the VC bench's ``short_frames`` case, and release 2.0 fixes it with a new receive path.
 DR-61 was found while the budgets of that receive path were derived, and it concerns the transmit side, which release 2.0 leaves as it was.
+DR-62 onward come from a review of the release 2.0 receive path, made on the requirements and the changed sections only.
 The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
 
 .. list-table::
@@ -330,3 +331,23 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - minor
      - Not fixed in release 2.0, because the sender's rules and link words stay those of release 1.1 so that a 2.0 node works with a 1.0 or 1.1 far node, and the retry window is not what DR-60 is about. Stated in the specification (Budgets, Short frames on the transmit side) and the interface (Throughput, Short frames).
      - derivation only; no bench case sends short frames from the node
+   * - DR-62
+     - At NUM_VC = 8 with ``m_axis_tready`` low and all 16 pool slots in use, the far node has three core resets and after each restart sends a 1-word frame on every VC within its new credit. The 16-entry queue takes them, and each restart sets the shared count to the shared slots less the slots in use, queued frames included, so the third gives 8 - 32 = -24, which the 5-bit signed count reads as +8. Shared grants then go out for slots that do not exist, frames within credit find the queue full and are refused as gaps, two frames per VC wait where Budgets said one, and P can reach 17.
+     - serious
+     - Fixed in release 2.0: the merge also refuses an accept, as a gap, when the accept queue together with a frame in the decision register would hold as many frames as there are free pool slots plus 4. Within credit this never binds. After a restart, while the pool is full and ``m_axis`` stalls, it holds the frames waiting for a slot to four, as the four-entry queue of releases 1.0 and 1.1 did, so the shared count stays at or above 16 - NUM_VC - 20 (-12 at NUM_VC = 8) and P within 0 to 16. Further frames sent on the new credit are refused as gaps, which is outside what credit covers (specification, Redundancy, Merge, Virtual channels and credit, Receive, and Budgets, Receive frame buffer and accept queue; interface, Link behaviour and Events).
+     - reset_far_stalled (to be added)
+   * - DR-63
+     - Budgets, Short frames on the transmit side, said that the framing sets the rate from frames of 4 words, and the interface that only frames of 1 to 3 words go out below their framing rate. A far node of this design holds each frame in a pool slot for a loop of 178 + 3n cycles, so its 16 slots carry 24.25 words in 72 in 4-word frames against 47.6 for the framing, and stay below the framing up to 11 words (60.06 against 60.45). A single VC at its cap of 6 stays below it up to 54 words.
+     - minor
+     - Corrected: the rate is the lowest of the far node's pool limit, the retry window and the framing, and the framing takes over from 12 words at 16 slots and from 55 words for one VC at its cap of 6. Not changed otherwise, for the reason of DR-61.
+     - document only
+   * - DR-64
+     - At NUM_VC = 4 with an idle pool a faulty far node sends two frames on VC 0 with its one credit. Merge's own rule accepts the second on a spare shared slot and raises CREDIT_OVERFLOW, but Merge's exception and the interface said that a frame sent beyond credit is refused as a gap.
+     - minor
+     - Corrected: a frame sent beyond credit is accepted on a spare shared slot while the shared count is at least 3, the rule of release 1.1 with three slots of margin, and is refused as a gap otherwise.
+     - document only
+   * - DR-65
+     - 1-word frames with link 1 leading link 0 by 3 cycles. Frame E fails its CRC on link 1, and link 0's E and link 1's E + 1 are offered in one cycle. E + 1 is a gap by the rule of one accept per cycle, with SEQ_GAP and a NACK, and is accepted from link 0 three cycles later. The interface said that a frame within credit is accepted at its first arrival with a good CRC and D = 0, and that only a frame sent beyond credit is refused as a gap, which also read as excluding the ordinary gaps behind a lost word.
+     - minor
+     - Interface corrected: a frame within credit is accepted at its first offer whose CRC is good and whose sequence number is the expected one E when the merge decides it, an offer of E + 1 on link 1 in the cycle of link 0's accept of E is a gap and is taken later from link 0, and the gaps after a lost word are ordinary.
+     - document only

@@ -224,8 +224,13 @@ This is what a far node sees on each link, and what it must do for the node to w
   A link replays from the frame that a NACK names, or from the oldest unacknowledged frame if that one is already acknowledged.
   It replays from the oldest unacknowledged frame after ``RETRY_TIMEOUT`` cycles without an acknowledgment while frames are outstanding, and after it comes back up.
 * A received frame with a good CRC and D = 0 is accepted, whichever link brought it first, if its VC has a receive pool slot and the node's accept queue has a free entry; otherwise it counts as a gap.
-  Every frame that the far node sends within its credit, of any length from 1 to 64 words and on any mix of VCs, finds both and is accepted at its first such arrival.
-  Only a frame sent beyond credit is refused as a gap. A frame is dropped for a full receive frame buffer (RX_OVERFLOW) only after a node restart, while pool slots are still held by frames from before it, or under a burst of losses beyond the specification's loss model.
+  D is taken against the expected number E when the merge decides the frame, and the merge accepts one frame per cycle, link 0 first.
+  Every frame that the far node sends within its credit, of any length from 1 to 64 words and on any mix of VCs, finds both and is accepted at its first offer whose CRC is good and whose sequence number is E when the merge decides it.
+  An offer of E + 1 on link 1 in the cycle that link 0's E is accepted is a gap by the rule of one accept per cycle, and is taken later from link 0. The gaps behind a lost word are ordinary gaps.
+  Apart from the case after a restart below, an offer with a good CRC and D = 0 is refused as a gap only for a frame sent beyond credit, and only when the node has no spare shared slot for it. The node accepts such a frame on a spare shared slot while at least three shared slots are spare, and raises CREDIT_OVERFLOW.
+  After a node restart, while pool slots are still held by frames from before it and ``m_axis`` stalls, at most four accepted frames wait for a slot, and further frames sent on the new credit are refused as gaps.
+  A frame is dropped for a full receive frame buffer (RX_OVERFLOW) only in that case or under a burst of losses beyond the specification's loss model.
+  A link that goes down keeps its accepted frames, which are still delivered.
   Every accepted frame and every duplicate is answered with ACK E-1 on both links.
   A frame with a bad CRC, or with a gap, is answered with NACK E on its own link, at most once per 512 cycles for the same E.
 * Node restart: after its core reset a node sends RESTART with its epoch on its up links, at least once every 16 cycles, answers every RESTART it receives on the link that brought it, and takes nothing else until an answer arrives that echoes its epoch.
@@ -450,7 +455,7 @@ Events
    * - RETRY_TIMEOUT
      - the retry timeout starts a replay
    * - RX_OVERFLOW
-     - a data word of a frame finds the link's receive frame buffer full, and the frame is dropped; frames sent within credit never cause it, and it can occur only after a node restart, while pool slots are still held by frames from before it and accepted frames wait for them, or under a burst of losses on both links beyond the specification's loss model (Birdwing-SFN specification, Budgets, Receive frame buffer and accept queue); a far node that sends beyond its credit is refused as a gap instead
+     - a data word of a frame finds the link's receive frame buffer full, and the frame is dropped; frames sent within credit never cause it, and it can occur only after a node restart, while pool slots are still held by frames from before it and accepted frames wait for them, or under a burst of losses on both links beyond the specification's loss model (Birdwing-SFN specification, Budgets, Receive frame buffer and accept queue); a frame sent beyond credit is accepted on a spare shared slot or refused as a gap instead, and after a restart frames beyond the four that may wait for a slot are refused as gaps
    * - CREDIT_OVERFLOW
      - a frame is accepted on a VC that had no credit outstanding, or a RETURN_ACK returns more credit than the VC has outstanding
    * - TDEST_INVALID
@@ -531,7 +536,7 @@ Short frames
 ~~~~~~~~~~~~
 
 A frame of n words takes ``n + 2`` link words, so frames of a few words carry fewer data words in 72 cycles than full frames.
-The node accepts every frame that the far node sends within its credit at its first arrival with a good CRC and D = 0, whatever its length and VC, so the receive direction carries what the far node's link carries.
+The node accepts every frame that the far node sends within its credit at its first offer whose CRC is good and whose sequence number is E when the merge decides it, whatever its length and VC, so the receive direction carries what the far node's link carries.
 The 64 words in 72 above hold with full frames, and short frames cost their framing.
 
 In the testbench's short-frame mix the far node sends on each of VCs 0 to ``NUM_VC`` - 2 frames of 1, 2, ..., 10 words in turn (5.5 words on average) back to back as its credit allows, and on VC ``NUM_VC`` - 1 full 64-word frames back to back.
@@ -575,4 +580,6 @@ At ``NUM_VC`` = 4 and 8 the direction's figure lies below 64 words in 72.
 
 Releases 1.0 and 1.1 refuse frames of such mixes that the far node had credit for, because their accept queue holds four frames behind the copy of a full frame, and the direction then stands still until the far node's ``RETRY_TIMEOUT`` (design review, DR-60).
 A far node of those releases keeps that limit for the frames that this node sends to it.
-For the frames that this node sends, the transmit side of every release holds a retry slot of 64 words per frame until its acknowledgment, so frames of 1 to 3 words go out below their framing rate (Birdwing-SFN specification, Budgets, Short frames on the transmit side; design review, DR-61).
+For the frames that this node sends, the rate of short frames is the lowest of the far node's receive pool limit, the retry window and the framing.
+Each frame holds a 64-word slot of the far node's pool for its credit loop and a 64-word retry slot of this node until its acknowledgment.
+At a far node of this design that gives all 16 slots to these frames, the pool sets the rate for frames of 1 to 11 words (6.36 words in 72 for 1-word frames, 24.25 for 4-word frames), and the framing takes over from 12 words. A single VC at its cap of 6 slots (``NUM_VC`` = 8) stays below the framing up to 54 words (Birdwing-SFN specification, Budgets, Short frames on the transmit side; design review, DR-61 and DR-63).

@@ -207,6 +207,7 @@ The frame's CRC is computed 32 bits at a time as its words arrive.
 At the end word the frame is offered to the merge with its sequence number, start address, length, VC and last flag, if its CRC is good.
 A frame with a bad CRC, a code error inside it, more than 64 words or a link loss is dropped, F returns to the frame's start so that its words are free at once, and NACK E is sent on the link.
 A SOF inside a frame drops the old frame in the same way and starts the new one at the old one's start.
+An end word with no data word before it is never offered, and the frame is dropped as one with a bad CRC is, so an empty frame never becomes pending.
 
 Each link counts its pending frames P, those that the merge has accepted and whose copy into the receive pool has not yet ended, from 0 to 16.
 The words from the keep point up to F are kept.
@@ -217,6 +218,8 @@ When the copy of a frame of the link ends and other frames of the link remain pe
 ``vc_rx`` reports the end of every copy to the frame's link with that address.
 K is conservative: the duplicates and gaps that lie between two pending frames stay until the later one has been copied.
 Duplicates and gaps free nothing, because their words lie behind the keep point or are passed when P returns to 0.
+A link that goes down and comes up again, and the lane and link resets of the management registers, leave P, K and the words of the pending frames alone, and the pending frames of a link that went down are still copied.
+Only a core reset clears them.
 
 While P is above 0 the room is checked for every data word.
 A word whose address is K would overwrite the oldest kept word, so the ring is full.
@@ -290,7 +293,7 @@ The rules:
   * otherwise drops it. It is either still on its way from an exchange that has ended, or it comes from a new core reset of the far node, which sends RESTART again within 16 cycles and is taken once ``quiet`` has run out.
 
 * A restart records the RESTART's epoch as ``far_epoch``, clears ``heard``, sets ``answering`` and ``holding``, starts ``quiet``, and returns the sequence numbers (``wr``, ``rel``, ``rd`` of both links and E), the frame table and both credit counts of every VC to their reset values.
-  Its unacknowledged frames are lost, as the far node lost its receive state with its reset; frames already accepted, in its receive pool or in the accept queue of ``vc_rx``, are still delivered, and a frame that finds no slot for its VC is treated as a gap as before.
+  Its unacknowledged frames are lost, as the far node lost its receive state with its reset; frames already accepted, in its receive pool or in the accept queue of ``vc_rx``, are still delivered, and a frame that finds no slot for its VC, or finds four frames already waiting beyond the free pool slots, is treated as a gap (Redundancy, Merge).
   The restart waits until no frame is being copied into the retry buffers or into the receive pool, and takes one cycle. It then sends an answer on every up link.
   While it waits, a RESTART is not answered, and one with another epoch replaces ``far_epoch``. A RESTART that arrives in the cycle of the restart itself is dropped.
 * A node that is not ``restarting`` takes a RESTART_ACK, answer or report, on link L only if it carries ``far_epoch`` and echoes the node's own epoch, and not while ``answering`` is set and ``quiet`` runs.
@@ -345,13 +348,19 @@ An accept needs a receive pool slot committed to its VC, as credit outstanding o
 An accepted frame waits in the accept queue of ``vc_rx`` until its copy into the pool begins, so an accept also needs a free entry there, and an offer that finds the queue full is treated as a gap in the same way.
 The queue has 16 entries.
 Every entry stands for a committed pool slot, and the pool has 16 slots, so a frame sent within credit always finds an entry, whatever the lengths and VCs of the frames around it.
-The copy of a frame of n words takes n cycles, back to back with the next, and frames from one link end at least ``n + 2`` cycles apart, so the copy keeps up with either link and the work waiting for it stays within about two full frames (Budgets, Receive frame buffer and accept queue).
+An offer is also treated as a gap, as for a full queue, when the accept queue together with a frame in the decision register would hold as many frames as there are free pool slots plus 4.
+Within credit the queue never holds more frames than there are free pool slots, so this rule never binds.
+After a restart, while the pool is full and ``m_axis`` stalls, the rule holds the frames that wait for a slot to four, as the four-entry queue of releases 1.0 and 1.1 did.
+The shared count (5 bits, signed) then stays at or above ``16 - NUM_VC - 20``, which is -12 at ``NUM_VC`` = 8, and P of each link stays within 0 to 16 (Virtual channels and credit, Receive).
+The copy of a frame of n words takes n cycles, back to back with the next, and frames from one link end at least ``n + 2`` cycles apart, so the copy keeps up with either link.
+Within the loss model the work waiting for it is at most 190 cycles (Budgets, Receive frame buffer and accept queue).
 
-Every frame that the far node sends within its credit, of any length from 1 to 64 words and in any mix of VCs at ``NUM_VC`` = 2, 4 and 8, therefore finds room in the receive frame buffers of both links and is accepted at its first offer whose CRC is good and whose sequence number is E.
+Every frame that the far node sends within its credit, of any length from 1 to 64 words and in any mix of VCs at ``NUM_VC`` = 2, 4 and 8, therefore finds room in the receive frame buffers of both links and is accepted at its first offer whose CRC is good and whose sequence number is the expected one E when the merge decides it.
+The offer of E + 1 on link 1 in the cycle of link 0's accept of E is a gap by the rule of one accept per cycle above, and the frame is taken later from link 0.
 A refusal as a gap and RX_OVERFLOW stay only for what credit does not cover:
 
-* A far node that sends beyond its credit finds no pool slot for the frame, which is refused as a gap and replayed. The frames behind it on the link are gaps until the replay, and their words stay in the receive frame buffer only for the time bounded in Budgets.
-* After a restart the shared count can stand below 0 (Virtual channels and credit, Receive), and a queued copy can then wait for a pool slot while words keep arriving, so the receive frame buffer can fill (RX_OVERFLOW).
+* A frame that the far node sends beyond its credit is accepted on a spare shared slot, as by the merge rule of release 1.1, while the shared count is at least 3, a margin of three slots, and it raises CREDIT_OVERFLOW. Otherwise it finds no pool slot and is refused as a gap and replayed. The frames behind it on the link are gaps until the replay, and their words stay in the receive frame buffer only for the time bounded in Budgets.
+* After a restart the shared count can stand below 0 (Virtual channels and credit, Receive), and a queued copy can then wait for a pool slot while words keep arriving, so the receive frame buffer can fill (RX_OVERFLOW). While ``m_axis`` stalls, up to four frames wait for a slot, even after repeated restarts, and further frames that the far node sends on its new credit are refused as gaps by the rule above.
 
 Losses beyond the loss model of Budgets, Receive frame buffer and accept queue, are not covered either.
 Releases 1.0 and 1.1 had a four-entry queue and eight slots of 64 words in each receive frame buffer, and this was their limit (design review, DR-60).
@@ -380,10 +389,12 @@ Rules settled by the receive path model
 ``rxpath.m`` follows the receive path of release 2.0 one cycle at a time: both links' rings with F, P and K, the merge decision register, the accept queue, the copy and the pool, with frames of 1 and 4 words, a ring of 11 words per link, 3 pool slots and 3 queue entries, one VC and two bad CRCs in a run.
 Within credit no frame is refused at an offer of E, no RX_OVERFLOW is raised, no word of a pending frame is overwritten before the copy reads it, frames are copied and leave ``m_axis`` in order, each once, and every frame written leaves.
 The model settled these rules: the room check reads P and K as registered, so a copy end frees nothing until the next word; the merge counts the queue entries and the decision register, not the entry that a starting copy takes; an accept at P = 0, less a copy of the link reported ended in the same cycle, sets K to the frame's start even when that copy end is reported in the same cycle, which happens at every frame of a run of equal lengths; an offer of E + 1 on link 1 in the cycle of link 0's accept of E is a gap, not a frame refused within credit, and is accepted from link 0 later.
-It needs no data word between a frame's end word and its decision, which holds because the decision takes one cycle and the next frame's SOF fills it. The model writes P and K at the edge of the merge decision, while ``dlink`` writes them one cycle later from the decision register; a copy of the model with that timing also ran clean, and it is not the committed one (Protocol models, Receive path model).
+It needs no data word between a frame's end word and its decision, which holds because the decision takes one cycle and the next frame's SOF fills it.
+As in ``dlink``, P and K are written one cycle after the merge decision, from the decision register, so the first data word of the next frame is checked against P and K from before the accept, which is safe because that word lands after the accepted frame.
+With that timing the model runs clean in 93,093 states and 13 s with 4 verifier threads (Protocol models, Receive path model).
 At 4-word frames the least ring that runs clean is 11 words, below the bound of Budgets (13 words for one stream and 19 for one switch at the model's timing), and 3 words above the least ring in which no pending word is overwritten, because K keeps the frame being copied whole until its copy end is reported.
 An accept queue of one entry fewer than the pool's slots never fills, since the frame being copied holds a slot and no entry.
-The model leaves out more than one VC and the credit rules, link loss, restart, code errors, a SOF inside a frame, the cut of a frame that a release passes, the retry timeout, the NACK rate limit, a release that lags E, and more than one switch of the accepting link, so it checks the ring within the bound of Budgets rather than at it.
+The model leaves out more than one VC and the credit rules, the refusal at four frames beyond the free pool slots, link loss, restart, code errors, a SOF inside a frame, the cut of a frame that a release passes, the retry timeout, the NACK rate limit, a release that lags E, and more than one switch of the accepting link, so it checks the ring within the bound of Budgets rather than at it.
 
 Virtual channels and credit
 ---------------------------
@@ -407,6 +418,7 @@ The receive pool is 16 slots of 64 words: slots 0 to 7 in ``u_rxvc0`` and 8 to 1
 An accepted frame is copied from the receive frame buffer into a free slot, one word per cycle, and the slot is queued on its VC.
 Until its copy begins the frame waits in the accept queue, whose 16 entries each hold a frame's link, its start address in that link's receive frame buffer, its length, its VC and its last flag.
 An entry is written at the accept and read in order by the copy, which picks the pool slot at the start of the copy and reads the frame's words from the start address on, modulo 512.
+The merge refuses an accept when the queue and the decision register would hold as many frames as there are free pool slots plus 4 (Redundancy, Merge), which binds only after a restart, while the pool is full and ``m_axis`` stalls.
 ``m_axis`` sends whole frames, the frames of a VC in order, and frees each slot after its last word.
 Between frames it moves round robin to the next VC with a frame waiting, so a packet of several frames can interleave with frames of other VCs, told apart by ``tdest``.
 Holding one VC until ``tlast`` would deadlock: a packet whose next frame waits for credit would block the frames that return that credit.
@@ -478,7 +490,9 @@ The shared count is a signed count of 5 bits.
 A restart sets it to the shared slots less the slots still in use, which can be below 0 (at ``NUM_VC`` = 8 with 9 slots in use after a restart it is -1).
 The frames still in the accept queue count as slots in use here, because each of them takes a slot when its copy starts.
 After a restart the copy at the head of the queue can therefore find no free slot, and it and the copies behind it wait until ``m_axis`` frees one.
-No shared grant is made while it is 0 or less, and a frame that then finds no slot for its VC is refused as a gap and replayed, as in Merge.
+The merge keeps at most four frames waiting beyond the free pool slots, so the count never falls below ``16 - NUM_VC - 20`` (Redundancy, Merge), that is -6, -8 and -12 at ``NUM_VC`` = 2, 4 and 8, which 5 bits hold.
+No shared grant is made while it is 0 or less.
+A frame sent beyond credit takes a spare shared slot only while the count is at least 3, and a frame that finds no slot for its VC is refused as a gap and replayed, as in Merge.
 
 Credit return
 ~~~~~~~~~~~~~
@@ -821,6 +835,7 @@ Names ending in ``_o`` are not used; direction is in the table.
 ``acc_valid`` comes from the merge's decision register.
 Both receive frame buffers are read through ``vc_rx``'s copy, and only one copy runs at a time.
 ``acc_start`` and ``offer_start`` are the 9-bit start address of the frame in its link's receive frame buffer, in place of the 3-bit slot of releases 1.0 and 1.1.
+``slot_available`` of a VC needs credit outstanding or at least three spare shared slots, and room in the accept queue by the rule of Merge.
 
 ``mib``
 ~~~~~~~
@@ -1101,8 +1116,8 @@ In the example above link 0 keeps frame k + 1 from cycle 2 until its copy ends a
 
 Outside the bound:
 
-* A far node that sends beyond its credit. The frame finds no pool slot and is refused as a gap and replayed, and its words stay in the ring only for the time above.
-* A restart. The frames in the accept queue count as slots in use and the shared count can stand below 0, so a copy can wait for a pool slot while words keep arriving. The frames that wait are at most those of the VCs' own credit, one per VC. For example, at ``NUM_VC`` = 8 with ``m_axis_tready`` low and all 16 pool slots in use when the far node resets, each VC has one credit after the restart, and the far node can send eight 64-word frames. While they all come first on link 0 and wait for slots, link 0 keeps 512 words, the whole ring. If instead a word of the seventh is lost on link 0 while link 1 lags, the seventh comes from link 1, the eighth is a gap on link 0 and stays there, and the replay of both on link 0 finds the ring full, so it is dropped with RX_OVERFLOW.
+* A far node that sends beyond its credit. The frame is accepted on a spare shared slot while the shared count is at least 3 (Redundancy, Merge), and is otherwise refused as a gap and replayed, and its words stay in the ring only for the time above.
+* A restart. The frames in the accept queue count as slots in use and the shared count can stand below 0, so a copy can wait for a pool slot while words keep arriving. While ``m_axis`` stalls, the merge lets at most four frames wait beyond the free pool slots, after one restart or after several (Redundancy, Merge), and further frames that the far node sends on its new credit are refused as gaps, which is outside what credit covers. For example, at ``NUM_VC`` = 8 with ``m_axis_tready`` low and all 16 pool slots in use when the far node resets, each VC has one credit after the restart, and the far node can send eight 64-word frames. The first four, all first on link 0, are accepted and wait for slots, and the other four are refused as gaps. Their words stay behind the waiting frames, so link 0 keeps 512 words, the whole ring, and the replays of the refused frames are dropped with RX_OVERFLOW until ``m_axis`` frees a slot.
 * A core reset of this node during a copy. It clears the receive frame buffers' pointers, the accept queue and the counts with every frame in flight (Resets), so nothing is left to bound. A core reset of the far node reaches this node as a restart, which waits for the copy in progress to end.
 * More than two switches of the accepting link in one busy period of the copy, a burst of losses on both links beyond the model above. W can then pass 250 cycles and the ring can fill (RX_OVERFLOW), and the frame is replayed.
 
@@ -1118,33 +1133,49 @@ Short frames on the transmit side
 Release 2.0 leaves the transmit side as it was.
 A frame of n words holds a 64-word slot of each retry buffer from its copy until an ACK releases it, and at most 15 frames are outstanding.
 With 32 cycles of harness each way its loop is the retry loop above with its own length, about ``n + 86`` cycles, so the retry window carries about ``15 * 72 * n / (n + 86)`` data words in 72 cycles.
+At a far node of this design each frame also holds a 64-word slot of the receive pool for its credit loop, about ``370 - 3 * (64 - n) = 178 + 3n`` cycles (Receive credit loop), so 16 slots carry ``1152 * n / (178 + 3n)`` words in 72.
 The link's framing allows ``71.44 * n / (n + 2)`` in one direction (Link word budget).
+The rate is the lowest of the three.
 
 .. list-table::
    :header-rows: 1
 
    * - frame, words
+     - far node's pool, 16 slots, words in 72
      - retry window, words in 72
      - framing, words in 72
    * - 1
+     - 6.36
      - 12.4
      - 23.8
    * - 2
+     - 12.52
      - 24.5
      - 35.7
    * - 3
+     - 18.48
      - 36.4
      - 42.9
    * - 4
+     - 24.25
      - 48.0
      - 47.6
+   * - 11
+     - 60.06
+     - 122.5
+     - 60.45
+   * - 12
+     - 64.60
+     - 132.2
+     - 61.23
 
-For frames of 1 to 3 words the retry window, not the link, sets the rate, and from 4 words on the framing does.
-These figures are derived, not measured, and a longer loop, as the credit loop turned out to be, moves the crossing to longer frames.
+The retry window never sets the rate, because the far node's pool lies below it at every length.
+The pool sets it for frames of 1 to 11 words, and the framing takes over from 12 words, and only when the far node gives all 16 slots to these frames.
+A single VC at its cap of 6 slots (``NUM_VC`` = 8) gets ``432 * n / (178 + 3n)`` words in 72, which stays below the framing up to 54 words, so for it the framing takes over from 55 words.
+These figures are derived, not measured, and a longer loop, as the credit loop turned out to be, moves the crossings to longer frames.
 The transmit VC slots (``16 / NUM_VC`` per VC) are held only from ``s_axis`` until the frame is handed to the copy, so they fill only behind the credit or the retry window and then hold ``s_axis`` for their VC, and they set no rate of their own.
-The far node's receive pool limits short frames before the retry window does, because each frame holds a 64-word slot for its credit loop, about ``370 - 3 * (64 - n)`` cycles, so 16 slots carry about 6.4 words in 72 in frames of 1 word and 12.5 in frames of 2.
 The 64 words in 72 of the requirements hold with full frames.
-The limit is listed in the design review (DR-61), and it is not changed, because the sender's rules and link words stay those of release 1.1 so that a node of release 2.0 works with a far node of 1.0 or 1.1.
+The limit is listed in the design review (DR-61, corrected in DR-63), and it is not changed, because the sender's rules and link words stay those of release 1.1 so that a node of release 2.0 works with a far node of 1.0 or 1.1.
 
 Deskew depth
 ~~~~~~~~~~~~

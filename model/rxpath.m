@@ -300,6 +300,7 @@ var
   was_pending: array [Link] of 0..QUEUE+2;
   ended: array [Link] of boolean;
   accepted: array [Link] of boolean;
+  joined: array [Link] of boolean;
   e: Seq;
   taken: boolean;
   was_copying: boolean;
@@ -308,6 +309,7 @@ var
   had_report: boolean;
   was_filled: Slots;
   old_report: Frame;
+  old_decision: Frame;
 begin
   go[0] := go0; go[1] := go1;
   take[0] := take0; take[1] := take1;
@@ -449,7 +451,9 @@ begin
   end;
 
   -- Queue write from the decision register
+  undefine old_decision;
   if was_decided then
+    old_decision := decision;
     queue[queued] := decision;
     queued := queued + 1;
   end;
@@ -465,17 +469,18 @@ begin
     end;
   end;
 
-  -- Pending count and keep register, with the end of a copy reported in
-  -- the cycle before
+  -- Pending count and keep register, from the decision register and the end
+  -- of a copy reported in the cycle before
   for l: Link do
     ended[l] := had_report & old_report.link = l;
+    joined[l] := was_decided & old_decision.link = l;
     was_pending[l] := rx[l].pending;
-    if accepted[l] & was_pending[l] - (ended[l] ? 1 : 0) = 0 then
-      rx[l].kept := rx[l].offer.after + rx[l].offer.length;
-    elsif ended[l] & was_pending[l] - 1 + (accepted[l] ? 1 : 0) > 0 then
+    if joined[l] & was_pending[l] - (ended[l] ? 1 : 0) = 0 then
+      rx[l].kept := old_decision.after + old_decision.length;
+    elsif ended[l] & was_pending[l] - 1 + (joined[l] ? 1 : 0) > 0 then
       rx[l].kept := old_report.after;
     end;
-    rx[l].pending := was_pending[l] - (ended[l] ? 1 : 0) + (accepted[l] ? 1 : 0);
+    rx[l].pending := was_pending[l] - (ended[l] ? 1 : 0) + (joined[l] ? 1 : 0);
     if rx[l].pending = 0 then
       undefine rx[l].kept;
     end;
@@ -537,8 +542,11 @@ begin
   return n;
 end;
 
+-- The frame in the decision register joins P one cycle later.
 invariant "pending count of each link equals its accepted frames not yet copied"
-  forall l: Link do rx[l].pending = link_frames(l) end;
+  forall l: Link do
+    rx[l].pending + (decided & decision.link = l ? 1 : 0) = link_frames(l)
+  end;
 
 liveness "every frame written leaves m_axis"
   sent_to = 0;
