@@ -335,7 +335,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - At NUM_VC = 8 with ``m_axis_tready`` low and all 16 pool slots in use, the far node has three core resets and after each restart sends a 1-word frame on every VC within its new credit. The 16-entry queue takes them, and each restart sets the shared count to the shared slots less the slots in use, queued frames included, so the third gives 8 - 32 = -24, which the 5-bit signed count reads as +8. Shared grants then go out for slots that do not exist, frames within credit find the queue full and are refused as gaps, two frames per VC wait where Budgets said one, and P can reach 17.
      - serious
      - Fixed in release 2.0: the merge also refuses an accept, as a gap, when the accept queue together with a frame in the decision register would hold as many frames as there are free pool slots plus 4. Within credit this never binds. After a restart, while the pool is full and ``m_axis`` stalls, it holds the frames waiting for a slot to four, as the four-entry queue of releases 1.0 and 1.1 did, so the shared count stays at or above 16 - NUM_VC - 20 (-12 at NUM_VC = 8) and P within 0 to 16. Further frames sent on the new credit are refused as gaps, which is outside what credit covers (specification, Redundancy, Merge, Virtual channels and credit, Receive, and Budgets, Receive frame buffer and accept queue; interface, Link behaviour and Events).
-     - reset_far_stalled (to be added)
+     - reset_core (its reset_far_stalled case: three core resets of the far node with ``m_axis_tready`` low, at most four frames waiting for a slot, every accepted frame delivered once and in order afterwards)
    * - DR-63
      - Budgets, Short frames on the transmit side, said that the framing sets the rate from frames of 4 words, and the interface that only frames of 1 to 3 words go out below their framing rate. A far node of this design holds each frame in a pool slot for a loop of 178 + 3n cycles, so its 16 slots carry 24.25 words in 72 in 4-word frames against 47.6 for the framing, and stay below the framing up to 11 words (60.06 against 60.45). A single VC at its cap of 6 stays below it up to 54 words.
      - minor

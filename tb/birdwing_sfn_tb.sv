@@ -343,7 +343,27 @@ module sfn_bench
   int   lane_disturbances [4] = '{0, 0, 0, 0};
   logic [3:0] lane_shift_seen = 4'b0000;
 
-  always @(negedge core_clk)
+  // A lane clock outside the 100 ppm of the interface makes its channel insert IDLE words into that
+  // lane alone, which the elastic buffer passes on, so the lane falls a word behind its partner and
+  // frames spoil inside the node until it locks on ALIGN again or the lane resets on EB_OVERFLOW.
+  // The link counts as hit while the clock is out of range, for two ALIGN periods and the receive path
+  // after it comes back, and for one ALIGN period and the receive path after the far node's side is up.
+  localparam int CLOCK_SLIP_SETTLE = 2 * 256 + 64;
+  localparam int CLOCK_SLIP_UP = 256 + 64;
+  bit     [1:0] clock_slip = 2'b00;
+  longint       clock_slip_back [2] = '{0, 0};
+  longint       clock_slip_up [2] = '{0, 0};
+  int           clock_slips = 0;
+
+  function automatic bit lane_clock_in_range(input int n);
+    real offset;
+    offset = lane_period_ns[n] - period_ns;
+    if (offset < 0)
+      offset = -offset;
+    return offset <= 1.0e-4 * period_ns * 1.0001;
+  endfunction
+
+  always @(negedge core_clk) begin
     for (int n = 0; n < 4; n++) begin
       int count;
       count = n == 0 ? g_lane[0].channel.disturbances : n == 1 ? g_lane[1].channel.disturbances :
@@ -354,6 +374,25 @@ module sfn_bench
       lane_disturbances[n] = count;
       lane_shift_seen[n] = lane_byte_shift[n];
     end
+
+    // Clock slip held until the lanes are back in range and the link has had time to lock again
+    for (int l = 0; l < 2; l++) begin
+      if (!lane_clock_in_range(2 * l) || !lane_clock_in_range(2 * l + 1)) begin
+        if (!clock_slip[l])
+          clock_slips++;
+        clock_slip[l] = 1;
+        clock_slip_back[l] = far.rx_cycle;
+      end
+      if (!far.link_up[l])
+        clock_slip_up[l] = far.rx_cycle;
+      if (clock_slip[l]) begin
+        far.hit_cycle[l] = far.rx_cycle;
+        far.disturb_cycle = far.rx_cycle;
+        if (far.rx_cycle - clock_slip_back[l] > CLOCK_SLIP_SETTLE && far.rx_cycle - clock_slip_up[l] > CLOCK_SLIP_UP)
+          clock_slip[l] = 0;
+      end
+    end
+  end
 
   function automatic void node_side_write(input logic [11:0] address, input logic [31:0] data);
     if ((address == REG_CMD && data != 0) ||
@@ -427,9 +466,9 @@ module sfn_bench
         rx_overflow_note(flags);
     end else
       fail("LINK_FLAGS not read at the end: cfg_rst_n is asserted");
-    $display("far node judge: %0d frames reached the node, %0d of them intact and in sequence; NACKs explained %0d, in a restart's settling time %0d; retry timeouts explained %0d",
+    $display("far node judge: %0d frames reached the node, %0d of them intact and in sequence; NACKs explained %0d, in a restart's settling time %0d; retry timeouts explained %0d; lane clocks out of range %0d; NACKs and retry timeouts with the pool full after a restart %0d %0d",
              far.frames_delivered, far.frames_delivered_good, far.refusals_explained, far.refusals_settling,
-             far.timeouts_explained);
+             far.timeouts_explained, clock_slips, far.refusals_stalled, far.timeouts_stalled);
     $display("FIGURE refused_within_credit %0d", far.refused_within_credit);
     $display("FIGURE retry_timeouts %0d", far.timeouts_counted);
     $display("FIGURE rx_overflow %0d", rx_overflows);
@@ -2151,6 +2190,98 @@ module sfn_bench
     case_end(name);
   endtask
 
+  // Three core resets of the far node while m_axis stalls with the pool filled by credit (design
+  // review, DR-62). After each restart the far node sends on every VC within its new credit.
+  // The node may hold at most four of them waiting for a slot, refuses the rest as gaps and raises no
+  // CREDIT_OVERFLOW. Those refusals and the retry timeouts that follow them are outside what credit
+  // covers (Birdwing-SFN specification, Merge), so the far node's judge lets go the frames that reach
+  // the node from the first reset until the frames held from before it have left m_axis.
+  task automatic case_far_stalled();
+    logic [31:0] status;
+    logic [31:0] flags;
+    int          free_before;
+    int          waiting;
+    int          waited;
+    longint      words_before;
+    longint      released_words;
+    longint      frames_before [8];
+    traffic(0);
+    drain();
+    sink.stall_percent = 100;
+    for (int v = 0; v < NUM_VC; v++)
+      for (int i = 0; i < 6; i++)
+        far.queue_packet(v, FRAME_WORDS);
+    waited = 0;
+    do begin
+      cycles(100);
+      waited += 100;
+      reg_read(REG_NODE_STATUS, status);
+    end while (status[20:16] > 5'd4 && waited < 8000);
+    cycles(600);
+    reg_read(REG_NODE_STATUS, status);
+    // The far node's credit takes 12 to 14 of the 16 slots, since the node keeps shared slots back
+    free_before = int'(status[20:16]);
+    $display("[%0t] reset_far_stalled: %0d free receive slots after %0d cycles with m_axis stalled", $time, free_before,
+             waited);
+    if (free_before > 4)
+      fail($sformatf("reset_far_stalled: %0d pool slots still free before the resets", free_before));
+    waiting = 0;
+    far.stall_start = far.rx_cycle;
+    far.stall_end = -1;
+    for (int r = 0; r < 3; r++) begin
+      $display("[%0t] reset_far_stalled: core reset %0d of the far node with m_axis stalled", $time, r + 1);
+      far_reset();
+      wait_links_up(2'b11);
+      wait_exchange("reset_far_stalled");
+      for (int v = 0; v < NUM_VC; v++)
+        for (int i = 0; i < 4; i++)
+          far.queue_packet(v, 1);
+      cycles(1500);
+      waiting += int'(far.retry.rel);
+      reg_read(REG_NODE_STATUS, status);
+      $display("[%0t] reset_far_stalled: %0d frames accepted since the first reset, %0d free receive slots, far node sent %0d frames",
+               $time, waiting, status[20:16], int'(far.retry.wr));
+      if (status[20:16] != 5'd0)
+        fail($sformatf("reset_far_stalled: NODE_STATUS shows %0d free receive slots with m_axis stalled", status[20:16]));
+      if (waiting > free_before + 4)
+        fail($sformatf("reset_far_stalled: %0d frames accepted with %0d slots free after %0d restarts, so more than four wait",
+                       waiting, free_before, r + 1));
+    end
+    reg_read(REG_LINK_FLAGS, flags);
+    if (flags[LINK_CREDIT_OVERFLOW] || flags[8 + LINK_CREDIT_OVERFLOW])
+      fail($sformatf("reset_far_stalled: CREDIT_OVERFLOW with m_axis stalled, LINK_FLAGS %08h", flags));
+
+    // m_axis released: the frames held from before the resets leave first, then those that waited
+    words_before = sink.words;
+    sink.stall_percent = 0;
+    waited = 0;
+    while (sink.words - words_before < (POOL_SLOTS - free_before) * FRAME_WORDS && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    far.stall_end = far.rx_cycle;
+    released_words = sink.words - words_before;
+    if (sink.words - words_before < (POOL_SLOTS - free_before) * FRAME_WORDS)
+      fail($sformatf("reset_far_stalled: %0d words left m_axis in %0d cycles of tready rising", sink.words - words_before,
+                     waited));
+    drain();
+    for (int v = 0; v < NUM_VC; v++)
+      frames_before[v] = sink.dest_frames[v];
+    traffic(1, 'hF, 'hF, 1, 64);
+    cycles(3000);
+    for (int v = 0; v < NUM_VC; v++)
+      if (sink.dest_frames[v] == frames_before[v])
+        fail($sformatf("reset_far_stalled: no frame on VC %0d after m_axis was released", v));
+    reg_read(REG_LINK_FLAGS, flags);
+    if (flags[LINK_CREDIT_OVERFLOW] || flags[8 + LINK_CREDIT_OVERFLOW])
+      fail($sformatf("reset_far_stalled: CREDIT_OVERFLOW after the resets, LINK_FLAGS %08h", flags));
+    $display("FIGURE reset_far_stalled_waiting_frames %0d", waiting - free_before);
+    $display("FIGURE reset_far_stalled_refusals %0d", far.refusals_stalled);
+    $display("[%0t] reset_far_stalled: %0d frames waited for a slot, %0d refusals and %0d retry timeouts let go, %0d words in %0d cycles of tready rising",
+             $time, waiting - free_before, far.refusals_stalled, far.timeouts_stalled, released_words, waited);
+    case_end("reset_far_stalled");
+  endtask
+
   // Power-up with the link that brings the node's first RESTART lost at once, and back 300 cycles later
   task automatic case_link_lost_exchange();
     int restarts_before [2];
@@ -2423,6 +2554,7 @@ module sfn_bench
     case_return_reset(0);
     case_return_reset(1);
     case_far_ack();
+    case_far_stalled();
 
     // A RESTART still on its way on link 1 after the far node left restarting must have reached the
     // node too late to be answered, and reports must have reached it while it was restarting
@@ -2901,6 +3033,38 @@ module sfn_bench
     check_flags(16'hFFFF, 17'h0_FFFF, "fast lane");
   endtask
 
+  // Lane 1 must reach the state named, stay in it without progress for the 4096 cycles of the
+  // initialization timeout, raise INIT_TIMEOUT once it returns to RESET, and never read ACTIVE
+  task automatic init_timeout_check(input logic [1:0] state, input string when);
+    logic [31:0] data;
+    logic [31:0] flags;
+    longint      entered;
+    int          waited;
+    waited = 0;
+    do begin
+      reg_read(REG_LANE_STATUS + 4, data);
+      waited++;
+    end while (data[1:0] != state && waited < 200);
+    entered = cycle;
+    if (data[1:0] != state)
+      fail($sformatf("%s: LANE_STATUS 1 reads %08h, never state %0d", when, data, state));
+    expect_reg(REG_LANE_FLAGS, 32'h0, 32'h0000_0080);
+    flags = 0;
+    while (!flags[7] && cycle - entered < 6000) begin
+      cycles(50);
+      reg_read(REG_LANE_STATUS + 4, data);
+      if (data[1:0] == STATE_ACTIVE)
+        fail($sformatf("%s: LANE_STATUS 1 reads %08h", when, data));
+      reg_read(REG_LANE_FLAGS, flags);
+    end
+    $display("[%0t] %s: INIT_TIMEOUT of lane 1 read %0d cycles after it read state %0d", $time, when, cycle - entered,
+             state);
+    if (cycle - entered < 3900 || cycle - entered > 4300)
+      fail($sformatf("%s: INIT_TIMEOUT of lane 1 read %0d cycles after state %0d, not at the timeout of 4096", when,
+                     cycle - entered, state));
+    reg_write(REG_LANE_FLAGS, 32'h0000_0080);
+  endtask
+
   task automatic test_management();
     logic [31:0] data;
     logic [31:0] read_data;
@@ -3011,6 +3175,19 @@ module sfn_bench
     expect_reg(REG_LANE_FLAGS, 32'h0000_0060, 32'h0000_00FF);
     lane_stopped[1] = 0;
     wait_links_up(2'b11);
+
+    // Initialization timeout in STARTED, with the lane clock stopped and bit lock held
+    reg_write(REG_LANE_FLAGS, 32'h0000_00F0);
+    lane_stopped[1] = 1;
+    init_timeout_check(STATE_STARTED, "no lane word");
+    lane_stopped[1] = 0;
+
+    // Initialization timeout in CONNECTING, with the far lane held in RESET so that it sends only INIT1
+    far.rx_cut[1] = 1;
+    init_timeout_check(STATE_CONNECTING, "INIT1 alone");
+    far.rx_cut[1] = 0;
+    wait_links_up(2'b11);
+    reg_write(REG_LANE_FLAGS, 32'h0000_00F0);
 
     // Code errors on a lane that gets an unknown K character in every idle word
     lane_code_errors[1] = 1;

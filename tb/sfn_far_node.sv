@@ -125,16 +125,25 @@ module sfn_far_node
   logic [63:0] lane_end [4][$];
   longint hit_cycle [2] = '{0, 0};
   longint start_cycle [2] = '{0, 0};
+  longint end_cycle [2] = '{0, 0};
   logic [19:0] start_count [2] = '{0, 0};
   bit     chain_ok [2] = '{0, 0};
   logic [7:0] chain_seq [2];
   int     delivered_id [2][256];
   bit     delivered_good [2][256];
+  bit     delivered_spoilt [2][256];
   longint delivered_cycle [2][256];
   longint settle_cycle = -100000;
   bit     settle_armed = 0;
   bit     reset_together = 0;
   longint disturb_cycle = 0;
+
+  // Frames that reach the node while its pool is full and m_axis stalls after a restart, from the first
+  // core reset of the case until the frames held from before it have left m_axis (reset_far_stalled)
+  longint stall_start = -1;
+  longint stall_end = -1;
+  int     refusals_stalled = 0;
+  int     timeouts_stalled = 0;
 
   // Protocol state
   sfn_retry_model retry = new();
@@ -1879,7 +1888,7 @@ module sfn_far_node
     bit         continued;
     bit         hit;
     seq = tag[59:52];
-    hit = hit_cycle[l] >= start_cycle[l] - 2;
+    hit = hit_cycle[l] >= start_cycle[l] - 2 || hit_cycle[l] > end_cycle[l];
     continued = tag[61] || !retry.unreleased(seq) || seq == retry.rel || (chain_ok[l] && seq == chain_seq[l] + 8'd1);
     if (!quiet && chain_ok[l] && !(continued && !hit && !tag[60]))
       $display("[%0t] far node: chain of link %0d broken at frame %0d (continued %0d hit %0d spoilt %0d)", $time, l, seq,
@@ -1888,7 +1897,9 @@ module sfn_far_node
     chain_seq[l] = seq;
     delivered_id[l][seq] = int'(tag[31:0]);
     delivered_good[l][seq] = chain_ok[l];
+    delivered_spoilt[l][seq] = hit || tag[60];
     delivered_cycle[l][seq] = rx_cycle;
+    end_cycle[l] = rx_cycle;
     frames_delivered++;
     if (chain_ok[l])
       frames_delivered_good++;
@@ -1899,9 +1910,32 @@ module sfn_far_node
            delivered_cycle[l][seq] <= latest;
   endfunction
 
+  // A frame that fails names the node's expected frame E in its NACK. When the other link has already
+  // brought frame S - 1 good, E is S, so a spoilt copy of S - 1 on this link ends in NACK S even though
+  // frame S itself reaches the node intact. That NACK is let go when the good S - 1 on the other link
+  // reached the node at least JUDGE_PATH_CYCLES before the NACK arrived, and the spoilt copy no more
+  // than NACK_LATENCY cycles before it. The order of the two copies at the ports is not judged, because
+  // the receive paths of the two links differ by the fills of their elastic buffers and deskew queues.
+  localparam int NACK_LATENCY = 64;
+
+  function automatic bit spoilt_before(input int l, input logic [7:0] seq);
+    logic [7:0] previous_seq;
+    int         other;
+    previous_seq = seq - 8'd1;
+    other = 1 - l;
+    return delivered_spoilt[l][previous_seq] && delivered_id[l][previous_seq] == frame_id[previous_seq] &&
+           delivered_good[other][previous_seq] && delivered_id[other][previous_seq] == frame_id[previous_seq] &&
+           delivered_cycle[other][previous_seq] <= rx_cycle - JUDGE_PATH_CYCLES &&
+           rx_cycle - delivered_cycle[l][previous_seq] <= NACK_LATENCY;
+  endfunction
+
+  function automatic bit in_stall(input longint when);
+    return stall_start >= 0 && when >= stall_start && (stall_end < 0 || when <= stall_end);
+  endfunction
+
   // A NACK of a frame that reached the node good on that link is a refusal of a frame sent within credit
   function automatic void refusal_judge(input int l, input logic [7:0] seq);
-    if (!delivered_good_since(l, seq, rx_cycle - JUDGE_PATH_CYCLES)) begin
+    if (!delivered_good_since(l, seq, rx_cycle - JUDGE_PATH_CYCLES) || spoilt_before(l, seq)) begin
       refusals_explained++;
       if (!quiet)
         $display("[%0t] far node: NACK %0d on link %0d explained: frame %0d of %0d, reached the node as %0d, good %0d, %0d cycles before",
@@ -1909,6 +1943,8 @@ module sfn_far_node
                  rx_cycle - delivered_cycle[l][seq]);
     end else if (settle_armed && delivered_cycle[l][seq] <= settle_cycle + JUDGE_SETTLE_CYCLES)
       refusals_settling++;
+    else if (in_stall(delivered_cycle[l][seq]))
+      refusals_stalled++;
     else begin
       refused_within_credit++;
       if (refused_within_credit <= 10)
@@ -1929,6 +1965,8 @@ module sfn_far_node
     if (!good || rx_cycle - retry_timeout <= disturb_cycle ||
         (settle_armed && rx_cycle - retry_timeout <= settle_cycle + JUDGE_SETTLE_CYCLES))
       timeouts_explained++;
+    else if (in_stall(rx_cycle - retry_timeout))
+      timeouts_stalled++;
     else begin
       timeouts_counted++;
       if (timeouts_counted <= 10)
