@@ -602,3 +602,32 @@ We compared the views that ``make eco-checks`` writes to ``build/eco/views`` wit
      - none
 
 Power at the sign-off workload goes from 62.91 to 62.64 mW, and the idle standard-cell power stays within 4 uW of 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 changes the receive path inside the block (Birdwing-SFN specification, Data link layer, Receive, and Redundancy, Merge) and comes on a new layout, built from synthesis on, with the outline, macro places and orientations, pins and pin order of release 1.0.
+Nothing changes at the chip's floorplan or at the pins.
+The sign-off run compares the pin order built from the 2.0 layout with the committed one of 1.0 (``handoff/birdwing_sfn_pins.csv``), and we compared the 2.0 abstract LEF with that of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - change from 1.0
+   * - LEF
+     - the same SIZE (2,460.48 by 1,659.42 um) and the same 379 pins with the same directions, uses, layers and shapes; only the antenna areas of the pins differ, as the routing behind them is new
+   * - pin order
+     - none: the built file equals ``handoff/birdwing_sfn_pins.csv``
+   * - GDS, routed netlist, SPEF
+     - new, from the 2.0 layout (about 35,600 instances against 34,313)
+   * - timing models
+     - the same pins and arcs with new values, so the chip's timing must be run again with the 2.0 models; port arcs moved by up to about 1 ns at the slow corner (for example the largest table value of ``tx_data1[8]`` from 5.66 to 6.61 ns), with the forwarded clocks moving with their data, which ``make measure`` judges against the serializer's budget
+   * - stand-alone constraints
+     - the same commands, with the clock arrivals of the new tree
+   * - registers and ports
+     - none
+
+A 2.0 node works with a 1.0 or 1.1 far node, because the link words and the sender's rules are those of 1.1 (Birdwing-SFN interface, Link behaviour).
+The power figures of the 2.0 layout are given in the README and its run record.
