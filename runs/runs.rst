@@ -238,6 +238,16 @@ A dash means the stage did not report the figure.
      - 0
      - 34,629
      - 649,548
+   * - 24 release 2.0, first layout
+     - 95bb35c
+     - sign-off run
+     - +1.051
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 35,630
+     - 677,822
 
 Records
 -------
@@ -265,3 +275,4 @@ Records
 * ``21_contention_case.rst``: the bench case that kills model cases B and H and a mutant, the short-frame limit of the accept queue (DR-60), and the seed-5 start traced
 * ``22_short_frames_case.rst``: the short-frame traffic of DR-60 as a failing case of the VC bench, and a check of the timing models across corners
 * ``23_contention_num_vc_case_e.rst``: the contention case at ``NUM_VC`` = 4 and 8 with its faults, a broken copy of model case E, and ``make signoff`` from a clean checkout on a new machine
+* ``24_release_2_0_first_layout.rst``: the first layout of release 2.0 on the 1.0 outline, its first sign-off run, the capacitance margin and the dead discard path
