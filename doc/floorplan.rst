@@ -11,6 +11,7 @@ Outline
 
 The outline comes from the utilization of 53% by standard cells and macros together, at an aspect ratio of 3:2.
 The table below is the plan's derivation, with the cell area estimated from about 31,000 placed instances at about 20 um\ :sup:`2` each.
+The layouts came out larger: release 1.0 placed 34,313 instances, and release 2.0, whose accept queue and receive rings add about 900 cells after synthesis, places 35,526 in the same outline (run 25), 53.9% of the core, so the planned size is now about 35,600.
 The macro areas are the kit's LEF sizes.
 
 .. list-table::

@@ -1,5 +1,5 @@
 Run 24: first layout and sign-off run of release 2.0
-===================================================
+====================================================
 
 Release 2.0 changes the receive path so that a frame sent within credit is taken at its first offer (design review DR-60).
 Each link's receive frame buffer is now a ring of 512 words with a keep pointer and a count of pending frames, and the accept queue of ``vc_rx`` has 16 entries (specification, Data link layer, Receive, and Redundancy, Merge).

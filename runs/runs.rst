@@ -248,6 +248,16 @@ A dash means the stage did not report the figure.
      - 0
      - 35,630
      - 677,822
+   * - 25 release 2.0, make signoff from a clean checkout and the release run
+     - d0bbaba
+     - final, sign-off with ``--record``, every own check, release run
+     - +1.086 (sign-off +1.082)
+     - 0
+     - +0.051 (sign-off +0.044)
+     - 0
+     - 0
+     - 35,526
+     - 675,089
 
 Records
 -------
@@ -276,3 +286,4 @@ Records
 * ``22_short_frames_case.rst``: the short-frame traffic of DR-60 as a failing case of the VC bench, and a check of the timing models across corners
 * ``23_contention_num_vc_case_e.rst``: the contention case at ``NUM_VC`` = 4 and 8 with its faults, a broken copy of model case E, and ``make signoff`` from a clean checkout on a new machine
 * ``24_release_2_0_first_layout.rst``: the first layout of release 2.0 on the 1.0 outline, its first sign-off run, the capacitance margin and the dead discard path
+* ``25_release_2_0_signoff.rst``: release 2.0 signed off from a clean checkout, its figures beside 1.1, where the new logic's idle power goes, and the RTL freeze
