@@ -98,8 +98,8 @@ Clocks
      - 100 MHz within 100 ppm, may be absent until bit lock, routed together with its lane's data
    * - ``tx_clk0`` to ``tx_clk3``
      - out
-     - ``core_clk`` forwarded by the block
-     - routed to the serializer with its lane's data, delays matched as given under Forwarded clocks
+     - ``core_clk`` forwarded by the block, held low during a core reset (Resets and test controls)
+     - routed to the serializer with its lane's data, delays matched as given under Forwarded clocks; the serializer must accept a reference that stops
 
 The block's constraints give ``core_clk`` and ``cfg_clk`` the same source latency, and the paths between them are timed.
 An offset between the two at the pins therefore comes straight out of the 50 ps hold uncertainty.
@@ -169,6 +169,7 @@ Resets and test controls
 Each is synchronized on both edges inside the block and takes effect two cycles of its own clock after it changes.
 Each must therefore stay low for at least three cycles of its clock while that clock runs.
 After ``core_rst_n`` releases, ``s_axis_tready`` stays low for one more cycle, and NODE_STATUS shows when the core domain is ready for management writes.
+``tx_clk0`` to ``tx_clk3`` are held low from two ``core_clk`` cycles after ``core_rst_n`` falls until about three cycles after it rises, and at power-up until the first release of ``core_rst_n``. Outside those times they forward every edge of ``core_clk``.
 ``rx_lockN`` is the deserializer's bit lock, taken as an asynchronous level.
 In functional mode the chip must hold ``test_mode`` and ``scan_en`` low.
 

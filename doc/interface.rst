@@ -50,7 +50,7 @@ Every output apart from the forwarded clocks and the scan outputs is driven stra
    * - ``tx_clkN``
      - out
      -
-     - forwarded copy of ``core_clk``
+     - forwarded copy of ``core_clk``; held low from two ``core_clk`` cycles after ``core_rst_n`` falls until about three cycles after it rises, and at power-up until the first release of ``core_rst_n``, and every other edge is forwarded
    * - ``tx_dataN[15:0]``, ``tx_kN[1:0]``
      - out
      - ``tx_clkN``
@@ -66,7 +66,7 @@ Every output apart from the forwarded clocks and the scan outputs is driven stra
    * - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tdest[2:0]``
      - out
      - ``core_clk``
-     - receive stream to the payload processor
+     - receive stream to the payload processor; ``m_axis_tlast`` is set on the last word of a packet, that is of a frame ended by EOF, and never on a frame ended by EOS
    * - ``m_axis_tready``
      - in
      - ``core_clk``
@@ -284,7 +284,7 @@ Outcomes where requests meet
    * - AXI4-Lite write and read in one cycle
      - the write is served first and the read returns the written value
    * - a write to a core-domain register or command while ``core_rst_n`` is asserted or not yet released into ``cfg_clk``
-     - SLVERR, no effect
+     - SLVERR, no effect; reads meanwhile are answered OKAY with the registers' reset values (NODE_STATUS [24] reads 0)
    * - ``s_axis`` word while ``core_rst_n`` is asserted
      - the core reset reaches the core domain two ``core_clk`` cycles after the port falls; ``s_axis_tready`` is 0 from then until the first cycle after the core domain leaves reset, and words taken in the two cycles before are lost with the rest of the traffic in flight
 
@@ -292,7 +292,8 @@ Registers
 ---------
 
 The AXI4-Lite slave takes one transaction at a time, with 12-bit byte addresses of aligned 32-bit registers.
-``wstrb`` enables bytes of RW registers, and a W1C or counter write counts only its enabled bytes.
+``wstrb`` enables bytes of RW registers, and a W1C write acts only on its enabled bytes.
+RC marks a counter: a read leaves its count unchanged, and a write with any byte enabled clears the whole counter, whichever bytes are enabled.
 Reads of unmapped addresses return 0 with OKAY, and writes to them or to read-only registers are ignored with OKAY.
 The domain column says which reset clears the register: core registers are cleared by ``core_rst_n`` alone and management registers by ``cfg_rst_n`` alone.
 
@@ -349,7 +350,7 @@ The domain column says which reset clears the register: core registers are clear
      - NODE_STATUS
      - RO
      - core
-     - [7:0] next sequence number to write, [15:8] oldest unreleased sequence number, [20:16] free receive slots, [24] core domain ready, [25] restarting, set by the core reset and cleared by the first answer taken that echoes the node's epoch
+     - [7:0] next sequence number to write, [15:8] oldest unreleased sequence number, [20:16] receive pool slots that hold no frame (16 at rest), [24] core domain ready, [25] restarting, set by the core reset and cleared by the first answer taken that echoes the node's epoch
    * - ``0x080 + 4V``
      - VC_STATUS V
      - RO
@@ -359,12 +360,12 @@ The domain column says which reset clears the register: core registers are clear
      - LANE_FLAGS
      - W1C
      - mgmt
-     - lane N at [4N+3:4N]: CODE_ERROR, EB_OVERFLOW, LANE_DOWN, INIT_TIMEOUT
+     - lane N: [4N] CODE_ERROR, [4N+1] EB_OVERFLOW, [4N+2] LANE_DOWN, [4N+3] INIT_TIMEOUT
    * - ``0x104``
      - LINK_FLAGS
      - W1C
      - mgmt
-     - link L at [8L+7:8L]: CRC_ERROR, SEQ_GAP, NACK_RECEIVED, DESKEW_ERROR, LINK_DOWN, RETRY_TIMEOUT, RX_OVERFLOW, CREDIT_OVERFLOW; [16] TDEST_INVALID
+     - link L: [8L] CRC_ERROR, [8L+1] SEQ_GAP, [8L+2] NACK_RECEIVED, [8L+3] DESKEW_ERROR, [8L+4] LINK_DOWN, [8L+5] RETRY_TIMEOUT, [8L+6] RX_OVERFLOW, [8L+7] CREDIT_OVERFLOW; [16] TDEST_INVALID
    * - ``0x108``
      - LANE_IRQ_MASK
      - RW
@@ -421,7 +422,7 @@ The domain column says which reset clears the register: core registers are clear
      - mgmt
      - [15:0] duplicates discarded on link L
 
-RC counters saturate at ``0xFFFF`` and are cleared by any write with a byte enabled.
+RC counters saturate at ``0xFFFF``.
 Flags set on the event and clear on a write of 1.
 IRQ_STATUS and ``irq`` follow the flags and masks one cycle later.
 
@@ -437,13 +438,13 @@ Events
    * - CODE_ERROR
      - a K character that is not one of the words above, or a bad check byte, arrives on the lane
    * - EB_OVERFLOW
-     - the elastic buffer's fill reaches 6 or falls to 0 while running
+     - the elastic buffer's fill reaches 6 or falls to 0 while running. It also sets on a lane whose far end stays in RESET, STARTED or CONNECTING for long, because INIT words carry no SKIP to compensate on: at 100 ppm the fill reaches 0 or 6 within some 20,000 to 40,000 cycles
    * - LANE_DOWN
      - the lane leaves ACTIVE
    * - INIT_TIMEOUT
      - STARTED or CONNECTING times out
    * - CRC_ERROR
-     - a frame ends with a bad CRC, or is ended early by a code error or a link loss
+     - a frame ends with a bad CRC, or is ended early by a code error or a link loss, or is dropped as one with a bad CRC: more than 64 data words, no data word, or a frame cut by a SOF
    * - SEQ_GAP
      - a good frame arrives with a gap; a NACK is sent for it unless the NACK hold-off of 512 cycles holds it back
    * - NACK_RECEIVED
@@ -465,9 +466,14 @@ Resets
 ------
 
 ``core_rst_n`` resets the core domain and every lane, and a core reset aborts all frames and empties the retry and VC buffers.
+A core reset raises no LANE_DOWN and no LINK_DOWN.
 ``cfg_rst_n`` resets the AXI4-Lite interface, the flags, counters, masks and ``irq`` only.
 The configuration (CMD, RETRY_TIMEOUT, LINK_CTRL, LANE_CTRL) is held in the core domain, so ``cfg_rst_n`` alone never changes it.
-A lane reset (``rx_lockN`` low or LANE_RESET set) sends lane N to RESET, makes its status read its reset value, and leaves every counter and flag unchanged apart from the events it causes (LANE_DOWN, LINK_DOWN).
+A lane reset (``rx_lockN`` low or LANE_RESET set) sends lane N to RESET, makes its status read its reset value, and leaves every counter and flag unchanged apart from the events it causes.
+It raises LANE_DOWN if the lane was ACTIVE and LINK_DOWN if its link was up, never EB_OVERFLOW or DESKEW_ERROR.
+A frame that the link was receiving then ends with CRC_ERROR, and a frame that arrives with a gap once the link is back raises SEQ_GAP.
+The far node sees the link go down too, so NACK_RECEIVED and RETRY_TIMEOUT can follow.
+While the lane reset lasts, LANE_STATUS N reads state RESET and fill, running, comma aligned and word offset 0, and its lock bit follows ``rx_lockN``.
 While ``test_mode`` is 1 every reset comes straight from its port, and ``rx_lockN`` and LANE_RESET have no effect.
 
 Throughput
@@ -477,6 +483,7 @@ Throughput
 
 With both links up and the far node within 100 ppm, the node moves at least 64 data words in every 72 ``core_clk`` cycles in each direction, with ``m_axis_tready`` held high and ``s_axis_tvalid`` held high, on one VC or on several.
 With busy VCs alone this holds as the average over any 576 cycles.
+The transmit figure counts data words as they leave on the links. ``s_axis`` takes the same on average, but in bursts as ring slots free, down to about 49 words in 72 over 576 cycles with seven busy VCs at ``NUM_VC`` = 8.
 Beside trickling VCs it holds as the average over any 2,048 cycles, counting their words in the 64, for the mixes below.
 A busy VC sends full frames back to back.
 A trickling VC sends a frame of 1 to 16 words every P cycles, P from 200 to 1,000, counted where the far node's processor offers its first word on ``s_axis``, and offers the frame's words back to back.

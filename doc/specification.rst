@@ -170,6 +170,7 @@ Transmit
 A counter of 256 cycles inserts ALIGN on both lanes at count 0 and SKIP at count 128, holding the data link layer for that cycle.
 When the data link layer has nothing to send, IDLE goes out.
 While a lane is not ACTIVE its partner still sends IDLE, ALIGN and SKIP, and the link is down.
+The partner goes over to those words within two cycles of the lane leaving ACTIVE, so an end word can leave on one lane alone only in those cycles.
 
 Deskew
 ~~~~~~
@@ -243,6 +244,7 @@ The far node has already accepted that number, so it discards the short frame as
 Ending the frame this way keeps words of a reused slot out of any frame, because the copy into a slot waits while a link is still reading it.
 
 A NACK S with S in ``[rel, rd)`` sets ``rd = S`` after the current frame ends; with S before ``rel`` it sets ``rd = rel``; with S at or after ``rd`` it is ignored.
+A NACK that names the frame being sent, arriving in mid-frame, is judged against ``rd`` before ``rd`` moves on, so it is ignored.
 After RETRY_TIMEOUT cycles with frames outstanding on an up link and no release, and whenever the link comes up, ``rd`` is set to ``rel``.
 
 ACK, NACK, FCT, RESTART_ACK, RETURN and RETURN_ACK words wait in single-entry registers and go out between any two words, ahead of frame words.
@@ -379,7 +381,7 @@ The Murphi models in ``model/`` (``make model``) check the retry, release and me
 * ``rel`` is a register, so a link jumps one cycle after a release and its ``rd`` lies behind ``rel`` for that cycle.
 * ``wr`` moves on when the copy writes the frame's last word.
 * Every duplicate is answered with ACK E-1, which liveness needs after ACKs are lost.
-* No sequence number in flight is ever half a sequence space older than ``wr``. An ACK takes E at the moment it is sent, so a waiting ACK is never stale. A NACK waiting while its link is down can be old when it leaves, and it then causes at most a replay, whose frames are duplicates.
+* No sequence number in flight is ever half a sequence space older than ``wr``, apart from a NACK that waited while its link was down. An ACK takes E at the moment it is sent, so a waiting ACK is never stale. A NACK waiting while its link is down can be old when it leaves, and it then causes at most a replay, whose frames are duplicates, or is ignored.
 
 The models leave out lanes, CRC, VCs, credit and the NACK rate limit, and the cycle model has no link loss or NACK. Their sizes, run times and the broken rules that each check was seen to fail on are given in Protocol models.
 
@@ -419,7 +421,8 @@ An accepted frame is copied from the receive frame buffer into a free slot, one 
 Until its copy begins the frame waits in the accept queue, whose 16 entries each hold a frame's link, its start address in that link's receive frame buffer, its length, its VC and its last flag.
 An entry is written at the accept and read in order by the copy, which picks the pool slot at the start of the copy and reads the frame's words from the start address on, modulo 512.
 The merge refuses an accept when the queue and the decision register would hold as many frames as there are free pool slots plus 4 (Redundancy, Merge), which binds only after a restart, while the pool is full and ``m_axis`` stalls.
-``m_axis`` sends whole frames, the frames of a VC in order, and frees each slot after its last word.
+``m_axis`` sends whole frames, the frames of a VC in order, and frees each slot when its last word is read into the output stages of ``m_axis``.
+Those stages hold up to five words, so while ``m_axis`` stalls the grants can exceed the 16 pool slots by the frames held there.
 Between frames it moves round robin to the next VC with a frame waiting, so a packet of several frames can interleave with frames of other VCs, told apart by ``tdest``.
 Holding one VC until ``tlast`` would deadlock: a packet whose next frame waits for credit would block the frames that return that credit.
 The receiver keeps for each VC its grant count G and its accepted count A.
