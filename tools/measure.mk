@@ -185,6 +185,14 @@ vc-bench:
 	      short_frames)           figures="short_frames_rx_words_per_72 short_frames_busy_vc_rx_words_per_72 short_frames_lost_word_rx_words_per_72 short_frames_lost_word_busy_vc_rx_words_per_72 refused_within_credit retry_timeouts rx_overflow" ;; \
 	      short_frames_lost_word) figures="short_frames_lost_word_rx_words_per_72 short_frames_lost_word_busy_vc_rx_words_per_72 refused_within_credit retry_timeouts rx_overflow" ;; \
 	      contention)             figures="refused_within_credit retry_timeouts rx_overflow" ;; \
+	      lane_livelock)          figures="lane_livelock_rounds lane_livelock_stuck_rounds lane_livelock_up_cycles_max refused_within_credit retry_timeouts rx_overflow" ;; \
+	      fill_level)             figures="fill_level_rounds fill_level_failed_rounds fill_level_difference_max refused_within_credit retry_timeouts rx_overflow" ;; \
+	      lock_drop)              figures="lock_drop_rounds lock_drop_eb_overflow_rounds refused_within_credit retry_timeouts rx_overflow" ;; \
+	      code_error_once)        figures="code_error_once_words code_error_once_count_max refused_within_credit retry_timeouts rx_overflow" ;; \
+	      spliced_words)          figures="spliced_words_slips spliced_words_harness_steps spliced_words_credit_excess refused_within_credit retry_timeouts rx_overflow" ;; \
+	      spliced_returns)        figures="spliced_returns_slips spliced_returns_returns spliced_returns_promise_excess spliced_returns_wait_max refused_within_credit retry_timeouts rx_overflow" ;; \
+	      short_retry)            figures="short_retry_0_delivery_cycles short_retry_1_delivery_cycles short_retry_2_delivery_cycles short_retry_3_delivery_cycles refused_within_credit retry_timeouts rx_overflow" ;; \
+	      sent_counts)            figures="sent_counts_rounds sent_counts_link0_nacks_sent sent_counts_link0_frames_sent sent_counts_link1_nacks_sent sent_counts_link1_frames_sent refused_within_credit retry_timeouts rx_overflow" ;; \
 	      *)                      figures="no_figures_listed_for_$$t" ;; \
 	    esac; \
 	    log=$(VC_BENCH_DIR)/run_$${n}_$$t.log; \
