@@ -10,13 +10,14 @@
 # make signoff        the whole sign-off run on the final layout, then the project's own checks, the models, the VC bench
 #                     and the lane bench
 # make vc-bench       throughput cases at NUM_VC = 2, 4 and 8; make contention and make short-frames run two more
+# make recovery       recovery cases of the lanes and links at NUM_VC = 4 and 8
 
 SHELL := /bin/bash
 TOP   := birdwing_sfn
 BUILD := build
 CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci ci-function floorplan-check signoff-early signoff feed-points model picture clean contention short-frames
+.PHONY: all ci ci-function floorplan-check signoff-early signoff feed-points model picture clean contention short-frames recovery
 
 all: pnr-final
 
@@ -58,6 +59,7 @@ signoff: pnr-final feed-points $(VIEWS_DIR)/$(TOP)_pins.csv
 	$(MAKE) vc-bench VC_BENCH_TESTS="$(VC_TESTS)" || status=1; \
 	$(MAKE) contention || status=1; \
 	$(MAKE) short-frames || status=1; \
+	$(MAKE) recovery || status=1; \
 	$(MAKE) lane-bench lane-bench-mutant || status=1; \
 	exit $$status
 
@@ -72,6 +74,16 @@ contention:
 # 1.0 and 1.1 fail it (design review DR-60).
 short-frames:
 	$(MAKE) vc-bench VC_BENCH_TESTS=short_frames VC_BENCH_DIR=$(BUILD)/measure/short_frames
+
+# Recovery of the lanes and links after disturbances at the ports, at NUM_VC = 4 and 8: resets of
+# both ends of a lane, lane clocks that stop or drift, loss of bit lock, lane words made of two link
+# words' halves, short retry timeouts, the sent-word counters and code-error counts. Release 2.0
+# fails every case.
+RECOVERY_TESTS := lane_livelock fill_level lock_drop code_error_once spliced_words spliced_returns short_retry \
+                  sent_counts
+
+recovery:
+	$(MAKE) vc-bench VC_BENCH_TESTS="$(RECOVERY_TESTS)" VC_BENCH_VALUES="4 8" VC_BENCH_DIR=$(BUILD)/measure/recovery
 
 # Layout picture for the documents
 picture:

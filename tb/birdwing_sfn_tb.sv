@@ -857,10 +857,11 @@ module sfn_bench
   // node's receiver grants by the specification's rule. VC 0 runs alone until it holds every slot that
   // the rule lets it hold, then stops for good, and VC 1 carries all traffic once VC 0's shared credit
   // has come back. VC 0 then starts again on the credit it kept. With lost_return each of the four
-  // return words is spoilt once on one link, and once VC 0's words have left m_axis the far node
-  // sends one more VC 0 frame while m_axis is held low for 1,500 cycles. That frame holds its slot
-  // past two window ends, after which VC 0's use allows it no shared slot, while VC 0 may still have
-  // shared credit outstanding, so the node must hold its RETURN until the slot drains.
+  // return words is spoilt once on one link, never in both copies of one frame (spoil_apart), and
+  // once VC 0's words have left m_axis the far node sends one more VC 0 frame while m_axis is held
+  // low for 1,500 cycles. That frame holds its slot past two window ends, after which VC 0's use
+  // allows it no shared slot, while VC 0 may still have shared credit outstanding, so the node must
+  // hold its RETURN until the slot drains.
   task automatic vc_switch(input bit lost_return = 0);
     real    tx_rate;
     real    rx_rate;
@@ -884,6 +885,7 @@ module sfn_bench
     end
     show_vc_credit("at the switch");
     if (lost_return) begin
+      far.spoil_apart = 1;
       far.corrupt_return_ack[0] = 1;
       far.corrupt_return[1] = 1;
       far.corrupt_node_return[0] = 1;
@@ -3504,6 +3506,918 @@ module sfn_bench
     check_clean_channel("single VC");
   endtask
 
+  // Link layer disturbances
+  // Words that the node puts on the lower lane of each link, for the counters and the retry timeout
+  int link_sof_words [2] = '{0, 0};
+  int link_end_words [2] = '{0, 0};
+  int link_nack_words [2] = '{0, 0};
+
+  always @(negedge core_clk)
+    for (int l = 0; l < 2; l++)
+      if (monitors_on && tx_k[2 * l] == 2'b01)
+        case (tx_data[2 * l][7:0])
+          K_SOF:        link_sof_words[l]++;
+          K_EOF, K_EOS: link_end_words[l]++;
+          K_NACK:       link_nack_words[l]++;
+          default: ;
+        endcase
+
+  // A one-word change of a harness or a byte slip spoils the link's words at the node until it has
+  // locked again, which can take two ALIGN periods and the receive path, so the link counts as hit
+  // for that long, as for a lane clock out of range
+  int link_hit_left [2] = '{0, 0};
+
+  always @(negedge core_clk)
+    for (int l = 0; l < 2; l++)
+      if (link_hit_left[l] > 0) begin
+        link_hit_left[l]--;
+        far.hit_cycle[l] = far.rx_cycle;
+        far.disturb_cycle = far.rx_cycle;
+      end
+
+  function automatic int channel_disturbances(input int n);
+    return n == 0 ? g_lane[0].channel.disturbances : n == 1 ? g_lane[1].channel.disturbances :
+           n == 2 ? g_lane[2].channel.disturbances : g_lane[3].channel.disturbances;
+  endfunction
+
+  // A channel holds between delay + 1 and delay + 2 words when it hands one on, so the delay is moved a
+  // word at a time until the channel inserts an IDLE word or drops one. The link can then go down at the
+  // node alone, which delays its reports, so the report watch rests until the link is read up again.
+  task automatic harness_step(input int n, input bit grow);
+    int disturbed;
+    disturbed = channel_disturbances(n);
+    link_hit_left[n / 2] = CLOCK_SLIP_SETTLE;
+    far.report_watch[n / 2] = 0;
+    for (int attempt = 0; attempt < 4 && channel_disturbances(n) == disturbed; attempt++) begin
+      lane_delay[n] += grow ? 1 : -1;
+      cycles(3);
+    end
+    if (channel_disturbances(n) != disturbed + 1)
+      fail($sformatf("lane %0d harness step: the channel moved %0d words, not one", n, channel_disturbances(n) - disturbed));
+  endtask
+
+  // Transmit credit at every VC against the far node's own count of what it granted and has not seen
+  // used or given back. That count is taken as its highest value over the read, because the node's
+  // credit can only lag it.
+  int  credit_high [8];
+  int  credit_excess = -1000;
+  bit  credit_watch = 0;
+
+  always @(negedge core_clk)
+    if (credit_watch)
+      for (int v = 0; v < NUM_VC; v++)
+        if (far.rx_credit.outstanding(v) > credit_high[v])
+          credit_high[v] = far.rx_credit.outstanding(v);
+
+  task automatic credit_bound_check(input string when);
+    logic [31:0] status;
+    for (int v = 0; v < NUM_VC; v++)
+      credit_high[v] = far.rx_credit.outstanding(v);
+    credit_watch = 1;
+    for (int v = 0; v < NUM_VC; v++) begin
+      reg_read(REG_VC_STATUS + 4 * v, status);
+      if (int'(status[7:0]) - credit_high[v] > credit_excess)
+        credit_excess = int'(status[7:0]) - credit_high[v];
+      if (int'(status[7:0]) > credit_high[v])
+        fail($sformatf("%s: VC_STATUS %0d shows transmit credit %0d, the far node has granted %0d not yet used (G %0d A %0d R' %0d)",
+                       when, v, status[7:0], credit_high[v], far.rx_credit.grant[v], far.rx_credit.accepted[v],
+                       far.rx_credit.returned[v]));
+    end
+    credit_watch = 0;
+  endtask
+
+  // Both ends' counts, with traffic stopped and the FCT and RETURN_ACK refreshes through
+  task automatic credit_agree_check(input string when);
+    logic [31:0] status;
+    for (int v = 0; v < NUM_VC; v++) begin
+      reg_read(REG_VC_STATUS + 4 * v, status);
+      if (int'(status[7:0]) != far.rx_credit.outstanding(v))
+        fail($sformatf("%s: VC_STATUS %0d shows transmit credit %0d, the far node has %0d outstanding", when, v,
+                       status[7:0], far.rx_credit.outstanding(v)));
+      if (int'(status[15:8]) != far.tx_credit.credit(v))
+        fail($sformatf("%s: VC_STATUS %0d shows %0d receive slots promised, the far node holds %0d credits", when, v,
+                       status[15:8], far.tx_credit.credit(v)));
+    end
+  endtask
+
+  // One round of the spliced-word case: the credit of every VC, then the rest of the round's cycles, then
+  // the far node's grant and the progress of every VC
+  longint spliced_vc_words [8];
+  int     spliced_violations = 0;
+
+  task automatic spliced_round(input string when, input longint start, input int length);
+    credit_bound_check(when);
+    if (cycle - start < length)
+      cycles(int'(length - (cycle - start)));
+    if (far.credit_violations != spliced_violations) begin
+      fail($sformatf("%s: the node sent %0d frames beyond the far node's grant", when,
+                     far.credit_violations - spliced_violations));
+      spliced_violations = far.credit_violations;
+    end
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (far.vc_words[v] == spliced_vc_words[v])
+        fail($sformatf("%s: no frame of VC %0d reached the far node in %0d cycles", when, v, length));
+      spliced_vc_words[v] = far.vc_words[v];
+    end
+  endtask
+
+  localparam int SPLICE_PERIOD = 700;
+  localparam int SPLICE_SLIPS = 150;
+  localparam int SPLICE_STEPS = 40;
+
+  task automatic test_spliced_words();
+    int slips;
+    int steps;
+    bring_up();
+    traffic(1, (1 << NUM_VC) - 1, (1 << NUM_VC) - 1, 1, 4);
+    cycles(1000);
+    for (int v = 0; v < NUM_VC; v++)
+      spliced_vc_words[v] = far.vc_words[v];
+    spliced_violations = far.credit_violations;
+
+    // Byte slips of lane 1, one byte doubled and the next one lost
+    slips = 0;
+    for (int round = 0; round < SPLICE_SLIPS && failures == 0; round++) begin
+      longint start;
+      start = cycle;
+      lane_byte_shift[1] = !lane_byte_shift[1];
+      link_hit_left[0] = CLOCK_SLIP_SETTLE;
+      far.report_watch[0] = 0;
+      slips++;
+      spliced_round($sformatf("byte slip %0d of lane 1", slips), start, SPLICE_PERIOD);
+    end
+
+    // Lane 3 a word later, then a word earlier again
+    steps = 0;
+    for (int round = 0; round < SPLICE_STEPS && failures == 0; round++) begin
+      longint start;
+      start = cycle;
+      harness_step(3, round % 2 == 0);
+      steps++;
+      spliced_round($sformatf("harness step %0d of lane 3", steps), start, SPLICE_PERIOD);
+    end
+    $display("FIGURE spliced_words_slips %0d", slips);
+    $display("FIGURE spliced_words_harness_steps %0d", steps);
+    $display("FIGURE spliced_words_credit_excess %0d", credit_excess);
+
+    drain();
+    cycles(1200);
+    wait_links_up(2'b11);
+    credit_agree_check("after the slips");
+  endtask
+
+  // Frames must leave at the smallest retry timeouts, where replays follow each other closely
+  localparam int SHORT_RETRY_FIRST_SOF = 300;
+  localparam int SHORT_RETRY_DELIVERY = 2000;
+
+  task automatic test_short_retry();
+    bring_up();
+    cycles(500);
+    for (int value = 0; value < 4; value++) begin
+      int sof_base [2];
+      int first_sof;
+      int delivered;
+      longint start;
+      reg_write(REG_RETRY_TIMEOUT, value);
+      sof_base = link_sof_words;
+      start = cycle;
+      first_sof = -1;
+      delivered = -1;
+      source.packets_left = 3;
+      traffic(1, 'hF, 0, 64, 64);
+      while (cycle - start < SHORT_RETRY_DELIVERY) begin
+        cycles(1);
+        if (first_sof < 0 && link_sof_words[0] != sof_base[0] && link_sof_words[1] != sof_base[1])
+          first_sof = int'(cycle - start);
+        if (source.packets_left == 0 && !source.busy && board.outstanding(ENDPOINT_FAR) == 0) begin
+          delivered = int'(cycle - start);
+          break;
+        end
+      end
+      $display("FIGURE short_retry_%0d_first_sof_cycles %0d", value, first_sof);
+      $display("FIGURE short_retry_%0d_delivery_cycles %0d", value, delivered);
+      if (first_sof < 0 || first_sof > SHORT_RETRY_FIRST_SOF)
+        fail($sformatf("RETRY_TIMEOUT %0d: no SOF on both links within %0d cycles of the packets (SOF words %0d and %0d)",
+                       value, SHORT_RETRY_FIRST_SOF, link_sof_words[0] - sof_base[0], link_sof_words[1] - sof_base[1]));
+      if (delivered < 0)
+        fail($sformatf("RETRY_TIMEOUT %0d: %0d words of three 64-word packets not at the far node within %0d cycles",
+                       value, board.outstanding(ENDPOINT_FAR), SHORT_RETRY_DELIVERY));
+      reg_write(REG_RETRY_TIMEOUT, 32'd1024);
+      drain();
+      source.packets_left = -1;
+      cycles(200);
+    end
+  endtask
+
+  // NACKS_SENT and FRAMES_SENT against the words on the lanes, with link 0 losing deskew in mid-frame
+  localparam int SENT_ROUNDS = 80;
+  localparam int SENT_QUIET_ROUNDS = 20;
+
+  int sent_counter_nacks [2];
+  int sent_counter_frames [2];
+
+  task automatic sent_counts_check(input string when);
+    for (int l = 0; l < 2; l++) begin
+      read_counter(REG_NACKS_SENT + 4 * l, sent_counter_nacks[l]);
+      if (sent_counter_nacks[l] != link_nack_words[l])
+        fail($sformatf("%s: NACKS_SENT %0d is %0d, the node put %0d NACK words on lane %0d", when, l,
+                       sent_counter_nacks[l], link_nack_words[l], 2 * l));
+      read_counter(REG_FRAMES_SENT + 4 * l, sent_counter_frames[l]);
+      if (sent_counter_frames[l] != link_end_words[l])
+        fail($sformatf("%s: FRAMES_SENT %0d is %0d, the node put %0d EOF and EOS words on lane %0d", when, l,
+                       sent_counter_frames[l], link_end_words[l], 2 * l));
+    end
+  endtask
+
+  // Quiet point: no packet on its way and every frame of the node released, so no counted word is still
+  // to leave
+  task automatic sent_quiet_point(input string when);
+    logic [31:0] status;
+    int waited;
+    drain();
+    waited = 0;
+    forever begin
+      reg_read(REG_NODE_STATUS, status);
+      if (status[7:0] == status[15:8] && far.retry.outstanding() == 0)
+        break;
+      cycles(20);
+      waited += 20;
+      if (waited > 4000) begin
+        fail($sformatf("%s: frames still unreleased after 4000 cycles (NODE_STATUS %08h)", when, status));
+        break;
+      end
+    end
+    cycles(100);
+    sent_counts_check(when);
+  endtask
+
+  task automatic test_sent_counts();
+    int lane;
+    bit grow;
+    int rounds;
+    bring_up();
+    cycles(500);
+    for (int l = 0; l < 2; l++) begin
+      reg_write(REG_NACKS_SENT + 4 * l, 0);
+      reg_write(REG_FRAMES_SENT + 4 * l, 0);
+    end
+    link_nack_words = '{0, 0};
+    link_end_words = '{0, 0};
+
+    // Lane 0 later, lane 1 earlier, lane 0 earlier, lane 1 later, so the skew stays within four words
+    rounds = 0;
+    while (rounds < SENT_ROUNDS && failures == 0) begin
+      traffic(1, (1 << NUM_VC) - 1, (1 << NUM_VC) - 1, 64, 64);
+      for (int round = 0; round < SENT_QUIET_ROUNDS; round++) begin
+        cycles(1500 + int'($urandom % 301));
+        while (!(far.sending[0] && far.tx_index[0] >= 16 && far.tx_index[0] < 48))
+          cycles(1);
+        lane = rounds % 2;
+        grow = rounds % 4 == 0 || rounds % 4 == 3;
+        harness_step(lane, grow);
+        rounds++;
+      end
+      cycles(1000);
+      wait_links_up(2'b11);
+      sent_quiet_point($sformatf("after %0d harness steps", rounds));
+    end
+    $display("FIGURE sent_counts_rounds %0d", rounds);
+    for (int l = 0; l < 2; l++) begin
+      $display("FIGURE sent_counts_link%0d_nack_words %0d", l, link_nack_words[l]);
+      $display("FIGURE sent_counts_link%0d_nacks_sent %0d", l, sent_counter_nacks[l]);
+      $display("FIGURE sent_counts_link%0d_end_words %0d", l, link_end_words[l]);
+      $display("FIGURE sent_counts_link%0d_frames_sent %0d", l, sent_counter_frames[l]);
+    end
+  endtask
+
+  // Lane layer cases
+  function automatic void lane_swap(input int n, input logic [17:0] word);
+    case (n)
+      0: begin
+        g_lane[0].channel.swap_word = word;
+        g_lane[0].channel.swap_count = 1;
+      end
+      1: begin
+        g_lane[1].channel.swap_word = word;
+        g_lane[1].channel.swap_count = 1;
+      end
+      2: begin
+        g_lane[2].channel.swap_word = word;
+        g_lane[2].channel.swap_count = 1;
+      end
+      default: begin
+        g_lane[3].channel.swap_word = word;
+        g_lane[3].channel.swap_count = 1;
+      end
+    endcase
+  endfunction
+
+  function automatic int lane_swaps_left(input int n);
+    return n == 0 ? g_lane[0].channel.swap_count : n == 1 ? g_lane[1].channel.swap_count :
+           n == 2 ? g_lane[2].channel.swap_count : g_lane[3].channel.swap_count;
+  endfunction
+
+  real core_rise_ns = 0.0;
+
+  always @(posedge core_clk)
+    core_rise_ns = $realtime;
+
+  // Lane resets of both ends at a given spacing. Link 0's harness is 23 words towards the node and
+  // 21 back. At cycle 0 rx_lock1 is low for one core cycle, and the far node's lane 1 goes to RESET
+  // for 16 of its cycles at cycle spacing (before the node's reset when spacing is negative).
+  // After the later reset each end takes RESET, two harness round trips with the receive paths for
+  // STARTED and CONNECTING, and an ALIGN period for deskew, about 1,900 cycles with a generous RESET
+  // at the node. An end that misses the other's training retrains after the initialization timeout
+  // of 4,096 cycles, so link 0 must be up within 8,000 cycles, and must then stay up with no lane
+  // leaving ACTIVE for LIVELOCK_WATCH cycles.
+  localparam int LIVELOCK_UP_LIMIT = 8000;
+  localparam int LIVELOCK_WATCH = 4000;
+
+  int livelock_stuck = 0;
+  int livelock_up_max = 0;
+
+  task automatic livelock_round(input int spacing);
+    logic [31:0] status;
+    longint      start;
+    int          downs [2];
+    bit          up;
+
+    // Both links up before the resets
+    reg_read(REG_LINK_STATUS, status);
+    if (!status[0] || !far.link_up[0])
+      bring_up();
+    cycles(300);
+    reg_write(REG_LANE_DOWNS, 32'h0);
+    reg_write(REG_LANE_DOWNS + 4, 32'h0);
+    far.report_watch[0] = 0;
+
+    // The two resets
+    if (spacing < 0) begin
+      far.lane_restart[1] = 1;
+      cycles(-spacing);
+    end
+    @(posedge core_clk);
+    #1;
+    start = cycle;
+    rx_lock[1] = 0;
+    @(posedge core_clk);
+    #1;
+    rx_lock[1] = 1;
+    if (spacing > 0) begin
+      cycles(spacing - 1);
+      far.lane_restart[1] = 1;
+    end
+    cycles(100);
+
+    // Link 0 up within the bound
+    up = 0;
+    while (!up && cycle - start < LIVELOCK_UP_LIMIT) begin
+      cfg_cycles(10);
+      reg_read(REG_LINK_STATUS, status);
+      up = status[0] && far.link_up[0];
+    end
+    if (!up) begin
+      livelock_stuck++;
+      reg_read(REG_LANE_DOWNS + 4, status);
+      fail($sformatf("lane resets %0d cycles apart: link 0 not up %0d cycles after them, lane 1 left ACTIVE %0d times",
+                     spacing, cycle - start, status[15:0]));
+      bring_up();
+      return;
+    end
+    if (cycle - start > livelock_up_max)
+      livelock_up_max = int'(cycle - start);
+    $display("[%0t] lane resets %0d cycles apart: link 0 up %0d cycles after them", $time, spacing, cycle - start);
+
+    // No lane leaves ACTIVE once the link is up
+    reg_write(REG_LANE_DOWNS, 32'h0);
+    reg_write(REG_LANE_DOWNS + 4, 32'h0);
+    far.report_watch[0] = 1;
+    far.report_gap[0] = 0;
+    cycles(LIVELOCK_WATCH);
+    read_counter(REG_LANE_DOWNS, downs[0]);
+    read_counter(REG_LANE_DOWNS + 4, downs[1]);
+    reg_read(REG_LINK_STATUS, status);
+    if (downs[0] != 0 || downs[1] != 0 || !status[0])
+      fail($sformatf("lane resets %0d cycles apart: LANE_DOWNS 0 and 1 read %0d and %0d in the %0d cycles after link 0 came up, LINK_STATUS 0 %08h",
+                     spacing, downs[0], downs[1], LIVELOCK_WATCH, status));
+  endtask
+
+  task automatic test_lane_livelock();
+    int spacings [7] = '{61, 46, 55, 70, -48, -59, -70};
+    lane_delay = '{23, 23, 6, 4};
+    far.rx_delay = '{21, 21, 8, 8};
+    bring_up();
+    foreach (spacings[i])
+      livelock_round(spacings[i]);
+    $display("FIGURE lane_livelock_rounds %0d", $size(spacings));
+    $display("FIGURE lane_livelock_stuck_rounds %0d", livelock_stuck);
+    $display("FIGURE lane_livelock_up_cycles_max %0d", livelock_up_max);
+  endtask
+
+  // Fills of both lanes of link l, read in pairs every FILL_STEP cycles over FILL_WINDOW cycles, four
+  // SKIP periods. Compensation acts only at a SKIP, so a fill may stand at 4 or 0 from a step of its
+  // lane clock until the next SKIP, and two lanes may stand two apart while they carry out one order
+  // each at its own SKIP. A pair fails only when every read shows it outside for FILL_PERSIST cycles,
+  // a SKIP period with the skew, the synchronizer and the read.
+  localparam int FILL_WINDOW = 1100;
+  localparam int FILL_STEP = 48;
+  localparam int FILL_PERSIST = 320;
+
+  int fill_rounds = 0;
+  int fill_failed_rounds = 0;
+  int fill_difference_max = 0;
+
+  task automatic fill_window(input int l, input string when);
+    logic [31:0] status [2];
+    longint      start;
+    int          fill [2];
+    int          difference;
+    bit          outside;
+    longint      outside_since;
+    bit          failed;
+    start = cycle;
+    outside_since = -1;
+    failed = 0;
+    while (cycle - start < FILL_WINDOW) begin
+      reg_read(REG_LANE_STATUS + 8 * l, status[0]);
+      reg_read(REG_LANE_STATUS + 8 * l + 4, status[1]);
+      fill[0] = int'(status[0][7:4]);
+      fill[1] = int'(status[1][7:4]);
+      difference = fill[0] > fill[1] ? fill[0] - fill[1] : fill[1] - fill[0];
+      outside = fill[0] < 1 || fill[0] > 3 || fill[1] < 1 || fill[1] > 3 || difference > 1;
+      if (!outside)
+        outside_since = -1;
+      else if (outside_since < 0)
+        outside_since = cycle;
+      if (outside && cycle - outside_since >= FILL_PERSIST) begin
+        if (difference > fill_difference_max)
+          fill_difference_max = difference;
+        if (!failed)
+          fail($sformatf("%s: LANE_STATUS %0d and %0d read fills %0d and %0d (%08h %08h) with link %0d up, outside for %0d cycles",
+                         when, 2 * l, 2 * l + 1, fill[0], fill[1], status[0], status[1], l, cycle - outside_since));
+        failed = 1;
+      end
+      cycles(FILL_STEP);
+    end
+    fill_rounds++;
+    if (failed)
+      fill_failed_rounds++;
+  endtask
+
+  // Once the link is up, fills in the band and no EB_OVERFLOW with every clock in range
+  task automatic fill_round(input int l, input string when);
+    logic [31:0] flags;
+    wait_links_up(2'b11, 8000);
+    reg_write(REG_LANE_FLAGS, 32'h0000_2222);
+    fill_window(l, when);
+    reg_read(REG_LANE_FLAGS, flags);
+    if ((flags & 32'h0000_2222) != 0)
+      fail($sformatf("%s: LANE_FLAGS %08h, EB_OVERFLOW with every lane clock in range", when, flags));
+  endtask
+
+  // One rx_clk edge left out with bit lock held: the lane's words are one later and none is lost
+  task automatic lane_stop_once(input int n);
+    @(posedge rx_clk[n]);
+    #1;
+    lane_stopped[n] = 1;
+    #(lane_period_ns[n] + 4.0);
+    lane_stopped[n] = 0;
+    lane_delay[n] = lane_delay[n] + 1;
+  endtask
+
+  task automatic test_fill_level();
+    int  holds [2] = '{24000, 20000};
+    int  off_cycles [4] = '{1500, 2600, 1900, 3300};
+    real period [2] = '{9.999, 10.001};
+    int  n;
+
+    // Far node's lanes of link 0 held in RESET, at both ends of the clock range
+    for (int s = 0; s < 2; s++) begin
+      far.period_ns = period[s];
+      for (int m = 0; m < 4; m++)
+        lane_period_ns[m] = period[s];
+      lane_delay = '{4, 6, 4, 8};
+      far.rx_delay = '{8, 8, 8, 8};
+      bring_up();
+      cycles(600);
+      far.report_watch[0] = 0;
+      far.lane_hold[0] = holds[s];
+      far.lane_hold[1] = holds[s];
+      far.lane_restart[0] = 1;
+      far.lane_restart[1] = 1;
+      cycles(holds[s] + 100);
+      fill_round(0, $sformatf("far node at %0.3f ns, lanes 0 and 1 held in RESET for %0d cycles", period[s], holds[s]));
+    end
+
+    // rx_clk2, then rx_clk3, stands still for one cycle, which moves link 1's skew by a word
+    for (int stop = 0; stop < 12; stop++) begin
+      n = stop < 6 ? 2 : 3;
+      far.report_watch[1] = 0;
+      lane_stop_once(n);
+      cycles(600);
+      fill_round(1, $sformatf("rx_clk%0d stopped for one cycle (stop %0d)", n, stop + 1));
+    end
+
+    // Link 1's lane clocks 1% off, then back in range
+    for (int r = 0; r < 4; r++) begin
+      far.report_watch[1] = 0;
+      lane_period_ns[2] = far.period_ns * (r % 2 == 0 ? 1.01 : 0.99);
+      lane_period_ns[3] = lane_period_ns[2];
+      cycles(off_cycles[r]);
+      lane_period_ns[2] = far.period_ns;
+      lane_period_ns[3] = far.period_ns;
+      cycles(600);
+      fill_round(1, $sformatf("link 1's lane clocks 1%% %s for %0d cycles", r % 2 == 0 ? "slow" : "fast", off_cycles[r]));
+    end
+    $display("FIGURE fill_level_rounds %0d", fill_rounds);
+    $display("FIGURE fill_level_failed_rounds %0d", fill_failed_rounds);
+    $display("FIGURE fill_level_difference_max %0d", fill_difference_max);
+  endtask
+
+  // Bit lock lost and regained in traffic. Only LANE_DOWN of the lanes that lost it may set, and
+  // LINK_DOWN with the frame events of a link loss on their links, never EB_OVERFLOW. A drop of 100
+  // cycles or more must read the lane status at its reset value while it lasts.
+  int lock_rounds = 0;
+  int lock_overflows = 0;
+
+  task automatic lock_judge(input logic [3:0] lanes, input bit must_drop, input string when);
+    logic [31:0] lane_flags;
+    logic [31:0] link_flags;
+    logic [15:0] lane_allowed;
+    logic [16:0] link_allowed;
+    logic [15:0] lane_needed;
+    logic [16:0] link_needed;
+    lane_allowed = 0;
+    link_allowed = 0;
+    lane_needed = 0;
+    link_needed = 0;
+    for (int n = 0; n < 4; n++)
+      if (lanes[n]) begin
+        lane_allowed[4 * n + LANE_LANE_DOWN] = 1;
+        link_allowed[8 * (n / 2) +: 8] = 8'h37;
+        if (must_drop) begin
+          lane_needed[4 * n + LANE_LANE_DOWN] = 1;
+          link_needed[8 * (n / 2) + LINK_LINK_DOWN] = 1;
+        end
+      end
+
+    // Flags once the links are back
+    cycles(300);
+    wait_links_up(2'b11, 6000);
+    lock_settled = 1;
+    cycles(100);
+    reg_read(REG_LANE_FLAGS, lane_flags);
+    reg_read(REG_LINK_FLAGS, link_flags);
+    lock_rounds++;
+    if ((lane_flags & 32'h0000_2222) != 0)
+      lock_overflows++;
+    if ((lane_flags[15:0] & ~lane_allowed) != 0 || (lane_flags[15:0] & lane_needed) != lane_needed)
+      fail($sformatf("%s: LANE_FLAGS %08h, LANE_DOWN %04h allowed and %04h required", when, lane_flags, lane_allowed,
+                     lane_needed));
+    if ((link_flags[16:0] & ~link_allowed) != 0 || (link_flags[16:0] & link_needed) != link_needed)
+      fail($sformatf("%s: LINK_FLAGS %08h, %05h allowed and %05h required", when, link_flags, link_allowed, link_needed));
+    reg_write(REG_LANE_FLAGS, 32'h0000_FFFF);
+    reg_write(REG_LINK_FLAGS, 32'h0001_FFFF);
+  endtask
+
+  // Frames that have passed the node's ports but not its receive path when bit lock falls are lost
+  // with the lane reset, so the far node's refusal judge lets go those that reached the ports up to
+  // 16 cycles after the fall
+  function automatic void lock_let_go();
+    longint from;
+    from = far.rx_cycle + 16 - far.JUDGE_SETTLE_CYCLES;
+    if (far.settle_cycle < from)
+      far.settle_cycle = from;
+  endfunction
+
+  // With both links down at the node, the ACKs that the far node sent from LOCK_ACK_FLIGHT_NS before
+  // the fall until the links are up again can be lost on both, so a replay of the frames they cover
+  // is no fault
+  localparam real LOCK_ACK_FLIGHT_NS = 600.0;
+  bit lock_settled = 1;
+
+  task automatic lock_forget_acks(input real from_ns);
+    while (!lock_settled) begin
+      for (int i = 0; i < 256; i++)
+        if (far.ack_timed[i] && far.ack_time[i] >= from_ns)
+          far.ack_timed[i] = 0;
+      cycles(1);
+    end
+  endtask
+
+  task automatic lock_round(input logic [3:0] lanes, input real low_ns, input real offset_ns, input bit must_drop,
+                            input string when);
+    logic [31:0] status;
+    logic [1:0]  response;
+    real         fall;
+    int          first;
+    first = -1;
+    for (int n = 3; n >= 0; n--)
+      if (lanes[n]) begin
+        first = n;
+        far.report_watch[n / 2] = 0;
+      end
+
+    // The drop, placed from a core_clk edge
+    @(posedge core_clk);
+    #(offset_ns);
+    rx_lock = rx_lock & ~lanes;
+    fall = $realtime;
+    lock_let_go();
+    if (lanes[1:0] != 0 && lanes[3:2] != 0) begin
+      lock_settled = 0;
+      fork
+        lock_forget_acks(fall - LOCK_ACK_FLIGHT_NS);
+      join_none
+    end
+    far.hit_cycle = '{far.rx_cycle, far.rx_cycle};
+    far.disturb_cycle = far.rx_cycle;
+    if (low_ns >= 1000.0) begin
+      #(300.0);
+      axil.read(REG_LANE_STATUS + 4 * first, status, response);
+      if (response != 2'b00 || status[9:0] != 0)
+        fail($sformatf("%s: LANE_STATUS %0d reads %08h (answer %0d) while bit lock is low", when, first, status, response));
+      #(low_ns - ($realtime - fall));
+    end else
+      #(low_ns);
+    rx_lock = rx_lock | lanes;
+    far.hit_cycle = '{far.rx_cycle, far.rx_cycle};
+    lock_judge(lanes, must_drop, when);
+  endtask
+
+  // A pulse on lane n between two rising edges, of core_clk and of rx_clkn
+  task automatic lock_pulse_between(input int n, input real low_ns, input string when);
+    real rise;
+    real core_next;
+    real lane_next;
+    real start;
+    far.report_watch[n / 2] = 0;
+    @(posedge rx_clk[n]);
+    rise = $realtime;
+    core_next = core_rise_ns + period_ns;
+    if (core_next <= rise)
+      core_next += period_ns;
+    lane_next = rise + lane_period_ns[n];
+    if (core_next >= lane_next || core_next - rise >= lane_next - core_next)
+      start = rise + ((core_next < lane_next ? core_next : lane_next) - rise - low_ns) / 2.0;
+    else
+      start = core_next + (lane_next - core_next - low_ns) / 2.0;
+    #(start - $realtime);
+    rx_lock[n] = 0;
+    far.hit_cycle[n / 2] = far.rx_cycle;
+    far.disturb_cycle = far.rx_cycle;
+    lock_let_go();
+    #(low_ns);
+    rx_lock[n] = 1;
+    lock_judge(4'b0001 << n, 0, when);
+  endtask
+
+  task automatic test_lock_drop();
+    int  together [6] = '{20, 45, 260, 900, 2500, 5000};
+    real phase [6] = '{0.4, 3.3, 7.1, 9.6, 5.2, 1.8};
+    int  alone [4] = '{30, 400, 1500, 120};
+    real short_ns [8] = '{0.1, 0.35, 0.6, 0.9, 1.2, 1.5, 1.8, 2.0};
+    real pulse_ns [8] = '{1.0, 2.3, 3.5, 4.8, 6.0, 7.2, 8.6, 10.0};
+    bring_up();
+    reg_write(REG_RETRY_TIMEOUT, 32'd600);
+    traffic(1, 'hF, 'hF, 1, 200);
+    cycles(600);
+    reg_write(REG_LANE_FLAGS, 32'h0000_FFFF);
+    reg_write(REG_LINK_FLAGS, 32'h0001_FFFF);
+
+    // All four lanes together
+    foreach (together[i])
+      lock_round(4'b1111, 10.0 * together[i], phase[i], 1, $sformatf("rx_lock0 to 3 low for %0d cycles", together[i]));
+
+    // One lane alone
+    foreach (alone[n])
+      lock_round(4'b0001 << n, 10.0 * alone[n], phase[n + 1], 1, $sformatf("rx_lock%0d low for %0d cycles", n, alone[n]));
+
+    // Shorter than a core cycle, holding no edge of core_clk or of the lane clock
+    foreach (short_ns[i])
+      lock_pulse_between(i % 4, short_ns[i], $sformatf("rx_lock%0d low for %0.2f ns between clock edges", i % 4,
+                                                      short_ns[i]));
+
+    // One to ten nanoseconds at several phases
+    foreach (pulse_ns[i])
+      lock_round(4'b0001 << ((i + 1) % 4), pulse_ns[i], phase[i % 6], 0,
+                 $sformatf("rx_lock%0d low for %0.1f ns", (i + 1) % 4, pulse_ns[i]));
+    drain();
+    $display("FIGURE lock_drop_rounds %0d", lock_rounds);
+    $display("FIGURE lock_drop_eb_overflow_rounds %0d", lock_overflows);
+  endtask
+
+  // One bad lane word in place of an IDLE while the other lane of the link carries IDLE. Each must
+  // count exactly one code error, on its own lane.
+  task automatic test_code_error_once();
+    int          order [4] = '{0, 2, 1, 3};
+    logic [17:0] bad [2] = '{{2'b01, 16'h123C}, {2'b10, 16'h1200}};
+    int          count;
+    int          count_max;
+    bring_up();
+    cycles(300);
+    count_max = 0;
+    foreach (order[i])
+      for (int w = 0; w < 2; w++) begin
+        for (int m = 0; m < 4; m++)
+          reg_write(REG_CODE_ERRORS + 4 * m, 32'h0);
+        lane_swap(order[i], bad[w]);
+        cycles(200);
+        if (lane_swaps_left(order[i]) != 0)
+          fail($sformatf("lane %0d: no IDLE word was replaced", order[i]));
+        for (int m = 0; m < 4; m++) begin
+          read_counter(REG_CODE_ERRORS + 4 * m, count);
+          if (m == order[i] && count > count_max)
+            count_max = count;
+          if (count != (m == order[i] ? 1 : 0))
+            fail($sformatf("word %05h on lane %0d: CODE_ERRORS %0d is %0d, expected %0d", bad[w], order[i], m, count,
+                           m == order[i] ? 1 : 0));
+        end
+      end
+    $display("FIGURE code_error_once_words 8");
+    $display("FIGURE code_error_once_count_max %0d", count_max);
+  endtask
+
+  // Credit returns on a spliced link
+  // The far node's pool grants by use and its VCs start and stop, so the node asks credit back often
+  // and the far node's RETURN_ACKs cross link 0 while lane 1's byte offset slips. The slots that the
+  // node promises a VC are judged against the far node's credit taken RETURNS_LAG cycles apart, so
+  // that grants, frames and RETURN_ACKs still on their way, and a refresh that brings them again, are
+  // allowed for. The far node's 8-bit counts wrap within that time on a busy VC, so the bench adds up
+  // their steps.
+  localparam int RETURNS_SLIPS = 200;
+  localparam int RETURNS_LAG = 1024;
+  localparam int RETURNS_STALL = 2000;
+  localparam int RETURNS_SETTLE = 2648;
+
+  typedef struct {
+    longint     due;
+    int         vc;
+    int         promised;
+    longint     sent;
+    longint     returned;
+  } returns_check_t;
+
+  logic [7:0]     returns_seen [3][8];
+  longint         returns_total [3][8];
+  longint         returns_sent_history [8][2048];
+  longint         returns_back_history [8][2048];
+  returns_check_t returns_checks [$];
+  bit             returns_watch = 0;
+  bit             returns_sweeping = 0;
+  longint         returns_progress [8];
+  longint         returns_frames [8];
+  bit [7:0]       returns_stalled = 0;
+  bit [7:0]       returns_overpromised = 0;
+  bit [7:0]       returns_overcredited = 0;
+  int             returns_wait_max = 0;
+  int             returns_excess = -1000;
+  int             returns_judged = 0;
+  int             returns_last_promised [8] = '{default: -1};
+
+  always @(negedge core_clk)
+    if (returns_watch) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        returns_total[0][v] += 8'(far.tx_credit.grant[v] - returns_seen[0][v]);
+        returns_total[1][v] += 8'(far.tx_credit.sent[v] - returns_seen[1][v]);
+        returns_total[2][v] += 8'(far.tx_credit.returned[v] - returns_seen[2][v]);
+        returns_seen[0][v] = far.tx_credit.grant[v];
+        returns_seen[1][v] = far.tx_credit.sent[v];
+        returns_seen[2][v] = far.tx_credit.returned[v];
+        returns_sent_history[v][cycle % 2048] = returns_total[1][v];
+        returns_back_history[v][cycle % 2048] = returns_total[2][v];
+
+        // Frames waiting at the far node must move
+        if (far.source[v].size() == 0 || sink.dest_frames[v] != returns_frames[v]) begin
+          returns_progress[v] = cycle;
+          returns_frames[v] = sink.dest_frames[v];
+        end else begin
+          if (int'(cycle - returns_progress[v]) > returns_wait_max)
+            returns_wait_max = int'(cycle - returns_progress[v]);
+          if (cycle - returns_progress[v] > RETURNS_STALL && !returns_stalled[v]) begin
+            returns_stalled[v] = 1;
+            fail($sformatf("VC %0d: %0d words wait at the far node and no frame of the VC has left m_axis for %0d cycles (VC_STATUS promised at last read %0d, far node credit %0d: G %0d S %0d R %0d)",
+                           v, far.source[v].size(), RETURNS_STALL, returns_last_promised[v], far.tx_credit.credit(v),
+                           far.tx_credit.grant[v], far.tx_credit.sent[v], far.tx_credit.returned[v]));
+          end
+        end
+      end
+
+      // Slots promised against the far node's credit: its grant RETURNS_LAG cycles after the read, its
+      // frames and returned count RETURNS_LAG cycles before it
+      while (returns_checks.size() != 0 && returns_checks[0].due <= cycle) begin
+        returns_check_t check;
+        int             bound;
+        check = returns_checks.pop_front();
+        bound = int'(returns_total[0][check.vc] - check.sent - check.returned);
+        returns_judged++;
+        if (check.promised - bound > returns_excess)
+          returns_excess = check.promised - bound;
+        if (check.promised > bound && !returns_overpromised[check.vc]) begin
+          returns_overpromised[check.vc] = 1;
+          fail($sformatf("VC_STATUS %0d shows %0d receive slots promised, the far node holds at most %0d credits for the VC (G %0d, and S %0d and R %0d from %0d cycles before the read, counted from the start of the watch)",
+                         check.vc, check.promised, bound, returns_total[0][check.vc], check.sent, check.returned,
+                         RETURNS_LAG));
+        end
+      end
+    end
+
+  // The node sends nothing, so its transmit credit can only lag the far node's count of it
+  task automatic returns_sweep();
+    logic [31:0]    status;
+    longint         start;
+    int             granted;
+    returns_check_t check;
+    while (returns_sweeping)
+      for (int v = 0; v < NUM_VC; v++) begin
+        start = cycle;
+        check.vc = v;
+        check.sent = returns_sent_history[v][(start - RETURNS_LAG) % 2048];
+        check.returned = returns_back_history[v][(start - RETURNS_LAG) % 2048];
+        granted = far.rx_credit.outstanding(v);
+        reg_read(REG_VC_STATUS + 4 * v, status);
+        if (far.rx_credit.outstanding(v) > granted)
+          granted = far.rx_credit.outstanding(v);
+        if (int'(status[7:0]) > granted && !returns_overcredited[v]) begin
+          returns_overcredited[v] = 1;
+          fail($sformatf("VC_STATUS %0d shows transmit credit %0d, the far node has %0d granted and not given back",
+                         v, status[7:0], granted));
+        end
+        check.promised = int'(status[15:8]);
+        check.due = cycle + RETURNS_LAG;
+        returns_last_promised[v] = check.promised;
+        returns_checks.push_back(check);
+      end
+  endtask
+
+  // A VC is on for three rounds and off for three, and the VCs are out of step
+  function automatic int returns_mask(input int round);
+    int mask;
+    mask = 0;
+    for (int v = 0; v < NUM_VC; v++)
+      if ((round + 2 * v) % 6 < 3)
+        mask |= 1 << v;
+    return mask;
+  endfunction
+
+  task automatic test_spliced_returns();
+    int slips;
+    int returns;
+    far.grant_pool = 1;
+    far.queue_words = 16;
+    bring_up();
+    traffic(1, 0, returns_mask(0), 1, 4);
+    cycles(1000);
+    for (int v = 0; v < NUM_VC; v++) begin
+      returns_progress[v] = cycle;
+      returns_frames[v] = sink.dest_frames[v];
+      returns_seen[0][v] = far.tx_credit.grant[v];
+      returns_seen[1][v] = far.tx_credit.sent[v];
+      returns_seen[2][v] = far.tx_credit.returned[v];
+      returns_total[0][v] = int'(far.tx_credit.grant[v]);
+      returns_total[1][v] = int'(far.tx_credit.sent[v]);
+      returns_total[2][v] = int'(far.tx_credit.returned[v]);
+    end
+    returns_watch = 1;
+    cycles(RETURNS_LAG);
+    returns_sweeping = 1;
+    fork
+      returns_sweep();
+    join_none
+
+    // Byte slips of lane 1 while the VCs take turns, on past a fault of the transmit credit
+    slips = 0;
+    for (int round = 0; round < RETURNS_SLIPS && returns_overpromised == 0 && returns_stalled == 0; round++) begin
+      far.traffic_vc_mask = returns_mask(round + 1);
+      lane_byte_shift[1] = !lane_byte_shift[1];
+      link_hit_left[0] = CLOCK_SLIP_SETTLE;
+      far.report_watch[0] = 0;
+      slips++;
+      cycles(SPLICE_PERIOD);
+    end
+    returns_sweeping = 0;
+    cycles(RETURNS_LAG + 200);
+    returns_watch = 0;
+    if (returns_judged == 0)
+      fail("no read of VC_STATUS was judged");
+    returns = 0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      returns += far.vc_returns[v];
+      if (far.vc_returns[v] == 0)
+        fail($sformatf("VC %0d never gave credit back", v));
+    end
+    $display("FIGURE spliced_returns_slips %0d", slips);
+    $display("FIGURE spliced_returns_returns %0d", returns);
+    $display("FIGURE spliced_returns_promise_excess %0d", returns_excess);
+    $display("FIGURE spliced_returns_wait_max %0d", returns_wait_max);
+    $display("spliced returns: %0d reads of VC_STATUS judged", returns_judged);
+
+    drain();
+    cycles(RETURNS_SETTLE);
+    wait_links_up(2'b11);
+    credit_agree_check("after the slips with credit returns");
+  endtask
+
   // Watchdog
   initial begin
     longint limit;
@@ -3568,6 +4482,14 @@ module sfn_bench
       "short_frames_lost_word": test_short_frames(1);
       "contention": test_contention();
       "test_mode":  test_test_mode();
+      "spliced_words": test_spliced_words();
+      "short_retry": test_short_retry();
+      "sent_counts": test_sent_counts();
+      "lane_livelock": test_lane_livelock();
+      "fill_level": test_fill_level();
+      "lock_drop": test_lock_drop();
+      "code_error_once": test_code_error_once();
+      "spliced_returns": test_spliced_returns();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     credit_judge_end();

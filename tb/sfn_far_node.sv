@@ -419,6 +419,77 @@ module sfn_far_node
   int          return_checks_dropped;
   int          return_outstanding_min;
 
+  // RETURN_ACK copies that the node may have missed. The node takes a count only when the other link
+  // confirms it, or a second count from the same link while the other is down, so a copy that this side
+  // spoilt, or that left on a link within RETURN_PATH cycles before or during a hit by a disturbance,
+  // leaves the node waiting for the next intact copy on that link. Until one has left and RETURN_ROUND
+  // cycles have passed, no evidence of that VC counts as taken.
+  localparam int RETURN_PATH = 64;
+  longint      ack_copy_cycle [2][8];
+  bit          ack_doubt [2][8];
+  longint      ack_intact_cycle [2][8];
+  int          ack_doubts;
+
+  function automatic void return_ack_copy(input int l, input int v, input bit spoilt);
+    ack_copy_cycle[l][v] = rx_cycle;
+    if (spoilt || (hit_cycle[l] > 0 && rx_cycle - hit_cycle[l] <= 1)) begin
+      if (!ack_doubt[l][v])
+        ack_doubts++;
+      ack_doubt[l][v] = 1;
+      ack_intact_cycle[l][v] = -1;
+    end else if (ack_doubt[l][v] && ack_intact_cycle[l][v] < 0)
+      ack_intact_cycle[l][v] = rx_cycle;
+  endfunction
+
+  // Every receive cycle: a hit that follows a copy closely, and the end of a doubt
+  function automatic void return_ack_doubt_tick();
+    for (int l = 0; l < 2; l++)
+      for (int v = 0; v < 8; v++) begin
+        if (ack_copy_cycle[l][v] >= 0 && hit_cycle[l] > 0 && hit_cycle[l] >= ack_copy_cycle[l][v] &&
+            hit_cycle[l] - ack_copy_cycle[l][v] <= RETURN_PATH) begin
+          if (!ack_doubt[l][v])
+            ack_doubts++;
+          ack_doubt[l][v] = 1;
+          ack_intact_cycle[l][v] = -1;
+        end
+        if (ack_doubt[l][v] && ack_intact_cycle[l][v] >= 0 && rx_cycle - ack_intact_cycle[l][v] >= RETURN_ROUND)
+          ack_doubt[l][v] = 0;
+      end
+  endfunction
+
+  function automatic void return_ack_doubt_reset();
+    for (int l = 0; l < 2; l++)
+      for (int v = 0; v < 8; v++) begin
+        ack_copy_cycle[l][v] = -1;
+        ack_doubt[l][v] = 0;
+        ack_intact_cycle[l][v] = -1;
+      end
+  endfunction
+
+  // With spoil_apart set, this side holds a RETURN or RETURN_ACK that it is to spoil until the link's frame
+  // has ended, so that it fails no frame of its own. A word of the node that arrives inside a frame is
+  // spoilt only when no frame of the node has had a word spoilt on the other link in the last SPOIL_APART
+  // cycles, and otherwise the next word of its kind is. The two copies of a frame pass within a frame
+  // length and the skew of the links, so one copy of every frame arrives intact. Both copies spoilt would
+  // leave the frame to a retry timeout, because a NACK that arrives while its frame is still being sent
+  // is ignored.
+  localparam int SPOIL_APART = 256;
+  bit          spoil_apart = 0;
+  longint      spoil_frame_cycle [2] = '{-100000, -100000};
+
+  function automatic bit spoil_held(input int l, input int left);
+    return spoil_apart && left > 0 && sending[l];
+  endfunction
+
+  function automatic bit node_spoil_allowed(input int l);
+    if (!spoil_apart || !in_frame[l])
+      return 1;
+    if (rx_cycle - spoil_frame_cycle[1 - l] < SPOIL_APART)
+      return 0;
+    spoil_frame_cycle[l] = rx_cycle;
+    return 1;
+  endfunction
+
   // Far transmit clock
   // Edges are placed from a running sum, because a half period such as 5.0005 ns rounds to whole picoseconds
   // at every relative delay and would move the clock by 100 ppm.
@@ -822,6 +893,17 @@ module sfn_far_node
     lane_seen_init2[n] = 0;
   endfunction
 
+  // A lane sent to RESET by lane_restart stays there for lane_hold of its own cycles when that is
+  // above 16, and the hold is used up when the lane leaves RESET
+  int lane_hold [4] = '{0, 0, 0, 0};
+
+  function automatic bit lane_held(input int n);
+    if (lane_count[n] < lane_hold[n])
+      return 1;
+    lane_hold[n] = 0;
+    return 0;
+  endfunction
+
   function automatic void lane_step(input int n, input bit present, input logic [17:0] word);
     word_kind_t kind;
     if (lane_restart[n]) begin
@@ -838,7 +920,7 @@ module sfn_far_node
     lane_count[n]++;
     case (lane_state[n])
       STATE_RESET: begin
-        if (lane_count[n] >= 16) begin
+        if (lane_count[n] >= 16 && !lane_held(n)) begin
           lane_state[n] = STATE_STARTED;
           lane_count[n] = 0;
           lane_run[n] = 0;
@@ -1204,6 +1286,7 @@ module sfn_far_node
     end
     for (int v = 0; v < 8; v++)
       returned_known[v] = 0;
+    return_ack_doubt_reset();
   endfunction
 
   function automatic void credit_ack_seen(input int l, input logic [7:0] seq);
@@ -1271,10 +1354,11 @@ module sfn_far_node
   // RETURN_ACK and RETURN words go out after FCTs and ahead of frames
   function automatic bit credit_word(input int l, output logic [35:0] word);
     for (int v = 0; v < NUM_VC; v++)
-      if (return_ack_pending[l][v]) begin
+      if (return_ack_pending[l][v] && !spoil_held(l, corrupt_return_ack[l])) begin
         return_ack_pending[l][v] = 0;
         return_acks_sent[l]++;
         word = return_ack_word(v[2:0], tx_credit.returned[v]);
+        return_ack_copy(l, v, corrupt_return_ack[l] > 0);
         if (corrupt_return_ack[l] > 0) begin
           corrupt_return_ack[l]--;
           word[16] = ~word[16];
@@ -1285,7 +1369,7 @@ module sfn_far_node
         return 1;
       end
     for (int v = 0; v < NUM_VC; v++)
-      if (return_pending[l][v]) begin
+      if (return_pending[l][v] && !spoil_held(l, corrupt_return[l])) begin
         return_pending[l][v] = 0;
         returns_sent[l]++;
         word = return_word(v[2:0]);
@@ -1305,7 +1389,7 @@ module sfn_far_node
     if (word[35:32] != 4'b0001 || word[7:0] != K_FCT)
       return word;
     vc = word[10:8];
-    if (word[15:14] == 2'b01 && corrupt_node_return[l] > 0) begin
+    if (word[15:14] == 2'b01 && corrupt_node_return[l] > 0 && node_spoil_allowed(l)) begin
       corrupt_node_return[l]--;
       word[16] = ~word[16];
     end
@@ -1316,7 +1400,7 @@ module sfn_far_node
     end
     if (word[15:14] != 2'b10)
       return word;
-    if (corrupt_node_return_ack[l] > 0) begin
+    if (corrupt_node_return_ack[l] > 0 && node_spoil_allowed(l)) begin
       corrupt_node_return_ack[l]--;
       word[16] = ~word[16];
       return word;
@@ -1425,6 +1509,7 @@ module sfn_far_node
   function automatic void credit_tick();
     logic [7:0] due;
     due = rx_credit.return_due();
+    return_ack_doubt_tick();
     for (int v = 0; v < NUM_VC; v++)
       if (due[v]) begin
         return_pending[0][v] = 1;
@@ -1445,7 +1530,8 @@ module sfn_far_node
       end else if (settled_from[l] < 0)
         settled_from[l] = rx_cycle;
       for (int v = 0; v < 8; v++) begin
-        while (evidence_cycle[l][v].size() != 0 && rx_cycle - evidence_cycle[l][v][0] >= RETURN_ROUND) begin
+        while (evidence_cycle[l][v].size() != 0 && rx_cycle - evidence_cycle[l][v][0] >= RETURN_ROUND &&
+               !ack_doubt[0][v] && !ack_doubt[1][v]) begin
           if (seq_distance(evidence_count[l][v][0], returned_known[v]) < 8'd128)
             returned_known[v] = evidence_count[l][v][0];
           void'(evidence_cycle[l][v].pop_front());
@@ -1478,6 +1564,9 @@ module sfn_far_node
              return_acks_sent[1], return_acks_received[0], return_acks_received[1], credits_given_back, credits_freed);
     $display("far node credit return: %0d RETURNs of the node judged against its next FCT (least bound %0d, highest use bound %0d), %0d left undecided, %0d repeats judged against the window",
              return_checks, return_outstanding_min, return_bound_max, return_checks_dropped, return_repeats);
+    if (ack_doubts != 0)
+      $display("far node credit return: %0d RETURN_ACK copies that the node may have missed held back the evidence of their VC",
+               ack_doubts);
     if (credit_fault != "")
       $display("far node credit return: fault %s %0s", credit_fault, credit_fault_done ? "injected" : "never injected");
   endfunction
@@ -1492,6 +1581,8 @@ module sfn_far_node
     return_outstanding_min = 256;
     return_bound_max = 0;
     return_repeats = 0;
+    ack_doubts = 0;
+    return_ack_doubt_reset();
     for (int v = 0; v < 8; v++)
       last_frame_end[v] = -100000;
     for (int l = 0; l < 2; l++) begin

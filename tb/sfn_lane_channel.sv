@@ -35,6 +35,8 @@ module sfn_lane_channel
   logic [63:0] tags [$];
   logic [63:0] tag;
   logic [17:0] previous;
+  int          swap_count = 0;
+  logic [17:0] swap_word = 18'h0;
 
   always @(posedge far_clk) begin
     queue.push_back({word_k, word_data});
@@ -77,6 +79,13 @@ module sfn_lane_channel
     end
     if (code_errors && lane_kind(word) == WORD_IDLE) begin
       word[7:0] = 8'hF7;
+      disturbances++;
+    end
+
+    // Next IDLE replaced once by swap_word, set with swap_count
+    if (swap_count > 0 && lane_kind(word) == WORD_IDLE) begin
+      word = swap_word;
+      swap_count--;
       disturbances++;
     end
     if (byte_shift) begin
