@@ -171,6 +171,9 @@ Each must therefore stay low for at least three cycles of its clock while that c
 After ``core_rst_n`` releases, ``s_axis_tready`` stays low for one more cycle, and NODE_STATUS shows when the core domain is ready for management writes.
 ``tx_clk0`` to ``tx_clk3`` are held low from two ``core_clk`` cycles after ``core_rst_n`` falls until about three cycles after it rises, and at power-up until the first release of ``core_rst_n``. Outside those times they forward every edge of ``core_clk``.
 ``rx_lockN`` is the deserializer's bit lock, taken as an asynchronous level.
+Every low pulse of at least 1 ns is a lane reset, wherever it falls between clock edges, and gives LANE_DOWN (and LINK_DOWN if the link was up) with nothing else.
+The 1 ns covers the least reset pulse of the flip-flops in the slow corner (0.17 to 0.85 ns for input slews up to 0.5 ns).
+A shorter pulse may be taken as a lane reset, be ignored, or reset the lane's ``rx_clkN`` side alone, which then shows as LANE_DOWN with EB_OVERFLOW.
 In functional mode the chip must hold ``test_mode`` and ``scan_en`` low.
 
 Port timing

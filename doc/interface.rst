@@ -215,6 +215,7 @@ Link behaviour
 This is what a far node sees on each link, and what it must do for the node to work.
 
 * Lane initialization: a lane sends INIT1 in RESET (at least 16 cycles) and STARTED.
+  This node's RESET lasts 128 cycles, longer than the round trip of the harness (Birdwing-SFN specification, Lane initialization), and a far lane may keep 16.
   Two INIT1 or INIT2 words in a row move it to CONNECTING, where it sends INIT2.
   Four INIT2 words in a row, or an IDLE, ALIGN or SKIP word after at least one INIT2, move it to ACTIVE.
   STARTED and CONNECTING return to RESET after 4096 cycles without progress.
@@ -223,6 +224,7 @@ This is what a far node sees on each link, and what it must do for the node to w
 * Every frame is sent on both links under one sequence number.
   A link replays from the frame that a NACK names, or from the oldest unacknowledged frame if that one is already acknowledged.
   It replays from the oldest unacknowledged frame after ``RETRY_TIMEOUT`` cycles without an acknowledgment while frames are outstanding, and after it comes back up.
+  After a timeout the count starts again when the first frame of the replay starts, so frames leave at every value of ``RETRY_TIMEOUT``, 0 included.
 * A received frame with a good CRC and D = 0 is accepted, whichever link brought it first, if its VC has a receive pool slot and the node's accept queue has a free entry; otherwise it counts as a gap.
   D is taken against the expected number E when the merge decides the frame, and the merge accepts one frame per cycle, link 0 first.
   Every frame that the far node sends within its credit, of any length from 1 to 64 words and on any mix of VCs, finds both and is accepted at its first offer whose CRC is good and whose sequence number is E when the merge decides it.
@@ -245,15 +247,20 @@ This is what a far node sees on each link, and what it must do for the node to w
 * A VC may start a frame only while the sender holds a credit for it.
   The node grants one receive slot to every VC at reset and grants the rest of its 16 slots as FCTs, a shared slot only to a VC whose accepted frames show that it uses what it holds, and first to the VC whose use shows the most (Throughput).
   The FCT of every changed VC is sent on both links, and every VC's FCT is sent again on each link at least every 1024 cycles.
-  A sender takes an FCT only if its count is ahead of the last one by 1 to 127.
+  A sender moves its grant count for a VC only as far as FCT counts from both links agree, or two counts from one link while the other link is down.
+  Here a link counts as up while it is up and the node takes its words (above).
+  For each VC and link it keeps the last count from that link that was ahead of the grant count by 1 to 127 when it came.
+  On such a count it moves to the lesser of that count and the kept count of the other link, or of its own link while the other link is down, if the kept count is ahead too. Counts of one VC from both links in one cycle confirm each other.
+  With both links up the copy on the other link confirms an FCT within the links' skew. If one copy is lost, the count is taken when that link brings the next FCT of the VC or its refresh. A link's kept counts are dropped while it is down, so after it comes back up the grant can lag until that link brings a new FCT of the VC.
 * Credit return: a node sends RETURN for a VC on both links when the VC holds more slots, in use or promised and its own slot included, than its bound (Throughput), has no slot in use and more than one credit outstanding, and again at every window end while that lasts.
   A VC that has stopped at full rate gets it 238 to 750 cycles after its last accepted frame at ``NUM_VC`` = 8, 169 to 681 at 4 and 131 to 613 at 2, once its frames have left ``m_axis``.
   A trickling VC with P above 512 can get one between any two of its frames.
   The far node gives up all but one of its credits for the VC if no word of that VC waits, and answers with RETURN_ACK carrying its returned count on both links in every case. It sends the RETURN_ACK of every VC that has returned credit again with its FCT refresh.
-  The node frees as many shared slots as the count moved, taking it only when it is 1 to 127 ahead of the last one.
-* Releases: the link words and the sender's rules of release 2.0 are those of releases 1.0 and 1.1, so a node of any of these releases works with a far node of any other.
+  The node takes RETURN_ACK counts by the rule for FCT counts above, with the last count taken in place of the grant count, and frees as many shared slots as the count moved, never more than the VC has outstanding.
+  Until a RETURN_ACK is confirmed the VC's credit shows as outstanding, so a RETURN can repeat at a window end in that time.
+* Releases: the link words of release 2.1 are those of releases 1.0, 1.1 and 2.0. Release 2.1 takes an FCT or RETURN_ACK count only when a count from the other link, or a second one from the same link while the other is down, confirms it (above). This asks nothing new of the far node, since every release sends each FCT and RETURN_ACK on both links and repeats them with its refresh. The other sender's rules are unchanged, so a node of any of these releases works with a far node of any other.
   What a node refuses is decided by its own receive path.
-  A node of release 2.0 accepts every frame sent to it within credit, as above.
+  A node of release 2.0 or 2.1 accepts every frame sent to it within credit, as above.
   A far node of release 1.0 or 1.1 still refuses, as a gap, short frames that this node sends to it within its credit behind the copy of a long frame, and this node replays them (Throughput, Short frames).
 
 Outcomes where requests meet
@@ -423,6 +430,7 @@ The domain column says which reset clears the register: core registers are clear
      - [15:0] duplicates discarded on link L
 
 RC counters saturate at ``0xFFFF``.
+NACKS_SENT and FRAMES_SENT count a NACK or end word when it leaves on the link, so a word dropped because the link went down counts nothing.
 Flags set on the event and clear on a write of 1.
 IRQ_STATUS and ``irq`` follow the flags and masks one cycle later.
 

@@ -100,9 +100,11 @@ It clears the input register, the comma aligner, the elastic buffer entries and 
 The base reset comes from the core reset alone and clears only the write pointer and the code error count.
 Both are Gray counters whose every change is a single bit, and because a lane reset leaves them alone, a lost lane clock can never make them jump.
 
-On the core side the lane reset is seen as ``lane_clear``: ``rx_lockN`` through a two-flop synchronizer, ORed with LANE_RESET, registered.
-It clears the read side synchronously.
-The read side then sets its read pointer to the synchronized write pointer (fill 0), passes nothing, and starts reading when the fill reaches 2.
+On the core side a low ``rx_lockN`` resets a pair of ``core_clk`` flip-flops at once, which hold it until two edges after it rises, so a pulse that falls between two edges is kept too.
+A second two-flop synchronizer takes their output, because it changes asynchronously, and the result is ORed with LANE_RESET and registered as ``lane_clear``.
+The read side stops in the cycle in which the synchronized clear shows, one cycle before ``lane_clear``, sets its read pointer to the synchronized write pointer (fill 0), passes nothing, and starts reading when the fill reaches 2.
+A stopped writer empties the buffer at most a cycle before the clear shows, so a stop of the read side is reported as EB_OVERFLOW one cycle late, and not at all if the clear has shown by then.
+A word whose buffer write the lane reset struck can reach the read side in the cycle before the clear shows, and ``multilane`` passes no aligned word in a cycle in which either lane presents none.
 A lane reset therefore never passes a stale word on, and the lane status reads its reset value while it lasts.
 
 In ``test_mode`` every domain reset comes from its port through a bypass around the synchronizer, and ``rx_lockN``, LANE_RESET and every other internal reset source are gated off.
@@ -147,7 +149,7 @@ Only the write pointer crosses, as four bits of Gray code (three address bits an
 The entries are read in ``core_clk`` at the synchronized pointer, so they are stable for at least one cycle before they are read.
 
 The read side reads one word per cycle while it runs and keeps the fill (synchronized write pointer minus read pointer) between 1 and 3 around a target of 2.
-It raises EB_OVERFLOW from its own fill when that reaches 6 or falls to 0, stops, and waits for the fill to reach 2 again.
+It stops when its fill reaches 6 or falls to 0, raises EB_OVERFLOW unless a lane reset explains the stop (Resets), and waits for the fill to reach 2 again.
 Clock compensation takes place only on SKIP words, as ``multilane`` decides for both lanes of a link.
 To drop, the read side consumes the SKIP and the word after it in one cycle and presents the second.
 To repeat, it presents the SKIP and leaves the read pointer where it is.
@@ -156,7 +158,9 @@ Lane initialization
 ~~~~~~~~~~~~~~~~~~~
 
 ``lane_ctrl`` runs the state machine of the interface document in ``core_clk`` on the words that the read side presents.
-RESET lasts at least 16 cycles and leaves when the lane is not cleared, its link is enabled and AUTO_START or LANE_START is set.
+RESET lasts 128 cycles and leaves when the lane is not cleared, its link is enabled and AUTO_START or LANE_START is set.
+It must outlast the round trip to the far lane, so that every word the far lane sent before our INIT1 reset it has arrived before STARTED looks for INIT1 and INIT2 again.
+With 32 cycles of harness each way, 9 cycles from the port to the state register at each end (input register, buffer write, 3 of synchronizer, 3 of fill, state register) and 1 to the output register, the round trip is ``2 * (32 + 9 + 1) = 84`` cycles, and 128 leaves 44 cycles for a far node with longer pipelines.
 The transmit word is INIT1 in RESET and STARTED, INIT2 in CONNECTING, and the word from ``multilane`` in ACTIVE.
 The timeout of STARTED and CONNECTING is 4096 cycles.
 
@@ -176,10 +180,14 @@ Deskew
 ~~~~~~
 
 Each lane has a deskew queue of six words.
-After an ALIGN reaches the head of one lane, that lane waits, and its queue fills, until ALIGN reaches the head of the other; both then leave together.
+Once both lanes are level (Clock compensation), an ALIGN that reaches the head of one lane makes that lane wait, and its queue fill, until ALIGN reaches the head of the other; both then leave together.
 From then on both queues are read in every cycle, and a lane that lags passes straight through its deskew register.
+A repeat ordered for one lane alone (Clock compensation) delays that lane's words by one, and the deskew moves with it at that SKIP.
+If the repeating lane passes straight through, the other lane waits one word longer from its own SKIP on, and starts to read its queue if it passed straight through as well.
+If the repeating lane reads its queue, it steps over the doubled SKIP in the cycle in which the other lane consumes its SKIP, and passes straight through once it no longer waits.
+Either way the two SKIPs stay in one link word, so no word is lost, doubled or split.
 The queue depth covers four words of harness skew, one word of synchronizer uncertainty and one word of fill band (see the derivation below).
-When ALIGN words no longer arrive in the same cycle at both heads, or a queue overflows, DESKEW_ERROR is raised and deskew starts again.
+When ALIGN words no longer arrive in the same cycle at both heads, a queue overflows, or a lane that already waits six words has to wait one longer, DESKEW_ERROR is raised and deskew starts again.
 The link is up while both lanes are ACTIVE and deskewed.
 The aligned word register holds the deskewed 32-bit word with its four K flags.
 ALIGN, SKIP, IDLE and INIT words stop there, and every other word goes to ``dlink``.
@@ -192,9 +200,19 @@ Compensation is a link decision, so that the lanes never slip against each other
 ``multilane`` counts the SKIP words that each lane's read side consumes, modulo 4.
 When both fills are 3 or more, or either is 4 or more, it orders a drop; when either fill is 1 or less, a repeat.
 A repeat waits for the lower lane, because a fill of 0 already stops the read side.
-Before deskew each lane is brought to fill 2 on its own next SKIP, orders are cancelled at every ALIGN pair and whenever deskew is lost, and the SKIP counts restart at each ALIGN pair.
+Before deskew each lane is brought to fill 2 on its own next SKIP.
+A lane counts as level when its read side starts, at fill 2, and after a SKIP that it passes at fill 2 or drops at fill 3, and no longer after any other SKIP or once its fill leaves 1 to 3.
+Deskew starts only while both lanes are level and their fills are within one, so the two fills are at most one apart when the lanes lock, whatever the fills did before.
+Orders are cancelled at every ALIGN pair and whenever deskew is lost, and the SKIP counts restart at each ALIGN pair.
 The order names SKIP number ``max(count0, count1) + 1``, which neither lane has passed, and each lane carries it out when it reaches that SKIP.
 SKIP words are 256 cycles apart and the skew is at most six words, so the number is never ambiguous.
+Once deskewed, a lane clock that stands still for a cycle, or a phase step of one lane clock, moves that lane's fill against the other without moving its words, and a joint order keeps such a difference.
+So when the fills are two or more apart and no order is open, ``multilane`` orders a repeat for the lower lane alone, ahead of any joint order, and the deskew follows it (Deskew).
+For example, fills of 1 and 3 become 2 and 3 at the next SKIP, where joint orders alone would take them to 2 and 4 and back to 1 and 3 for ever.
+An order is open from the cycle in which it is named until each lane has carried it out or, for a one-lane order, has passed the SKIP that it names.
+The two fills can read two apart for a few cycles between the two lanes' executions of a joint order, and that transient therefore never starts a one-lane order.
+A stop still empties the buffer and raises EB_OVERFLOW when it takes a lane's fill down by two before that lane's next SKIP together with the drift of a slow far clock, that is, when it comes while the fill stands at 1 or shortly before a drift step from 2 to 1.
+At 100 ppm such a drift step comes once in 10,000 cycles, and the repeat that answers it follows at the next SKIP, up to 256 cycles later.
 
 Data link layer
 ---------------
@@ -246,6 +264,7 @@ Ending the frame this way keeps words of a reused slot out of any frame, because
 A NACK S with S in ``[rel, rd)`` sets ``rd = S`` after the current frame ends; with S before ``rel`` it sets ``rd = rel``; with S at or after ``rd`` it is ignored.
 A NACK that names the frame being sent, arriving in mid-frame, is judged against ``rd`` before ``rd`` moves on, so it is ignored.
 After RETRY_TIMEOUT cycles with frames outstanding on an up link and no release, and whenever the link comes up, ``rd`` is set to ``rel``.
+The retry timer then holds at 0 until the replay's first SOF is picked, because a timeout during the four cycles that the emptied read queue takes to refill would empty it again, and values of RETRY_TIMEOUT below 4 would then stop the link for good.
 
 ACK, NACK, FCT, RESTART_ACK, RETURN and RETURN_ACK words wait in single-entry registers and go out between any two words, ahead of frame words.
 A new ACK or FCT for the same VC replaces the waiting one, since the counts are cumulative.
@@ -411,7 +430,18 @@ Frames of one VC leave in order, VCs are served round robin, and a frame leaves 
 
 The sender keeps for each VC the grant count G (from FCT) and the count of frames handed to the copy S.
 Its credit is ``(G - S - R) mod 256``, R being the credit it has given back (Credit return).
-An FCT from either link with a count ahead of G by 1 to 127 sets G, so copies on both links and repeats are harmless.
+G moves only as far as FCT counts from both links agree, because an FCT's count and check byte lie on the upper lane alone and a count made of two link words' halves passes the 8-bit check once in 256 (for example while the upper lane is a byte or a word out of step after a slip or a skew change).
+For each VC and each link the sender keeps the last count from that link that was 1 to 127 ahead of G when it came.
+An FCT whose count is 1 to 127 ahead of G sets G to the lesser of that count and the kept count of the other link, if that one is ahead of G too, and then becomes its own link's kept count.
+While the other link is down, the kept count of its own link takes the other link's place.
+When both links bring a count of one VC that is ahead in the same cycle, the two confirm each other and G moves to the lesser.
+For this rule a link is up while ``link_up`` is set and the link is ``heard`` (Node restart), since the data link layer takes no word from it otherwise. A link's kept counts are dropped in the cycle after it goes down, because G moves on without them and after a wrap of 256 an old one would look ahead again, and all of them are dropped at reset and restart.
+
+Made-up counts come from one lane of one link. With both links up a made-up count is therefore only ever paired with a count that the far node sent on the other link, so G never passes a grant of the far node, however many made-up words one link brings.
+With one link up, G is at most a count that the far node sent unless two made-up counts follow each other for one VC. A splice that repeats exactly, such as the far node's back-to-back refresh of every VC with one count, which gives the same made-up value at every slip, can meet that condition, and this is the remaining limit of the rule.
+Copies and repeats are harmless. With both links up the copy on the other link confirms an FCT within the links' skew. If one copy is lost, G waits for the next FCT of the VC on that link or its refresh, and after a link comes back up G can lag until that link brings a new FCT of the VC.
+The K character and P of a link control word are one lane word of the lower lane, and a byte slip of that lane puts a K flag on byte 1, which is a code error, so ACK, NACK, RESTART and RETURN, whose Q is fixed by P, can only fail their check.
+The echo of a RESTART_ACK lies in Q as well, outside its check byte, and it is not confirmed. A spliced RESTART_ACK whose Q comes from another RESTART_ACK of the same P gives back an echo that the far node sent, so a made-up echo needs a word whose Q passes the check by chance, and it matters only while a restart exchange runs, when it could end the node's restarting early. This stays a limit.
 
 Receive
 ~~~~~~~
@@ -517,8 +547,8 @@ The receiver keeps for each VC the last returned count it has taken, R', next to
   The wait ends at an accept of the VC, at a RETURN_ACK after which the VC has a slot in use or at most one credit outstanding, at the end of every window and at a restart, so the RETURN repeats every 512 cycles while it is due.
 * A sender that takes RETURN for a VC gives up all but one of its credits for that VC, adding ``credit - 1`` to R, if the credit is above 1 and no word of that VC is in its transmit ring or being handed to the copy.
   It then sends RETURN_ACK with R on both links, whether R moved or not. A RETURN on both links in one cycle counts once.
-* The receiver takes a RETURN_ACK whose count is 1 to 127 ahead of R' and lowers the VC's outstanding credit by the difference, which frees that many shared slots. A count equal to R' or behind it is a copy or a repeat and changes nothing.
-  When both links bring one in a cycle, the count further ahead is taken. A difference above the VC's outstanding credit lowers it to 0 and raises CREDIT_OVERFLOW, which the rules never allow.
+* The receiver takes RETURN_ACK counts by the rule for FCT counts at the sender (Transmit), with R' in place of G. It keeps for each VC and link the last count that was 1 to 127 ahead of R', moves R' to the lesser of a new such count and the other link's kept count (its own link's while the other is down), and lowers the VC's outstanding credit by the difference, which frees that many shared slots. A count equal to R' or behind it is a copy or a repeat and changes nothing.
+  Until a RETURN_ACK is confirmed the credit stays outstanding, so a RETURN can repeat at a window end meanwhile. A difference above the VC's outstanding credit lowers it to 0 and raises CREDIT_OVERFLOW, which the rules never allow.
 * RETURN_ACK waits in a single-entry register per VC, like FCT, and the count is read when the word goes out. RETURN waits in a register per VC too.
   The RETURN_ACK of every VC that has given back credit since the latest reset or restart goes out again on both links with the FCT refresh every 1024 cycles. A flag per VC records this, because R itself comes back to 0 after 256 credits given back.
   The two words go after FCT in the order of waiting words, and neither is sent while the node is ``restarting`` or ``holding``.
@@ -879,7 +909,8 @@ Both receive frame buffers are read through ``vc_rx``'s copy, and only one copy 
      input  logic ev_tdest_invalid
    );
 
-A lane's CODE_ERROR event is the OR of its ``lane_rx`` event and, for the lane's link, of ``dlink``'s code error event on its lower lane.
+A lane's CODE_ERROR event is its ``lane_rx`` event, ORed on the lower lane of each link with ``dlink``'s code error event, which is raised only for a link control word whose check byte fails.
+A K flag or an unknown K character in a lane word is counted by ``lane_rx`` alone, so one bad lane word counts once. An IDLE or other lane control word on the upper lane beside a word of the lower lane is no code error and is not counted, and the two events of one lane never come from the same link word.
 CREDIT_OVERFLOW of link L is ``vc_rx``'s event for a frame accepted from link L, or for a RETURN_ACK from link L that returns more credit than the VC has outstanding.
 
 Wrappers
