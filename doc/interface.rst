@@ -430,7 +430,7 @@ The domain column says which reset clears the register: core registers are clear
      - [15:0] duplicates discarded on link L
 
 RC counters saturate at ``0xFFFF``.
-NACKS_SENT and FRAMES_SENT count a NACK or end word when it leaves on the link, so a word dropped because the link went down counts nothing.
+NACKS_SENT and FRAMES_SENT count a NACK or end word when the multi-lane layer takes it for the link, so a word dropped because the link went down counts nothing. A word taken in the two cycles after a lane of the link leaves ACTIVE goes out on the partner lane alone and is still counted.
 Flags set on the event and clear on a write of 1.
 IRQ_STATUS and ``irq`` follow the flags and masks one cycle later.
 
@@ -458,7 +458,7 @@ Events
    * - NACK_RECEIVED
      - a NACK arrives on the link
    * - DESKEW_ERROR
-     - ALIGN words of the two lanes do not line up after deskew, or deskew overflows
+     - ALIGN words of the two lanes do not line up after deskew, or deskew overflows, while both lanes are ACTIVE
    * - LINK_DOWN
      - the link leaves the up state
    * - RETRY_TIMEOUT

@@ -187,7 +187,7 @@ If the repeating lane passes straight through, the other lane waits one word lon
 If the repeating lane reads its queue, it steps over the doubled SKIP in the cycle in which the other lane consumes its SKIP, and passes straight through once it no longer waits.
 Either way the two SKIPs stay in one link word, so no word is lost, doubled or split.
 The queue depth covers four words of harness skew, one word of synchronizer uncertainty and one word of fill band (see the derivation below).
-When ALIGN words no longer arrive in the same cycle at both heads, a queue overflows, or a lane that already waits six words has to wait one longer, DESKEW_ERROR is raised and deskew starts again.
+When ALIGN words no longer arrive in the same cycle at both heads, a queue overflows, or a lane that already waits six words has to wait one longer, deskew starts again, and DESKEW_ERROR is raised if both lanes are ACTIVE. A lane that is not ACTIVE, for example after a short lane reset while the far lane still sends ALIGN, takes the link down by itself and raises no DESKEW_ERROR.
 The link is up while both lanes are ACTIVE and deskewed.
 The aligned word register holds the deskewed 32-bit word with its four K flags.
 ALIGN, SKIP, IDLE and INIT words stop there, and every other word goes to ``dlink``.
@@ -202,6 +202,7 @@ When both fills are 3 or more, or either is 4 or more, it orders a drop; when ei
 A repeat waits for the lower lane, because a fill of 0 already stops the read side.
 Before deskew each lane is brought to fill 2 on its own next SKIP.
 A lane counts as level when its read side starts, at fill 2, and after a SKIP that it passes at fill 2 or drops at fill 3, and no longer after any other SKIP or once its fill leaves 1 to 3.
+The mark stays while deskewed, so a link that loses its deskew with both lanes level locks again at the next ALIGN pair.
 Deskew starts only while both lanes are level and their fills are within one, so the two fills are at most one apart when the lanes lock, whatever the fills did before.
 Orders are cancelled at every ALIGN pair and whenever deskew is lost, and the SKIP counts restart at each ALIGN pair.
 The order names SKIP number ``max(count0, count1) + 1``, which neither lane has passed, and each lane carries it out when it reaches that SKIP.
@@ -295,7 +296,7 @@ A node keeps these flags and counts:
 * ``quiet``: a count of 128 cycles, started by a restart, by leaving ``restarting`` and when ``answering`` clears, which runs in the 128 cycles after the one of the event.
   A word lives at most about 55 cycles from the far node's link layer to this node's (harness 32, receive path 15, the far node's output registers), so once ``quiet`` has run out no word sent before the event that started it can still arrive.
   The time covers two word lives, 110 cycles: a RESTART that the far node sent before it took this node's last answer or word can arrive up to a word life after that answer or word reached it, which was itself up to a word life after the event.
-  The lanes of a node that has had a core reset send INIT1 for at least 16 cycles and take at least about 60 cycles to come up again with the far node, and a link needs an ALIGN on both lanes, up to 256 cycles, so no word of a new epoch can overtake a word sent before the reset, and a link that stays up at the far node for a while after the reset goes down there before either link comes up again.
+  The lanes of a node that has had a core reset send INIT1 for at least 16 cycles (128 at this node) and take at least about 60 cycles to come up again with the far node, and a link needs an ALIGN on both lanes, up to 256 cycles, so no word of a new epoch can overtake a word sent before the reset, and a link that stays up at the far node for a while after the reset goes down there before either link comes up again.
 
 The core reset clears ``restarting``'s partners: ``answering``, ``holding`` and ``heard`` are 0 and ``quiet`` has run out.
 
@@ -320,7 +321,7 @@ The rules:
 * A node that is not ``restarting`` takes a RESTART_ACK, answer or report, on link L only if it carries ``far_epoch`` and echoes the node's own epoch, and not while ``answering`` is set and ``quiet`` runs.
   Taking it sets ``heard[L]``.
   The wait keeps out a report that the far node sent before a core reset of its own that this node has not yet seen, which can still be on the slower link when this node restarts.
-* Reports go out on every up link every 16 cycles while ``answering`` is set or ``quiet`` runs, every 1024 cycles otherwise, and every 16 cycles for 512 cycles after a link comes up, but never while ``restarting``. The far node's side of a link can come up up to 256 cycles later than this node's (it waits for an ALIGN), so a single report sent as the link comes up can be lost, and the link would then be heard only at the 1024-cycle repeat. The 16-cycle reports go on for the 128 cycles after ``answering`` clears, because the far node refuses reports during its own quiet time after leaving ``restarting``, which can end after this node has taken its first word.
+* Reports go out on every up link every 16 cycles while ``answering`` is set or ``quiet`` runs, every 1024 cycles otherwise, and every 16 cycles for 512 cycles after a link comes up, but never while ``restarting``. The far node's side of a link can come up up to 256 cycles later than this node's (it waits for an ALIGN), and a far node of this design up to about 640 cycles later when a fill must first be levelled on a SKIP (Clock compensation), so a single report sent as the link comes up can be lost, and the link would then be heard only at the 1024-cycle repeat. The 512 cycles of reports cover the first case, and in the second the link can still be heard only at that repeat, which costs time on that link and loses no frame. The 16-cycle reports go on for the 128 cycles after ``answering`` clears, because the far node refuses reports during its own quiet time after leaving ``restarting``, which can end after this node has taken its first word.
   For 1024 cycles after leaving ``restarting``, and after ``holding`` clears, the FCT of every VC also goes out on both links every 128 cycles, so that a far node that dropped the first FCTs while it was still ``restarting`` takes one soon after it has heard the link, without waiting for the 1024-cycle refresh.
 * Every other received word of the data link layer (SOF to EOS, ACK, NACK, FCT and the credit return words) is taken from link L only while ``heard[L]`` is set.
   Words that the far node sent on the slower link before it restarted can therefore never be taken.
