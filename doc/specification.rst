@@ -432,15 +432,32 @@ Frames of one VC leave in order, VCs are served round robin, and a frame leaves 
 The sender keeps for each VC the grant count G (from FCT) and the count of frames handed to the copy S.
 Its credit is ``(G - S - R) mod 256``, R being the credit it has given back (Credit return).
 G moves only as far as FCT counts from both links agree, because an FCT's count and check byte lie on the upper lane alone and a count made of two link words' halves passes the 8-bit check once in 256 (for example while the upper lane is a byte or a word out of step after a slip or a skew change).
-For each VC and each link the sender keeps the last count from that link that was 1 to 127 ahead of G when it came.
+For each VC and each link the sender keeps the last count from that link that passed its check, whether it was ahead of G or not.
 An FCT whose count is 1 to 127 ahead of G sets G to the lesser of that count and the kept count of the other link, if that one is ahead of G too, and then becomes its own link's kept count.
-While the other link is down, the kept count of its own link takes the other link's place.
+While the other link is not live, the kept count of its own link takes the other link's place.
 When both links bring a count of one VC that is ahead in the same cycle, the two confirm each other and G moves to the lesser.
-For this rule a link is up while ``link_up`` is set and the link is ``heard`` (Node restart), since the data link layer takes no word from it otherwise. A link's kept counts are dropped in the cycle after it goes down, because G moves on without them and after a wrap of 256 an old one would look ahead again, and all of them are dropped at reset and restart.
 
-Made-up counts come from one lane of one link. With both links up a made-up count is therefore only ever paired with a count that the far node sent on the other link, so G never passes a grant of the far node, however many made-up words one link brings.
-With one link up, G is at most a count that the far node sent unless two made-up counts follow each other for one VC. A splice that repeats exactly, such as the far node's back-to-back refresh of every VC with one count, which gives the same made-up value at every slip, can meet that condition, and this is the remaining limit of the rule.
-Copies and repeats are harmless. With both links up the copy on the other link confirms an FCT within the links' skew. If one copy is lost, G waits for the next FCT of the VC on that link or its refresh, and after a link comes back up G can lag until that link brings a new FCT of the VC.
+A link is live while ``link_up`` is set and the link is ``heard`` (Node restart), for 1089 to 1152 cycles after each FCT of any VC that it brings.
+The window matters when the far side of a link cannot send while its lanes stay ACTIVE, for example when the far node's receive side of that link has lost deskew.
+Its lanes then send IDLE, ALIGN and SKIP, so the link stays up and heard here, but it brings no FCT, and without the window G would wait for that link for good.
+The window is the far node's refresh period of 1024 cycles (Birdwing-SFN interface, Link behaviour) and a margin of 64 cycles for the spread of the delay between two refreshes.
+That spread is at most 57 cycles:
+
+* 6 for the word in the far node's output register, the RESTART_ACK, RESTART, NACK and ACK that go out ahead of an FCT, and an ALIGN or SKIP,
+* 1 for a far clock 100 ppm slow,
+* 32 for a harness whose length changes within its 32 cycles,
+* 18 for the lane path within its bound of 12 cycles and a deskew queue of 6 words.
+
+``vc_tx`` counts the age of each link's last FCT in steps of 64 cycles of a free-running count and ends the link's liveness at the 18th step, which gives the range above, depending on where the FCT falls in a step.
+A link's kept counts are dropped while it is not live, because G moves on without them and after a wrap of 256 an old one would look ahead again, and all of them are dropped at reset and restart.
+A link that is live again therefore confirms only with the counts that it brings from then on.
+
+Made-up counts come from one lane of one link. With both links live a made-up count is therefore only ever paired with a count that the far node sent on the other link, so G never passes a grant of the far node, however many made-up words one link brings.
+Since every count that passes its check replaces its link's kept count, a made-up count is kept only until the next count of the VC on that link.
+With one link live, G is at most a count that the far node sent unless two made-up counts follow each other for one VC. A splice that repeats exactly, such as the far node's back-to-back refresh of every VC with one count, which gives the same made-up value at every slip, can meet that condition, and this is the remaining limit of the rule.
+Copies and repeats are harmless. With both links live the copy on the other link confirms an FCT within the links' skew. If one copy is lost, G waits for the next FCT of the VC on that link or its refresh, and after a link is live again G can lag until that link brings a new FCT of the VC.
+While the far side of a live link cannot send, G waits until that side sends again or until the link stops being live, at most 1152 cycles after its last FCT, and then for one more FCT of the VC on the other link.
+A far side that has lost deskew comes up again 256 to about 640 cycles later (Node restart), and a far node of this design sends the FCTs that waited meanwhile as soon as its link is up, so that wait ends there.
 The K character and P of a link control word are one lane word of the lower lane, and a byte slip of that lane puts a K flag on byte 1, which is a code error, so ACK, NACK, RESTART and RETURN, whose Q is fixed by P, can only fail their check.
 The echo of a RESTART_ACK lies in Q as well, outside its check byte, and it is not confirmed. A spliced RESTART_ACK whose Q comes from another RESTART_ACK of the same P gives back an echo that the far node sent, so a made-up echo needs a word whose Q passes the check by chance, and it matters only while a restart exchange runs, when it could end the node's restarting early. This stays a limit.
 
@@ -548,7 +565,7 @@ The receiver keeps for each VC the last returned count it has taken, R', next to
   The wait ends at an accept of the VC, at a RETURN_ACK after which the VC has a slot in use or at most one credit outstanding, at the end of every window and at a restart, so the RETURN repeats every 512 cycles while it is due.
 * A sender that takes RETURN for a VC gives up all but one of its credits for that VC, adding ``credit - 1`` to R, if the credit is above 1 and no word of that VC is in its transmit ring or being handed to the copy.
   It then sends RETURN_ACK with R on both links, whether R moved or not. A RETURN on both links in one cycle counts once.
-* The receiver takes RETURN_ACK counts by the rule for FCT counts at the sender (Transmit), with R' in place of G. It keeps for each VC and link the last count that was 1 to 127 ahead of R', moves R' to the lesser of a new such count and the other link's kept count (its own link's while the other is down), and lowers the VC's outstanding credit by the difference, which frees that many shared slots. A count equal to R' or behind it is a copy or a repeat and changes nothing.
+* The receiver takes RETURN_ACK counts by the rule for FCT counts at the sender (Transmit), with R' in place of G and the links that the FCTs show live, since the far node refreshes RETURN_ACK with its FCTs. It lowers the VC's outstanding credit by the difference that R' moves, which frees that many shared slots. A count equal to R' or behind it is a copy or a repeat and changes nothing.
   Until a RETURN_ACK is confirmed the credit stays outstanding, so a RETURN can repeat at a window end meanwhile. A difference above the VC's outstanding credit lowers it to 0 and raises CREDIT_OVERFLOW, which the rules never allow.
 * RETURN_ACK waits in a single-entry register per VC, like FCT, and the count is read when the word goes out. RETURN waits in a register per VC too.
   The RETURN_ACK of every VC that has given back credit since the latest reset or restart goes out again on both links with the FCT refresh every 1024 cycles. A flag per VC records this, because R itself comes back to 0 after 256 credits given back.
