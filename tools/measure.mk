@@ -193,6 +193,7 @@ vc-bench:
 	      spliced_returns)        figures="spliced_returns_slips spliced_returns_returns spliced_returns_promise_excess spliced_returns_wait_max refused_within_credit retry_timeouts rx_overflow" ;; \
 	      short_retry)            figures="short_retry_0_delivery_cycles short_retry_1_delivery_cycles short_retry_2_delivery_cycles short_retry_3_delivery_cycles refused_within_credit retry_timeouts rx_overflow" ;; \
 	      sent_counts)            figures="sent_counts_rounds sent_counts_link0_nacks_sent sent_counts_link0_frames_sent sent_counts_link1_nacks_sent sent_counts_link1_frames_sent refused_within_credit retry_timeouts rx_overflow" ;; \
+	      half_link)              figures="half_link_tx_words_per_72_min refused_within_credit retry_timeouts rx_overflow" ;; \
 	      *)                      figures="no_figures_listed_for_$$t" ;; \
 	    esac; \
 	    log=$(VC_BENCH_DIR)/run_$${n}_$$t.log; \
