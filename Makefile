@@ -77,10 +77,11 @@ short-frames:
 
 # Recovery of the lanes and links after disturbances at the ports, at NUM_VC = 4 and 8: resets of
 # both ends of a lane, lane clocks that stop or drift, loss of bit lock, lane words made of two link
-# words' halves, short retry timeouts, the sent-word counters and code-error counts. Release 2.0
-# fails every case.
+# words' halves, short retry timeouts, the sent-word counters and code-error counts, and a link whose
+# far side stops sending while its lanes run. Release 2.0 fails every case but half_link, which it
+# passes because it takes an FCT count from either link alone.
 RECOVERY_TESTS := lane_livelock fill_level lock_drop code_error_once spliced_words spliced_returns short_retry \
-                  sent_counts
+                  sent_counts half_link
 
 recovery:
 	$(MAKE) vc-bench VC_BENCH_TESTS="$(RECOVERY_TESTS)" VC_BENCH_VALUES="4 8" VC_BENCH_DIR=$(BUILD)/measure/recovery

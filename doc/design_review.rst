@@ -4,12 +4,14 @@ Birdwing-SFN design review
 The plan was reviewed against the requirements alone, by working concrete cases through it.
 DR-1 to DR-11 and the item not taken come from the first review, DR-12 to DR-16 from the second, and DR-17 to DR-29 from a third review of the node restart by epochs and of the credit return, together with what the restart and credit models found.
 DR-30 to DR-50 come from a review of the demand rule of release 1.1, by which shared receive slots follow each VC's use (DR-27), made on the requirements and the changed sections of the specification and the interface only.
-Apart from the one item not taken and the limits stated and not fixed (DR-29, DR-32, DR-38, DR-40, DR-58 and DR-61), each finding is fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget).
+Apart from the one item not taken and the limits stated and not fixed (DR-29, DR-32, DR-38, DR-40, DR-58, DR-61, DR-75 and DR-78, and the parts of DR-67 and DR-68 that their rows give), each finding is fixed in the plan (the Birdwing-SFN specification, its floorplan and clocking, and its power budget).
 Their bench cases are those of the bench patch of release 1.1 (``eco/bench.patch``), and a row that names none has no bench case.
 DR-51 comes from the mixed-traffic runs of that bench, and DR-52 to DR-59 from a review of the link budget recounted for it, made on the requirements and the changed sections only.
 DR-60 comes from trial runs of short frames on copies of the bench and of both releases' RTL, made outside the repository while the bench's contention case was written. Its traffic is now the VC bench's ``short_frames`` case, and release 2.0 fixes it with a new receive path.
 DR-61 was found while the budgets of that receive path were derived, and it concerns the transmit side, which release 2.0 leaves as it was.
 DR-62 onward come from a review of the release 2.0 receive path, made on the requirements and the changed sections only.
+DR-66 to DR-72 come from runs of release 2.0 at its ports against a far node that follows the interface's Link behaviour within the specification's harness, and release 2.1 fixes them.
+DR-73 onward come from a review of the release 2.1 changes, made on the requirements, the changed sections and the changed RTL.
 The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
 
 .. list-table::
@@ -350,4 +352,69 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - 1-word frames with link 1 leading link 0 by 3 cycles. Frame E fails its CRC on link 1, and link 0's E and link 1's E + 1 are offered in one cycle. E + 1 is a gap by the rule of one accept per cycle, with SEQ_GAP and a NACK, and is accepted from link 0 three cycles later. The interface said that a frame within credit is accepted at its first arrival with a good CRC and D = 0, and that only a frame sent beyond credit is refused as a gap, which also read as excluding the ordinary gaps behind a lost word.
      - minor
      - Interface corrected: a frame within credit is accepted at its first offer whose CRC is good and whose sequence number is the expected one E when the merge decides it, an offer of E + 1 on link 1 in the cycle of link 0's accept of E is a gap and is taken later from link 0, and the gaps after a lost word are ordinary.
+     - document only
+   * - DR-66
+     - Two nodes, each with a RESET of 16 cycles, a harness of 23 words towards the node and 21 back. rx_lock1 is low for one core cycle, and the far node's lane 1 resets 61 cycles later. Each end then reaches ACTIVE on INIT2 and IDLE words that the other sent before its latest RESET, and goes back to RESET when the other's INIT1 arrives. Lane 1 leaves ACTIVE 38 times in 2,000 cycles for as long as the run lasts, and link 0 never comes up. 16 of 51 spacings from -100 to +100 cycles livelock.
+     - serious
+     - Fixed in release 2.1: this node's RESET lasts 128 cycles, longer than the round trip of the harness (84 cycles with both ends' pipelines), so STARTED and CONNECTING never advance on words sent before the far lane's latest reset. A far lane may keep 16 (specification, Lane initialization; interface, Link behaviour).
+     - lane_livelock (``make recovery``)
+   * - DR-67
+     - Both links up, fills at 2. rx_clk2 stands still for one cycle with bit lock held, twice. The elastic buffer absorbs each stop as one word less fill, and once deskewed every order is joint, so the fills sit at 1 and 3, a joint repeat makes them 2 and 4 and the next joint drop 1 and 3 again. With a slow far clock the lower lane runs dry (EB_OVERFLOW, LANE_DOWN). Deskew also locked at the first ALIGN pair whatever the fills, so a link coming back after its far lanes sent INIT1 for 20,000 cycles could start two apart.
+     - serious
+     - Fixed in release 2.1: deskew starts only while both lanes are level (each at fill 2 on its own SKIPs) and their fills are within one, and while deskewed a difference of two after an order has been carried out gets a repeat on the lower lane alone, which the deskew follows by one word at that SKIP. Stated and not fixed: a stop that comes while the fill stands at 1, or just before a drift step of a slow far clock, takes the fill to 0 before the next SKIP and raises EB_OVERFLOW (specification, Clock compensation).
+     - fill_level (``make recovery``), the lane bench
+   * - DR-68
+     - Lane 1's deserializer slips one byte every 700 cycles while FCTs flow. Until lane 1's next comma, the upper half of every link word of link 0 is made of two lane words, an FCT's count and check byte both lie in that half, and about one made-up FCT in 256 passes its check: transmit credit 39 where the far node had granted 8, frames sent beyond the grant, and at ``NUM_VC`` = 8 a VC stalled for good after a made-up RETURN_ACK. A skew change of one word does the same.
+     - serious
+     - Fixed in release 2.1: an FCT or RETURN_ACK count moves the taken count only as far as a second count confirms it, the other link's while both links are live, else the same link's previous one (specification, Transmit and Credit return). A first rule that took the lesser of the last two counts from either link let the far node's back-to-back refresh, spliced the same way at every slip, confirm itself (spliced_returns). ACK, NACK, RESTART and RETURN carry their meaning in the lower lane and can only fail their check. Stated and not fixed: with one link live an exactly repeating splice can still be confirmed, and the echo of RESTART_ACK lies outside its check byte.
+     - spliced_words, spliced_returns (``make recovery``)
+   * - DR-69
+     - Traffic both ways, rx_lock0 to rx_lock3 low together for 20 to 5,000 cycles. The raw lock resets the ``rx_clkN`` side at once, while the core side sees it 3 to 4 cycles later, and a pulse between two core edges not at all. The read side reads on, its fill reaches 0 and EB_OVERFLOW is raised beside LANE_DOWN, in 1 or 2 of 80 drops and in every pulse of 0.1 to 2 ns.
+     - minor
+     - Fixed in release 2.1: a low ``rx_lockN`` resets a synchronizer on the core side at once, which holds any pulse until a second synchronizer has taken it, the read side stops in the cycle that the clear shows, a stop is reported one cycle late unless the clear explains it, and ``multilane`` passes nothing in a cycle in which a lane presents no word, which keeps out a word whose write the reset struck. The integration note gives 1 ns as the least low pulse.
+     - lock_drop (``make recovery``)
+   * - DR-70
+     - RETRY_TIMEOUT = 1, three 64-word packets offered. The timeout fires every cycle, each firing empties the retry read queue before its first word can start a frame, and no SOF leaves in 5,000 cycles. Values 0 to 3 do the same.
+     - minor
+     - Fixed in release 2.1: after a timeout the timer holds until the replay's first frame starts, so frames leave at every value (specification, Transmit and replay).
+     - short_retry (``make recovery``)
+   * - DR-71
+     - Deskew of link 0 is lost in mid-frame while a NACK waits in ``dlink``'s output register. The NACK was counted when it was picked and is dropped as ``link_up`` falls, so NACKS_SENT stays one ahead of the NACK words on the lanes. FRAMES_SENT did the same.
+     - minor
+     - Fixed in release 2.1: both count a word when the multi-lane layer takes it (interface, Registers).
+     - sent_counts (``make recovery``)
+   * - DR-72
+     - Lane 0 receives an unknown K character in place of an IDLE while lane 1 carries IDLE. ``lane_rx`` counts it, and ``dlink`` counts the link word again for the K flag of lane 1's IDLE, so CODE_ERRORS 0 rises by 2.
+     - minor
+     - Fixed in release 2.1: ``dlink`` counts only a check byte that fails (specification, Unit interfaces, mib).
+     - code_error_once (``make recovery``)
+   * - DR-73
+     - Both links live, then the far node's receive side of link 1 goes down (lane 3's harness towards it grows past its deskew). Its lanes stay ACTIVE and send IDLE, ALIGN and SKIP, so this node's link 1 stays up and heard, but no FCT comes on it. Each FCT from link 0 waits for a count of link 1 that never comes, and no grant moves again: transmit stops once credit is used up, where release 2.0 ran on link 0 alone.
+     - serious
+     - Fixed in release 2.1: a link confirms counts only while it is live, up, heard and with an FCT of any VC in the last 1,089 to 1,152 cycles (the far node's refresh of 1,024 and a margin for the spread of its delay), and a link that is not live drops its kept counts, so the other link's own counts confirm each other (specification, Transmit). While the far side of a live link cannot send, the grant waits at most until the link stops being live, plus one more FCT on the other link.
+     - half_link (``make recovery``)
+   * - DR-74
+     - A made-up count from link 1 is kept, the real count from link 0 is confirmed by it, and link 1's real copy, no longer ahead, leaves the made-up one kept, so a later made-up count of link 0 pairs with it and moves the grant past the far node's.
+     - minor
+     - Fixed in release 2.1: every count that passes its check becomes its link's kept count, ahead or not.
+     - reasoning; spliced_words and spliced_returns run with the rule
+   * - DR-75
+     - LANE_RESET of lane 0 is set while a NACK is taken for link 0. The partner lane still takes words for two cycles, so the NACK leaves on lane 1 alone and is counted in NACKS_SENT.
+     - minor
+     - Stated: a word taken in the two cycles after a lane leaves ACTIVE goes out on the partner lane alone and is counted (interface, Registers).
+     - document only
+   * - DR-76
+     - LANE_RESET set and cleared within about 80 cycles. The read side restarts at fill 2, deskew locks on the far lanes' ALIGN before the far lane has seen this node's INIT1, and the far lane's INIT1 then meets the partner's ALIGN, which raised DESKEW_ERROR although the interface says a lane reset raises none.
+     - minor
+     - Fixed in release 2.1: DESKEW_ERROR is raised only while both lanes are ACTIVE.
+     - reasoning; lock_drop and reset_lane judge the flags
+   * - DR-77
+     - A link loses its deskew while both lanes run. The level mark was cleared while deskewed, so each lane needed a fresh SKIP at fill 2 before the link could lock, and the link came up after 318 and 374 cycles where release 2.0 took 62 and 118. The specification's Node restart figures assumed a far RESET of 16 cycles and an ALIGN wait of at most 256 cycles.
+     - minor
+     - Fixed in release 2.1: the level mark stays while deskewed. The specification gives 128 cycles for this node's RESET and up to about 640 cycles for a far node of this design whose fill must first be levelled, after which a link can be heard only at the 1024-cycle report repeat (Node restart).
+     - the lane bench, reset_core, link_drop
+   * - DR-78
+     - RESTART_ACK's echo lies in Q outside its check byte, so a spliced RESTART_ACK can carry a made-up echo, which could end the node's restarting on a stale answer. The specification listed only ACK, NACK, RESTART and RETURN as words that a splice can only spoil.
+     - minor
+     - Stated in the specification (Transmit) as a limit, since a confirmation of the echo would change the restart exchange.
      - document only

@@ -4418,6 +4418,72 @@ module sfn_bench
     credit_agree_check("after the slips with credit returns");
   endtask
 
+  // Far side of link 1 silent
+  // The far node's lane 2 drops 16 words, so lane 3 lags it by more than the far node's deskew queue
+  // holds. Its link 1 stays down with both lanes ACTIVE and sends only IDLE, ALIGN and SKIP, while the
+  // node's side of link 1 stays up and heard. Lane 3 drops 16 words in turn to end it, because a delay
+  // that grows leaves the lane without a word and resets it.
+  localparam int HALF_LINK_SKEW = 16;
+  localparam int HALF_LINK_SETTLE = 2000;
+  localparam int HALF_LINK_WINDOW = 4000;
+  localparam int HALF_LINK_WINDOWS = 2;
+  localparam real HALF_LINK_TX_FLOOR = 60.0;
+
+  task automatic half_link_state(input string when);
+    logic [31:0] status;
+    reg_read(REG_LINK_STATUS + 4, status);
+    if (!status[0])
+      fail($sformatf("%s: LINK_STATUS 1 reads %08h, the node's side of link 1 is down", when, status));
+    if (far.link_up[1])
+      fail($sformatf("%s: the far node's link 1 is up with lane 3 %0d words behind lane 2", when, HALF_LINK_SKEW));
+    if (far.lane_state[2] != STATE_ACTIVE || far.lane_state[3] != STATE_ACTIVE)
+      fail($sformatf("%s: the far node's lanes 2 and 3 are not both ACTIVE", when));
+  endtask
+
+  task automatic test_half_link();
+    real tx_rate;
+    real rx_rate;
+    real tx_min;
+    real rx_min;
+    far.rx_delay = '{4, 4, 4 + HALF_LINK_SKEW, 4 + HALF_LINK_SKEW};
+    bring_up();
+    traffic(1, (1 << NUM_VC) - 1, (1 << NUM_VC) - 1, 64, 64);
+    cycles(2000);
+
+    // The link counts as hit until it is up again at the far node
+    link_hit_left[1] = 1_000_000;
+    far.rx_delay[2] = 4;
+    cycles(HALF_LINK_SETTLE);
+    half_link_state("fault settled");
+
+    tx_min = 1.0e9;
+    rx_min = 1.0e9;
+    for (int window = 0; window < HALF_LINK_WINDOWS; window++) begin
+      measure(HALF_LINK_WINDOW, tx_rate, rx_rate);
+      $display("[%0t] half link window %0d: %0.2f words in 72 to the far node, %0.2f from it", $time, window,
+               tx_rate, rx_rate);
+      if (tx_rate < tx_min)
+        tx_min = tx_rate;
+      if (rx_rate < rx_min)
+        rx_min = rx_rate;
+      half_link_state($sformatf("window %0d", window));
+    end
+    $display("FIGURE half_link_tx_words_per_72_min %0.2f", tx_min);
+    $display("FIGURE half_link_rx_words_per_72_min %0.2f", rx_min);
+    if (tx_min < HALF_LINK_TX_FLOOR)
+      fail($sformatf("transmit moved %0.2f words in 72 cycles in a window of %0d with the far side of link 1 silent, at least %0.0f required",
+                     tx_min, HALF_LINK_WINDOW, HALF_LINK_TX_FLOOR));
+
+    // Lanes of link 1 equal again
+    far.rx_delay[3] = 4;
+    wait_links_up(2'b11);
+    link_hit_left[1] = CLOCK_SLIP_SETTLE;
+    drain();
+    cycles(1200);
+    wait_links_up(2'b11);
+    credit_agree_check("after the far side of link 1 came back");
+  endtask
+
   // Watchdog
   initial begin
     longint limit;
@@ -4490,6 +4556,7 @@ module sfn_bench
       "lock_drop": test_lock_drop();
       "code_error_once": test_code_error_once();
       "spliced_returns": test_spliced_returns();
+      "half_link": test_half_link();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     credit_judge_end();
