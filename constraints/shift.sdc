@@ -41,11 +41,11 @@ source /opt/signoff/sdc.tcl
 
 # Scan chains by clock domain
 # Each chain stays in one domain. The stitching shares the chains out by flip-flop count and numbers
-# them by clock name, which gives chains 0 and 1 to cfg_clk, 2 to 11 to core_clk and one to each
-# lane. A change of that split must change this table too.
+# them by clock name, which gives chain 0 to cfg_clk, 1 to 11 to core_clk and one to each lane. A
+# change of that split must change this table too.
 set chain_clocks {
-  cfg_clk cfg_clk
-  core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk
+  cfg_clk
+  core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk
   rx_clk0 rx_clk1 rx_clk2 rx_clk3
 }
 foreach clock [lsort -unique $chain_clocks] {

@@ -107,7 +107,7 @@ A stopped writer empties the buffer at most a cycle before the clear shows, so a
 A word whose buffer write the lane reset struck can reach the read side in the cycle before the clear shows, and ``multilane`` passes no aligned word in a cycle in which either lane presents none.
 A lane reset therefore never passes a stale word on, and the lane status reads its reset value while it lasts.
 
-In ``test_mode`` every domain reset comes from its port through a bypass around the synchronizer, and ``rx_lockN``, LANE_RESET and every other internal reset source are gated off.
+In ``test_mode`` every domain reset comes from its port through a bypass around the synchronizer, a kit mux cell that synthesis keeps as it is, so that ``test_mode`` cuts the port reset in functional mode, and ``rx_lockN``, LANE_RESET and every other internal reset source are gated off.
 A shifted bit can then never reset a chain in the middle of its own shift.
 
 What a reset of one domain alone does:
@@ -661,8 +661,8 @@ Crossings
      - request and acknowledge handshake
      - lane core side keeps its last transferred value
    * - ``rx_lockN``
-     - synchronizer
-     - lane core side; also a lane reset source
+     - reset of a two-flop hold in ``core_clk``, then a synchronizer
+     - lane core side, which sees every low pulse (Resets); also a lane reset source
    * - core and management
      - timed, synchronous
      - commands as toggles, events as two-bit counts, configuration and status read over the timed path

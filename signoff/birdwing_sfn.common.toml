@@ -74,12 +74,6 @@ from = ["g_lane[*].u_rx.status_request", "g_lane[*].u_rx.status_ack"]
 reason = "request and acknowledge of the lane status handshake"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["rx_lock*"]
-to = ["g_lane[*].u_rx.u_lock_sync.meta"]
-reason = "bit lock of the deserializer, an outside pin with no clock"
-
-[[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_rx.entry_data", "g_lane[*].u_rx.entry_k", "g_lane[*].u_rx.entry_idle"]
 reason = "elastic buffer entries, read only at the synchronized write pointer"
@@ -99,7 +93,7 @@ reason = "core and management resets, asserted and released through two flip-flo
 scheme = "reset"
 modes = ["func"]
 from = ["rx_lock*", "u_core_rst.stage[1]", "u_mib.lane_reset"]
-reason = "lane and base resets, asserted at once and released through two flip-flops in rx_clk"
+reason = "lane and base resets, asserted at once and released through two flip-flops in rx_clk, and the bit lock of the deserializer, an outside pin with no clock, which resets two flip-flops in core_clk at once that hold a loss of lock until a synchronizer has taken it"
 
 # Scan ports in the functional mode: scan_en is 0, so the delays time no path and give each port a budget
 [[timing.port]]

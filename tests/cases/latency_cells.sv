@@ -16,3 +16,15 @@ module sg13g2_slgcp_1 (
   assign GCLK = CLK & enable;
 
 endmodule
+
+// The kit's mux cell, likewise from a UDP in the kit
+module sg13g2_mux2_1 (
+  output logic X,
+  input  logic A0,
+  input  logic A1,
+  input  logic S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
