@@ -389,10 +389,10 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - Fixed in release 2.1: ``dlink`` counts only a check byte that fails (specification, Unit interfaces, mib).
      - code_error_once (``make recovery``)
    * - DR-73
-     - Both links live, then the far node's receive side of link 1 goes down (lane 3's harness towards it grows past its deskew). Its lanes stay ACTIVE and send IDLE, ALIGN and SKIP, so this node's link 1 stays up and heard, but no FCT comes on it. Each FCT from link 0 waits for a count of link 1 that never comes, and no grant moves again: transmit stops once credit is used up, where release 2.0 ran on link 0 alone.
+     - Both links live, then the far node's receive side of link 1 goes down (lane 3's harness towards it grows past its deskew). Its lanes stay ACTIVE and send IDLE, ALIGN and SKIP, so this node's link 1 stays up and heard, but no FCT comes on it. Each FCT from link 0 waited for a count of link 1 that never came, and no grant moved again: transmit stopped once credit was used up, where release 2.0 ran on link 0 alone. A first fix, a liveness window of about 1,100 cycles per link, left a count of one link alone waiting for the next count of its VC, which after a restart can be the 128-cycle refresh, and the sign-off bench's reset_core then carried 164 words on one link in 400 cycles where 192 are judged.
      - serious
-     - Fixed in release 2.1: a link confirms counts only while it is live, up, heard and with an FCT of any VC in the last 1,089 to 1,152 cycles (the far node's refresh of 1,024 and a margin for the spread of its delay), and a link that is not live drops its kept counts, so the other link's own counts confirm each other (specification, Transmit). While the far side of a live link cannot send, the grant waits at most until the link stops being live, plus one more FCT on the other link.
-     - half_link (``make recovery``)
+     - Fixed in release 2.1: a count is taken when a second count confirms it, from either link, or alone once it has been kept for 321 to 384 cycles on a steady link (up, heard, no code error on its lanes for 65 to 128 cycles), which is longer than a link can stay out of step unseen: a byte slip gives a code error at the next comma within 128 cycles and a skew change a deskew loss at the next ALIGN pair within about 260 (specification, Transmit). A link that is not steady drops its kept counts. There is no liveness window.
+     - half_link, spliced_words, spliced_returns (``make recovery``), reset_core
    * - DR-74
      - A made-up count from link 1 is kept, the real count from link 0 is confirmed by it, and link 1's real copy, no longer ahead, leaves the made-up one kept, so a later made-up count of link 0 pairs with it and moves the grant past the far node's.
      - minor

@@ -431,33 +431,40 @@ Frames of one VC leave in order, VCs are served round robin, and a frame leaves 
 
 The sender keeps for each VC the grant count G (from FCT) and the count of frames handed to the copy S.
 Its credit is ``(G - S - R) mod 256``, R being the credit it has given back (Credit return).
-G moves only as far as FCT counts from both links agree, because an FCT's count and check byte lie on the upper lane alone and a count made of two link words' halves passes the 8-bit check once in 256 (for example while the upper lane is a byte or a word out of step after a slip or a skew change).
-For each VC and each link the sender keeps the last count from that link that passed its check, whether it was ahead of G or not.
-An FCT whose count is 1 to 127 ahead of G sets G to the lesser of that count and the kept count of the other link, if that one is ahead of G too, and then becomes its own link's kept count.
-While the other link is not live, the kept count of its own link takes the other link's place.
+G moves only as far as a second FCT count of the VC confirms it, because an FCT's count and check byte lie on the upper lane alone and a count made of two link words' halves passes the 8-bit check once in 256 (for example while the upper lane is a byte or a word out of step after a slip or a skew change).
+For each VC and each link the sender keeps the last count from that link that passed its check, whether it was ahead of G or not, together with its age.
+An FCT whose count is 1 to 127 ahead of G sets G to the lesser of that count and the greater of the kept counts that are ahead of G, the other link's and its own link's previous one, and then becomes its own link's kept count.
 When both links bring a count of one VC that is ahead in the same cycle, the two confirm each other and G moves to the lesser.
+A kept count that reaches the age limit is taken alone: G moves to it if it is ahead, and the count is no longer kept.
+Aged counts are taken one per cycle, in cycles that bring no FCT.
 
-A link is live while ``link_up`` is set and the link is ``heard`` (Node restart), for 1089 to 1152 cycles after each FCT of any VC that it brings.
-The window matters when the far side of a link cannot send while its lanes stay ACTIVE, for example when the far node's receive side of that link has lost deskew.
-Its lanes then send IDLE, ALIGN and SKIP, so the link stays up and heard here, but it brings no FCT, and without the window G would wait for that link for good.
-The window is the far node's refresh period of 1024 cycles (Birdwing-SFN interface, Link behaviour) and a margin of 64 cycles for the spread of the delay between two refreshes.
-That spread is at most 57 cycles:
+Counts are kept only from a steady link: ``link_up`` set, the link ``heard`` (Node restart), and no code error on either of its lanes in the last 65 to 128 cycles.
+The code errors are those that CODE_ERRORS counts for the link's two lanes, from ``lane_rx`` and from the check byte in ``dlink``.
+A link that is not steady drops all its kept counts, and reset and restart drop every kept count.
+A count that arrives while its link is not steady still moves G against the other link's kept count, but it is not kept.
+The hold after a code error covers the words that were already on their way, because a lane's code error reaches ``vc_tx`` about 6 cycles after the lane port, and the link words in front of it take up to 20 (the lane path with a full deskew queue, and ``dlink``).
+``vc_tx`` counts the hold and the ages in ticks of 64 cycles of a free-running count and passes the steady state of each link and the tick to ``vc_rx``.
 
-* 6 for the word in the far node's output register, the RESTART_ACK, RESTART, NACK and ACK that go out ahead of an FCT, and an ALIGN or SKIP,
-* 1 for a far clock 100 ppm slow,
-* 32 for a harness whose length changes within its 32 cycles,
-* 18 for the lane path within its bound of 12 cycles and a deskew queue of 6 words.
+The age limit must outlast every stretch in which a link is out of step without a drop.
+After a byte slip of the upper lane, its next comma word (IDLE, ALIGN or SKIP, at most 128 cycles apart because ALIGN and SKIP each come every 256 cycles) arrives with a K flag on byte 1, which is a code error.
+After a change of skew by a word, the next ALIGN pair, at most 256 cycles later, no longer reaches both deskew heads in one cycle, and the link goes down (Deskew).
+The ALIGN pair follows the made-up words down the same lane path, so the drop reaches ``vc_tx`` at most about 260 cycles after a made-up count: 256 cycles, a word for the skew change and a few cycles by which the path of ``link_up`` can be longer than that of an FCT.
+The limit is the 6th tick after the count was kept, 321 to 384 cycles depending on where the count falls between ticks, which leaves a margin of at least 60 cycles.
+No count is kept longer than 384 cycles, far less than G needs to move by 128, since the far node grants at most its 16 slots per credit loop of at least 178 cycles (Receive credit loop), so a kept count that has fallen behind G never looks ahead of it again after a wrap of 256.
 
-``vc_tx`` counts the age of each link's last FCT in steps of 64 cycles of a free-running count and ends the link's liveness at the 18th step, which gives the range above, depending on where the FCT falls in a step.
-A link's kept counts are dropped while it is not live, because G moves on without them and after a wrap of 256 an old one would look ahead again, and all of them are dropped at reset and restart.
-A link that is live again therefore confirms only with the counts that it brings from then on.
+G therefore never passes a grant of the far node, apart from the limits below.
+A count taken by pairing is the lesser of two, so it is above every count that the far node sent only if both are made up.
+Made-up counts come from one lane of one link, so the other link's count is one that the far node sent unless both links are out of step at once.
+Two counts of one link with no drop between them fall into one stretch in which the link is in step, or into one in which it is out of step, and two made-up counts of one VC in one such stretch both pass their check about once in 65,536.
+A count taken at the age limit has passed a comma on each lane and an ALIGN pair with no drop, so it was sent in step.
+A splice that repeats exactly can still confirm itself: the far node's back-to-back refresh of every VC gives the same made-up values at every slip, and after a restart its refreshes come every 128 cycles, so two of them can fall into one stretch after a skew change.
+Two byte slips that cancel before the next comma end a stretch without a code error, and a count made up between them can be taken at the age limit.
+These two cases are the remaining limits of the rule.
 
-Made-up counts come from one lane of one link. With both links live a made-up count is therefore only ever paired with a count that the far node sent on the other link, so G never passes a grant of the far node, however many made-up words one link brings.
-Since every count that passes its check replaces its link's kept count, a made-up count is kept only until the next count of the VC on that link.
-With one link live, G is at most a count that the far node sent unless two made-up counts follow each other for one VC. A splice that repeats exactly, such as the far node's back-to-back refresh of every VC with one count, which gives the same made-up value at every slip, can meet that condition, and this is the remaining limit of the rule.
-Copies and repeats are harmless. With both links live the copy on the other link confirms an FCT within the links' skew. If one copy is lost, G waits for the next FCT of the VC on that link or its refresh, and after a link is live again G can lag until that link brings a new FCT of the VC.
-While the far side of a live link cannot send, G waits until that side sends again or until the link stops being live, at most 1152 cycles after its last FCT, and then for one more FCT of the VC on the other link.
-A far side that has lost deskew comes up again 256 to about 640 cycles later (Node restart), and a far node of this design sends the FCTs that waited meanwhile as soon as its link is up, so that wait ends there.
+Copies and repeats are harmless. With both links in step the copy on the other link confirms an FCT within the links' skew.
+A count that gets no copy, because the other link is down, has just had a code error or has a far side that cannot send, is taken at the next FCT of its VC on its own link or at the age limit, at most 384 cycles after it came if its link stays steady.
+A link whose far side cannot send while its lanes stay ACTIVE (for example after the far node's receive side of that link has lost deskew) is thus never waited for longer than that.
+With one link alone, G therefore stays one FCT behind the far node's grant of a VC until the next FCT of that VC or the age limit.
 The K character and P of a link control word are one lane word of the lower lane, and a byte slip of that lane puts a K flag on byte 1, which is a code error, so ACK, NACK, RESTART and RETURN, whose Q is fixed by P, can only fail their check.
 The echo of a RESTART_ACK lies in Q as well, outside its check byte, and it is not confirmed. A spliced RESTART_ACK whose Q comes from another RESTART_ACK of the same P gives back an echo that the far node sent, so a made-up echo needs a word whose Q passes the check by chance, and it matters only while a restart exchange runs, when it could end the node's restarting early. This stays a limit.
 
@@ -565,7 +572,7 @@ The receiver keeps for each VC the last returned count it has taken, R', next to
   The wait ends at an accept of the VC, at a RETURN_ACK after which the VC has a slot in use or at most one credit outstanding, at the end of every window and at a restart, so the RETURN repeats every 512 cycles while it is due.
 * A sender that takes RETURN for a VC gives up all but one of its credits for that VC, adding ``credit - 1`` to R, if the credit is above 1 and no word of that VC is in its transmit ring or being handed to the copy.
   It then sends RETURN_ACK with R on both links, whether R moved or not. A RETURN on both links in one cycle counts once.
-* The receiver takes RETURN_ACK counts by the rule for FCT counts at the sender (Transmit), with R' in place of G and the links that the FCTs show live, since the far node refreshes RETURN_ACK with its FCTs. It lowers the VC's outstanding credit by the difference that R' moves, which frees that many shared slots. A count equal to R' or behind it is a copy or a repeat and changes nothing.
+* The receiver takes RETURN_ACK counts by the rule for FCT counts at the sender (Transmit), with R' in place of G, the steady state of the links from ``vc_tx`` and ages of its own. It lowers the VC's outstanding credit by the difference that R' moves, which frees that many shared slots. An aged count moves R' in the place of its link's RETURN_ACK, in a cycle that brings none. A count equal to R' or behind it is a copy or a repeat and changes nothing.
   Until a RETURN_ACK is confirmed the credit stays outstanding, so a RETURN can repeat at a window end meanwhile. A difference above the VC's outstanding credit lowers it to 0 and raises CREDIT_OVERFLOW, which the rules never allow.
 * RETURN_ACK waits in a single-entry register per VC, like FCT, and the count is read when the word goes out. RETURN waits in a register per VC too.
   The RETURN_ACK of every VC that has given back credit since the latest reset or restart goes out again on both links with the FCT refresh every 1024 cycles. A flag per VC records this, because R itself comes back to 0 after 256 credits given back.
@@ -847,6 +854,9 @@ Names ending in ``_o`` are not used; direction is in the table.
      input  logic txf_ready,
      output logic txw_valid, output logic [31:0] txw_data,
      input  logic [1:0] fct_valid, input logic [1:0][2:0] fct_vc, input logic [1:0][7:0] fct_count,
+     input  logic [1:0] link_up,                     // link_up and heard of each link
+     input  logic [1:0] link_disturbed,              // (p) code error on either lane of link L
+     output logic [1:0] link_steady, output logic age_tick,   // to vc_rx; age_tick (p) every 64 cycles
      input  logic [1:0] return_valid,                // (p) RETURN taken on link L, its VC in fct_vc[L]
      output logic [NUM_VC-1:0] return_ack_request,   // (p) to both dlinks, one cycle after each RETURN
      output logic [NUM_VC-1:0][7:0] return_count,    // R, read by dlink when RETURN_ACK goes out
@@ -876,6 +886,7 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic [NUM_VC-1:0][7:0] grant_outstanding,
      input  logic [1:0] return_ack_valid,           // (p) RETURN_ACK taken on link L
      input  logic [1:0][2:0] return_ack_vc, input logic [1:0][7:0] return_ack_count,   // dlink's fct_vc, fct_count
+     input  logic [1:0] link_steady, input logic age_tick,   // from vc_tx
      output logic [NUM_VC-1:0] return_request,      // (p) RETURN due, to both dlinks
      output logic [4:0] free_slots,
      output logic [1:0] credit_overflow_event,      // (p) on the link of the frame or the RETURN_ACK
