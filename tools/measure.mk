@@ -191,6 +191,7 @@ vc-bench:
 	      code_error_once)        figures="code_error_once_words code_error_once_count_max refused_within_credit retry_timeouts rx_overflow" ;; \
 	      spliced_words)          figures="spliced_words_slips spliced_words_harness_steps spliced_words_credit_excess refused_within_credit retry_timeouts rx_overflow" ;; \
 	      spliced_returns)        figures="spliced_returns_slips spliced_returns_returns spliced_returns_promise_excess spliced_returns_wait_max refused_within_credit retry_timeouts rx_overflow" ;; \
+	      spliced_lone)           figures="spliced_lone_slips spliced_lone_rounds_link_up spliced_lone_credit_excess refused_within_credit retry_timeouts rx_overflow" ;; \
 	      short_retry)            figures="short_retry_0_delivery_cycles short_retry_1_delivery_cycles short_retry_2_delivery_cycles short_retry_3_delivery_cycles refused_within_credit retry_timeouts rx_overflow" ;; \
 	      sent_counts)            figures="sent_counts_rounds sent_counts_link0_nacks_sent sent_counts_link0_frames_sent sent_counts_link1_nacks_sent sent_counts_link1_frames_sent refused_within_credit retry_timeouts rx_overflow" ;; \
 	      half_link)              figures="half_link_tx_words_per_72_min refused_within_credit retry_timeouts rx_overflow" ;; \
