@@ -80,8 +80,8 @@ short-frames:
 # words' halves, short retry timeouts, the sent-word counters and code-error counts, and a link whose
 # far side stops sending while its lanes run. Release 2.0 fails every case but half_link, which it
 # passes because it takes an FCT count from either link alone.
-RECOVERY_TESTS := lane_livelock fill_level lock_drop code_error_once spliced_words spliced_returns short_retry \
-                  sent_counts half_link
+RECOVERY_TESTS := lane_livelock fill_level lock_drop code_error_once spliced_words spliced_returns spliced_lone \
+                  short_retry sent_counts half_link
 
 recovery:
 	$(MAKE) vc-bench VC_BENCH_TESTS="$(RECOVERY_TESTS)" VC_BENCH_VALUES="4 8" VC_BENCH_DIR=$(BUILD)/measure/recovery

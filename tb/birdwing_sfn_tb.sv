@@ -1767,12 +1767,16 @@ module sfn_bench
   localparam int ALONE_WINDOW = 576;
   localparam int UP_REPORT_SETTLE = 528;
   localparam int FCT_REPEAT_SETTLE = 1152;
-  // The heard check counts a frame's words at its end, and the other link's copies of the frames
-  // already taken arrive first. With link 1 up to 28 words longer than link 0 and frames of up to 64
-  // words, the first new frame can end about 100 cycles after the drop, so a window of 200 cycles held
-  // only one or two frames (91 words in late_link at seed 3). Over 400 cycles, less those 100 and up to
-  // 72 for the frame still open at the end, 64 words in 72 cycles give 202 words, and we ask for three
-  // full frames. An unheard link passes none.
+  // The heard check counts from HEARD_SETTLE cycles after the drop. An FCT count that reached the node
+  // on the remaining link just before the drop, whose copy on the dropped link was cut, is taken only
+  // at the next FCT of its VC or after it has been kept for up to 384 cycles. Right after a restart a
+  // VC holds one or two credits, so such a VC stops, and once its ring is full s_axis stops for every
+  // VC. The 448 cycles are that age limit and 64 for a count still on its way at the drop (32 words of
+  // harness, 4 of skew, the lane path and dlink). The check counts a frame's words at its end. Over
+  // 400 cycles, less about 100 before the first frame on the new credit reaches the far node and up
+  // to 72 for the frame still open at the end, 64 words in 72 cycles give 202 words, and we ask for
+  // three full frames. An unheard link passes no frame to m_axis.
+  localparam int HEARD_SETTLE = 448;
   localparam int HEARD_FLOW_CYCLES = 400;
   localparam int HEARD_FLOW_WORDS = 192;
   longint links_up_cycle = 0;
@@ -1834,14 +1838,16 @@ module sfn_bench
     longint rx_start;
     traffic(1, 'hF, 'hF, 64, 64);
     drop_link(1 - l, 0);
+    cycles(HEARD_SETTLE);
     tx_start = far.words_accepted;
     rx_start = m_axis_count;
     cycles(HEARD_FLOW_CYCLES);
-    $display("[%0t] %s: link %0d alone carried %0d words to the far node and %0d to m_axis in %0d cycles", $time, name, l,
-             far.words_accepted - tx_start, m_axis_count - rx_start, HEARD_FLOW_CYCLES);
+    $display("[%0t] %s: link %0d alone carried %0d words to the far node and %0d to m_axis in %0d cycles from %0d after the drop",
+             $time, name, l, far.words_accepted - tx_start, m_axis_count - rx_start, HEARD_FLOW_CYCLES, HEARD_SETTLE);
     if (far.words_accepted - tx_start < HEARD_FLOW_WORDS || m_axis_count - rx_start < HEARD_FLOW_WORDS)
-      fail($sformatf("%s: link %0d alone carried %0d words to the far node and %0d to m_axis in %0d cycles, fewer than %0d",
-                     name, l, far.words_accepted - tx_start, m_axis_count - rx_start, HEARD_FLOW_CYCLES, HEARD_FLOW_WORDS));
+      fail($sformatf("%s: link %0d alone carried %0d words to the far node and %0d to m_axis in %0d cycles from %0d after the drop, fewer than %0d",
+                     name, l, far.words_accepted - tx_start, m_axis_count - rx_start, HEARD_FLOW_CYCLES, HEARD_SETTLE,
+                     HEARD_FLOW_WORDS));
     restore_link(1 - l);
     wait_links_up(2'b11);
     links_up_cycle = cycle;
@@ -3666,6 +3672,104 @@ module sfn_bench
     credit_agree_check("after the slips");
   endtask
 
+  // Link 0 alone with rare FCTs. The far node's grant of VC v is set to 16 + v and the node then sends
+  // nothing, so only the refresh brings a VC's count, every 512 cycles, and two FCTs of the refresh in
+  // a row differ as their VCs do. As the check byte is ~(count ^ P ^ K), the check byte of one joined
+  // with the count byte of the next passes as count 51 for the second VC. Lane 1 slips a byte inside
+  // the refresh and back a few words later, each slip ending at the next IDLE with a code error, so
+  // the skew is as before, the link stays up and a kept count would reach the age limit.
+  localparam int LONE_GRANT_BASE = 16;
+  localparam int LONE_ROUNDS = 40;
+  localparam int LONE_CHECK_DELAY = 450;
+
+  task automatic lone_grants();
+    bring_up();
+    cycles(500);
+    for (int v = 0; v < NUM_VC; v++) begin
+      source.vc_mask = 1 << v;
+      source.min_length = 1;
+      source.max_length = 1;
+      source.packets_left = int'(8'(LONE_GRANT_BASE - 8 + v - int'(far.rx_credit.accepted[v])));
+      source.enable = source.packets_left != 0;
+      while (source.packets_left != 0 || source.busy)
+        cycles(1);
+    end
+    source.packets_left = -1;
+    drain();
+    cycles(1200);
+    for (int v = 0; v < NUM_VC; v++)
+      if (int'(far.rx_credit.grant[v]) != LONE_GRANT_BASE + v)
+        fail($sformatf("spliced_lone: the far node's grant of VC %0d is %0d, not %0d", v, far.rx_credit.grant[v],
+                       LONE_GRANT_BASE + v));
+    credit_agree_check("spliced_lone with the grants set");
+  endtask
+
+  // The channel's next two words on lane 1 are upper halves of FCTs
+  function automatic bit lone_refresh_next();
+    int found;
+    if (g_lane[1].channel.queue.size() < 2)
+      return 0;
+    found = 0;
+    for (int i = 0; i < 2; i++)
+      for (int v = 0; v < NUM_VC; v++) begin
+        logic [35:0] word;
+        word = fct_word(3'(v), far.rx_credit.grant[v]);
+        if (g_lane[1].channel.queue[i] == {word[35:34], word[31:16]})
+          found++;
+      end
+    return found == 2;
+  endfunction
+
+  task automatic test_spliced_lone();
+    int          slips;
+    int          rounds_up;
+    logic [31:0] flags;
+    lone_grants();
+    drop_link(1, 0);
+    cycles(1000);
+
+    // Two slips in each refresh of link 0, judged once a kept count would have aged
+    slips = 0;
+    rounds_up = 0;
+    for (int round = 0; round < LONE_ROUNDS && failures == 0; round++) begin
+      longint start;
+      int     waited;
+      reg_write(REG_LINK_FLAGS, 32'h0000_FFFF);
+      waited = 0;
+      do begin
+        @(negedge rx_clk[1]);
+        waited++;
+      end while (!lone_refresh_next() && waited < 1100);
+      if (waited >= 1100) begin
+        fail("spliced_lone: no refresh of link 0 on lane 1 within 1,100 words");
+        break;
+      end
+      start = cycle;
+      lane_byte_shift[1] = !lane_byte_shift[1];
+      link_hit_left[0] = CLOCK_SLIP_SETTLE;
+      far.report_watch[0] = 0;
+      repeat (NUM_VC + 4)
+        @(negedge rx_clk[1]);
+      lane_byte_shift[1] = !lane_byte_shift[1];
+      slips += 2;
+      cycles(int'(start + LONE_CHECK_DELAY - cycle));
+      credit_bound_check($sformatf("byte slips %0d and %0d of lane 1 with link 1 down", slips - 1, slips));
+      reg_read(REG_LINK_FLAGS, flags);
+      if (!flags[LINK_LINK_DOWN])
+        rounds_up++;
+    end
+    $display("FIGURE spliced_lone_slips %0d", slips);
+    $display("FIGURE spliced_lone_rounds_link_up %0d", rounds_up);
+    $display("FIGURE spliced_lone_credit_excess %0d", credit_excess);
+    if (rounds_up == 0)
+      fail("spliced_lone: link 0 went down in every round, so no kept count could reach the age limit");
+
+    restore_link(1);
+    wait_links_up(2'b11);
+    cycles(1200);
+    credit_agree_check("after the slips with link 1 down");
+  endtask
+
   // Frames must leave at the smallest retry timeouts, where replays follow each other closely
   localparam int SHORT_RETRY_FIRST_SOF = 300;
   localparam int SHORT_RETRY_DELIVERY = 2000;
@@ -4549,6 +4653,7 @@ module sfn_bench
       "contention": test_contention();
       "test_mode":  test_test_mode();
       "spliced_words": test_spliced_words();
+      "spliced_lone": test_spliced_lone();
       "short_retry": test_short_retry();
       "sent_counts": test_sent_counts();
       "lane_livelock": test_lane_livelock();
