@@ -466,9 +466,9 @@ module sfn_bench
         rx_overflow_note(flags);
     end else
       fail("LINK_FLAGS not read at the end: cfg_rst_n is asserted");
-    $display("far node judge: %0d frames reached the node, %0d of them intact and in sequence; NACKs explained %0d, in a restart's settling time %0d; retry timeouts explained %0d; lane clocks out of range %0d; NACKs and retry timeouts with the pool full after a restart %0d %0d",
+    $display("far node judge: %0d frames reached the node, %0d of them intact and in sequence; NACKs explained %0d, in a restart's settling time %0d; retry timeouts explained %0d; lane clocks out of range %0d; NACKs and retry timeouts with the pool full after a restart %0d %0d; frames before the node's side of the link came up %0d",
              far.frames_delivered, far.frames_delivered_good, far.refusals_explained, far.refusals_settling,
-             far.timeouts_explained, clock_slips, far.refusals_stalled, far.timeouts_stalled);
+             far.timeouts_explained, clock_slips, far.refusals_stalled, far.timeouts_stalled, far.node_side_frames);
     $display("FIGURE refused_within_credit %0d", far.refused_within_credit);
     $display("FIGURE retry_timeouts %0d", far.timeouts_counted);
     $display("FIGURE rx_overflow %0d", rx_overflows);

@@ -1623,6 +1623,9 @@ module sfn_far_node
     kind = link_kind(word);
     p = word[15:8];
     q = word[31:16];
+    if (node_side_pending[l] && !(kind inside {WORD_IDLE, WORD_ALIGN, WORD_SKIP, WORD_INIT1, WORD_INIT2, WORD_CODE_ERROR}))
+      node_side_seen(l, rx_cycle - (rx_delay[2 * l] < rx_delay[2 * l + 1] ? rx_delay[2 * l] : rx_delay[2 * l + 1]) -
+                        NODE_TX_CYCLES, 1);
     if (kind inside {WORD_RESTART, WORD_RESTART_ACK}) begin
       report_gap[l] = 0;
       if (up_watch_open[l]) begin
@@ -1730,6 +1733,8 @@ module sfn_far_node
   endfunction
 
   function automatic void link_lost(input int l);
+    if (node_side_pending[l])
+      node_side_seen(l, rx_cycle, 0);
     hit_cycle[l] = rx_cycle;
     disturb_cycle = rx_cycle;
     if (link_up[l]) begin
@@ -1804,6 +1809,7 @@ module sfn_far_node
     if (!link_up[l]) begin
       link_up[l] = 1;
       replay_on_up[l] = 1;
+      node_side_pending[l] = 1;
       up_reports_left[l] = LINK_UP_REPORT_CYCLES;
       if (up_watch_armed[l] && !port_cut[l]) begin
         up_watch_armed[l] = 0;
@@ -1974,23 +1980,72 @@ module sfn_far_node
       void'(lane_end[n].pop_front());
   endfunction
 
+  // Frames that reach the node after this side of a link came up, but before the node's side did, are
+  // lost there as in a link loss. The node sends only IDLE, ALIGN and SKIP while its side is down, so
+  // its first other word after this side came up left it with its side up. Frames delivered until that
+  // word arrives are held, and those that reached the node no later than its arrival less the shorter
+  // receive delay of the link's lanes and NODE_TX_CYCLES count as hit.
+  localparam int NODE_TX_CYCLES = 1;
+
+  typedef struct {
+    logic [63:0] tag;
+    longint      start;
+    longint      at;
+    longint      previous_end;
+    bit          hit;
+    bit          released;
+  } delivery_t;
+
+  bit        node_side_pending [2] = '{0, 0};
+  longint    node_side_up [2] = '{-1000, -1000};
+  delivery_t node_side_held [2][$];
+  int        node_side_frames = 0;
+
   function automatic void frame_delivered(input int l, input logic [63:0] tag);
+    delivery_t frame;
+    frame.tag = tag;
+    frame.start = start_cycle[l];
+    frame.at = rx_cycle;
+    frame.previous_end = end_cycle[l];
+    frame.hit = hit_cycle[l] >= start_cycle[l] - 2 || hit_cycle[l] > end_cycle[l];
+    frame.released = !retry.unreleased(tag[59:52]) || tag[59:52] == retry.rel;
+    end_cycle[l] = rx_cycle;
+    if (node_side_pending[l])
+      node_side_held[l].push_back(frame);
+    else
+      frame_judged(l, frame);
+  endfunction
+
+  function automatic void node_side_seen(input int l, input longint up, input bit word);
+    if (!quiet && word)
+      $display("[%0t] far node: node's side of link %0d up by cycle %0d, %0d frames held until then", $time, l, up,
+               node_side_held[l].size());
+    node_side_pending[l] = 0;
+    node_side_up[l] = up;
+    while (node_side_held[l].size() > 0)
+      frame_judged(l, node_side_held[l].pop_front());
+  endfunction
+
+  function automatic void frame_judged(input int l, input delivery_t frame);
     logic [7:0] seq;
     bit         continued;
     bit         hit;
-    seq = tag[59:52];
-    hit = hit_cycle[l] >= start_cycle[l] - 2 || hit_cycle[l] > end_cycle[l];
-    continued = tag[61] || !retry.unreleased(seq) || seq == retry.rel || (chain_ok[l] && seq == chain_seq[l] + 8'd1);
-    if (!quiet && chain_ok[l] && !(continued && !hit && !tag[60]))
+    bit         early;
+    seq = frame.tag[59:52];
+    early = node_side_up[l] >= frame.start - 2 || node_side_up[l] > frame.previous_end;
+    if (early && !frame.hit)
+      node_side_frames++;
+    hit = frame.hit || early;
+    continued = frame.tag[61] || frame.released || (chain_ok[l] && seq == chain_seq[l] + 8'd1);
+    if (!quiet && chain_ok[l] && !(continued && !hit && !frame.tag[60]))
       $display("[%0t] far node: chain of link %0d broken at frame %0d (continued %0d hit %0d spoilt %0d)", $time, l, seq,
-               continued, hit, tag[60]);
-    chain_ok[l] = continued && !hit && !tag[60];
+               continued, hit, frame.tag[60]);
+    chain_ok[l] = continued && !hit && !frame.tag[60];
     chain_seq[l] = seq;
-    delivered_id[l][seq] = int'(tag[31:0]);
+    delivered_id[l][seq] = int'(frame.tag[31:0]);
     delivered_good[l][seq] = chain_ok[l];
-    delivered_spoilt[l][seq] = hit || tag[60];
-    delivered_cycle[l][seq] = rx_cycle;
-    end_cycle[l] = rx_cycle;
+    delivered_spoilt[l][seq] = hit || frame.tag[60];
+    delivered_cycle[l][seq] = frame.at;
     frames_delivered++;
     if (chain_ok[l])
       frames_delivered_good++;
