@@ -284,9 +284,10 @@ Scan
 
 The block has 16 scan chains, each inside one clock domain, so no lockup latches are needed.
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]`` and shifts on the rising edge of its clock.
-The lengths are those of the layout's scan chain file (``build/pnr/place/scan_chains.tsv``) for the layout of commit 75ffadb (run 15).
+The lengths are those of the layout's scan chain file (``build/pnr/final/scan_chains.tsv``) for the layout of release 2.1 (run 27).
+The stitching shares the chains out by flip-flop count, so a layout with more or fewer flip-flops in a domain can move the split: release 2.0 had two chains on ``cfg_clk`` and ten on ``core_clk``.
 
-.. list-table:: Scan chains, layout of commit 75ffadb (run 15)
+.. list-table:: Scan chains, layout of release 2.1 (run 27)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -295,21 +296,18 @@ The lengths are those of the layout's scan chain file (``build/pnr/place/scan_ch
      - flip-flops in each
    * - 0
      - ``cfg_clk``
-     - 288
-   * - 1
-     - ``cfg_clk``
-     - 289
-   * - 2 to 5, 7 to 10
+     - 577
+   * - 1, 2, 4, 6, 8, 10
      - ``core_clk``
-     - 432
-   * - 6, 11
+     - 440
+   * - 3, 5, 7, 9, 11
      - ``core_clk``
-     - 433
+     - 441
    * - 12 to 15
      - ``rx_clk0`` to ``rx_clk3``, one each
      - 196
 
-That is 5,683 flip-flops, and a load or unload takes 433 shift cycles, 17.3 us at 25 MHz.
+That is 6,206 flip-flops, and a load or unload takes 577 shift cycles, 23.1 us at 25 MHz.
 
 The ``shift`` mode is timed at 40 ns on every clock, for a tester at 25 MHz.
 The tester may change ``scan_in[N]`` from the edge of chain N's clock on and must have it settled 30 ns before the next edge, and ``scan_out[N]`` is valid from 10 ns before the next edge until that edge, both counted from the mean clock arrival at the registers as in Port timing.
@@ -635,3 +633,31 @@ The sign-off run compares the pin order built from the 2.0 layout with the commi
 
 A 2.0 node works with a 1.0 or 1.1 far node, because the link words and the sender's rules are those of 1.1 (Birdwing-SFN interface, Link behaviour).
 The power figures of the 2.0 layout are given in the README and its run record.
+
+Release 2.1
+-----------
+
+Release 2.1 mends the lanes, the clock compensation, the taking of credit counts, the lane reset, the retry timeout and two counters inside the block (Birdwing-SFN design review, DR-66 to DR-78), and comes on a new layout, built from synthesis on, with the outline, macro places and orientations, pins and pin order of release 1.0.
+For the chip the changes are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - change from 2.0
+   * - ``rx_lockN``
+     - every low pulse of at least 1 ns is a lane reset with LANE_DOWN and LINK_DOWN only (Resets and test controls)
+   * - lane initialization
+     - a lane of this node stays in RESET for 128 cycles, so a link takes about 110 cycles longer to come up after a reset of its lanes
+   * - scan chains
+     - one chain on ``cfg_clk`` and eleven on ``core_clk`` where 2.0 had two and ten, and the longest chain has 577 flip-flops (Scan); the tester's chain table and shift count must follow
+   * - LEF, pin order
+     - the same SIZE (2,460.48 by 1,659.42 um) and 379 pins, and the pin order built from the layout equals ``handoff/birdwing_sfn_pins.csv`` (run 27); the pin shapes were not compared with the 2.0 LEF in that run
+   * - GDS, routed netlist, SPEF, timing models
+     - new, from the 2.1 layout, so the chip's timing must be run again with the 2.1 models
+   * - registers and ports
+     - none; the documents now give the bit numbers of LANE_FLAGS and LINK_FLAGS and what each counter counts
+
+A 2.1 node works with a far node of 1.0, 1.1 or 2.0, because the link words and what the far node must do are unchanged (Birdwing-SFN interface, Link behaviour).
+The power figures of the 2.1 layout are given in the README and its run record.

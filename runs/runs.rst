@@ -258,6 +258,26 @@ A dash means the stage did not report the figure.
      - 0
      - 35,526
      - 675,089
+   * - 26 release 2.1, first layout and sign-off run
+     - d9df670
+     - sign-off run (failed: bench, crossings, slack)
+     - +0.707
+     - 0
+     - -0.065 (shift)
+     - 0
+     - 0
+     - 37,434
+     - 707,445
+   * - 27 release 2.1, make signoff from a clean checkout and the release run
+     - 51b0c05
+     - final, sign-off with ``--record``, every own check, release run
+     - +0.917 (sign-off +0.929)
+     - 0
+     - +0.067 (sign-off +0.040)
+     - 0
+     - 0
+     - 37,108
+     - 709,107
 
 Records
 -------
@@ -287,3 +307,5 @@ Records
 * ``23_contention_num_vc_case_e.rst``: the contention case at ``NUM_VC`` = 4 and 8 with its faults, a broken copy of model case E, and ``make signoff`` from a clean checkout on a new machine
 * ``24_release_2_0_first_layout.rst``: the first layout of release 2.0 on the 1.0 outline, its first sign-off run, the capacitance margin and the dead discard path
 * ``25_release_2_0_signoff.rst``: release 2.0 signed off from a clean checkout, its figures beside 1.1, where the new logic's idle power goes, and the RTL freeze
+* ``26_release_2_1_first_layout.rst``: the first layout of release 2.1, its first sign-off run, the shift constraints of the new chain split, the reset bypasses as kit cells and the refusal that led to the final count rule
+* ``27_release_2_1_signoff.rst``: release 2.1 signed off from a clean checkout, its figures beside 2.0, and what it leaves open
