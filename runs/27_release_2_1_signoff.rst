@@ -23,6 +23,7 @@ Since run 26 the count rule became the one of commit eb100b8 (a second count fro
 ``signoff run signoff/birdwing_sfn.toml --release`` on the same build ended with ``PASS  record  108 of 108 items passed`` and ``SIGNOFF PASS birdwing_sfn: 31 passed; not applicable: frozen, levels, faults``.
 The command ended with exit status 0 after 113 minutes (``real 113m24s``; DRC alone took 50 minutes beside other runs on the machine).
 Every own check passed: routed-netlist equivalence (eqcheck, 18.6 s), scan shift through the 16 chains (31,152 bits compared with ``rx_lock`` low, high and random), four-state on both netlists, ``make measure``, ``make exceptions`` (14 exceptions, 7 per mode), ``make power-ratio``, ``make views`` with its corner and constraint checks, every model (``No error found`` ten times), ``make vc-bench`` with the mixed case, ``make contention``, ``make short-frames``, ``make recovery`` (20 runs) and the lane bench with its two faults.
+CI (``.ci/run`` with an empty home folder) passed on a clean clone of a9b976e, the commit of this record, in 17 minutes 25 seconds; its mutant run now takes 828 s of it.
 The built pin order equals ``handoff/birdwing_sfn_pins.csv``, and the LEF has the SIZE 2,460.48 by 1,659.42 um and 379 pins.
 
 Figures
