@@ -11,7 +11,8 @@ DR-60 comes from trial runs of short frames on copies of the bench and of both r
 DR-61 was found while the budgets of that receive path were derived, and it concerns the transmit side, which release 2.0 leaves as it was.
 DR-62 onward come from a review of the release 2.0 receive path, made on the requirements and the changed sections only.
 DR-66 to DR-72 come from runs of release 2.0 at its ports against a far node that follows the interface's Link behaviour within the specification's harness, and release 2.1 fixes them.
-DR-73 onward come from a review of the release 2.1 changes, made on the requirements, the changed sections and the changed RTL.
+DR-73 to DR-78 come from a review of the release 2.1 changes, made on the requirements, the changed sections and the changed RTL.
+DR-79 and DR-80 come from runs of release 2.1 at its ports against a far node that follows the interface's Link behaviour within the specification's harness, and release 2.2 fixes them.
 The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
 
 .. list-table::
@@ -366,7 +367,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
    * - DR-68
      - Lane 1's deserializer slips one byte every 700 cycles while FCTs flow. Until lane 1's next comma, the upper half of every link word of link 0 is made of two lane words, an FCT's count and check byte both lie in that half, and about one made-up FCT in 256 passes its check: transmit credit 39 where the far node had granted 8, frames sent beyond the grant, and at ``NUM_VC`` = 8 a VC stalled for good after a made-up RETURN_ACK. A skew change of one word does the same.
      - serious
-     - Fixed in release 2.1: an FCT or RETURN_ACK count moves the taken count only as far as a second count confirms it, the other link's while both links are live, else the same link's previous one (specification, Transmit and Credit return). A first rule that took the lesser of the last two counts from either link let the far node's back-to-back refresh, spliced the same way at every slip, confirm itself (spliced_returns). ACK, NACK, RESTART and RETURN carry their meaning in the lower lane and can only fail their check. Stated and not fixed: with one link live an exactly repeating splice can still be confirmed, and the echo of RESTART_ACK lies outside its check byte.
+     - Fixed in release 2.1: an FCT or RETURN_ACK count moves the taken count only as far as a second count confirms it, the other link's while both links are live, else the same link's previous one (specification, Transmit and Credit return). A first rule that took the lesser of the last two counts from either link let the far node's back-to-back refresh, spliced the same way at every slip, confirm itself (spliced_returns). ACK, NACK, RESTART and RETURN carry their meaning in the lower lane and can only fail their check. Stated and not fixed: the echo of RESTART_ACK lies outside its check byte. The same link's previous count as a confirmation let an exactly repeating splice confirm itself, which release 2.2 fixes (DR-79).
      - spliced_words, spliced_returns (``make recovery``)
    * - DR-69
      - Traffic both ways, rx_lock0 to rx_lock3 low together for 20 to 5,000 cycles. The raw lock resets the ``rx_clkN`` side at once, while the core side sees it 3 to 4 cycles later, and a pulse between two core edges not at all. The read side reads on, its fill reaches 0 and EB_OVERFLOW is raised beside LANE_DOWN, in 1 or 2 of 80 drops and in every pulse of 0.1 to 2 ns.
@@ -391,7 +392,7 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
    * - DR-73
      - Both links live, then the far node's receive side of link 1 goes down (lane 3's harness towards it grows past its deskew). Its lanes stay ACTIVE and send IDLE, ALIGN and SKIP, so this node's link 1 stays up and heard, but no FCT comes on it. Each FCT from link 0 waited for a count of link 1 that never came, and no grant moved again: transmit stopped once credit was used up, where release 2.0 ran on link 0 alone. A first fix, a liveness window of about 1,100 cycles per link, left a count of one link alone waiting for the next count of its VC, which after a restart can be the 128-cycle refresh, and the sign-off bench's reset_core then carried 164 words on one link in 400 cycles where 192 are judged.
      - serious
-     - Fixed in release 2.1: a count is taken when a second count confirms it, from either link, or alone once it has been kept for 321 to 384 cycles on a steady link (up, heard, no code error on its lanes for 65 to 128 cycles), which is longer than a link can stay out of step unseen: a byte slip gives a code error at the next comma within 128 cycles and a skew change a deskew loss at the next ALIGN pair within about 260 (specification, Transmit). A link that is not steady drops its kept counts. There is no liveness window.
+     - Fixed in release 2.1, and replaced in release 2.2 by the vouch of an ALIGN pair (DR-79): a count is taken when a second count confirms it, from either link, or alone once it has been kept for 321 to 384 cycles on a steady link (up, heard, no code error on its lanes for 65 to 128 cycles), which is longer than a link can stay out of step unseen: a byte slip gives a code error at the next comma within 128 cycles and a skew change a deskew loss at the next ALIGN pair within about 260 (specification, Transmit). A link that is not steady drops its kept counts. There is no liveness window.
      - half_link, spliced_words, spliced_returns (``make recovery``), reset_core
    * - DR-74
      - A made-up count from link 1 is kept, the real count from link 0 is confirmed by it, and link 1's real copy, no longer ahead, leaves the made-up one kept, so a later made-up count of link 0 pairs with it and moves the grant past the far node's.
@@ -418,3 +419,13 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - minor
      - Stated in the specification (Transmit) as a limit, since a confirmation of the echo would change the restart exchange.
      - document only
+   * - DR-79
+     - Both links up, grant counts 8 + v. Just after an ALIGN or SKIP, lane 1 of link 0 slips one byte with bit lock held, and its next comma comes 128 words later. The far node sends its refresh of every VC on both links in mid-frame at the slip and 55 cycles later, between data words whose bits 31:24 are 0x2B. Every FCT of both refreshes on link 0 arrives as count 0x2B with a good check byte, and no code error marks the link. The second refresh is confirmed by the first, kept from the same link, and VC_STATUS reads transmit credit 43 where the far node granted 8 to 11. The same holds for RETURN_ACK counts.
+     - serious
+     - Fixed in release 2.2: a link's own earlier count never confirms a count of that link, since two counts of one link in one out-of-step stretch are not independent. A count is taken when the other link's pending count confirms it, or when an ALIGN pair in step follows it on its own link, which ``multilane`` marks in its place in the word stream; the 321 to 384-cycle age is gone. Working this out showed that a lane at offset 1 whose deserializer slipped realigned at its next comma without a code error, so nothing ended such a stretch; the aligner now writes that comma with a K flag on byte 1, as a slip the other way already gave it, and ``multilane`` marks such a word as a spoil in its place in the stream (specification, Comma alignment and Transmit).
+     - spliced_refresh, spliced_refresh_returns, spliced_offset (``make recovery``), ``make model`` (count rule with spliced words)
+   * - DR-80
+     - Both links up, NUM_VC = 8. The far clock of link 0 runs at 10,100 ps for 4,851 cycles, the lanes run dry and restart and deskew is lost. Both lanes reach fill 3 before deskew and get a drop order, and the fills then fall to 1 and 2. Lane 0 passes its SKIP at fill 1, where ``lane_rx`` leaves it in place, so the order stays open and no later order is named. Neither lane becomes level and link 0 stays down 50,000 cycles after the clock came back, while the assertion on a drop ordered at fill 1 fires at every SKIP.
+     - minor
+     - Fixed in release 2.2: before deskew a lane's part of an order ends at that lane's next SKIP, carried out or not, so the next order starts from the fill the lane has (specification, Clock compensation). The assertion is removed, because a lane clock out of range can legitimately take the fill below 2 before the ordered SKIP.
+     - open_order (``make recovery``)

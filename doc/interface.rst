@@ -247,20 +247,20 @@ This is what a far node sees on each link, and what it must do for the node to w
 * A VC may start a frame only while the sender holds a credit for it.
   The node grants one receive slot to every VC at reset and grants the rest of its 16 slots as FCTs, a shared slot only to a VC whose accepted frames show that it uses what it holds, and first to the VC whose use shows the most (Throughput).
   The FCT of every changed VC is sent on both links, and every VC's FCT is sent again on each link at least every 1024 cycles.
-  A sender moves its grant count for a VC only as far as a second count confirms it.
-  This node keeps, for each VC and link, the last count from that link that passed its check, ahead of the grant count or not, while the link is up, the node takes its words (above) and neither of its lanes has had a code error in the last 65 to 128 cycles.
-  On a count that is ahead of the grant count by 1 to 127 it moves to the lesser of that count and the greater of the kept counts that are ahead, the other link's and its own link's previous one. Counts of one VC from both links in one cycle confirm each other.
-  A kept count is taken alone, if it is ahead, once it has been kept for 321 to 384 cycles (Birdwing-SFN specification, Virtual channels and credit, Transmit).
-  With both links up the copy on the other link confirms an FCT within the links' skew. Otherwise the count is taken at the next FCT of the VC on the same link, or its refresh, and at the latest 384 cycles after it came while its link has no code error and stays up, so a link whose far side sends nothing while its lanes run is never waited for longer.
+  A sender moves its grant count for a VC only to a count that the other link confirms or that an ALIGN pair in step has since followed on its own link, because two counts of one link can be made up alike while a lane is out of step.
+  This node keeps, for each VC and link, the latest count from that link that passed its check as pending, while the link is up, the node takes its words (above) and neither of its lanes has had a code error in the last 65 to 128 cycles.
+  On a count that is ahead of the grant count by 1 to 127 it moves to the lesser of that count and the other link's pending count, if that is ahead too. Counts of one VC from both links in one cycle confirm each other. A link's own earlier counts never confirm a count of that link.
+  The next ALIGN pair in step on a link, other than the pair that locks its deskew, takes the link's pending counts that are ahead (Birdwing-SFN specification, Virtual channels and credit, Transmit).
+  With both links up the copy on the other link confirms an FCT within the links' skew. Otherwise a count is taken at its link's next ALIGN pair, at most about 260 cycles after it came while its link has no code error and stays up, so a link whose far side sends nothing while its lanes run is never waited for longer.
 * Credit return: a node sends RETURN for a VC on both links when the VC holds more slots, in use or promised and its own slot included, than its bound (Throughput), has no slot in use and more than one credit outstanding, and again at every window end while that lasts.
   A VC that has stopped at full rate gets it 238 to 750 cycles after its last accepted frame at ``NUM_VC`` = 8, 169 to 681 at 4 and 131 to 613 at 2, once its frames have left ``m_axis``.
   A trickling VC with P above 512 can get one between any two of its frames.
   The far node gives up all but one of its credits for the VC if no word of that VC waits, and answers with RETURN_ACK carrying its returned count on both links in every case. It sends the RETURN_ACK of every VC that has returned credit again with its FCT refresh.
   The node takes RETURN_ACK counts by the rule for FCT counts above, with the last count taken in place of the grant count, and frees as many shared slots as the count moved, never more than the VC has outstanding.
   Until a RETURN_ACK is confirmed the VC's credit shows as outstanding, so a RETURN can repeat at a window end in that time.
-* Releases: the link words of release 2.1 are those of releases 1.0, 1.1 and 2.0. Release 2.1 takes an FCT or RETURN_ACK count only when a second count confirms it, or once it has been kept for 321 to 384 cycles (above). This asks nothing new of the far node, since every release sends each FCT and RETURN_ACK on both links and repeats them with its refresh. The other sender's rules are unchanged, so a node of any of these releases works with a far node of any other.
+* Releases: the link words of release 2.2 are those of releases 1.0, 1.1, 2.0 and 2.1. Release 2.1 takes an FCT or RETURN_ACK count when a second count confirms it, or once it has been kept for 321 to 384 cycles, and release 2.2 when the other link's count confirms it or an ALIGN pair in step follows it (above). This asks nothing new of the far node, since every release sends each FCT and RETURN_ACK on both links and repeats them with its refresh. The other sender's rules are unchanged, so a node of any of these releases works with a far node of any other.
   What a node refuses is decided by its own receive path.
-  A node of release 2.0 or 2.1 accepts every frame sent to it within credit, as above.
+  A node of release 2.0, 2.1 or 2.2 accepts every frame sent to it within credit, as above.
   A far node of release 1.0 or 1.1 still refuses, as a gap, short frames that this node sends to it within its credit behind the copy of a long frame, and this node replays them (Throughput, Short frames).
 
 Outcomes where requests meet
@@ -392,7 +392,7 @@ The domain column says which reset clears the register: core registers are clear
      - CODE_ERRORS N
      - RC
      - mgmt
-     - [15:0] saturating count of code errors on lane N
+     - [15:0] saturating count of code errors on lane N (Birdwing-SFN specification, Comma alignment)
    * - ``0x210 + 4N``
      - LANE_DOWNS N
      - RC

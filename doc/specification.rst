@@ -138,6 +138,9 @@ A comma in the low byte of the current word selects offset 0 from that word on, 
 The lane counts as aligned from its first comma after reset.
 The aligned word is written into the elastic buffer in the same cycle, so a word is in the buffer two ``rx_clkN`` edges after it is at the port.
 A K flag on a byte other than the aligned byte 0, or a byte-0 K character that the interface does not define, is a code error.
+Once aligned, a comma at the other offset means that the deserializer slipped a byte and that the words since the last comma were made of two words' halves.
+Going from offset 0 to 1 that comma word carries its K flag on byte 1 anyway. Going from 1 to 0 it would be a clean word, so the aligner sets the K flag of byte 1 on it as well, and either way it is written as a code error.
+For example, ALIGN at offset 1 followed by a slip reaches the buffer as ``0x44BC`` with K flags ``11`` rather than as ALIGN, and the link loses its deskew at that ALIGN.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -201,6 +204,8 @@ Compensation is a link decision, so that the lanes never slip against each other
 When both fills are 3 or more, or either is 4 or more, it orders a drop; when either fill is 1 or less, a repeat.
 A repeat waits for the lower lane, because a fill of 0 already stops the read side.
 Before deskew each lane is brought to fill 2 on its own next SKIP.
+Before deskew a lane's part of an order ends at that lane's next SKIP, whether it was carried out or not.
+A drop needs the word after the SKIP in the buffer, so a lane whose fill has fallen to 1 by then, under a lane clock far out of range, keeps the SKIP, and the next order starts from the fill that the lane has.
 A lane counts as level when its read side starts, at fill 2, and after a SKIP that it passes at fill 2 or drops at fill 3, and no longer after any other SKIP or once its fill leaves 1 to 3.
 The mark stays while deskewed, so a link that loses its deskew with both lanes level locks again at the next ALIGN pair.
 Deskew starts only while both lanes are level and their fills are within one, so the two fills are at most one apart when the lanes lock, whatever the fills did before.
@@ -210,7 +215,7 @@ SKIP words are 256 cycles apart and the skew is at most six words, so the number
 Once deskewed, a lane clock that stands still for a cycle, or a phase step of one lane clock, moves that lane's fill against the other without moving its words, and a joint order keeps such a difference.
 So when the fills are two or more apart and no order is open, ``multilane`` orders a repeat for the lower lane alone, ahead of any joint order, and the deskew follows it (Deskew).
 For example, fills of 1 and 3 become 2 and 3 at the next SKIP, where joint orders alone would take them to 2 and 4 and back to 1 and 3 for ever.
-An order is open from the cycle in which it is named until each lane has carried it out or, for a one-lane order, has passed the SKIP that it names.
+Once deskewed, an order is open from the cycle in which it is named until each lane has carried it out or, for a one-lane order, has passed the SKIP that it names.
 The two fills can read two apart for a few cycles between the two lanes' executions of a joint order, and that transient therefore never starts a one-lane order.
 A stop still empties the buffer and raises EB_OVERFLOW when it takes a lane's fill down by two before that lane's next SKIP together with the drift of a slow far clock, that is, when it comes while the fill stands at 1 or shortly before a drift step from 2 to 1.
 At 100 ppm such a drift step comes once in 10,000 cycles, and the repeat that answers it follows at the next SKIP, up to 256 cycles later.
@@ -431,40 +436,43 @@ Frames of one VC leave in order, VCs are served round robin, and a frame leaves 
 
 The sender keeps for each VC the grant count G (from FCT) and the count of frames handed to the copy S.
 Its credit is ``(G - S - R) mod 256``, R being the credit it has given back (Credit return).
-G moves only as far as a second FCT count of the VC confirms it, because an FCT's count and check byte lie on the upper lane alone and a count made of two link words' halves passes the 8-bit check once in 256 (for example while the upper lane is a byte or a word out of step after a slip or a skew change).
-For each VC and each link the sender keeps the last count from that link that passed its check, whether it was ahead of G or not, together with its age.
-An FCT whose count is 1 to 127 ahead of G sets G to the lesser of that count and the greater of the kept counts that are ahead of G, the other link's and its own link's previous one, and then becomes its own link's kept count.
+An FCT's count and check byte lie on the upper lane alone, and a count made of two link words' halves passes the 8-bit check once in 256, for example while the upper lane is a byte or a word out of step after a slip or a skew change.
+The far node's refresh repeats the same words, so while a lane stays out of step every refresh can bring the same made-up count again, and two counts of one link are never taken as confirming each other.
+G moves only to a count that the other link confirms or that an ALIGN pair in step has since followed on its own link.
+
+For each VC and each link the sender keeps the latest count from that link as its pending count.
+An FCT whose count is 1 to 127 ahead of G sets G to the lesser of that count and the other link's pending count, if the other link has one for the VC and it is ahead of G too.
 When both links bring a count of one VC that is ahead in the same cycle, the two confirm each other and G moves to the lesser.
-A kept count that reaches the age limit is taken alone: G moves to it if it is ahead, and the count is no longer kept.
-Aged counts are taken one per cycle, in cycles that bring no FCT.
+A vouch of a link takes every pending count of that link: G moves to it if it is ahead, and the count is no longer pending.
+A VC that an FCT moves in the same cycle keeps its pending count for the link's next vouch, and of two links vouched in one cycle link 1 is taken first for a VC and link 0 waits.
 
-Counts are kept only from a steady link: ``link_up`` set, the link ``heard`` (Node restart), and no code error on either of its lanes in the last 65 to 128 cycles.
+``multilane`` marks two events in the word stream of each link, in the cycle in which the aligned word register would take the word:
+
+* vouch: an ALIGN pair that arrives in step while the link is deskewed, other than the pair that locked the deskew
+* spoil: a lane word with a K flag on byte 1 while the link is ready
+
+``dlink`` takes two cycles from the aligned word register to an FCT or RETURN_ACK, so ``vc_tx`` delays both marks by two cycles.
+A vouch then falls after every count that came before its ALIGN pair in the stream and before every count that came after it, since a count in its own cycle only becomes pending at the end of that cycle.
+
+Counts are kept pending only from a steady link: ``link_up`` set, the link ``heard`` (Node restart), and no code error on either of its lanes and no spoil in the last 65 to 128 cycles.
 The code errors are those that CODE_ERRORS counts for the link's two lanes, from ``lane_rx`` and from the check byte in ``dlink``.
-A link that is not steady drops all its kept counts, and reset and restart drop every kept count.
-A count that arrives while its link is not steady still moves G against the other link's kept count, but it is not kept.
+A link that is not steady drops all its pending counts, and reset and restart drop every pending count.
+A count that arrives while its link is not steady still moves G against the other link's pending count, but it is not kept.
 The hold after a code error covers the words that were already on their way, because a lane's code error reaches ``vc_tx`` about 6 cycles after the lane port, and the link words in front of it take up to 20 (the lane path with a full deskew queue, and ``dlink``).
-``vc_tx`` counts the hold and the ages in ticks of 64 cycles of a free-running count and passes the steady state of each link and the tick to ``vc_rx``.
+``vc_tx`` counts the hold in ticks of 64 cycles of a free-running count and passes the steady state and the delayed vouch of each link to ``vc_rx``.
 
-The age limit must outlast every stretch in which a link is out of step without a drop.
-After a byte slip of the upper lane, its next comma word (IDLE, ALIGN or SKIP, at most 128 cycles apart because ALIGN and SKIP each come every 256 cycles) arrives with a K flag on byte 1, which is a code error.
-After a change of skew by a word, the next ALIGN pair, at most 256 cycles later, no longer reaches both deskew heads in one cycle, and the link goes down (Deskew).
-The ALIGN pair follows the made-up words down the same lane path, so the drop reaches ``vc_tx`` at most about 260 cycles after a made-up count: 256 cycles, a word for the skew change and a few cycles by which the path of ``link_up`` can be longer than that of an FCT.
-The limit is the 6th tick after the count was kept, 321 to 384 cycles depending on where the count falls between ticks, which leaves a margin of at least 60 cycles.
-No count is kept longer than 384 cycles, far less than G needs to move by 128, since the far node grants at most its 16 slots per credit loop of at least 178 cycles (Receive credit loop), so a kept count that has fallen behind G never looks ahead of it again after a wrap of 256.
+A vouched count was sent in step.
+After a byte slip of the upper lane, its next comma word (IDLE, ALIGN or SKIP, at most 128 cycles apart because ALIGN and SKIP each come every 256 cycles) arrives with a K flag on byte 1 (Comma alignment), which spoils the words before it in their place in the stream, before any later ALIGN pair can vouch them. If that comma is the ALIGN, the pair is not in step.
+After a change of skew, the next ALIGN pair no longer reaches both deskew heads in one cycle, the link goes down and drops its pending counts, and the pair that locks the deskew again vouches nothing.
+A vouch comes at most 256 cycles after a count, plus the lane path, so a pending count lives well under the time that G needs to move by 128: the far node grants at most its 16 slots per credit loop of at least 178 cycles (Receive credit loop), and a pending count that has fallen behind G never looks ahead of it again after a wrap of 256.
 
-G therefore never passes a grant of the far node, apart from the limits below.
-A count taken by pairing is the lesser of two, so it is above every count that the far node sent only if both are made up.
-Made-up counts come from one lane of one link, so the other link's count is one that the far node sent unless both links are out of step at once.
-Two counts of one link with no drop between them fall into one stretch in which the link is in step, or into one in which it is out of step, and two made-up counts of one VC in one such stretch both pass their check about once in 65,536.
-A count taken at the age limit has passed a comma on each lane and an ALIGN pair with no drop, so it was sent in step.
-A splice that repeats exactly can still confirm itself: the far node's back-to-back refresh of every VC gives the same made-up values at every slip, and after a restart its refreshes come every 128 cycles, so two of them can fall into one stretch after a skew change.
-Two byte slips that cancel before the next comma end a stretch without a code error, and a count made up between them can be taken at the age limit.
-These two cases are the remaining limits of the rule.
+G therefore never passes a grant of the far node while at most one link is out of step.
+A count taken by confirmation is the lesser of two counts from different links, and made-up counts come from one lane of one link, so the lesser is at most a count that the far node sent unless both links are out of step at once.
+A byte slip lasts until the lane's next comma, as a slip of the deserializer does while bit lock holds. Two slips that cancel each other between two commas would leave the lane aligned with no comma at the other offset, and like two links out of step at once this is outside the rule.
 
 Copies and repeats are harmless. With both links in step the copy on the other link confirms an FCT within the links' skew.
-A count that gets no copy, because the other link is down, has just had a code error or has a far side that cannot send, is taken at the next FCT of its VC on its own link or at the age limit, at most 384 cycles after it came if its link stays steady.
-A link whose far side cannot send while its lanes stay ACTIVE (for example after the far node's receive side of that link has lost deskew) is thus never waited for longer than that.
-With one link alone, G therefore stays one FCT behind the far node's grant of a VC until the next FCT of that VC or the age limit.
+A count that gets no copy, because the other link is down, has just had a code error or has a far side that cannot send, is taken at its own link's next vouch, at most about 260 cycles after it came if its link stays steady, and a link whose far side cannot send while its lanes stay ACTIVE (for example after the far node's receive side of that link has lost deskew) is thus never waited for longer than that.
+With one link alone, G follows the far node's grant of a VC by up to one ALIGN period.
 The K character and P of a link control word are one lane word of the lower lane, and a byte slip of that lane puts a K flag on byte 1, which is a code error, so ACK, NACK, RESTART and RETURN, whose Q is fixed by P, can only fail their check.
 The echo of a RESTART_ACK lies in Q as well, outside its check byte, and it is not confirmed. A spliced RESTART_ACK whose Q comes from another RESTART_ACK of the same P gives back an echo that the far node sent, so a made-up echo needs a word whose Q passes the check by chance, and it matters only while a restart exchange runs, when it could end the node's restarting early. This stays a limit.
 
@@ -572,7 +580,7 @@ The receiver keeps for each VC the last returned count it has taken, R', next to
   The wait ends at an accept of the VC, at a RETURN_ACK after which the VC has a slot in use or at most one credit outstanding, at the end of every window and at a restart, so the RETURN repeats every 512 cycles while it is due.
 * A sender that takes RETURN for a VC gives up all but one of its credits for that VC, adding ``credit - 1`` to R, if the credit is above 1 and no word of that VC is in its transmit ring or being handed to the copy.
   It then sends RETURN_ACK with R on both links, whether R moved or not. A RETURN on both links in one cycle counts once.
-* The receiver takes RETURN_ACK counts by the rule for FCT counts at the sender (Transmit), with R' in place of G, the steady state of the links from ``vc_tx`` and ages of its own. It lowers the VC's outstanding credit by the difference that R' moves, which frees that many shared slots. An aged count moves R' in the place of its link's RETURN_ACK, in a cycle that brings none. A count equal to R' or behind it is a copy or a repeat and changes nothing.
+* The receiver takes RETURN_ACK counts by the rule for FCT counts at the sender (Transmit), with R' in place of G and the steady state and vouches of the links from ``vc_tx``. A vouch marks the link's pending counts, which are then taken one per cycle, in cycles without a RETURN_ACK. It lowers the VC's outstanding credit by the difference that R' moves, which frees that many shared slots. An aged count moves R' in the place of its link's RETURN_ACK, in a cycle that brings none. A count equal to R' or behind it is a copy or a repeat and changes nothing.
   Until a RETURN_ACK is confirmed the credit stays outstanding, so a RETURN can repeat at a window end meanwhile. A difference above the VC's outstanding credit lowers it to 0 and raises CREDIT_OVERFLOW, which the rules never allow.
 * RETURN_ACK waits in a single-entry register per VC, like FCT, and the count is read when the word goes out. RETURN waits in a register per VC too.
   The RETURN_ACK of every VC that has given back credit since the latest reset or restart goes out again on both links with the FCT refresh every 1024 cycles. A flag per VC records this, because R itself comes back to 0 after 256 credits given back.
@@ -741,6 +749,7 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic [1:0]       comp_drop, output logic [1:0] comp_repeat,
      input  logic [1:0]       comp_done, input logic [1:0] skip_seen,
      output logic [31:0]      rx_data, output logic [3:0] rx_k, output logic rx_valid,  // aligned word register
+     output logic             rx_vouch, output logic rx_spoil,                          // (p) stream marks (Transmit)
      output logic             link_up, output logic deskewed,
      output logic             deskew_error_event,                                       // (p)
      input  logic [31:0]      tx_data, input logic [3:0] tx_k, input logic tx_valid,
@@ -856,7 +865,8 @@ Names ending in ``_o`` are not used; direction is in the table.
      input  logic [1:0] fct_valid, input logic [1:0][2:0] fct_vc, input logic [1:0][7:0] fct_count,
      input  logic [1:0] link_up,                     // link_up and heard of each link
      input  logic [1:0] link_disturbed,              // (p) code error on either lane of link L
-     output logic [1:0] link_steady, output logic age_tick,   // to vc_rx; age_tick (p) every 64 cycles
+     input  logic [1:0] link_vouch, input logic [1:0] link_spoil,   // (p) multilane's stream marks
+     output logic [1:0] link_steady, output logic [1:0] link_vouched,   // to vc_rx; link_vouched (p) delayed vouch
      input  logic [1:0] return_valid,                // (p) RETURN taken on link L, its VC in fct_vc[L]
      output logic [NUM_VC-1:0] return_ack_request,   // (p) to both dlinks, one cycle after each RETURN
      output logic [NUM_VC-1:0][7:0] return_count,    // R, read by dlink when RETURN_ACK goes out
@@ -886,7 +896,7 @@ Names ending in ``_o`` are not used; direction is in the table.
      output logic [NUM_VC-1:0][7:0] grant_outstanding,
      input  logic [1:0] return_ack_valid,           // (p) RETURN_ACK taken on link L
      input  logic [1:0][2:0] return_ack_vc, input logic [1:0][7:0] return_ack_count,   // dlink's fct_vc, fct_count
-     input  logic [1:0] link_steady, input logic age_tick,   // from vc_tx
+     input  logic [1:0] link_steady, input logic [1:0] link_vouched,   // from vc_tx
      output logic [NUM_VC-1:0] return_request,      // (p) RETURN due, to both dlinks
      output logic [4:0] free_slots,
      output logic [1:0] credit_overflow_event,      // (p) on the link of the frame or the RETURN_ACK
