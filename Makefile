@@ -77,11 +77,14 @@ short-frames:
 
 # Recovery of the lanes and links after disturbances at the ports, at NUM_VC = 4 and 8: resets of
 # both ends of a lane, lane clocks that stop or drift, loss of bit lock, lane words made of two link
-# words' halves, short retry timeouts, the sent-word counters and code-error counts, and a link whose
-# far side stops sending while its lanes run. Release 2.0 fails every case but half_link, which it
-# passes because it takes an FCT count from either link alone.
+# words' halves, short retry timeouts, the sent-word counters and code-error counts, a link whose
+# far side stops sending while its lanes run, FCT and RETURN_ACK refreshes repeated while a lane is a
+# byte out of step, a lane that slips back from offset 1 inside one ALIGN period, and a far clock far
+# out of range that leaves a drop ordered before deskew. Release 2.0 fails every case up to half_link
+# but half_link, which it passes because it takes an FCT count from either link alone. Release 2.1
+# fails spliced_refresh, spliced_offset, spliced_refresh_returns and open_order.
 RECOVERY_TESTS := lane_livelock fill_level lock_drop code_error_once spliced_words spliced_returns spliced_lone \
-                  short_retry sent_counts half_link
+                  short_retry sent_counts half_link spliced_refresh spliced_offset spliced_refresh_returns open_order
 
 recovery:
 	$(MAKE) vc-bench VC_BENCH_TESTS="$(RECOVERY_TESTS)" VC_BENCH_VALUES="4 8" VC_BENCH_DIR=$(BUILD)/measure/recovery

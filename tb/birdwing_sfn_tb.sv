@@ -139,6 +139,7 @@ module sfn_bench
   logic [3:0] lane_running = 4'b0000;
   logic [3:0] lane_stopped = 4'b0000;
   logic [3:0] lane_byte_shift = 4'b0000;
+  logic [3:0] lane_keep_words = 4'b0000;
   logic [3:0] lane_code_errors = 4'b0000;
   int   lane_corrupt [4] = '{0, 0, 0, 0};
 
@@ -155,6 +156,7 @@ module sfn_bench
       .running       (lane_running[n]),
       .stopped       (lane_stopped[n]),
       .byte_shift    (lane_byte_shift[n]),
+      .keep_words    (lane_keep_words[n]),
       .code_errors   (lane_code_errors[n]),
       .corrupt_total (lane_corrupt[n]),
       .rx_clk        (rx_clk[n]),
@@ -3682,14 +3684,14 @@ module sfn_bench
   localparam int LONE_ROUNDS = 40;
   localparam int LONE_CHECK_DELAY = 450;
 
-  task automatic lone_grants();
+  task automatic lone_grants(input int base, input string name);
     bring_up();
     cycles(500);
     for (int v = 0; v < NUM_VC; v++) begin
       source.vc_mask = 1 << v;
       source.min_length = 1;
       source.max_length = 1;
-      source.packets_left = int'(8'(LONE_GRANT_BASE - 8 + v - int'(far.rx_credit.accepted[v])));
+      source.packets_left = int'(8'(base - 8 + v - int'(far.rx_credit.accepted[v])));
       source.enable = source.packets_left != 0;
       while (source.packets_left != 0 || source.busy)
         cycles(1);
@@ -3698,10 +3700,9 @@ module sfn_bench
     drain();
     cycles(1200);
     for (int v = 0; v < NUM_VC; v++)
-      if (int'(far.rx_credit.grant[v]) != LONE_GRANT_BASE + v)
-        fail($sformatf("spliced_lone: the far node's grant of VC %0d is %0d, not %0d", v, far.rx_credit.grant[v],
-                       LONE_GRANT_BASE + v));
-    credit_agree_check("spliced_lone with the grants set");
+      if (int'(far.rx_credit.grant[v]) != base + v)
+        fail($sformatf("%s: the far node's grant of VC %0d is %0d, not %0d", name, v, far.rx_credit.grant[v], base + v));
+    credit_agree_check($sformatf("%s with the grants set", name));
   endtask
 
   // The channel's next two words on lane 1 are upper halves of FCTs
@@ -3724,7 +3725,7 @@ module sfn_bench
     int          slips;
     int          rounds_up;
     logic [31:0] flags;
-    lone_grants();
+    lone_grants(LONE_GRANT_BASE, "spliced_lone");
     drop_link(1, 0);
     cycles(1000);
 
@@ -3768,6 +3769,435 @@ module sfn_bench
     wait_links_up(2'b11);
     cycles(1200);
     credit_agree_check("after the slips with link 1 down");
+  endtask
+
+  // Refresh repeated inside one out-of-step stretch
+  // The node sends 8 + v one-word frames on VC v, so the far node's grants are 16 + v, and then
+  // nothing. The far node sends 64-word frames back to back on both links with data bits 31:24 at
+  // 16 ^ 0x23. Just after an ALIGN or SKIP on lane 1 its byte offset slips, and the far node sends the
+  // FCT of every VC on both links in mid-frame, and again REFRESH_REPEAT cycles later. Lane 1's next
+  // comma is 128 words away, so both refreshes reach link 0 spliced, each FCT with count 0x33 and a
+  // check byte that passes, and no code error comes before the second. Link 1 stays in step.
+  localparam int REFRESH_BASE = 16;
+  localparam int REFRESH_ROUNDS = 16;
+  localparam int REFRESH_REPEAT = 55;
+  localparam int REFRESH_CHECK = 250;
+  localparam int REFRESH_SETTLE = 300;
+  localparam int REFRESH_PROBE_FRAMES = 12;
+
+  // Lane 1's words as comma alignment forms them from the port, and the spliced refreshes among them
+  // until the comma that ends the stretch
+  logic [17:0] lane1_port_last = 18'h0;
+  bit          lane1_offset = 0;
+  bit          lane1_realign = 0;
+  logic [17:0] lane1_aligned = 18'h0;
+  int          lane1_words = 0;
+  int          lane1_aligns = 0;
+  int          lane1_marks = 0;
+  int          lane1_realigns = 0;
+  logic [7:0]  refresh_end_type = 8'h00;
+  bit          refresh_watch = 0;
+  int          refresh_run = 0;
+  int          refresh_next = 0;
+  int          refresh_spliced = 0;
+  logic [15:0] return_splice = 16'h0;
+  int          return_run = 0;
+  int          return_spliced = 0;
+
+  always @(negedge rx_clk[1]) begin
+    logic [17:0] word;
+    int          v;
+    word = {rx_k[1], rx_data[1]};
+    lane1_realign = 0;
+    if (word[16] && word[7:0] == K_COMMA) begin
+      lane1_realign = lane1_offset;
+      lane1_offset = 0;
+    end
+    lane1_aligned = lane1_offset ? {word[16], lane1_port_last[17], word[7:0], lane1_port_last[15:8]} : word;
+    if (word[17] && word[15:8] == K_COMMA)
+      lane1_offset = 1;
+    lane1_port_last = word;
+
+    // Counts for the cases that wait on lane 1's port
+    lane1_words++;
+    if (lane1_aligned == lane_control(TYPE_ALIGN))
+      lane1_aligns++;
+    if (lane1_aligned[17])
+      lane1_marks++;
+    if (lane1_realign)
+      lane1_realigns++;
+
+    // A comma in the low byte at offset 1 also ends the stretch
+    if (refresh_watch) begin
+      v = int'(lane1_aligned[15:8]) - REFRESH_BASE;
+      if (lane1_aligned[17] || lane1_realign) begin
+        refresh_watch = 0;
+        refresh_end_type = lane1_realign ? word[15:8] : 8'h00;
+      end else if (lane1_aligned[16] == 1'b0 && lane1_aligned[7:0] == 8'(REFRESH_BASE ^ 'h23) && v >= 0 && v < NUM_VC) begin
+        if (refresh_run != 0 && v != refresh_next)
+          refresh_run = 0;
+        refresh_run++;
+        refresh_next = (v + 1) % NUM_VC;
+        if (refresh_run == NUM_VC) begin
+          refresh_spliced++;
+          refresh_run = 0;
+        end
+      end else
+        refresh_run = 0;
+
+      // A spliced RETURN_ACK stands alone between data words, and a run of equal words is one packet's data
+      if (lane1_aligned == {2'b00, return_splice})
+        return_run++;
+      else begin
+        if (return_run == 1)
+          return_spliced++;
+        return_run = 0;
+      end
+    end
+  end
+
+  task automatic refresh_round(input int slip, output bit spliced);
+    string when;
+
+    // Link 0 up again and the hold of the last code error over, just after a periodic refresh, so that
+    // the next one comes well after the stretch
+    wait_links_up(2'b11, 6000);
+    cycles(REFRESH_SETTLE);
+    while (far.fct_timer[0] > 32)
+      cycles(1);
+
+    // Slip and both refreshes
+    do
+      @(negedge rx_clk[1]);
+    while (lane1_aligned != lane_control(TYPE_ALIGN) && lane1_aligned != lane_control(TYPE_SKIP));
+    lane_byte_shift[1] = !lane_byte_shift[1];
+    link_hit_left[0] = CLOCK_SLIP_SETTLE;
+    far.report_watch[0] = 0;
+    refresh_spliced = 0;
+    refresh_run = 0;
+    refresh_watch = 1;
+    far.refresh_request = '{1, 1};
+    cycles(REFRESH_REPEAT);
+    far.refresh_request = '{1, 1};
+    cycles(REFRESH_CHECK - REFRESH_REPEAT);
+    refresh_watch = 0;
+    far.refresh_request = '{0, 0};
+    spliced = refresh_spliced >= 2;
+    when = $sformatf("byte slip %0d of lane 1 with %0d spliced refreshes before its comma", slip, refresh_spliced);
+    credit_bound_check(when);
+  endtask
+
+  // Each VC offers more frames than the far node has granted while the far node holds its grants, so a
+  // transmit credit above the grant sends frames that the far node must refuse
+  task automatic grant_probe(input string when, input string figure = "spliced_refresh_beyond_grant");
+    int violations;
+    violations = far.credit_violations;
+    far.grant_hold = 1;
+    source.vc_mask = (1 << NUM_VC) - 1;
+    source.min_length = 1;
+    source.max_length = 1;
+    source.packets_left = REFRESH_PROBE_FRAMES * NUM_VC;
+    source.enable = 1;
+    cycles(1500);
+    if (far.credit_violations != violations)
+      fail($sformatf("%s: the node sent %0d frames beyond the far node's grant", when, far.credit_violations - violations));
+    $display("FIGURE %s %0d", figure, far.credit_violations - violations);
+    far.grant_release();
+    while (source.packets_left != 0 || source.busy)
+      cycles(1);
+    source.packets_left = -1;
+    source.enable = 0;
+  endtask
+
+  task automatic test_spliced_refresh();
+    int slips;
+    int spliced_rounds;
+    bit spliced;
+    lone_grants(REFRESH_BASE, "spliced_refresh");
+    far.data_high = REFRESH_BASE ^ 'h23;
+    traffic(1, 0, (1 << NUM_VC) - 1, 64, 64);
+    cycles(2000);
+
+    slips = 0;
+    spliced_rounds = 0;
+    for (int round = 0; round < REFRESH_ROUNDS && failures == 0; round++) begin
+      slips++;
+      refresh_round(slips, spliced);
+      if (spliced)
+        spliced_rounds++;
+    end
+    $display("FIGURE spliced_refresh_slips %0d", slips);
+    $display("FIGURE spliced_refresh_rounds_spliced %0d", spliced_rounds);
+    $display("FIGURE spliced_refresh_credit_excess %0d", credit_excess);
+    if (failures == 0 && spliced_rounds < REFRESH_ROUNDS / 2)
+      fail($sformatf("spliced_refresh: both refreshes reached lane 1 spliced before its comma in %0d of %0d rounds",
+                     spliced_rounds, slips));
+
+    grant_probe("spliced_refresh after the slips");
+    far.data_high = -1;
+    drain();
+    cycles(1200);
+    wait_links_up(2'b11);
+    credit_agree_check("after the spliced refreshes");
+  endtask
+
+  // Lane 1 back from offset 1 inside one ALIGN period
+  // Grants and traffic as in spliced_refresh. Lane 1 slips a byte just after an ALIGN, and an IDLE that
+  // the far node sends at once ends that stretch with a K flag on byte 1, a code error, so the lane runs
+  // at offset 1 and a word behind lane 0. Once the hold of that code error is over it slips back, and the
+  // far node sends its refresh in mid-frame on both links and again REFRESH_REPEAT cycles later, both
+  // reaching link 0 spliced. The next comma lands in the low byte of lane 1: the ALIGN in even rounds, and
+  // in odd rounds an IDLE that the far node sends after the second refresh, ahead of the ALIGN. The two
+  // slips leave the skew as it was, so the ALIGN pair after the spliced counts is in step and only a mark
+  // on that comma keeps it from vouching for them. A single slip from offset 1 would not do, because the
+  // word that it loses takes the deskew down at that ALIGN pair. The rounds run with both links up and
+  // then with link 1 lost by bit lock. From the first slip to the credit check the far node holds its
+  // reports and its RETURN_ACKs on link 0, which at NUM_VC = 8 the node calls for often, because such a
+  // word a word out of step or spliced fails its check and would hold the link, so no count would pend.
+  localparam int OFFSET_ROUNDS = 12;
+  localparam int OFFSET_LEAD = 4;
+  localparam int OFFSET_MARK_LIMIT = 40;
+  localparam int OFFSET_HOLD = 128;
+  localparam int OFFSET_END_LIMIT = 180;
+  localparam int OFFSET_CHECK = 48;
+
+  // A round is set up when the IDLE came back marked, link 0 stayed up through the hold, both refreshes
+  // reached lane 1 spliced and the intended comma ended the stretch in the low byte
+  task automatic offset_round(input string when, input bit end_on_align, input logic [1:0] links, output bit set_up);
+    int          start;
+    int          marks;
+    int          mark_word;
+    int          realigns;
+    logic [31:0] flags;
+    bit          stayed_up;
+    logic [7:0]  expected_type;
+    string       comma;
+    set_up = 0;
+    wait_links_up(links, 6000);
+    cycles(REFRESH_SETTLE);
+    reg_write(REG_LINK_FLAGS, 32'h0000_FFFF);
+
+    // An ALIGN at lane 1's port whose ALIGN period holds no periodic refresh of link 0 from the marked IDLE
+    // to the slip back, since an FCT a word out of step there fails its check and would hold the link
+    do begin
+      start = lane1_aligns;
+      wait (lane1_aligns != start);
+    end while (far.fct_timer[0] < 8 || far.fct_timer[0] > 340);
+
+    // First slip, ended by the far node's IDLE
+    start = lane1_words;
+    wait (lane1_words >= start + OFFSET_LEAD);
+    marks = lane1_marks;
+    lane_byte_shift[1] = 1;
+    far.idle_request[0] = 1;
+    far.return_ack_hold[0] = 1;
+    far.report_hold = 1;
+    link_hit_left[0] = CLOCK_SLIP_SETTLE;
+    far.report_watch[0] = 0;
+    start = lane1_words;
+    wait (lane1_marks != marks || lane1_words >= start + OFFSET_MARK_LIMIT);
+    if (lane1_marks == marks) begin
+      $display("[%0t] %s: no comma in the high byte of lane 1 within %0d words of the slip", $time, when, OFFSET_MARK_LIMIT);
+      far.idle_request[0] = 0;
+      far.return_ack_hold[0] = 0;
+      far.report_hold = 0;
+      lane_byte_shift[1] = 0;
+      return;
+    end
+    mark_word = lane1_words;
+
+    // Hold over with link 0 up
+    wait (lane1_words >= mark_word + OFFSET_HOLD - 40);
+    reg_read(REG_LINK_FLAGS, flags);
+    stayed_up = !flags[LINK_LINK_DOWN];
+    wait (lane1_words >= mark_word + OFFSET_HOLD);
+
+    // Slip back and both refreshes
+    realigns = lane1_realigns;
+    lane_byte_shift[1] = 0;
+    link_hit_left[0] = CLOCK_SLIP_SETTLE;
+    refresh_spliced = 0;
+    refresh_run = 0;
+    refresh_end_type = 8'h00;
+    refresh_watch = 1;
+    far.refresh_request = '{1, 1};
+    cycles(REFRESH_REPEAT);
+    far.refresh_request = '{1, 1};
+    if (!end_on_align) begin
+      cycles(NUM_VC + 8);
+      far.idle_request[0] = 1;
+    end
+    start = lane1_words;
+    wait (!refresh_watch || lane1_words >= start + OFFSET_END_LIMIT);
+    refresh_watch = 0;
+    far.refresh_request = '{0, 0};
+    far.idle_request[0] = 0;
+
+    // The ALIGN pair that follows, then the credit
+    if (!end_on_align) begin
+      start = lane1_aligns;
+      wait (lane1_aligns != start || lane1_words >= mark_word + 2 * 256);
+    end
+    cycles(OFFSET_CHECK);
+    far.return_ack_hold[0] = 0;
+    far.report_hold = 0;
+    expected_type = end_on_align ? TYPE_ALIGN : TYPE_IDLE;
+    set_up = stayed_up && lane1_realigns != realigns && refresh_end_type == expected_type && refresh_spliced >= 2;
+    if (!set_up)
+      $display("[%0t] %s not set up: link 0 up through the hold %0d, comma in the low byte %0d of type %02h (%02h wanted), %0d spliced refreshes",
+               $time, when, stayed_up, lane1_realigns != realigns, refresh_end_type, expected_type, refresh_spliced);
+    comma = end_on_align ? "ALIGN" : "an IDLE";
+    credit_bound_check($sformatf("%s, %s next, %0d spliced refreshes", when, comma, refresh_spliced));
+  endtask
+
+  task automatic test_spliced_offset();
+    int    slips;
+    int    set_up_rounds [2] = '{0, 0};
+    int    first_round;
+    bit    set_up;
+    string when;
+    // Rounds before +offset_from=N are left out, so that a later kind of round can be seen failing alone
+    first_round = 0;
+    void'($value$plusargs("offset_from=%d", first_round));
+    lone_grants(REFRESH_BASE, "spliced_offset");
+    far.data_high = REFRESH_BASE ^ 'h23;
+    traffic(1, 0, (1 << NUM_VC) - 1, 64, 64);
+    cycles(2000);
+
+    slips = 0;
+    for (int phase = 0; phase < 2 && failures == 0; phase++) begin
+      set_up_rounds[phase] = 0;
+      if (phase == 1) begin
+        drop_link(1, 0);
+        cycles(1000);
+      end
+      for (int round = 0; round < OFFSET_ROUNDS && failures == 0; round++) begin
+        if (phase * OFFSET_ROUNDS + round < first_round)
+          continue;
+        slips += 2;
+        when = $sformatf("byte slips %0d and %0d of lane 1", slips - 1, slips);
+        if (phase == 1)
+          when = {when, " with link 1 down"};
+        offset_round(when, round % 2 == 0, phase == 1 ? 2'b01 : 2'b11, set_up);
+        if (set_up)
+          set_up_rounds[phase]++;
+      end
+      if (failures == 0 && first_round == 0 && set_up_rounds[phase] < OFFSET_ROUNDS / 2)
+        fail($sformatf("spliced_offset: %0d of %0d rounds %s were set up, too few to judge the mark",
+                       set_up_rounds[phase], OFFSET_ROUNDS, phase == 1 ? "with link 1 down" : "with both links up"));
+    end
+    $display("FIGURE spliced_offset_slips %0d", slips);
+    $display("FIGURE spliced_offset_rounds_set_up %0d", set_up_rounds[0]);
+    $display("FIGURE spliced_offset_lone_rounds_set_up %0d", set_up_rounds[1]);
+    $display("FIGURE spliced_offset_credit_excess %0d", credit_excess);
+
+    restore_link(1);
+    wait_links_up(2'b11, 6000);
+    grant_probe("spliced_offset after the slips", "spliced_offset_beyond_grant");
+    far.data_high = -1;
+    drain();
+    cycles(1200);
+    wait_links_up(2'b11);
+    credit_agree_check("after the slips from offset 1");
+  endtask
+
+  // RETURN_ACK refresh repeated inside one out-of-step stretch
+  // The far node sends full frames on VC RETURNS_VC until the node asks its credit back, and again,
+  // until its returned count R has a check byte that a data word of high byte D = R ^ 0xA3 ^ VC passes
+  // and D is 1 to 127 ahead of R. The far node then sends 64-word frames with that high byte on every
+  // other VC, and after each slip of lane 1 it repeats the RETURN_ACK of the VC in mid-frame, twice in
+  // the stretch, each reaching link 0 with count D. The far node's credit for a VC is never above the
+  // receive slots that the node shows promised to it, since the node promises before it grants.
+  localparam int RETURNS_VC = 1;
+  localparam int RETURNS_CYCLES_MAX = 12;
+
+  int returned_low [8];
+  bit returned_watch = 0;
+
+  always @(negedge core_clk)
+    if (returned_watch)
+      for (int v = 0; v < NUM_VC; v++)
+        if (far.tx_credit.credit(v) < returned_low[v])
+          returned_low[v] = far.tx_credit.credit(v);
+
+  task automatic promise_check(input string when);
+    logic [31:0] status;
+    for (int v = 0; v < NUM_VC; v++) begin
+      returned_low[v] = far.tx_credit.credit(v);
+      returned_watch = 1;
+      reg_read(REG_VC_STATUS + 4 * v, status);
+      returned_watch = 0;
+      if (returned_low[v] > int'(status[15:8]))
+        fail($sformatf("%s: VC_STATUS %0d shows %0d receive slots promised, the far node holds %0d credits for the VC (R %0d)",
+                       when, v, status[15:8], returned_low[v], far.tx_credit.returned[v]));
+    end
+  endtask
+
+  task automatic test_spliced_refresh_returns();
+    logic [7:0] count;
+    logic [7:0] high;
+    int         rounds;
+    int         slips;
+    int         spliced_rounds;
+    bit         ahead;
+    bring_up();
+    ahead = 0;
+    for (rounds = 0; rounds < RETURNS_CYCLES_MAX && !ahead; rounds++) begin
+      traffic(1, 0, 1 << RETURNS_VC, 64, 64);
+      cycles(2500);
+      traffic(0);
+      cycles(3000);
+      count = far.tx_credit.returned[RETURNS_VC];
+      high = count ^ 8'hA3 ^ 8'(RETURNS_VC);
+      ahead = 8'(high - count) != 0 && 8'(high - count) < 8'd128;
+      $display("[%0t] credit return %0d of VC %0d: R %0d, D %02h", $time, rounds, RETURNS_VC, count, high);
+    end
+    if (!ahead)
+      fail($sformatf("no returned count of VC %0d in %0d rounds gave a spliced count ahead of it", RETURNS_VC, rounds));
+    promise_check("spliced_refresh_returns before the slips");
+
+    far.data_high = high;
+    return_splice = {count, high};
+    traffic(1, 0, ((1 << NUM_VC) - 1) & ~(1 << RETURNS_VC), 64, 64);
+    cycles(2000);
+    slips = 0;
+    spliced_rounds = 0;
+    for (int round = 0; round < REFRESH_ROUNDS && failures == 0 && ahead; round++) begin
+      slips++;
+      wait_links_up(2'b11, 6000);
+      cycles(REFRESH_SETTLE);
+      while (far.fct_timer[0] > 32)
+        cycles(1);
+      do
+        @(negedge rx_clk[1]);
+      while (lane1_aligned != lane_control(TYPE_ALIGN) && lane1_aligned != lane_control(TYPE_SKIP));
+      lane_byte_shift[1] = !lane_byte_shift[1];
+      link_hit_left[0] = CLOCK_SLIP_SETTLE;
+      far.report_watch[0] = 0;
+      return_spliced = 0;
+      return_run = 0;
+      refresh_watch = 1;
+      far.return_ack_request = '{1, 1};
+      cycles(REFRESH_REPEAT);
+      far.return_ack_request = '{1, 1};
+      cycles(REFRESH_CHECK - REFRESH_REPEAT);
+      refresh_watch = 0;
+      far.return_ack_request = '{0, 0};
+      if (return_spliced >= 2)
+        spliced_rounds++;
+      promise_check($sformatf("byte slip %0d of lane 1 with RETURN_ACK count %0d of VC %0d", slips, count, RETURNS_VC));
+    end
+    $display("FIGURE spliced_refresh_returns_slips %0d", slips);
+    $display("FIGURE spliced_refresh_returns_rounds_spliced %0d", spliced_rounds);
+    $display("FIGURE spliced_refresh_returns_returned %0d", count);
+    if (failures == 0 && spliced_rounds < REFRESH_ROUNDS / 2)
+      fail($sformatf("spliced_refresh_returns: both RETURN_ACKs reached lane 1 spliced before its comma in %0d of %0d rounds",
+                     spliced_rounds, slips));
+    far.data_high = -1;
+    drain();
+    cycles(1200);
+    wait_links_up(2'b11);
+    credit_agree_check("after the spliced RETURN_ACK refreshes");
   endtask
 
   // Frames must leave at the smallest retry timeouts, where replays follow each other closely
@@ -4136,6 +4566,153 @@ module sfn_bench
     $display("FIGURE fill_level_rounds %0d", fill_rounds);
     $display("FIGURE fill_level_failed_rounds %0d", fill_failed_rounds);
     $display("FIGURE fill_level_difference_max %0d", fill_difference_max);
+  endtask
+
+  // Link 0's far clock far out of range
+  // Both lane clocks of link 0 run at OPEN_SLOW_NS for OPEN_SLOW_CYCLES with traffic both ways, and the
+  // channels keep every word, as from a far node whose own clock is slow, so link 0's lanes lag the far
+  // node by about 45 words afterwards. The lanes run dry and restart and deskew is lost. After the last
+  // restart both lanes pass a repeat at fill 2, a drop is named for both at fill 3, and the fills fall
+  // to 1 on lane 0 and 2 on lane 1 before the clocks come back to 10 ns, ahead of the SKIP that the drop
+  // names. At 10.1 ns this bench's lane phases never give a drop before deskew, so the clocks run 2%
+  // slow, and these fills come with slow times from about 2,285 to 2,312 cycles.
+  // Link 0 must come up within OPEN_UP_LIMIT cycles: RESET, two training round trips and one
+  // initialization timeout of 4,096 cycles for an end that missed the other's training, two SKIP
+  // periods to bring both lanes to fill 2 and an ALIGN period to deskew, with margin.
+  localparam real OPEN_SLOW_NS = 10.2;
+  localparam int  OPEN_SLOW_CYCLES = 2295;
+  localparam int  OPEN_UP_LIMIT = 8000;
+  localparam int  OPEN_TRAFFIC_WINDOW = 2000;
+
+  // Setup read at the ports while the clocks run slow
+  // LANE_STATUS 0 and 1 are read in turn, and LINK_STATUS 0 every other turn, 20 to 30 cycles a turn. Each
+  // lane must read fill 3 with link 0 neither up nor deskewed at the last link read, after the last read
+  // that found its read side stopped, since the
+  // drop is named for both lanes at fill 3 after their last restart. The last three reads end just
+  // before the clocks come back and must give fill 1 on lane 0 and 2 on lane 1 with link 0 not deskewed.
+  // A run that misses either has not made the order that release 2.1 cannot leave, and fails.
+  int open_return_fill [2];
+  int open_slow_cycles = OPEN_SLOW_CYCLES;
+
+  task automatic open_order_setup(input longint start, output bit fill3_seen, output bit return_fills);
+    logic [31:0] link_status;
+    logic [31:0] lane_status [2];
+    longint      read_start;
+    int          read_cycles;
+    bit          fill3 [2];
+    int          turn;
+    bit          trace;
+    trace = $test$plusargs("open_trace");
+    fill3 = '{0, 0};
+    read_cycles = 0;
+    turn = 0;
+    while (cycle - start + 7 * read_cycles + 4 < open_slow_cycles) begin
+      read_start = cycle;
+      if (turn % 2 == 0)
+        reg_read(REG_LINK_STATUS, link_status);
+      reg_read(REG_LANE_STATUS, lane_status[0]);
+      reg_read(REG_LANE_STATUS + 4, lane_status[1]);
+      if ((int'(cycle - read_start) + 2) / (turn % 2 == 0 ? 3 : 2) > read_cycles)
+        read_cycles = (int'(cycle - read_start) + 2) / (turn % 2 == 0 ? 3 : 2);
+      turn++;
+      if (trace)
+        $display("[%0t] open_order: cycle %0d LINK_STATUS 0 %08h LANE_STATUS 0 %08h 1 %08h", $time, cycle - start,
+                 link_status, lane_status[0], lane_status[1]);
+      for (int n = 0; n < 2; n++)
+        if (!lane_status[n][3])
+          fill3[n] = 0;
+        else if (link_status[1:0] == 2'b00 && lane_status[n][7:4] == 4'd3)
+          fill3[n] = 1;
+    end
+    fill3_seen = fill3[0] && fill3[1];
+
+    // Last reads, lane 0 last
+    if (cycle - start + 3 * read_cycles + 2 < open_slow_cycles)
+      cycles(int'(open_slow_cycles - 3 * read_cycles - 2 - (cycle - start)));
+    reg_read(REG_LINK_STATUS, link_status);
+    reg_read(REG_LANE_STATUS + 4, lane_status[1]);
+    reg_read(REG_LANE_STATUS, lane_status[0]);
+    open_return_fill[0] = int'(lane_status[0][7:4]);
+    open_return_fill[1] = int'(lane_status[1][7:4]);
+    return_fills = open_return_fill[0] == 1 && open_return_fill[1] == 2 && !link_status[1];
+    $display("[%0t] open_order: %0d cycles before the clocks come back LANE_STATUS 0 %08h 1 %08h LINK_STATUS 0 %08h, fill 3 after the last stop on lane 0 %0d lane 1 %0d",
+             $time, open_slow_cycles - int'(cycle - start), lane_status[0], lane_status[1], link_status, fill3[0], fill3[1]);
+    if (cycle - start > open_slow_cycles)
+      fail($sformatf("open_order: the setup reads ran %0d cycles past the slow window", cycle - start - open_slow_cycles));
+  endtask
+
+  task automatic test_open_order();
+    logic [31:0] link_status;
+    logic [31:0] lane_status [2];
+    longint      back;
+    longint      slow_start;
+    int          node_frames [2];
+    int          far_frames;
+    bit          up;
+    bit          fill3_seen;
+    bit          return_fills;
+    // +open_slow_cycles=N shortens or lengthens the slow stretch, to see the setup checks fail
+    void'($value$plusargs("open_slow_cycles=%d", open_slow_cycles));
+    far.period_ns = 10.0;
+    for (int n = 0; n < 4; n++)
+      lane_period_ns[n] = 10.0;
+    bring_up();
+    traffic(1, (1 << NUM_VC) - 1, (1 << NUM_VC) - 1, 1, 200);
+    cycles(2000);
+
+    far.report_watch[0] = 0;
+    lane_keep_words[1:0] = 2'b11;
+    lane_period_ns[0] = OPEN_SLOW_NS;
+    lane_period_ns[1] = OPEN_SLOW_NS;
+    slow_start = cycle;
+    open_order_setup(slow_start, fill3_seen, return_fills);
+    if (cycle - slow_start < open_slow_cycles)
+      cycles(int'(open_slow_cycles - (cycle - slow_start)));
+    lane_period_ns[0] = 10.0;
+    lane_period_ns[1] = 10.0;
+    back = cycle;
+    $display("FIGURE open_order_return_fill_lane0 %0d", open_return_fill[0]);
+    $display("FIGURE open_order_return_fill_lane1 %0d", open_return_fill[1]);
+    if (!fill3_seen)
+      fail($sformatf("open_order not set up: LANE_STATUS 0 and 1 did not both read fill 3 with link 0 down and not deskewed after their read sides last stopped in the %0d slow cycles",
+                     open_slow_cycles));
+    if (!return_fills)
+      fail($sformatf("open_order not set up: LANE_STATUS 0 and 1 read fills %0d and %0d as the clocks came back, not 1 and 2 with link 0 not deskewed",
+                     open_return_fill[0], open_return_fill[1]));
+
+    // Link 0 up with both lanes ACTIVE
+    up = 0;
+    while (!up && cycle - back < OPEN_UP_LIMIT) begin
+      cfg_cycles(10);
+      reg_read(REG_LINK_STATUS, link_status);
+      reg_read(REG_LANE_STATUS, lane_status[0]);
+      reg_read(REG_LANE_STATUS + 4, lane_status[1]);
+      up = link_status[0] && lane_status[0][1:0] == STATE_ACTIVE && lane_status[1][1:0] == STATE_ACTIVE && far.link_up[0];
+    end
+    $display("FIGURE open_order_up_cycles %0d", up ? cycle - back : -1);
+    if (!up) begin
+      fail($sformatf("link 0 not up %0d cycles after its lane clocks came back from %0.3f ns after %0d cycles: LINK_STATUS 0 %08h, LANE_STATUS 0 %08h, LANE_STATUS 1 %08h",
+                     cycle - back, OPEN_SLOW_NS, open_slow_cycles, link_status, lane_status[0], lane_status[1]));
+      $display("FIGURE open_order_link0_frames 0");
+    end else begin
+      // Frames on link 0 both ways
+      wait_links_up(2'b11);
+      read_counter(REG_FRAMES_ACCEPTED, node_frames[0]);
+      read_counter(REG_DUPLICATES, node_frames[1]);
+      node_frames[0] = -(node_frames[0] + node_frames[1]);
+      far_frames = -(far.accepted[0] + far.duplicates[0]);
+      cycles(OPEN_TRAFFIC_WINDOW);
+      read_counter(REG_DUPLICATES, node_frames[1]);
+      node_frames[0] += node_frames[1];
+      read_counter(REG_FRAMES_ACCEPTED, node_frames[1]);
+      node_frames[0] += node_frames[1];
+      far_frames += far.accepted[0] + far.duplicates[0];
+      $display("FIGURE open_order_link0_frames %0d", node_frames[0] + far_frames);
+      if (node_frames[0] == 0 || far_frames == 0)
+        fail($sformatf("link 0 up again, but in %0d cycles the node took %0d frames from it and the far node %0d",
+                       OPEN_TRAFFIC_WINDOW, node_frames[0], far_frames));
+    end
+    drain();
   endtask
 
   // Bit lock lost and regained in traffic. Only LANE_DOWN of the lanes that lost it may set, and
@@ -4654,10 +5231,14 @@ module sfn_bench
       "test_mode":  test_test_mode();
       "spliced_words": test_spliced_words();
       "spliced_lone": test_spliced_lone();
+      "spliced_refresh": test_spliced_refresh();
+      "spliced_offset": test_spliced_offset();
+      "spliced_refresh_returns": test_spliced_refresh_returns();
       "short_retry": test_short_retry();
       "sent_counts": test_sent_counts();
       "lane_livelock": test_lane_livelock();
       "fill_level": test_fill_level();
+      "open_order": test_open_order();
       "lock_drop": test_lock_drop();
       "code_error_once": test_code_error_once();
       "spliced_returns": test_spliced_returns();

@@ -56,6 +56,12 @@ module sfn_far_node
   bit     lose_answers_out [2] = '{0, 0};
   bit     lose_answers_in [2] = '{0, 0};
   int     lose_data_word [2] = '{0, 0};
+  int     data_high = -1;
+  bit     refresh_request [2] = '{0, 0};
+  bit     return_ack_request [2] = '{0, 0};
+  bit     idle_request [2] = '{0, 0};
+  bit     return_ack_hold [2] = '{0, 0};
+  bit     grant_hold = 0;
 
   // Statistics
   int     crc_errors [2];
@@ -875,6 +881,8 @@ module sfn_far_node
     logic [31:0] word;
     for (int i = 0; i < length; i++) begin
       word = {vc[2:0], 1'b1, packet_id[vc][11:0], i[7:0], 8'($urandom)};
+      if (data_high >= 0)
+        word[31:24] = 8'(data_high);
       source[vc].push_back({i == length - 1, word});
       board.add(TX_ENDPOINT, vc, word, i == length - 1);
     end
@@ -1011,7 +1019,7 @@ module sfn_far_node
         accepted[l]++;
         expected_seq = expected_seq + 8'd1;
         ack_both();
-        if (rx_credit.regrant(rx_vc[l]))
+        if (!grant_hold && rx_credit.regrant(rx_vc[l]))
           for (int k = 0; k < 2; k++)
             fct_pending[k][rx_vc[l]] = 1;
       end
@@ -1352,9 +1360,10 @@ module sfn_far_node
   endfunction
 
   // RETURN_ACK and RETURN words go out after FCTs and ahead of frames
+  // A RETURN_ACK waits while the bench holds them on its link, as behind a far node's slower queue
   function automatic bit credit_word(input int l, output logic [35:0] word);
     for (int v = 0; v < NUM_VC; v++)
-      if (return_ack_pending[l][v] && !spoil_held(l, corrupt_return_ack[l])) begin
+      if (return_ack_pending[l][v] && !return_ack_hold[l] && !spoil_held(l, corrupt_return_ack[l])) begin
         return_ack_pending[l][v] = 0;
         return_acks_sent[l]++;
         word = return_ack_word(v[2:0], tx_credit.returned[v]);
@@ -2231,6 +2240,32 @@ module sfn_far_node
     end
   endfunction
 
+  // Grants held back while grant_hold is set, as by a receiver whose buffers do not free, are made at
+  // its release
+  function automatic void grant_release();
+    grant_hold = 0;
+    for (int v = 0; v < NUM_VC; v++)
+      if (rx_credit.regrant(v)) begin
+        fct_pending[0][v] = 1;
+        fct_pending[1][v] = 1;
+      end
+  endfunction
+
+  // A refresh that the bench asks for starts right behind a data word, so it falls inside a frame
+  logic [35:0] last_sent [2];
+
+  function automatic void requested_refresh(input int l);
+    if (last_sent[l][35:32] != 4'b0000 || !sending[l])
+      return;
+    if (refresh_request[l])
+      for (int v = 0; v < NUM_VC; v++)
+        fct_pending[l][v] = 1;
+    if (return_ack_request[l])
+      credit_refresh(l);
+    refresh_request[l] = 0;
+    return_ack_request[l] = 0;
+  endfunction
+
   function automatic logic [35:0] link_tx_word(input int l);
     logic [35:0] word;
     if (align_count == 8'd0)
@@ -2239,6 +2274,11 @@ module sfn_far_node
       return lane_pair(TYPE_SKIP);
     if (!link_up[l]) begin
       sending[l] = 0;
+      return lane_pair(TYPE_IDLE);
+    end
+    // One IDLE that the bench asks for, inside a frame or not, as a comma placed where it wants one
+    if (idle_request[l]) begin
+      idle_request[l] = 0;
       return lane_pair(TYPE_IDLE);
     end
     if (stale_words[l].size() != 0)
@@ -2299,6 +2339,7 @@ module sfn_far_node
         ack_sent(ack_value);
       return word;
     end
+    requested_refresh(l);
     for (int i = 0; i < NUM_VC && !holding && !fct_waiting && !fct_hold; i++) begin
       int v;
       v = (fct_next[l] + i) % NUM_VC;
@@ -2401,6 +2442,7 @@ module sfn_far_node
       timers(l);
       word_tag[l] = 0;
       word[l] = link_tx_word(l);
+      last_sent[l] = word[l];
       credit_word_sent(word[l]);
     end
     align_count <= align_count + 8'd1;

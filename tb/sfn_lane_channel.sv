@@ -14,6 +14,7 @@ module sfn_lane_channel
   input  logic        running,
   input  logic        stopped,
   input  logic        byte_shift,
+  input  logic        keep_words,
   input  logic        code_errors,
   input  int          corrupt_total,
   output logic        rx_clk,
@@ -41,7 +42,7 @@ module sfn_lane_channel
   always @(posedge far_clk) begin
     queue.push_back({word_k, word_data});
     tags.push_back(word_tag);
-    if (queue.size() > 80) begin
+    if (queue.size() > 80 && !keep_words) begin
       void'(queue.pop_front());
       void'(tags.pop_front());
       if (delivering)
@@ -49,9 +50,11 @@ module sfn_lane_channel
     end
   end
 
+  // With keep_words no word is dropped, as from a far node whose own clock is slow, and the harness
+  // delay grows instead
   function automatic logic [17:0] next_word();
     logic [17:0] word;
-    while (queue.size() > delay_words + 2) begin
+    while (queue.size() > delay_words + 2 && !keep_words) begin
       void'(queue.pop_front());
       void'(tags.pop_front());
       if (delivering)
