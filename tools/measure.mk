@@ -187,11 +187,15 @@ vc-bench:
 	      contention)             figures="refused_within_credit retry_timeouts rx_overflow" ;; \
 	      lane_livelock)          figures="lane_livelock_rounds lane_livelock_stuck_rounds lane_livelock_up_cycles_max refused_within_credit retry_timeouts rx_overflow" ;; \
 	      fill_level)             figures="fill_level_rounds fill_level_failed_rounds fill_level_difference_max refused_within_credit retry_timeouts rx_overflow" ;; \
+	      open_order)             figures="open_order_return_fill_lane0 open_order_return_fill_lane1 open_order_up_cycles open_order_link0_frames refused_within_credit retry_timeouts rx_overflow" ;; \
 	      lock_drop)              figures="lock_drop_rounds lock_drop_eb_overflow_rounds refused_within_credit retry_timeouts rx_overflow" ;; \
 	      code_error_once)        figures="code_error_once_words code_error_once_count_max refused_within_credit retry_timeouts rx_overflow" ;; \
 	      spliced_words)          figures="spliced_words_slips spliced_words_harness_steps spliced_words_credit_excess refused_within_credit retry_timeouts rx_overflow" ;; \
 	      spliced_returns)        figures="spliced_returns_slips spliced_returns_returns spliced_returns_promise_excess spliced_returns_wait_max refused_within_credit retry_timeouts rx_overflow" ;; \
 	      spliced_lone)           figures="spliced_lone_slips spliced_lone_rounds_link_up spliced_lone_credit_excess refused_within_credit retry_timeouts rx_overflow" ;; \
+	      spliced_refresh)        figures="spliced_refresh_slips spliced_refresh_rounds_spliced spliced_refresh_credit_excess spliced_refresh_beyond_grant refused_within_credit retry_timeouts rx_overflow" ;; \
+	      spliced_offset)         figures="spliced_offset_slips spliced_offset_rounds_set_up spliced_offset_lone_rounds_set_up spliced_offset_credit_excess spliced_offset_beyond_grant refused_within_credit retry_timeouts rx_overflow" ;; \
+	      spliced_refresh_returns) figures="spliced_refresh_returns_slips spliced_refresh_returns_rounds_spliced spliced_refresh_returns_returned refused_within_credit retry_timeouts rx_overflow" ;; \
 	      short_retry)            figures="short_retry_0_delivery_cycles short_retry_1_delivery_cycles short_retry_2_delivery_cycles short_retry_3_delivery_cycles refused_within_credit retry_timeouts rx_overflow" ;; \
 	      sent_counts)            figures="sent_counts_rounds sent_counts_link0_nacks_sent sent_counts_link0_frames_sent sent_counts_link1_nacks_sent sent_counts_link1_frames_sent refused_within_credit retry_timeouts rx_overflow" ;; \
 	      half_link)              figures="half_link_tx_words_per_72_min refused_within_credit retry_timeouts rx_overflow" ;; \
