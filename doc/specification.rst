@@ -580,7 +580,7 @@ The receiver keeps for each VC the last returned count it has taken, R', next to
   The wait ends at an accept of the VC, at a RETURN_ACK after which the VC has a slot in use or at most one credit outstanding, at the end of every window and at a restart, so the RETURN repeats every 512 cycles while it is due.
 * A sender that takes RETURN for a VC gives up all but one of its credits for that VC, adding ``credit - 1`` to R, if the credit is above 1 and no word of that VC is in its transmit ring or being handed to the copy.
   It then sends RETURN_ACK with R on both links, whether R moved or not. A RETURN on both links in one cycle counts once.
-* The receiver takes RETURN_ACK counts by the rule for FCT counts at the sender (Transmit), with R' in place of G and the steady state and vouches of the links from ``vc_tx``. A vouch marks the link's pending counts, which are then taken one per cycle, in cycles without a RETURN_ACK. It lowers the VC's outstanding credit by the difference that R' moves, which frees that many shared slots. An aged count moves R' in the place of its link's RETURN_ACK, in a cycle that brings none. A count equal to R' or behind it is a copy or a repeat and changes nothing.
+* The receiver takes RETURN_ACK counts by the rule for FCT counts at the sender (Transmit), with R' in place of G and the steady state and vouches of the links from ``vc_tx``. A vouch marks the link's pending counts, which are then taken one per cycle, in cycles without a RETURN_ACK. It lowers the VC's outstanding credit by the difference that R' moves, which frees that many shared slots. A vouched count moves R' in the place of its link's RETURN_ACK, in a cycle that brings none. A count equal to R' or behind it is a copy or a repeat and changes nothing.
   Until a RETURN_ACK is confirmed the credit stays outstanding, so a RETURN can repeat at a window end meanwhile. A difference above the VC's outstanding credit lowers it to 0 and raises CREDIT_OVERFLOW, which the rules never allow.
 * RETURN_ACK waits in a single-entry register per VC, like FCT, and the count is read when the word goes out. RETURN waits in a register per VC too.
   The RETURN_ACK of every VC that has given back credit since the latest reset or restart goes out again on both links with the FCT refresh every 1024 cycles. A flag per VC records this, because R itself comes back to 0 after 256 credits given back.

@@ -13,7 +13,7 @@ restart_each_once   := 2 1 1 0
 restart_node0_loss  := 1 1 0 1
 restart_node1_loss  := 1 0 1 1
 
-MODELS := messages pipeline $(RESTART_CONFIGS) credit credit_share rxpath
+MODELS := messages pipeline $(RESTART_CONFIGS) credit credit_share count rxpath
 
 .PHONY: all restart $(MODELS)
 
@@ -24,8 +24,8 @@ all: $(MODELS)
 
 restart: $(RESTART_CONFIGS)
 
-# The restart, credit and receive path models must each finish within five minutes.
-$(RESTART_CONFIGS) credit credit_share rxpath: MODEL_TIMEOUT = 300
+# The restart, credit, count and receive path models must each finish within five minutes.
+$(RESTART_CONFIGS) credit credit_share count rxpath: MODEL_TIMEOUT = 300
 
 $(BUILD):
 	mkdir -p $@
