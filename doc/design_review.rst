@@ -13,6 +13,7 @@ DR-62 onward come from a review of the release 2.0 receive path, made on the req
 DR-66 to DR-72 come from runs of release 2.0 at its ports against a far node that follows the interface's Link behaviour within the specification's harness, and release 2.1 fixes them.
 DR-73 to DR-78 come from a review of the release 2.1 changes, made on the requirements, the changed sections and the changed RTL.
 DR-79 and DR-80 come from runs of release 2.1 at its ports against a far node that follows the interface's Link behaviour within the specification's harness, and release 2.2 fixes them.
+DR-81 comes from a review of the release 2.2 changes, made on the requirements, the changed sections and the changed RTL, with a simulation of ``vc_tx`` alone.
 The test names are runs of the top-level testbench, ``make model`` runs the Murphi models, and the scripts named are the project's own.
 
 .. list-table::
@@ -429,3 +430,8 @@ The test names are runs of the top-level testbench, ``make model`` runs the Murp
      - minor
      - Fixed in release 2.2: before deskew a lane's part of an order ends at that lane's next SKIP, carried out or not, so the next order starts from the fill the lane has (specification, Clock compensation). The assertion is removed, because a lane clock out of range can legitimately take the fill below 2 before the ordered SKIP.
      - open_order (``make recovery``)
+   * - DR-81
+     - Both links up, link 0's far side sends IDLE, ALIGN and SKIP but no FCT, both links' ALIGN pairs reach the node in one cycle, and one VC is granted new credit every ALIGN period on link 1 alone. At each common vouch link 1's count moved the VC first and link 0's last count X stayed pending, and nothing dropped it once the grant count had passed it. After the grant had moved 129 past X, X read as ahead and was taken: in the review's simulation the grant count went 20, 30, ..., 140 and then back to 10, after which every real count read as behind.
+     - serious
+     - Fixed in release 2.2 before its layout: at a vouch a pending count is taken, or dropped once it is not ahead, and only an ahead count whose VC another move takes in that cycle stays pending for the next vouch, by which time the grant has moved far less than 128 (specification, Transmit). The same review corrected the documents where they gave a bound of 260 cycles for every count, where ``vc_rx`` differs from ``vc_tx``, and on a SKIP that ends a slip.
+     - half_swapped (``make recovery``)

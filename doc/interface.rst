@@ -251,7 +251,7 @@ This is what a far node sees on each link, and what it must do for the node to w
   This node keeps, for each VC and link, the latest count from that link that passed its check as pending, while the link is up, the node takes its words (above) and neither of its lanes has had a code error in the last 65 to 128 cycles.
   On a count that is ahead of the grant count by 1 to 127 it moves to the lesser of that count and the other link's pending count, if that is ahead too. Counts of one VC from both links in one cycle confirm each other. A link's own earlier counts never confirm a count of that link.
   The next ALIGN pair in step on a link, other than the pair that locks its deskew, takes the link's pending counts that are ahead (Birdwing-SFN specification, Virtual channels and credit, Transmit).
-  With both links up the copy on the other link confirms an FCT within the links' skew. Otherwise a count is taken at its link's next ALIGN pair, at most about 260 cycles after it came while its link has no code error and stays up, so a link whose far side sends nothing while its lanes run is never waited for longer.
+  With both links up the copy on the other link confirms an FCT within the links' skew. Otherwise a count is taken at its link's next ALIGN pair, normally within about 260 cycles of its arrival while its link has no code error and stays up, so a link whose far side sends nothing while its lanes run is not waited for.
 * Credit return: a node sends RETURN for a VC on both links when the VC holds more slots, in use or promised and its own slot included, than its bound (Throughput), has no slot in use and more than one credit outstanding, and again at every window end while that lasts.
   A VC that has stopped at full rate gets it 238 to 750 cycles after its last accepted frame at ``NUM_VC`` = 8, 169 to 681 at 4 and 131 to 613 at 2, once its frames have left ``m_axis``.
   A trickling VC with P above 512 can get one between any two of its frames.

@@ -141,6 +141,7 @@ A K flag on a byte other than the aligned byte 0, or a byte-0 K character that t
 Once aligned, a comma at the other offset means that the deserializer slipped a byte and that the words since the last comma were made of two words' halves.
 Going from offset 0 to 1 that comma word carries its K flag on byte 1 anyway. Going from 1 to 0 it would be a clean word, so the aligner sets the K flag of byte 1 on it as well, and either way it is written as a code error.
 For example, ALIGN at offset 1 followed by a slip reaches the buffer as ``0x44BC`` with K flags ``11`` rather than as ALIGN, and the link loses its deskew at that ALIGN.
+A SKIP marked this way is no SKIP for clock compensation either, so a joint order that names it is carried out by the other lane alone, and the deskew is lost at the next ALIGN pair.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -444,7 +445,7 @@ For each VC and each link the sender keeps the latest count from that link as it
 An FCT whose count is 1 to 127 ahead of G sets G to the lesser of that count and the other link's pending count, if the other link has one for the VC and it is ahead of G too.
 When both links bring a count of one VC that is ahead in the same cycle, the two confirm each other and G moves to the lesser.
 A vouch of a link takes every pending count of that link: G moves to it if it is ahead, and the count is no longer pending.
-A VC that an FCT moves in the same cycle keeps its pending count for the link's next vouch, and of two links vouched in one cycle link 1 is taken first for a VC and link 0 waits.
+Two moves of one VC in a cycle are not made. When an FCT moves the VC in the cycle of a vouch, or both links are vouched in one cycle and link 1's count of the VC is ahead, the other vouched count stays pending for its link's next vouch if it is still ahead, and is dropped if it is not.
 
 ``multilane`` marks two events in the word stream of each link, in the cycle in which the aligned word register would take the word:
 
@@ -464,14 +465,14 @@ The hold after a code error covers the words that were already on their way, bec
 A vouched count was sent in step.
 After a byte slip of the upper lane, its next comma word (IDLE, ALIGN or SKIP, at most 128 cycles apart because ALIGN and SKIP each come every 256 cycles) arrives with a K flag on byte 1 (Comma alignment), which spoils the words before it in their place in the stream, before any later ALIGN pair can vouch them. If that comma is the ALIGN, the pair is not in step.
 After a change of skew, the next ALIGN pair no longer reaches both deskew heads in one cycle, the link goes down and drops its pending counts, and the pair that locks the deskew again vouches nothing.
-A vouch comes at most 256 cycles after a count, plus the lane path, so a pending count lives well under the time that G needs to move by 128: the far node grants at most its 16 slots per credit loop of at least 178 cycles (Receive credit loop), and a pending count that has fallen behind G never looks ahead of it again after a wrap of 256.
+A link vouches every 256 cycles, and at each vouch every pending count of the link is taken, or dropped once it is behind G, unless another move of its VC in that cycle comes first. G needs far longer than 256 cycles to move by 128, since the far node grants at most its 16 slots per credit loop of at least 178 cycles (Receive credit loop), so a pending count that has fallen behind G is dropped before it could look ahead of G again after a wrap of 256.
 
 G therefore never passes a grant of the far node while at most one link is out of step.
 A count taken by confirmation is the lesser of two counts from different links, and made-up counts come from one lane of one link, so the lesser is at most a count that the far node sent unless both links are out of step at once.
 A byte slip lasts until the lane's next comma, as a slip of the deserializer does while bit lock holds. Two slips that cancel each other between two commas would leave the lane aligned with no comma at the other offset, and like two links out of step at once this is outside the rule.
 
 Copies and repeats are harmless. With both links in step the copy on the other link confirms an FCT within the links' skew.
-A count that gets no copy, because the other link is down, has just had a code error or has a far side that cannot send, is taken at its own link's next vouch, at most about 260 cycles after it came if its link stays steady, and a link whose far side cannot send while its lanes stay ACTIVE (for example after the far node's receive side of that link has lost deskew) is thus never waited for longer than that.
+A count that gets no copy, because the other link is down, has just had a code error or has a far side that cannot send, is taken at its own link's next vouch, normally within about 260 cycles of its arrival if its link stays steady, so a link whose far side cannot send while its lanes stay ACTIVE (for example after the far node's receive side of that link has lost deskew) is not waited for.
 With one link alone, G follows the far node's grant of a VC by up to one ALIGN period.
 The K character and P of a link control word are one lane word of the lower lane, and a byte slip of that lane puts a K flag on byte 1, which is a code error, so ACK, NACK, RESTART and RETURN, whose Q is fixed by P, can only fail their check.
 The echo of a RESTART_ACK lies in Q as well, outside its check byte, and it is not confirmed. A spliced RESTART_ACK whose Q comes from another RESTART_ACK of the same P gives back an echo that the far node sent, so a made-up echo needs a word whose Q passes the check by chance, and it matters only while a restart exchange runs, when it could end the node's restarting early. This stays a limit.
@@ -580,7 +581,7 @@ The receiver keeps for each VC the last returned count it has taken, R', next to
   The wait ends at an accept of the VC, at a RETURN_ACK after which the VC has a slot in use or at most one credit outstanding, at the end of every window and at a restart, so the RETURN repeats every 512 cycles while it is due.
 * A sender that takes RETURN for a VC gives up all but one of its credits for that VC, adding ``credit - 1`` to R, if the credit is above 1 and no word of that VC is in its transmit ring or being handed to the copy.
   It then sends RETURN_ACK with R on both links, whether R moved or not. A RETURN on both links in one cycle counts once.
-* The receiver takes RETURN_ACK counts by the rule for FCT counts at the sender (Transmit), with R' in place of G and the steady state and vouches of the links from ``vc_tx``. A vouch marks the link's pending counts, which are then taken one per cycle, in cycles without a RETURN_ACK. It lowers the VC's outstanding credit by the difference that R' moves, which frees that many shared slots. A vouched count moves R' in the place of its link's RETURN_ACK, in a cycle that brings none. A count equal to R' or behind it is a copy or a repeat and changes nothing.
+* The receiver takes RETURN_ACK counts by the rule for FCT counts at the sender (Transmit), with R' in place of G and the steady state and vouches of the links from ``vc_tx``. A vouch marks the link's pending counts, which are then taken one per cycle, link 0's before link 1's, in cycles without a RETURN_ACK and while their link stays steady, a few cycles after the vouch. A marked count whose link stops being steady first is dropped, and the next RETURN_ACK of the VC or its refresh brings the count again. It lowers the VC's outstanding credit by the difference that R' moves, which frees that many shared slots. A vouched count moves R' in the place of its link's RETURN_ACK, in a cycle that brings none. A count equal to R' or behind it is a copy or a repeat and changes nothing.
   Until a RETURN_ACK is confirmed the credit stays outstanding, so a RETURN can repeat at a window end meanwhile. A difference above the VC's outstanding credit lowers it to 0 and raises CREDIT_OVERFLOW, which the rules never allow.
 * RETURN_ACK waits in a single-entry register per VC, like FCT, and the count is read when the word goes out. RETURN waits in a register per VC too.
   The RETURN_ACK of every VC that has given back credit since the latest reset or restart goes out again on both links with the FCT refresh every 1024 cycles. A flag per VC records this, because R itself comes back to 0 after 256 credits given back.

@@ -1771,10 +1771,10 @@ module sfn_bench
   localparam int FCT_REPEAT_SETTLE = 1152;
   // The heard check counts from HEARD_SETTLE cycles after the drop. An FCT count that reached the node
   // on the remaining link just before the drop, whose copy on the dropped link was cut, is taken only
-  // at the next FCT of its VC or after it has been kept for up to 384 cycles. Right after a restart a
-  // VC holds one or two credits, so such a VC stops, and once its ring is full s_axis stops for every
-  // VC. The 448 cycles are that age limit and 64 for a count still on its way at the drop (32 words of
-  // harness, 4 of skew, the lane path and dlink). The check counts a frame's words at its end. Over
+  // at that link's next ALIGN pair in step, up to 256 cycles later. Right after a restart a VC holds
+  // one or two credits, so such a VC stops, and once its ring is full s_axis stops for every VC. The
+  // 448 cycles cover that ALIGN period and 64 for a count still on its way at the drop (32 words of
+  // harness, 4 of skew, the lane path and dlink), with margin. The check counts a frame's words at its end. Over
   // 400 cycles, less about 100 before the first frame on the new credit reaches the far node and up
   // to 72 for the frame still open at the end, 64 words in 72 cycles give 202 words, and we ask for
   // three full frames. An unheard link passes no frame to m_axis.
@@ -3679,7 +3679,7 @@ module sfn_bench
   // a row differ as their VCs do. As the check byte is ~(count ^ P ^ K), the check byte of one joined
   // with the count byte of the next passes as count 51 for the second VC. Lane 1 slips a byte inside
   // the refresh and back a few words later, each slip ending at the next IDLE with a code error, so
-  // the skew is as before, the link stays up and a kept count would reach the age limit.
+  // the skew is as before, the link stays up and a pending count would meet its link's next vouch.
   localparam int LONE_GRANT_BASE = 16;
   localparam int LONE_ROUNDS = 40;
   localparam int LONE_CHECK_DELAY = 450;
@@ -3729,7 +3729,7 @@ module sfn_bench
     drop_link(1, 0);
     cycles(1000);
 
-    // Two slips in each refresh of link 0, judged once a kept count would have aged
+    // Two slips in each refresh of link 0, judged after the next ALIGN pair
     slips = 0;
     rounds_up = 0;
     for (int round = 0; round < LONE_ROUNDS && failures == 0; round++) begin
@@ -3763,7 +3763,7 @@ module sfn_bench
     $display("FIGURE spliced_lone_rounds_link_up %0d", rounds_up);
     $display("FIGURE spliced_lone_credit_excess %0d", credit_excess);
     if (rounds_up == 0)
-      fail("spliced_lone: link 0 went down in every round, so no kept count could reach the age limit");
+      fail("spliced_lone: link 0 went down in every round, so no pending count could meet a vouch");
 
     restore_link(1);
     wait_links_up(2'b11);
