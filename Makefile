@@ -80,11 +80,14 @@ short-frames:
 # words' halves, short retry timeouts, the sent-word counters and code-error counts, a link whose
 # far side stops sending while its lanes run, FCT and RETURN_ACK refreshes repeated while a lane is a
 # byte out of step, a lane that slips back from offset 1 inside one ALIGN period, and a far clock far
-# out of range that leaves a drop ordered before deskew. Release 2.0 fails every case up to half_link
-# but half_link, which it passes because it takes an FCT count from either link alone. Release 2.1
-# fails spliced_refresh, spliced_offset, spliced_refresh_returns and open_order.
+# out of range that leaves a drop ordered before deskew, and a link whose far side stops sending while
+# both links vouch in one cycle. Release 2.0 fails every case up to half_link but half_link, which it
+# passes because it takes an FCT count from either link alone. Release 2.1 fails spliced_refresh,
+# spliced_offset, spliced_refresh_returns and open_order, and the 2.2 RTL before its vouch fix fails
+# half_swapped.
 RECOVERY_TESTS := lane_livelock fill_level lock_drop code_error_once spliced_words spliced_returns spliced_lone \
-                  short_retry sent_counts half_link spliced_refresh spliced_offset spliced_refresh_returns open_order
+                  short_retry sent_counts half_link spliced_refresh spliced_offset spliced_refresh_returns open_order \
+                  half_swapped
 
 recovery:
 	$(MAKE) vc-bench VC_BENCH_TESTS="$(RECOVERY_TESTS)" VC_BENCH_VALUES="4 8" VC_BENCH_DIR=$(BUILD)/measure/recovery

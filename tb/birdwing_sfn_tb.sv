@@ -5165,6 +5165,227 @@ module sfn_bench
     credit_agree_check("after the far side of link 1 came back");
   endtask
 
+  // Far side of link 0 silent, with both links' ALIGN pairs in one cycle
+  // As half_link with the links swapped: the far node's lane 0 drops 16 words, so its link 0 stays down
+  // with both lanes ACTIVE and sends no FCT, and its last count of the busy VC is left pending in the
+  // node. Link 1's harness mirrors link 0's (lane 2 as lane 1, lane 3 as lane 0), so the later lane of
+  // each link has the same delay and phase, and both ALIGN pairs leave the node's deskew in one cycle.
+  // VC 1 alone sends full frames, so its grant moves on link 1 alone at the vouch that link 0 shares.
+  localparam int SWAPPED_VC = 1;
+  localparam int SWAPPED_ALIGN_PHASE = 96;
+  localparam int SWAPPED_SETTLE = 2000;
+  localparam int SWAPPED_WINDOW = 2000;
+  localparam int SWAPPED_WINDOWS_MAX = 20;
+  localparam int SWAPPED_GRANT_PAST = 320;
+  localparam real SWAPPED_TX_FLOOR = 60.0;
+  localparam real SWAPPED_PAIRED_FLOOR = 0.9;
+  localparam int SWAPPED_HOLD_PAST = 192;
+  localparam int SWAPPED_HOLD = 1500;
+  localparam int SWAPPED_HOLD_SETTLE = 600;
+
+  // Vouch marks of the node's links, set from the design by birdwing_sfn_vc_tb and left at 0 by the
+  // sign-off bench. They only confirm the setup.
+  logic [1:0] vouch_probe = 2'b00;
+  bit         swapped_probe = 0;
+  int         swapped_vouches [2] = '{0, 0};
+  int         swapped_paired = 0;
+
+  always @(negedge core_clk)
+    if (swapped_probe) begin
+      for (int l = 0; l < 2; l++)
+        if (vouch_probe[l])
+          swapped_vouches[l]++;
+      if (vouch_probe == 2'b11)
+        swapped_paired++;
+    end
+
+  // The far node's grant of the busy VC without wraps, and its last count of that VC on link 0 as it
+  // leaves the far node's lane ports
+  bit         swapped_watch = 0;
+  longint     swapped_grant = 0;
+  logic [7:0] swapped_grant_last;
+  longint     swapped_last_count = 0;
+  int         swapped_link0_fcts = 0;
+
+  always @(negedge core_clk)
+    if (swapped_watch) begin
+      swapped_grant += longint'(8'(far.rx_credit.grant[SWAPPED_VC] - swapped_grant_last));
+      swapped_grant_last = far.rx_credit.grant[SWAPPED_VC];
+    end
+
+  // Link 1's counts of that VC beyond link 0's last one before link 1's next ALIGN, which the vouch of
+  // that ALIGN pair takes ahead of link 0's count
+  int         swapped_counts_before_align = 0;
+  bit         swapped_align_seen = 0;
+
+  always @(negedge far_clk)
+    if (swapped_watch) begin
+      if (far_k[0] == 2'b01 && far_data[0] == {8'(SWAPPED_VC), K_FCT} &&
+          far.lane_state[0] == STATE_ACTIVE && far.lane_state[1] == STATE_ACTIVE) begin
+        swapped_last_count = swapped_grant - longint'(8'(far.rx_credit.grant[SWAPPED_VC] - far_data[1][7:0]));
+        swapped_link0_fcts++;
+        swapped_counts_before_align = 0;
+        swapped_align_seen = 0;
+      end
+      if (far_k[2] == 2'b01 && far_data[2] == {8'(SWAPPED_VC), K_FCT} && far_data[3][7:0] != 8'(swapped_last_count) &&
+          !swapped_align_seen)
+        swapped_counts_before_align++;
+      if ({far_k[2], far_data[2]} == lane_control(TYPE_ALIGN))
+        swapped_align_seen = 1;
+    end
+
+  task automatic swapped_state(input string when);
+    logic [31:0] status;
+    reg_read(REG_LINK_STATUS, status);
+    if (!status[0])
+      fail($sformatf("half_swapped not set up at %s: LINK_STATUS 0 reads %08h, the node's side of link 0 is down",
+                     when, status));
+    if (far.link_up[0])
+      fail($sformatf("half_swapped not set up at %s: the far node's link 0 is up with lane 1 %0d words behind lane 0",
+                     when, HALF_LINK_SKEW));
+    if (far.lane_state[0] != STATE_ACTIVE || far.lane_state[1] != STATE_ACTIVE)
+      fail($sformatf("half_swapped not set up at %s: the far node's lanes 0 and 1 are not both ACTIVE", when));
+  endtask
+
+  // The far node holds its grants while the busy VC keeps offering frames, so a transmit credit above
+  // the grant shows as frames beyond it
+  int swapped_beyond = 0;
+
+  task automatic swapped_hold(input string when);
+    int violations;
+    violations = far.credit_violations;
+    far.grant_hold = 1;
+    cycles(SWAPPED_HOLD);
+    if (far.credit_violations != violations)
+      fail($sformatf("%s: the node sent %0d frames beyond the far node's grant while it held its grants for %0d cycles",
+                     when, far.credit_violations - violations, SWAPPED_HOLD));
+    swapped_beyond += far.credit_violations - violations;
+    far.grant_release();
+  endtask
+
+  task automatic test_half_swapped();
+    real    tx_rate;
+    real    tx_min;
+    real    paired_share;
+    longint past;
+    int     windows;
+    int     violations;
+    int     fcts_settled;
+    int     most;
+    int     align_phase;
+    bit     held;
+
+    lane_delay = '{4, 8, 8, 4};
+    lane_phase_ns = '{1.3, 6.1, 6.1, 1.3};
+    lane_data_delay_ns = '{2.0, 4.5, 4.5, 2.0};
+    far.rx_delay = '{4 + HALF_LINK_SKEW, 4 + HALF_LINK_SKEW, 4, 4};
+
+    // The far node's marker count starts 96 cycles on from the node's, which puts its ALIGN about 200
+    // cycles after the node's ALIGN reaches it. Its link 0 goes down at that arrival, so link 1 brings
+    // several counts of the busy VC between link 0's last count and the next ALIGN pair.
+    if (!$value$plusargs("swapped_align_phase=%d", align_phase))
+      align_phase = SWAPPED_ALIGN_PHASE;
+    reset_all();
+    far.align_count = 8'(align_phase);
+    lanes_start();
+    wait_links_up(2'b11);
+    traffic(1, 1 << SWAPPED_VC, 0, 64, 64);
+    cycles(1500);
+    swapped_grant_last = far.rx_credit.grant[SWAPPED_VC];
+    swapped_grant = longint'(swapped_grant_last);
+    swapped_watch = 1;
+    cycles(500);
+    if (swapped_link0_fcts == 0)
+      fail($sformatf("half_swapped not set up: the far node sent no FCT of VC %0d on link 0 in 500 cycles", SWAPPED_VC));
+
+    // Far side of link 0 silent; the link counts as hit until it is up again at the far node
+    link_hit_left[0] = 1_000_000;
+    swapped_probe = 1;
+    far.rx_delay[0] = 4;
+    cycles(SWAPPED_SETTLE);
+    swapped_state("fault settled");
+    fcts_settled = swapped_link0_fcts;
+    violations = far.credit_violations;
+
+    // Windows of traffic until the far node's grant is well over a wrap past link 0's last count
+    tx_min = 1.0e9;
+    windows = 0;
+    held = 0;
+    past = swapped_grant - swapped_last_count;
+    while (past < SWAPPED_GRANT_PAST && windows < SWAPPED_WINDOWS_MAX) begin
+      longint start;
+      longint words;
+      int     window_failures;
+      start = cycle;
+      words = far.words_accepted;
+
+      // VC_STATUS read over and over, until a read fails in this window
+      window_failures = failures;
+      while (cycle - start < SWAPPED_WINDOW) begin
+        past = swapped_grant - swapped_last_count;
+        if (failures == window_failures)
+          credit_bound_check($sformatf("grant of VC %0d %0d past link 0's last count", SWAPPED_VC, past));
+        cycles(50);
+      end
+      tx_rate = 72.0 * real'(far.words_accepted - words) / real'(cycle - start);
+      past = swapped_grant - swapped_last_count;
+      $display("[%0t] half swapped window %0d: %0.2f words in 72 to the far node, grant of VC %0d %0d past link 0's last count",
+               $time, windows, tx_rate, SWAPPED_VC, past);
+      if (tx_rate < tx_min)
+        tx_min = tx_rate;
+      if (far.credit_violations != violations)
+        fail($sformatf("window %0d with the far side of link 0 silent: the node sent %0d frames beyond the far node's grant",
+                       windows, far.credit_violations - violations));
+      violations = far.credit_violations;
+      swapped_state($sformatf("window %0d", windows));
+      windows++;
+      if (!held && past >= SWAPPED_HOLD_PAST) begin
+        swapped_hold($sformatf("grant of VC %0d %0d past link 0's last count", SWAPPED_VC, past));
+        held = 1;
+        violations = far.credit_violations;
+        cycles(SWAPPED_HOLD_SETTLE);
+      end
+    end
+    swapped_hold($sformatf("grant of VC %0d %0d past link 0's last count", SWAPPED_VC, swapped_grant - swapped_last_count));
+    swapped_probe = 0;
+    swapped_watch = 0;
+
+    most = swapped_vouches[0] > swapped_vouches[1] ? swapped_vouches[0] : swapped_vouches[1];
+    paired_share = real'(swapped_paired) / real'(most > 0 ? most : 1);
+    $display("half swapped: %0d and %0d vouches on links 0 and 1, %0d in one cycle", swapped_vouches[0], swapped_vouches[1],
+             swapped_paired);
+    $display("FIGURE half_swapped_vouches_paired_percent %0.1f", 100.0 * paired_share);
+    $display("FIGURE half_swapped_counts_before_align %0d", swapped_counts_before_align);
+    $display("FIGURE half_swapped_grant_past_last_count %0d", past);
+    $display("FIGURE half_swapped_tx_words_per_72_min %0.2f", tx_min);
+    $display("FIGURE half_swapped_credit_excess %0d", credit_excess);
+    $display("FIGURE half_swapped_beyond_grant %0d", swapped_beyond);
+    if (paired_share < SWAPPED_PAIRED_FLOOR || swapped_vouches[0] < windows * SWAPPED_WINDOW / 512)
+      fail($sformatf("half_swapped not set up: %0d of %0d vouches of link 0 and %0d of link 1 fell in one cycle",
+                     swapped_paired, swapped_vouches[0], swapped_vouches[1]));
+    if (swapped_counts_before_align == 0)
+      fail($sformatf("half_swapped not set up: link 1 brought no count of VC %0d beyond link 0's last one before its next ALIGN",
+                     SWAPPED_VC));
+    if (swapped_link0_fcts != fcts_settled)
+      fail($sformatf("half_swapped not set up: the far node sent an FCT of VC %0d on link 0 after the fault had settled",
+                     SWAPPED_VC));
+    if (past < SWAPPED_GRANT_PAST)
+      fail($sformatf("the far node's grant of VC %0d moved %0d past link 0's last count in %0d windows of %0d cycles, at least %0d required",
+                     SWAPPED_VC, past, windows, SWAPPED_WINDOW, SWAPPED_GRANT_PAST));
+    if (tx_min < SWAPPED_TX_FLOOR)
+      fail($sformatf("transmit moved %0.2f words in 72 cycles in a window of %0d with the far side of link 0 silent, at least %0.0f required",
+                     tx_min, SWAPPED_WINDOW, SWAPPED_TX_FLOOR));
+
+    // Lanes of link 0 equal again
+    far.rx_delay[1] = 4;
+    wait_links_up(2'b11);
+    link_hit_left[0] = CLOCK_SLIP_SETTLE;
+    drain();
+    cycles(1200);
+    wait_links_up(2'b11);
+    credit_agree_check("after the far side of link 0 came back");
+  endtask
+
   // Watchdog
   initial begin
     longint limit;
@@ -5243,6 +5464,7 @@ module sfn_bench
       "code_error_once": test_code_error_once();
       "spliced_returns": test_spliced_returns();
       "half_link": test_half_link();
+      "half_swapped": test_half_swapped();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     credit_judge_end();

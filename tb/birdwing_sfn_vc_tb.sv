@@ -52,4 +52,8 @@ module birdwing_sfn_vc_tb #(
 
   sfn_bench #(.NUM_VC(NUM_VC)) bench (.*);
 
+  // Vouch marks of both links, for the setup check of half_swapped alone
+  always @*
+    bench.vouch_probe = {dut.g_link[1].u_multilane.rx_vouch, dut.g_link[0].u_multilane.rx_vouch};
+
 endmodule
