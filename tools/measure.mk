@@ -199,6 +199,7 @@ vc-bench:
 	      short_retry)            figures="short_retry_0_delivery_cycles short_retry_1_delivery_cycles short_retry_2_delivery_cycles short_retry_3_delivery_cycles refused_within_credit retry_timeouts rx_overflow" ;; \
 	      sent_counts)            figures="sent_counts_rounds sent_counts_link0_nacks_sent sent_counts_link0_frames_sent sent_counts_link1_nacks_sent sent_counts_link1_frames_sent refused_within_credit retry_timeouts rx_overflow" ;; \
 	      half_link)              figures="half_link_tx_words_per_72_min refused_within_credit retry_timeouts rx_overflow" ;; \
+	      half_swapped)           figures="half_swapped_vouches_paired_percent half_swapped_counts_before_align half_swapped_grant_past_last_count half_swapped_tx_words_per_72_min half_swapped_credit_excess half_swapped_beyond_grant refused_within_credit retry_timeouts rx_overflow" ;; \
 	      *)                      figures="no_figures_listed_for_$$t" ;; \
 	    esac; \
 	    log=$(VC_BENCH_DIR)/run_$${n}_$$t.log; \
