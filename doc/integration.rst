@@ -284,10 +284,10 @@ Scan
 
 The block has 16 scan chains, each inside one clock domain, so no lockup latches are needed.
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]`` and shifts on the rising edge of its clock.
-The lengths are those of the layout's scan chain file (``build/pnr/final/scan_chains.tsv``) for the layout of release 2.1 (run 27).
-The stitching shares the chains out by flip-flop count, so a layout with more or fewer flip-flops in a domain can move the split: release 2.0 had two chains on ``cfg_clk`` and ten on ``core_clk``.
+The lengths are those of the layout's scan chain file (``build/pnr/final/scan_chains.tsv``) for the layout of release 2.2 (run 28).
+The stitching shares the chains out by flip-flop count, so a layout with more or fewer flip-flops in a domain can move the split: release 2.0 had two chains on ``cfg_clk`` and ten on ``core_clk``, and release 2.1 had 440 or 441 flip-flops on each ``core_clk`` chain.
 
-.. list-table:: Scan chains, layout of release 2.1 (run 27)
+.. list-table:: Scan chains, layout of release 2.2 (run 28)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -297,17 +297,17 @@ The stitching shares the chains out by flip-flop count, so a layout with more or
    * - 0
      - ``cfg_clk``
      - 577
-   * - 1, 2, 4, 6, 8, 10
+   * - 1 to 10
      - ``core_clk``
-     - 440
-   * - 3, 5, 7, 9, 11
+     - 438
+   * - 11
      - ``core_clk``
-     - 441
+     - 439
    * - 12 to 15
      - ``rx_clk0`` to ``rx_clk3``, one each
      - 196
 
-That is 6,206 flip-flops, and a load or unload takes 577 shift cycles, 23.1 us at 25 MHz.
+That is 6,180 flip-flops, and a load or unload takes 577 shift cycles, 23.1 us at 25 MHz.
 
 The ``shift`` mode is timed at 40 ns on every clock, for a tester at 25 MHz.
 The tester may change ``scan_in[N]`` from the edge of chain N's clock on and must have it settled 30 ns before the next edge, and ``scan_out[N]`` is valid from 10 ns before the next edge until that edge, both counted from the mean clock arrival at the registers as in Port timing.
@@ -661,3 +661,33 @@ For the chip the changes are these:
 
 A 2.1 node works with a far node of 1.0, 1.1 or 2.0, because the link words and what the far node must do are unchanged (Birdwing-SFN interface, Link behaviour).
 The power figures of the 2.1 layout are given in the README and its run record.
+
+Release 2.2
+-----------
+
+Release 2.2 mends the taking of FCT and RETURN_ACK counts and the clock compensation before deskew inside the block (Birdwing-SFN design review, DR-79 to DR-81), and comes on a new layout, built from synthesis on, with the outline, macro places and orientations, pins and pin order of release 1.0.
+For the chip the changes are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - change from 2.1
+   * - CODE_ERRORS, DESKEW_ERROR
+     - a byte slip of a lane's deserializer from offset 1 to 0 now counts one code error at the lane's next comma, as a slip the other way did, and a slip that ends at an ALIGN loses the deskew (Birdwing-SFN specification, Comma alignment)
+   * - credit with one link
+     - a count that one link brings alone is taken at that link's next ALIGN pair, normally within about 260 cycles, where 2.1 took it at the next FCT of its VC or after 321 to 384 cycles
+   * - link after a far clock far out of range
+     - the link comes up again once the clock is back in range, whatever compensation order was open before deskew
+   * - scan chains
+     - the same split, with 438 or 439 flip-flops on each ``core_clk`` chain and the longest chain still 577 (Scan); the tester's chain table keeps its shift count
+   * - LEF, pin order
+     - the same SIZE (2,460.48 by 1,659.42 um) and 379 pins, and the pin order built from the layout equals ``handoff/birdwing_sfn_pins.csv`` (run 28)
+   * - GDS, routed netlist, SPEF, timing models
+     - new, from the 2.2 layout, so the chip's timing must be run again with the 2.2 models
+   * - registers and ports
+     - none
+
+A 2.2 node works with a far node of 1.0, 1.1, 2.0 or 2.1, because the link words and what the far node must do are unchanged (Birdwing-SFN interface, Link behaviour).
+The power figures of the 2.2 layout are given in the README and its run record.

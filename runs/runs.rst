@@ -309,3 +309,4 @@ Records
 * ``25_release_2_0_signoff.rst``: release 2.0 signed off from a clean checkout, its figures beside 1.1, where the new logic's idle power goes, and the RTL freeze
 * ``26_release_2_1_first_layout.rst``: the first layout of release 2.1, its first sign-off run, the shift constraints of the new chain split, the reset bypasses as kit cells and the refusal that led to the final count rule
 * ``27_release_2_1_signoff.rst``: release 2.1 signed off from a clean checkout, its figures beside 2.0, and what it leaves open
+* ``28_release_2_2_signoff.rst``: release 2.2 signed off from a clean checkout, the three trials before it (the age rule on one link, a hold miss into an SRAM, the review finding DR-81), its figures beside 2.1, and what it leaves open
